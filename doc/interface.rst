@@ -1,0 +1,388 @@
+Kettledrum interface
+====================
+
+Kettledrum turns ``LANES`` streams of complex baseband samples into two
+16-bit branch phases per sample for the RF DAC interface, and drives one
+3-bit rail code for the two amplifiers of the transmit chain. This note
+specifies what is seen at the ports and in the registers. It is the
+reference for the testbench and the reference model. Cycle numbers count
+``clk_core`` rising edges.
+
+Parameters
+----------
+
+============== ======= ===============================================
+Parameter      Value   Meaning
+============== ======= ===============================================
+``LANES``      4       lanes, 2 to 5
+``SCAN_CHAINS`` 4*LANES+4 scan chains
+============== ======= ===============================================
+
+Ports
+-----
+
+======================== ===== ======== =========== ===========================================
+Port                     Dir   Width    Clock       Function
+======================== ===== ======== =========== ===========================================
+``clk_core``             in    1                    core clock, 714 ps
+``rst_core_n``           in    1                    core reset, asserted low, asynchronous assertion
+``bb_i``                 in    16*LANES ``clk_core`` in-phase sample of lane l in bits [16l+15:16l], two's complement
+``bb_q``                 in    16*LANES ``clk_core`` quadrature sample, same layout
+``bb_valid``             in    LANES    ``clk_core`` sample valid, one bit per lane
+``ph_a``                 out   16*LANES ``clk_core`` branch phase A of lane l, binary angle
+``ph_b``                 out   16*LANES ``clk_core`` branch phase B of lane l, binary angle
+``ph_valid``             out   LANES    ``clk_core`` phase valid, one bit per lane
+``rail_code``            out   3        ``rail_clk`` rail pair of the two amplifiers
+``rail_clk``             out   1                    forwarded ``clk_sm``
+``hclk``                 in    1                    bus clock, 2.5 ns, asynchronous to ``clk_core``
+``hresetn``              in    1        ``hclk``    bus reset, asserted low, synchronous
+``hsel``                 in    1        ``hclk``    AHB-Lite select
+``haddr``                in    16       ``hclk``    byte address
+``htrans``               in    2        ``hclk``    transfer type
+``hwrite``               in    1        ``hclk``    write
+``hsize``                in    3        ``hclk``    transfer size
+``hwdata``               in    32       ``hclk``    write data
+``hready``               in    1        ``hclk``    previous transfer done
+``hrdata``               out   32       ``hclk``    read data
+``hreadyout``            out   1        ``hclk``    transfer done
+``hresp``                out   1        ``hclk``    error response
+``clk_scan``             in    1                    scan clock, 5 ns
+``scan_mode``            in    1                    selects ``clk_scan`` at both clock roots
+``scan_en``              in    1        ``clk_scan`` shift enable, also the test enable of every clock gate
+``scan_in``              in    SCAN_CHAINS ``clk_scan`` chain inputs
+``scan_out``             out   SCAN_CHAINS ``clk_scan`` chain outputs, low until the chains are stitched
+======================== ===== ======== =========== ===========================================
+
+``scan_mode`` and ``scan_en`` are low in functional operation. Every lane
+of the chain is one polyphase branch of the transmit signal, so lane l
+carries samples n*LANES+l, and the amplifiers of the chain run on one rail
+pair chosen over all lanes.
+
+Sample path
+-----------
+
+A sample is taken when ``bb_valid`` of its lane is high at a ``clk_core``
+edge and the lane is taking samples (see Lane enable). Call that capture
+edge C. Its branch phases appear on ``ph_a``, ``ph_b`` with ``ph_valid``
+high after edge C+62, and stay for one cycle. The latency is 62 cycles in
+every lane. With ``bb_valid`` high in every cycle, every lane delivers one
+sample per cycle. ``ph_a`` and ``ph_b`` are zero in every cycle in which
+``ph_valid`` is low.
+
+Stage edges
+~~~~~~~~~~~
+
+============== =========== ==================================================
+Edge           Unit        Register loaded
+============== =========== ==================================================
+C              lane_input  sample and valid
+C+1            cordic_vec  quadrant fold
+C+2 to C+17    cordic_vec  iterations 0 to 15
+C+18           lookahead   macro write at write pointer W, valid ring
+C+49           lookahead   macro read of the same word (write address + 1)
+C+50 to C+54   lookahead   five decision-wait registers
+C+55           rail_scale  reciprocal product, carry-save
+C+56           rail_scale  product, saturated point and fraction
+C+57           cal_read    table address register
+C+58           cal_ram     macro read
+C+59           cal_read    bank mux register
+C+60           cal_interp  slope products, carry-save
+C+61           cal_interp  interpolated angle and offset
+C+62           phase_out   branch phases, output register
+============== =========== ==================================================
+
+The look-ahead macro is written at edge C+18 and read at edge C+49, one
+edge before the same address is written again at C+50, so no edge reads
+and writes one address. In cycle numbers relative to the write edge W =
+C+18, the sample is read at W+31 and is in the last decision-wait register
+at W+36.
+
+Vectoring CORDIC
+~~~~~~~~~~~~~~~~
+
+The CORDIC follows "Implementation and Analysis of a Digital Signal
+Synthesis on a Reconfigurable Computing Unit", section 3.3.2, run in
+vectoring mode. It is exact to the bit as follows.
+
+* x and y are signed 22-bit values with 3 fraction bits, z is a 20-bit
+  binary angle (2^20 is one turn), wrapping modulo 2^20.
+* Fold: if I < 0 then x = -I*8, y = -Q*8, z = 2^19; else x = I*8,
+  y = Q*8, z = 0.
+* Iteration i = 0 to 15: if y >= 0 then x += y >>> i, y -= x >>> i,
+  z += a_i; else x -= y >>> i, y += x >>> i, z -= a_i. Both updates use
+  the x and y from before the iteration, and >>> is an arithmetic shift
+  (rounding toward minus infinity).
+* a_i = round(2^20 * atan(2^-i) / (2*pi)). The first values are 131072,
+  77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20,
+  10, 5.
+* The magnitude m is x after iteration 15, taken as an unsigned 20-bit
+  value. It carries the CORDIC gain of about 1.6468, so full-scale
+  I = Q = -32768 gives about 76,312 * 8.
+* The phase is z after iteration 15.
+
+Look-ahead word
+~~~~~~~~~~~~~~~
+
+================ =========================================
+Bits             Field
+================ =========================================
+[19:0]           magnitude m
+[39:20]          phase z
+[45:40]          zero
+================ =========================================
+
+The valid bit of each word is kept in a ring of 32 resettable flops beside
+the macro, indexed like the macro.
+
+Groups and the rail scheduler
+-----------------------------
+
+``clk_sm`` is ``clk_core`` divided by 4. A ``clk_sm`` rising edge
+coincides with every fourth ``clk_core`` rising edge, and ``rail_clk`` is
+high for half a ``clk_core`` period after each of them (a duty cycle of
+12.5%).
+
+A group is the four samples of a lane whose write edges lie in one
+``clk_sm`` period: written at W, W+1, W+2 and W+3, where W is a ``clk_sm``
+edge. Equivalently, a group's first sample is captured at a ``clk_core``
+edge C with C+18 on a ``clk_sm`` edge. Each lane keeps the largest
+magnitude of the valid samples of its current group (zero for a group
+with none).
+
+At ``clk_sm`` edge E the scheduler takes the maxima of the groups written
+from E-4 to E-1 in every lane. During the ``clk_sm`` cycle that follows
+it forms the window maximum w, the largest magnitude over that group time
+and the seven before it, over every lane (the samples written from E-32 to
+E-1). It registers its decision at edge E+4 on ``rail_code``, together
+with the reciprocal of the chosen pair. At E+4 the first sample written at
+E-32 is in the last decision-wait register, so every sample is scaled
+against the pair decided from the window that starts with its own group.
+
+Decision rule
+~~~~~~~~~~~~~
+
+Let c be the current pair, T[p] the threshold and H the hysteresis of the
+active set, and
+
+* u, the smallest p with w <= T[p], or 7 if there is none,
+* d, the smallest p with w + H <= T[p], or 7 if there is none (w + H is
+  computed with 21 bits).
+
+The new pair is u if w > T[c]; otherwise d if d < c; otherwise c. A move
+up is therefore taken at once, and a move down needs the window maximum
+below the lower pair's threshold by at least H. Pair 0 is the lowest
+supply. With thresholds that rise with p, no sample is scaled against a
+pair whose threshold is below its magnitude.
+
+Rail scaling and the table
+--------------------------
+
+Each sample is scaled with the reciprocal R (18 bits, unsigned) that the
+scheduler registered with its pair p:
+
+* P = m * R (38 bits), s = P >> 16.
+* If s >= 2^15 the point is 127, the fraction is 255 and the lane's sticky
+  saturation flag is set. Otherwise the point is s[14:8] and the fraction
+  f is s[7:0].
+
+So software sets R[p] = floor(2^31 / (T[p] + 1)), and a magnitude equal
+to the threshold lands on point 127.
+
+The table address is {p, point} (10 bits). Each lane has its own copy of
+the table, 1024 words of 64 bits in four ``fakeram_256x64`` macros: p[2:1]
+selects the macro and {p[0], point} is the macro address.
+
+============== =========================================================
+Bits           Field
+============== =========================================================
+[63:48]        outphasing angle A, binary angle (2^16 is one turn)
+[47:32]        AM-PM offset O, binary angle
+[31:16]        slope dA, signed, change of A from one point to the next
+[15:0]         slope dO, signed, change of O from one point to the next
+============== =========================================================
+
+Interpolation and branch phases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolation follows "Implementation and Analysis of a Digital Signal
+Synthesis on a Reconfigurable Computing Unit", section 3.3.3, with the
+slope stored beside each point. With f the 8-bit fraction and >>> the
+arithmetic shift, all modulo 2^16:
+
+* a = A + ((dA * f) >>> 8)
+* o = O + ((dO * f) >>> 8)
+* theta = z[19:4]
+* ``ph_a`` = theta + o + a
+* ``ph_b`` = theta + o - a
+
+Lane enable
+-----------
+
+Each lane is enabled by a bit of the active set. After a reset every lane
+is disabled. When a commit applies the active set at ``clk_sm`` edge E,
+the new enables decide which lanes take samples from capture edge E+4 on.
+A disabled lane ignores ``bb_valid``. Its clock gate stays open until the
+lane is drained, which means that every valid bit in the lane is clear and
+its group maximum is zero, and until no table access is pending for it.
+Only then does the gate close. A lane that was disabled while it carried
+samples therefore delivers every sample it took, with the same latency
+and the rail codes that the scheduler gives, and then stops with
+``ph_valid`` low.
+
+A lane is idle when it is disabled and drained. Table reads need an idle
+lane (see Table access).
+
+Registers
+---------
+
+The registers are reached over AHB-Lite on ``hclk``. Only 32-bit
+transfers (``hsize`` = 2) to word-aligned addresses are accepted. Every
+register can be read. The shadow set (``LANE_EN``, ``HYST``, ``THRESH``,
+``RECIP``) and the table staging registers (``TBL_ADDR``,
+``TBL_WDATA_LO``, ``TBL_WDATA_HI``) have no reset, so software writes
+every field before it commits or posts them.
+
+=========== ================ ====== ====================================================
+Address     Name             Access Fields
+=========== ================ ====== ====================================================
+0x000       ``ID``           RO     [31:16] 0x4B44, [15:8] LANES, [7:0] 0x01
+0x004       ``STATUS``       RO     see below
+0x010       ``COMMIT``       WO     [0] apply the shadow set, [1] clear the saturation flags
+0x014       ``LANE_EN``      RW     [LANES-1:0] lane enables (shadow)
+0x018       ``HYST``         RW     [19:0] hysteresis H (shadow)
+0x020+4p    ``THRESH[p]``    RW     [19:0] threshold T[p], p = 0 to 7 (shadow)
+0x040+4p    ``RECIP[p]``     RW     [17:0] reciprocal R[p], p = 0 to 7 (shadow)
+0x080       ``TBL_ADDR``     RW     [9:0] table address {p, point}, [18:16] lane of a table read
+0x084       ``TBL_WDATA_LO`` RW     word bits [31:0]
+0x088       ``TBL_WDATA_HI`` RW     word bits [63:32]; a write posts the word to every lane
+0x08C       ``TBL_RDATA_LO`` RO     a read fetches the word at ``TBL_ADDR`` and returns bits [31:0]
+0x090       ``TBL_RDATA_HI`` RO     bits [63:32] of the last fetched word
+=========== ================ ====== ====================================================
+
+Unused bits read as zero. A read of ``COMMIT`` returns zero.
+
+======= ============== ===========================================================
+Bits    Field          Meaning
+======= ============== ===========================================================
+[0]     commit_busy    a commit is on its way to the core
+[1]     table_busy     a table write or read is on its way or being applied
+[2]     core_reset     the core is in reset, as seen in ``hclk``
+[8+l]   sat[l]         lane l saturated since the last clear
+[16+l]  idle[l]        lane l is disabled and drained
+======= ============== ===========================================================
+
+Reset values of the active set: every lane disabled, T[p] =
+(p+1)*2^17 - 1, R[p] = 2^31 / (T[p]+1), that is 16384 / (p+1) rounded
+down, H = 2048, current pair 7.
+
+Responses
+~~~~~~~~~
+
+A transfer is taken in its address phase when ``hsel``, ``hready`` and
+``htrans[1]`` are high. A taken transfer gets an ERROR response, and
+changes nothing, when any of these holds:
+
+* ``hsize`` is not 2, the address is not word-aligned or not in the map,
+  or a read-only register is written;
+* a shadow register or ``COMMIT`` is written while commit_busy is set;
+* ``TBL_ADDR``, ``TBL_WDATA_LO`` or ``TBL_WDATA_HI`` is written while
+  table_busy is set;
+* ``COMMIT``, ``TBL_WDATA_HI`` or ``TBL_RDATA_LO`` is accessed while
+  core_reset is set;
+* ``TBL_RDATA_LO`` is read while table_busy or commit_busy is set, or
+  while the lane named in ``TBL_ADDR`` is not idle or does not exist.
+
+An ERROR takes two cycles, with ``hreadyout`` low and ``hresp`` high in
+the first, as AHB-Lite requires. Every other transfer ends with OKAY and
+no wait state, except a table read, which holds ``hreadyout`` low until
+the word arrives. ``hreadyout`` is never low for more than 12 consecutive
+``hclk`` cycles. A table read that meets a core reset ends with ERROR.
+
+Commit
+~~~~~~
+
+A write of ``COMMIT`` with bit 0 or bit 1 set is posted: it ends with
+OKAY, sets commit_busy, and the core applies it at a ``clk_sm`` edge a few
+cycles later. Bit 0 copies the whole shadow set into the active set at
+that edge, so a threshold never runs with the reciprocal of another
+setting. Bit 1 clears every lane's saturation flag. commit_busy clears
+once the core has acknowledged, within 12 ``hclk`` cycles with a running
+``clk_core``. A write of ``COMMIT`` with neither bit set ends with OKAY
+and does nothing.
+
+Table access
+~~~~~~~~~~~~
+
+A write of ``TBL_WDATA_HI`` posts the 64-bit word {``TBL_WDATA_HI``,
+``TBL_WDATA_LO``} to address ``TBL_ADDR[9:0]`` of every lane's copy and
+sets table_busy. The core writes each lane's copy in a transmit-off slot
+of that lane, a cycle in which no valid sample is in the lane at or ahead
+of its table address register. The lanes are written in any order, and a
+pending write keeps a lane's clock gate open. table_busy clears once every
+copy holds the word. Under continuous traffic on a lane the write stays
+pending and table_busy stays set, while every other transfer still
+completes.
+
+A read of ``TBL_RDATA_LO`` fetches the word at ``TBL_ADDR[9:0]`` of the
+copy of lane ``TBL_ADDR[18:16]``, returns bits [31:0] and keeps bits
+[63:32] in ``TBL_RDATA_HI``.
+
+Contention
+~~~~~~~~~~
+
+=================================================== ==========================================================
+Case                                                Outcome
+=================================================== ==========================================================
+table write, then a read of the same word           the read gets ERROR while table_busy; after it, the new word
+table write while another is pending                ERROR, the pending word is unchanged
+table write to a lane that never goes quiet         stays pending, table_busy stays set, other transfers work
+shadow write or second commit during a commit       ERROR, the shadow set is unchanged
+commit that enables a lane, then a table read of it ERROR while commit_busy, ERROR afterwards since not idle
+table write and a sample read in one cycle          never: a copy is written only in a transmit-off slot
+commit during traffic                               each group is scaled with the reciprocal of the set that chose its pair
+=================================================== ==========================================================
+
+Resets
+------
+
+``rst_core_n`` resets the ``clk_core`` and ``clk_sm`` logic. It is
+asserted asynchronously and released through a synchronizer on
+``clk_core``. Its minimum length is 32 ``clk_core`` cycles with
+``clk_core`` running. From the eighth ``clk_core`` edge after assertion
+until the lanes take samples again:
+
+* ``bb_valid`` is ignored, ``ph_valid`` is low, ``ph_a`` and ``ph_b`` are
+  zero;
+* ``rail_code`` is 7 and ``rail_clk`` keeps running;
+* the active set returns to its reset values (every lane disabled), the
+  look-ahead valid ring and every pipeline valid bit clear, and every
+  saturation flag clears;
+* every clock gate is open.
+
+The table copies are macros and keep their contents. A commit in flight
+is withdrawn. A table write in flight stays pending on the bus side and is
+applied to every lane after the release. The bus side sees core_reset
+within 4 ``hclk`` cycles of assertion, and accesses that need the core
+end with ERROR while it is set. core_reset clears within 8 ``hclk``
+cycles after the release. The first commit after the release applies at
+the first ``clk_sm`` edge that the request reaches.
+
+``hresetn`` resets the bus slave and the register file. It is used as a
+synchronous reset on ``hclk`` and its minimum length is 16 ``hclk``
+cycles. While it is low ``hreadyout`` is high, ``hresp`` is OKAY and no
+transfer is taken. It does not change the shadow set, the table staging
+registers or anything in the core. A commit or table write answered with
+OKAY before ``hresetn`` was asserted is completed by the core, and
+commit_busy and table_busy after the release show whether it is still
+under way. A table read under way is abandoned.
+
+With both resets asserted together the outcome is that of each alone.
+
+Scan
+----
+
+``scan_mode`` selects ``clk_scan`` in place of ``clk_core`` and ``hclk``.
+With ``scan_en`` high every clock gate is open and every chain shifts on
+``clk_scan``. There are four chains per lane, and one each for the control
+region on gated ``clk_core``, on ``clk_sm`` and on ungated ``clk_core``,
+and one for the bus region. No chain crosses a region, a clock or a gate.
