@@ -1,0 +1,401 @@
+Kettledrum specification
+========================
+
+Kettledrum is the asymmetric multilevel outphasing controller of one
+transmit chain. Its ``LANES`` inputs are the polyphase branches of one
+transmit signal, and each lane turns a stream of complex baseband samples
+into two 16-bit branch phases for the RF DAC interface. A rail scheduler
+picks the supply rail pair of the chain's two amplifiers ahead of the
+samples that need it. The block is one flat level, ``kettledrum``, in
+ASAP7 at 1.40 GHz (``clk_core`` period 714 ps). We plan for four lanes,
+about 80,000 cells and 20 SRAM macros. ``LANES`` may be set from 2 to 5
+after trial synthesis, and the sizes below are for four lanes unless
+stated otherwise.
+
+The ports and registers are specified to the bit and to the cycle in
+*Kettledrum interface*, which is the reference for the testbench. This
+note gives the structure, the floorplan and the clocking, and derives the
+main sizes and margins. Derived figures rest on the plan's estimates,
+and those that depend on the typical-only SRAM views stay estimates until
+a layout run measures them.
+
+Lane datapath
+-------------
+
+A lane takes one sample per ``clk_core`` cycle and has no back-pressure.
+An invalid sample travels as a bubble with its valid bit low, so the
+latency is fixed by the RTL and is the same in every lane. The stages
+below count from the edge C that captures a sample.
+
+============== ============== ===================================================
+Edges          Unit           Work
+============== ============== ===================================================
+C              ``lane_input`` input capture, flops within 30 um of the west pins
+C+1 to C+17    ``cordic_vec`` quadrant fold, then one iteration per stage
+C+18 to C+49   ``lookahead``  macro write at W = C+18, read at W+31
+C+50 to C+54   ``lookahead``  five decision-wait registers
+C+55, C+56     ``rail_scale`` reciprocal product, saturated point and fraction
+C+57 to C+59   ``cal_read``   address register, macro read, bank mux register
+C+60, C+61     ``cal_interp`` slope products in carry-save, final add
+C+62           ``phase_out``  branch phases in the east output register
+============== ============== ===================================================
+
+The total is 62 cycles against the limit of 64.
+
+The vectoring CORDIC follows "Implementation and Analysis of a Digital
+Signal Synthesis on a Reconfigurable Computing Unit", section 3.3.2. We
+run one iteration per stage. Two iterations in one stage (flop, sign
+fan-out, XOR and a 21-bit add, twice) were estimated at 830 ps in LVT and
+655 ps in SLVT at SS, against about 650 ps of room, and the SLVT share is
+capped at 32% of cells. With 17 CORDIC stages the scheduler must decide
+within one ``clk_sm`` cycle, and the last eight stages hold both
+multipliers, the table read and the branch-phase add. Each multiplier is
+split at its carry-save boundary across two stages.
+
+The look-ahead buffer is a ``fakeregfile_32x46`` used as a circular delay
+line. A word holds the 20-bit magnitude and the 20-bit phase. The read at
+W+31 lands one edge before the same address is written again at W+32, so
+no edge reads and writes one address. The valid bits run in a ring of 32
+resettable flops beside the macro, because the macro has no reset.
+
+The calibration copy of a lane is 1024 words of 64 bits in four
+``fakeram_256x64`` macros. A word holds the outphasing angle, the AM-PM
+offset and their two slopes, 16 bits each. The address is the rail pair
+(3 bits) and the amplitude point (7 bits), and the pair's top two bits
+select the macro, so only one macro of a lane is enabled per read. The
+linear interpolation follows section 3.3.3 of the same document, with the
+slope stored beside each point, so one single-port read per sample is
+enough.
+
+The scaled amplitude saturates at point 127 with fraction 255 and sets a
+sticky status bit. A magnitude equal to the pair's threshold, full-scale
+I and Q (magnitude 76,312 after the CORDIC gain) and a misprogrammed pair
+therefore never wrap to a low point. ``ph_a`` and ``ph_b`` are zero while
+``ph_valid`` is low.
+
+Rail scheduler and control
+--------------------------
+
+All lanes feed one pair of amplifiers, so ``rail_sched`` runs a single
+decision engine on ``clk_sm`` and drives one 3-bit ``rail_code``. A group
+is the four samples of a lane written to the look-ahead in one ``clk_sm``
+period, and each lane keeps the largest magnitude of its current group.
+At ``clk_sm`` edge E the scheduler takes the group maxima of every lane,
+forms the window maximum over the last eight groups of all lanes (writes
+E-32 to E-1) and compares it with the eight thresholds under hysteresis.
+
+* A move up is taken at once.
+* A move down needs the window maximum below the lower pair's threshold
+  by the hysteresis margin.
+* The decision is registered at E+4 together with the reciprocal of the
+  chosen pair, and the lanes scale with that registered value.
+
+The lanes must not read the reciprocal from the active set directly. A
+commit landing on the decision edge would otherwise scale a group with
+the new reciprocal after a decision made with the old thresholds.
+
+At E+4 the first sample written at E-32 sits in the last decision-wait
+register. It enters rail scaling on the next edge, eight stages before its
+phases leave, so the rail code leads its samples' phases by 8 cycles. The
+pair changes at most once per ``clk_sm`` cycle, and no sample is scaled
+against a pair whose threshold is below its magnitude.
+
+Thresholds, hysteresis, reciprocals and lane enables are loaded over the
+bus into a shadow set. A commit copies the whole set into the active set
+at one ``clk_sm`` edge, so a threshold never runs with the reciprocal of
+another setting. ``commit_busy`` stays set until the core acknowledges,
+and a shadow write or a second commit while it is set ends with ERROR.
+
+A disabled lane ignores ``bb_valid`` from the next cycle, and its gate
+stays open until the lane is drained (valid bits clear, group maximum
+zero) and no table access is pending for it. Samples already taken leave
+normally. After a commit that enables a lane at edge E, the lane takes
+samples from capture edge E+4.
+
+The table-update engine (``table_update``) writes a posted 64-bit word
+into every lane's copy, each lane in its own transmit-off slot. A slot is
+a cycle in which no valid sample is in the lane at or ahead of its table
+address register. Under continuous traffic the word simply stays pending,
+and no bus transfer waits on the lanes. A table read names one lane and
+needs that lane idle.
+
+The bus slave (``ahb_slave``) and the register file run on ``hclk``. Only
+the commit, the posted table word and the table read cross to
+``clk_core``, each through a request and acknowledge handshake with held
+data that has no reset. Status and the core-reset state come back
+through synchronizers. Every access
+ends within 12 ``hclk`` cycles.
+
+Memories
+--------
+
+============================ ====================== ======== ===== =============== =====================================
+Use                          Macro                  Per lane Total Size (um)       Notes
+============================ ====================== ======== ===== =============== =====================================
+Calibration copy             ``fakeram_256x64``     4        16    16.72 x 42.00   single port, pins on the west edge
+Look-ahead                   ``fakeregfile_32x46``  1        4     6.08 x 16.80    two ports, own behavioural model
+============================ ====================== ======== ===== =============== =====================================
+
+Each macro sits behind a wrapper (``cal_ram``, ``lookahead_ram``). Both
+have typical views only, so the constraints derate them by 10% and every
+figure that rests on them is an estimate. For IR drop a 256x64 macro
+counts 3.0 mW and a 32x46 macro 1.5 mW.
+
+Clocks, resets and modes
+------------------------
+
+============= ====================================================== ======= ===================================
+Clock         Source                                                 Period  Domain
+============= ====================================================== ======= ===================================
+``clk_core``  port, from the chip PLL at the southwest corner        714 ps  lanes, table update, gate enables
+``clk_sm``    ``clk_core`` through the control gate and a divide ICG 2856 ps rail scheduler, rail code flops
+``rail_clk``  ``clk_sm`` forwarded to its port                       2856 ps reference of ``rail_code``
+``hclk``      port, fabric clock, asynchronous                       2500 ps bus slave, register file
+``clk_scan``  port                                                   5000 ps every flop in scan shift
+============= ====================================================== ======= ===================================
+
+* There are ``LANES`` + 1 regional gates (``clock_gate``), one per lane
+  and one for the control region. A gate is open while its region is
+  active, while a write is pending for it and while its region is in
+  reset, so every synchronous reset sees clock edges.
+* The divide by 4 is an ICG after the control gate, enabled one cycle in
+  four by a two-bit counter. No flop or mux sits in the ``clk_sm`` path,
+  and ``rail_clk`` is high for half a ``clk_core`` period.
+* In scan mode a ``clock_mux`` at the ``clk_core`` root and one at the
+  ``hclk`` root select ``clk_scan``. ``scan_en`` is the test enable of
+  every gate, including the divide ICG.
+
+``rst_core_n`` is asserted asynchronously and released through a
+synchronizer on ungated ``clk_core``. It reaches the flops as a
+synchronous reset through a short pipeline per region, and the
+``clk_sm`` logic takes it on a ``clk_sm`` edge. ``hresetn`` is already
+released on an ``hclk`` edge by the fabric, so it is timed as a bus input
+and used directly as the synchronous reset of the bus region. Apart from
+the reset synchronizers no flop has an asynchronous reset, because no
+ASAP7 scan flop has one.
+
+The minimum lengths are 32 ``clk_core`` cycles for ``rst_core_n`` and 16
+``hclk`` cycles for ``hresetn``. A reset of one domain alone behaves as
+stated in *Kettledrum interface*, section Resets. Two cases need care in
+the RTL.
+
+* A table write that the core engine has engaged is copied into the
+  engine and finished through ``hresetn``, and ``table_busy`` afterwards
+  shows the engine's state.
+* Over ``rst_core_n`` alone the bus side keeps the word and the request,
+  and the engine rewrites every lane after the release, so the lane
+  copies never differ.
+
+The modes are ``func`` (the main mode) and ``shift``.
+
+Ports
+-----
+
+The full port list is in *Kettledrum interface*, section Ports. The pin
+counts below are for four lanes.
+
+====== =============================================================== ============ ============== =====
+Edge   Ports                                                           Clock        Budget         Pins
+====== =============================================================== ============ ============== =====
+West   ``bb_i``, ``bb_q``, ``bb_valid``, lane l in its stripe          ``clk_core`` 290 ps input   132
+East   ``ph_a``, ``ph_b``, ``ph_valid``, lane l in its stripe          ``clk_core`` 360 ps output  132
+South  ``rail_code[2:0]`` and ``rail_clk``, at the centre              ``rail_clk`` 1.3 ns output  4
+South  ``clk_core``, ``rst_core_n`` and ``clk_scan``, at the west end                              3
+North  AHB-Lite with ``hclk`` and ``hresetn``                          ``hclk``     1.1 ns each    92
+North  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``           ``clk_scan`` 2.0 ns each    42
+====== =============================================================== ============ ============== =====
+
+Budgets count from the mean clock arrival at the port registers, and the
+``rail_code`` budget from ``rail_clk`` at its pin. Inputs are driven by
+``BUFx2_ASAP7_75t_R``, clocks by ``BUFx4_ASAP7_75t_R``, and every output
+carries 5 fF. ``SCAN_CHAINS`` is 4 x ``LANES`` + 4 (four per lane, and
+one each for the control region on gated ``clk_core``, on ``clk_sm`` and
+on ungated ``clk_core``, and one for the bus region). No chain crosses a
+region, a clock or a gate.
+
+Floorplan
+---------
+
+We size the core for 62% starting utilization, counting standard cells
+after scan replacement plus macros, in a rectangle 1.3 high by 1 wide.
+The floorplan script computes the area from the scan netlist and
+``LANES``. With the plan's estimate of 80,000 cells at 0.14 um2 each:
+
+* cells 11,200 um2, macros 4 x 2,911 = 11,644 um2, sum 22,844 um2
+* core area A = 22,844 / 0.62 = 36,846 um2
+* W = sqrt(A / 1.3) = 168.4 um, H = 1.3 W = 218.9 um
+* die = core plus a 1 um margin, 170.4 x 220.9 um
+
+Lanes are horizontal stripes, lane 0 at the south, each H / ``LANES``
+high. Four calibration macros stand in one row in a stripe, so a stripe
+must hold a 42.0 um macro and its two halos.
+
+======== =========== ======== ============== ==========================
+LANES    Core (um)   Stripe   Left beside    Note
+                     (um)     macros (um)
+======== =========== ======== ============== ==========================
+2        145 x 189   94.5     52.5
+3        157 x 204   68.1     26.1
+4        168 x 219   54.7     12.7           planned
+5        179 x 232   46.5     4.5            halos at most 2.2 um each
+======== =========== ======== ============== ==========================
+
+We stand the rectangle upright because a flat one gives 42.1 um stripes
+at four lanes, which is no room for a halo. At five lanes the halos must
+shrink, and the script checks the stripe against the macro and halos at
+the chosen ``LANES``. Tap insertion is known to leave rows shorter than
+14 um beside a macro without taps, and at four lanes the strip beside the
+macros is 12.7 um less the halos, so those rows must be checked for taps
+after the floorplan.
+
+Data flows west to east inside a stripe.
+
+* Input capture, the CORDIC, the look-ahead macro with its delay flops
+  and rail scaling are placed from the west edge.
+* The control region is a vertical spine east of rail scaling. It holds
+  the scheduler at mid height, the table-update engine, the divider, the
+  reset synchronizers and the gate-enable flops. The rail code flops and
+  the ``rail_clk`` driver sit at its south end near their pins, and the
+  bus region sits at its north end under the bus pins.
+* East of the spine, the calibration band holds each lane's macros as two
+  facing pairs (MY, channel, R0), so every macro's pins face a channel
+  with the address, write-data and bank-mux flops of that pair.
+* Interpolation, branch phases and the output flops are placed east of
+  the band, with the output flops at the east edge.
+
+Macros are placed by a script that finds them by query and computes their
+positions from ``LANES`` and the die. Signals route on M1 to M7.
+
+Clock trunk
+-----------
+
+The ``clk_core`` pin is at the southwest corner, so the farthest register
+at the northeast corner is W + H = 387 um away. The trunk takes most of
+the insertion budget. It is built by script from placed LVT or SLVT
+buffers on M6 and M7 with double width and double spacing, runs from the
+pin to the die centre and splits into a balanced tree whose ``LANES`` + 1
+ends are the regional gates at their regions' centroids. The control
+branch and any short branch (odd ``LANES``) are padded to the same delay.
+The tree builder makes only the regional trees below the gates and the
+``clk_sm``, ``hclk`` and ``clk_scan`` trees. Macro clock pins are
+balanced with the flops of their region.
+
+The insertion budget at SS is derived from the plan's estimates.
+
+================================ ============ ============
+Segment                          ``clk_core`` ``clk_sm``
+================================ ============ ============
+Trunk to the gates               250 ps       250 ps
+Regional gate                    25 ps        25 ps
+Divide ICG                                    25 ps
+Tree below, at most              100 ps       100 ps
+Insertion                        375 ps       400 ps
+Limit                            380 ps       450 ps
+Margin                           5 ps         50 ps
+================================ ============ ============
+
+The ``clk_core`` margin is small, so the trunk delay is the first figure
+to check in the clock report. At five lanes W + H is 411 um and the trunk
+grows with it. Gate arrivals must stay within 25 ps of each other and
+each clock's skew within 60 ps. The port registers of each clock stay
+within 25 ps of their mean at SS and FF, on leaves of equal depth in
+every lane.
+
+The gate-enable flops, the request synchronizer and the wake term of the
+control gate must run while the gates are closed. Placed on a bare trunk
+tap they would clock about 125 ps before the regional leaves and break
+the 60 ps skew limit. They are clocked instead from a small ungated
+branch padded to the regional leaf latency. An enable launched there at
+about 375 ps must reach a gate whose next edge comes at 250 + 714 ps:
+
+* room = 964 - 375 - 21 (uncertainty) = 568 ps
+* less clock-to-output (about 70 ps) and ICG enable setup (about 45 ps)
+  at SS in LVT, about 450 ps are left for the wire
+
+The gate's hold check is against the edge 125 ps before launch, so hold
+has a large margin. Paths from the control logic into the enable flops
+see no latency difference and have a full cycle.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The
+table gives the room left at SS after the external delay and the setup
+uncertainty.
+
+============================= ========== ============ =========== ===========================
+Path                          Period     Ext. delay   Left        Must hold
+============================= ========== ============ =========== ===========================
+``bb_*`` to capture flop      714 ps     290 ps       403 ps      input wire, flop setup
+flop to ``ph_*``              714 ps     360 ps       333 ps      clock-to-output, wire
+flop to ``rail_code``         2856 ps    1300 ps      1470 ps     clock-to-output, wire
+bus input to flop             2500 ps    1100 ps      1325 ps     decode, flop setup
+flop to bus output            2500 ps    1100 ps      1325 ps     read mux, wire
+scan ports in ``shift``       5000 ps    2000 ps      2850 ps     wire, flop setup
+============================= ========== ============ =========== ===========================
+
+A path from a bus input straight to a bus output would have only 225 ps,
+so ``hrdata``, ``hreadyout`` and ``hresp`` come from flops.
+
+The table read closes between registers on consecutive edges. The macro's
+typical access time of 218 ps becomes 240 ps with the 10% derating, so
+the path from the macro's clock through the bank mux into its register
+has 714 - 21 - 240 = 453 ps, or about 430 ps after flop setup, for the
+route from the macro pins, the four-way mux and the wire. The address side
+has about 640 ps less the hold buffers at the macro inputs, whose 50 ps
+hold requirement becomes 55 ps with derating. These figures are estimates
+because they rest on the typical views.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the whole core,
+straps over the macros that reach their M4 supply pins, and M8 and M9 top
+straps that are the block's supply pins. Static drop is limited to 2% per
+rail at TT, which is 14 mV of 0.70 V, counted from the block's pins.
+
+* The macros draw 16 x 3.0 + 4 x 1.5 = 54 mW, about 77 mA at 0.70 V.
+* A lane's macros draw 13.5 mW, of which 12.0 mW sits in the calibration
+  band.
+* Standard-cell power comes from the sustained-workload activity and has
+  not been measured yet.
+
+The calibration band carries the densest load, so the macro straps there
+are the ones to size first. The total drop is found by the power-grid
+analysis of the first full layout pass, which has not been run yet.
+
+Size
+----
+
+The cell estimate is about 14,500 per lane (CORDIC 8,000, interpolation
+2,500, scaling 1,500, look-ahead and table interface 2,000, output 500),
+6,000 for the scheduler and 6,500 for control, bus and registers. That
+gives about 71,000 cells at four lanes before repair and clock buffers,
+and about 7,000 hold buffers at the macro inputs come on top. The
+scheduler figure was made for one engine per lane and is now an upper
+bound. Trial synthesis counts the real figure, ``LANES`` is then set
+within 2 to 5 to come nearest to 80,000, and the outline follows from
+that count.
+
+Targets
+-------
+
+================================== ============================ =========================================
+Target                             Limit                        Checked by
+================================== ============================ =========================================
+Samples per lane per cycle         1.0                          testbench, ``test=workload``
+Latency                            at most 64 cycles, equal     testbench
+Rail code lead                     8 cycles                     testbench, ``test=rails``
+Setup, hold                        SS setup, SS and FF hold     sign-off, both modes
+``clk_core`` insertion, skew       380 ps, 60 ps                clock report
+``clk_sm`` insertion               450 ps                       clock report
+Gate arrival spread                25 ps                        clock report
+Gate-enable setup and hold         positive slack               clock report
+Idle power, all lanes gated        15% of full load             power script on workload activity
+SLVT share                         32% of cells                 project script on the netlist
+Starting utilization               62% at 1.3:1                 CI floorplan check
+Static IR drop                     2% per rail                  sign-off
+================================== ============================ =========================================
+
+None of the clock report, power or IR figures exist yet. They come from
+the first full layout pass and are recorded in ``runs/``.
