@@ -5,6 +5,7 @@
     "rtl/clock_mux.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_pipe.sv",
     "rtl/lane_input.sv",
     "rtl/cordic_vec.sv",
     "rtl/lookahead_ram.sv",
