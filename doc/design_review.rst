@@ -45,12 +45,12 @@ stay open until the first full layout pass, which has not been run yet.
        reset on a ``clk_sm`` edge. The minimum reset length covers the
        synchronizer, the pipelines, two ``clk_sm`` edges and the
        handshakes.
-     - Four-state reset simulation from unknown with every lane off,
+     - Four-state reset simulation from unknown with all lanes off,
        ``test=reset_alone``
    * - 3
      - One reset alone. A synchronized ``hresetn`` release loses a write
        and answers OKAY. ``hresetn`` during a handshake clears the held
-       word, which is then written to every copy. Under ``rst_core_n``
+       word, which is then written to all copies. Under ``rst_core_n``
        alone a commit waits for the whole core reset and gets OKAY.
      - critical
      - ``hresetn`` is used directly as the synchronous reset of the bus
@@ -90,7 +90,7 @@ stay open until the first full layout pass, which has not been run yet.
        commit.
      - ``test=saturation``, and ``test=rails`` for a commit in traffic
    * - 7
-     - After reset every gate is idle. The first bus write needs the
+     - After reset all gates are idle. The first bus write needs the
        core side of the handshake behind the closed control gate and
        never ends.
      - major
@@ -143,7 +143,7 @@ stay open until the first full layout pass, which has not been run yet.
      - ``test=rails``, ``test=workload``
    * - 14
      - The look-ahead macro was read at W+32 with four wait registers,
-       which reads and writes one address on every edge.
+       which reads and writes one address on the same edge.
      - major
      - The read moves to W+31 with a fifth decision-wait register. The
        36-cycle delay and the 62-cycle latency are unchanged.
@@ -161,7 +161,7 @@ stay open until the first full layout pass, which has not been run yet.
      - major
      - The core engine copies the word when it engages and finishes it
        through ``hresetn``. Over ``rst_core_n`` alone the bus keeps the
-       word and request, and the engine rewrites every lane after the
+       word and request, and the engine rewrites all lanes after the
        release.
      - ``test=reset_sweep``
    * - 17

@@ -24,7 +24,7 @@ Lane datapath
 
 A lane takes one sample per ``clk_core`` cycle and has no back-pressure.
 An invalid sample travels as a bubble with its valid bit low, so the
-latency is fixed by the RTL and is the same in every lane. The stages
+latency is fixed by the RTL and is the same in all lanes. The stages
 below count from the edge C that captures a sample.
 
 ============== ============== ===================================================
@@ -80,7 +80,7 @@ All lanes feed one pair of amplifiers, so ``rail_sched`` runs a single
 decision engine on ``clk_sm`` and drives one 3-bit ``rail_code``. A group
 is the four samples of a lane written to the look-ahead in one ``clk_sm``
 period, and each lane keeps the largest magnitude of its current group.
-At ``clk_sm`` edge E the scheduler takes the group maxima of every lane,
+At ``clk_sm`` edge E the scheduler takes the group maxima of all lanes,
 forms the window maximum over the last eight groups of all lanes (writes
 E-32 to E-1) and compares it with the eight thresholds under hysteresis.
 
@@ -113,7 +113,7 @@ normally. After a commit that enables a lane at edge E, the lane takes
 samples from capture edge E+4.
 
 The table-update engine (``table_update``) writes a posted 64-bit word
-into every lane's copy, each lane in its own transmit-off slot. A slot is
+into each lane's copy, in a transmit-off slot of that lane. A slot is
 a cycle in which no valid sample is in the lane at or ahead of its table
 address register. Under continuous traffic the word simply stays pending,
 and no bus transfer waits on the lanes. A table read names one lane and
@@ -133,11 +133,11 @@ Memories
 Use                          Macro                  Per lane Total Size (um)       Notes
 ============================ ====================== ======== ===== =============== =====================================
 Calibration copy             ``fakeram_256x64``     4        16    16.72 x 42.00   single port, pins on the west edge
-Look-ahead                   ``fakeregfile_32x46``  1        4     6.08 x 16.80    two ports, own behavioural model
+Look-ahead                   ``fakeregfile_32x46``  1        4     6.08 x 16.80    two ports, project behavioural model
 ============================ ====================== ======== ===== =============== =====================================
 
 Each macro sits behind a wrapper (``cal_ram``, ``lookahead_ram``). Both
-have typical views only, so the constraints derate them by 10% and every
+have typical views only, so the constraints derate them by 10% and any
 figure that rests on them is an estimate. For IR drop a 256x64 macro
 counts 3.0 mW and a 32x46 macro 1.5 mW.
 
@@ -151,19 +151,19 @@ Clock         Source                                                 Period  Dom
 ``clk_sm``    ``clk_core`` through the control gate and a divide ICG 2856 ps rail scheduler, rail code flops
 ``rail_clk``  ``clk_sm`` forwarded to its port                       2856 ps reference of ``rail_code``
 ``hclk``      port, fabric clock, asynchronous                       2500 ps bus slave, register file
-``clk_scan``  port                                                   5000 ps every flop in scan shift
+``clk_scan``  port                                                   5000 ps all flops in scan shift
 ============= ====================================================== ======= ===================================
 
 * There are ``LANES`` + 1 regional gates (``clock_gate``), one per lane
   and one for the control region. A gate is open while its region is
   active, while a write is pending for it and while its region is in
-  reset, so every synchronous reset sees clock edges.
+  reset, so a synchronous reset always sees clock edges.
 * The divide by 4 is an ICG after the control gate, enabled one cycle in
   four by a two-bit counter. No flop or mux sits in the ``clk_sm`` path,
   and ``rail_clk`` is high for half a ``clk_core`` period.
 * In scan mode a ``clock_mux`` at the ``clk_core`` root and one at the
   ``hclk`` root select ``clk_scan``. ``scan_en`` is the test enable of
-  every gate, including the divide ICG.
+  all gates, including the divide ICG.
 
 ``rst_core_n`` is asserted asynchronously and released through a
 synchronizer on ungated ``clk_core``. It reaches the flops as a
@@ -183,8 +183,8 @@ the RTL.
   engine and finished through ``hresetn``, and ``table_busy`` afterwards
   shows the engine's state.
 * Over ``rst_core_n`` alone the bus side keeps the word and the request,
-  and the engine rewrites every lane after the release, so the lane
-  copies never differ.
+  and the engine rewrites all lanes after the release, so the lane
+  copies cannot differ.
 
 The modes are ``func`` (the main mode) and ``shift``.
 
@@ -207,7 +207,7 @@ North  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``           ``clk_sca
 
 Budgets count from the mean clock arrival at the port registers, and the
 ``rail_code`` budget from ``rail_clk`` at its pin. Inputs are driven by
-``BUFx2_ASAP7_75t_R``, clocks by ``BUFx4_ASAP7_75t_R``, and every output
+``BUFx2_ASAP7_75t_R``, clocks by ``BUFx4_ASAP7_75t_R``, and each output
 carries 5 fF. ``SCAN_CHAINS`` is 4 x ``LANES`` + 4 (four per lane, and
 one each for the control region on gated ``clk_core``, on ``clk_sm`` and
 on ungated ``clk_core``, and one for the bus region). No chain crosses a
@@ -258,7 +258,7 @@ Data flows west to east inside a stripe.
   the ``rail_clk`` driver sit at its south end near their pins, and the
   bus region sits at its north end under the bus pins.
 * East of the spine, the calibration band holds each lane's macros as two
-  facing pairs (MY, channel, R0), so every macro's pins face a channel
+  facing pairs (MY, channel, R0), so the pins of each macro face a channel
   with the address, write-data and bank-mux flops of that pair.
 * Interpolation, branch phases and the output flops are placed east of
   the band, with the output flops at the east edge.
@@ -299,7 +299,7 @@ to check in the clock report. At five lanes W + H is 411 um and the trunk
 grows with it. Gate arrivals must stay within 25 ps of each other and
 each clock's skew within 60 ps. The port registers of each clock stay
 within 25 ps of their mean at SS and FF, on leaves of equal depth in
-every lane.
+all lanes.
 
 The gate-enable flops, the request synchronizer and the wake term of the
 control gate must run while the gates are closed. Placed on a bare trunk

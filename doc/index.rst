@@ -1,0 +1,14 @@
+Kettledrum documents
+====================
+
+Kettledrum is the asymmetric multilevel outphasing controller of one
+transmit chain, a flat ASAP7 block at 1.40 GHz. Its documents are:
+
+* `Kettledrum specification <specification.html>`_, the structure,
+  floorplan and clocking with the derived sizes and margins
+* `Kettledrum interface <interface.html>`_, the ports, registers, stage
+  edges and resets, to the bit and the cycle
+* `Kettledrum design review <design_review.html>`_, the faults found in
+  the plan with their fixes and covering runs
+* `Kettledrum integration notes <integration.html>`_, clocks, resets,
+  port budgets, bus expectations and hand-off views

@@ -1,0 +1,121 @@
+Kettledrum integration notes
+============================
+
+Kettledrum is a flat hard block, ``kettledrum``, one per transmit chain.
+It takes baseband samples on its west edge, delivers branch phases on its
+east edge, drives the rail code of the chain's two amplifiers on its
+south edge and is programmed over AHB-Lite on its north edge. It is built
+with ``LANES`` = 4. Port and register details are in *Kettledrum
+interface*, and the structure is in *Kettledrum specification*.
+
+Clocks
+------
+
+============ ========= ======================================== ==========================================
+Port         Frequency Source                                   Notes
+============ ========= ======================================== ==========================================
+``clk_core`` 1.40 GHz  chip PLL                                 enters at the southwest corner, beside the PLL
+``hclk``     400 MHz   bus fabric                               asynchronous to ``clk_core``
+``clk_scan`` 200 MHz   tester                                   scan shift only
+``rail_clk`` 350 MHz   output, ``clk_core`` divided by 4        high for half a ``clk_core`` period
+============ ========= ======================================== ==========================================
+
+The block crosses between ``hclk`` and ``clk_core`` itself, so the chip
+needs no phase relation between them. The ``clk_core`` insertion inside
+the block is up to 380 ps. The ``bb_*`` and ``ph_*`` budgets count from
+the mean clock arrival at the block's port registers, so the chip's
+clock tree must balance the registers that drive ``bb_*`` and capture
+``ph_*`` against that insertion. The measured figure will come from the
+clock report of the first full layout pass, which has not been run yet.
+
+Resets
+------
+
+============== ============================== ================== =========================================
+Reset          Assertion and release          Minimum length     Clears
+============== ============================== ================== =========================================
+``rst_core_n`` asynchronous, released inside  32 ``clk_core``    lanes, scheduler, active set, valid bits
+``hresetn``    synchronous to ``hclk``        16 ``hclk``        bus slave and register file
+============== ============================== ================== =========================================
+
+Either reset can be asserted alone or with the other. ``rst_core_n`` keeps
+the table contents, and a posted table write is applied after its
+release. ``hresetn`` keeps the shadow set, the staging registers and
+everything in the core. The minimum lengths count clock cycles, and ``clk_core`` must run for the
+whole of ``rst_core_n`` because the logic behind it is reset
+synchronously.
+While ``rst_core_n`` is asserted ``ph_valid`` is low, ``rail_code`` is 7
+and ``rail_clk`` keeps running.
+
+Modes
+-----
+
+* ``func``, with ``scan_mode`` and ``scan_en`` held low.
+* ``shift``, with ``scan_mode`` high. ``clk_scan`` then clocks all flops
+  and ``scan_en`` opens all clock gates. There are 20 chains at four
+  lanes. ``scan_out`` stays low until the chains are stitched.
+
+Port budgets
+------------
+
+================================ ============ ================ ============================
+Ports                            Clock        External delay   Left inside the block
+================================ ============ ================ ============================
+``bb_i``, ``bb_q``, ``bb_valid`` ``clk_core`` 290 ps input     about 400 ps
+``ph_a``, ``ph_b``, ``ph_valid`` ``clk_core`` 360 ps output    about 330 ps
+``rail_code``                    ``rail_clk`` 1.3 ns output    about 1.47 ns
+AHB-Lite inputs and outputs      ``hclk``     1.1 ns each way  about 1.3 ns
+scan ports in ``shift``          ``clk_scan`` 2.0 ns each way  about 2.85 ns
+================================ ============ ================ ============================
+
+The block assumes ``BUFx2_ASAP7_75t_R`` on its inputs,
+``BUFx4_ASAP7_75t_R`` on its clock inputs and 5 fF on each output. The
+``rail_code`` budget is taken against ``rail_clk`` at the pin, so the
+receiver captures ``rail_code`` on the next rising edge of ``rail_clk``.
+A rail code change leads the phases of the samples it serves by 8
+``clk_core`` cycles, the settling time of the supply switches.
+
+Bus fabric
+----------
+
+* Only 32-bit transfers to word-aligned addresses are accepted. Other
+  transfers get a two-cycle ERROR response and change nothing.
+* ``hrdata``, ``hreadyout`` and ``hresp`` come from flops.
+* Register writes, commits and table writes complete without wait
+  states. A table read holds ``hreadyout`` low until the word arrives,
+  and no transfer holds it low for more than 12 ``hclk`` cycles.
+* The shadow set and the table staging registers have no reset.
+  Software writes all fields before a commit or a table write.
+* Software polls ``commit_busy`` before a shadow write and ``table_busy``
+  before the next table write. A table write completes only when every
+  lane has had a transmit-off slot, so under continuous traffic
+  ``table_busy`` can stay set. A table read needs its lane idle.
+* While ``core_reset`` is set, a commit, a table write or a table read
+  ends with ERROR.
+
+Power
+-----
+
+The supply pins are the M8 and M9 top straps. Static drop inside the
+block is limited to 2% per rail (14 mV at 0.70 V), counted from those
+pins. The drop of the chip grid up to these pins adds to it and must come out
+of the chip's share. The macros draw about 54 mW at TT. Standard-cell
+power has not been measured yet.
+
+Hand-off views
+--------------
+
+===================== ============================================== ==============
+View                  Content                                        State
+===================== ============================================== ==============
+GDS                   merged layout of the block                     not built yet
+LEF                   abstract with pins, blockages and supply pins  not built yet
+Liberty               timing views at SS, FF and TT                  not built yet
+Netlist               routed gate-level Verilog                      not built yet
+SPEF                  parasitics of the routed block                 not built yet
+SDC                   constraints for ``func`` and ``shift``         not built yet
+Clock report          trunk, gate arrivals, insertion, skew, enables not run yet
+===================== ============================================== ==============
+
+The Makefile that builds these views is not in the repository yet, and
+no layout pass has reached routing. The block is not signed off.
