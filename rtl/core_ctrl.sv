@@ -35,7 +35,6 @@ module core_ctrl #(
   logic             commit_req_sync;
   logic [LANES-1:0] lane_gate_next;
   logic             ctrl_gate_next;
-  logic             rail_clock_hold;
   logic [1:0]       sm_phase;
   logic             realign;
   logic             clear_pending;
@@ -78,22 +77,12 @@ module core_ctrl #(
   // GATE ENABLES
   assign lane_gate_next = {LANES{core_reset | commit_engaged}} | lane_reset_active | lane_enable | take | lane_busy | access_pending;
 
-  assign ctrl_gate_next = core_reset | ctrl_reset_active | rail_clock_hold | (|lane_gate_enable) | (|lane_enable) | (|take)
+  assign ctrl_gate_next = core_reset | ctrl_reset_active | (|lane_gate_enable) | (|lane_enable) | (|take)
                         | commit_req_sync | write_req_sync | read_req_sync | commit_engaged | table_engaged;
 
   always_ff @(posedge core_clk) begin
     lane_gate_enable <= lane_gate_next;
     ctrl_gate_enable <= ctrl_gate_next;
-  end
-
-  // rail_clk keeps running from a core reset until a lane takes samples again,
-  // so the control gate stays open over that time even with every lane idle.
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      rail_clock_hold <= 1'b1;
-    end else if (|take) begin
-      rail_clock_hold <= 1'b0;
-    end
   end
 
   // STATUS FOR THE BUS
