@@ -98,9 +98,9 @@ Power
 
 The supply pins are the M8 and M9 top straps. Static drop inside the
 block is limited to 2% per rail (14 mV at 0.70 V), counted from those
-pins. The drop of the chip grid up to these pins adds to it and must come out
-of the chip's share. The macros draw about 54 mW at TT. Standard-cell
-power has not been measured yet.
+pins. The drop of the chip grid up to these pins adds to it and must
+come out of the chip's share. The macros draw about 54 mW at TT.
+Standard-cell power has not been measured yet.
 
 Hand-off views
 --------------
