@@ -11,47 +11,47 @@ reference for the testbench and the reference model. Cycle numbers count
 Parameters
 ----------
 
-============== ======= ===============================================
-Parameter      Value   Meaning
-============== ======= ===============================================
-``LANES``      4       lanes, 2 to 5
-``SCAN_CHAINS`` 4*LANES+4 scan chains
-============== ======= ===============================================
+================= =========== ===============================================
+Parameter         Value       Meaning
+================= =========== ===============================================
+``LANES``         4           lanes, 2 to 5
+``SCAN_CHAINS``   4*LANES+4   scan chains
+================= =========== ===============================================
 
 Ports
 -----
 
-======================== ===== ======== =========== ===========================================
-Port                     Dir   Width    Clock       Function
-======================== ===== ======== =========== ===========================================
-``clk_core``             in    1                    core clock, 714 ps
-``rst_core_n``           in    1                    core reset, asserted low, asynchronous assertion
-``bb_i``                 in    16*LANES ``clk_core`` in-phase sample of lane l in bits [16l+15:16l], two's complement
-``bb_q``                 in    16*LANES ``clk_core`` quadrature sample, same layout
-``bb_valid``             in    LANES    ``clk_core`` sample valid, one bit per lane
-``ph_a``                 out   16*LANES ``clk_core`` branch phase A of lane l, binary angle
-``ph_b``                 out   16*LANES ``clk_core`` branch phase B of lane l, binary angle
-``ph_valid``             out   LANES    ``clk_core`` phase valid, one bit per lane
-``rail_code``            out   3        ``rail_clk`` rail pair of the two amplifiers
-``rail_clk``             out   1                    forwarded ``clk_sm``
-``hclk``                 in    1                    bus clock, 2.5 ns, asynchronous to ``clk_core``
-``hresetn``              in    1        ``hclk``    bus reset, asserted low, synchronous
-``hsel``                 in    1        ``hclk``    AHB-Lite select
-``haddr``                in    16       ``hclk``    byte address
-``htrans``               in    2        ``hclk``    transfer type
-``hwrite``               in    1        ``hclk``    write
-``hsize``                in    3        ``hclk``    transfer size
-``hwdata``               in    32       ``hclk``    write data
-``hready``               in    1        ``hclk``    previous transfer done
-``hrdata``               out   32       ``hclk``    read data
-``hreadyout``            out   1        ``hclk``    transfer done
-``hresp``                out   1        ``hclk``    error response
-``clk_scan``             in    1                    scan clock, 5 ns
-``scan_mode``            in    1                    selects ``clk_scan`` at both clock roots
-``scan_en``              in    1        ``clk_scan`` shift enable, also the test enable of every clock gate
-``scan_in``              in    SCAN_CHAINS ``clk_scan`` chain inputs
-``scan_out``             out   SCAN_CHAINS ``clk_scan`` chain outputs, low until the chains are stitched
-======================== ===== ======== =========== ===========================================
+============== === =========== ============ ================================================================
+Port           Dir Width       Clock        Function
+============== === =========== ============ ================================================================
+``clk_core``   in  1                        core clock, 714 ps
+``rst_core_n`` in  1                        core reset, asserted low, asynchronous assertion
+``bb_i``       in  16*LANES    ``clk_core`` in-phase sample of lane l in bits [16l+15:16l], two's complement
+``bb_q``       in  16*LANES    ``clk_core`` quadrature sample, same layout
+``bb_valid``   in  LANES       ``clk_core`` sample valid, one bit per lane
+``ph_a``       out 16*LANES    ``clk_core`` branch phase A of lane l, binary angle
+``ph_b``       out 16*LANES    ``clk_core`` branch phase B of lane l, binary angle
+``ph_valid``   out LANES       ``clk_core`` phase valid, one bit per lane
+``rail_code``  out 3           ``rail_clk`` rail pair of the two amplifiers
+``rail_clk``   out 1                        forwarded ``clk_sm``
+``hclk``       in  1                        bus clock, 2.5 ns, asynchronous to ``clk_core``
+``hresetn``    in  1           ``hclk``     bus reset, asserted low, synchronous
+``hsel``       in  1           ``hclk``     AHB-Lite select
+``haddr``      in  16          ``hclk``     byte address
+``htrans``     in  2           ``hclk``     transfer type
+``hwrite``     in  1           ``hclk``     write
+``hsize``      in  3           ``hclk``     transfer size
+``hwdata``     in  32          ``hclk``     write data
+``hready``     in  1           ``hclk``     previous transfer done
+``hrdata``     out 32          ``hclk``     read data
+``hreadyout``  out 1           ``hclk``     transfer done
+``hresp``      out 1           ``hclk``     error response
+``clk_scan``   in  1                        scan clock, 5 ns
+``scan_mode``  in  1                        selects ``clk_scan`` at both clock roots
+``scan_en``    in  1           ``clk_scan`` shift enable, also the test enable of every clock gate
+``scan_in``    in  SCAN_CHAINS ``clk_scan`` chain inputs
+``scan_out``   out SCAN_CHAINS ``clk_scan`` chain outputs, low until the chains are stitched
+============== === =========== ============ ================================================================
 
 ``scan_mode`` and ``scan_en`` are low in functional operation. Every lane
 of the chain is one polyphase branch of the transmit signal, so lane l
@@ -140,7 +140,9 @@ Groups and the rail scheduler
 ``clk_sm`` is ``clk_core`` divided by 4. A ``clk_sm`` rising edge
 coincides with every fourth ``clk_core`` rising edge, and ``rail_clk`` is
 high for half a ``clk_core`` period after each of them (a duty cycle of
-12.5%).
+12.5%). While every lane is idle and no commit or table access is
+pending, the control clock gate closes, so ``rail_clk`` stops low and
+``rail_code`` holds its value.
 
 A group is the four samples of a lane whose write edges lie in one
 ``clk_sm`` period: written at W, W+1, W+2 and W+3, where W is a ``clk_sm``
