@@ -4,7 +4,7 @@ set_clock_uncertainty -setup 21.5 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # DIVIDED CLOCK
-set divider_gate [get_cells -hierarchical -filter "ref_name =~ ICGx*" *div*]
+set divider_gate [get_cells -hierarchical -filter "ref_name =~ ICGx*" u_sm_gate*]
 if {[llength $divider_gate] != 1} {
     error "expected one divide clock gate, found [llength $divider_gate]"
 }
