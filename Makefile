@@ -1,0 +1,110 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+
+export BUILD_DIR := build/$(DESIGN)
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SYNTH_DIR := $(BUILD_DIR)/synth
+export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+export SDC_DIR := /opt/signoff
+
+# The functional constraints are used once they exist; until then a scratch file holds the clocks and derates.
+SCRATCH_SDC := build/flow/scratch.sdc
+export SDC_FILE := $(if $(wildcard constraints/func.sdc),constraints/func.sdc,$(SCRATCH_SDC))
+
+STAGES := floorplan pdn scan_swap global_place scan_stitch place
+LAYOUT_DB = $(BUILD_DIR)/$(1)/$(DESIGN).odb
+
+# STAGE INPUTS
+# Each stage hashes its scripts, its settings and the key of the stage before it. The key file is
+# rewritten only when that hash changes, so a stage reruns on a change of content, never of date.
+COMMON_VARS := DESIGN LANES PLATFORM_DIR THREADS LIB_FILES TECH_LEF SC_LEFS MACRO_LEFS
+synth_INPUTS := $(RTL_FILES) tools/synth.tcl $(SDC_FILE)
+synth_VARS := DONT_USE_CELLS
+floorplan_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(SDC_FILE)
+floorplan_VARS := CORE_UTILIZATION CORE_ASPECT DIE_MARGIN PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MACRO_HALO LANE_NAME_PATTERN CAL_MACRO LOOKAHEAD_MACRO \
+    CAL_CHANNEL CAL_EAST_SHARE LOOKAHEAD_X_SHARE SCAN_FLOP_PATTERN
+pdn_INPUTS := flow/setup.tcl flow/pdn.tcl $(SDC_FILE)
+pdn_VARS := TAPCELL TAP_DISTANCE STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH MACRO_HALO CAL_MACRO LOOKAHEAD_MACRO
+scan_swap_INPUTS := flow/setup.tcl flow/scan_swap.tcl $(SDC_FILE)
+scan_swap_VARS := SCAN_FLOP_PATTERN SCAN_EXCLUDE
+global_place_INPUTS := flow/setup.tcl flow/global_place.tcl flow/report.tcl $(SDC_FILE)
+global_place_VARS := LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED
+scan_stitch_INPUTS := flow/setup.tcl flow/scan_stitch.tcl $(SDC_FILE)
+scan_stitch_VARS := LANE_NAME_PATTERN BUS_REGION_PATTERN SCAN_CHAINS_PER_LANE
+place_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl $(SDC_FILE)
+place_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT
+
+$(BUILD_DIR)/%/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@{ $(foreach v,$(COMMON_VARS) $($*_VARS),printf '%s=%s\n' '$(v)' '$(strip $($(v)))';) \
+	   sha256sum $(filter-out FORCE,$^) $($*_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(BUILD_DIR)/synth/inputs.sha: $(if $(filter $(SCRATCH_SDC),$(SDC_FILE)),$(SCRATCH_SDC))
+$(BUILD_DIR)/floorplan/inputs.sha: $(BUILD_DIR)/synth/inputs.sha
+$(BUILD_DIR)/pdn/inputs.sha: $(BUILD_DIR)/floorplan/inputs.sha
+$(BUILD_DIR)/scan_swap/inputs.sha: $(BUILD_DIR)/pdn/inputs.sha
+$(BUILD_DIR)/global_place/inputs.sha: $(BUILD_DIR)/scan_swap/inputs.sha
+$(BUILD_DIR)/scan_stitch/inputs.sha: $(BUILD_DIR)/global_place/inputs.sha
+$(BUILD_DIR)/place/inputs.sha: $(BUILD_DIR)/scan_stitch/inputs.sha
+
+$(call LAYOUT_DB,floorplan): | $(NETLIST)
+$(call LAYOUT_DB,pdn): | $(call LAYOUT_DB,floorplan)
+$(call LAYOUT_DB,scan_swap): | $(call LAYOUT_DB,pdn)
+$(call LAYOUT_DB,global_place): | $(call LAYOUT_DB,scan_swap)
+$(call LAYOUT_DB,scan_stitch): | $(call LAYOUT_DB,global_place)
+$(call LAYOUT_DB,place): | $(call LAYOUT_DB,scan_stitch)
+
+$(SCRATCH_SDC):
+	@mkdir -p $(@D)
+	printf '%s\n' \
+	    'create_clock -name clk_core -period 714 [get_ports clk_core]' \
+	    'create_clock -name hclk -period 2500 [get_ports hclk]' \
+	    'set_clock_groups -asynchronous -group clk_core -group hclk' \
+	    'set_timing_derate -early 0.95' \
+	    'set_timing_derate -late 1.05' > $@
+
+include tools/tools.mk
+-include tb/bench.mk
+
+# TARGETS
+.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place check check-bad image clean FORCE
+synth: $(NETLIST)
+$(STAGES): %: $(BUILD_DIR)/%/$(DESIGN).odb
+
+CHECK_DIR := $(BUILD_DIR)/check
+PLACED_DEF := $(BUILD_DIR)/place/$(DESIGN).def
+
+check: place
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/utilization.py --lanes $(LANES) --config flow/config.mk --def $(BUILD_DIR)/scan_swap/$(DESIGN).def \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) | tee $(CHECK_DIR)/utilization.txt
+	python3 scripts/slvt_share.py --config flow/config.mk --netlist $(NETLIST) | tee $(CHECK_DIR)/slvt_share_synth.txt
+	python3 scripts/slvt_share.py --config flow/config.mk --def $(PLACED_DEF) | tee $(CHECK_DIR)/slvt_share.txt
+	python3 scripts/check_floorplan.py --lanes $(LANES) --config flow/config.mk --def $(PLACED_DEF) \
+	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) | tee $(CHECK_DIR)/floorplan.txt
+
+# Each check must refuse a bad input: these runs pass only if every check fails on its case.
+check-bad: place
+	@mkdir -p $(CHECK_DIR)
+	! python3 scripts/utilization.py --lanes $(LANES) --config tests/cases/flow_bad_config.mk --def $(BUILD_DIR)/scan_swap/$(DESIGN).def \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+	! python3 scripts/slvt_share.py --config flow/config.mk --netlist tests/cases/slvt_heavy.v
+	! python3 scripts/check_floorplan.py --lanes $(LANES) --config tests/cases/flow_bad_config.mk --def $(PLACED_DEF) \
+	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
+	@echo "every check refused its bad input"
+
+image: place
+	mkdir -p doc/images
+	IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=doc/images/placed.png IMAGE_RESOLUTION=0.3 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl
+
+clean:
+	rm -rf $(BUILD_DIR) build/flow

@@ -1,0 +1,69 @@
+# DESIGN
+export DESIGN ?= kettledrum
+export LANES ?= 5
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS ?= 8
+
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+MACROS = fakeram_256x64 fakeregfile_32x46
+
+# LIBRARIES
+# Every standard-cell view is the SS corner. The macros come last because the first file sets the units.
+export VT_FLAVOURS ?= LVT RVT SLVT
+export LIB_FILES = $(foreach vt,$(VT_FLAVOURS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEFS = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS = $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+
+# SYNTHESIS
+# DFFHQx4 has no scan twin, and SDF cells are swapped in after the floorplan.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHLx* DLLx*
+export SLVT_MAX_SHARE = 0.32
+
+# FLOORPLAN
+export CORE_UTILIZATION = 0.62
+export CORE_ASPECT = 1.3
+export DIE_MARGIN = 1.0
+export PLACE_SITE = asap7sc7p5t
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M7
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# MACROS
+export MACRO_HALO = 2.0
+export LANE_NAME_PATTERN = gen_lane\[([0-9]+)\]
+export CAL_MACRO = fakeram_256x64
+export LOOKAHEAD_MACRO = fakeregfile_32x46
+export CAL_CHANNEL = 12.0          # pin edge to pin edge of a facing pair
+export CAL_EAST_SHARE = 0.2        # of the width outside the band
+export LOOKAHEAD_X_SHARE = 0.55    # of the width west of the band
+
+# POWER GRID
+export TAPCELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export STRAP_PITCH = 5.4
+export TOP_STRAP_WIDTH = 1.6
+export TOP_STRAP_PITCH = 20.0
+
+# SCAN
+export SCAN_FLOP_PATTERN = DFFHQNx*
+export SCAN_CHAINS_PER_LANE = 4
+export SCAN_ENABLE_MAX_FANOUT = 64
+export SCAN_EXCLUDE = *_sync.meta*
+export BUS_REGION_PATTERN = u_ahb_slave.* u_regfile.*
+
+# PLACEMENT
+# Repairs may size scan flops and clock gates, so only the cells barred for congestion or scan stay out.
+export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHLx* DLLx*
+export PLACE_DENSITY = 0.70
+export PLACE_SEED = 1

@@ -1,0 +1,58 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_y [um [$core yMin]]
+set stripe [expr {[um [$core dy]] / $lanes}]
+set die_width [um [$die dx]]
+
+# PORTS BY EDGE
+set north_ports {hclk hresetn hsel haddr htrans hwrite hsize hwdata hready hrdata hreadyout hresp
+                 scan_en scan_mode scan_in scan_out}
+set south_west_ports {clk_core rst_core_n clk_scan}
+set south_centre_ports {rail_code rail_clk}
+array unset edge_group
+foreach bterm [$block getBTerms] {
+    set name [plain_name $bterm]
+    if {![regexp {^([a-z_]+)(?:\[([0-9]+)\])?$} $name -> base index]} {
+        error "port $name has an unexpected name"
+    }
+    switch -- $base {
+        bb_i - bb_q { set group west,[expr {$index / 16}] }
+        bb_valid { set group west,$index }
+        ph_a - ph_b { set group east,[expr {$index / 16}] }
+        ph_valid { set group east,$index }
+        default {
+            if {$base in $north_ports} {
+                set group north
+            } elseif {$base in $south_west_ports} {
+                set group south_west
+            } elseif {$base in $south_centre_ports} {
+                set group south_centre
+            } else {
+                error "port $name has no edge"
+            }
+        }
+    }
+    lappend edge_group($group) $name
+}
+
+# LANE PORTS
+# Keep a pin pitch clear of each stripe boundary so neighbouring lanes never share a slot.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set low [expr {$core_y + $lane * $stripe + 1.0}]
+    set high [expr {$core_y + ($lane + 1) * $stripe - 1.0}]
+    set_io_pin_constraint -pin_names $edge_group(west,$lane) -region left:$low-$high
+    set_io_pin_constraint -pin_names $edge_group(east,$lane) -region right:$low-$high
+}
+
+# SOUTH AND NORTH
+# clk_core enters at the southwest corner, where the chip clock arrives.
+set corner_x [expr {[um [$core xMin]] + 0.5}]
+place_pin -pin_name clk_core -layer $::env(PIN_LAYER_VERTICAL) -location [list $corner_x 0] -force_to_die_boundary
+set others [lsearch -all -inline -not -exact $edge_group(south_west) clk_core]
+set_io_pin_constraint -pin_names $others -region bottom:[expr {$corner_x + 1.0}]-[expr {$corner_x + 12.0}]
+set centre [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names $edge_group(south_centre) -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
+set_io_pin_constraint -pin_names $edge_group(north) -region top:*
+
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)

@@ -1,0 +1,12 @@
+export LANES ?= 4
+export SLVT_MAX_SHARE = 0.32
+export CORE_UTILIZATION = 0.70
+export CORE_ASPECT = 1.0
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M9
+export MACRO_HALO = 30.0
+export LANE_NAME_PATTERN = gen_lane\[([0-9]+)\]
+export CAL_MACRO = fakeram_256x64
+export LOOKAHEAD_MACRO = fakeregfile_32x46
+export SCAN_CHAINS_PER_LANE = 2
+export BUS_REGION_PATTERN = u_ahb_slave.* u_regfile.*
