@@ -18,19 +18,20 @@ module rail_sched #(
 
   logic [7:0][19:0]       thresh;
   logic [7:0][17:0]       recip;
-  logic [19:0]            hyst;
   logic [LANES-1:0][19:0] group_held;
   logic [6:0][19:0]       history;
   logic [7:0][19:0]       lane_values;
   logic [3:0][19:0]       lane_level1;
   logic [1:0][19:0]       lane_level2;
   logic [19:0]            newest;
-  logic [3:0][19:0]       history_level1;
-  logic [1:0][19:0]       history_level2;
+  logic [2:0][19:0]       history_level1;
+  logic [19:0]            history_older;
   logic [19:0]            history_max;
   logic [19:0]            window;
-  logic [20:0]            window_hyst;
-  logic [19:0]            current_thresh;
+  logic [7:0][19:0]       down_limit;
+  logic [7:0]             down_possible;
+  logic [7:0]             fits;
+  logic [7:0]             fits_down;
   logic [2:0]             up_pair;
   logic [2:0]             down_pair;
   logic [2:0]             next_pair;
@@ -40,19 +41,25 @@ module rail_sched #(
   endfunction
 
   // ACTIVE SET
+  // The down limit T[p] - H is loaded with the set, so the decision compares
+  // the window once per pair instead of adding H in the clk_sm cycle.
   always_ff @(posedge clk_sm) begin
     if (rst) begin
       for (int p = 0; p < 8; p++) begin
         thresh[p] <= 20'((p + 1) * 131072 - 1);
         recip[p] <= 18'(16384 / (p + 1));
+        down_limit[p] <= 20'((p + 1) * 131072 - 1 - 2048);
+        down_possible[p] <= 1'b1;
       end
-      hyst <= 20'd2048;
       lane_enable <= '0;
     end else if (apply_set) begin
       thresh <= shadow_thresh;
       recip <= shadow_recip;
-      hyst <= shadow_hyst;
       lane_enable <= shadow_lane_enable;
+      for (int p = 0; p < 8; p++) begin
+        down_limit[p] <= shadow_thresh[p] - shadow_hyst;
+        down_possible[p] <= (shadow_thresh[p] >= shadow_hyst);
+      end
     end
   end
 
@@ -83,38 +90,40 @@ module rail_sched #(
     newest = larger(lane_level2[0], lane_level2[1]);
   end
 
+  // history_max is the largest of the seven previous group maxima, kept in a
+  // register of its own to take the history tree out of the decision path.
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       history_level1[i] = larger(history[2*i], history[2*i+1]);
     end
-    history_level1[3] = history[6];
-    for (int i = 0; i < 2; i++) begin
-      history_level2[i] = larger(history_level1[2*i], history_level1[2*i+1]);
-    end
-    history_max = larger(history_level2[0], history_level2[1]);
+    history_older = larger(larger(history_level1[0], history_level1[1]), history_level1[2]);
   end
 
   assign window = larger(newest, history_max);
 
   // DECISION
-  assign window_hyst = {1'b0, window} + {1'b0, hyst};
-  assign current_thresh = thresh[rail_code];
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      fits[p] = (window <= thresh[p]);
+      fits_down[p] = down_possible[p] & (window <= down_limit[p]);
+    end
+  end
 
   always_comb begin
     up_pair = 3'd7;
     down_pair = 3'd7;
     for (int p = 7; p >= 0; p--) begin
-      if (window <= thresh[p]) begin
+      if (fits[p]) begin
         up_pair = 3'(p);
       end
-      if (window_hyst <= {1'b0, thresh[p]}) begin
+      if (fits_down[p]) begin
         down_pair = 3'(p);
       end
     end
   end
 
   always_comb begin
-    if (window > current_thresh) begin
+    if (!fits[rail_code]) begin
       next_pair = up_pair;
     end else if (down_pair < rail_code) begin
       next_pair = down_pair;
@@ -125,11 +134,12 @@ module rail_sched #(
 
   // PAIR AND RECIPROCAL
   // Each lane gets its own copy of the pair and reciprocal, placed near the
-  // lane, because the lanes sample them within one clk_core cycle of the edge.
+  // lane, because the lanes sample them fits one clk_core cycle of the edge.
   always_ff @(posedge clk_sm) begin
     if (rst) begin
       rail_code <= 3'd7;
       history <= '0;
+      history_max <= '0;
       for (int l = 0; l < LANES; l++) begin
         lane_pair[l] <= 3'd7;
         lane_recip[l] <= 18'd2048;
@@ -137,6 +147,7 @@ module rail_sched #(
     end else begin
       rail_code <= next_pair;
       history <= {history[5:0], newest};
+      history_max <= larger(newest, history_older);
       for (int l = 0; l < LANES; l++) begin
         lane_pair[l] <= next_pair;
         lane_recip[l] <= recip[next_pair];
