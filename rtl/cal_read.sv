@@ -64,13 +64,9 @@ module cal_read (
 
   always_ff @(posedge clk) begin
     address <= next_address;
+    write_data <= tbl_wdata;
     address_fraction <= in_fraction;
     address_theta <= in_theta;
-  end
-
-  always_ff @(posedge clk) begin
-    if (tbl_we)
-      write_data <= tbl_wdata;
   end
 
   // BANKS (C+58)
