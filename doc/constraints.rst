@@ -1,0 +1,201 @@
+Kettledrum timing constraints
+=============================
+
+Kettledrum is timed in two modes. In ``func`` the lanes and the control
+region run on ``clk_core``, the rail scheduler on the divided ``clk_sm``
+and the bus region on the asynchronous ``hclk``. In ``shift`` every
+register runs on ``clk_scan`` through the two root clock muxes.
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold the two
+modes, and both are written in ps and fF. The flow reads the functional
+file, and sign-off reads both at every corner.
+
+Clocks
+------
+
+============ ========================= ======= ================ ============ ========== ======
+Clock        Defined on                Period  Rising, falling  Setup unc.   Hold unc.  Mode
+============ ========================= ======= ================ ============ ========== ======
+``clk_core`` port ``clk_core``         714     0, 357           21.5         8          func
+``clk_sm``   output of ``u_sm_gate``   2856    0, 357           85.7         8          func
+``rail_clk`` port ``rail_clk``         2856    0, 357           85.7         8          func
+``hclk``     port ``hclk``             2500    0, 1250          75           8          func
+``clk_scan`` port ``clk_scan``         5000    0, 2500          150          8          shift
+============ ========================= ======= ================ ============ ========== ======
+
+Times are in ps. The setup uncertainty is 3% of each period, rounded up
+to the next 0.1 ps, and the hold uncertainty is 8 ps, as the specification
+asks.
+
+* ``clk_sm`` is a generated clock on the output pin of the divide ICG,
+  master ``clk_core``. The gate opens for one ``clk_core`` cycle in four,
+  so we describe it with ``-edges {1 2 9}`` and not with ``-divide_by 4``.
+  The high phase is then half a ``clk_core`` period, as on the silicon,
+  and pulse-width checks see the real waveform.
+* The gate is found by query (an ICG cell under ``u_sm_gate``). The SDC
+  stops with an error if the query finds no gate or more than one. It did
+  so once, on the first synthesized netlist, while the pattern still
+  named a different instance.
+* A divided clock behind an AND gate can pick up the enable register's
+  delay in its latency. The ICG's Liberty has timing arcs from ``CLK``
+  only, so the ``clk_sm`` latency runs through the two gates' clock pins
+  and needs no extra ``-combinational`` clock. A clock path report on a
+  scratch netlist showed exactly that.
+* ``rail_clk`` is a generated clock on its own output port with
+  ``clk_sm`` as master, so the rail codes are timed against the forwarded
+  clock at the pin.
+* All clocks are ideal until the tree is built. Once
+  ``::clock_tree_built`` is set to 1 they are propagated.
+
+Derates
+-------
+
+=============================================== ======= =======
+Objects                                         Early   Late
+=============================================== ======= =======
+every cell and net                              0.95    1.05
+``fakeram_256x64``, ``fakeregfile_32x46`` cells 0.90    1.10
+=============================================== ======= =======
+
+The macros have typical views only, so their cell delays get 10%. Every
+figure that rests on them is an estimate.
+
+Ports
+-----
+
+Budgets count from the mean clock arrival at the port registers. The SDC
+sources the sign-off helper and takes the clock and reference pin from
+``at_mean_arrival``, which gives the plain clock before the tree. The
+drivers and loads are set before the delays.
+
+=============================================== ========= ========== ========= =========================
+Ports                                           Mode      Clock      Max, min  Counted from
+=============================================== ========= ========== ========= =========================
+``bb_i``, ``bb_q``, ``bb_valid`` (input)        func      clk_core   290, 0    mean register arrival
+``ph_a``, ``ph_b``, ``ph_valid`` (output)       func      clk_core   360, 0    mean register arrival
+``rail_code`` (output)                          func      rail_clk   1300, 0   ``rail_clk`` at its pin
+AHB-Lite inputs, ``hresetn`` included           func      hclk       1100, 0   mean register arrival
+``hrdata``, ``hreadyout``, ``hresp``            func      hclk       1100, 0   mean register arrival
+``scan_in``, ``scan_out``                       func      clk_core   0, 0      mean register arrival
+every port but the clocks, ``scan_mode`` and    shift     clk_scan   2000, 0   mean register arrival
+``rst_core_n``
+=============================================== ========= ========== ========= =========================
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and the three clock inputs by
+``BUFx4_ASAP7_75t_R``. Every output carries 5 fF.
+
+``hresetn`` is released on an ``hclk`` edge by the fabric, so it is an
+ordinary bus input. In ``shift`` the port ``rail_clk`` carries the gated
+scan clock. No tester samples against it, so it gets a plain output delay
+there like the other ports.
+
+Exceptions
+----------
+
+Every exception has its reason in a comment right above it in the SDC.
+There are no clock groups, and no false path covers a whole clock.
+
+================================================== ====== ===============================================
+Exception                                          Mode   Reason
+================================================== ====== ===============================================
+``scan_mode`` case 0                               func   both root muxes pass ``clk_core`` and ``hclk``
+``scan_en`` case 0                                 func   scan muxes and gate test enables are idle
+``scan_mode`` case 1                               shift  both root muxes pass ``clk_scan``
+``clk_sm`` on the divide ICG output                func   divided clock on an inner pin
+max delay 714 ps, ``hclk`` to ``clk_core`` and     func   asynchronous crossings, bounded as derived below
+``clk_sm`` and back, without clock latency
+hold false path on the same clock pairs            func   hold has no meaning between unrelated clocks
+max delay 714 ps from ``rst_core_n``, hold false   both   asynchronous reset into the reset synchronizer
+false path from ``scan_in``, to ``scan_out``       func   chains carry nothing while ``scan_en`` is low
+================================================== ====== ===============================================
+
+``scan_en`` is left free in ``shift``, so shift and capture paths are
+both timed. Held at 1 it would also stop the ICG cells from passing a
+rising edge in the timer, and every gated register would drop out.
+
+The scan false paths are applied only when a register drives
+``scan_out``. The chains are stitched after the floorplan, and until then
+``scan_in`` is unread and ``scan_out`` is tied low, so the exceptions would
+match no path.
+
+Crossing bound
+~~~~~~~~~~~~~~
+
+Every path between ``hclk`` and the core clocks ends in a two-flop
+synchronizer or carries data held under a synchronized request. The
+commit bits, shadow set and table word are written on the same ``hclk``
+edge that raises the request, or earlier, and hold until the acknowledge
+returns. The core takes them one ``clk_core`` edge after the second
+synchronizer stage, so at least two ``clk_core`` periods after the first
+stage can see the request. The fetched table word in the other direction
+has two ``hclk`` periods in the same way.
+
+We bound every crossing path to one ``clk_core`` period, 714 ps, without
+clock latency.
+
+* Held data then settles at least one ``clk_core`` period before it is
+  used.
+* A synchronizer's first stage loses at most one period of its
+  resolution time to the wire.
+* The bus region at the north end and the control spine at mid height
+  are about half the core height apart (110 um), which needs well under
+  the bound in buffered wire.
+
+On the synthesized netlist with ideal clocks the longest crossing takes
+223 ps (into ``u_table_update.read_pending``).
+
+Reset bound
+~~~~~~~~~~~
+
+``rst_core_n`` reaches only the asynchronous pins of the two flops of the
+reset synchronizer on ungated ``clk_core``. The synchronizer exists to
+take a release at any phase, so the removal check is cut and the recovery
+path is bounded to one ``clk_core`` period. Both flops then see a release
+within the same cycle or the next. The minimum reset length of 32
+``clk_core`` cycles dwarfs the assertion delay.
+
+Sign-off configuration
+----------------------
+
+``signoff/kettledrum.toml`` names the two modes, the macro models and the
+crossings below. Each crossing names its source registers.
+
+================================================= ============ ======================================
+Sources                                           Scheme       Taken by
+================================================= ============ ======================================
+``commit_req``, ``write_req``, ``read_req``       synchroniser two flops on ungated ``clk_core``
+commit and table ``engaged`` and ``done``         synchroniser two flops on ``hclk``
+``core_reset_status``, ``lane_idle``, ``sat``     synchroniser two flops on ``hclk``
+commit bits and shadow set                        qualified    core after the commit request
+table address, lane and word                      qualified    core after the write or read request
+fetched table word                                qualified    ``hclk`` after the synchronized done
+``rst_core_n`` (``func``)                         reset        the reset synchronizer
+``rst_core_n`` (``shift``)                        reset        the same flops, kept out of the chains
+================================================= ============ ======================================
+
+``htrans[0]`` is allowed as an unread input because a transfer is taken
+on ``htrans[1]`` alone. The power window is the ``test=workload`` run
+from ``busy_start_ns`` to ``busy_end_ns``, both printed by the testbench.
+
+Results
+-------
+
+The early sign-off check reads both SDC files on a netlist with ideal
+clocks and judges the constraints alone.
+
+=========================================== ====== ====== =========== ===== =====================
+Netlist                                     lock   sdc    constrained exc.  Timed endpoints
+=========================================== ====== ====== =========== ===== =====================
+synthesized, ``build/kettledrum/synth``     pass   pass   pass        pass  21,177
+=========================================== ====== ====== =========== ===== =====================
+
+It counts 11 exceptions covering 990 endpoints, and the longest bound is
+0.714 ns. On a scratch netlist whose last chain flop drives ``scan_out``
+the same checks pass with the two scan false paths in force. Without the
+condition they fail, because they match no path before stitching.
+
+Not run yet:
+
+* the early check on a placed layout, which also judges the taps and the
+  stitched chains
+* the whole run, which judges slack, clock latencies, reference pins and
+  what each port delay counts from, and needs a routed layout
