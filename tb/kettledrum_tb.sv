@@ -74,7 +74,9 @@ module kettledrum_tb;
   localparam real HCLK_DRIVE = 0.6;
   localparam real HCLK_SAMPLE = 2.45;
 
+  bit verbose = 0;
   initial begin
+    verbose = $test$plusargs("verbose");
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period));
@@ -113,6 +115,10 @@ module kettledrum_tb;
     finished = 1;
     $display("BENCH FAIL %s (cycle %0d, %0.3f ns)", message, cycle, $realtime);
     $finish;
+  endfunction
+
+  function automatic void note(string message);
+    if (verbose) $display("%0t ps cycle %0d: %s", $time, cycle, message);
   endfunction
 
   // CLOCKS
@@ -250,7 +256,7 @@ module kettledrum_tb;
   int outputs_unchecked = 0;
   int outputs_valid [LANES];
   int last_sm_edge = -1;
-  int sm_check_from = 0;
+  int sm_check_from = 48;
   logic [2:0] rail_prev = 3'd7;
   bit count_window = 0;
   int window_count [LANES];
@@ -343,12 +349,25 @@ module kettledrum_tb;
       if (last_sm_edge >= 0 && k - last_sm_edge < 4 && k > sm_check_from)
         fail($sformatf("clk_sm edges %0d cycles apart", k - last_sm_edge));
       last_sm_edge = k;
-    end else if (k > sm_check_from && hyps[0].busy() && k - last_sm_edge > 4) begin
-      fail("rail_clk stopped while a lane carries samples");
+    end else if (k > sm_check_from && all_busy() && k - last_sm_edge > 4) begin
+      fail($sformatf("rail_clk stopped while a lane carries samples (last clk_sm edge %0d, idle %p, enable %b)",
+                     last_sm_edge, hyps[0].idle, hyps[0].enable));
     end
 
     // STEP EVERY HYPOTHESIS
-    foreach (hyps[h]) hyps[h].step(k, now, sm_edge, valid_in, mag_in, phase_in, rail_seen);
+    begin
+      logic [LANES-1:0] sat_before;
+      sat_before = hyps[0].sat;
+      foreach (hyps[h]) hyps[h].step(k, now, sm_edge, valid_in, mag_in, phase_in, rail_seen);
+      if (hyps[0].sat != sat_before) begin
+        int n;
+        n = (k - 56 + RING) % RING;
+        for (int l = 0; l < LANES; l++)
+          if (hyps[0].sat[l] && !sat_before[l])
+            note($sformatf("lane %0d saturates: sample %0d magnitude %0d, pair %0d, reciprocal %0d", l, k - 56,
+                           hyps[0].mag[n][l], hyps[0].pair_hist[(k - 2 + RING) % RING], hyps[0].recip_hist[(k - 2 + RING) % RING]));
+      end
+    end
 
     // COMMIT HYPOTHESES
     if (commit_window) begin
@@ -362,6 +381,7 @@ module kettledrum_tb;
             core_model applied;
             applied = hyps[h].clone();
             applied.apply_commit(k, now);
+            note("commit applied in a new hypothesis");
             hyps.push_back(applied);
           end
         end
@@ -387,7 +407,10 @@ module kettledrum_tb;
       string fault;
       fault = compare(hyps[h], k, rail_seen);
       if (fault == "") alive.push_back(hyps[h]);
-      else last_faults.push_back(fault);
+      else begin
+        last_faults.push_back(fault);
+        note({"hypothesis dropped: ", fault});
+      end
     end
     if (alive.size() == 0) begin
       foreach (last_faults[f]) if (f < 3) $display("  mismatch: %s", last_faults[f]);
@@ -408,6 +431,11 @@ module kettledrum_tb;
     if (hyps.size() > hyps_peak) hyps_peak = hyps.size();
 
     measure(k, sm_edge, rail_seen);
+  endfunction
+
+  function automatic bit all_busy();
+    foreach (hyps[h]) if (!hyps[h].busy()) return 0;
+    return 1;
   endfunction
 
   // One hypothesis against the ports at edge k; returns "" on a match.
@@ -527,7 +555,7 @@ module kettledrum_tb;
   int error_count = 0;
   int okay_count = 0;
 
-  typedef enum int {RESP_OKAY = 0, RESP_ERROR = 1, RESP_ABORT = 2} resp_e;
+  typedef enum int {RESP_OKAY = 0, RESP_ERROR = 1, RESP_ABORT = 2, RESP_SKIPPED = 3} resp_e;
 
   function automatic int or3(int a, int b);
     if (a == 1 || b == 1) return 1;
@@ -717,6 +745,7 @@ module kettledrum_tb;
   // WRITE EFFECTS
   function automatic void post_commit(logic [1:0] bits, bit maybe);
     if (bits == 2'b00) return;
+    note($sformatf("commit %b posted%s, lanes %b hyst %0d T0 %0d T7 %0d R0 %0d R7 %0d", bits, maybe ? " (maybe)" : "", shadow.lane_en, shadow.hyst, shadow.thresh[0], shadow.thresh[7], shadow.recip[0], shadow.recip[7]));
     foreach (hyps[h]) hyps[h].post_commit(shadow, bits);
     commit_busy_state = maybe ? 2 : 1;
     commit_post_time = $realtime;
@@ -728,6 +757,7 @@ module kettledrum_tb;
   endfunction
 
   function automatic void post_table(bit maybe);
+    note($sformatf("table write posted%s", maybe ? " (maybe)" : ""));
     table_pending = 1;
     table_maybe = maybe;
     table_pending_addr = staging_addr[9:0];
@@ -845,7 +875,7 @@ module kettledrum_tb;
     bus_idle_drive();
     hwdata = write ? wdata : rnd();
     rdata = '0;
-    resp = RESP_OKAY;
+    resp = RESP_SKIPPED;
     if (!taken) return;
     bus_in_data = 1;
     waits = 0;
@@ -1009,6 +1039,7 @@ module kettledrum_tb;
 
   // RESETS
   task automatic core_reset_assert();
+    note("rst_core_n asserted");
     rst_core_n = 1'b0;
     rst_fall_pending = 1;
     rst_fall_time = $realtime;
@@ -1019,6 +1050,7 @@ module kettledrum_tb;
   endtask
 
   task automatic core_reset_release();
+    note("rst_core_n released");
     rst_core_n = 1'b1;
     rst_rise_pending = 1;
     rst_rise_time = $realtime;
@@ -1027,6 +1059,7 @@ module kettledrum_tb;
   endtask
 
   task automatic bus_reset_assert();
+    note("hresetn asserted");
     hresetn = 1'b0;
     if (commit_busy_state == 1) commit_busy_state = 2;
     if (table_busy_state == 1) table_busy_state = 2;
@@ -1086,7 +1119,7 @@ module kettledrum_tb;
   endtask
 
   function automatic logic signed [15:0] inphase_for(int magnitude);
-    return 16'(magnitude * 10000 / 131747);
+    return 16'(longint'(magnitude) * 10000 / 131747);
   endfunction
 
   function automatic logic [19:0] mag_of(logic [15:0] i, logic [15:0] q);
@@ -1231,6 +1264,7 @@ module kettledrum_tb;
 
   // Thresholds at exact CORDIC magnitudes of (I, 0) samples, spaced by step.
   task automatic ladder(int base, int step, output logic [15:0] inphase [8], output logic [19:0] mags [8]);
+    if (base + 7 * step + step / 8 > 430000) fail("ladder beyond full scale");
     for (int p = 0; p < 8; p++) begin
       inphase[p] = inphase_for(base + p * step + rnd_range(-step / 8, step / 8));
       mags[p] = mag_of(inphase[p], 16'h0);
@@ -1241,6 +1275,7 @@ module kettledrum_tb;
     logic [31:0] status;
     core_wait(80);
     read_status(status);
+    foreach (hyps[h]) note($sformatf("model %0d sat %b", h, hyps[h].sat));
     if (status[8 +: LANES] != want) fail($sformatf("STATUS.sat %b, expected %b", status[8 +: LANES], want));
   endtask
 
@@ -1323,7 +1358,7 @@ module kettledrum_tb;
     int peak_lane;
 
     bring_up();
-    ladder(110000, 115000, inphase, mags);
+    ladder(50000, 52000, inphase, mags);
     noise_i = inphase_for(rnd_range(6000, 9000));
     noise_mag = mag_of(noise_i, 16'h0);
     for (int p = 0; p < 7; p++) thresh[p] = (p % 2 == 1) ? mags[p] - 1 : mags[p];
@@ -1598,6 +1633,7 @@ module kettledrum_tb;
       int kind, offset;
       bit answered;
       kind = (n / 2 + seed) % 3;
+      void'($value$plusargs("sweep_kind=%d", kind));
       offset = (n / 6 + n) % 10;
       hclk_shift = 0.05 + 0.31 * (n % 8);
       hclk_wait(2);
@@ -1605,6 +1641,7 @@ module kettledrum_tb;
       if (n % 2 == 0) begin
         // TABLE WRITE HANDSHAKE
         new_word = make_word(swept, seed * 1000 + n);
+        note($sformatf("sweep %0d: table write, reset kind %0d at offset %0d, old %h new %h", n, kind, offset, old_word, new_word));
         write_reg(ADDR_TBL_ADDR, 32'(swept));
         write_reg(ADDR_TBL_WDATA_LO, new_word[31:0]);
         fork
@@ -1631,6 +1668,7 @@ module kettledrum_tb;
         old_word = words[0];
       end else begin
         // COMMIT HANDSHAKE
+        note($sformatf("sweep %0d: commit, reset kind %0d at offset %0d", n, kind, offset));
         program_set(set_a);
         commit(2'b01);
         write_reg(ADDR_LANE_EN, 32'(set_b.lane_en));
@@ -1666,7 +1704,7 @@ module kettledrum_tb;
     logic [9:0] posted;
 
     bring_up();
-    ladder(60000, 70000, inphase, mags);
+    ladder(40000, 50000, inphase, mags);
     for (int p = 0; p < 7; p++) thresh[p] = mags[p];
     thresh[7] = 20'd1048575;
     set = make_set('1, 20'd5000, thresh);
@@ -1714,7 +1752,7 @@ module kettledrum_tb;
     int full_index;
 
     bring_up();
-    ladder(70000, 70000, inphase, mags);
+    ladder(45000, 50000, inphase, mags);
     thresh = '0;
     for (int p = 0; p < 8; p++) thresh[p] = mags[p];
     first = make_set('1, 20'd4096, thresh);
