@@ -102,9 +102,10 @@ check-bad: place
 	@echo "every check refused its bad input"
 
 image: place
-	mkdir -p doc/images
-	IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=doc/images/placed.png IMAGE_RESOLUTION=0.3 \
-	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl
+	mkdir -p doc/images $(BUILD_DIR)/image
+	IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(BUILD_DIR)/image/placed.ppm IMAGE_RESOLUTION=0.125 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image/image.log
+	python3 flow/shrink_image.py --factor 2 $(BUILD_DIR)/image/placed.ppm doc/images/placed.png
 
 clean:
 	rm -rf $(BUILD_DIR) build/flow

@@ -3,7 +3,13 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
+
+# The picture shows placement, so the supply wiring is taken out of this session's copy.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
 save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)

@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Shrinks a PPM picture by an integer factor and writes it as a PNG with a small palette."""
+
+import argparse
+import struct
+import sys
+import zlib
+
+
+def read_ppm(path):
+    with open(path, "rb") as handle:
+        data = handle.read()
+    fields = []
+    position = 0
+    while len(fields) < 4:
+        while data[position:position + 1].isspace():
+            position += 1
+        if data[position:position + 1] == b"#":
+            position = data.index(b"\n", position)
+            continue
+        end = position
+        while not data[end:end + 1].isspace():
+            end += 1
+        fields.append(data[position:end])
+        position = end
+    if fields[0] != b"P6" or int(fields[3]) != 255:
+        raise ValueError(f"{path} is not an 8-bit binary PPM")
+    width, height = int(fields[1]), int(fields[2])
+    return width, height, data[position + 1:position + 1 + 3 * width * height]
+
+
+def shrink(width, height, pixels, factor, levels):
+    out_width, out_height = width // factor, height // factor
+    step = 256 // levels
+    rows = []
+    for out_y in range(out_height):
+        row = []
+        for out_x in range(out_width):
+            total = [0, 0, 0]
+            for y in range(out_y * factor, out_y * factor + factor):
+                base = 3 * (y * width + out_x * factor)
+                for x in range(factor):
+                    for channel in range(3):
+                        total[channel] += pixels[base + 3 * x + channel]
+            count = factor * factor
+            row.append(tuple(min(255, (value // count) // step * step + step // 2) for value in total))
+        rows.append(row)
+    return out_width, out_height, rows
+
+
+def write_png(path, width, height, rows):
+    palette = {}
+    lines = []
+    for row in rows:
+        line = bytearray([0])
+        for colour in row:
+            if colour not in palette:
+                if len(palette) == 256:
+                    raise ValueError("more than 256 colours")
+                palette[colour] = len(palette)
+            line.append(palette[colour])
+        lines.append(bytes(line))
+
+    def chunk(kind, body):
+        return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body) & 0xFFFFFFFF)
+
+    plte = b"".join(bytes(colour) for colour in sorted(palette, key=palette.get))
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 3, 0, 0, 0)))
+        handle.write(chunk(b"PLTE", plte))
+        handle.write(chunk(b"IDAT", zlib.compress(b"".join(lines), 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--factor", type=int, default=2)
+    parser.add_argument("--levels", type=int, default=6, help="levels kept per colour channel")
+    args = parser.parse_args()
+    width, height, pixels = read_ppm(args.source)
+    write_png(args.target, *shrink(width, height, pixels, args.factor, args.levels))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
