@@ -36,9 +36,9 @@
     "files": ["tb/kettledrum_ref_pkg.sv", "tb/kettledrum_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=rails", "+test=tables", "+test=reset_alone", "+test=reset_sweep", "+test=lane_toggle", "+test=saturation", "+test=wake", "+test=rails +seed=2", "+test=lane_toggle +seed=3", "+test=saturation +seed=4", "+test=tables +seed=5"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/kettledrum_ref_pkg.sv",
