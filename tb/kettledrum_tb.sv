@@ -302,6 +302,7 @@ module kettledrum_tb;
       if (rail_clk !== 1'b0 && cycle > 16) fail("rail_clk high in the low half of clk_core");
 
       #(period * 0.2);
+      if (scan_out !== '0 && cycle > 16) fail($sformatf("scan_out %h in functional mode", scan_out));
       core_check(captured, sm_edge);
     end
   end
@@ -1655,6 +1656,7 @@ module kettledrum_tb;
         read_reg(ADDR_STATUS, data, resp);
         wait_core_ready();
         wait_status(1, 1'b0, 40, "table_busy clear after the reset");
+        for (int l = 0; l < LANES; l++) table_known[l][swept] = 0;
         read_copies(swept, words, all_equal);
         if (!all_equal) fail($sformatf("table copies differ after reset kind %0d at offset %0d", kind, offset));
         if (words[0] !== old_word && words[0] !== new_word)
