@@ -37,7 +37,7 @@ global_place_VARS := LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED
 scan_stitch_INPUTS := flow/setup.tcl flow/scan_stitch.tcl $(SDC_FILE)
 scan_stitch_VARS := LANE_NAME_PATTERN BUS_REGION_PATTERN SCAN_CHAINS_PER_LANE
 place_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl $(SDC_FILE)
-place_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT
+place_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN
 
 $(BUILD_DIR)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)

@@ -1,6 +1,6 @@
 # DESIGN
 export DESIGN ?= kettledrum
-export LANES ?= 5
+export LANES ?= 4
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS ?= 8
 
@@ -59,6 +59,7 @@ export TOP_STRAP_PITCH = 20.0
 export SCAN_FLOP_PATTERN = DFFHQNx*
 export SCAN_CHAINS_PER_LANE = 4
 export SCAN_ENABLE_MAX_FANOUT = 64
+export SETUP_MARGIN = 0
 export SCAN_EXCLUDE = *_sync.meta*
 export BUS_REGION_PATTERN = u_ahb_slave.* u_regfile.*
 

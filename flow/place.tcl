@@ -10,6 +10,12 @@ set_dont_use [env_list LAYOUT_DONT_USE]
 estimate_parasitics -placement
 repair_design -case_ports
 
+report_stage place/before_timing_repair
+
+# SETUP REPAIR
+# Clocks are still ideal, so the repair leaves the clock network alone.
+repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
+
 # LEGALIZE
 detailed_placement
 check_placement -verbose
