@@ -55,7 +55,7 @@ module ahb_slave (
   assign error = (state == ACCESS) & (access_error | ~size_ok);
   assign stall = (state == ACCESS) & access_table_read & ~error;
   assign write_enable = (state == ACCESS) & access_write & ~error;
-  assign read_start = stall;
+  assign read_start = stall & rst_n;
 
   always_comb begin
     state_next = state;

@@ -51,6 +51,8 @@ module regfile #(
   logic [31:0]      wdata_lo;
   logic [31:0]      wdata_hi;
   logic [63:0]      fetched_word;
+  logic [7:0]       bus_reset_age;
+  logic             bus_reset_settled;
   logic [5:0]       word_index;
   logic [2:0]       reg_index;
   logic             in_page;
@@ -210,23 +212,38 @@ module regfile #(
   assign table_word = {wdata_hi, wdata_lo};
 
   // REQUESTS
+  // A post whose data phase ends OKAY in the first cycle of hresetn still
+  // sets its request, because the master has seen it answered.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_req <= 1'b0;
-    end else if (write_enable && is_commit && write_data[1:0] != 2'b00) begin
+    if (write_enable && is_commit && write_data[1:0] != 2'b00) begin
       commit_req <= 1'b1;
+    end else if (!rst_n) begin
+      commit_req <= 1'b0;
     end else if (commit_done_sync || core_reset_sync) begin
       commit_req <= 1'b0;
     end
   end
 
   // A posted table write is not withdrawn by a core reset. The engine
-  // writes every lane again once the core leaves reset.
+  // writes every lane again once the core leaves reset. hresetn clears the
+  // request only after eight cycles, once a core reset asserted with it shows
+  // in core_reset_sync, and never while the core is in reset, so a write
+  // that both resets meet is still applied after the core's release.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_req <= 1'b0;
-    end else if (write_enable && is_wdata_hi) begin
+    if (rst_n) begin
+      bus_reset_age <= '0;
+    end else begin
+      bus_reset_age <= {bus_reset_age[6:0], 1'b1};
+    end
+  end
+
+  assign bus_reset_settled = bus_reset_age[7];
+
+  always_ff @(posedge clk) begin
+    if (write_enable && is_wdata_hi) begin
       write_req <= 1'b1;
+    end else if (!rst_n && bus_reset_settled && !core_reset_sync) begin
+      write_req <= 1'b0;
     end else if (table_done_sync) begin
       write_req <= 1'b0;
     end
