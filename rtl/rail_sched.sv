@@ -64,12 +64,10 @@ module rail_sched #(
   end
 
   // GROUP MAXIMA
+  // No reset here, because the lanes clear their group maxima in reset and
+  // every clk_sm edge reloads these registers.
   always_ff @(posedge clk_sm) begin
-    if (rst) begin
-      group_held <= '0;
-    end else begin
-      group_held <= group_max;
-    end
+    group_held <= group_max;
   end
 
   // WINDOW MAXIMUM
@@ -133,25 +131,26 @@ module rail_sched #(
   end
 
   // PAIR AND RECIPROCAL
-  // Each lane gets its own copy of the pair and reciprocal, placed near the
-  // lane, because the lanes sample them fits one clk_core cycle of the edge.
   always_ff @(posedge clk_sm) begin
     if (rst) begin
       rail_code <= 3'd7;
       history <= '0;
       history_max <= '0;
-      for (int l = 0; l < LANES; l++) begin
-        lane_pair[l] <= 3'd7;
-        lane_recip[l] <= 18'd2048;
-      end
     end else begin
       rail_code <= next_pair;
       history <= {history[5:0], newest};
       history_max <= larger(newest, history_older);
-      for (int l = 0; l < LANES; l++) begin
-        lane_pair[l] <= next_pair;
-        lane_recip[l] <= recip[next_pair];
-      end
+    end
+  end
+
+  // Each lane gets its own copy of the pair and reciprocal, placed near the
+  // lane, because the lanes sample them within one clk_core cycle of the edge.
+  // The copies have no reset, which keeps the reset fan-out off this short
+  // path. No lane holds a valid sample before the first decision loads them.
+  always_ff @(posedge clk_sm) begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_pair[l] <= next_pair;
+      lane_recip[l] <= recip[next_pair];
     end
   end
 

@@ -25,24 +25,21 @@ module table_update #(
   logic             writing;
   logic [LANES-1:0] write_pending;
   logic [LANES-1:0] read_pending;
-  logic [2:0]       read_lane;
+  logic [LANES-1:0] read_target;     // one-hot lane of a read
   logic             read_issued;
-  logic [7:0]       rvalid_padded;
-  logic [7:0][63:0] rdata_padded;
   logic             read_arrived;
+  logic [63:0]      read_selected;
 
   assign access_pending = write_pending | read_pending;
 
+  assign read_arrived = read_issued & (|(lane_rvalid & read_target));
+
   always_comb begin
-    rvalid_padded = '0;
-    rdata_padded = '0;
+    read_selected = '0;
     for (int l = 0; l < LANES; l++) begin
-      rvalid_padded[l] = lane_rvalid[l];
-      rdata_padded[l] = lane_rdata[l];
+      read_selected = read_selected | (lane_rdata[l] & {64{read_target[l]}});
     end
   end
-
-  assign read_arrived = read_issued & rvalid_padded[read_lane];
 
   // REQUEST COPY
   // Address and word are copied when the engine engages, so the bus side
@@ -51,7 +48,9 @@ module table_update #(
     if (!engaged && (write_req || read_req)) begin
       lane_addr <= request_addr;
       lane_wdata <= request_word;
-      read_lane <= request_lane;
+      for (int l = 0; l < LANES; l++) begin
+        read_target[l] <= (request_lane == 3'(l));
+      end
     end
   end
 
@@ -106,7 +105,7 @@ module table_update #(
   // READ WORD
   always_ff @(posedge clk) begin
     if (read_arrived && !done) begin
-      read_word <= rdata_padded[read_lane];
+      read_word <= read_selected;
     end
   end
 
