@@ -62,11 +62,11 @@ foreach name [lsort $kept] {
 set others {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![string match SDFH* [$master getName]]} {
+    if {[$master isSequential] && ![$master isBlock] && ![regexp {^(SDFH|ICG)} [$master getName]]} {
         lappend others "[plain_name $inst] [$master getName]"
     }
 }
-puts $report "non_scan_sequential [llength $others]"
+puts $report "non_scan_flops [llength $others]"
 foreach line [lsort $others] {
     puts $report "  $line"
 }

@@ -1,0 +1,44 @@
+Layout runs
+===========
+
+Each decisive run of the flow has a row here and a note of its own. The
+flow is run with ``make``, and a run is judged at placement, with ideal
+clocks at the SS corner (see the notes for the timing before and after the
+setup repair). Slacks are in ps, areas in um². No run has been routed yet,
+so the DRC column is empty.
+
+========================== ======= =================== =========== ========== ====== ======== ===== ========
+Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Hold   Overflow DRC   Area
+========================== ======= =================== =========== ========== ====== ======== ===== ========
+`lanes5_floorplan`_        5       floorplan (refused) --          --         --     --       --    --
+`lanes4_first_place`_      4       detailed placement  -74.1       -863.6     +10.3  n/a      --    19,030
+`lanes4_setup_repair`_     4       detailed placement  +8.1        0.0        +18.8  0.099    --    19,037
+========================== ======= =================== =========== ========== ====== ======== ===== ========
+
+WNS and TNS cover every path group (``clk_core`` and the bounded crossings),
+hold is the worst hold slack, and the area is that of all cells, taps and
+macros as OpenROAD reports it. The overflow is the global placer's final
+density overflow. That of the first placed run was not kept.
+
+Cell counts
+-----------
+
+The plan asks for ``LANES`` between 2 and 5 nearest to 80,000 cells. The
+counts below include the 20 macros (25 at five lanes).
+
+======= ============= ========= ============================================
+LANES   Synthesized   Registers Outcome
+======= ============= ========= ============================================
+4       44,381        9,324     placed (first run)
+5       53,329        11,340    nearest to 80,000, but a 44.0 um stripe
+======= ============= ========= ============================================
+
+Five lanes come nearest to the target, but the outline that follows from
+62% utilization and an aspect of 1.3 gives stripes that cannot hold a
+calibration macro with its two halos, so the flow uses four lanes. The
+design is far smaller than the plan's estimate of 71,000 cells before
+repair, and the outline is smaller with it.
+
+.. _lanes5_floorplan: lanes5_floorplan.rst
+.. _lanes4_first_place: lanes4_first_place.rst
+.. _lanes4_setup_repair: lanes4_setup_repair.rst
