@@ -223,17 +223,18 @@ class Netlist:
         return gate, "loop"
 
     def scan_successors(self, net):
-        """Scan inputs and ports reached from a net through buffers."""
+        """Scan inputs and ports reached from a net through buffers and inverter pairs."""
         found = []
         pending = [net]
         while pending:
             current = pending.pop()
             for inst, pin in self.loads.get(current, []):
                 if inst == "PIN":
-                    found.append(("PIN", pin))
+                    if pin.startswith("scan_out["):
+                        found.append(("PIN", pin))
                 elif pin == "SI":
                     found.append((inst, pin))
-                elif PASS_THROUGH.match(self.master(inst)) and not self.master(inst).startswith(("INV", "CKINV")):
+                elif PASS_THROUGH.match(self.master(inst)):
                     output = self.pin_nets.get((inst, "Y"))
                     if output:
                         pending.append(output)
