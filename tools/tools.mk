@@ -15,3 +15,30 @@ $(NETLIST): $(BUILD_DIR)/synth/inputs.sha
 $(BUILD_DIR)/%/$(DESIGN).odb: $(BUILD_DIR)/%/inputs.sha
 	$(PNR) -log $(BUILD_DIR)/$*/run.log flow/$*.tcl > /dev/null
 	grep -E 'ERROR|\[WARNING (PDN|PPL|DPL|GPL|RSZ)' $(BUILD_DIR)/$*/run.log | sort | uniq -c | head -20 || true
+
+# EQUIVALENCE
+empty :=
+space := $(empty) $(empty)
+comma := ,
+# The checker refuses paths through the build link and inputs in its own folder, so it runs in the
+# real build folder with the netlists one level down.
+EQUIV_DIR = $(realpath $(BUILD_DIR))
+EQUIV_CLOCKS = clk_core hclk clk_scan
+
+equiv: $(NETLIST)
+	mkdir -p $(BUILD_DIR)/equiv
+	{ echo "input_paths: [[synth/reference.v, synth/reference.v.boxes], [synth/$(DESIGN).v, synth/reference.v.boxes]]"; \
+	  echo "verilog_design1_top: $(DESIGN)"; \
+	  echo "verilog_design2_top: $(DESIGN)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIB_FILES)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "control_rule: off"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS))]"; \
+	  echo "hints: [synth/stages]"; \
+	  echo "report_json: equiv/report.json"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; } > $(BUILD_DIR)/equiv/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config equiv/job.yaml > equiv/equiv.log 2>&1; \
+	    status=$$?; tail -5 equiv/equiv.log; exit $$status
