@@ -73,7 +73,7 @@ include tools/tools.mk
 -include tb/bench.mk
 
 # TARGETS
-.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place check check-bad image clean FORCE
+.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place check check-bad image clean FORCE
 synth: $(NETLIST)
 $(STAGES): %: $(BUILD_DIR)/%/$(DESIGN).odb
 
