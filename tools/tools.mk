@@ -24,19 +24,22 @@ comma := ,
 # real build folder with the netlists one level down.
 EQUIV_DIR = $(realpath $(BUILD_DIR))
 EQUIV_CLOCKS = clk_core hclk clk_scan
+quoted_list = $(subst $(space),$(comma) ,$(foreach item,$(strip $(1)),'$(item)'))
 
 equiv: $(NETLIST)
 	mkdir -p $(BUILD_DIR)/equiv
-	{ echo "input_paths: [[synth/reference.v, synth/reference.v.boxes], [synth/$(DESIGN).v, synth/reference.v.boxes]]"; \
-	  echo "verilog_design1_top: $(DESIGN)"; \
-	  echo "verilog_design2_top: $(DESIGN)"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(LIB_FILES)))]"; \
+	{ echo "input_paths:"; \
+	  echo "  - ['synth/reference.v', 'synth/reference.v.boxes']"; \
+	  echo "  - ['synth/$(DESIGN).v', 'synth/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(call quoted_list,$(LIB_FILES))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "control_rule: off"; \
-	  echo "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS))]"; \
-	  echo "hints: [synth/stages]"; \
+	  echo "clock: [$(call quoted_list,$(EQUIV_CLOCKS))]"; \
+	  echo "hints: ['synth/stages']"; \
 	  echo "report_json: equiv/report.json"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(THREADS)"; } > $(BUILD_DIR)/equiv/job.yaml
