@@ -257,6 +257,8 @@ module kettledrum_tb;
   int outputs_valid [LANES];
   int last_sm_edge = -1;
   int sm_check_from = 48;
+  int last_activity = 0;
+  bit table_read_active = 0;
   logic [2:0] rail_prev = 3'd7;
   bit count_window = 0;
   int window_count [LANES];
@@ -355,6 +357,13 @@ module kettledrum_tb;
                      last_sm_edge, hyps[0].idle, hyps[0].enable));
     end
 
+    // The control gate closes once the block has nothing to do.
+    if (!all_idle() || commit_window || commit_busy_state != 0 || table_pending || table_busy_state != 0 || table_read_active
+        || core_reset_active || rst_fall_pending || rst_rise_pending || hyps[0].in_reset)
+      last_activity = k;
+    if (sm_edge && k - last_activity > 150)
+      fail($sformatf("rail_clk still running %0d cycles after the block went idle", k - last_activity));
+
     // STEP EVERY HYPOTHESIS
     begin
       logic [LANES-1:0] sat_before;
@@ -432,6 +441,11 @@ module kettledrum_tb;
     if (hyps.size() > hyps_peak) hyps_peak = hyps.size();
 
     measure(k, sm_edge, rail_seen);
+  endfunction
+
+  function automatic bit all_idle();
+    foreach (hyps[h]) if (hyps[h].busy()) return 0;
+    return 1;
   endfunction
 
   function automatic bit all_busy();
@@ -858,6 +872,7 @@ module kettledrum_tb;
   task automatic bus_transfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                               input logic [2:0] size, input logic [1:0] trans, input bit select,
                               output logic [31:0] rdata, output resp_e resp);
+    realtime address_time;
     int expect_error;
     int waits;
     bit taken;
@@ -869,6 +884,8 @@ module kettledrum_tb;
     #(HCLK_SAMPLE - HCLK_DRIVE);
     taken = select && trans[1] && hreadyout === 1'b1 && hresetn === 1'b1;
     expect_error = taken ? error_expect(write, addr, size, wdata) : 0;
+    address_time = $realtime;
+    table_read_active = taken && !write && addr == ADDR_TBL_RDATA_LO;
     if (commit_busy_state == 1) commit_busy_state = 2;
     if (table_busy_state == 1) table_busy_state = 2;
     @(posedge hclk);
@@ -885,6 +902,7 @@ module kettledrum_tb;
       if (hresetn !== 1'b1) begin
         resp = RESP_ABORT;
         bus_in_data = 0;
+        table_read_active = 0;
         if (write) write_effect(addr, wdata, 1);
         if (!write && addr == ADDR_TBL_RDATA_LO) fetched_hi_known = 0;
         @(posedge hclk);
@@ -915,10 +933,17 @@ module kettledrum_tb;
     end
     bus_in_data = 0;
 
+    table_read_active = 0;
     if (resp == RESP_OKAY) okay_count++;
     else error_count++;
+    if (resp == RESP_ERROR) note($sformatf("ERROR on %s of %h", write ? "write" : "read", addr));
     if (resp == RESP_OKAY && expect_error == 1)
       fail($sformatf("%s of %h (size %0d) ended OKAY, expected ERROR", write ? "write" : "read", addr, size));
+    // A table read that meets a core reset ends with ERROR.
+    if (!write && addr == ADDR_TBL_RDATA_LO && core_reset_assert_time >= address_time) begin
+      fetched_hi_known = 0;
+      if (resp == RESP_ERROR) expect_error = 1;
+    end
     if (resp == RESP_ERROR && expect_error == 0)
       fail($sformatf("%s of %h (size %0d) ended ERROR, expected OKAY", write ? "write" : "read", addr, size));
     if (!write && addr == ADDR_TBL_RDATA_LO) table_busy_state = or3(table_busy_state, 2);
@@ -1542,7 +1567,19 @@ module kettledrum_tb;
 
     // CORE RESET ALONE, WITH A TABLE WRITE PENDING
     table_post(10'h3A5, make_word(10'h3A5, seed + 3));
-    core_reset_pulse();
+    fork
+      core_reset_pulse();
+      begin
+        // Accesses that need the core, while it is in reset.
+        hclk_wait(4);
+        read_reg(ADDR_STATUS, data, resp);
+        wr(ADDR_COMMIT, 32'h1, resp);
+        read_reg(ADDR_TBL_RDATA_LO, data, resp);
+        read_reg(ADDR_TBL_WDATA_HI, data, resp);
+        read_reg(ADDR_COMMIT, data, resp);
+        read_reg(ADDR_HYST, data, resp);
+      end
+    join
     hclk_drive();
     wr(ADDR_COMMIT, 32'h1, resp);
     wait_core_ready();
@@ -1576,6 +1613,22 @@ module kettledrum_tb;
     if (!all_equal) fail("table copies differ");
     read_copies(10'h3A5, words, all_equal);
     if (!all_equal) fail("table copies differ");
+
+    // A table read that meets a core reset.
+    fork
+      table_read(1, word_addr, words[0], resp);
+      begin
+        hclk_wait(3);
+        #(0.3);
+        core_reset_assert();
+        repeat (32) @(posedge clk_core);
+        #(period * 0.3);
+        core_reset_release();
+      end
+    join
+    wait_core_ready();
+    table_read(2, word_addr, words[0], resp);
+    if (resp != RESP_OKAY) fail("table read after the core reset refused");
   endtask
 
   // RESETS ACROSS THE HANDSHAKES
@@ -1782,7 +1835,9 @@ module kettledrum_tb;
       for (int t = 0; t < 6; t++) source_queue[l].push_back({1'b1, 16'h8000, 16'h8000});
     core_wait(200);
     expect_sat('1);
-    write_reg(ADDR_HYST, 32'(first.hyst));
+    write_reg(ADDR_HYST, 32'(first.hyst + 20'd5000));
+    write_reg(ADDR_THRESH + 16'd12, 32'(first.thresh[3] - 20'd7000));
+    write_reg(ADDR_RECIP + 16'd12, 32'(first.recip[3] + 18'd3000));
     commit(2'b10);
     expect_sat('0);
 
