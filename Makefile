@@ -42,7 +42,7 @@ place_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN
 $(BUILD_DIR)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@{ $(foreach v,$(COMMON_VARS) $($*_VARS),printf '%s=%s\n' '$(v)' '$(strip $($(v)))';) \
-	   sha256sum $(filter-out FORCE,$^) $($*_INPUTS); } | sha256sum > $@.new
+	   cat $(filter-out FORCE,$^); sha256sum $($*_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(BUILD_DIR)/synth/inputs.sha: $(if $(filter $(SCRATCH_SDC),$(SDC_FILE)),$(SCRATCH_SDC))

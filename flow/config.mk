@@ -59,7 +59,8 @@ export TOP_STRAP_PITCH = 20.0
 export SCAN_FLOP_PATTERN = DFFHQNx*
 export SCAN_CHAINS_PER_LANE = 4
 export SCAN_ENABLE_MAX_FANOUT = 64
-export SETUP_MARGIN = 0
+# Setup slack kept in hand at placement for the clock tree and routing, in ps.
+export SETUP_MARGIN = 20
 export SCAN_EXCLUDE = *_sync.meta*
 export BUS_REGION_PATTERN = u_ahb_slave.* u_regfile.*
 
