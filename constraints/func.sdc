@@ -79,27 +79,52 @@ set_output_delay {*}$bus_outside -max 1100 $bus_outputs
 set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
 # SCAN PORTS
-set_input_delay {*}$core_outside -max 0 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 0 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The chains carry nothing while scan_en is low, and no budget is given for them here. Each port is
+# timed against the clock of its own chain with 40% of the period outside, the share it has in shift.
+# The bus chain is found by query, because timing its ends on clk_core would make them crossings.
+set bus_registers [lmap cell [all_registers -clock hclk -cells] {get_full_name $cell}]
+proc on_bus_chain {port} {
+    set neighbours [concat [get_fanout -from $port -endpoints_only -only_cells] \
+        [get_fanin -to $port -startpoints_only -only_cells]]
+    foreach cell $neighbours {
+        if {[get_full_name $cell] in $::bus_registers} { return 1 }
+    }
+    return 0
+}
 
-set chain_ends [get_fanin -to [get_ports scan_out*] -startpoints_only -only_cells]
-if {[llength [get_pins -quiet -of_objects $chain_ends -filter "is_register_clock"]]} {
-    # With scan_en low the chain inputs are never selected, and nothing outside reads the chain
-    # outputs. The chains are stitched after the floorplan, and before that these ports have no path.
-    set_false_path -from [get_ports scan_in*]
-    # The chain outputs carry data only while shifting, as above.
-    set_false_path -to [get_ports scan_out*]
+foreach port [get_ports scan_in*] {
+    if {[on_bus_chain $port]} {
+        set_input_delay {*}$bus_outside -max 1000 $port
+        set_input_delay {*}$bus_outside -min 0 $port
+    } else {
+        set_input_delay {*}$core_outside -max 286 $port
+        set_input_delay {*}$core_outside -min 0 $port
+    }
+}
+
+foreach port [get_ports scan_out*] {
+    if {[on_bus_chain $port]} {
+        set_output_delay {*}$bus_outside -max 1000 $port
+        set_output_delay {*}$bus_outside -min 0 $port
+    } else {
+        set_output_delay {*}$core_outside -max 286 $port
+        set_output_delay {*}$core_outside -min 0 $port
+    }
 }
 
 # BUS AND CORE CROSSINGS
-# hclk is asynchronous to clk_core and clk_sm. Every crossing goes through a synchronizer or is
-# data held under a synchronized request, so it is bounded by one clk_core period without clock latency.
-set_max_delay -ignore_clock_latency 714 -from [get_clocks hclk] -to [get_clocks {clk_core clk_sm}]
+# Request, acknowledge and status levels go through two-flop synchronizers, and the held table word
+# and commit bits are taken two clk_core edges after the request reaches the first stage. One
+# clk_core period without clock latency leaves a full period of margin.
+set_max_delay -ignore_clock_latency 714 -from [get_clocks hclk] -to [get_clocks clk_core]
+# The shadow set is taken into clk_sm registers only while apply_set is high, three clk_core edges
+# after the request reaches the first stage, so two clk_core periods still leave one of margin.
+set_max_delay -ignore_clock_latency 1428 -from [get_clocks hclk] -to [get_clocks clk_sm]
+# Acknowledge, status and the fetched table word into hclk, bounded as the requests are.
 set_max_delay -ignore_clock_latency 714 -from [get_clocks {clk_core clk_sm}] -to [get_clocks hclk]
 # Hold between unrelated clocks has no meaning, since any phase can occur.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks {clk_core clk_sm}]
+# Hold in the other direction, for the same reason.
 set_false_path -hold -from [get_clocks {clk_core clk_sm}] -to [get_clocks hclk]
 
 # CORE RESET

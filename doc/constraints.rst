@@ -75,7 +75,8 @@ Ports                                           Mode      Clock      Max, min  C
 ``rail_code`` (output)                          func      rail_clk   1300, 0   ``rail_clk`` at its pin
 AHB-Lite inputs, ``hresetn`` included           func      hclk       1100, 0   mean register arrival
 ``hrdata``, ``hreadyout``, ``hresp``            func      hclk       1100, 0   mean register arrival
-``scan_in``, ``scan_out``                       func      clk_core   0, 0      mean register arrival
+``scan_in``, ``scan_out`` of the core chains     func      clk_core   286, 0    mean register arrival
+``scan_in``, ``scan_out`` of the bus chain        func      hclk       1000, 0   mean register arrival
 every port but the clocks, ``scan_mode`` and    shift     clk_scan   2000, 0   mean register arrival
 ``rst_core_n``
 =============================================== ========= ========== ========= =========================
@@ -84,7 +85,13 @@ Inputs are driven by ``BUFx2_ASAP7_75t_R`` and the three clock inputs by
 ``BUFx4_ASAP7_75t_R``. Every output carries 5 fF.
 
 ``hresetn`` is released on an ``hclk`` edge by the fabric, so it is an
-ordinary bus input. In ``shift`` the port ``rail_clk`` carries the gated
+ordinary bus input. The scan ports carry nothing in ``func`` and the
+specification gives them no budget there. We time each against the clock
+of its own chain with 40% of the period outside, the share the shift
+budget takes of ``clk_scan``. The configuration holds them to that with a
+``[[timing.port]]`` entry of its own. The bus chain is found by query (the
+chain whose ends are ``hclk`` registers). Timed on ``clk_core``, its ends
+would be crossings from the bus registers. In ``shift`` the port ``rail_clk`` carries the gated
 scan clock. No tester samples against it, so it gets a plain output delay
 there like the other ports.
 
@@ -101,47 +108,52 @@ Exception                                          Mode   Reason
 ``scan_en`` case 0                                 func   scan muxes and gate test enables are idle
 ``scan_mode`` case 1                               shift  both root muxes pass ``clk_scan``
 ``clk_sm`` on the divide ICG output                func   divided clock on an inner pin
-max delay 714 ps, ``hclk`` to ``clk_core`` and     func   asynchronous crossings, bounded as derived below
-``clk_sm`` and back, without clock latency
+max delay 714 ps without clock latency, ``hclk``  func   asynchronous crossings, derived below
+to ``clk_core`` and both core clocks to ``hclk``
+max delay 1428 ps without clock latency, ``hclk`` func   shadow set, taken a period later, derived below
+to ``clk_sm``
 hold false path on the same clock pairs            func   hold has no meaning between unrelated clocks
 max delay 714 ps from ``rst_core_n``, hold false   both   asynchronous reset into the reset synchronizer
-false path from ``scan_in``, to ``scan_out``       func   chains carry nothing while ``scan_en`` is low
 ================================================== ====== ===============================================
 
 ``scan_en`` is left free in ``shift``, so shift and capture paths are
 both timed. Held at 1 it would also stop the ICG cells from passing a
 rising edge in the timer, and every gated register would drop out.
 
-The scan false paths are applied only when a register drives
-``scan_out``. The chains are stitched after the floorplan, and until then
-``scan_in`` is unread and ``scan_out`` is tied low, so the exceptions would
-match no path.
+We put no false path on the scan ports in ``func``. Sign-off needs a
+delay on every port, and a false path from a port timed on ``clk_core``
+left the bus chain's first flop with an unbounded crossing.
 
 Crossing bound
 ~~~~~~~~~~~~~~
 
 Every path between ``hclk`` and the core clocks ends in a two-flop
-synchronizer or carries data held under a synchronized request. The
-commit bits, shadow set and table word are written on the same ``hclk``
-edge that raises the request, or earlier, and hold until the acknowledge
-returns. The core takes them one ``clk_core`` edge after the second
-synchronizer stage, so at least two ``clk_core`` periods after the first
-stage can see the request. The fetched table word in the other direction
-has two ``hclk`` periods in the same way.
+synchronizer or carries data held under a synchronized request. The held
+data is written on the same ``hclk`` edge that raises the request, or
+earlier, and stays until the acknowledge returns. Let t be the
+``clk_core`` edge at which the first synchronizer stage first samples the
+request.
 
-We bound every crossing path to one ``clk_core`` period, 714 ps, without
-clock latency.
+* The table word and the commit bits are taken at t + 2T, one edge after
+  the second stage has the request (T = 714 ps).
+* The shadow set is taken into ``clk_sm`` registers only while
+  ``apply_set`` is high. ``apply_set`` rises at t + 2T, so the first such
+  edge is t + 3T.
+* The fetched table word into ``hclk`` is taken one ``hclk`` edge after
+  the synchronized done, at least two ``hclk`` periods after it is held.
 
-* Held data then settles at least one ``clk_core`` period before it is
-  used.
-* A synchronizer's first stage loses at most one period of its
-  resolution time to the wire.
-* The bus region at the north end and the control spine at mid height
-  are about half the core height apart (110 um), which needs well under
-  the bound in buffered wire.
+We bound every crossing to ``clk_core`` and every crossing into ``hclk``
+to T, and the crossings into ``clk_sm`` to 2T, all without clock
+latency. Each bound then leaves at least one ``clk_core`` period between
+the data settling and its use, which covers the latency difference of the
+two clocks. A synchronizer's first stage loses at most one period of its
+resolution time to the wire. The bus region at the north end and the
+control spine at mid height are about half the core height apart
+(110 um), well within T in buffered wire.
 
-On the synthesized netlist with ideal clocks the longest crossing takes
-223 ps (into ``u_table_update.read_pending``).
+The 2T bound is needed because the scheduler subtracts the hysteresis
+from each threshold on the way into ``down_limit``. At detailed placement
+that path took 687 ps plus 42 ps of setup, 15 ps over T.
 
 Reset bound
 ~~~~~~~~~~~
@@ -179,23 +191,30 @@ from ``busy_start_ns`` to ``busy_end_ns``, both printed by the testbench.
 Results
 -------
 
-The early sign-off check reads both SDC files on a netlist with ideal
-clocks and judges the constraints alone.
+The early sign-off check reads both SDC files with ideal clocks and
+judges the constraints alone. On the placed layout it also judges the
+taps, and the scan chains are stitched there.
 
-=========================================== ====== ====== =========== ===== =====================
-Netlist                                     lock   sdc    constrained exc.  Timed endpoints
-=========================================== ====== ====== =========== ===== =====================
-synthesized, ``build/kettledrum/synth``     pass   pass   pass        pass  21,177
-=========================================== ====== ====== =========== ===== =====================
+================================= ====== ====== =========== ========== ========= ===============
+Netlist                           lock   sdc    constrained exceptions placement Timed endpoints
+================================= ====== ====== =========== ========== ========= ===============
+synthesized                       pass   pass   pass        pass       n/a       21,447
+detailed placement, chains        pass   pass   pass        pass       pass      49,389
+================================= ====== ====== =========== ========== ========= ===============
 
-It counts 11 exceptions covering 990 endpoints, and the longest bound is
-0.714 ns. On a scratch netlist whose last chain flop drives ``scan_out``
-the same checks pass with the two scan false paths in force. Without the
-condition they fail, because they match no path before stitching.
+Both count 12 exceptions covering 1,244 endpoints. The crossings check,
+run alone on the placed layout, passes all 12 items in both modes.
 
-Not run yet:
+Two earlier drafts failed on the placed layout, and the constraints above
+are the fix:
 
-* the early check on a placed layout, which also judges the taps and the
-  stitched chains
-* the whole run, which judges slack, clock latencies, reference pins and
-  what each port delay counts from, and needs a routed layout
+* With the scan ports false-pathed in ``func``, the bus chain's first
+  flop had no bound from ``clk_core`` (``constrained``). With zero outside
+  delay on them, ``sdc`` wanted a delay above zero.
+* With every crossing at one ``clk_core`` period, the shadow threshold
+  path into ``down_limit`` missed its bound by 15 ps at detailed
+  placement.
+
+Not run yet: the whole run, which judges slack, clock latencies,
+reference pins and what each port delay counts from, and needs a routed
+layout.

@@ -25,6 +25,15 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
+# PORTS
+# The scan ports carry nothing in functional operation and have no budget there. They are held to
+# 40% of the period outside, the share they have in shift (286 ps on clk_core, 1000 ps on hclk).
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.286]
+output_ns = [0.0, 0.286]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
