@@ -13,9 +13,12 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `lanes5_floorplan`_        5       floorplan (refused) --          --         --     --       --    --
 `lanes4_first_place`_      4       detailed placement  -74.1       -863.6     +10.3  n/a      --    19,030
 `lanes4_setup_repair`_     4       detailed placement  +8.1        0.0        +18.8  0.099    --    19,037
+`lanes4_clean_build`_      4       detailed placement  +21.0       0.0        +18.6  0.100    --    19,039
+`lanes4_margin`_           4       detailed placement  +26.1       0.0        +18.9  0.100    --    18,990
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
-WNS and TNS cover every path group (``clk_core`` and the bounded crossings),
+The clean build row is its variant with a 20 ps setup margin. WNS and TNS
+cover every path group (``clk_core`` and the bounded crossings),
 hold is the worst hold slack, and the area is that of all cells, taps and
 macros as OpenROAD reports it. The overflow is the global placer's final
 density overflow. That of the first placed run was not kept.
@@ -29,7 +32,8 @@ counts below include the 20 macros (25 at five lanes).
 ======= ============= ========= ============================================
 LANES   Synthesized   Registers Outcome
 ======= ============= ========= ============================================
-4       44,381        9,324     placed (first run)
+4       44,381        9,324     placed (first run, RTL 96206da)
+4       42,063        9,333     placed (last run, RTL c01e349)
 5       53,329        11,340    nearest to 80,000, but a 44.0 um stripe
 ======= ============= ========= ============================================
 
@@ -42,3 +46,5 @@ repair, and the outline is smaller with it.
 .. _lanes5_floorplan: lanes5_floorplan.rst
 .. _lanes4_first_place: lanes4_first_place.rst
 .. _lanes4_setup_repair: lanes4_setup_repair.rst
+.. _lanes4_clean_build: lanes4_clean_build.rst
+.. _lanes4_margin: lanes4_margin.rst
