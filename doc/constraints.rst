@@ -199,10 +199,11 @@ taps, and the scan chains are stitched there.
 Netlist                           lock   sdc    constrained exceptions placement Timed endpoints
 ================================= ====== ====== =========== ========== ========= ===============
 synthesized                       pass   pass   pass        pass       n/a       21,447
-detailed placement, chains        pass   pass   pass        pass       pass      49,389
+detailed placement, chains        pass   pass   pass        pass       pass      49,434
 ================================= ====== ====== =========== ========== ========= ===============
 
-Both count 12 exceptions covering 1,244 endpoints. The crossings check,
+Both count 12 exceptions, which cover 1,244 endpoints in the netlist and
+1,246 in the layout. The crossings check,
 run alone on the placed layout, passes all 12 items in both modes.
 
 Two earlier drafts failed on the placed layout, and the constraints above
