@@ -45,7 +45,7 @@ set_output_delay {*}$scan_outside -max 2000 [get_ports rail_clk]
 set_output_delay {*}$scan_outside -min 0 [get_ports rail_clk]
 
 # CORE RESET
-# rst_core_n reaches only the reset synchronizer's asynchronous pins, and the tester holds it
-# steady while shifting, so its paths are bounded by one clk_core period and have no removal check.
+# rst_core_n reaches only the asynchronous pins of the reset synchronizer, which stays out of the
+# chains, so it is bounded as in the functional mode and has no removal check.
 set_max_delay -ignore_clock_latency 714 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
