@@ -1,8 +1,8 @@
 Four lanes: placement with a 20 ps setup margin
 ===============================================
 
-Flow at d8d9dd5, RTL at c01e349, functional constraints as edited in the
-work tree at the time of the run (newer than cb7137a, not yet committed).
+Flow at d8d9dd5, RTL at c01e349, functional constraints of b28dd36. A
+second ``make place`` on those commits reran no stage.
 This is the layout in ``build/kettledrum/place`` and in the picture
 ``doc/images/placed.png``.
 
