@@ -4,7 +4,7 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# The picture shows placement, so the supply wiring is taken out of this session's copy.
+# The picture shows placement, so the supply wiring is removed before it is drawn; the DEF is not written back.
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
         foreach wire [$net getSWires] {
