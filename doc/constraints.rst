@@ -101,20 +101,18 @@ Exceptions
 Every exception has its reason in a comment right above it in the SDC.
 There are no clock groups, and no false path covers a whole clock.
 
-================================================== ====== ===============================================
-Exception                                          Mode   Reason
-================================================== ====== ===============================================
-``scan_mode`` case 0                               func   both root muxes pass ``clk_core`` and ``hclk``
-``scan_en`` case 0                                 func   scan muxes and gate test enables are idle
-``scan_mode`` case 1                               shift  both root muxes pass ``clk_scan``
-``clk_sm`` on the divide ICG output                func   divided clock on an inner pin
-max delay 714 ps without clock latency, ``hclk``  func   asynchronous crossings, derived below
-to ``clk_core`` and both core clocks to ``hclk``
-max delay 1428 ps without clock latency, ``hclk`` func   shadow set, taken a period later, derived below
-to ``clk_sm``
-hold false path on the same clock pairs            func   hold has no meaning between unrelated clocks
-max delay 714 ps from ``rst_core_n``, hold false   both   asynchronous reset into the reset synchronizer
-================================================== ====== ===============================================
+=================================================================== ===== ===============================================
+Exception                                                           Mode  Reason
+=================================================================== ===== ===============================================
+``scan_mode`` case 0                                                func  both root muxes pass ``clk_core`` and ``hclk``
+``scan_en`` case 0                                                  func  scan muxes and gate test enables are idle
+``scan_mode`` case 1                                                shift both root muxes pass ``clk_scan``
+``clk_sm`` on the divide ICG output                                 func  divided clock on an inner pin
+max delay 714 ps, ``hclk`` to ``clk_core``, core clocks to ``hclk`` func  asynchronous crossings, derived below
+max delay 1428 ps, ``hclk`` to ``clk_sm``                           func  shadow set, taken a period later, derived below
+hold false path on the same clock pairs                             func  hold has no meaning between unrelated clocks
+max delay 714 ps from ``rst_core_n``, hold false path               both  asynchronous reset into the reset synchronizer
+=================================================================== ===== ===============================================
 
 ``scan_en`` is left free in ``shift``, so shift and capture paths are
 both timed. Held at 1 it would also stop the ICG cells from passing a

@@ -12,3 +12,5 @@ transmit chain, a flat ASAP7 block at 1.40 GHz. Its documents are:
   the plan with their fixes and covering runs
 * `Kettledrum integration notes <integration.html>`_, clocks, resets,
   port budgets, bus expectations and hand-off views
+* `Kettledrum constraints <constraints.html>`_, the clocks, port budgets
+  and every timing exception with its reason

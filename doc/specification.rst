@@ -335,7 +335,12 @@ scan ports in ``shift``       5000 ps    2000 ps      2850 ps     wire, flop set
 ============================= ========== ============ =========== ===========================
 
 A path from a bus input straight to a bus output would have only 225 ps,
-so ``hrdata``, ``hreadyout`` and ``hresp`` come from flops.
+so ``hrdata``, ``hreadyout`` and ``hresp`` are decoded from flops. The one
+exception is ``hresetn``, which forces ``hreadyout`` high and ``hresp``
+low in the same cycle so that the slave answers OKAY in every cycle of a
+bus reset. That path is timed like any other bus input to bus output path
+and had 168 ps of slack at placement (runs, four lanes, placed with 20 ps
+margin).
 
 The table read closes between registers on consecutive edges. The macro's
 typical access time of 218 ps becomes 240 ps with the 10% derating, so
