@@ -1449,6 +1449,94 @@ module kettledrum_tb;
     commit(2'b01);
     wait (source_queue[0].size() == 0);
     core_wait(120);
+    rails_dense();
+  endtask
+
+  // Thresholds packed among the magnitudes that traffic carries, so that a
+  // wrong window maximum moves the pair.
+  task automatic rails_dense();
+    logic [15:0] entry_i [$];
+    logic [15:0] entry_q [$];
+    logic [19:0] entry_mag [$];
+    logic [7:0][19:0] thresh;
+    rail_set_t set;
+    int count;
+    int noise;
+
+    while (entry_i.size() < 20) begin
+      logic [15:0] i, q;
+      logic [19:0] m;
+      int at;
+      i = 16'(rnd_range(9000, 23000));
+      q = 16'(rnd_range(-22000, 22000));
+      m = mag_of(i, q);
+      at = 0;
+      while (at < entry_mag.size() && entry_mag[at] < m) at++;
+      if (at < entry_mag.size() && entry_mag[at] == m) continue;
+      entry_i.insert(at, i);
+      entry_q.insert(at, q);
+      entry_mag.insert(at, m);
+    end
+    for (int p = 0; p < 7; p++) thresh[p] = entry_mag[2 + 3 * p] - ((p % 2 == 1) ? 20'd1 : 20'd0);
+    thresh[7] = 20'd1048575;
+    set = make_set('1, 20'(rnd_range(300, 4000)), thresh);
+    alphabet_clear();
+    foreach (entry_i[j]) void'(alphabet_add(entry_i[j], entry_q[j]));
+    noise = alphabet_add(16'(rnd_range(100, 600)), 16'h0);
+    need_alphabet(set);
+    sources_off();
+    core_wait(100);
+    write_needed(seed + 500);
+    program_set(set);
+    commit(2'b01);
+
+    count = alphabet_i.size();
+    for (int l = 0; l < LANES; l++) begin
+      source_mode[l] = SRC_ALPHABET;
+      source_density[l] = 100;
+      source_low[l] = 0;
+      source_high[l] = rnd_range(0, count - 2);
+    end
+    for (int step = 0; step < 40; step++) begin
+      int lane;
+      lane = rnd_range(0, LANES - 1);
+      source_high[lane] = rnd_range(0, count - 2);
+      source_low[lane] = rnd_range(0, source_high[lane]);
+      source_density[lane] = rnd_range(60, 100);
+      core_wait(rnd_range(10, 70));
+    end
+    sources_off();
+    core_wait(120);
+
+    // Two lanes with close peaks on either side of a threshold, in every
+    // ordered pair of lanes, so that each comparison of the maximum counts.
+    for (int n = 0; n < 48; n++) begin
+      int high_lane, low_lane, p, high, low;
+      high_lane = n % LANES;
+      low_lane = (high_lane + 1 + (n / LANES) % (LANES - 1)) % LANES;
+      p = rnd_range(0, 6);
+      high = 3 + 3 * p;
+      low = (p % 2 == 1) ? 1 + 3 * p : 2 + 3 * p;
+      for (int t = 0; t < 64; t++) begin
+        for (int l = 0; l < LANES; l++) begin
+          int j;
+          sample_t s;
+          j = noise;
+          if (t >= 8 && t < 12 && l == high_lane) j = high;
+          if (t >= 8 && t < 12 && l == low_lane) j = low;
+          s.valid = 1'b1;
+          s.i = alphabet_i[j];
+          s.q = alphabet_q[j];
+          if (rnd() % 2 == 1) begin
+            s.i = -s.i;
+            s.q = -s.q;
+          end
+          source_queue[l].push_back(s);
+        end
+      end
+    end
+    wait (source_queue[0].size() == 0);
+    core_wait(120);
   endtask
 
   // TABLE ACCESS
