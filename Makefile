@@ -15,7 +15,7 @@ export SDC_DIR := /opt/signoff
 SCRATCH_SDC := build/flow/scratch.sdc
 export SDC_FILE := $(if $(wildcard constraints/func.sdc),constraints/func.sdc,$(SCRATCH_SDC))
 
-STAGES := floorplan pdn scan_swap global_place scan_stitch place
+STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route final
 LAYOUT_DB = $(BUILD_DIR)/$(1)/$(DESIGN).odb
 
 # STAGE INPUTS
@@ -38,6 +38,14 @@ scan_stitch_INPUTS := flow/setup.tcl flow/scan_stitch.tcl $(SDC_FILE)
 scan_stitch_VARS := LANE_NAME_PATTERN BUS_REGION_PATTERN SCAN_CHAINS_PER_LANE
 place_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl $(SDC_FILE)
 place_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN
+cts_INPUTS := flow/setup.tcl flow/cts.tcl flow/report.tcl flow/clock_report.tcl $(SDC_FILE)
+cts_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN HOLD_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS \
+    CTS_MAX_SKEW CLOCK_WIRE_LAYER
+route_INPUTS := flow/setup.tcl flow/route.tcl flow/clock_report.tcl $(SDC_FILE)
+route_VARS := LAYOUT_DONT_USE SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    CLOCK_MIN_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_TIME_LIMIT FILL_CELLS
+final_INPUTS := flow/setup.tcl flow/final.tcl flow/clock_report.tcl $(SDC_FILE)
+final_VARS :=
 
 $(BUILD_DIR)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -52,6 +60,9 @@ $(BUILD_DIR)/scan_swap/inputs.sha: $(BUILD_DIR)/pdn/inputs.sha
 $(BUILD_DIR)/global_place/inputs.sha: $(BUILD_DIR)/scan_swap/inputs.sha
 $(BUILD_DIR)/scan_stitch/inputs.sha: $(BUILD_DIR)/global_place/inputs.sha
 $(BUILD_DIR)/place/inputs.sha: $(BUILD_DIR)/scan_stitch/inputs.sha
+$(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/inputs.sha
+$(BUILD_DIR)/route/inputs.sha: $(BUILD_DIR)/cts/inputs.sha
+$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/route/inputs.sha
 
 $(call LAYOUT_DB,floorplan): | $(NETLIST)
 $(call LAYOUT_DB,pdn): | $(call LAYOUT_DB,floorplan)
@@ -59,6 +70,9 @@ $(call LAYOUT_DB,scan_swap): | $(call LAYOUT_DB,pdn)
 $(call LAYOUT_DB,global_place): | $(call LAYOUT_DB,scan_swap)
 $(call LAYOUT_DB,scan_stitch): | $(call LAYOUT_DB,global_place)
 $(call LAYOUT_DB,place): | $(call LAYOUT_DB,scan_stitch)
+$(call LAYOUT_DB,cts): | $(call LAYOUT_DB,place)
+$(call LAYOUT_DB,route): | $(call LAYOUT_DB,cts)
+$(call LAYOUT_DB,final): | $(call LAYOUT_DB,route)
 
 $(SCRATCH_SDC):
 	@mkdir -p $(@D)
@@ -69,13 +83,29 @@ $(SCRATCH_SDC):
 	    'set_timing_derate -early 0.95' \
 	    'set_timing_derate -late 1.05' > $@
 
+# GDS
+# The kit's technology file and cell layouts are copied in at run time. The macros have no layout,
+# so their cells stay empty and are passed by name.
+FINAL_DIR := $(BUILD_DIR)/final
+KIT_DIR := $(FINAL_DIR)/kit
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+
+$(FINAL_GDS): $(call LAYOUT_DB,final) flow/stream_gds.py
+	rm -rf $(KIT_DIR)
+	mkdir -p $(KIT_DIR)
+	cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_FILES) $(KIT_DIR)/
+	$(PYTHON_EXE) flow/stream_gds.py --tech $(KIT_DIR)/asap7.lyt --def $(FINAL_DIR)/$(DESIGN).def \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(addprefix $(KIT_DIR)/,$(notdir $(GDS_FILES))) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ | tee $(FINAL_DIR)/gds.log
+
 include tools/tools.mk
 -include tb/bench.mk
 
 # TARGETS
-.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place check check-bad image clean FORCE
+.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route final check check-bad image clean FORCE
 synth: $(NETLIST)
 $(STAGES): %: $(BUILD_DIR)/%/$(DESIGN).odb
+final: $(FINAL_GDS)
 
 CHECK_DIR := $(BUILD_DIR)/check
 PLACED_DEF := $(BUILD_DIR)/place/$(DESIGN).def

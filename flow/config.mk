@@ -69,3 +69,20 @@ export BUS_REGION_PATTERN = u_ahb_slave.* u_regfile.*
 export LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHLx* DLLx*
 export PLACE_DENSITY = 0.70
 export PLACE_SEED = 1
+
+# CLOCK TREE
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_MAX_SKEW = 40
+export CLOCK_WIRE_LAYER = M5
+export HOLD_MARGIN = 10
+
+# ROUTING
+export CLOCK_MIN_ROUTING_LAYER = M4
+export ROUTING_ADJUSTMENT = 0.2
+export ROUTE_TIME_LIMIT = 3600
+export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS
+export GDS_ALLOW_EMPTY = fake.*
+export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

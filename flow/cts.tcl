@@ -1,0 +1,133 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+load_stage place
+set_dont_use [env_list LAYOUT_DONT_USE]
+set block [ord::get_db_block]
+
+# The platform's clock wire values are far above those of M5, where the tree is routed.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# SCAN ENABLE TREE
+set enable_net [[$block findBTerm scan_en] getNet]
+if {[llength [$enable_net getITerms]] > $::env(SCAN_ENABLE_MAX_FANOUT)} {
+    repair_design -case_ports
+}
+
+# MACRO CLOCK PINS
+# The tree builder gives macros a tree of their own that arrives well before the flops, so their
+# clock pins are taken off the nets here and hung on the register tree once it stands.
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB|CKBUF)} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[regexp {clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] != "NULL"} {
+            set net [$iterm getNet]
+            # Climb through the buffers that placement put on the pin's net, up to the clock net itself.
+            while {[set driver [driver_of $net]] != "NULL" && [is_buffer [$driver getInst]]} {
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+            lappend macro_clocks [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "took [llength $macro_clocks] macro clock pins off the clock nets"
+
+# TREE
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list [env_list CTS_BUFFERS] \
+    -max_skew $::env(CTS_MAX_SKEW)
+
+# Nets that drive flop clock pins below a root net, found through the tree's buffers.
+proc leaf_nets {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set is_leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer $inst] || [regexp {^INV} [[$inst getMaster] getName]]} {
+                set out [$inst findITerm Y]
+                if {$out != "NULL" && [$out getNet] != "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            } elseif {[[$inst getMaster] isSequential]} {
+                set is_leaf 1
+            }
+        }
+        if {$is_leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# HANG MACROS ON THE TREE
+# Each pin joins the leaf net, below its own clock net, whose driver is nearest.
+foreach entry $macro_clocks {
+    lassign $entry iterm root_name
+    set root [$block findNet $root_name]
+    if {$root == "NULL"} {
+        error "clock net $root_name is gone after the tree"
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best NULL
+    set best_distance inf
+    foreach net [leaf_nets $root] {
+        set driver [driver_of $net]
+        if {$driver == "NULL" || ![is_buffer [$driver getInst]]} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best == "NULL"} {
+        error "no leaf of $root_name for [plain_name [$iterm getInst]]"
+    }
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um from its driver" [plain_name [$iterm getInst]] \
+        [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
+}
+
+# TIMING WITH THE TREE
+# The constraints are read again, so the port budgets follow the mean register arrival.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
+report_stage cts/before_timing_repair
+
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
+
+detailed_placement
+check_placement -verbose
+
+report_stage cts
+report_clock_tree cts
+save_stage cts
