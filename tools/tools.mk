@@ -14,7 +14,7 @@ $(NETLIST): $(BUILD_DIR)/synth/inputs.sha
 # LAYOUT
 $(BUILD_DIR)/%/$(DESIGN).odb: $(BUILD_DIR)/%/inputs.sha
 	$(PNR) -log $(BUILD_DIR)/$*/run.log flow/$*.tcl > /dev/null
-	grep -E 'ERROR|\[WARNING (PDN|PPL|DPL|GPL|RSZ)' $(BUILD_DIR)/$*/run.log | sort | uniq -c | head -20 || true
+	grep -E 'ERROR|\[WARNING (PDN|PPL|DPL|GPL|RSZ|CTS|GRT|DRT|ANT)' $(BUILD_DIR)/$*/run.log | sort | uniq -c | head -20 || true
 
 # EQUIVALENCE
 empty :=
