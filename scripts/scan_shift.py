@@ -1,0 +1,342 @@
+#!/usr/bin/env python3
+"""Shifts a pseudo-random pattern through every scan chain of the placed netlist."""
+
+import argparse
+import gzip
+import random
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+PASS, MISS, BROKEN = 0, 1, 2
+TAIL_CYCLES = 128
+BUILD_TIMEOUT_S = 1200
+RUN_TIMEOUT_S = 600
+INSTANCE = re.compile(r"^[ \t]+([A-Za-z_][A-Za-z0-9_]*)[ \t]+(\\\S+[ \t]|[A-Za-z_][A-Za-z0-9_$\[\]]*)[ \t]*\((.*?)\);",
+                      re.M | re.S)
+CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\(([^()]*)\)")
+SCAN_FLOP = re.compile(r"^SDFH")
+
+
+class CheckError(Exception):
+    pass
+
+
+# LIBERTY
+def open_text(path):
+    path = Path(path)
+    if path.suffix == ".gz":
+        return gzip.open(path, "rt").read()
+    return path.read_text()
+
+
+def group_body(text, start):
+    """Returns the text between the brace that opens at or after start and its partner."""
+    opening = text.index("{", start)
+    depth = 0
+    for match in re.compile(r"[{}]").finditer(text, opening):
+        depth += 1 if match.group() == "{" else -1
+        if depth == 0:
+            return text[opening + 1:match.start()]
+    raise CheckError("unbalanced braces in a Liberty cell")
+
+
+def top_groups(body, kind):
+    """Yields (argument, body) for each group of one kind at the first level of body."""
+    pattern = re.compile(r"(?<![A-Za-z_])" + kind + r"\s*\(([^)]*)\)\s*\{")
+    position = 0
+    while True:
+        match = pattern.search(body, position)
+        if not match:
+            return
+        inner = group_body(body, match.end() - 1)
+        yield match.group(1).strip().strip('"'), inner
+        position = match.end() + len(inner)
+
+
+def attribute(body, name):
+    match = re.search(r"(?<![A-Za-z_])" + name + r"\s*:\s*\"?([^\";]*)\"?\s*;", body)
+    return match.group(1).strip() if match else None
+
+
+def verilog_expression(function):
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    if expression.strip() in ("0", "1"):
+        return "1'b" + expression.strip()
+    return expression
+
+
+def flop_model(name, pins, ff_body, ff_names):
+    state, state_inverse = ff_names
+    clock = verilog_expression(attribute(ff_body, "clocked_on"))
+    next_state = verilog_expression(attribute(ff_body, "next_state"))
+    clear = attribute(ff_body, "clear")
+    preset = attribute(ff_body, "preset")
+    lines = [f"  reg {state};"]
+    events = [f"posedge {clock}"]
+    if clear:
+        lines.append(f"  wire clear_active = {verilog_expression(clear)};")
+        events.append("posedge clear_active")
+    if preset:
+        lines.append(f"  wire preset_active = {verilog_expression(preset)};")
+        events.append("posedge preset_active")
+    lines.append(f"  always @({' or '.join(events)})")
+    if clear and preset:
+        both = attribute(ff_body, "clear_preset_var1") or "L"
+        value = {"L": "1'b0", "H": "1'b1"}.get(both, "1'bx")
+        lines.append(f"    if (clear_active && preset_active) {state} <= {value};")
+        lines.append(f"    else if (clear_active) {state} <= 1'b0;")
+        lines.append(f"    else if (preset_active) {state} <= 1'b1;")
+        lines.append(f"    else {state} <= {next_state};")
+    elif clear:
+        lines.append(f"    if (clear_active) {state} <= 1'b0; else {state} <= {next_state};")
+    elif preset:
+        lines.append(f"    if (preset_active) {state} <= 1'b1; else {state} <= {next_state};")
+    else:
+        lines.append(f"    {state} <= {next_state};")
+    lines.append(f"  wire {state_inverse} = ~{state};")
+    return lines
+
+
+def cell_model(name, body):
+    pins = {}
+    for pin, pin_body in top_groups(body, "pin"):
+        direction = attribute(pin_body, "direction")
+        if direction in ("input", "output"):
+            pins[pin] = (direction, attribute(pin_body, "function"))
+    ports = ", ".join(f"{direction} {pin}" for pin, (direction, _) in pins.items())
+    lines = [f"module {name} ({ports});"]
+
+    # Clock gate: the latch is transparent while the clock is low.
+    if attribute(body, "clock_gating_integrated_cell"):
+        enables = [pin for pin, (direction, _) in pins.items() if direction == "input" and pin != "CLK"]
+        output = next(pin for pin, (direction, _) in pins.items() if direction == "output")
+        lines += ["  reg enable_latched;",
+                  f"  always @(*) if (!CLK) enable_latched = {' | '.join(enables)};",
+                  f"  assign {output} = CLK & enable_latched;", "endmodule", ""]
+        return lines
+
+    flops = list(top_groups(body, "ff"))
+    if flops:
+        names, ff_body = flops[0]
+        lines += flop_model(name, pins, ff_body, [part.strip() for part in names.split(",")])
+    elif list(top_groups(body, "latch")) or "statetable" in body:
+        raise CheckError(f"no model for the latch cell {name}")
+    for pin, (direction, function) in pins.items():
+        if direction == "output":
+            if function is None:
+                raise CheckError(f"{name}/{pin} has no function")
+            lines.append(f"  assign {pin} = {verilog_expression(function)};")
+    lines += ["endmodule", ""]
+    return lines
+
+
+def write_cell_models(cells, libraries, path, empty_cells=()):
+    """Writes a model of every named cell from its Liberty functions."""
+    wanted = set(cells)
+    found = {}
+    for library in libraries:
+        text = open_text(library)
+        for match in re.finditer(r"^\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", text, re.M):
+            name = match.group(1)
+            if name in wanted and name not in found:
+                found[name] = cell_model(name, group_body(text, match.end()))
+    lines = []
+    for name in sorted(wanted):
+        if name in found:
+            lines += found[name]
+        elif name in empty_cells:
+            lines += [f"module {name} ();", "endmodule", ""]
+        else:
+            raise CheckError(f"cell {name} is in no Liberty file given")
+    Path(path).write_text("\n".join(lines))
+    return len(found)
+
+
+# NETLIST
+def instances(text):
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        yield match, cell, name.strip(), dict(CONNECTION.findall(body))
+
+
+def netlist_cells(text):
+    cells = {}
+    for _, cell, _, pins in instances(text):
+        cells.setdefault(cell, False)
+        cells[cell] |= bool(pins)
+    return {cell for cell in cells}, {cell for cell, connected in cells.items() if not connected}
+
+
+def break_netlist(text, fault):
+    """Cuts one scan link or swaps the scan inputs of two flops in different lanes."""
+    links = [(match, name, pins) for match, cell, name, pins in instances(text)
+             if SCAN_FLOP.match(cell) and "SI" in pins and "scan_in" not in pins["SI"]]
+    if len(links) < 2:
+        raise CheckError("the netlist has too few scan links to break")
+    if fault == "cut":
+        match, name, pins = links[len(links) // 2]
+        edits = [(match, name, pins["SI"].strip(), "1'b0")]
+    else:
+        first = next(link for link in links if "gen_lane[0]" in link[1])
+        second = next(link for link in links if "gen_lane[1]" in link[1])
+        edits = [(first[0], first[1], first[2]["SI"].strip(), second[2]["SI"].strip()),
+                 (second[0], second[1], second[2]["SI"].strip(), first[2]["SI"].strip())]
+    pieces, position = [], 0
+    for match, name, old, new in sorted(edits, key=lambda edit: edit[0].start()):
+        body = match.group(0)
+        pieces += [text[position:match.start()], body.replace(f".SI({old})", f".SI({new})", 1)]
+        position = match.end()
+        print(f"fault: {name} SI {old} -> {new}")
+    pieces.append(text[position:])
+    return "".join(pieces)
+
+
+# CHAIN TABLE
+def read_chain_report(path):
+    lengths = {}
+    for line in Path(path).read_text().splitlines()[1:]:
+        fields = line.split()
+        if not fields:
+            continue
+        try:
+            lengths[int(fields[0])] = int(fields[5])
+        except (IndexError, ValueError):
+            raise CheckError(f"unparsed chain report line: {line}")
+    if not lengths or sorted(lengths) != list(range(len(lengths))):
+        raise CheckError(f"chain report {path} does not number its chains from 0")
+    return [lengths[index] for index in range(len(lengths))]
+
+
+# SIMULATION
+def run(command, log, timeout):
+    with open(log, "w") as handle:
+        try:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{command[0]} timed out after {timeout} s (log {log})")
+        except FileNotFoundError:
+            raise CheckError(f"{command[0]} is not installed")
+    if result.returncode != 0:
+        tail = Path(log).read_text().splitlines()[-10:]
+        raise CheckError(f"{command[0]} exited {result.returncode} (log {log}):\n" + "\n".join(tail))
+
+
+def observed_length(inputs, outputs, chain, cycles):
+    """Finds the lag and polarity at which scan_out repeats scan_in over the last TAIL_CYCLES samples."""
+    for lag in range(1, cycles - TAIL_CYCLES + 2):
+        for inverted in (0, 1):
+            if all(outputs[k][chain] == inputs[k - lag + 1][chain] ^ inverted
+                   for k in range(cycles - TAIL_CYCLES, cycles)):
+                return lag, inverted
+    return None, None
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True, help="chain report of the stitch stage")
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--models", nargs="*", default=[], help="macro models")
+    parser.add_argument("--testbench", default="tests/scan/scan_shift_tb.sv")
+    parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--fault", choices=("cut", "swap"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=4)
+    args = parser.parse_args()
+
+    try:
+        return check(args)
+    except (CheckError, OSError) as error:
+        print(f"ERROR {error}")
+        print("FIGURE scan_chains_failing unknown")
+        return BROKEN
+
+
+def check(args):
+    start = time.time()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    # NETLIST AND MODELS
+    text = Path(args.netlist).read_text()
+    if args.fault:
+        text = break_netlist(text, args.fault)
+        netlist = work / "netlist_fault.v"
+        netlist.write_text(text)
+    else:
+        netlist = Path(args.netlist)
+    cells, empty = netlist_cells(text)
+    scan_flops = sum(1 for _, cell, _, _ in instances(text) if SCAN_FLOP.match(cell))
+    macros = {Path(model).stem for model in args.models}
+    modelled = write_cell_models(cells - macros, args.lib, work / "cells.v", empty_cells=empty)
+    print(f"netlist {args.netlist}: {len(cells)} cell types ({modelled} from Liberty), {scan_flops} scan flops")
+
+    # CHAIN TABLE AND PATTERN
+    lengths = read_chain_report(args.chains)
+    chains = len(lengths)
+    if chains != 4 * args.lanes + 4:
+        raise CheckError(f"{chains} chains in the report, {4 * args.lanes + 4} expected at LANES = {args.lanes}")
+    if sum(lengths) != scan_flops:
+        print(f"MISS the chains hold {sum(lengths)} flops, the netlist has {scan_flops} scan flops")
+    cycles = max(lengths) + TAIL_CYCLES
+    generator = random.Random(args.seed)
+    inputs = [[generator.randrange(2) for _ in range(chains)] for _ in range(cycles)]
+    with open(work / "chains.txt", "w") as table:
+        table.write("chain length parity\n")
+        for index, length in enumerate(lengths):
+            table.write(f"{index} {length} {length % 2}\n")
+    with open(work / "pattern.hex", "w") as pattern:
+        for bits in inputs:
+            pattern.write(f"{sum(bit << chain for chain, bit in enumerate(bits)):x}\n")
+
+    # BUILD AND RUN
+    binary_dir = work / "obj"
+    run(["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
+         "--timescale", "1ns/1ps", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+         "--top-module", "scan_shift_tb", "--Mdir", str(binary_dir),
+         f"-GCHAINS={chains}", f"-GCYCLES={cycles}", f"-GLANES={args.lanes}",
+         str(work / "cells.v"), *args.models, str(netlist), args.testbench],
+        work / "build.log", BUILD_TIMEOUT_S)
+    built = time.time()
+    output_path = work / "scan_out.hex"
+    run([str(binary_dir / "Vscan_shift_tb"), f"+pattern={work / 'pattern.hex'}", f"+out={output_path}"],
+        work / "run.log", RUN_TIMEOUT_S)
+
+    # COMPARE
+    samples = [line.strip() for line in output_path.read_text().splitlines() if line.strip()]
+    if len(samples) != cycles:
+        raise CheckError(f"{len(samples)} scan_out samples for {cycles} shift cycles")
+    outputs = []
+    for line in samples:
+        if re.search(r"[^0-9a-fA-F]", line):
+            raise CheckError(f"unknown scan_out sample {line}")
+        value = int(line, 16)
+        outputs.append([(value >> chain) & 1 for chain in range(chains)])
+
+    failing = 0
+    print(f"{'chain':>5} {'length':>6} {'parity':>6} {'observed':>8}  result")
+    for chain, length in enumerate(lengths):
+        parity = length % 2
+        passed = all(outputs[k][chain] == inputs[k - length + 1][chain] ^ parity for k in range(length - 1, cycles))
+        if passed:
+            seen = str(length)
+        else:
+            failing += 1
+            lag, inverted = observed_length(inputs, outputs, chain, cycles)
+            seen = "none" if lag is None else f"{lag}{'~' if inverted != parity else ''}"
+        print(f"{chain:>5} {length:>6} {parity:>6} {seen:>8}  {'PASS' if passed else 'FAIL'}")
+    shifted = sum(length for chain, length in enumerate(lengths))
+    print(f"{cycles} shift cycles, build {built - start:.0f} s, run {time.time() - built:.1f} s")
+    print(f"FIGURE scan_chains_failing {failing}")
+    print(f"FIGURE scan_flops_shifted {shifted if failing == 0 and sum(lengths) == scan_flops else 0}")
+    return PASS if failing == 0 and sum(lengths) == scan_flops else MISS
+
+
+if __name__ == "__main__":
+    sys.exit(main())
