@@ -1452,6 +1452,10 @@ module kettledrum_tb;
     rails_dense();
   endtask
 
+  // Variables, not constants, so that Verilator does not unroll the loops.
+  int dense_patterns = 48;
+  int dense_length = 64;
+
   // Thresholds packed among the magnitudes that traffic carries, so that a
   // wrong window maximum moves the pair.
   task automatic rails_dense();
@@ -1510,14 +1514,14 @@ module kettledrum_tb;
 
     // Two lanes with close peaks on either side of a threshold, in every
     // ordered pair of lanes, so that each comparison of the maximum counts.
-    for (int n = 0; n < 48; n++) begin
+    for (int n = 0; n < dense_patterns; n++) begin
       int high_lane, low_lane, p, high, low;
       high_lane = n % LANES;
       low_lane = (high_lane + 1 + (n / LANES) % (LANES - 1)) % LANES;
       p = rnd_range(0, 6);
       high = 3 + 3 * p;
       low = (p % 2 == 1) ? 1 + 3 * p : 2 + 3 * p;
-      for (int t = 0; t < 64; t++) begin
+      for (int t = 0; t < dense_length; t++) begin
         for (int l = 0; l < LANES; l++) begin
           int j;
           sample_t s;
