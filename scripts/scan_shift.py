@@ -44,7 +44,7 @@ def group_body(text, start):
 
 
 def top_groups(body, kind):
-    """Yields (argument, body) for each group of one kind at the first level of body."""
+    """Yields (argument, body) for each group of one kind inside body."""
     pattern = re.compile(r"(?<![A-Za-z_])" + kind + r"\s*\(([^)]*)\)\s*\{")
     position = 0
     while True:
@@ -68,7 +68,7 @@ def verilog_expression(function):
     return expression
 
 
-def flop_model(name, pins, ff_body, ff_names):
+def flop_model(ff_body, ff_names):
     state, state_inverse = ff_names
     clock = verilog_expression(attribute(ff_body, "clocked_on"))
     next_state = verilog_expression(attribute(ff_body, "next_state"))
@@ -121,7 +121,7 @@ def cell_model(name, body):
     flops = list(top_groups(body, "ff"))
     if flops:
         names, ff_body = flops[0]
-        lines += flop_model(name, pins, ff_body, [part.strip() for part in names.split(",")])
+        lines += flop_model(ff_body, [part.strip() for part in names.split(",")])
     elif list(top_groups(body, "latch")) or "statetable" in body:
         raise CheckError(f"no model for the latch cell {name}")
     for pin, (direction, function) in pins.items():
@@ -323,19 +323,19 @@ def check(args):
     print(f"{'chain':>5} {'length':>6} {'parity':>6} {'observed':>8}  result")
     for chain, length in enumerate(lengths):
         parity = length % 2
-        passed = all(outputs[k][chain] == inputs[k - length + 1][chain] ^ parity for k in range(length - 1, cycles))
-        if passed:
+        matched = all(outputs[k][chain] == inputs[k - length + 1][chain] ^ parity for k in range(length - 1, cycles))
+        if matched:
             seen = str(length)
         else:
             failing += 1
             lag, inverted = observed_length(inputs, outputs, chain, cycles)
             seen = "none" if lag is None else f"{lag}{'~' if inverted != parity else ''}"
-        print(f"{chain:>5} {length:>6} {parity:>6} {seen:>8}  {'PASS' if passed else 'FAIL'}")
-    shifted = sum(length for chain, length in enumerate(lengths))
+        print(f"{chain:>5} {length:>6} {parity:>6} {seen:>8}  {'PASS' if matched else 'FAIL'}")
+    passed = failing == 0 and sum(lengths) == scan_flops
     print(f"{cycles} shift cycles, build {built - start:.0f} s, run {time.time() - built:.1f} s")
     print(f"FIGURE scan_chains_failing {failing}")
-    print(f"FIGURE scan_flops_shifted {shifted if failing == 0 and sum(lengths) == scan_flops else 0}")
-    return PASS if failing == 0 and sum(lengths) == scan_flops else MISS
+    print(f"FIGURE scan_flops_shifted {sum(lengths) if passed else 0}")
+    return PASS if passed else MISS
 
 
 if __name__ == "__main__":
