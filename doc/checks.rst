@@ -74,9 +74,9 @@ or ``--fault swap``). The patch is applied to a copy of the RTL under
 Results
 -------
 
-The runs below used the placed layout in the build folder (DEF sha256
-``af2fe0713ee7...``) and the synthesized netlist (``c0bd5a94fa4f...``), with
-the repository at ``270d838``.
+The runs below used the RTL as of commit ``c01e349``, its synthesized
+netlist (sha256 ``c0bd5a94fa4f...``) and its placed layout (DEF sha256
+``af2fe0713ee7...``).
 
 =============================== ======================= ==========================================
 Figure                          Value                   Note
