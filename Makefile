@@ -14,6 +14,7 @@ export SDC_DIR := /opt/signoff
 # The functional constraints are used once they exist; until then a scratch file holds the clocks and derates.
 SCRATCH_SDC := build/flow/scratch.sdc
 export SDC_FILE := $(if $(wildcard constraints/func.sdc),constraints/func.sdc,$(SCRATCH_SDC))
+export SHIFT_SDC_FILE := constraints/shift.sdc
 
 STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route final
 LAYOUT_DB = $(BUILD_DIR)/$(1)/$(DESIGN).odb
@@ -38,13 +39,13 @@ scan_stitch_INPUTS := flow/setup.tcl flow/scan_stitch.tcl $(SDC_FILE)
 scan_stitch_VARS := LANE_NAME_PATTERN BUS_REGION_PATTERN SCAN_CHAINS_PER_LANE
 place_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl $(SDC_FILE)
 place_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN
-cts_INPUTS := flow/setup.tcl flow/cts.tcl flow/report.tcl flow/clock_report.tcl $(SDC_FILE)
+cts_INPUTS := flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 cts_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN HOLD_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS \
     CTS_MAX_SKEW CLOCK_WIRE_LAYER
-route_INPUTS := flow/setup.tcl flow/route.tcl flow/clock_report.tcl $(SDC_FILE)
+route_INPUTS := flow/setup.tcl flow/scenes.tcl flow/route.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 route_VARS := LAYOUT_DONT_USE SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     CLOCK_MIN_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_TIME_LIMIT FILL_CELLS
-final_INPUTS := flow/setup.tcl flow/final.tcl flow/clock_report.tcl $(SDC_FILE)
+final_INPUTS := flow/setup.tcl flow/scenes.tcl flow/final.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 final_VARS :=
 
 $(BUILD_DIR)/%/inputs.sha: FORCE
@@ -102,7 +103,7 @@ include tools/tools.mk
 -include tb/bench.mk
 
 # TARGETS
-.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route final check check-bad image clean FORCE
+.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route final check check-bad image image-routed clean FORCE
 synth: $(NETLIST)
 $(STAGES): %: $(BUILD_DIR)/%/$(DESIGN).odb
 final: $(FINAL_GDS)
@@ -136,6 +137,14 @@ image: place
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(BUILD_DIR)/image/placed.ppm IMAGE_RESOLUTION=0.125 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image/image.log
 	python3 flow/shrink_image.py --factor 2 $(BUILD_DIR)/image/placed.ppm doc/images/placed.png
+
+ROUTED_DEF := $(BUILD_DIR)/final/$(DESIGN).def
+
+image-routed: final
+	mkdir -p doc/images $(BUILD_DIR)/image
+	IMAGE_DEF=$(ROUTED_DEF) IMAGE_FILE=$(BUILD_DIR)/image/routed.ppm IMAGE_RESOLUTION=0.125 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image/image_routed.log
+	python3 flow/shrink_image.py --factor 2 $(BUILD_DIR)/image/routed.ppm doc/images/routed.png
 
 clean:
 	rm -rf $(BUILD_DIR) build/flow

@@ -54,34 +54,50 @@ proc report_clock_tree {stage} {
     report_clock_latency -digits 1 > $dir/latency.rpt
 }
 
-# Slack by group on whatever parasitics the session holds, in the format of the placement reports.
+# Slack by scene and capturing clock, on whatever parasitics the session holds. Setup is judged at SS only.
+proc clock_of {path} {
+    set clock [get_property $path endpoint_clock]
+    return [expr {$clock eq "" ? "none" : [get_name $clock]}]
+}
+
 proc report_slack {stage} {
     set dir $::build_dir/$stage
     file mkdir $dir
     set summary [open $dir/timing.rpt w]
-    puts $summary [format "%-12s %6s %10s %12s %8s" group check worst_ps tns_ps failing]
-    set groups [concat [lsort [lmap object [all_clocks] {get_name $object}]] {{path delay} asynchronous}]
-    foreach group $groups {
-        foreach check {max min} {
-            set worst [find_timing_paths -path_group [list $group] -path_delay $check -group_path_count 1]
-            if {[llength $worst] == 0} {
-                continue
+    puts $summary [format "%-9s %-10s %6s %10s %12s %8s" scene clock check worst_ps tns_ps failing]
+    foreach scene [lsort [lmap object [get_scenes] {get_name $object}]] {
+        set checks [expr {[string match *_ss $scene] ? {max min} : {min}}]
+        foreach check $checks {
+            array unset worst
+            array unset tns
+            array unset failing
+            foreach path [find_timing_paths -scenes $scene -path_delay $check -group_path_count 1] {
+                set clock [clock_of $path]
+                set slack [get_property $path slack]
+                if {![info exists worst($clock)] || $slack < $worst($clock)} {
+                    set worst($clock) $slack
+                    set tns($clock) 0.0
+                    set failing($clock) 0
+                }
             }
-            set tns 0.0
-            set failing [find_timing_paths -path_group [list $group] -path_delay $check \
-                -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
-            foreach path $failing {
-                set tns [expr {$tns + [get_property $path slack]}]
+            foreach path [find_timing_paths -scenes $scene -path_delay $check -group_path_count 1000000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+                set clock [clock_of $path]
+                if {![info exists worst($clock)]} {
+                    lassign [list [get_property $path slack] 0.0 0] worst($clock) tns($clock) failing($clock)
+                }
+                set tns($clock) [expr {$tns($clock) + [get_property $path slack]}]
+                incr failing($clock)
             }
-            puts $summary [format "%-12s %6s %10.1f %12.1f %8d" [string map {{ } _} $group] \
-                [expr {$check eq "max" ? "setup" : "hold"}] [get_property [lindex $worst 0] slack] $tns [llength $failing]]
+            foreach clock [lsort [array names worst]] {
+                puts $summary [format "%-9s %-10s %6s %10.1f %12.1f %8d" $scene $clock \
+                    [expr {$check eq "max" ? "setup" : "hold"}] $worst($clock) $tns($clock) $failing($clock)]
+            }
         }
     }
-    puts $summary [format "%-12s %6s %10.1f %12.1f" all setup [worst_slack -max] [total_negative_slack -max]]
-    puts $summary [format "%-12s %6s %10.1f %12.1f" all hold [worst_slack -min] [total_negative_slack -min]]
     close $summary
 
-    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    report_checks -path_delay max -scenes [get_scenes *_ss] -group_path_count 5 -format full_clock_expanded \
         -fields {capacitance slew fanout} -digits 1 > $dir/paths_setup.rpt
     report_checks -path_delay min -group_path_count 3 -digits 1 > $dir/paths_hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/design_rules.rpt

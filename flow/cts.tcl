@@ -1,13 +1,16 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/report.tcl
+source [file dirname [info script]]/scenes.tcl
 source [file dirname [info script]]/clock_report.tcl
 
-load_stage place
+load_scenes place
 set_dont_use [env_list LAYOUT_DONT_USE]
 set block [ord::get_db_block]
 
 # The platform's clock wire values are far above those of M5, where the tree is routed.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
 
 # SCAN ENABLE TREE
 set enable_net [[$block findBTerm scan_en] getNet]
@@ -120,14 +123,15 @@ foreach entry $macro_clocks {
 # The constraints are read again, so the port budgets follow the mean register arrival.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $::env(SDC_FILE)
-report_stage cts/before_timing_repair
+read_modes
+report_slack cts/before_timing_repair
 
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose
 
-report_stage cts
+estimate_parasitics -placement
+report_slack cts
 report_clock_tree cts
 save_stage cts

@@ -1,7 +1,9 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scenes.tcl
 source [file dirname [info script]]/clock_report.tcl
 
-load_stage route
+set ::clock_tree_built 1
+load_scenes route
 
 # The database and DEF are written first, because extraction drops the router's patches.
 save_stage final
@@ -9,7 +11,6 @@ save_stage final
 # EXTRACTED TIMING
 # The constraints are read once the wires are extracted, so the port budgets follow the mean register arrival.
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_modes
 report_slack final
 report_clock_tree final

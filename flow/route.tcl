@@ -1,10 +1,11 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scenes.tcl
 source [file dirname [info script]]/clock_report.tcl
 
-load_stage cts
+set ::clock_tree_built 1
+load_scenes cts
 set_dont_use [env_list LAYOUT_DONT_USE]
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set ::clock_tree_built 1
 set dir $build_dir/route
 file mkdir $dir
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -15,10 +16,8 @@ set_routing_layers -signal $layers -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env
 set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
 global_route -congestion_report_file $dir/congestion.rpt -verbose
 
-# The port budgets follow the mean register arrival, so the constraints are read again after each
-# change of parasitics.
 estimate_parasitics -global_routing
-read_sdc $::env(SDC_FILE)
+read_modes
 report_slack route/global
 report_clock_tree route/global
 
@@ -30,7 +29,7 @@ global_route -end_incremental
 check_placement -verbose
 
 estimate_parasitics -global_routing
-read_sdc $::env(SDC_FILE)
+read_modes
 report_slack route/global_repaired
 
 # DETAILED ROUTE
@@ -39,11 +38,11 @@ detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -droute_time_limit $
 
 # REPAIR ON EXTRACTED WIRES
 extract_parasitics -for_timing -ext_model_file $rules
-read_sdc $::env(SDC_FILE)
+read_modes
 report_slack route/extracted
 repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -extract_args [list -for_timing -ext_model_file $rules] \
     -route_args [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
-read_sdc $::env(SDC_FILE)
+read_modes
 report_slack route/extracted_repaired
 report_clock_tree route/extracted_repaired
 
