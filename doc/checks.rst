@@ -28,6 +28,14 @@ the parity. For a failing chain the check searches for the lag and polarity
 that do match, which tells a cut from a re-routed link. The chain lengths
 must also add up to the number of scan flops in the netlist.
 
+The script also traces each chain in the netlist from its ``scan_in`` port
+through SI pins, buffers and inverters. A chain fails when the trace does
+not end at its own ``scan_out``, when its length or its first or last flop
+differs from the stitch report, or when the inverters on its links would
+change the parity. The traced order is written to
+``build/checks/scan/chains.txt``. The links carry 0 to 52 inverters, always
+an even number.
+
 Reset from an unknown state
 ---------------------------
 
@@ -61,8 +69,10 @@ Bad inputs
 ==================== ====================================================== ===============================
 Check                Bad input                                              Result
 ==================== ====================================================== ===============================
-scan-shift           SI of one flop in the middle of the netlist tied low   chain 10 fails, no lag matches
-scan-shift           SI nets of a lane 0 flop and a lane 1 flop exchanged   chains 2 and 6 fail
+scan-shift           SI of one flop in the middle of the netlist tied low   chain 10 fails, no lag matches,
+                                                                            trace breaks after 130 flops
+scan-shift           SI nets of a lane 0 flop and a lane 1 flop exchanged   chains 2 and 6 fail, traced to
+                                                                            each other's scan_out
 reset-x              ``tests/cases/reset_lane_enable.patch``: the active    ``rail_clk`` unknown to the
                      set's ``lane_enable`` loses its reset                  end, settled figure 1
 ==================== ====================================================== ===============================
@@ -91,7 +101,7 @@ reset_x_outputs (netlist)       1                       ``rail_clk``, from 5.4 n
 
 The scan model takes about 2.5 minutes to build and the shift itself under
 a second, so ``make checks-bad`` with its two scan models takes about
-4.5 minutes. The RTL reset run takes 5 s and the netlist run 11 s.
+5 minutes. The RTL reset run takes 5 s and the netlist run 11 s.
 
 Open points
 -----------
@@ -114,6 +124,5 @@ Open points
   the end. In silicon a request that powers up high would start a table
   write of the unreset staging word after the release. This needs a
   decision in the RTL before the netlist run can pass.
-* The scan check follows the lengths in the stitch report. It does not
-  compare the order of flops inside a chain, so two flops exchanged within
-  one chain pass.
+* The stitch report names only the first and last flop of a chain, so an
+  exchange of two flops inside one chain is not caught.

@@ -18,6 +18,7 @@ INSTANCE = re.compile(r"^[ \t]+([A-Za-z_][A-Za-z0-9_]*)[ \t]+(\\\S+[ \t]|[A-Za-z
                       re.M | re.S)
 CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\(([^()]*)\)")
 SCAN_FLOP = re.compile(r"^SDFH")
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 class CheckError(Exception):
@@ -198,18 +199,56 @@ def break_netlist(text, fault):
 
 # CHAIN TABLE
 def read_chain_report(path):
-    lengths = {}
+    chains = {}
     for line in Path(path).read_text().splitlines()[1:]:
         fields = line.split()
         if not fields:
             continue
         try:
-            lengths[int(fields[0])] = int(fields[5])
+            chains[int(fields[0])] = {"length": int(fields[5]), "first": fields[6], "last": fields[8]}
         except (IndexError, ValueError):
             raise CheckError(f"unparsed chain report line: {line}")
-    if not lengths or sorted(lengths) != list(range(len(lengths))):
+    if not chains or sorted(chains) != list(range(len(chains))):
         raise CheckError(f"chain report {path} does not number its chains from 0")
-    return [lengths[index] for index in range(len(lengths))]
+    return [chains[index] for index in range(len(chains))]
+
+
+def trace_chains(text, count):
+    """Follows each chain from scan_in through SI pins, buffers and inverters to a scan_out port."""
+    loads = {}
+    for _, cell, name, pins in instances(text):
+        for pin, net in pins.items():
+            loads.setdefault(net.strip(), []).append((cell, name.lstrip("\\"), pin, pins))
+    ports = {}
+    for port, net in re.findall(r"^\s*assign\s+(scan_out\[\d+\])\s*=\s*(\S+?)\s*;", text, re.M):
+        ports[net] = port
+    traces = []
+    for index in range(count):
+        flops, inverters, net, end = [], 0, f"scan_in[{index}]", None
+        while end is None:
+            frontier, links = [(net, 0)], []
+            while frontier:
+                current, inverted = frontier.pop()
+                if current.startswith("scan_out[") or current in ports:
+                    links.append(("port", ports.get(current, current), inverted))
+                for cell, name, pin, pins in loads.get(current, []):
+                    if SCAN_FLOP.match(cell) and pin == "SI":
+                        links.append(("flop", name, inverted, pins["QN"].strip()))
+                    elif PASS_THROUGH.match(cell) and pin == "A" and "Y" in pins:
+                        frontier.append((pins["Y"].strip(), inverted + cell.startswith(("INV", "CKINV"))))
+            if len(links) != 1:
+                end = "break" if not links else "fork"
+            elif links[0][0] == "port":
+                end = links[0][1]
+                inverters += links[0][2]
+            else:
+                flops.append(links[0][1])
+                inverters += links[0][2]
+                net = links[0][3]
+                if len(flops) > 100000:
+                    end = "loop"
+        traces.append({"flops": flops, "inverters": inverters, "end": end})
+    return traces
 
 
 # SIMULATION
@@ -278,19 +317,36 @@ def check(args):
     print(f"netlist {args.netlist}: {len(cells)} cell types ({modelled} from Liberty), {scan_flops} scan flops")
 
     # CHAIN TABLE AND PATTERN
-    lengths = read_chain_report(args.chains)
+    report = read_chain_report(args.chains)
+    lengths = [chain["length"] for chain in report]
     chains = len(lengths)
     if chains != 4 * args.lanes + 4:
         raise CheckError(f"{chains} chains in the report, {4 * args.lanes + 4} expected at LANES = {args.lanes}")
     if sum(lengths) != scan_flops:
         print(f"MISS the chains hold {sum(lengths)} flops, the netlist has {scan_flops} scan flops")
+    traces = trace_chains(text, chains)
+    traced_wrong = set()
+    with open(work / "chains.txt", "w") as table:
+        for index, (chain, trace) in enumerate(zip(report, traces)):
+            flops = trace["flops"]
+            expected_end = f"scan_out[{index}]"
+            problems = []
+            if trace["end"] != expected_end:
+                problems.append(f"ends at {trace['end']}")
+            if len(flops) != chain["length"]:
+                problems.append(f"{len(flops)} flops")
+            if flops and (flops[0], flops[-1]) != (chain["first"], chain["last"]):
+                problems.append("first or last flop differs from the report")
+            if (len(flops) + trace["inverters"]) % 2 != chain["length"] % 2:
+                problems.append(f"{trace['inverters']} inverters on the links")
+            if problems:
+                traced_wrong.add(index)
+                print(f"MISS trace of chain {index}: " + ", ".join(problems))
+            table.write(f"chain {index} length {len(flops)} inverters {trace['inverters']} end {trace['end']}\n")
+            table.writelines(f"  {name}\n" for name in flops)
     cycles = max(lengths) + TAIL_CYCLES
     generator = random.Random(args.seed)
     inputs = [[generator.randrange(2) for _ in range(chains)] for _ in range(cycles)]
-    with open(work / "chains.txt", "w") as table:
-        table.write("chain length parity\n")
-        for index, length in enumerate(lengths):
-            table.write(f"{index} {length} {length % 2}\n")
     with open(work / "pattern.hex", "w") as pattern:
         for bits in inputs:
             pattern.write(f"{sum(bit << chain for chain, bit in enumerate(bits)):x}\n")
@@ -320,17 +376,19 @@ def check(args):
         outputs.append([(value >> chain) & 1 for chain in range(chains)])
 
     failing = 0
-    print(f"{'chain':>5} {'length':>6} {'parity':>6} {'observed':>8}  result")
+    print(f"{'chain':>5} {'length':>6} {'parity':>6} {'observed':>8} {'traced':>6}  result")
     for chain, length in enumerate(lengths):
         parity = length % 2
         matched = all(outputs[k][chain] == inputs[k - length + 1][chain] ^ parity for k in range(length - 1, cycles))
         if matched:
             seen = str(length)
         else:
-            failing += 1
             lag, inverted = observed_length(inputs, outputs, chain, cycles)
             seen = "none" if lag is None else f"{lag}{'~' if inverted != parity else ''}"
-        print(f"{chain:>5} {length:>6} {parity:>6} {seen:>8}  {'PASS' if matched else 'FAIL'}")
+        traced = "ok" if chain not in traced_wrong else "wrong"
+        passed = matched and chain not in traced_wrong
+        failing += not passed
+        print(f"{chain:>5} {length:>6} {parity:>6} {seen:>8} {traced:>6}  {'PASS' if passed else 'FAIL'}")
     passed = failing == 0 and sum(lengths) == scan_flops
     print(f"{cycles} shift cycles, build {built - start:.0f} s, run {time.time() - built:.1f} s")
     print(f"FIGURE scan_chains_failing {failing}")
