@@ -61,7 +61,9 @@ The bench also checks that ``rail_code`` was X before the first clock edge,
 to show that the run started from an unknown state.
 
 ``make reset-x-synth`` runs the same bench on the synthesized netlist with
-the generated cell models.
+the generated cell models. Both targets take the simulator command from the
+make variable ``SIMULATOR``, which belongs with the other tool settings. The
+check exits 2 while it is unset.
 
 Bad inputs
 ----------
@@ -115,8 +117,9 @@ Open points
 * After the core's release the bus-side table write request is still X in
   both runs. ``hresetn`` clears ``write_req`` only after eight ``hclk``
   cycles and only once the core reset has ended, so with the core reset
-  shorter than the bus reset the request is unknown from 23.2 ns until
-  31.9 ns, and its synchronized copy until 32.6 ns. The control gate enable
+  shorter than the bus reset the request is still unknown at the core's
+  release (23.2 ns) and until 31.9 ns, and its synchronized copy until
+  32.6 ns. The control gate enable
   is X from 26.9 ns to 33.3 ns in the RTL run. The RTL recovers because an
   ``if`` on an X condition takes the else branch, so the table engine stays
   idle. The synthesized netlist does not: the engine's ``engaged`` flag turns
