@@ -5,7 +5,7 @@ proc report_clock_tree {stage} {
     set report [open $dir/clocks.rpt w]
 
     # LATENCY AND SKEW
-    puts $report [format "%-10s %6s %9s %9s %9s %9s" clock sinks min_ps mean_ps max_ps skew_ps]
+    puts $report [format "%-10s %6s %9s %9s %9s %9s %9s" clock sinks min_ps mean_ps max_ps skew_ps slew_ps]
     foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
         set pins [all_registers -clock $clock -clock_pins]
         if {[llength $pins] == 0} {
@@ -16,8 +16,9 @@ proc report_clock_tree {stage} {
         set low [lindex $sorted 0]
         set high [lindex $sorted end]
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        puts $report [format "%-10s %6d %9.1f %9.1f %9.1f %9.1f" $clock [llength $pins] $low $mean $high \
-            [expr {$high - $low}]]
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        puts $report [format "%-10s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $clock [llength $pins] $low $mean $high \
+            [expr {$high - $low}] $slew]
     }
 
     # GATES

@@ -87,17 +87,24 @@ proc leaf_nets {root} {
 }
 
 # HANG MACROS ON THE TREE
-# Each pin joins the leaf net, below its own clock net, whose driver is nearest.
+# A macro clock pin loads as much as a whole leaf cluster, so each macro gets a buffer of its own,
+# of the nearest leaf buffer's size and fed from the same net, which keeps it at leaf latency.
+set macro_roots [dict create]
 foreach entry $macro_clocks {
     lassign $entry iterm root_name
+    dict lappend macro_roots [list [$iterm getInst] $root_name] $iterm
+}
+set index 0
+dict for {key iterms} $macro_roots {
+    lassign $key macro root_name
     set root [$block findNet $root_name]
     if {$root == "NULL"} {
         error "clock net $root_name is gone after the tree"
     }
-    set box [$iterm getBBox]
+    set box [[lindex $iterms 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best NULL
+    set nearest NULL
     set best_distance inf
     foreach net [leaf_nets $root] {
         set driver [driver_of $net]
@@ -107,17 +114,35 @@ foreach entry $macro_clocks {
         lassign [[$driver getInst] getLocation] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance < $best_distance} {
-            set best $net
+            set nearest [$driver getInst]
             set best_distance $distance
         }
     }
-    if {$best == "NULL"} {
-        error "no leaf of $root_name for [plain_name [$iterm getInst]]"
+    if {$nearest == "NULL"} {
+        error "no leaf of $root_name for [plain_name $macro]"
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" [plain_name [$iterm getInst]] \
-        [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
+
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    puts [format "%s on clkbuf_macro_%d beside %s" [plain_name $macro] $index [plain_name $nearest]]
+    incr index
 }
+global_connect
+
+# FORWARDED CLOCK
+# In shift, rail_clk is timed as a plain output from the mean register arrival, and the tree brings it
+# to the port a few ps before that. One buffer ahead of the port delays it, which the repairs cannot do.
+set rail_net [[$block findBTerm rail_clk] getNet]
+insert_buffer -net [$rail_net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name rail_clk_delay \
+    -net_name rail_clk_delayed
 
 # TIMING WITH THE TREE
 # The constraints are read again, so the port budgets follow the mean register arrival.
