@@ -2,10 +2,10 @@ Layout runs
 ===========
 
 Each decisive run of the flow has a row here and a note of its own. The
-flow is run with ``make``, and a run is judged at placement, with ideal
-clocks at the SS corner (see the notes for the timing before and after the
-setup repair). Slacks are in ps, areas in um². No run has been routed yet,
-so the DRC column is empty.
+flow is run with ``make``. A placed run is judged with ideal clocks at the
+SS corner (see the notes for the timing before and after the setup
+repair), and a routed run on extracted wires with the clock tree, setup at
+SS and hold at SS and FF in both modes. Slacks are in ps, areas in um².
 
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Hold   Overflow DRC   Area
@@ -15,13 +15,16 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `lanes4_setup_repair`_     4       detailed placement  +8.1        0.0        +18.8  0.099    --    19,037
 `lanes4_clean_build`_      4       detailed placement  +21.0       0.0        +18.6  0.100    --    19,039
 `lanes4_margin`_           4       detailed placement  +26.1       0.0        +18.9  0.100    --    18,990
+`lanes4_first_route`_      4       routed, GDS         +14.8       0.0        +8.4   0        0     19,270
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
 cover every path group (``clk_core`` and the bounded crossings),
 hold is the worst hold slack, and the area is that of all cells, taps and
-macros as OpenROAD reports it. The overflow is the global placer's final
-density overflow. That of the first placed run was not kept.
+macros as OpenROAD reports it. For a placed run the overflow is the global
+placer's final density overflow (that of the first placed run was not
+kept), and for a routed run the global router's. DRC counts the router's
+violations after fill.
 
 Cell counts
 -----------
@@ -48,3 +51,4 @@ repair, and the outline is smaller with it.
 .. _lanes4_setup_repair: lanes4_setup_repair.rst
 .. _lanes4_clean_build: lanes4_clean_build.rst
 .. _lanes4_margin: lanes4_margin.rst
+.. _lanes4_first_route: lanes4_first_route.rst
