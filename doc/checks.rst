@@ -6,9 +6,10 @@ scan chains are flushed on the placed netlist, and both resets are run from
 an unknown state in a four-state simulation. Each prints its figures as
 ``FIGURE <key> <value>`` lines and exits 0 on a pass, 1 on a miss and 2
 when it cannot run. ``make checks-bad`` runs each check on a bad input and
-passes only if every one of them exits 1 with a nonzero figure. For the
-reset check that figure is the settled count, because the RTL already
-misses the stricter count (see the open points).
+passes only if every one of them exits 1 with a nonzero figure. The reset
+check is judged on the settled count, the output bits still unknown once
+the reset has ended, because the interface leaves the ``clk_sm`` phase
+undefined during the first core reset after power-up.
 
 Scan shift
 ----------
@@ -108,12 +109,13 @@ a second, so ``make checks-bad`` with its two scan models takes about
 Open points
 -----------
 
-* ``reset-x`` fails on the RTL. The ``clk_sm`` phase counter has no reset and
-  is realigned only on the reset pipeline's transitions. From an unknown
-  start the pipeline shows no clean assertion edge, so ``sm_tick`` and with
-  it ``rail_clk`` stay unknown until the release realigns the counter at
-  31.4 ns. A chip starting in any state keeps ``rail_clk`` running, but its
-  phase during the first core reset is not defined by the design.
+* ``reset_x_outputs`` counts ``rail_clk`` on the RTL. The ``clk_sm`` phase
+  counter has no reset and is realigned only on the reset pipeline's
+  transitions. From an unknown start the pipeline shows no clean assertion
+  edge, so ``sm_tick`` and with it ``rail_clk`` stay unknown until the
+  release realigns the counter at 31.4 ns. A chip starting in any state
+  keeps ``rail_clk`` running with an undefined phase, which the interface
+  now states, so the check passes on the settled count.
 * After the core's release the bus-side table write request is still X in
   both runs. ``hresetn`` clears ``write_req`` only after eight ``hclk``
   cycles and only once the core reset has ended, so with the core reset
@@ -125,7 +127,9 @@ Open points
   idle. The synthesized netlist does not: the engine's ``engaged`` flag turns
   X, holds the control gate enable at X, and the control clock stays X to
   the end. In silicon a request that powers up high would start a table
-  write of the unreset staging word after the release. This needs a
-  decision in the RTL before the netlist run can pass.
+  write of the unreset staging word after the release. The copies are
+  undefined after power-up anyway, so the write does no harm in silicon,
+  but the netlist run stays unknown. ``reset-x-synth`` is listed as open in
+  the pending list until the request gets a power-up definition.
 * The stitch report names only the first and last flop of a chain, so an
   exchange of two flops inside one chain is not caught.

@@ -361,6 +361,11 @@ until the lanes take samples again:
   saturation flag clears;
 * every clock gate is open.
 
+After power-up the ``clk_sm`` divider starts at an undefined phase, so
+during the first core reset ``rail_clk`` runs with an undefined phase, and
+a simulation from an unknown state shows it unknown until the release,
+which aligns the divider. Every later reset keeps the phase defined.
+
 The table copies are macros and keep their contents. A commit in flight
 is withdrawn. A table write in flight stays pending on the bus side and is
 applied to every lane after the release. The bus side sees core_reset

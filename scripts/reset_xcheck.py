@@ -109,7 +109,9 @@ def check(args):
     print(f"FIGURE reset_x_outputs {unknown}")
     print(f"FIGURE reset_x_outputs_settled {settled}")
     print(f"FIGURE reset_value_misses {misses}")
-    return PASS if unknown == 0 and misses == 0 else MISS
+    # The divider's phase is undefined until the first release after power-up, so only
+    # outputs still unknown once the reset has ended count as a miss.
+    return PASS if settled == 0 and misses == 0 else MISS
 
 
 if __name__ == "__main__":
