@@ -122,9 +122,12 @@ module kettledrum_tb;
   endfunction
 
   // CLOCKS
+  bit clocks_held = 0;                  // clk_core and hclk stop low
+
   initial begin
     #0;
     forever begin
+      wait (!clocks_held);
       clk_core = 1'b1;
       #(period / 2.0);
       clk_core = 1'b0;
@@ -135,6 +138,7 @@ module kettledrum_tb;
   initial begin
     #(hclk_offset);
     forever begin
+      wait (!clocks_held);
       hclk = 1'b1;
       #(HCLK_HALF);
       hclk = 1'b0;
@@ -144,6 +148,9 @@ module kettledrum_tb;
   end
 
   always #2.5 clk_scan = ~clk_scan;
+
+  int scan_edges = 0;
+  always @(posedge clk_scan) scan_edges++;
 
   // TRAFFIC SOURCES
   typedef struct packed {
@@ -1184,6 +1191,181 @@ module kettledrum_tb;
     read_reg(ADDR_ID, value, resp);
   endtask
 
+  // SCAN MODE ON CLK_SCAN
+  // Transfers here start and end 1 ns after a clk_scan edge and are
+  // sampled 0.1 ns before the next one, with hclk held still.
+  localparam real SCAN_DRIVE = 1.0;
+  localparam real SCAN_SAMPLE = 3.9;
+
+  task automatic scan_step(int count);
+    repeat (count) @(posedge clk_scan);
+    #(SCAN_DRIVE);
+  endtask
+
+  task automatic scan_transfer(bit write, logic [15:0] addr, logic [31:0] wdata,
+                               output logic [31:0] rdata, output resp_e resp);
+    int waits;
+    hsel = 1'b1;
+    haddr = addr;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = 3'd2;
+    #(SCAN_SAMPLE);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("scan mode: hreadyout %b hresp %b before a transfer", hreadyout, hresp));
+    scan_step(1);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = write ? wdata : '0;
+    rdata = '0;
+    waits = 0;
+    forever begin
+      #(SCAN_SAMPLE);
+      if (hreadyout === 1'b1 && hresp === 1'b0) begin
+        resp = RESP_OKAY;
+        rdata = hrdata;
+        break;
+      end
+      if (hreadyout === 1'b0 && hresp === 1'b1) begin
+        scan_step(1);
+        resp = RESP_ERROR;
+        break;
+      end
+      if (hreadyout !== 1'b0 || hresp !== 1'b0 || waits == 12)
+        fail($sformatf("scan mode: hreadyout %b hresp %b on %h", hreadyout, hresp, addr));
+      waits++;
+      scan_step(1);
+    end
+    scan_step(1);
+  endtask
+
+  task automatic scan_write(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    resp_e resp;
+    scan_transfer(1, addr, data, unused, resp);
+    if (resp != RESP_OKAY) fail($sformatf("scan mode: write of %h refused", addr));
+  endtask
+
+  task automatic scan_read(logic [15:0] addr, output logic [31:0] data);
+    resp_e resp;
+    scan_transfer(0, addr, 32'h0, data, resp);
+    if (resp != RESP_OKAY) fail($sformatf("scan mode: read of %h refused", addr));
+  endtask
+
+  // Run after the functional checks, since the model does not follow it.
+  task automatic scan_clock_check();
+    rail_set_t set;
+    logic [31:0] data;
+    polar_t sample;
+    logic [2:0] pair;
+    scaled_t scaled;
+    logic [9:0] word_addr;
+    logic [31:0] want;
+    int mark;
+    int rail_last;
+    int rail_count;
+
+    sources_off();
+    core_wait(100);
+    @(negedge clk_core);
+    clocks_held = 1;
+    #10;
+    if (clk_core !== 1'b0 || hclk !== 1'b0) fail("functional clocks not held low");
+
+    // Both resets on clk_scan
+    hsel = 1'b0;
+    htrans = 2'b00;
+    bb_valid = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
+    scan_step(40);
+    hresetn = 1'b1;
+    scan_step(4);
+    scan_read(ADDR_STATUS, data);
+    if (data[2] !== 1'b1) fail($sformatf("scan mode: STATUS %h without core_reset during the core reset", data));
+
+    // Core reset release
+    rst_core_n = 1'b1;
+    note("scan mode: rst_core_n released");
+    scan_step(9);
+    scan_read(ADDR_STATUS, data);
+    if (data !== 32'(((1 << LANES) - 1) << 16))
+      fail($sformatf("scan mode: STATUS %h nine clk_scan cycles after the core reset release", data));
+    scan_read(ADDR_ID, data);
+    if (data !== {16'h4B44, 8'(LANES), 8'h01}) fail($sformatf("scan mode: ID %h", data));
+
+    // Commit on clk_scan
+    set = reset_set();
+    set.lane_en = '1;
+    scan_write(ADDR_LANE_EN, 32'(set.lane_en));
+    scan_write(ADDR_HYST, 32'(set.hyst));
+    for (int p = 0; p < 8; p++) scan_write(ADDR_THRESH + 16'(4 * p), 32'(set.thresh[p]));
+    for (int p = 0; p < 8; p++) scan_write(ADDR_RECIP + 16'(4 * p), 32'(set.recip[p]));
+    scan_read(ADDR_LANE_EN, data);
+    if (data !== 32'(set.lane_en)) fail($sformatf("scan mode: LANE_EN read back %h", data));
+    // The 12-cycle bound on commit_busy assumes a fast clk_core, so only
+    // liveness is checked here with the core as slow as the bus.
+    scan_write(ADDR_COMMIT, 32'h1);
+    mark = scan_edges;
+    do begin
+      scan_read(ADDR_STATUS, data);
+      if (scan_edges - mark > 40) fail("scan mode: commit_busy set for more than 40 clk_scan cycles");
+    end while (data[0] !== 1'b0);
+    note($sformatf("scan mode: commit_busy clear after %0d clk_scan cycles", scan_edges - mark));
+
+    // rail_clk at a quarter of clk_scan
+    rail_last = -1;
+    rail_count = 0;
+    for (int n = 0; n < 32; n++) begin
+      scan_step(1);
+      if (rail_clk === 1'b1) begin
+        if (rail_last >= 0 && scan_edges - rail_last != 4)
+          fail($sformatf("scan mode: rail_clk pulses %0d clk_scan edges apart", scan_edges - rail_last));
+        rail_last = scan_edges;
+        rail_count++;
+      end else if (rail_clk !== 1'b0) fail("scan mode: rail_clk unknown");
+      @(negedge clk_scan);
+      #(SCAN_DRIVE);
+      if (rail_clk !== 1'b0) fail("scan mode: rail_clk high in the low half of clk_scan");
+    end
+    if (rail_count != 8) fail($sformatf("scan mode: %0d rail_clk pulses in 32 clk_scan cycles", rail_count));
+    scan_read(ADDR_STATUS, data);
+    if (data !== 32'h0) fail($sformatf("scan mode: STATUS %h with every lane enabled", data));
+
+    // One sample per lane through the pipeline
+    sample = cordic(alphabet_i[0], alphabet_q[0]);
+    pair = decide(sample.mag, 3'd0, set);
+    scaled = scale(sample.mag, set.recip[pair]);
+    word_addr = {pair, scaled.point};
+    for (int l = 0; l < LANES; l++) begin
+      if (!table_known[l][word_addr]) fail($sformatf("scan mode: no table word at %h of lane %0d", word_addr, l));
+      bb_i[16*l +: 16] = alphabet_i[0];
+      bb_q[16*l +: 16] = alphabet_q[0];
+    end
+    bb_valid = '1;
+    scan_step(1);
+    bb_valid = '0;
+    for (int k = 1; k <= 70; k++) begin
+      scan_step(1);
+      for (int l = 0; l < LANES; l++) begin
+        if (ph_valid[l] !== (k == LATENCY)) begin
+          fail($sformatf("scan mode: lane %0d ph_valid %b at clk_scan edge C+%0d", l, ph_valid[l], k));
+        end else if (k == LATENCY) begin
+          want = branch_phases(table_word[l][word_addr], scaled.frac, sample.phase);
+          if ({ph_a[16*l +: 16], ph_b[16*l +: 16]} !== want)
+            fail($sformatf("scan mode: lane %0d ph_a %h ph_b %h, model %h %h (pair %0d)",
+                           l, ph_a[16*l +: 16], ph_b[16*l +: 16], want[31:16], want[15:0], pair));
+        end else if (ph_a[16*l +: 16] !== '0 || ph_b[16*l +: 16] !== '0) begin
+          fail($sformatf("scan mode: lane %0d phases nonzero with ph_valid low", l));
+        end
+      end
+    end
+    if (scan_out !== '0) fail($sformatf("scan_out %h with scan_en low", scan_out));
+    note("scan mode: bus, commit, rail_clk and lanes ran on clk_scan");
+  endtask
+
   // RUNS
   task automatic run_workload();
     logic [7:0][19:0] thresh;
@@ -2006,6 +2188,8 @@ module kettledrum_tb;
     wait_status(0, 1'b0, 7, "commit_busy clear");
     lanes_alphabet('1, 0, alphabet_i.size() - 1, 100);
     core_wait(300);
+
+    scan_clock_check();
   endtask
 
   task automatic finish_run();
