@@ -39,9 +39,9 @@ scan_stitch_INPUTS := flow/setup.tcl flow/scan_stitch.tcl $(SDC_FILE)
 scan_stitch_VARS := LANE_NAME_PATTERN BUS_REGION_PATTERN SCAN_CHAINS_PER_LANE
 place_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl $(SDC_FILE)
 place_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN
-cts_INPUTS := flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+cts_INPUTS := flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/clock_trunk.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 cts_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN HOLD_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS \
-    CTS_MAX_SKEW CLOCK_WIRE_LAYER
+    CTS_MAX_SKEW CLOCK_WIRE_LAYER CLOCK_TRUNK TRUNK_BUFFER TRUNK_STEP TRUNK_PAD_BUFFER TRUNK_PAD_DELAY LANE_NAME_PATTERN
 route_INPUTS := flow/setup.tcl flow/scenes.tcl flow/route.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 route_VARS := LAYOUT_DONT_USE SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     CLOCK_MIN_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_TIME_LIMIT FILL_CELLS

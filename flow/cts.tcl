@@ -53,10 +53,6 @@ foreach inst [$block getInsts] {
 }
 puts "took [llength $macro_clocks] macro clock pins off the clock nets"
 
-# TREE
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list [env_list CTS_BUFFERS] \
-    -max_skew $::env(CTS_MAX_SKEW)
-
 # Nets that drive flop clock pins below a root net, found through the tree's buffers.
 proc leaf_nets {root} {
     set leaves {}
@@ -84,6 +80,15 @@ proc leaf_nets {root} {
         }
     }
     return $leaves
+}
+
+# TREE
+# The scripted trunk is an option: it places the clk_core trunk and builds only the regional trees.
+if {$::env(CLOCK_TRUNK)} {
+    source [file dirname [info script]]/clock_trunk.tcl
+} else {
+    clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list [env_list CTS_BUFFERS] \
+        -max_skew $::env(CTS_MAX_SKEW)
 }
 
 # HANG MACROS ON THE TREE
