@@ -50,7 +50,7 @@ Port           Dir Width       Clock        Function
 ``scan_mode``  in  1                        selects ``clk_scan`` at both clock roots
 ``scan_en``    in  1           ``clk_scan`` shift enable, also the test enable of every clock gate
 ``scan_in``    in  SCAN_CHAINS ``clk_scan`` chain inputs
-``scan_out``   out SCAN_CHAINS ``clk_scan`` chain outputs, low until the chains are stitched
+``scan_out``   out SCAN_CHAINS ``clk_scan`` chain outputs, meaningful in shift only
 ============== === =========== ============ ================================================================
 
 ``scan_mode`` and ``scan_en`` are low in functional operation. Every lane
@@ -393,3 +393,6 @@ With ``scan_en`` high every clock gate is open and every chain shifts on
 ``clk_scan``. There are four chains per lane, and one each for the control
 region on gated ``clk_core``, on ``clk_sm`` and on ungated ``clk_core``,
 and one for the bus region. No chain crosses a region, a clock or a gate.
+
+``scan_out`` is tied low in the RTL. In the stitched netlist each bit
+shows the last flop of its chain, so it has no meaning outside shift.

@@ -310,8 +310,9 @@ module kettledrum_tb;
       #(period * 0.5);
       if (rail_clk !== 1'b0 && cycle > 16) fail("rail_clk high in the low half of clk_core");
 
+      // scan_out follows the last flop of each chain once the chains are stitched, so it is
+      // not checked outside shift.
       #(period * 0.2);
-      if (scan_out !== '0 && cycle > 16) fail($sformatf("scan_out %h in functional mode", scan_out));
       core_check(captured, sm_edge);
     end
   end
@@ -1362,7 +1363,6 @@ module kettledrum_tb;
         end
       end
     end
-    if (scan_out !== '0) fail($sformatf("scan_out %h with scan_en low", scan_out));
     note("scan mode: bus, commit, rail_clk and lanes ran on clk_scan");
   endtask
 
