@@ -16,6 +16,7 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `lanes4_clean_build`_      4       detailed placement  +21.0       0.0        +18.6  0.100    --    19,039
 `lanes4_margin`_           4       detailed placement  +26.1       0.0        +18.9  0.100    --    18,990
 `lanes4_first_route`_      4       routed, GDS         +14.8       0.0        +8.4   0        0     19,270
+`lanes4_clock_trunk`_      4       routed, GDS         +18.3       0.0        +10.4  0        0     19,762
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -24,7 +25,8 @@ hold is the worst hold slack, and the area is that of all cells, taps and
 macros as OpenROAD reports it. For a placed run the overflow is the global
 placer's final density overflow (that of the first placed run was not
 kept), and for a routed run the global router's. DRC counts the router's
-violations after fill.
+violations after fill. The clock trunk row is a variant of the flow that
+was not kept.
 
 Cell counts
 -----------
@@ -52,3 +54,4 @@ repair, and the outline is smaller with it.
 .. _lanes4_clean_build: lanes4_clean_build.rst
 .. _lanes4_margin: lanes4_margin.rst
 .. _lanes4_first_route: lanes4_first_route.rst
+.. _lanes4_clock_trunk: lanes4_clock_trunk.rst
