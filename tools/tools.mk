@@ -1,6 +1,7 @@
 # Both tools run on exactly 8 threads, so a run repeats exactly.
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
+SIMULATOR := poppy sim
 
 # SYNTHESIS
 $(NETLIST): $(BUILD_DIR)/synth/inputs.sha
