@@ -17,15 +17,15 @@ $(PLACED_NETLIST): $(BUILD_DIR)/place/$(DESIGN).odb scripts/scan_shift.tcl
 	    openroad -no_splash -exit scripts/scan_shift.tcl > $(@D)/netlist.log
 
 scan-shift: $(PLACED_NETLIST)
-	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan > $(CHECKS_DIR)/scan_shift.txt; status=$$?; cat $(CHECKS_DIR)/scan_shift.txt; exit $$status
+	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan | tee $(CHECKS_DIR)/scan_shift.txt
 
 reset-x:
 	mkdir -p $(CHECKS_DIR)
-	$(RESET_X) --work $(CHECKS_DIR)/reset > $(CHECKS_DIR)/reset_x.txt; status=$$?; cat $(CHECKS_DIR)/reset_x.txt; exit $$status
+	$(RESET_X) --work $(CHECKS_DIR)/reset | tee $(CHECKS_DIR)/reset_x.txt
 
 reset-x-synth: $(NETLIST)
 	mkdir -p $(CHECKS_DIR)
-	$(RESET_X) --netlist $(NETLIST) --work $(CHECKS_DIR)/reset_synth > $(CHECKS_DIR)/reset_x_synth.txt; status=$$?; cat $(CHECKS_DIR)/reset_x_synth.txt; exit $$status
+	$(RESET_X) --netlist $(NETLIST) --work $(CHECKS_DIR)/reset_synth | tee $(CHECKS_DIR)/reset_x_synth.txt
 
 # A check refuses its bad input when it exits 1 with a nonzero figure; exit 2 means it could not run.
 checks-bad: $(PLACED_NETLIST)
