@@ -103,14 +103,17 @@ stay open until the first full layout pass, which has not been run yet.
      - major
      - The divide by 4 is an ICG after the control gate, with no flop or
        mux in the path, about 405 ps.
-     - Clock report of the first full layout pass, not run yet
+     - ``runs/lanes4_first_route.rst``: ``clk_sm`` insertion 284 to 291 ps
+       at SS after extraction
    * - 9
      - The control gate at the trunk's split arrives 60 to 95 ps before
        the lane gates. At five lanes lane 2 sits at the split.
      - major
      - The trunk has ``LANES`` + 1 balanced ends, and the control branch
        and any short branch are padded to the same delay.
-     - Clock report of the first full layout pass, not run yet
+     - ``runs/lanes4_first_route.rst``: the five regional gates arrive
+       within 5 ps (159.5 to 164.5 ps) at SS, built by the tree builder;
+       the scripted trunk of ``runs/lanes4_clock_trunk.rst`` is not used
    * - 10
      - The fixed 170 x 220 um outline gives 68% utilization at five lanes
        and 55% at four.
@@ -131,7 +134,8 @@ stay open until the first full layout pass, which has not been run yet.
      - minor
      - Port registers of each clock within 25 ps of their mean at SS and
        FF, on leaves of equal depth.
-     - Clock report of the first full layout pass, not run yet
+     - Sign-off ``clocks`` check of ``runs/signoff_first.rst`` (30 ps
+       window); our own 25 ps figure is not measured yet
    * - 13
      - The plan had one engine and three code bits per lane. The lanes
        are branches of one chain with one pair of amplifiers, so a lane
@@ -179,4 +183,7 @@ stay open until the first full layout pass, which has not been run yet.
      - They run on a small ungated branch padded to the regional leaf
        latency, which leaves about 565 ps less clock-to-output and setup
        for an enable.
-     - Clock report of the first full layout pass, not run yet
+     - ``runs/lanes4_first_route.rst``: the tree builder balances these
+       flops with the leaves, ``clk_core`` skew 20.0 ps over all sinks;
+       the enable paths meet setup and hold in sign-off's ``slack``, and an
+       enable-slack report of our own is not written yet

@@ -105,17 +105,17 @@ Standard-cell power has not been measured yet.
 Hand-off views
 --------------
 
-===================== ============================================== ==============
+===================== ============================================== ==================================
 View                  Content                                        State
-===================== ============================================== ==============
-GDS                   merged layout of the block                     not built yet
+===================== ============================================== ==================================
+GDS                   merged layout of the block                     ``make final``
+DEF                   routed layout                                  ``make final``
 LEF                   abstract with pins, blockages and supply pins  not built yet
 Liberty               timing views at SS, FF and TT                  not built yet
-Netlist               routed gate-level Verilog                      not built yet
-SPEF                  parasitics of the routed block                 not built yet
-SDC                   constraints for ``func`` and ``shift``         not built yet
-Clock report          trunk, gate arrivals, insertion, skew, enables not run yet
-===================== ============================================== ==============
+Netlist               routed gate-level Verilog                      written by the sign-off run only
+SPEF                  parasitics of the routed block                 written by the sign-off run only
+SDC                   constraints for ``func`` and ``shift``         ``constraints/``
+Clock report          trunk, gate arrivals, insertion, skew, enables ``make final`` (enables not yet)
+===================== ============================================== ==================================
 
-The Makefile that builds these views is not in the repository yet, and
-no layout pass has reached routing. The block is not signed off.
+The block is not signed off.
