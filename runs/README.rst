@@ -55,3 +55,14 @@ repair, and the outline is smaller with it.
 .. _lanes4_margin: lanes4_margin.rst
 .. _lanes4_first_route: lanes4_first_route.rst
 .. _lanes4_clock_trunk: lanes4_clock_trunk.rst
+
+Sign-off runs
+-------------
+
+=================== =========================== ======================================
+Run                 Layout                      Verdict
+=================== =========================== ======================================
+`signoff_first`_    ``lanes4_first_route``      FAIL on gatesim and ir, 26 checks pass
+=================== =========================== ======================================
+
+.. _signoff_first: signoff_first.rst
