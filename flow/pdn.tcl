@@ -70,11 +70,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The grid's halo stays inside the rows' keep-out, so the core straps still reach the rails beside each macro.
 set grid_halo [expr {$halo / 2}]
 # The macros' supply pins are horizontal M4 bars, so M5 straps cross each macro and join the core's M6.
-define_pdn_grid -name macros -macro -cells [list $::env(CAL_MACRO) $::env(LOOKAHEAD_MACRO)] \
+define_pdn_grid -name macros -macro -cells $::env(CAL_MACRO) \
     -halo [list $grid_halo $grid_halo $grid_halo $grid_halo] -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# The look-ahead macro draws its current through a 6 um wide pin field that lies between the M7 straps.
+# Dense M5 straps keep the M4 bars short, and two M7 pairs over the macro lift the current to M8 directly.
+define_pdn_grid -name lookahead -macro -cells $::env(LOOKAHEAD_MACRO) \
+    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo] -voltage_domains CORE
+add_pdn_stripe -grid lookahead -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid lookahead -layer M7 -width 0.544 -spacing 0.448 -pitch 4.0 -offset 1.5
+add_pdn_connect -grid lookahead -layers {M4 M5}
+add_pdn_connect -grid lookahead -layers {M5 M6}
+add_pdn_connect -grid lookahead -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid lookahead -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
