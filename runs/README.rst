@@ -17,6 +17,7 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `lanes4_margin`_           4       detailed placement  +26.1       0.0        +18.9  0.100    --    18,990
 `lanes4_first_route`_      4       routed, GDS         +14.8       0.0        +8.4   0        0     19,270
 `lanes4_clock_trunk`_      4       routed, GDS         +18.3       0.0        +10.4  0        0     19,762
+`lanes4_ir_grid`_          4       routed, GDS         +27.6       0.0        +8.1   0        0     19,270
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -26,7 +27,8 @@ macros as OpenROAD reports it. For a placed run the overflow is the global
 placer's final density overflow (that of the first placed run was not
 kept), and for a routed run the global router's. DRC counts the router's
 violations after fill. The clock trunk row is a variant of the flow that
-was not kept.
+was not kept. The IR grid row has the look-ahead macros' own grid and
+still fails the IR drop limit at 3.7%.
 
 Cell counts
 -----------
@@ -55,6 +57,7 @@ repair, and the outline is smaller with it.
 .. _lanes4_margin: lanes4_margin.rst
 .. _lanes4_first_route: lanes4_first_route.rst
 .. _lanes4_clock_trunk: lanes4_clock_trunk.rst
+.. _lanes4_ir_grid: lanes4_ir_grid.rst
 
 Sign-off runs
 -------------
