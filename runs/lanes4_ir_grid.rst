@@ -85,3 +85,7 @@ macros alone do not account for the remainder. Likely next steps are an
 M8 strap position or width that reaches lane 1's look-ahead macro on
 both nets, and M6 straps at a tighter pitch over the macros. Neither was
 tried in this run. The other sign-off checks were not run here.
+
+The DRC deck, LVS and the macro checks of the sign-off (``--only
+drc,lvs,macros``) pass on the GDS of this grid, with 33,457 markers in
+the 17 rules that stock blocks break too (32,726 before).
