@@ -368,7 +368,7 @@ which aligns the divider. Every later reset keeps the phase defined.
 
 The table copies are macros and keep their contents. A commit in flight
 is withdrawn. A table write in flight stays pending on the bus side and is
-applied to every lane after the release. The bus side sees core_reset
+applied to every lane after the release, unless ``hresetn`` meets it too. The bus side sees core_reset
 within 4 ``hclk`` cycles of assertion, and accesses that need the core
 end with ERROR while it is set. core_reset clears within 8 ``hclk``
 cycles after the release. The first commit after the release applies at
@@ -379,11 +379,28 @@ synchronous reset on ``hclk`` and its minimum length is 16 ``hclk``
 cycles. While it is low ``hreadyout`` is high, ``hresp`` is OKAY and no
 transfer is taken. It does not change the shadow set, the table staging
 registers or anything in the core. A commit or table write answered with
-OKAY before ``hresetn`` was asserted is completed by the core, and
+OKAY before ``hresetn`` was asserted is completed by a running core, and
 commit_busy and table_busy after the release show whether it is still
-under way. A table read under way is abandoned.
+under way. A table read under way is abandoned. On the eighth ``hclk``
+cycle of ``hresetn`` the bus side withdraws a pending table write request.
 
-With both resets asserted together the outcome is that of each alone.
+Both resets
+~~~~~~~~~~~
+
+Power-up asserts both resets, and the bus side's table write request is
+undefined until ``hresetn`` has been low for eight ``hclk`` cycles. So a
+table write that both resets meet is dropped unless the core has already
+finished it:
+
+* each lane's copy holds either the old or the new word, and the copies
+  can differ when a core reset stops the engine between lanes;
+* table_busy clears within 40 ``hclk`` cycles after the later release,
+  and no write reaches the copies after that;
+* a commit in flight is withdrawn, as under ``rst_core_n`` alone, and a
+  table read in flight is abandoned.
+
+Software rewrites the tables after such a reset, as after power-up. Every
+other outcome is that of each reset alone.
 
 Scan
 ----

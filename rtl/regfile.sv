@@ -224,11 +224,11 @@ module regfile #(
     end
   end
 
-  // A posted table write is not withdrawn by a core reset. The engine
-  // writes every lane again once the core leaves reset. hresetn clears the
-  // request only after eight cycles, once a core reset asserted with it shows
-  // in core_reset_sync, and never while the core is in reset, so a write
-  // that both resets meet is still applied after the core's release.
+  // A core reset alone does not withdraw a posted table write, and the
+  // engine writes every lane again after the release. hresetn withdraws the
+  // request on its eighth cycle, by which time a running core has taken the
+  // word and completes it. A write that both resets meet is therefore
+  // dropped, which also keeps the undefined power-up request from the core.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       bus_reset_age <= '0;
@@ -242,7 +242,7 @@ module regfile #(
   always_ff @(posedge clk) begin
     if (write_enable && is_wdata_hi) begin
       write_req <= 1'b1;
-    end else if (!rst_n && bus_reset_settled && !core_reset_sync) begin
+    end else if (!rst_n && bus_reset_settled) begin
       write_req <= 1'b0;
     end else if (table_done_sync) begin
       write_req <= 1'b0;
