@@ -102,6 +102,8 @@ $(FINAL_GDS): $(call LAYOUT_DB,final) flow/stream_gds.py
 include tools/tools.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/clock.mk
+-include scripts/power.mk
 
 # TARGETS
 .PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route final check check-bad image image-routed clean FORCE
