@@ -2,10 +2,14 @@ include = "signoff/kettledrum.limits.toml"
 design = "design.json"
 patience = 3
 
+# A layout built in another folder is judged with -D build=FOLDER.
+[vars]
+build = "build/kettledrum"
+
 [files]
-synth = "build/kettledrum/synth/kettledrum.v"
-def = "build/kettledrum/final/kettledrum.def"
-gds = "build/kettledrum/final/kettledrum.gds"
+synth = "$build/synth/kettledrum.v"
+def = "$build/final/kettledrum.def"
+gds = "$build/final/kettledrum.gds"
 
 # MODES
 [[mode]]
