@@ -46,3 +46,66 @@ equiv: $(NETLIST)
 	  echo "threads: $(THREADS)"; } > $(BUILD_DIR)/equiv/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config equiv/job.yaml > equiv/equiv.log 2>&1; \
 	    status=$$?; tail -5 equiv/equiv.log; exit $$status
+
+# ROUTED NETLIST
+# The chains end on scan_out, which the RTL ties low, so that port is taken off the reference and off
+# a copy of the routed netlist. scan_en is held low for the functional mode. scan_mode stays free,
+# because it only selects clk_scan at both clock roots and the proof holds for either clock.
+EQUIV_FINAL_DIR = $(BUILD_DIR)/equiv_final
+EQUIV_REMOVED_PORTS = scan_out
+EQUIV_FINAL_BAD = tests/cases/equiv_scan_data_swap.sed
+
+equiv_final_job = \
+	{ echo "input_paths:"; \
+	  echo "  - ['equiv_final/reference.v', 'equiv_final/reference.v.boxes']"; \
+	  echo "  - ['equiv_final/$(1)', 'equiv_final/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(call quoted_list,$(LIB_FILES))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "control_rule: off"; \
+	  echo "clock: [$(call quoted_list,$(EQUIV_CLOCKS))]"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['synth/stages']"; \
+	  echo "report_json: equiv_final/$(2)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; }
+
+# write_verilog lists one port a line, so a removed port loses its comma in the header and its
+# output declaration turns into a wire of the same width.
+port_to_wire = s/,\s*$(1)(?=[,)])// or die "$(1) not in the port list\n"; \
+    s/^ output (\[\d+:\d+\] )?$(1);/ wire $${1}$(1);/m or die "$(1) is not an output\n";
+
+$(EQUIV_FINAL_DIR)/reference.v: $(NETLIST)
+	mkdir -p $(@D)
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(LIB_FILES)) -G LANES=$(LANES) --threads $(THREADS) \
+	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $(@D)/reference.findings \
+	    -o $@ $(RTL_FILES) 2> $(@D)/reference.log
+
+$(EQUIV_FINAL_DIR)/$(DESIGN)_routed.v: $(call LAYOUT_DB,final) scripts/final_netlist.tcl
+	mkdir -p $(@D)
+	FINAL_DEF=$(FINAL_DIR)/$(DESIGN).def NETLIST_OUT=$@ \
+	    openroad -no_splash -exit scripts/final_netlist.tcl > $(@D)/netlist.log
+	grep '^removed' $(@D)/netlist.log
+
+$(EQUIV_FINAL_DIR)/$(DESIGN).v: $(EQUIV_FINAL_DIR)/$(DESIGN)_routed.v
+	perl -0pe '$(foreach port,$(EQUIV_REMOVED_PORTS),$(call port_to_wire,$(port)))' $< > $@
+
+equiv-final: $(EQUIV_FINAL_DIR)/reference.v $(EQUIV_FINAL_DIR)/$(DESIGN).v
+	$(call equiv_final_job,$(DESIGN).v,report.json) > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $(EQUIV_DIR); status=0; eqcheck --config equiv_final/job.yaml > equiv_final/equiv.log 2>&1 || status=$$?; \
+	    tail -5 equiv_final/equiv.log; exit $$status
+
+# The bad copy must end in exit 1 with a difference reported. No answer (exit 2), a refused input
+# or a copy that the sed script left unchanged fails this target too.
+equiv-final-bad: $(EQUIV_FINAL_DIR)/reference.v $(EQUIV_FINAL_DIR)/$(DESIGN).v $(EQUIV_FINAL_BAD)
+	sed -E -f $(EQUIV_FINAL_BAD) $(EQUIV_FINAL_DIR)/$(DESIGN).v > $(EQUIV_FINAL_DIR)/$(DESIGN)_bad.v
+	status=0; diff $(EQUIV_FINAL_DIR)/$(DESIGN).v $(EQUIV_FINAL_DIR)/$(DESIGN)_bad.v || status=$$?; test $$status -eq 1
+	$(call equiv_final_job,$(DESIGN)_bad.v,report_bad.json) > $(EQUIV_FINAL_DIR)/job_bad.yaml
+	cd $(EQUIV_DIR); status=0; eqcheck --config equiv_final/job_bad.yaml > equiv_final/equiv_bad.log 2>&1 || status=$$?; \
+	    tail -5 equiv_final/equiv_bad.log; test $$status -eq 1 && grep 'Found difference for' equiv_final/equiv_bad.log
+	@echo "the routed netlist check refused its bad input"
+
+.PHONY: equiv-final equiv-final-bad
