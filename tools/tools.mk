@@ -44,8 +44,8 @@ equiv: $(NETLIST)
 	  echo "report_json: equiv/report.json"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(THREADS)"; } > $(BUILD_DIR)/equiv/job.yaml
-	cd $(EQUIV_DIR) && eqcheck --config equiv/job.yaml > equiv/equiv.log 2>&1; \
-	    status=$$?; tail -5 equiv/equiv.log; exit $$status
+	cd $(EQUIV_DIR); status=0; eqcheck --config equiv/job.yaml > equiv/equiv.log 2>&1 || status=$$?; \
+	    tail -5 equiv/equiv.log; exit $$status
 
 # ROUTED NETLIST
 # The chains end on scan_out, which the RTL ties low, so that port is taken off the reference and off
