@@ -225,6 +225,9 @@ module kettledrum_tb;
   bit table_known [LANES][1024];
   bit table_pending = 0;
   bit table_maybe = 0;
+  bit table_touched = 0;                // any table write or read taken since power-up
+  bit table_met_core_reset = 0;         // the pending write met rst_core_n
+  bit table_met_bus_reset = 0;          // the pending write met hresetn
   logic [9:0] table_pending_addr;
   logic [63:0] table_pending_word;
 
@@ -588,8 +591,14 @@ module kettledrum_tb;
 
   // Under traffic with no transmit-off slot a posted table write is still pending.
   function automatic int table_busy_now();
-    if (table_pending && hyps[0].slot_seen != '1) return 1;
+    if (table_pending && !table_may_drop() && hyps[0].slot_seen != '1) return 1;
     return table_busy_state;
+  endfunction
+
+  // A write that both resets meet is dropped unless the core finished it,
+  // so each copy is left with the old or the new word.
+  function automatic bit table_may_drop();
+    return table_pending && table_met_core_reset && table_met_bus_reset;
   endfunction
 
   function automatic int core_reset_state();
@@ -682,12 +691,15 @@ module kettledrum_tb;
       if (commit_window) commit_done_seen = 1;
     end else if (commit_busy_state == 1) commit_busy_state = 2;
 
-    if (table_busy_state == 0 && value[1]) fail("STATUS.table_busy set with no table access under way");
+    if (table_busy_state == 0 && value[1])
+      fail(table_touched ? "STATUS.table_busy set with no table access under way"
+                         : "STATUS.table_busy set after power-up with no table access yet");
     if (table_busy_now() == 1 && !value[1]) fail("STATUS.table_busy clear while the table write cannot have been applied");
     if (!value[1]) begin
       if (table_pending) begin
         for (int l = 0; l < LANES; l++)
-          if (!hyps[0].slot_seen[l]) fail($sformatf("table write done though lane %0d had no transmit-off slot", l));
+          if (!hyps[0].slot_seen[l] && !table_may_drop())
+            fail($sformatf("table write done though lane %0d had no transmit-off slot", l));
         table_write_done();
       end
       table_busy_state = 0;
@@ -783,6 +795,9 @@ module kettledrum_tb;
     note($sformatf("table write posted%s", maybe ? " (maybe)" : ""));
     table_pending = 1;
     table_maybe = maybe;
+    table_touched = 1;
+    table_met_core_reset = core_reset_active;
+    table_met_bus_reset = !hresetn;
     table_pending_addr = staging_addr[9:0];
     table_pending_word = {staging_hi, staging_lo};
     table_busy_state = maybe ? 2 : 1;
@@ -794,7 +809,7 @@ module kettledrum_tb;
 
   function automatic void table_write_done();
     for (int l = 0; l < LANES; l++) begin
-      if (table_maybe) table_known[l][table_pending_addr] = 0;
+      if (table_maybe || table_may_drop()) table_known[l][table_pending_addr] = 0;
       else begin
         table_word[l][table_pending_addr] = table_pending_word;
         table_known[l][table_pending_addr] = 1;
@@ -802,6 +817,8 @@ module kettledrum_tb;
     end
     table_pending = 0;
     table_maybe = 0;
+    table_met_core_reset = 0;
+    table_met_bus_reset = 0;
     foreach (hyps[h]) hyps[h].table_new = '0;
   endfunction
 
@@ -954,7 +971,10 @@ module kettledrum_tb;
     end
     if (resp == RESP_ERROR && expect_error == 0)
       fail($sformatf("%s of %h (size %0d) ended ERROR, expected OKAY", write ? "write" : "read", addr, size));
-    if (!write && addr == ADDR_TBL_RDATA_LO) table_busy_state = or3(table_busy_state, 2);
+    if (!write && addr == ADDR_TBL_RDATA_LO) begin
+      table_busy_state = or3(table_busy_state, 2);
+      table_touched = 1;
+    end
     if (resp == RESP_OKAY) begin
       if (write) write_effect(addr, wdata, 0);
       else check_read(addr, rdata);
@@ -1079,6 +1099,7 @@ module kettledrum_tb;
     rst_fall_time = $realtime;
     core_reset_active = 1;
     core_reset_assert_time = $realtime;
+    if (table_pending) table_met_core_reset = 1;
     commit_timed = 0;
     if (commit_busy_state != 0) commit_busy_state = 2;
   endtask
@@ -1097,6 +1118,7 @@ module kettledrum_tb;
     hresetn = 1'b0;
     if (commit_busy_state == 1) commit_busy_state = 2;
     if (table_busy_state == 1) table_busy_state = 2;
+    if (table_pending) table_met_bus_reset = 1;
     fetched_hi_known = 0;
   endtask
 
@@ -1181,15 +1203,22 @@ module kettledrum_tb;
   task automatic bring_up();
     logic [31:0] value;
     resp_e resp;
-    core_wait(40);
+    realtime released;
+    hclk_wait(16);
     hclk_drive();
     hresetn = 1'b1;
     @(posedge clk_core);
     #(period * 0.25);
     core_reset_release();
+    released = $realtime;
     hclk_wait(2);
     wait_core_ready();
     read_reg(ADDR_ID, value, resp);
+
+    // Both resets came from power-up with no write posted, so table_busy must
+    // read 0 past the 40-cycle bound of the later release.
+    do read_status(value);
+    while ($realtime < released + 48 * 2.5);
   endtask
 
   // SCAN MODE ON CLK_SCAN
@@ -1906,7 +1935,9 @@ module kettledrum_tb;
   endtask
 
   // RESETS ACROSS THE HANDSHAKES
-  task automatic sweep_reset(int kind, int offset);
+  // Kind 0 is rst_core_n alone, 1 is hresetn alone and 2 is both, asserted
+  // together. released is the time of the later release.
+  task automatic sweep_reset(int kind, int offset, output realtime released);
     hclk_wait(offset);
     if (kind != 1) begin
       core_reset_assert();
@@ -1923,15 +1954,38 @@ module kettledrum_tb;
         hresetn = 1'b1;
       end
     join
+    released = $realtime;
+  endtask
+
+  // After both resets a dropped write must leave table_busy within 40 hclk
+  // cycles of the later release. A read that starts after the bound samples
+  // STATUS after it too.
+  task automatic wait_table_settled(realtime released, string what);
+    logic [31:0] status;
+    realtime started;
+    for (int n = 0; n < 60; n++) begin
+      started = $realtime;
+      read_status(status);
+      if (!status[1]) return;
+      if (started > released + 40 * 2.5)
+        fail($sformatf("STATUS.table_busy still set %0.1f hclk cycles after the later release, %s",
+                       (started - released) / 2.5, what));
+    end
+    fail($sformatf("table_busy clear not reached after 60 STATUS reads, %s", what));
   endtask
 
   task automatic run_reset_sweep();
     rail_set_t quiet_set, set_a, set_b;
-    logic [63:0] old_word, new_word;
+    logic [63:0] new_word;
+    logic [63:0] old_words [LANES];
     logic [63:0] words [LANES];
+    logic [63:0] later [LANES];
     logic [31:0] data;
     resp_e resp;
-    bit all_equal;
+    bit all_equal, all_new, all_old;
+    realtime released;
+    string sweep_case;
+    int split_count;
     logic [15:0] probe_i;
     logic [9:0] swept;
     int iterations;
@@ -1953,13 +2007,14 @@ module kettledrum_tb;
     commit(2'b01);
     write_needed(seed);
     swept = 10'(200 + rnd_range(0, 50));
-    old_word = make_word(swept, seed);
-    table_write(swept, old_word);
+    for (int l = 0; l < LANES; l++) old_words[l] = make_word(swept, seed);
+    table_write(swept, old_words[0]);
+    split_count = 0;
 
     iterations = 30;
     for (int n = 0; n < 2 * iterations; n++) begin
       int kind, offset;
-      bit answered;
+      bit answered, busy_lane;
       kind = (n / 2 + seed) % 3;
       void'($value$plusargs("sweep_kind=%d", kind));
       offset = (n / 6 + n) % 10;
@@ -1968,8 +2023,20 @@ module kettledrum_tb;
 
       if (n % 2 == 0) begin
         // TABLE WRITE HANDSHAKE
+        // In every other handshake lane 0 carries samples in every cycle, so
+        // its copy is still pending when the resets come and both resets can
+        // leave the copies split.
+        busy_lane = (n / 2) % 2 == 1;
         new_word = make_word(swept, seed * 1000 + n);
-        note($sformatf("sweep %0d: table write, reset kind %0d at offset %0d, old %h new %h", n, kind, offset, old_word, new_word));
+        sweep_case = $sformatf("reset kind %0d at offset %0d", kind, offset);
+        if (busy_lane) sweep_case = {sweep_case, " with lane 0 busy"};
+        note($sformatf("sweep %0d: table write, %s, old %h new %h", n, sweep_case, old_words[0], new_word));
+        if (busy_lane) begin
+          write_reg(ADDR_LANE_EN, 32'h1);
+          commit(2'b01);
+          lanes_alphabet(4'b0001, 0, 0, 100);
+          core_wait(80);
+        end
         write_reg(ADDR_TBL_ADDR, 32'(swept));
         write_reg(ADDR_TBL_WDATA_LO, new_word[31:0]);
         fork
@@ -1977,24 +2044,55 @@ module kettledrum_tb;
             bus_access(1, ADDR_TBL_WDATA_HI, new_word[63:32], 3'd2, 2'b10, 1, data, resp);
             answered = (resp == RESP_OKAY);
           end
-          sweep_reset(kind, offset);
+          sweep_reset(kind, offset, released);
         join
         hclk_drive();
         read_reg(ADDR_STATUS, data, resp);
         wait_core_ready();
-        wait_status(1, 1'b0, 40, "table_busy clear after the reset");
+        if (kind == 2) wait_table_settled(released, sweep_case);
+        if (busy_lane) begin
+          sources_off();
+          write_reg(ADDR_LANE_EN, 32'h0);
+          commit(2'b01);
+        end
+        if (kind != 2) wait_status(1, 1'b0, 40, "table_busy clear after the reset");
+        if (busy_lane) wait_lanes_idle('1, 40);
         for (int l = 0; l < LANES; l++) table_known[l][swept] = 0;
         read_copies(swept, words, all_equal);
-        if (!all_equal) fail($sformatf("table copies differ after reset kind %0d at offset %0d", kind, offset));
-        if (words[0] !== old_word && words[0] !== new_word)
-          fail($sformatf("table word is neither old nor new after reset kind %0d at offset %0d", kind, offset));
-        if (answered && words[0] !== new_word)
-          fail($sformatf("table write answered OKAY was lost, reset kind %0d at offset %0d", kind, offset));
+
+        // Every lane keeps its own old word or takes the new one.
+        all_new = 1;
+        all_old = 1;
         for (int l = 0; l < LANES; l++) begin
-          table_word[l][swept] = words[0];
-          table_known[l][swept] = 1;
+          if (words[l] !== old_words[l] && words[l] !== new_word)
+            fail($sformatf("lane %0d table word %h is neither old %h nor new %h after %s",
+                           l, words[l], old_words[l], new_word, sweep_case));
+          if (words[l] !== new_word) all_new = 0;
+          if (words[l] !== old_words[l]) all_old = 0;
         end
-        old_word = words[0];
+
+        // One reset alone applies the write to every lane or to none.
+        if (kind != 2) begin
+          if (!all_new && !all_old) fail($sformatf("table copies differ after %s", sweep_case));
+          if (answered && !all_new) fail($sformatf("table write answered OKAY was lost, %s", sweep_case));
+        end
+
+        // After both resets nothing may reach the copies once table_busy is clear.
+        if (kind == 2) begin
+          if (!all_equal) split_count++;
+          core_wait(250);
+          read_copies(swept, later, all_equal);
+          for (int l = 0; l < LANES; l++)
+            if (later[l] !== words[l])
+              fail($sformatf("lane %0d table word changed from %h to %h after table_busy cleared, %s",
+                             l, words[l], later[l], sweep_case));
+        end
+
+        for (int l = 0; l < LANES; l++) begin
+          table_word[l][swept] = words[l];
+          table_known[l][swept] = 1;
+          old_words[l] = words[l];
+        end
       end else begin
         // COMMIT HANDSHAKE
         note($sformatf("sweep %0d: commit, reset kind %0d at offset %0d", n, kind, offset));
@@ -2005,7 +2103,7 @@ module kettledrum_tb;
         write_reg(ADDR_RECIP, 32'(set_b.recip[0]));
         fork
           wr(ADDR_COMMIT, 32'h1, resp);
-          sweep_reset(kind, offset);
+          sweep_reset(kind, offset, released);
         join
         hclk_drive();
         read_reg(ADDR_STATUS, data, resp);
@@ -2019,6 +2117,7 @@ module kettledrum_tb;
         core_wait(70);
       end
     end
+    $display("table copies split by both resets in %0d sweeps", split_count);
   endtask
 
   // LANE DISABLE AND RE-ENABLE
