@@ -51,7 +51,6 @@ reset-x-synth, settled unknown  1 (``rail_clk``)        0
 bench, coverage, mutants        pass                    pass (99.6% lines, 99.4% branches, 29 of 30)
 Setup slack (sign-off, SS)      +22.4 ps                +37.1 ps
 Hold slack (sign-off, FF)       +12.6 ps                +11.8 ps
-Synthesized cells               42,043                  42,550
 =============================== ======================= =======================
 
 The testbench of this run holds ``hresetn`` for its specified 16 cycles at
