@@ -47,18 +47,57 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-set pitch $::env(STRAP_PITCH)
+# TOP STRAP PLACES
+# The M7, M8 and M9 straps are placed from the look-ahead macros, which draw the densest current.
+# M9 and M7 put a VSS and a VDD strap on either side of the macros' center column, and the M8 pitch
+# divides the lane height, so a pair of M8 straps crosses the middle of every look-ahead macro.
 set top_width $::env(TOP_STRAP_WIDTH)
+set top_spacing 1.0
+set top_half [expr {($top_width + $top_spacing) / 2}]
+set core [$block getCoreArea]
+set core_x [um [$core xMin]]
+set core_y [um [$core yMin]]
+set look_x {}
+set look_y {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(LOOKAHEAD_MACRO)} {
+        set box [$inst getBBox]
+        lappend look_x [expr {[um [$box xMin]] + [um [$box dx]] / 2}]
+        lappend look_y [expr {[um [$box yMin]] + [um [$box dy]] / 2}]
+    }
+}
+set look_y [lsort -real $look_y]
+if {[llength $look_y] != $lanes || [llength [lsort -unique $look_x]] != 1} {
+    error "expected $lanes look-ahead macros in one column, found x [lsort -unique $look_x]"
+}
+set look_x [lindex $look_x 0]
+
+proc snap {microns} {
+    set grid [um [[ord::get_db_tech] getManufacturingGrid]]
+    return [expr {round($microns / $grid) * $grid}]
+}
+
 set top_pitch $::env(TOP_STRAP_PITCH)
+set column_offset [snap [expr {fmod($look_x - $top_half - $core_x, $top_pitch)}]]
+set lane_pitch [expr {([lindex $look_y end] - [lindex $look_y 0]) / ($lanes - 1)}]
+set row_pitch [snap [expr {$lane_pitch / round($lane_pitch / $top_pitch)}]]
+set row_offset [snap [expr {fmod([lindex $look_y 0] - $top_half - $core_y, $row_pitch)}]]
+puts [format "top straps: columns at %.3f + k * %.3f um, rows at %.3f + k * %.3f um" \
+    [expr {$core_x + $column_offset}] $top_pitch [expr {$core_y + $row_offset}] $row_pitch]
+
+# CORE GRID
+set pitch $::env(STRAP_PITCH)
+set m7_width 0.544
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.513
-# M6 and M8 run the same way, so sparse M7 straps carry the current up between them.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch $top_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing 1.0 -pitch $top_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing 1.0 -pitch $top_pitch -offset 2.0
+# Each M7 strap lies under the M9 strap of its net, so the current climbs M7, M8 and M9 at one crossing.
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {2 * $top_half - $m7_width}] \
+    -pitch $top_pitch -offset $column_offset
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $row_pitch -offset $row_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $column_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -67,6 +106,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+# CALIBRATION RAMS
 # The grid's halo stays inside the rows' keep-out, so the core straps still reach the rails beside each macro.
 set grid_halo [expr {$halo / 2}]
 # The macros' supply pins are horizontal M4 bars, so M5 straps cross each macro and join the core's M6.
@@ -76,16 +116,20 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -off
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
-# The look-ahead macro draws its current through a 6 um wide pin field that lies between the M7 straps.
-# Dense M5 straps keep the M4 bars short, and two M7 pairs over the macro lift the current to M8 directly.
+# LOOK-AHEAD MACROS
+# The solver draws each M4 supply bar's current at the middle of the bar, so one M5 strap of each net
+# sits 0.096 um from the macro's center column. Dense M6 straps keep the M5 runs and the current per
+# M5 to M6 via small, and the core M7 straps above carry it up.
+set look_width [um [[[ord::get_db] findMaster $::env(LOOKAHEAD_MACRO)] getWidth]]
+set look_m5_pitch 1.08
+set look_m5_offset [snap [expr {fmod($look_width / 2 - 0.096, $look_m5_pitch)}]]
 define_pdn_grid -name lookahead -macro -cells $::env(LOOKAHEAD_MACRO) \
     -halo [list $grid_halo $grid_halo $grid_halo $grid_halo] -voltage_domains CORE
-add_pdn_stripe -grid lookahead -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
-add_pdn_stripe -grid lookahead -layer M7 -width 0.544 -spacing 0.448 -pitch 4.0 -offset 1.5
+add_pdn_stripe -grid lookahead -layer M5 -width 0.12 -spacing 0.072 -pitch $look_m5_pitch -offset $look_m5_offset
+add_pdn_stripe -grid lookahead -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(LOOKAHEAD_M6_PITCH) -offset 0.5
 add_pdn_connect -grid lookahead -layers {M4 M5}
 add_pdn_connect -grid lookahead -layers {M5 M6}
 add_pdn_connect -grid lookahead -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid lookahead -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD
