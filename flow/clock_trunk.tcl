@@ -12,6 +12,10 @@ proc output_net {inst} {
     error "[plain_name $inst] drives no net"
 }
 
+proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
 # The root mux sits behind the port, so the trunk starts at its output.
 proc root_net {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -23,7 +27,8 @@ proc root_net {port} {
     error "port $port drives no cell"
 }
 
-# Register clock pins below a net, through buffers and clock gates.
+# Register clock pins below a net, through buffers and inverters. A clock gate ends the search, so
+# the control region counts its own clk_core registers and not those of clk_sm.
 proc sinks_below {net} {
     set sinks {}
     set queue [list $net]
@@ -35,8 +40,10 @@ proc sinks_below {net} {
                 continue
             }
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[is_buffer $inst] || [string match INV* $master] || [string match ICG* $master]} {
+            if {[is_gate $inst]} {
+                continue
+            }
+            if {[is_buffer $inst] || [string match INV* [[$inst getMaster] getName]]} {
                 lappend queue [output_net $inst]
             } elseif {[[$inst getMaster] isSequential]} {
                 lappend sinks $iterm
@@ -67,6 +74,7 @@ proc add_buffer {name x y input} {
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
+    lappend ::trunk_nets $net
     return $net
 }
 
@@ -94,7 +102,7 @@ foreach iterm [$core_root getITerms] {
         continue
     }
     set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[is_gate $inst]} {
         lappend gates $inst
     } elseif {[[$inst getMaster] isSequential]} {
         lappend ungated $iterm
@@ -111,44 +119,94 @@ foreach gate $gates {
     set place($region) [centroid [sinks_below [output_net $gate]]]
     set gate_of($region) $gate
 }
-set place(ungated) [centroid $ungated]
+
+# The divide gate hangs on the control gate's output.
+set divider NULL
+foreach iterm [[output_net $gate_of(control)] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [is_gate [$iterm getInst]]} {
+        set divider [$iterm getInst]
+    }
+}
+if {$divider == "NULL"} {
+    error "no divide gate behind [plain_name $gate_of(control)]"
+}
 
 # GATES AND ENABLE FLOPS
-# Each gate goes to its region's centroid, and the flop that drives its enable directly beside it.
-foreach region [array names gate_of] {
-    set gate $gate_of($region)
-    lassign $place($region) x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    set enable [driver_of [[$gate findITerm ENA] getNet]]
-    if {$enable != "NULL" && [[[$enable getInst] getMaster] isSequential]} {
-        [$enable getInst] setLocation [expr {$x + [dbu 2.0]}] $y
+# Each gate goes to its region's centroid. The enable reaches a gate through an inverter, so the
+# inverter and the flop behind it are both moved beside the gate.
+proc place_beside {inst x y} {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc place_gate {gate x y} {
+    place_beside $gate $x $y
+    set net [[$gate findITerm ENA] getNet]
+    set offset [dbu 1.5]
+    while {[set driver [driver_of $net]] != "NULL"} {
+        set inst [$driver getInst]
+        place_beside $inst [expr {$x + $offset}] $y
+        if {[[$inst getMaster] isSequential]} {
+            puts [format "%s beside %s" [plain_name $inst] [plain_name $gate]]
+            break
+        }
+        if {![is_buffer $inst] && ![string match INV* [[$inst getMaster] getName]]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+        set offset [expr {$offset + [dbu 1.5]}]
     }
+}
+
+foreach region [array names gate_of] {
+    lassign $place($region) x y
+    place_gate $gate_of($region) $x $y
     puts [format "%s gate at %.1f %.1f" $region [um $x] [um $y]]
+}
+lassign $place(control) x y
+place_gate $divider [expr {$x - [dbu 6.0]}] $y
+
+# The enable flops have moved, so the ungated centroid is taken after them.
+set place(ungated) [centroid $ungated]
+
+# SIZES
+# The tree builder sizes the mux and the gates only on the nets it builds, so the trunk's are sized
+# here, to what it picks in the default flow.
+proc resize {inst cell} {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master == "NULL"} {
+        error "no cell $cell"
+    }
+    $inst swapMaster $master
+}
+resize $core_mux AO22x2_ASAP7_75t_SL
+foreach gate [concat $gates $divider] {
+    resize $gate ICGx4_ASAP7_75t_SL
 }
 
 # TRUNK
-# The mux goes beside the clk_core pin, and the trunk runs from it to the split at mid height on the
-# control spine, where the gates of the lanes and of the control region are nearest on average.
+# The mux goes beside the clk_core pin with a strong driver next to it, so the mux drives a short
+# wire only. The trunk runs from the driver to the die centre.
+set trunk_nets {}
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set mux_x [expr {max([$core xMin], [$pin_box xMin])}]
 set mux_y [$core yMin]
-$core_mux setLocation $mux_x $mux_y
-set split [list [lindex $place(control) 0] [expr {([$die yMin] + [$die yMax]) / 2}]]
-
+place_beside $core_mux $mux_x $mux_y
 foreach iterm [$core_root getITerms] {
     if {[$iterm getIoType] eq "INPUT" && ([$iterm getInst] in $gates || $iterm in $ungated)} {
         $iterm disconnect
     }
 }
-set split_net [add_run trunk [list $mux_x $mux_y] $split $core_root]
+set driver_x [expr {$mux_x + [dbu 2.0]}]
+set driver_net [add_buffer trunk_0 $driver_x $mux_y $core_root]
+set split [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
+set split_net [add_run trunk [list $driver_x $mux_y] $split $driver_net]
 
 # BRANCHES
-# Lanes pair off south and north of the split, each pair on one buffer between its gates. The control
-# gate, an odd lane and the ungated flops get a buffer of their own, so every gate is two buffers
-# below the split.
+# Lanes pair off, each pair on one buffer between its gates. The control gate, an odd lane and the
+# ungated flops get a buffer of their own, so every gate is one buffer below the split.
 proc connect_gate {gate net} {
     [$gate findITerm CLK] connect $net
 }
@@ -173,26 +231,49 @@ foreach region [concat [lsort [array names gate_of lane*]] control] {
 
 lassign $place(ungated) x y
 set ungated_net [add_buffer branch_ungated $x $y $split_net]
+set ungated_buffer [$block findInst branch_ungated]
 foreach iterm $ungated {
     $iterm connect $ungated_net
 }
 global_connect
 
+# TRUNK WIRES
+# The trunk and its branches take M6 and M7 at double width and spacing. The last branch net into
+# the ungated tree keeps the default rule, because the tree builder rebuilds below it.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach net $trunk_nets {
+    if {$net eq $ungated_net} {
+        continue
+    }
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers M6-M7 [get_nets [$net getName]]
+}
+detailed_placement
+
 # REGIONAL TREES
 lassign [root_net hclk] bus_mux bus_root
 set tree_nets [list [$ungated_net getName] [$bus_root getName]]
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[is_gate $inst]} {
         lappend tree_nets [[output_net $inst] getName]
     }
 }
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list [env_list CTS_BUFFERS] \
     -max_skew $::env(CTS_MAX_SKEW)
-set_dont_touch [get_cells {trunk_* branch_*}]
+
+# The tree builder puts the divide gate at a leaf of the control tree, about a regional tree late.
+# It is moved to the control gate's own output, so clk_sm adds only its gate and its own tree.
+set control_net [output_net $gate_of(control)]
+set divider_clock [$divider findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect $control_net
 
 # PADDING
-# Each branch gets a chain of delay buffers ahead of its gate, as many as bring its mean register
-# arrival to the latest region's. The ungated flops are padded to the same arrival.
+# Every region is padded with delay buffers up to the latest region's mean register arrival. The
+# pads go below each gate and ahead of its tree, so the gates keep the trunk's balance and clk_sm
+# does not carry the control region's pads. clk_sm and hclk are padded up to the same arrival but
+# never set it. In shift mode clk_scan runs through both roots, and an early hclk tree there misses
+# hold against every clk_core register it feeds.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_modes
@@ -204,53 +285,133 @@ proc mean_arrival {net} {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
     }
-    return [expr {$total / [llength $sinks]}]
-}
-
-proc region_net {region} {
-    if {$region eq "ungated"} {
-        return $::ungated_net
+    set mean [expr {$total / [llength $sinks]}]
+    if {![string is double -strict $mean] || abs($mean) == Inf} {
+        error "no clock arrival below [$net getName]"
     }
-    return [output_net $::gate_of($region)]
+    return $mean
 }
 
-proc load_pins {net} {
-    return [lmap iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-    }]
-}
-
-set pad_delay $::env(TRUNK_PAD_DELAY)
-set regions [concat [lsort [array names gate_of]] ungated]
-file mkdir $build_dir/cts
-set padding [open $build_dir/cts/trunk.rpt w]
-puts $padding [format "%-5s %-8s %10s %5s" round region mean_ps pads]
-for {set round 0} {$round < 3} {incr round} {
-    set arrivals [dict create]
-    foreach region $regions {
-        dict set arrivals $region [mean_arrival [region_net $region]]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set padded 0
-    dict for {region arrival} $arrivals {
-        set count [expr {int(round(($latest - $arrival) / $pad_delay))}]
-        puts $padding [format "%-5d %-8s %10.1f %5d" $round $region $arrival $count]
-        for {set index 0} {$index < $count} {incr index} {
-            if {$region eq "ungated"} {
-                set pins [load_pins $ungated_net]
-            } else {
-                set pins [list "[$gate_of($region) getName]/CLK"]
-            }
-            insert_buffer -load_pins $pins -buffer_cell $pad_cell -buffer_name pad_${region}_$round \
-                -net_name pad_${region}_$round
-            incr padded
+# Pins that a region's pads drive, and the net whose registers give its arrival.
+array set padded_gate [array get gate_of]
+set padded_gate(divided) $divider
+foreach region [array names padded_gate] {
+    set sink_net($region) [output_net $padded_gate($region)]
+    set pad_pins($region) {}
+    foreach iterm [$sink_net($region) getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne [$divider getName]} {
+            lappend pad_pins($region) $iterm
         }
     }
-    if {!$padded} {
+}
+set pad_pins(ungated) [list [$ungated_buffer findITerm A]]
+set sink_net(ungated) $ungated_net
+set pad_pins(bus) [lmap iterm [$bus_root getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set iterm
+}]
+set sink_net(bus) $bus_root
+
+# A pad goes in next to the region's pins, and the newest pad is the first to come out.
+set pad_master [[ord::get_db] findMaster $pad_cell]
+set pad_index 0
+proc add_pad {region} {
+    set block [ord::get_db_block]
+    set pins $::pad_pins($region)
+    set input [[lindex $pins 0] getNet]
+    set name pad_${region}_[incr ::pad_index]
+    set pad [odb::dbInst_create $block $::pad_master $name]
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$pad findITerm A] connect $input
+    [$pad findITerm Y] connect $net
+}
+
+proc remove_pad {region} {
+    set net [[lindex $::pad_pins($region) 0] getNet]
+    set pad [[driver_of $net] getInst]
+    if {![string match pad_* [$pad getName]]} {
+        error "[plain_name $pad] ahead of $region is no pad"
+    }
+    set input [[$pad findITerm A] getNet]
+    foreach iterm $::pad_pins($region) {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+}
+
+set regions [concat [lsort [array names gate_of]] ungated divided bus]
+set core_regions [concat [lsort [array names gate_of]] ungated]
+foreach region $regions {
+    set pads($region) 0
+    set pad_delay($region) $::env(TRUNK_PAD_DELAY)
+}
+file mkdir $build_dir/cts
+set padding [open $build_dir/cts/trunk.rpt w]
+puts $padding [format "%-24s %9s" "trunk pin" late_ps]
+foreach inst [lsort -dictionary [lmap cell [get_cells {trunk_* branch_*}] {get_full_name $cell}]] {
+    puts $padding [format "%-24s %9.1f" $inst/Y [get_property [get_pins $inst/Y] arrival_max_rise]]
+}
+puts $padding ""
+puts $padding [format "%-5s %-8s %9s %9s %5s %9s" round region mean_ps target_ps pads pad_ps]
+set rounds 4
+for {set round 0} {$round <= $rounds} {incr round} {
+    foreach region $regions {
+        set arrival($region) [mean_arrival $sink_net($region)]
+        if {$round > 0 && $pads($region) != $last_pads($region)} {
+            set measured [expr {($arrival($region) - $last_arrival($region)) / ($pads($region) - $last_pads($region))}]
+            if {$measured > 5.0} {
+                set pad_delay($region) $measured
+            }
+        }
+        set last_arrival($region) $arrival($region)
+        set last_pads($region) $pads($region)
+    }
+    if {$round == 0} {
+        set target [tcl::mathfunc::max {*}[lmap region $core_regions {set arrival($region)}]]
+    }
+
+    foreach region $regions {
+        puts $padding [format "%-5d %-8s %9.1f %9.1f %5d %9.1f" $round $region $arrival($region) $target \
+            $pads($region) $pad_delay($region)]
+    }
+    if {$round == $rounds} {
         break
     }
+
+    # A region within half a pad of the target is left as it is.
+    set changed 0
+    foreach region $regions {
+        set shortfall [expr {$target - $arrival($region)}]
+        if {abs($shortfall) <= $pad_delay($region) / 2} {
+            continue
+        }
+        set count [expr {int(round($shortfall / $pad_delay($region)))}]
+        for {} {$count > 0} {incr count -1} {
+            add_pad $region
+            incr pads($region)
+            incr changed
+        }
+        for {} {$count < 0 && $pads($region) > 0} {incr count} {
+            remove_pad $region
+            incr pads($region) -1
+            incr changed
+        }
+    }
+    if {!$changed} {
+        break
+    }
+
     estimate_parasitics -placement
 }
 close $padding
-set_dont_touch [get_cells pad_*]
+set_dont_touch [get_cells -quiet {trunk_* branch_* pad_*}]
