@@ -52,6 +52,7 @@ export LOOKAHEAD_X_SHARE = 0.55    # of the width west of the band
 export TAPCELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
 export STRAP_PITCH = 5.4
+export RAIL_STRAP_PITCH = 2.7
 export TOP_STRAP_WIDTH = 1.6
 export TOP_STRAP_PITCH = 10.0
 export LOOKAHEAD_M6_PITCH = 2.7

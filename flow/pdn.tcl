@@ -91,7 +91,9 @@ set m7_width 0.544
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
+# Rows end at the macros' halo, up to a strap pitch from the next M5 strap, and clock buffers sit at
+# those row ends. M5 straps at half the M6 pitch keep every rail end within 2.7 um of a via.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(RAIL_STRAP_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.513
 # Each M7 strap lies under the M9 strap of its net, so the current climbs M7, M8 and M9 at one crossing.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {2 * $top_half - $m7_width}] \
