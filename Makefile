@@ -198,7 +198,38 @@ views: $(VIEWS)
 	for file in $^; do test -s $$file; done
 	ls -l $^
 
-.PHONY: views
+# FLOW GATE
+# Every class of fault that the gate counts must fail it on a bad input. A bad case passes when the
+# gate exits 1 and counts its classes; exit 2 means the gate could not run.
+GATE_DIR := $(BUILD_DIR)/flow_gate
+GATE_BAD_DIR := $(GATE_DIR)/bad
+FLOW_GATE = python3 scripts/flow_gate.py --design $(DESIGN) --router "$(PNR)" --pending signoff/pending \
+    --shift-sdc $(SHIFT_SDC_FILE)
+gate_bad = status=0; $(FLOW_GATE) --def $(2) --func-sdc $(3) --work $(GATE_BAD_DIR)/$(1) \
+    > $(GATE_BAD_DIR)/$(1).txt || status=$$?; \
+    test $$status -eq 1; for class in $(4); do grep "^FIGURE gate_$$class [1-9]" $(GATE_BAD_DIR)/$(1).txt; done
+
+flow-gate: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tcl
+	mkdir -p $(GATE_DIR)
+	$(FLOW_GATE) --def $(ROUTED_DEF) --func-sdc $(SDC_FILE) --work $(GATE_DIR)/final | tee $(GATE_DIR)/flow_gate.txt
+
+flow-gate-bad: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tcl
+	mkdir -p $(GATE_BAD_DIR)
+	awk -f tests/cases/gate_unrouted_net.awk $(ROUTED_DEF) > $(GATE_BAD_DIR)/unrouted_net.def
+	awk -f tests/cases/gate_macro_off_grid.awk $(ROUTED_DEF) > $(GATE_BAD_DIR)/macro_off_grid.def
+	awk -f tests/cases/gate_floating_strap.awk $(ROUTED_DEF) > $(GATE_BAD_DIR)/floating_strap.def
+	cat $(SDC_FILE) tests/cases/gate_bad_constraints.sdc > $(GATE_BAD_DIR)/bad_constraints.sdc
+	! cmp -s $(ROUTED_DEF) $(GATE_BAD_DIR)/unrouted_net.def
+	! cmp -s $(ROUTED_DEF) $(GATE_BAD_DIR)/macro_off_grid.def
+	! cmp -s $(ROUTED_DEF) $(GATE_BAD_DIR)/floating_strap.def
+	$(call gate_bad,unrouted_net,$(GATE_BAD_DIR)/unrouted_net.def,$(SDC_FILE),unrouted_nets)
+	$(call gate_bad,macro_off_grid,$(GATE_BAD_DIR)/macro_off_grid.def,$(SDC_FILE),illegal_macros router_drc)
+	$(call gate_bad,floating_strap,$(GATE_BAD_DIR)/floating_strap.def,$(SDC_FILE),unconnected_supply)
+	$(call gate_bad,bad_constraints,$(ROUTED_DEF),$(GATE_BAD_DIR)/bad_constraints.sdc,\
+	    sdc_warnings unconstrained_endpoints negative_slack)
+	@echo "the flow gate refused every bad input"
+
+.PHONY: views flow-gate flow-gate-bad
 
 clean:
 	rm -rf $(BUILD_DIR) build/flow
