@@ -229,7 +229,30 @@ flow-gate-bad: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tc
 	    sdc_warnings unconstrained_endpoints negative_slack)
 	@echo "the flow gate refused every bad input"
 
-.PHONY: views flow-gate flow-gate-bad
+# SIGN-OFF
+# Everything is rebuilt from nothing. The sign-off command and each project check then run to the
+# end whatever the others give, and the target fails if any of them failed.
+SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff
+SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
+PROJECT_CHECKS := check scan-shift reset-x reset-x-synth clock-report idle-power equiv equiv-final
+
+signoff:
+	$(MAKE) clean
+	rm -rf $(CHECKS_DIR)
+	$(MAKE) final views
+	mkdir -p $(SIGNOFF_LOG_DIR)
+	status=0; signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) 2>&1 \
+	    | tee $(SIGNOFF_LOG_DIR)/signoff.log || status=$$?; echo "signoff $$status" > $(SIGNOFF_STATUS)
+	mkdir -p $(SIGNOFF_LOG_DIR); for target in $(PROJECT_CHECKS); do \
+	    status=0; $(MAKE) $$target 2>&1 | tee $(SIGNOFF_LOG_DIR)/$$target.log || status=$$?; \
+	    echo "$$target $$status" >> $(SIGNOFF_STATUS); \
+	done
+	@grep '^SIGNOFF ' $(SIGNOFF_LOG_DIR)/signoff.log || echo "the sign-off command gave no verdict"
+	@printf '%-16s %s\n' step exit; printf '%-16s %s\n' $$(cat $(SIGNOFF_STATUS))
+	@failed=$$(awk '$$2 != 0' $(SIGNOFF_STATUS) | wc -l); echo "sign-off and project checks: $$failed failed"; \
+	    test $$failed -eq 0 && test $$(wc -l < $(SIGNOFF_STATUS)) -eq $(words signoff $(PROJECT_CHECKS))
+
+.PHONY: views flow-gate flow-gate-bad signoff
 
 clean:
 	rm -rf $(BUILD_DIR) build/flow
