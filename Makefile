@@ -234,7 +234,7 @@ flow-gate-bad: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tc
 # end whatever the others give, and the target fails if any of them failed.
 SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
-PROJECT_CHECKS := check scan-shift reset-x reset-x-synth clock-report idle-power equiv equiv-final
+PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final
 
 signoff:
 	$(MAKE) clean
