@@ -231,7 +231,8 @@ flow-gate-bad: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tc
 
 # SIGN-OFF
 # Everything is rebuilt from nothing. The sign-off command and each project check then run to the
-# end whatever the others give, and the target fails if any of them failed.
+# end whatever the others give, and the target fails if any of them failed. Only SIGNOFF PASS counts,
+# because OPEN exits 0 with items still pending.
 SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
 PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final
@@ -242,7 +243,8 @@ signoff:
 	$(MAKE) final views
 	mkdir -p $(SIGNOFF_LOG_DIR)
 	status=0; signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) 2>&1 \
-	    | tee $(SIGNOFF_LOG_DIR)/signoff.log || status=$$?; echo "signoff $$status" > $(SIGNOFF_STATUS)
+	    | tee $(SIGNOFF_LOG_DIR)/signoff.log || status=$$?; \
+	    grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG_DIR)/signoff.log || status=1; echo "signoff $$status" > $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_LOG_DIR); for target in $(PROJECT_CHECKS); do \
 	    status=0; $(MAKE) $$target 2>&1 | tee $(SIGNOFF_LOG_DIR)/$$target.log || status=$$?; \
 	    echo "$$target $$status" >> $(SIGNOFF_STATUS); \
