@@ -1,15 +1,37 @@
-Scan and reset checks
-=====================
+Kettledrum project checks
+=========================
 
-Two of our checks look at behaviour that the sign-off does not cover: the
-scan chains are flushed on the placed netlist, and both resets are run from
-an unknown state in a four-state simulation. Each prints its figures as
-``FIGURE <key> <value>`` lines and exits 0 on a pass, 1 on a miss and 2
-when it cannot run. ``make checks-bad`` runs each check on a bad input and
-passes only if every one of them exits 1 with a nonzero figure. The reset
-check is judged on the settled count, the output bits still unknown once
-the reset has ended, because the interface leaves the ``clk_sm`` phase
+Beside the sign-off we run checks of our own on what it does not judge.
+The scan chains are flushed on the placed netlist, and both resets are
+run from an unknown state in a four-state simulation. On the routed
+layout the clock tree and the idle power are measured, the flow gate
+looks for layout and constraint faults before the sign-off run, and the
+routed netlist is proved equal to the RTL. Each check exits 0 on a pass,
+1 on a miss and 2 when it cannot run. All but the equivalence check
+print their figures as ``FIGURE <key> <value>`` lines. The reset check
+is judged on the settled count, the output bits still unknown once the
+reset has ended, because the interface leaves the ``clk_sm`` phase
 undefined during the first core reset after power-up.
+
+Every check has a target that runs it on a bad input and passes only if
+the check exits 1 and reports the fault. ``make signoff`` runs every
+check in the table after the sign-off command. CI runs those marked
+yes.
+
+================= ======================== ==================== ===
+Target            Input                    Bad-input target     CI
+================= ======================== ==================== ===
+``scan-shift``    placed netlist           ``checks-bad``       yes
+``reset-x``       RTL                      ``checks-bad``       yes
+``reset-x-synth`` synthesized netlist      none of its own      no
+``clock-report``  routed layout, SS and FF ``clock-report-bad`` no
+``idle-power``    routed netlist, TT       ``idle-power-bad``   no
+``flow-gate``     routed layout            ``flow-gate-bad``    yes
+``equiv-final``   routed netlist           ``equiv-final-bad``  yes
+================= ======================== ==================== ===
+
+The synthesized-netlist reset run uses the bench and script of
+``reset-x``, whose bad input is run on the RTL.
 
 Scan shift
 ----------
@@ -66,8 +88,11 @@ the generated cell models. Both targets take the simulator command from the
 make variable ``SIMULATOR``, which belongs with the other tool settings. The
 check exits 2 while it is unset.
 
+Scan and reset results
+----------------------
+
 Bad inputs
-----------
+^^^^^^^^^^
 
 ==================== ====================================================== ===============================
 Check                Bad input                                              Result
@@ -84,52 +109,406 @@ The scan faults are made by the script from the good netlist (``--fault cut``
 or ``--fault swap``). The patch is applied to a copy of the RTL under
 ``build/checks``.
 
-Results
--------
+Figures
+^^^^^^^
 
-The runs below used the RTL as of commit ``c01e349``, its synthesized
+The scan runs used the RTL as of commit ``c01e349``, its synthesized
 netlist (sha256 ``c0bd5a94fa4f...``) and its placed layout (DEF sha256
-``af2fe0713ee7...``).
+``af2fe0713ee7...``). The reset runs used the RTL as of commit
+``e24d0f5`` and its synthesized netlist (sha256 ``a66369879a72...``).
 
-=============================== ======================= ==========================================
-Figure                          Value                   Note
-=============================== ======================= ==========================================
-scan_chains_failing             0                       20 chains, 13 to 762 flops
-scan_flops_shifted              9315                    every SDFH flop in the netlist
-reset_x_outputs (RTL)           1                       ``rail_clk``, 5.4 ns to 31.4 ns
-reset_x_outputs_settled (RTL)   0
-reset_value_misses (RTL)        0
-reset_x_outputs (netlist)       1                       ``rail_clk``, from 5.4 ns to the end
-=============================== ======================= ==========================================
+================================= ===== ===============================
+Figure                            Value Note
+================================= ===== ===============================
+scan_chains_failing               0     20 chains, 13 to 762 flops
+scan_flops_shifted                9315  every SDFH flop in the netlist
+reset_x_outputs (RTL)             1     ``rail_clk``, 5.4 ns to 25.7 ns
+reset_x_outputs_settled (RTL)     0
+reset_value_misses (RTL)          0
+reset_x_outputs (netlist)         1     ``rail_clk``, 5.4 ns to 25.7 ns
+reset_x_outputs_settled (netlist) 0
+reset_value_misses (netlist)      0
+================================= ===== ===============================
 
 The scan model takes about 2.5 minutes to build and the shift itself under
 a second, so ``make checks-bad`` with its two scan models takes about
 5 minutes. The RTL reset run takes 5 s and the netlist run 11 s.
 
-Open points
------------
+Before commit ``e24d0f5`` the netlist run left the control clock and
+``rail_clk`` unknown to the end. The bus-side table write request had no
+power-up value and was held through ``hresetn`` while the core was in
+reset, so the engine's ``engaged`` flag turned X after the release. The
+request is now withdrawn on the eighth ``hclk`` cycle of ``hresetn``
+whatever the state of the core (*Kettledrum interface*, Resets, Both
+resets), and the netlist run settles like the RTL run.
 
-* ``reset_x_outputs`` counts ``rail_clk`` on the RTL. The ``clk_sm`` phase
+Open points
+^^^^^^^^^^^
+
+* ``reset_x_outputs`` counts ``rail_clk`` in both runs. The ``clk_sm`` phase
   counter has no reset and is realigned only on the reset pipeline's
   transitions. From an unknown start the pipeline shows no clean assertion
   edge, so ``sm_tick`` and with it ``rail_clk`` stay unknown until the
-  release realigns the counter at 31.4 ns. A chip starting in any state
+  release realigns the counter at 25.7 ns. A chip starting in any state
   keeps ``rail_clk`` running with an undefined phase, which the interface
   now states, so the check passes on the settled count.
-* After the core's release the bus-side table write request is still X in
-  both runs. ``hresetn`` clears ``write_req`` only after eight ``hclk``
-  cycles and only once the core reset has ended, so with the core reset
-  shorter than the bus reset the request is still unknown at the core's
-  release (23.2 ns) and until 31.9 ns, and its synchronized copy until
-  32.6 ns. The control gate enable
-  is X from 26.9 ns to 33.3 ns in the RTL run. The RTL recovers because an
-  ``if`` on an X condition takes the else branch, so the table engine stays
-  idle. The synthesized netlist does not: the engine's ``engaged`` flag turns
-  X, holds the control gate enable at X, and the control clock stays X to
-  the end. In silicon a request that powers up high would start a table
-  write of the unreset staging word after the release. The copies are
-  undefined after power-up anyway, so the write does no harm in silicon,
-  but the netlist run stays unknown. ``reset-x-synth`` is listed as open in
-  the pending list until the request gets a power-up definition.
 * The stitch report names only the first and last flop of a chain, so an
   exchange of two flops inside one chain is not caught.
+
+Clock report
+------------
+
+``make clock-report`` measures the clock tree of the routed layout in
+``func`` at SS and FF. It reads the final DEF, or the one named by
+``CLOCK_DEF``, in one OpenROAD session per corner, because several
+corners in one session mix up the latency of a generated clock. Each
+session extracts the wires with the platform's RC rules, reads the SPEF
+back and only then reads ``constraints/func.sdc`` with
+``::clock_tree_built`` set, so the port budgets follow the extracted
+tree. The reports are written to ``build/clock/ss.rpt`` and ``ff.rpt``.
+
+Every figure uses the late rise arrival with the 5% derate, and its key
+carries the corner and unit (``clock_skew_clk_core_ff_ps``). The limits
+are the targets of *Kettledrum specification*, Targets.
+
+============================ ======================================================== ======
+Figure                       Measured over                                            Limit
+============================ ======================================================== ======
+``clock_insertion_clk_core`` latest ``clk_core`` register or macro clock pin          380 ps
+``clock_insertion_clk_sm``   latest ``clk_sm`` clock pin and the ``rail_clk`` port    450 ps
+``clock_insertion_hclk``     latest ``hclk`` clock pin                                none
+``clock_skew_<clock>``       latest less earliest sink of the clock                   60 ps
+``gate_arrival_spread``      clock pins of the four lane gates and the control gate   25 ps
+``gate_enable_setup_slack``  worst setup path into the enable of every clock gate     0 ps
+``gate_enable_hold_slack``   worst hold path into the enable of every clock gate      0 ps
+``port_register_spread``     largest distance of a port register from the mean of     25 ps
+                             its own clock's port registers
+============================ ======================================================== ======
+
+The gates are found as ``ICG*`` cells, and the report must find exactly
+one per lane, the control gate and the divide gate ``u_sm_gate``. The
+divide gate is clocked through the control gate, so it is reported but
+left out of the spread. For each gate the report also traces the clock
+back to the ``clk_core`` pin and lists every cell on the way with its
+location and arrival.
+
+Port registers are those in the fan-out of the data inputs and the
+fan-in of the outputs. The clock ports, ``scan_mode``, ``scan_en``,
+``rst_core_n`` and the scan inputs are left out, because with ``scan_en``
+low the scan inputs reach only disabled SI pins. The scan outputs are
+kept. Macros are left out, as in the port budgets.
+
+The report exits 2 when a file is missing, a session fails or runs past
+30 minutes, a line of session data cannot be parsed, a section is empty
+or a clock driver has no extracted wires.
+
+``make clock-report-bad`` sources ``tests/cases/clock_slow_lane_gate.tcl``
+once the SPEF is read. It puts four ``HB1xp67_ASAP7_75t_R`` buffers in
+front of the clock pin of the lane 1 gate, and the target passes only if
+the report exits 1 with a failed gate spread at SS.
+
+The runs below used the final DEF with sha256 ``b37dbbfd631e...``. A run
+takes about 3 minutes with two sessions of two threads each.
+
+=============================== ======== ======== ============
+Figure                          SS       FF       Bad input SS
+=============================== ======== ======== ============
+clk_core insertion              265.9 ps 169.8 ps 426.9 ps
+clk_core skew                   22.9 ps  18.6 ps  183.9 ps
+clk_sm insertion (``rail_clk``) 320.9 ps 196.7 ps 320.9 ps
+clk_sm skew                     7.8 ps   6.9 ps   7.8 ps
+hclk insertion                  183.1 ps 118.3 ps 183.1 ps
+hclk skew                       4.4 ps   3.3 ps   4.4 ps
+Gate arrival spread             24.3 ps  16.6 ps  180.6 ps
+Gate-enable setup slack         217.5 ps 448.2 ps 217.5 ps
+Gate-enable hold slack          235.0 ps 123.4 ps 83.7 ps
+Port-register spread            12.0 ps  7.1 ps   131.0 ps
+=============================== ======== ======== ============
+
+The layout meets every limit at both corners. On the bad input the
+report fails the ``clk_core`` insertion, the ``clk_core`` skew, the gate
+spread and the port-register spread at SS, and the same figures except
+the insertion at FF.
+
+Open points
+^^^^^^^^^^^
+
+* The gate spread at SS is 24.3 ps, 0.7 ps inside the limit. The lane 2
+  gate (``ICGx5``) hangs directly on the first branch buffer and arrives
+  at 115.0 ps. The other four arrive between 131.4 ps and 139.4 ps. The
+  tree below lane 2 makes up the difference, so its registers are not
+  early.
+* On the router's own extraction of the same DEF the in-flow clock report
+  gives later arrivals (``clk_core`` registers up to 299.6 ps, gates from
+  145.0 ps to 170.1 ps), and the gate spread there is 25.1 ps, just over
+  the limit. The latest ``clk_core`` arrival differs by 33.7 ps (13%)
+  between the two extractions, and we have not found out which is closer.
+* The ``shift`` mode is not measured. The limits concern the functional
+  clocks, and two more sessions would double the run time.
+* The macros have typical views only, so their clock pin loads and
+  arrivals are estimates.
+
+Idle power
+----------
+
+*Kettledrum specification*, Targets, limits the standard-cell power with
+every lane disabled to 15% of the power at full load. ``make idle-power``
+measures both on the routed layout. The netlist is written from the
+final DEF without fill, tap and decap cells, so the clock tree buffers,
+the clock gates and the repair buffers are all simulated. The bench's
+``test=workload`` runs on it in Verilator, with cell models generated
+from the Liberty functions and the macro models in ``models/``. The bench
+must print ``BENCH PASS``, because the activity of a failed run would not
+describe the design.
+
+Every net is dumped for the whole run, and the bench gives two windows as
+``FIGURE`` lines:
+
+* busy (``busy_start_ns`` to ``busy_end_ns``), every lane at full load;
+* idle (``idle_start_ns`` to ``idle_end_ns``), after every lane has been
+  disabled and has drained, so the lane gates are closed.
+
+For each window the script counts the toggles and the high time of every
+net. OpenROAD then reads the layout with the TT Liberty files, extracts
+parasitics with the platform's RC rules and reads ``constraints/func.sdc``.
+Each window's toggle rate and duty cycle are set on the driver of every
+net, and power is reported by group. The standard-cell power is the total
+less the 20 macros, so it contains the clock tree, the clock gates, the
+flops and the logic. ``idle_power_pct`` is the idle standard-cell power as
+a share of the busy one.
+
+For a clock net that it does not see as annotated, the timer takes the
+clock's own rate, which would keep a closed gate's tree at full activity
+in the idle window. The script therefore lists, for each clock gate and
+window, the gate output's toggles in the simulation, the rate that the
+timer uses and the number of clock pins behind the gate with any
+activity. A gate that did not toggle must leave
+all of its clock pins quiet, or the check exits 2. It also exits 2 on a
+missing input or ``FIGURE`` line, a failed bench, a window without
+toggles, fewer than half of the nets traced or a tool error.
+
+``make idle-power-bad`` ties the test enable of the four lane gates high
+(``tests/cases/power_lane_gates_open.txt``), so the lane clocks keep
+running in the idle window. It passes only if the check exits 1.
+
+The runs used the final DEF with sha256 ``b37dbbfd631e...``, with 52,909
+of 52,909 nets traced. The busy window held 1624 ``clk_core`` cycles and
+the idle window 599. In the idle window all six gates were closed and
+none of the 9,121 clock pins behind them carried activity. Only the
+``clk_core`` and ``hclk`` trees ahead of the gates kept the clock rate.
+
+============== =========== ============ ========== ========
+Window, group  Internal mW Switching mW Leakage mW Total mW
+============== =========== ============ ========== ========
+busy clock     3.023       4.873        0.014      7.910
+busy seq.      20.245      5.682        0.034      25.962
+busy comb.     6.425       7.330        0.086      13.841
+busy cells     29.693      17.885       0.134      47.712
+idle clock     0.200       0.163        0.026      0.389
+idle seq.      0.295       0.000        0.035      0.330
+idle comb.     0.072       0.022        0.133      0.227
+idle cells     0.567       0.185        0.193      0.945
+============== =========== ============ ========== ========
+
+=========================== ============ ===================
+Figure                      Layout       Lane gates open
+=========================== ============ ===================
+``full_load_cell_power_mw`` 47.712       47.712
+``idle_cell_power_mw``      0.945        22.002
+``idle_power_pct``          1.98 (pass)  46.11 (fail, exit 1)
+=========================== ============ ===================
+
+A run takes about 11 minutes: 4 to build the simulation, 1.5 to run it,
+1 to count the windows and 4.5 for extraction and the two power reports.
+
+What is estimated
+^^^^^^^^^^^^^^^^^
+
+* The simulation has no delays, so glitches are not counted. This lowers
+  the busy logic power more than the idle power, so the share is if
+  anything overstated.
+* The macros have a typical view only. They are left out of the figure
+  and shown for reference (93.0 mW busy, and 2.6 mW idle, which is leakage
+  alone).
+* Power is computed at TT with parasitics from the platform's RC rules,
+  which have a single nominal corner.
+* Leakage depends on the state, which is taken from the duty cycle of
+  each net in the window.
+
+Flow gate
+---------
+
+``make flow-gate`` judges the routed layout in about four minutes, so
+that CI stops on a layout fault before the sign-off run. The driver
+``scripts/flow_gate.py`` runs six sessions on the final DEF, three at a
+time with four threads each:
+
+* a layout session in OpenROAD for the macros, supplies and routing;
+* the router's own checker (``drt::check_drc``) on the same DEF;
+* four timing sessions, one per mode and corner, each loading only its
+  own corner. Each extracts the wires with the platform's RC rules, reads
+  the SPEF back and reads the mode's SDC with ``::clock_tree_built`` set.
+  Setup is timed at SS, and hold at SS and FF.
+
+It prints one ``FIGURE`` line per class and the worst slack of each mode,
+corner and check.
+
+=========================== ======================================================================
+Class                       Counted
+=========================== ======================================================================
+unconstrained_endpoints     endpoints listed by ``check_setup -unconstrained_endpoints``, and
+                            output ports with no timed setup path
+sdc_warnings                warnings printed while the SDC is read, such as objects not found
+illegal_macros              macros not placed and fixed, outside the core, overlapping another
+                            instance, rotated, or with a signal pin off the tracks of its layer
+unconnected_supply          supply pins not on a supply net of their kind, and supply nets that
+                            ``check_power_grid`` does not find in one piece
+unrouted_nets               signal nets with two or more pins and no wiring
+router_drc                  violations in the router checker's report
+negative_slack              endpoints with negative setup slack at SS or hold slack at SS or FF
+=========================== ======================================================================
+
+The constraints do not change with the corner, so unconstrained endpoints
+and SDC warnings are counted at SS only. A class that is not zero fails
+the gate unless ``signoff/pending`` has a row keyed ``gate_<class>``.
+Negative slack is waived only by a row of the sign-off slack check
+(``kettledrum:slack``). The gate exits 2 when a session fails or runs
+past 30 minutes, a figure is missing or a line of the router's report is
+not understood.
+
+A few choices are not obvious:
+
+* The source port of a generated clock is not a data endpoint, so
+  ``rail_clk`` is left out of the unconstrained count in ``func`` and
+  named in the log.
+* ``check_setup`` does not list an output port whose delay was removed by
+  ``unset_output_delay``, so every output port is also asked for a timed
+  path.
+* The origin of every macro lies on the 1 nm manufacturing grid in any
+  DEF, so the placement grid is taken as the track grid of the pin layer.
+  The signal pins of both macros are on M4, and each pin's centre line
+  must lie on an M4 track (48 nm pitch). The supply pins are wide stripes
+  and are not tested.
+* SDC warnings count only what the timer prints. A query with ``-filter``
+  that matches nothing is silent, and the functional SDC stops with an
+  error of its own where its one such query finds no divide gate.
+* Slack comes from OpenROAD's extraction, which gives 8 ps more setup
+  slack on ``clk_core`` at SS than the layout tool's report of the same
+  layout (39.6 against 31.6 ps), so the sign-off slack check stays the
+  reference.
+
+The results below are on the final DEF with sha256 ``b37dbbfd631e...``.
+
+================================ ======== ================================
+Figure                           Value    Note
+================================ ======== ================================
+``gate_unconstrained_endpoints`` 0        ``rail_clk`` left out as a clock
+``gate_sdc_warnings``            0
+``gate_illegal_macros``          0        20 macros, 2,832 pin shapes
+``gate_unconnected_supply``      0        VDD and VSS each in one piece
+``gate_unrouted_nets``           0        52,274 routed nets
+``gate_router_drc``              0
+``gate_negative_slack``          0
+``func``, SS, setup              39.6 ps
+``func``, SS, hold               30.2 ps
+``func``, FF, hold               11.8 ps
+``shift``, SS, setup             261.6 ps
+``shift``, SS, hold              30.2 ps
+``shift``, FF, hold              11.8 ps
+================================ ======== ================================
+
+The gate took 218 s and 224 s in two runs. The longest session is the
+layout check (110 s to 120 s, most of it in ``check_power_grid``), and
+each timing session takes 100 s to 115 s.
+
+``make flow-gate-bad`` runs the gate once for each of four cases and
+passes only if every one exits 1 with its classes counted. The DEF edits
+are applied to a copy of the final DEF, and the SDC case is appended to a
+copy of ``constraints/func.sdc`` in the build folder. The target took
+about 16 minutes and is not part of CI.
+
+============================== ============================================== ========================================
+Bad input                      Edit                                           Result
+============================== ============================================== ========================================
+``gate_unrouted_net.awk``      wiring of the ``hresp`` port net deleted       unrouted_nets 1 (``hresp``)
+``gate_macro_off_grid.awk``    lane 2 look-ahead macro moved up by 10 nm      illegal_macros 1 (152 pin shapes off
+                                                                              their tracks), router_drc 284
+``gate_floating_strap.awk``    a short VDD strap on M9 that no via reaches    unconnected_supply 1 (PSM-0069)
+``gate_bad_constraints.sdc``   false path to a missing pin, output delay      sdc_warnings 2, unconstrained_endpoints
+                               removed from ``hrdata[0]``, 2450 ps on         1 (``hrdata[0]``), negative_slack 1
+                               ``hresp``                                      (-1412.3 ps)
+============================== ============================================== ========================================
+
+Open points
+^^^^^^^^^^^
+
+* OpenROAD's own ``drt::check_drc`` on the same DEF reports 468
+  violations on M1 to M6 (271 LEF58 end-of-line keep-out, 80 metal
+  spacing, 56 LEF58 end-of-line spacing, 42 corner spacing and 19 minimum
+  width), in 3 minutes and 17 GB. The router's checker reports none, and
+  so did the sign-off routing check and the DRC deck on the previous
+  layout. The gate counts the router's checker, and the difference is
+  not resolved.
+
+Equivalence of the routed netlist
+---------------------------------
+
+``make equiv`` proves the synthesized netlist equal to the RTL.
+``make equiv-final`` does the same for the last netlist of the flow,
+written from the final DEF with OpenROAD (``scripts/final_netlist.tcl``)
+and compared with a word-level reference written from the RTL files of
+``design.json``. This netlist holds everything that the layout adds after
+synthesis: the SDFH scan flops and their stitched chains, the clock
+trees, the hold buffers and the port buffers.
+
+Fill, tap, decap and antenna cells have no function and no Liberty view,
+so they are deleted before the netlist is written. On the current layout
+that removes 216,041 fill cells and 6,567 taps and leaves 46,964 cells,
+of which 9,315 are scan flops.
+
+Registers are matched freely rather than one to one, because synthesis
+merges registers that always hold the same value (9,456 in the reference
+against 9,339 in the netlist). The claim is that every power-up state of
+the netlist behaves like some power-up state of the RTL. The 20 macros
+are compared at their pins, so the compare points are the 170 remaining
+output bits, 1,624 macro input pins and 18 pins of the six clock gates.
+``clk_core``, ``hclk`` and ``clk_scan`` are all declared as clocks. With
+several clocks, glitches on clocks and resets are not looked for, as in
+the check of the synthesized netlist.
+
+The scan logic is handled as follows:
+
+* ``scan_en`` is held low, as in functional operation. With it high the
+  SDFH flops shift their chains, which the RTL does not contain. The
+  shift path is covered by ``make scan-shift``.
+* ``scan_mode`` is left free. In the RTL it only selects ``clk_scan`` at
+  the two clock roots, and the proof holds for both selections.
+* ``scan_out`` (20 bits) is taken off the reference and off a copy of the
+  routed netlist, where it becomes an internal wire. The RTL ties it low,
+  while in the netlist each bit follows the last flop of its chain.
+
+The SDFH flops have only a QN output, so the chains invert from flop to
+flop. This does not reach the comparison, because the chain links are
+read only while ``scan_en`` is high.
+
+``make equiv-final-bad`` applies ``tests/cases/equiv_scan_data_swap.sed``
+to the netlist copy. It swaps the D and SI nets of the lane 0 flop
+``u_phase_out.ph_a[5]``, so with ``scan_en`` low that flop loads its scan
+neighbour instead of its data. The target passes only if the check exits
+1 and reports a difference. No answer, a refused input or a copy that the
+script left unchanged fails the target.
+
+Both runs use 4 threads and a wall-clock budget of 1,800 s, and a run
+without an answer counts as a failure. The times are those of the check
+itself. The whole of ``make equiv-final``, with the netlist and the
+reference written, took 60 s. Peak memory stayed under 1.4 GB.
+
+============================ ====================================== ===========
+Target                       Result                                 Wall time
+============================ ====================================== ===========
+``make equiv-final``         equivalent (exit 0)                    43 s
+``make equiv-final-bad``     difference at ``ph_a[5]`` (exit 1)     2 min 17 s
+============================ ====================================== ===========
+
+Equivalence in the ``shift`` mode and glitches on the clock and reset
+nets are not covered.
