@@ -25,8 +25,10 @@ needs no phase relation between them. The ``clk_core`` insertion inside
 the block is up to 380 ps. The ``bb_*`` and ``ph_*`` budgets count from
 the mean clock arrival at the block's port registers, so the chip's
 clock tree must balance the registers that drive ``bb_*`` and capture
-``ph_*`` against that insertion. The measured figure will come from the
-clock report of the first full layout pass, which has not been run yet.
+``ph_*`` against that insertion. On the routed layout the clock report
+measures a ``clk_core`` insertion of 265.9 ps at SS and 169.8 ps at FF,
+with the ``clk_core`` port registers at a mean arrival of 249.9 ps at SS
+and 158.8 ps at FF (*Kettledrum project checks*, Clock report).
 
 Resets
 ------
@@ -99,23 +101,47 @@ Power
 The supply pins are the M8 and M9 top straps. Static drop inside the
 block is limited to 2% per rail (14 mV at 0.70 V), counted from those
 pins. The drop of the chip grid up to these pins adds to it and must
-come out of the chip's share. The macros draw about 54 mW at TT.
-Standard-cell power has not been measured yet.
+come out of the chip's share. The macros draw about 54 mW at TT by the
+estimate in *Kettledrum specification*, Power grid. The idle power run gives the standard cells 47.7 mW at TT
+under full load and 0.945 mW with every lane disabled, and the macros
+93.0 mW under full load from their typical views (*Kettledrum project
+checks*, Idle power).
 
 Hand-off views
 --------------
 
-===================== ============================================== ==================================
-View                  Content                                        State
-===================== ============================================== ==================================
-GDS                   merged layout of the block                     ``make final``
-DEF                   routed layout                                  ``make final``
-LEF                   abstract with pins, blockages and supply pins  not built yet
-Liberty               timing views at SS, FF and TT                  not built yet
-Netlist               routed gate-level Verilog                      written by the sign-off run only
-SPEF                  parasitics of the routed block                 written by the sign-off run only
-SDC                   constraints for ``func`` and ``shift``         ``constraints/``
-Clock report          trunk, gate arrivals, insertion, skew, enables ``make final`` (enables not yet)
-===================== ============================================== ==================================
+``make views`` writes every view into ``build/kettledrum/views`` from the
+final database. None of them is kept in the repository.
+
+============================ ==================================================================
+File                         Content
+============================ ==================================================================
+``kettledrum.gds``           merged layout, a copy of the GDS of ``make final``
+``kettledrum.def``           routed layout
+``kettledrum.lef``           abstract with pins, supply pins and every used layer blocked
+``kettledrum_ss.lib``        timing model at SS (0.63 V)
+``kettledrum_tt.lib``        timing model at TT (0.70 V)
+``kettledrum_ff.lib``        timing model at FF (0.77 V)
+``kettledrum.spef``          parasitics of the routed block, with coupling capacitances
+``kettledrum.v``             routed netlist of logic cells and macros, without supplies
+``kettledrum_physical.v``    routed netlist of every cell, fill and taps included, with supplies
+``func.sdc``, ``shift.sdc``  constraints of both modes
+============================ ==================================================================
+
+Each timing model is written in a session of the layout tool that loads
+only its own corner, because with several corners loaded the fast model
+took the slow clock-to-output. The SS session also writes the abstract,
+the parasitics and both netlists. The models are written from a copy of
+the functional constraints without ``set_driving_cell``, since the model
+would otherwise add the clock port's driving cell into every arc. At the
+smallest input slew the clock-to-output from ``clk_core`` to
+``ph_valid[0]`` is 370 ps at SS, 269 ps at TT and 214 ps at FF.
+
+The parasitics come from the platform's single set of RC rules, so one
+SPEF serves every corner. The models leave out path exceptions with
+``-through`` or ``-to``, which can make them tighter than the block. Both
+SDC files source the sign-off helper for the port budgets, which must be
+present where they are read. The views have not yet been read back at a
+chip level.
 
 The block is not signed off.
