@@ -12,8 +12,9 @@ The same passes found these sound on the plan's estimates: the 62-cycle
 latency sum, the window's completion time, the table word and address
 widths, the port budgets, the table read path, the pin counts per edge,
 and idle power and IR drop. Bench runs are named by their plusarg, and
-layout runs are recorded in ``runs/``. The rows that need the clock tree
-stay open until the first full layout pass, which has not been run yet.
+layout runs are recorded in ``runs/``. The clock rows name the clock
+report of the routed layout (``make clock-report``, *Kettledrum project
+checks*, Clock report), on the final DEF with sha256 ``b37dbbfd631e...``.
 
 .. list-table::
    :header-rows: 1
@@ -103,17 +104,19 @@ stay open until the first full layout pass, which has not been run yet.
      - major
      - The divide by 4 is an ICG after the control gate, with no flop or
        mux in the path, about 405 ps.
-     - ``runs/lanes4_first_route.rst``: ``clk_sm`` insertion 284 to 291 ps
-       at SS after extraction
+     - ``make clock-report``: ``clk_sm`` insertion 320.9 ps at SS and
+       196.7 ps at FF, both at the ``rail_clk`` port. The latest
+       ``clk_sm`` register is at 260.5 ps at SS.
    * - 9
      - The control gate at the trunk's split arrives 60 to 95 ps before
        the lane gates. At five lanes lane 2 sits at the split.
      - major
      - The trunk has ``LANES`` + 1 balanced ends, and the control branch
        and any short branch are padded to the same delay.
-     - ``runs/lanes4_first_route.rst``: the five regional gates arrive
-       within 5 ps (159.5 to 164.5 ps) at SS, built by the tree builder;
-       the scripted trunk of ``runs/lanes4_clock_trunk.rst`` is not used
+     - ``make clock-report``: the five regional gates arrive within
+       24.3 ps at SS (115.0 ps to 139.4 ps) and 16.6 ps at FF, built by
+       the tree builder. The lane 2 gate is the early one. The router's
+       own extraction of the same layout puts them 25.1 ps apart at SS.
    * - 10
      - The fixed 170 x 220 um outline gives 68% utilization at five lanes
        and 55% at four.
@@ -134,8 +137,9 @@ stay open until the first full layout pass, which has not been run yet.
      - minor
      - Port registers of each clock within 25 ps of their mean at SS and
        FF, on leaves of equal depth.
-     - Sign-off ``clocks`` check of ``runs/signoff_first.rst`` (30 ps
-       window); our own 25 ps figure is not measured yet
+     - ``make clock-report``: port registers within 12.0 ps of their
+       clock's mean at SS and 7.1 ps at FF (282 on ``clk_core``, 516 on
+       ``hclk`` and 4 on ``clk_sm``)
    * - 13
      - The plan had one engine and three code bits per lane. The lanes
        are branches of one chain with one pair of amplifiers, so a lane
@@ -183,7 +187,7 @@ stay open until the first full layout pass, which has not been run yet.
      - They run on a small ungated branch padded to the regional leaf
        latency, which leaves about 565 ps less clock-to-output and setup
        for an enable.
-     - ``runs/lanes4_first_route.rst``: the tree builder balances these
-       flops with the leaves, ``clk_core`` skew 20.0 ps over all sinks;
-       the enable paths meet setup and hold in sign-off's ``slack``, and an
-       enable-slack report of our own is not written yet
+     - ``make clock-report``: ``clk_core`` skew 22.9 ps at SS over all
+       sinks, and every gate enable meets setup and hold against the
+       gate's propagated arrival, with at least 217.5 ps of setup and
+       235.0 ps of hold slack at SS, and 448.2 ps and 123.4 ps at FF

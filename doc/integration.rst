@@ -102,10 +102,10 @@ The supply pins are the M8 and M9 top straps. Static drop inside the
 block is limited to 2% per rail (14 mV at 0.70 V), counted from those
 pins. The drop of the chip grid up to these pins adds to it and must
 come out of the chip's share. The macros draw about 54 mW at TT by the
-estimate in *Kettledrum specification*, Power grid. The idle power run gives the standard cells 47.7 mW at TT
-under full load and 0.945 mW with every lane disabled, and the macros
-93.0 mW under full load from their typical views (*Kettledrum project
-checks*, Idle power).
+estimate in *Kettledrum specification*, Power grid. The idle power run
+gives the standard cells 47.7 mW at TT under full load and 0.945 mW with
+every lane disabled, and the macros 93.0 mW under full load from their
+typical views (*Kettledrum project checks*, Idle power).
 
 Hand-off views
 --------------
