@@ -160,9 +160,9 @@ Clock report
 
 ``make clock-report`` measures the clock tree of the routed layout in
 ``func`` at SS and FF. It reads the final DEF, or the one named by
-``CLOCK_DEF``, in one OpenROAD session per corner, because several
-corners in one session mix up the latency of a generated clock. Each
-session extracts the wires with the platform's RC rules, reads the SPEF
+``CLOCK_DEF``, in a separate OpenROAD run per corner, because several
+corners loaded together mix up the latency of a generated clock. Each
+run extracts the wires with the platform's RC rules, reads the SPEF
 back and only then reads ``constraints/func.sdc`` with
 ``::clock_tree_built`` set, so the port budgets follow the extracted
 tree. The reports are written to ``build/clock/ss.rpt`` and ``ff.rpt``.
@@ -198,8 +198,8 @@ fan-in of the outputs. The clock ports, ``scan_mode``, ``scan_en``,
 low the scan inputs reach only disabled SI pins. The scan outputs are
 kept. Macros are left out, as in the port budgets.
 
-The report exits 2 when a file is missing, a session fails or runs past
-30 minutes, a line of session data cannot be parsed, a section is empty
+The report exits 2 when a file is missing, an OpenROAD run fails or lasts
+over 30 minutes, a line of its data cannot be parsed, a section is empty
 or a clock driver has no extracted wires.
 
 ``make clock-report-bad`` sources ``tests/cases/clock_slow_lane_gate.tcl``
@@ -208,7 +208,7 @@ front of the clock pin of the lane 1 gate, and the target passes only if
 the report exits 1 with a failed gate spread at SS.
 
 The runs below used the final DEF with sha256 ``b37dbbfd631e...``. A run
-takes about 3 minutes with two sessions of two threads each.
+takes about 3 minutes with two OpenROAD runs of two threads each.
 
 =============================== ======== ======== ============
 Figure                          SS       FF       Bad input SS
@@ -244,7 +244,7 @@ Open points
   the limit. The latest ``clk_core`` arrival differs by 33.7 ps (13%)
   between the two extractions, and we have not found out which is closer.
 * The ``shift`` mode is not measured. The limits concern the functional
-  clocks, and two more sessions would double the run time.
+  clocks, and two more OpenROAD runs would double the time.
 * The macros have typical views only, so their clock pin loads and
   arrivals are estimates.
 
@@ -340,12 +340,12 @@ Flow gate
 
 ``make flow-gate`` judges the routed layout in about four minutes, so
 that CI stops on a layout fault before the sign-off run. The driver
-``scripts/flow_gate.py`` runs six sessions on the final DEF, three at a
+``scripts/flow_gate.py`` runs six jobs on the final DEF, three at a
 time with four threads each:
 
-* a layout session in OpenROAD for the macros, supplies and routing;
+* a layout job in OpenROAD for the macros, supplies and routing;
 * the router's own checker (``drt::check_drc``) on the same DEF;
-* four timing sessions, one per mode and corner, each loading only its
+* four timing jobs, one per mode and corner, each loading only its
   own corner. Each extracts the wires with the platform's RC rules, reads
   the SPEF back and reads the mode's SDC with ``::clock_tree_built`` set.
   Setup is timed at SS, and hold at SS and FF.
@@ -359,7 +359,7 @@ Class                       Counted
 unconstrained_endpoints     endpoints listed by ``check_setup -unconstrained_endpoints``, and
                             output ports with no timed setup path
 sdc_warnings                warnings printed while the SDC is read, such as objects not found
-illegal_macros              macros not placed and fixed, outside the core, overlapping another
+illegal_macros              macros that are unplaced, outside the core, overlapping another
                             instance, rotated, or with a signal pin off the tracks of its layer
 unconnected_supply          supply pins not on a supply net of their kind, and supply nets that
                             ``check_power_grid`` does not find in one piece
@@ -372,7 +372,7 @@ The constraints do not change with the corner, so unconstrained endpoints
 and SDC warnings are counted at SS only. A class that is not zero fails
 the gate unless ``signoff/pending`` has a row keyed ``gate_<class>``.
 Negative slack is waived only by a row of the sign-off slack check
-(``kettledrum:slack``). The gate exits 2 when a session fails or runs
+(``kettledrum:slack``). The gate exits 2 when a job fails or runs
 past 30 minutes, a figure is missing or a line of the router's report is
 not understood.
 
@@ -417,9 +417,9 @@ Figure                           Value    Note
 ``shift``, FF, hold              11.8 ps
 ================================ ======== ================================
 
-The gate took 218 s and 224 s in two runs. The longest session is the
+The gate took 218 s and 224 s in two runs. The longest job is the
 layout check (110 s to 120 s, most of it in ``check_power_grid``), and
-each timing session takes 100 s to 115 s.
+each timing job takes 100 s to 115 s.
 
 ``make flow-gate-bad`` runs the gate once for each of four cases and
 passes only if every one exits 1 with its classes counted. The DEF edits

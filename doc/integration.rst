@@ -128,9 +128,9 @@ File                         Content
 ``func.sdc``, ``shift.sdc``  constraints of both modes
 ============================ ==================================================================
 
-Each timing model is written in a session of the layout tool that loads
-only its own corner, because with several corners loaded the fast model
-took the slow clock-to-output. The SS session also writes the abstract,
+Each timing model is written by a separate run of the layout tool that
+loads only its own corner, because with several corners loaded the fast
+model took the slow clock-to-output. The SS run also writes the abstract,
 the parasitics and both netlists. The models are written from a copy of
 the functional constraints without ``set_driving_cell``, since the model
 would otherwise add the clock port's driving cell into every arc. At the
@@ -140,8 +140,8 @@ smallest input slew the clock-to-output from ``clk_core`` to
 The parasitics come from the platform's single set of RC rules, so one
 SPEF serves every corner. The models leave out path exceptions with
 ``-through`` or ``-to``, which can make them tighter than the block. Both
-SDC files source the sign-off helper for the port budgets, which must be
-present where they are read. The views have not yet been read back at a
-chip level.
+SDC files source the sign-off command's SDC procedures for the port
+budgets, which must be present where they are read. The views have not yet
+been read back at a chip level.
 
 The block is not signed off.
