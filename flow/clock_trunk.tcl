@@ -238,7 +238,7 @@ foreach iterm $ungated {
 global_connect
 
 # TRUNK WIRES
-# The trunk and its branches take M6 and M7 at double width and spacing. The last branch net into
+# The trunk and its branches get double width and spacing on M6 and M7. The last branch net into
 # the ungated tree keeps the default rule, because the tree builder rebuilds below it.
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach net $trunk_nets {
@@ -246,7 +246,6 @@ foreach net $trunk_nets {
         continue
     }
     assign_ndr -ndr clock_trunk -net [$net getName]
-    set_net_routing -layers M6-M7 [get_nets [$net getName]]
 }
 detailed_placement
 
@@ -415,3 +414,11 @@ for {set round 0} {$round <= $rounds} {incr round} {
 }
 close $padding
 set_dont_touch [get_cells -quiet {trunk_* branch_* pad_*}]
+
+# FORWARDED CLOCK DELAY
+# The trunk brings clk_sm within a few ps of the clk_core registers, so rail_clk, which shift mode
+# times from their mean arrival, leads that mean by about 10 ps less than with the tree builder's
+# tree. A second delay buffer ahead of the port gives back the hold margin at FF.
+set rail_net [[$block findBTerm rail_clk] getNet]
+insert_buffer -net [$rail_net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name rail_clk_trunk_delay \
+    -net_name rail_clk_trunk_delayed
