@@ -18,6 +18,9 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `lanes4_first_route`_      4       routed, GDS         +14.8       0.0        +8.4   0        0     19,270
 `lanes4_clock_trunk`_      4       routed, GDS         +18.3       0.0        +10.4  0        0     19,762
 `lanes4_ir_grid`_          4       routed, GDS         +27.6       0.0        +8.1   0        0     19,270
+`lanes4_trunk_padded`_     4       routed, GDS         +23.4       0.0        +0.3   1        0     19,382
+`lanes4_trunk_root`_       4       clock tree          +32.1       0.0        +1.6   n/a      --    19,219
+`lanes4_trunk_rail_clk`_   4       routed, GDS         +31.6       0.0        +9.4   28       0     19,522
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -27,7 +30,9 @@ macros as OpenROAD reports it. For a placed run the overflow is the global
 placer's final density overflow (that of the first placed run was not
 kept), and for a routed run the global router's. DRC counts the router's
 violations after fill. The clock trunk row is a variant of the flow that
-was not kept. The IR grid row has the look-ahead macros' own grid and
+was not kept. The three rows after the IR grid are the scripted trunk again,
+sized and padded, on the clean build's placed layout. Their overflow is
+what the last incremental global route left, which detailed routing cleared. The IR grid row has the look-ahead macros' own grid and
 still fails the IR drop limit at 3.7%.
 
 Cell counts
@@ -58,6 +63,9 @@ repair, and the outline is smaller with it.
 .. _lanes4_first_route: lanes4_first_route.rst
 .. _lanes4_clock_trunk: lanes4_clock_trunk.rst
 .. _lanes4_ir_grid: lanes4_ir_grid.rst
+.. _lanes4_trunk_padded: lanes4_trunk_padded.rst
+.. _lanes4_trunk_root: lanes4_trunk_root.rst
+.. _lanes4_trunk_rail_clk: lanes4_trunk_rail_clk.rst
 
 Sign-off runs
 -------------
