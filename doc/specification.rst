@@ -298,23 +298,56 @@ The ``clk_core`` margin is small, so the trunk delay is the first figure
 to check in the clock report. At five lanes W + H is 411 um and the trunk
 grows with it. Gate arrivals must stay within 25 ps of each other and
 each clock's skew within 60 ps. The port registers of each clock stay
-within 25 ps of their mean at SS and FF, on leaves of equal depth in
-all lanes.
+within 25 ps of their mean at SS and FF.
+
+As built
+~~~~~~~~
+
+The trunk is placed by ``flow/clock_trunk.tcl`` in the clock tree stage.
+The root mux sits beside the ``clk_core`` pin and drives only a
+``BUFx16f`` SLVT next to it. Buffers of the same cell follow every 90 um
+up to the die centre, where the trunk splits. Lanes 0 and 1 share one
+branch buffer, lanes 2 and 3 another, and the control gate has its own,
+so every gate is one buffer below the split. Trunk and branch nets carry
+a rule of double width and double spacing and are routed on M6 and M7.
+The mux is sized to ``AO22x2`` and the gates to ``ICGx4``, both SLVT,
+because the tree builder sizes only the cells on the nets it builds.
+
+Each gate stands at the centroid of its region's registers, with its
+enable flop and the inverter after it beside the gate. The divide gate of
+``clk_sm`` is clocked from the control gate's output. The tree builder
+then makes the regional trees, the ``clk_sm``, ungated and ``hclk``
+trees, and nothing above them. Macro clock pins hang on their region's
+tree at leaf level.
+
+The regional trees differ in depth, so each region is padded with
+``BUFx2`` SLVT cells between its gate and the root of its tree, up to the
+latest region's mean register arrival. Padding below the gates keeps the
+gate arrivals as the trunk gives them. The control region is balanced on
+its ``clk_core`` registers alone, and padding stops once every region is
+within half a pad of the target. The ungated registers (enable flops,
+synchronizers) have a padded branch of their own. ``hclk`` is padded to
+the same target, because in shift ``clk_scan`` runs through both root
+muxes and an early bus tree would miss hold against the core registers.
+``rail_clk`` has two delay buffers ahead of its port for hold in shift.
+
+The trunk turned out faster than the plan assumed and the regional trees
+slower, because the tree builder puts five buffer levels under each lane
+gate and the shorter regions are padded up to the lanes. On the run
+``lanes4_trunk_rail_clk`` the gates arrive at 159 to 176 ps and the
+registers at 318 to 350 ps at SS, against 278 to 300 ps from the tree
+builder's own tree, which ``CLOCK_TRUNK`` = 0 still gives. The trunk
+costs about 1,100 to 2,200 more hold buffers. The figures of the final
+layout are in the clock report (``make clock-report``).
 
 The gate-enable flops, the request synchronizer and the wake term of the
-control gate must run while the gates are closed. Placed on a bare trunk
-tap they would clock about 125 ps before the regional leaves and break
-the 60 ps skew limit. They are clocked instead from a small ungated
-branch padded to the regional leaf latency. An enable launched there at
-about 375 ps must reach a gate whose next edge comes at 250 + 714 ps:
-
-* room = 964 - 375 - 21 (uncertainty) = 568 ps
-* less clock-to-output (about 70 ps) and ICG enable setup (about 45 ps)
-  at SS in LVT, about 450 ps are left for the wire
-
-The gate's hold check is against the edge 125 ps before launch, so hold
-has a large margin. Paths from the control logic into the enable flops
-see no latency difference and have a full cycle.
+control gate must run while the gates are closed, so they sit on the
+padded ungated branch at the regional leaf latency. An enable launched
+there at about 340 ps reaches a gate whose next edge comes at about
+175 + 714 ps, which leaves more than 400 ps after clock-to-output and the
+ICG's enable setup. The gate's hold check is against the edge about
+165 ps before launch, so hold has a large margin. Paths from the control
+logic into the enable flops have a full cycle.
 
 Timing budgets
 --------------
@@ -355,19 +388,33 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps over the whole core,
-straps over the macros that reach their M4 supply pins, and M8 and M9 top
-straps that are the block's supply pins. Static drop is limited to 2% per
-rail at TT, which is 14 mV of 0.70 V, counted from the block's pins.
+straps over the macros that reach their M4 supply pins, and M7, M8 and M9
+top straps. The M9 straps are the block's supply pins. Static drop is
+limited to 2% per rail at TT, which is 14 mV of 0.70 V, counted from the
+block's pins.
 
-* The macros draw 16 x 3.0 + 4 x 1.5 = 54 mW, about 77 mA at 0.70 V.
-* A lane's macros draw 13.5 mW, of which 12.0 mW sits in the calibration
+* The macros count 16 x 3.0 + 4 x 1.5 = 54 mW, about 77 mA at 0.70 V.
+* A lane's macros count 13.5 mW, of which 12.0 mW sits in the calibration
   band.
-* Standard-cell power comes from the sustained-workload activity and has
-  not been measured yet.
+* The standard cells draw 47.7 mW at full load on the workload's activity
+  (idle power script, ``doc/checks.rst``).
 
-The calibration band carries the densest load, so the macro straps there
-are the ones to size first. The total drop is found by the power-grid
-analysis of the first full layout pass, which has not been run yet.
+The look-ahead macros turned out to be the weak points, because each one
+draws 1.5 mW through eleven short M4 bars per net on a 6.08 um wide
+outline. As built:
+
+* M5 straps at 2.7 um and M6 straps at 5.4 um over the core, so every
+  rail that ends at a macro halo reaches a via within 2.7 um;
+* a macro grid over each look-ahead macro with M6 straps at 2.7 um and M5
+  straps at 1.08 um, one of each net at the macro's centre;
+* M7 and M9 pairs at a 10 um pitch, placed on either side of the
+  look-ahead macros' centre column, and M8 pairs at the lane pitch, placed
+  so that one crosses the middle of every look-ahead macro;
+* a macro grid with M5 straps at 2.7 um over the calibration RAMs.
+
+The strap positions are computed from the macro locations, so they follow
+``LANES``. The derivation and the solver's segment currents are in
+``runs/ir_top_straps.rst`` and ``runs/ir_rail_straps.rst``.
 
 Size
 ----
@@ -402,5 +449,5 @@ Starting utilization               62% at 1.3:1                 CI floorplan che
 Static IR drop                     2% per rail                  sign-off
 ================================== ============================ =========================================
 
-None of the clock report, power or IR figures exist yet. They come from
-the first full layout pass and are recorded in ``runs/``.
+The measured figures are in the README's table of targets, each with the
+run that gave it.
