@@ -21,6 +21,8 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `lanes4_trunk_padded`_     4       routed, GDS         +23.4       0.0        +0.3   1        0     19,382
 `lanes4_trunk_root`_       4       clock tree          +32.1       0.0        +1.6   n/a      --    19,219
 `lanes4_trunk_rail_clk`_   4       routed, GDS         +31.6       0.0        +9.4   28       0     19,522
+`ir_top_straps`_           4       routed, GDS         +33.4       0.0        +5.7   1        0     19,309
+`ir_rail_straps`_          4       routed, GDS         +32.0       0.0        +10.7  1        0     19,326
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -32,8 +34,11 @@ kept), and for a routed run the global router's. DRC counts the router's
 violations after fill. The clock trunk row is a variant of the flow that
 was not kept. The three rows after the IR grid are the scripted trunk again,
 sized and padded, on the clean build's placed layout. Their overflow is
-what the last incremental global route left, which detailed routing cleared. The IR grid row has the look-ahead macros' own grid and
-still fails the IR drop limit at 3.7%.
+what the last incremental global route left, which detailed routing cleared, and so is
+that of the two IR rows. The IR grid row has the look-ahead macros' own grid and
+still fails the IR drop limit at 3.7%. The two rows after the trunk place the top
+straps from the look-ahead macros (1.40% and 1.80%) and then the core M5 straps at
+2.7 um (1.40% and 1.39%), both on the tree builder's tree.
 
 Cell counts
 -----------
@@ -63,6 +68,8 @@ repair, and the outline is smaller with it.
 .. _lanes4_first_route: lanes4_first_route.rst
 .. _lanes4_clock_trunk: lanes4_clock_trunk.rst
 .. _lanes4_ir_grid: lanes4_ir_grid.rst
+.. _ir_top_straps: ir_top_straps.rst
+.. _ir_rail_straps: ir_rail_straps.rst
 .. _lanes4_trunk_padded: lanes4_trunk_padded.rst
 .. _lanes4_trunk_root: lanes4_trunk_root.rst
 .. _lanes4_trunk_rail_clk: lanes4_trunk_rail_clk.rst
