@@ -78,12 +78,13 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SKEW = 40
 export CLOCK_WIRE_LAYER = M5
 export HOLD_MARGIN = 10
-# With CLOCK_TRUNK = 1 the clk_core trunk is placed by script and the tree builder makes only the regional trees.
-export CLOCK_TRUNK ?= 0
-export TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
-export TRUNK_STEP = 50
-export TRUNK_PAD_BUFFER = BUFx2_ASAP7_75t_R
-export TRUNK_PAD_DELAY = 25
+# The clk_core trunk is placed by script and the tree builder makes only the regional trees.
+# CLOCK_TRUNK = 0 gives the tree builder's whole tree instead.
+export CLOCK_TRUNK ?= 1
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export TRUNK_STEP = 90
+export TRUNK_PAD_BUFFER = BUFx2_ASAP7_75t_SL
+export TRUNK_PAD_DELAY = 15
 
 # ROUTING
 export CLOCK_MIN_ROUTING_LAYER = M4
