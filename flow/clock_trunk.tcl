@@ -422,3 +422,13 @@ set_dont_touch [get_cells -quiet {trunk_* branch_* pad_*}]
 set rail_net [[$block findBTerm rail_clk] getNet]
 insert_buffer -net [$rail_net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name rail_clk_trunk_delay \
     -net_name rail_clk_trunk_delayed
+
+# SCAN CLOCK PORT BUFFER
+# clk_scan feeds only the two root muxes, which the tree builder does not see here, so the port
+# would drive both wires itself. One buffer beside the pin drives them, as at every other port.
+set scan_pin [[$block findBTerm clk_scan] getBBox]
+set scan_x [expr {[um [$scan_pin xMin]] + 2.0}]
+set scan_y [expr {[um [$scan_pin yMin]] + 2.0}]
+insert_buffer -net clk_scan -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clk_scan_port_buffer \
+    -net_name clk_scan_buffered -location [list $scan_x $scan_y]
+
