@@ -432,3 +432,15 @@ set scan_y [expr {[um [$scan_pin yMin]] + 2.0}]
 insert_buffer -net clk_scan -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clk_scan_port_buffer \
     -net_name clk_scan_buffered -location [list $scan_x $scan_y]
 
+# In shift, clk_scan reaches the bus registers about 45 ps ahead of the core registers, because the
+# bus tree is padded to the core only for hclk. Two delay buffers ahead of the bus mux's scan input
+# close most of that gap and leave the functional clocks as they are.
+set bus_scan_pin [get_pins u_hclk_mux.u_clock_ao/B1]
+lassign [$bus_mux getLocation] bus_x bus_y
+for {set index 0} {$index < 2} {incr index} {
+    set pin_net [get_name [get_nets -of_objects $bus_scan_pin]]
+    insert_buffer -net $pin_net -load_pins $bus_scan_pin -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name clk_scan_bus_delay_$index -net_name clk_scan_bus_delayed_$index \
+        -location [list [expr {[um $bus_x] - 1.0 - $index}] [um $bus_y]]
+}
+

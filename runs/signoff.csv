@@ -1,23 +1,23 @@
 name,figure,value
-kettledrum,bench_busy_end_ns,10480.1
-kettledrum,bench_busy_start_ns,9177.76
-kettledrum,bench_cycles,15562
-kettledrum,bench_idle_end_ns,10989.2
-kettledrum,bench_idle_start_ns,10561
+kettledrum,bench_busy_end_ns,10457.2
+kettledrum,bench_busy_start_ns,9297.71
+kettledrum,bench_cycles,15531
+kettledrum,bench_idle_end_ns,10966.3
+kettledrum,bench_idle_start_ns,10538.5
 kettledrum,bench_lane_samples_per_cycle,1
 kettledrum,bench_latency_cycles,62
 kettledrum,bench_latency_spread_cycles,0
 kettledrum,bench_rail_lead_cycles,8
-kettledrum,cell_area_um2,7434.36
+kettledrum,cell_area_um2,7692.13
 kettledrum,core_area_um2,30043.3
 kettledrum,die_area_um2,30781.6
 kettledrum,excepted_endpoints,1246
 kettledrum,exceptions,12
-kettledrum,hold_slack_ns,0.012631
+kettledrum,hold_slack_ns,0.012494
 kettledrum,max_delays_ns,2.142
 kettledrum,period_ns,0.714
-kettledrum,power_mw,195.412
-kettledrum,setup_slack_ns,0.022439
-kettledrum,synth_cells,42043
+kettledrum,power_mw,196.156
+kettledrum,setup_slack_ns,0.043289
+kettledrum,synth_cells,42530
 kettledrum,timed_endpoints,49434
-kettledrum,wire_length_um,403951
+kettledrum,wire_length_um,398741
