@@ -207,44 +207,63 @@ once the SPEF is read. It puts four ``HB1xp67_ASAP7_75t_R`` buffers in
 front of the clock pin of the lane 1 gate, and the target passes only if
 the report exits 1 with a failed gate spread at SS.
 
-The runs below used the final DEF with sha256 ``b37dbbfd631e...``. A run
-takes about 3 minutes with two OpenROAD runs of two threads each.
+The figures below are from the signed-off layout (final DEF sha256
+``ed3b8954d0c0...``, run ``signoff_pass``), whose ``clk_core`` trunk is
+built by script. The run took 160 s with two OpenROAD runs of two threads
+each.
 
-=============================== ======== ======== ============
-Figure                          SS       FF       Bad input SS
-=============================== ======== ======== ============
-clk_core insertion              265.9 ps 169.8 ps 426.9 ps
-clk_core skew                   22.9 ps  18.6 ps  183.9 ps
-clk_sm insertion (``rail_clk``) 320.9 ps 196.7 ps 320.9 ps
-clk_sm skew                     7.8 ps   6.9 ps   7.8 ps
-hclk insertion                  183.1 ps 118.3 ps 183.1 ps
-hclk skew                       4.4 ps   3.3 ps   4.4 ps
-Gate arrival spread             24.3 ps  16.6 ps  180.6 ps
-Gate-enable setup slack         217.5 ps 448.2 ps 217.5 ps
-Gate-enable hold slack          235.0 ps 123.4 ps 83.7 ps
-Port-register spread            12.0 ps  7.1 ps   131.0 ps
-=============================== ======== ======== ============
+=============================== ======== ========
+Figure                          SS       FF
+=============================== ======== ========
+clk_core insertion              319.4 ps 209.0 ps
+clk_core skew                   26.7 ps  22.5 ps
+clk_sm insertion (``rail_clk``) 383.9 ps 234.8 ps
+clk_sm skew                     8.3 ps   7.2 ps
+hclk insertion                  303.2 ps 176.7 ps
+hclk skew                       4.3 ps   3.5 ps
+Gate arrival spread             15.6 ps  13.6 ps
+Gate-enable setup slack         307.0 ps 488.3 ps
+Gate-enable hold slack          248.6 ps 131.1 ps
+Port-register spread            14.0 ps  5.5 ps
+=============================== ======== ========
 
-The layout meets every limit at both corners. On the bad input the
-report fails the ``clk_core`` insertion, the ``clk_core`` skew, the gate
-spread and the port-register spread at SS, and the same figures except
-the insertion at FF.
+The layout meets every limit at both corners. The five regional gates
+are the ends of the trunk, one branch buffer below its split, and arrive
+between 137.2 ps (control) and 152.8 ps (lane 3) at SS. The tree
+builder's tree on the earlier layout (final DEF sha256
+``b37dbbfd631e...``) left the gate spread at 24.3 ps, 0.7 ps inside the
+limit, with the lane 2 gate early. The scripted trunk balances the gates
+by construction and gives 15.6 ps (run ``lanes4_trunk_main``).
+
+The bad input has not been run on the signed-off layout. On the earlier
+layout it gave the figures below at SS, and the report failed the
+``clk_core`` insertion, the ``clk_core`` skew, the gate spread and the
+port-register spread at SS, and the same figures except the insertion at
+FF.
+
+======================= ============== ============
+Figure at SS            Earlier layout Bad input
+======================= ============== ============
+clk_core insertion      265.9 ps       426.9 ps
+clk_core skew           22.9 ps        183.9 ps
+Gate arrival spread     24.3 ps        180.6 ps
+Gate-enable hold slack  235.0 ps       83.7 ps
+Port-register spread    12.0 ps        131.0 ps
+======================= ============== ============
 
 Open points
 ^^^^^^^^^^^
 
-* The gate spread at SS is 24.3 ps, 0.7 ps inside the limit. The lane 2
-  gate (``ICGx5``) hangs directly on the first branch buffer and arrives
-  at 115.0 ps. The other four arrive between 131.4 ps and 139.4 ps. The
-  tree below lane 2 makes up the difference, so its registers are not
-  early.
-* On the router's own extraction of the same DEF the in-flow clock report
-  gives later arrivals (``clk_core`` registers up to 299.6 ps, gates from
-  145.0 ps to 170.1 ps), and the gate spread there is 25.1 ps, just over
-  the limit. The latest ``clk_core`` arrival differs by 33.7 ps (13%)
-  between the two extractions, and we have not found out which is closer.
-* The ``shift`` mode is not measured. The limits concern the functional
-  clocks, and two more OpenROAD runs would double the time.
+* On the router's own extraction of the same DEF the in-flow clock
+  report gives later arrivals (``clk_core`` sinks up to 355.5 ps, gates
+  from 163.8 ps to 180.5 ps, a spread of 16.7 ps). The latest
+  ``clk_core`` arrival differs by 36.1 ps (11%) between the two
+  extractions, and we have not found out which is closer.
+* The clock report measures ``func`` only, because two more OpenROAD
+  runs would double its time. In ``shift`` the sign-off command's
+  ``clock_skew_ns`` figure gives 27.7 ps of ``clk_scan`` skew at SS on
+  the signed-off layout. Before two delay buffers were put ahead of the
+  bus root mux's scan input it was 61.8 ps (run ``lanes4_trunk_main``).
 * The macros have typical views only, so their clock pin loads and
   arrivals are estimates.
 
@@ -462,9 +481,10 @@ synthesis: the SDFH scan flops and their stitched chains, the clock
 trees, the hold buffers and the port buffers.
 
 Fill, tap, decap and antenna cells have no function and no Liberty view,
-so they are deleted before the netlist is written. On the current layout
-that removes 216,041 fill cells and 6,567 taps and leaves 46,964 cells,
-of which 9,315 are scan flops.
+so they are deleted before the netlist is written. On the signed-off
+layout (final DEF sha256 ``ed3b8954d0c0...``) that removes 211,770 fill
+cells and 6,567 taps and leaves 48,252 cells, of which 9,315 are scan
+flops.
 
 Registers are matched freely rather than one to one, because synthesis
 merges registers that always hold the same value (9,456 in the reference
@@ -498,17 +518,20 @@ neighbour instead of its data. The target passes only if the check exits
 1 and reports a difference. No answer, a refused input or a copy that the
 script left unchanged fails the target.
 
-Both runs use 4 threads and a wall-clock budget of 1,800 s, and a run
-without an answer counts as a failure. The times are those of the check
-itself. The whole of ``make equiv-final``, with the netlist and the
-reference written, took 60 s. Peak memory stayed under 1.4 GB.
+Each run has a wall-clock budget of 1,800 s, and a run without an
+answer counts as a failure. The times below are those of the check
+itself. On the signed-off layout the check ran on 8 threads with a peak
+of 1.43 GB, and the whole of ``make equiv-final``, with the netlist
+written and the reference kept from the same RTL, took 79 s. The bad
+input has not been run on the signed-off layout, so its row is from the
+earlier layout (final DEF sha256 ``b37dbbfd631e...``) on 4 threads.
 
-============================ ====================================== ===========
-Target                       Result                                 Wall time
-============================ ====================================== ===========
-``make equiv-final``         equivalent (exit 0)                    43 s
-``make equiv-final-bad``     difference at ``ph_a[5]`` (exit 1)     2 min 17 s
-============================ ====================================== ===========
+============================ ================ ====================================== ===========
+Target                       Layout           Result                                 Wall time
+============================ ================ ====================================== ===========
+``make equiv-final``         ``ed3b8954d0c0`` equivalent (exit 0)                    50 s
+``make equiv-final-bad``     ``b37dbbfd631e`` difference at ``ph_a[5]`` (exit 1)     2 min 17 s
+============================ ================ ====================================== ===========
 
 Equivalence in the ``shift`` mode and glitches on the clock and reset
 nets are not covered.

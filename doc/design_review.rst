@@ -14,7 +14,8 @@ widths, the port budgets, the table read path, the pin counts per edge,
 and idle power and IR drop. Bench runs are named by their plusarg, and
 layout runs are recorded in ``runs/``. The clock rows name the clock
 report of the routed layout (``make clock-report``, *Kettledrum project
-checks*, Clock report), on the final DEF with sha256 ``b37dbbfd631e...``.
+checks*, Clock report) on the signed-off layout (final DEF sha256
+``ed3b8954d0c0...``, run ``signoff_pass``).
 
 .. list-table::
    :header-rows: 1
@@ -104,19 +105,20 @@ checks*, Clock report), on the final DEF with sha256 ``b37dbbfd631e...``.
      - major
      - The divide by 4 is an ICG after the control gate, with no flop or
        mux in the path, about 405 ps.
-     - ``make clock-report``: ``clk_sm`` insertion 320.9 ps at SS and
-       196.7 ps at FF, both at the ``rail_clk`` port. The latest
-       ``clk_sm`` register is at 260.5 ps at SS.
+     - ``make clock-report``: ``clk_sm`` insertion 383.9 ps at SS and
+       234.8 ps at FF, both at the ``rail_clk`` port. The latest
+       ``clk_sm`` register is at 301.9 ps at SS.
    * - 9
      - The control gate at the trunk's split arrives 60 to 95 ps before
        the lane gates. At five lanes lane 2 sits at the split.
      - major
      - The trunk has ``LANES`` + 1 balanced ends, and the control branch
        and any short branch are padded to the same delay.
-     - ``make clock-report``: the five regional gates arrive within
-       24.3 ps at SS (115.0 ps to 139.4 ps) and 16.6 ps at FF, built by
-       the tree builder. The lane 2 gate is the early one. The router's
-       own extraction of the same layout puts them 25.1 ps apart at SS.
+     - ``make clock-report``: the five regional gates are the five ends
+       of the scripted trunk (``flow/clock_trunk.tcl``) and arrive within
+       15.6 ps at SS (137.2 ps to 152.8 ps) and 13.6 ps at FF. The
+       control gate is the early one. The router's own extraction of the
+       same layout puts them 16.7 ps apart at SS.
    * - 10
      - The fixed 170 x 220 um outline gives 68% utilization at five lanes
        and 55% at four.
@@ -137,8 +139,8 @@ checks*, Clock report), on the final DEF with sha256 ``b37dbbfd631e...``.
      - minor
      - Port registers of each clock within 25 ps of their mean at SS and
        FF, on leaves of equal depth.
-     - ``make clock-report``: port registers within 12.0 ps of their
-       clock's mean at SS and 7.1 ps at FF (282 on ``clk_core``, 516 on
+     - ``make clock-report``: port registers within 14.0 ps of their
+       clock's mean at SS and 5.5 ps at FF (282 on ``clk_core``, 516 on
        ``hclk`` and 4 on ``clk_sm``)
    * - 13
      - The plan had one engine and three code bits per lane. The lanes
@@ -187,7 +189,7 @@ checks*, Clock report), on the final DEF with sha256 ``b37dbbfd631e...``.
      - They run on a small ungated branch padded to the regional leaf
        latency, which leaves about 565 ps less clock-to-output and setup
        for an enable.
-     - ``make clock-report``: ``clk_core`` skew 22.9 ps at SS over all
+     - ``make clock-report``: ``clk_core`` skew 26.7 ps at SS over all
        sinks, and every gate enable meets setup and hold against the
-       gate's propagated arrival, with at least 217.5 ps of setup and
-       235.0 ps of hold slack at SS, and 448.2 ps and 123.4 ps at FF
+       gate's propagated arrival, with at least 307.0 ps of setup and
+       248.6 ps of hold slack at SS, and 488.3 ps and 131.1 ps at FF

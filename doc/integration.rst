@@ -25,10 +25,12 @@ needs no phase relation between them. The ``clk_core`` insertion inside
 the block is up to 380 ps. The ``bb_*`` and ``ph_*`` budgets count from
 the mean clock arrival at the block's port registers, so the chip's
 clock tree must balance the registers that drive ``bb_*`` and capture
-``ph_*`` against that insertion. On the routed layout the clock report
-measures a ``clk_core`` insertion of 265.9 ps at SS and 169.8 ps at FF,
-with the ``clk_core`` port registers at a mean arrival of 249.9 ps at SS
-and 158.8 ps at FF (*Kettledrum project checks*, Clock report).
+``ph_*`` against that insertion. On the signed-off layout (final DEF
+sha256 ``ed3b8954d0c0...``) the clock report measures a ``clk_core``
+insertion of 319.4 ps at SS and 209.0 ps at FF, with the ``clk_core``
+port registers at a mean arrival of 299.5 ps at SS and 197.2 ps at FF.
+``rail_clk`` leaves its port 383.9 ps after ``clk_core`` at SS and
+234.8 ps at FF (*Kettledrum project checks*, Clock report).
 
 Resets
 ------
@@ -135,7 +137,9 @@ the parasitics and both netlists. The models are written from a copy of
 the functional constraints without ``set_driving_cell``, since the model
 would otherwise add the clock port's driving cell into every arc. At the
 smallest input slew the clock-to-output from ``clk_core`` to
-``ph_valid[0]`` is 370 ps at SS, 269 ps at TT and 214 ps at FF.
+``ph_valid[0]`` was 370 ps at SS, 269 ps at TT and 214 ps at FF in the
+views of the earlier layout (final DEF sha256 ``b37dbbfd631e...``), and
+they have not been measured on the views of the signed-off layout.
 
 The parasitics come from the platform's single set of RC rules, so one
 SPEF serves every corner. The models leave out path exceptions with
