@@ -23,6 +23,7 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `lanes4_trunk_rail_clk`_   4       routed, GDS         +31.6       0.0        +9.4   28       0     19,522
 `ir_top_straps`_           4       routed, GDS         +33.4       0.0        +5.7   1        0     19,309
 `ir_rail_straps`_          4       routed, GDS         +32.0       0.0        +10.7  1        0     19,326
+`lanes4_trunk_main`_       4       routed, GDS         +24.3       0.0        +8.7   2        0     19,449
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -38,7 +39,10 @@ what the last incremental global route left, which detailed routing cleared, and
 that of the two IR rows. The IR grid row has the look-ahead macros' own grid and
 still fails the IR drop limit at 3.7%. The two rows after the trunk place the top
 straps from the look-ahead macros (1.40% and 1.80%) and then the core M5 straps at
-2.7 um (1.40% and 1.39%), both on the tree builder's tree.
+2.7 um (1.40% and 1.39%), both on the tree builder's tree. The last row is the
+main flow with the scripted trunk and that grid, after its two clock fixes, on
+8 threads, and is the signed-off layout. Its slacks are the flow's own figures;
+sign-off reads +35.2 and +13.2 ps on the same layout.
 
 Cell counts
 -----------
@@ -70,6 +74,7 @@ repair, and the outline is smaller with it.
 .. _lanes4_ir_grid: lanes4_ir_grid.rst
 .. _ir_top_straps: ir_top_straps.rst
 .. _ir_rail_straps: ir_rail_straps.rst
+.. _lanes4_trunk_main: lanes4_trunk_main.rst
 .. _lanes4_trunk_padded: lanes4_trunk_padded.rst
 .. _lanes4_trunk_root: lanes4_trunk_root.rst
 .. _lanes4_trunk_rail_clk: lanes4_trunk_rail_clk.rst
@@ -81,6 +86,8 @@ Sign-off runs
 Run                 Layout                      Verdict
 =================== =========================== ======================================
 `signoff_first`_    ``lanes4_first_route``      FAIL on gatesim and ir, 26 checks pass
+`signoff_pass`_     ``lanes4_trunk_main``       PASS, 28 checks pass, 6 not applicable
 =================== =========================== ======================================
 
 .. _signoff_first: signoff_first.rst
+.. _signoff_pass: signoff_pass.rst
