@@ -45,7 +45,7 @@ Setup slack, worst (func, SS)  +35.2 ps
 Hold slack, worst (FF)         +13.2 ps
 Setup slack, shift (SS)        +240.8 ps
 Clock skew, worst clock        27.7 ps
-Port-register window, worst    17.7 ps (window 30 ps)
+Port registers from the mean   17.7 ps worst (clk_scan, FF)
 Power on test=workload (TT)    196.1 mW, 48.8 mW in cells
 Static IR drop                 1.40% VDD, 1.39% VSS
 Router violations, DRC deck    0, 0 (60,646 stock markers)
@@ -59,8 +59,8 @@ Mutants caught                 29 of 30, 20 of 20 in control
 The project's own checks passed on the same layout: the clock report
 (``runs/clock_report_ss.txt`` and ``runs/clock_report_ff.txt``), the
 routed-netlist equivalence, the scan shift through all 20 chains, the
-four-state reset runs and ``make check``. The idle power and flow gate
-figures are in the README's table.
+four-state reset runs, ``make check``, the flow gate (every class 0) and
+the idle power script (2.15% of full load).
 
 Before and after
 ----------------
