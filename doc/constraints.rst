@@ -63,7 +63,7 @@ Ports
 -----
 
 Budgets count from the mean clock arrival at the port registers. The SDC
-sources the sign-off helper and takes the clock and reference pin from
+sources the sign-off command's SDC procedures and takes the clock and reference pin from
 ``at_mean_arrival``, which gives the plain clock before the tree. The
 drivers and loads are set before the delays.
 
