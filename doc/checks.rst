@@ -310,35 +310,42 @@ toggles, fewer than half of the nets traced or a tool error.
 (``tests/cases/power_lane_gates_open.txt``), so the lane clocks keep
 running in the idle window. It passes only if the check exits 1.
 
-The runs used the final DEF with sha256 ``b37dbbfd631e...``, with 52,909
-of 52,909 nets traced. The busy window held 1624 ``clk_core`` cycles and
-the idle window 599. In the idle window all six gates were closed and
-none of the 9,121 clock pins behind them carried activity. Only the
-``clk_core`` and ``hclk`` trees ahead of the gates kept the clock rate.
+The run used the signed-off layout (final DEF sha256
+``ed3b8954d0c0...``, run ``signoff_pass``), with 54,198 of 54,198 nets
+traced. The busy window held 1624 ``clk_core`` cycles and the idle window
+599. In the idle window all six gates were closed and none of the 9,207
+clock pins behind them carried activity. Only the ``clk_core`` and
+``hclk`` trees ahead of the gates kept the clock rate.
 
 ============== =========== ============ ========== ========
 Window, group  Internal mW Switching mW Leakage mW Total mW
 ============== =========== ============ ========== ========
-busy clock     3.023       4.873        0.014      7.910
-busy seq.      20.245      5.682        0.034      25.962
-busy comb.     6.425       7.330        0.086      13.841
-busy cells     29.693      17.885       0.134      47.712
-idle clock     0.200       0.163        0.026      0.389
-idle seq.      0.295       0.000        0.035      0.330
-idle comb.     0.072       0.022        0.133      0.227
-idle cells     0.567       0.185        0.193      0.945
+busy clock     3.591       5.040        0.017      8.648
+busy seq.      20.310      5.749        0.030      26.089
+busy comb.     6.429       7.377        0.079      13.885
+busy cells     30.328      18.165       0.126      48.619
+idle clock     0.244       0.210        0.030      0.484
+idle seq.      0.295       0.000        0.031      0.326
+idle comb.     0.089       0.025        0.124      0.238
+idle cells     0.628       0.235        0.185      1.047
 ============== =========== ============ ========== ========
 
-=========================== ============ ===================
-Figure                      Layout       Lane gates open
-=========================== ============ ===================
-``full_load_cell_power_mw`` 47.712       47.712
-``idle_cell_power_mw``      0.945        22.002
-``idle_power_pct``          1.98 (pass)  46.11 (fail, exit 1)
-=========================== ============ ===================
+The bad input has not been run on the signed-off layout, so its column
+is from the earlier layout (final DEF sha256 ``b37dbbfd631e...``), where
+the layout itself gave 0.945 mW idle, 1.98% of 47.712 mW.
 
-A run takes about 11 minutes: 4 to build the simulation, 1.5 to run it,
-1 to count the windows and 4.5 for extraction and the two power reports.
+=========================== ================ ====================
+Figure                      Signed-off       Lane gates open,
+                            layout           earlier layout
+=========================== ================ ====================
+``full_load_cell_power_mw`` 48.619           47.712
+``idle_cell_power_mw``      1.047            22.002
+``idle_power_pct``          2.15 (pass)      46.11 (fail, exit 1)
+=========================== ================ ====================
+
+The run took 13 minutes: 25 s to write the netlist, 4 minutes to build
+the simulation, 1.8 to run it, 1.7 to count the windows and 5.2 for
+extraction and the two power reports.
 
 What is estimated
 ^^^^^^^^^^^^^^^^^
@@ -411,12 +418,13 @@ A few choices are not obvious:
 * SDC warnings count only what the timer prints. A query with ``-filter``
   that matches nothing is silent, and the functional SDC stops with an
   error of its own where its one such query finds no divide gate.
-* Slack comes from OpenROAD's extraction, which gives 8 ps more setup
-  slack on ``clk_core`` at SS than the layout tool's report of the same
-  layout (39.6 against 31.6 ps), so the sign-off slack check stays the
+* Slack comes from OpenROAD's extraction, which gives 13.0 ps more
+  worst setup slack at SS than the layout tool's report of the same
+  layout (37.3 against 24.3 ps), so the sign-off slack check stays the
   reference.
 
-The results below are on the final DEF with sha256 ``b37dbbfd631e...``.
+The results below are on the signed-off layout (final DEF sha256
+``ed3b8954d0c0...``, run ``signoff_pass``).
 
 ================================ ======== ================================
 Figure                           Value    Note
@@ -425,26 +433,27 @@ Figure                           Value    Note
 ``gate_sdc_warnings``            0
 ``gate_illegal_macros``          0        20 macros, 2,832 pin shapes
 ``gate_unconnected_supply``      0        VDD and VSS each in one piece
-``gate_unrouted_nets``           0        52,274 routed nets
+``gate_unrouted_nets``           0        53,562 routed nets
 ``gate_router_drc``              0
 ``gate_negative_slack``          0
-``func``, SS, setup              39.6 ps
-``func``, SS, hold               30.2 ps
-``func``, FF, hold               11.8 ps
-``shift``, SS, setup             261.6 ps
-``shift``, SS, hold              30.2 ps
-``shift``, FF, hold              11.8 ps
+``func``, SS, setup              37.3 ps
+``func``, SS, hold               30.8 ps
+``func``, FF, hold               13.3 ps
+``shift``, SS, setup             243.2 ps
+``shift``, SS, hold              30.8 ps
+``shift``, FF, hold              13.3 ps
 ================================ ======== ================================
 
-The gate took 218 s and 224 s in two runs. The longest job is the
-layout check (110 s to 120 s, most of it in ``check_power_grid``), and
-each timing job takes 100 s to 115 s.
+The gate took 231 s. The longest job is the layout check (125 s, most of
+it in ``check_power_grid``), and each timing job took 105 s to 119 s.
 
 ``make flow-gate-bad`` runs the gate once for each of four cases and
 passes only if every one exits 1 with its classes counted. The DEF edits
 are applied to a copy of the final DEF, and the SDC case is appended to a
 copy of ``constraints/func.sdc`` in the build folder. The target took
-about 16 minutes and is not part of CI.
+about 16 minutes and is not part of CI. It has not been run on the
+signed-off layout, and the results below are from the earlier layout
+(final DEF sha256 ``b37dbbfd631e...``).
 
 ============================== ============================================== ========================================
 Bad input                      Edit                                           Result
@@ -461,13 +470,14 @@ Bad input                      Edit                                           Re
 Open points
 ^^^^^^^^^^^
 
-* OpenROAD's own ``drt::check_drc`` on the same DEF reports 468
-  violations on M1 to M6 (271 LEF58 end-of-line keep-out, 80 metal
-  spacing, 56 LEF58 end-of-line spacing, 42 corner spacing and 19 minimum
-  width), in 3 minutes and 17 GB. The router's checker reports none, and
-  so did the sign-off routing check and the DRC deck on the previous
-  layout. The gate counts the router's checker, and the difference is
-  not resolved.
+* OpenROAD's own ``drt::check_drc`` reported 468 violations on M1 to M6
+  of the earlier layout (final DEF sha256 ``b37dbbfd631e...``), with 271
+  LEF58 end-of-line keep-out, 80 metal spacing, 56 LEF58 end-of-line
+  spacing, 42 corner spacing and 19 minimum width, in 3 minutes and
+  17 GB. The router's checker reported none there. It has not been run
+  on the signed-off layout, where the router's checker reports none and
+  the sign-off DRC deck none in the windows it drew. The gate counts the
+  router's checker, and the difference is not resolved.
 
 Equivalence of the routed netlist
 ---------------------------------

@@ -104,10 +104,11 @@ The supply pins are the M8 and M9 top straps. Static drop inside the
 block is limited to 2% per rail (14 mV at 0.70 V), counted from those
 pins. The drop of the chip grid up to these pins adds to it and must
 come out of the chip's share. The macros draw about 54 mW at TT by the
-estimate in *Kettledrum specification*, Power grid. The idle power run
-gives the standard cells 47.7 mW at TT under full load and 0.945 mW with
-every lane disabled, and the macros 93.0 mW under full load from their
-typical views (*Kettledrum project checks*, Idle power).
+estimate in *Kettledrum specification*, Power grid. On the signed-off
+layout the idle power run gives the standard cells 48.6 mW at TT under
+full load and 1.05 mW with every lane disabled, and the macros 93.0 mW
+under full load from their typical views (*Kettledrum project checks*,
+Idle power).
 
 Hand-off views
 --------------
@@ -148,4 +149,5 @@ SDC files source the sign-off command's SDC procedures for the port
 budgets, which must be present where they are read. The views have not yet
 been read back at a chip level.
 
-The block is not signed off.
+The block is signed off on the layout with final DEF sha256
+``ed3b8954d0c0...`` (run ``signoff_pass``).
