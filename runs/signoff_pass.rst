@@ -79,3 +79,21 @@ clk_core tree                  tree builder       scripted trunk
 Not checked here: the views of ``make views`` at a chip level, and the
 DRC deck on the 256 of the die's 320 windows that this run's seed did not
 draw.
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run on a clean clone of the repository (HEAD
+7089c86, which differs from this run only in documents). It rebuilt the
+design from RTL to GDS and the hand-off views, gave the same verdict, and
+its ``record`` check found every figure within 2% of ``runs/signoff.csv``::
+
+  PASS  record       24 of 24 items passed
+  SIGNOFF PASS kettledrum: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The ``lock`` check does not apply in a clone that has no locked copy of
+the limits beside it. Every project check passed after it (``check``,
+``scan-shift``, ``reset-x``, ``reset-x-synth``, ``flow-gate``,
+``clock-report``, ``idle-power``, ``equiv``, ``equiv-final``), with the
+clock report's figures equal to those of the main build. The whole target
+took 49 minutes on 8 threads.
