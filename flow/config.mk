@@ -1,6 +1,6 @@
 # DESIGN
 export DESIGN ?= kettledrum
-export LANES ?= 4
+export LANES ?= 5
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export THREADS ?= 8
 

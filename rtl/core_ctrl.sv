@@ -1,6 +1,6 @@
 // Control region housekeeping: core reset, request synchronizers, gate enables, divider, lane take and commit engine.
 module core_ctrl #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic             core_clk,           // ungated clk_core
   input  logic             ctrl_clk,           // control gate output

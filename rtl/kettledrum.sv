@@ -1,6 +1,6 @@
 // Kettledrum outphasing controller top level.
 module kettledrum #(
-  parameter int LANES = 4,
+  parameter int LANES = 5,
   parameter int SCAN_CHAINS = 4*LANES+4
 ) (
   input  logic                   clk_core,

@@ -1,6 +1,6 @@
 // Rail pair scheduler on clk_sm with the active threshold set.
 module rail_sched #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                   clk_sm,
   input  logic                   rst,

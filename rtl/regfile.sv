@@ -1,6 +1,6 @@
 // Bus register file with the shadow set, table staging, request flags and status synchronizers.
 module regfile #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

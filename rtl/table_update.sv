@@ -1,6 +1,6 @@
 // Table engine that writes a posted word into every lane's copy and fetches one word for the bus.
 module table_update #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                   clk,
   input  logic                   rst,

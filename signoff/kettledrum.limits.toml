@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 160000
+cells = 107000
 
 [limits]
 ir_drop_pct = 2.0
@@ -101,3 +101,8 @@ min = 8
 [[goal]]
 figure = "bench_max_rail_lead_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+min = 36800
+max = 39000

@@ -2,7 +2,7 @@
 
 package kettledrum_ref_pkg;
 
-  localparam int LANES = 4;
+  localparam int LANES = 5;
   localparam int SCAN_CHAINS = 4 * LANES + 4;
   localparam int LATENCY = 62;
   localparam int RING = 128;

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module reset_x_tb;
 
-  parameter int LANES = 4;
+  parameter int LANES = 5;
   parameter int CHAINS = 4*LANES+4;
   parameter int CYCLES_AFTER = 400;
   localparam real CORE_HALF = 0.357;   // clk_core at 714 ps

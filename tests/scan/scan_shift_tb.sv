@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module scan_shift_tb;
 
-  parameter int LANES = 4;
+  parameter int LANES = 5;
   parameter int CHAINS = 4*LANES+4;
   parameter int CYCLES = 1024;
   localparam real HALF_PERIOD = 2.5;  // clk_scan at 5 ns
