@@ -1,15 +1,13 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set die [$block getDieArea]
 set core_y [um [$core yMin]]
 set stripe [expr {[um [$core dy]] / $lanes}]
-set die_width [um [$die dx]]
 
 # PORTS BY EDGE
 set north_ports {hclk hresetn hsel haddr htrans hwrite hsize hwdata hready hrdata hreadyout hresp
                  scan_en scan_mode scan_in scan_out}
 set south_west_ports {clk_core rst_core_n clk_scan}
-set south_centre_ports {rail_code rail_clk}
+set south_spine_ports {rail_code rail_clk}
 array unset edge_group
 foreach bterm [$block getBTerms] {
     set name [plain_name $bterm]
@@ -26,8 +24,8 @@ foreach bterm [$block getBTerms] {
                 set group north
             } elseif {$base in $south_west_ports} {
                 set group south_west
-            } elseif {$base in $south_centre_ports} {
-                set group south_centre
+            } elseif {$base in $south_spine_ports} {
+                set group south_spine
             } else {
                 error "port $name has no edge"
             }
@@ -46,13 +44,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 
 # SOUTH AND NORTH
-# clk_core enters at the southwest corner, where the chip clock arrives.
+# clk_core enters at the southwest corner, where the chip clock arrives. The control spine runs the
+# full height west of the calibration band: the rail code leaves below its south end and the bus and
+# scan pins stand over the west region, so no north pin lies over a macro column.
 set corner_x [expr {[um [$core xMin]] + 0.5}]
 place_pin -pin_name clk_core -layer $::env(PIN_LAYER_VERTICAL) -location [list $corner_x 0] -force_to_die_boundary
 set others [lsearch -all -inline -not -exact $edge_group(south_west) clk_core]
 set_io_pin_constraint -pin_names $others -region bottom:[expr {$corner_x + 1.0}]-[expr {$corner_x + 12.0}]
-set centre [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names $edge_group(south_centre) -region bottom:[expr {$centre - 10}]-[expr {$centre + 10}]
-set_io_pin_constraint -pin_names $edge_group(north) -region top:*
+set spine_east [expr {$band_x - $::env(MACRO_HALO)}]
+set spine_west [expr {$spine_east - $::env(SPINE_WIDTH)}]
+set_io_pin_constraint -pin_names $edge_group(south_spine) -region bottom:$spine_west-$spine_east
+set_io_pin_constraint -pin_names $edge_group(north) -region top:[expr {$corner_x + 1.0}]-$spine_east
 
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
