@@ -78,9 +78,15 @@ def statements(lines):
     return [part.split() for part in text.split(";") if part.strip()]
 
 
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
 def read_def(path, nets=True):
-    """Die, rows, components, pins and (optionally) net connections of a DEF file."""
-    layout = {"units": None, "die": None, "rows": [], "components": {}, "pins": {}, "nets": {}}
+    """Die, rows, blockages, components, pins and (optionally) net connections of a DEF file."""
+    layout = {"units": None, "die": None, "rows": [], "blockages": [], "components": {}, "pins": {}, "nets": {}}
     section = None
     body = []
     with open(path) as handle:
@@ -95,7 +101,7 @@ def read_def(path, nets=True):
                 else:
                     body.append(line)
                 continue
-            if words[0] in ("COMPONENTS", "PINS") or (words[0] == "NETS" and nets):
+            if words[0] in ("COMPONENTS", "PINS", "BLOCKAGES") or (words[0] == "NETS" and nets):
                 section = words[0]
             elif words[0] == "NETS":
                 section = "SKIP"
@@ -107,11 +113,35 @@ def read_def(path, nets=True):
                 values = [int(word) for word in words if word.lstrip("-").isdigit()]
                 layout["die"] = tuple(values[:4])
             elif words[0] == "ROW":
-                layout["rows"].append({"x": int(words[3]), "y": int(words[4]),
+                layout["rows"].append({"name": words[1], "x": int(words[3]), "y": int(words[4]),
                                        "count": int(words[7]), "step": int(words[11])})
     if layout["units"] is None or layout["die"] is None:
         raise ReadError(f"{path}: no UNITS or DIEAREA")
     return layout
+
+
+def rectangles(words):
+    """Every RECT ( x y ) ( x y ) of a statement, lower left corner first."""
+    found = []
+    for index, word in enumerate(words):
+        if word == "RECT":
+            values = [int(value) for value in words[index + 1:index + 9] if value.lstrip("-").isdigit()]
+            if len(values) != 4:
+                raise ReadError(f"unparsed rectangle: {' '.join(words[index:index + 9])}")
+            found.append((min(values[0], values[2]), min(values[1], values[3]),
+                          max(values[0], values[2]), max(values[1], values[3])))
+    return found
+
+
+def pin_box(entry, shape):
+    """Pin shape moved to the pin's location and turned to its orientation."""
+    turn = ORIENTATIONS.get(entry["orient"])
+    if turn is None:
+        raise ReadError(f"pin orientation {entry['orient']} is not a DEF orientation")
+    corners = [turn(shape[0], shape[1]), turn(shape[2], shape[3])]
+    xs = [entry["x"] + corner[0] for corner in corners]
+    ys = [entry["y"] + corner[1] for corner in corners]
+    return (min(xs), min(ys), max(xs), max(ys))
 
 
 def parse_section(layout, section, items):
@@ -120,26 +150,40 @@ def parse_section(layout, section, items):
     for words in items:
         if words[0] != "-":
             raise ReadError(f"unparsed {section} entry: {' '.join(words[:6])}")
+        if section == "BLOCKAGES":
+            layout["blockages"].append({"kind": words[1], "soft": "SOFT" in words, "partial": "PARTIAL" in words,
+                                        "rects": rectangles(words)})
+            continue
         name = plain(words[1])
         if section == "COMPONENTS":
-            entry = {"master": words[2], "status": None, "x": 0, "y": 0, "orient": "N", "halo": None}
+            entry = {"master": words[2], "status": None, "x": 0, "y": 0, "orient": "N", "halo": None,
+                     "soft_halo": False}
             for index, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "COVER", "FIRM"):
                     entry["status"] = word
                     entry["x"], entry["y"] = int(words[index + 2]), int(words[index + 3])
                     entry["orient"] = words[index + 5]
                 elif word == "HALO":
-                    entry["halo"] = tuple(int(value) for value in words[index + 1:index + 5])
+                    values = words[index + 1:index + 6]
+                    entry["soft_halo"] = values[0] == "SOFT"
+                    entry["halo"] = tuple(int(value) for value in values[entry["soft_halo"]:][:4])
             layout["components"][name] = entry
         elif section == "PINS":
-            entry = {"direction": None, "use": None, "layer": None, "x": None, "y": None}
+            entry = {"direction": None, "use": None, "layer": None, "x": None, "y": None, "orient": None, "box": None}
+            shape = None
             for index, word in enumerate(words):
                 if word in ("DIRECTION", "USE"):
                     entry[word.lower()] = words[index + 1]
                 elif word == "LAYER" and entry["layer"] is None:
                     entry["layer"] = words[index + 1]
-                elif word in ("PLACED", "FIXED"):
+                    start = words.index("(", index) if "(" in words[index:] else len(words)
+                    values = [int(value) for value in words[start:start + 8] if value.lstrip("-").isdigit()]
+                    shape = tuple(values) if len(values) == 4 else None
+                elif word in ("PLACED", "FIXED") and entry["x"] is None:
                     entry["x"], entry["y"] = int(words[index + 2]), int(words[index + 3])
+                    entry["orient"] = words[index + 5]
+            if entry["x"] is not None and shape is not None:
+                entry["box"] = pin_box(entry, shape)
             layout["pins"][name] = entry
         elif section == "NETS":
             connections = []

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Starting utilization and stripe height of a floorplan, held to the project's targets."""
+"""Starting utilization of a floorplan and the height of its calibration columns, held to the project's targets."""
 
 import argparse
 import sys
@@ -10,12 +10,12 @@ TARGET_UTILIZATION = 0.62
 UTILIZATION_TOLERANCE = 0.01
 
 
-def measure(layout, macros, lanes, halo):
+def measure(layout, macros, lanes, cal_macro):
     unit = layout["units"]
     x_low, y_low, x_high, y_high = layout["core"]
     core_area = (x_high - x_low) * (y_high - y_low) / unit ** 2
     cell_area = macro_area = 0.0
-    tallest_macro = 0.0
+    cal_count = 0
     for name, component in layout["components"].items():
         master = macros.get(component["master"])
         if master is None:
@@ -23,18 +23,32 @@ def measure(layout, macros, lanes, halo):
         width, height = master["size"]
         if master["class"].startswith("BLOCK"):
             macro_area += width * height
-            tallest_macro = max(tallest_macro, height)
+            cal_count += component["master"] == cal_macro
         elif master["class"] == "CORE":
             cell_area += width * height
-    stripe = (y_high - y_low) / unit / lanes
+    if cal_count == 0:
+        raise ReadError(f"the layout has no {cal_macro} macro")
+
+    # COLUMN
+    # Every band column holds one calibration macro of each lane, stacked over the full core height.
+    cal_height = round(macros[cal_macro]["size"][1] * unit)
+    core_height = y_high - y_low
     return {
         "cell_area_um2": cell_area,
         "macro_area_um2": macro_area,
         "core_area_um2": core_area,
         "utilization": (cell_area + macro_area) / core_area,
-        "stripe_height_um": stripe,
-        "stripe_needed_um": tallest_macro + 2 * halo,
+        "core_height_um": core_height / unit,
+        "stripe_height_um": core_height / unit / lanes,
+        "cal_macro_height_um": cal_height / unit,
+        "column_height_um": lanes * cal_height / unit,
+        "column_slack_um": (core_height - lanes * cal_height) / unit,
     }
+
+
+def column_line(figures):
+    return (f"core height {figures['core_height_um']:.3f} um, stripe {figures['stripe_height_um']:.3f} um, "
+            f"column slack {figures['column_slack_um']:.3f} um")
 
 
 def main():
@@ -48,11 +62,11 @@ def main():
     try:
         settings = read_config(args.config)
         lanes = args.lanes or int(number_setting(settings, "LANES"))
-        halo = number_setting(settings, "MACRO_HALO")
+        cal_macro = settings["CAL_MACRO"]
         utilization_setting = number_setting(settings, "CORE_UTILIZATION")
         layout = read_def(args.def_file, nets=False)
         layout["core"] = core_extent(layout)
-        figures = measure(layout, read_lefs(args.lef), lanes, halo)
+        figures = measure(layout, read_lefs(args.lef), lanes, cal_macro)
     except (OSError, ReadError, ValueError, KeyError) as error:
         print(f"FAIL utilization: cannot run: {error}")
         return 2
@@ -63,13 +77,14 @@ def main():
     if abs(figures["utilization"] - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
         misses.append(f"starting utilization {figures['utilization']:.4f} is not within "
                       f"{UTILIZATION_TOLERANCE} of {TARGET_UTILIZATION}")
-    if figures["stripe_height_um"] < figures["stripe_needed_um"]:
-        misses.append(f"stripe of {figures['stripe_height_um']:.2f} um is lower than a macro "
-                      f"and two halos ({figures['stripe_needed_um']:.2f} um)")
+    if figures["column_slack_um"] < 0:
+        misses.append(f"core height {figures['core_height_um']:.3f} um cannot hold a column of {lanes} "
+                      f"{cal_macro} macros of {figures['cal_macro_height_um']:.2f} um")
 
     print(f"lanes {lanes}")
     for name, value in figures.items():
         print(f"{name} {value:.4f}")
+    print(column_line(figures))
     for miss in misses:
         print(f"FAIL {miss}")
     print("utilization: " + ("FAIL" if misses else "PASS"))

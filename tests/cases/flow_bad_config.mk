@@ -8,5 +8,6 @@ export MACRO_HALO = 30.0
 export LANE_NAME_PATTERN = gen_lane\[([0-9]+)\]
 export CAL_MACRO = fakeram_256x64
 export LOOKAHEAD_MACRO = fakeregfile_32x46
+export SPINE_WIDTH = 16.0
 export SCAN_CHAINS_PER_LANE = 2
 export BUS_REGION_PATTERN = u_ahb_slave.* u_regfile.*
