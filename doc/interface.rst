@@ -14,7 +14,7 @@ Parameters
 ================= =========== ===============================================
 Parameter         Value       Meaning
 ================= =========== ===============================================
-``LANES``         4           lanes, 2 to 5
+``LANES``         5           lanes, 2 to 5
 ``SCAN_CHAINS``   4*LANES+4   scan chains
 ================= =========== ===============================================
 

@@ -152,6 +152,20 @@ module kettledrum_tb;
   int scan_edges = 0;
   always @(posedge clk_scan) scan_edges++;
 
+  // PER-LANE QUEUES
+  // Queues per lane sit in arrays of LANE_SLOTS entries, a power of two at
+  // least LANES. For an array whose size is not a power of two, Verilator
+  // guards a variable index through a temporary, and a method such as
+  // push_back or pop_front then acts on an empty copy that is written back:
+  // at LANES = 5 every push kept one element and every pop gave zero.
+  localparam int LANE_SLOTS = 8;
+  initial if (LANES < 2 || LANES > LANE_SLOTS) $fatal(1, "LANES %0d outside 2 to %0d", LANES, LANE_SLOTS);
+
+  // Lane bit masks for any LANES.
+  function automatic logic [LANES-1:0] lane_bit(int lane);
+    return LANES'(1) << lane;
+  endfunction
+
   // TRAFFIC SOURCES
   typedef struct packed {
     logic valid;
@@ -170,7 +184,7 @@ module kettledrum_tb;
   int source_low [LANES];               // alphabet entries in use
   int source_high [LANES];
   bit quiet_inputs = 0;
-  sample_t source_queue [LANES][$];
+  sample_t source_queue [LANE_SLOTS][$];
   logic [15:0] alphabet_i [$];
   logic [15:0] alphabet_q [$];
 
@@ -253,7 +267,7 @@ module kettledrum_tb;
   realtime rst_rise_time = 0;
 
   // MEASUREMENTS
-  int capture_fifo [LANES][$];
+  int capture_fifo [LANE_SLOTS][$];
   bit fifo_unsure [LANES];
   int latency_min = 1 << 30;
   int latency_max = -1;
@@ -1769,7 +1783,7 @@ module kettledrum_tb;
     register_readback();
 
     set = reset_set();
-    set.lane_en = 4'b0001;
+    set.lane_en = lane_bit(0);
     alphabet_clear();
     for (int n = 0; n < 6; n++) void'(alphabet_add(16'(rnd_range(1000, 9000)), 16'(rnd_range(-3000, 3000))));
     need_alphabet(set);
@@ -1784,7 +1798,7 @@ module kettledrum_tb;
     for (int l = 0; l < 8; l++) table_read(l, busy_word, word, resp);
 
     // Write, then read of the same word while busy, then after.
-    write_reg(ADDR_TBL_ADDR, {13'h0, 3'd2, 6'h0, 10'h3FF});
+    write_reg(ADDR_TBL_ADDR, {13'h0, 3'(LANES - 1), 6'h0, 10'h3FF});
     write_reg(ADDR_TBL_WDATA_LO, 32'h1357_9BDF);
     write_reg(ADDR_TBL_WDATA_HI, 32'h2468_ACE0);
     read_reg(ADDR_TBL_RDATA_LO, data, resp);
@@ -1798,7 +1812,7 @@ module kettledrum_tb;
     for (int l = 0; l < LANES; l++) table_read(l, 10'h3FF, word, resp);
 
     // Full load on lane 0 with a write to a word it uses.
-    lanes_alphabet(4'b0001, 0, alphabet_i.size() - 1, 100);
+    lanes_alphabet(lane_bit(0), 0, alphabet_i.size() - 1, 100);
     core_wait(200);
     table_post(busy_word, make_word(busy_word, seed + 7));
     for (int n = 0; n < 20; n++) begin
@@ -1811,12 +1825,12 @@ module kettledrum_tb;
     write_reg(ADDR_HYST, 32'(set.hyst));
     source_mode[0] = SRC_OFF;
     wait_status(1, 1'b0, 60, "table write applied once the lane drained");
-    lanes_alphabet(4'b0001, 0, alphabet_i.size() - 1, 80);
+    lanes_alphabet(lane_bit(0), 0, alphabet_i.size() - 1, 80);
     core_wait(300);
 
     // Enable a lane, then read its copy.
     write_reg(ADDR_TBL_ADDR, {13'h0, 3'd1, 6'h0, busy_word});
-    write_reg(ADDR_LANE_EN, 32'h3);
+    write_reg(ADDR_LANE_EN, 32'(lane_bit(0) | lane_bit(1)));
     wr(ADDR_COMMIT, 32'h1, resp);
     read_reg(ADDR_TBL_RDATA_LO, data, resp);
     if (resp != RESP_ERROR) fail("table read during a commit was not refused");
@@ -1824,7 +1838,7 @@ module kettledrum_tb;
     core_wait(60);
     read_reg(ADDR_TBL_RDATA_LO, data, resp);
     if (resp != RESP_ERROR) fail("table read of an enabled lane was not refused");
-    lanes_alphabet(4'b0011, 0, alphabet_i.size() - 1, 90);
+    lanes_alphabet(lane_bit(0) | lane_bit(1), 0, alphabet_i.size() - 1, 90);
     core_wait(300);
 
     // Drain, then every copy.
@@ -1930,7 +1944,7 @@ module kettledrum_tb;
       end
     join
     wait_core_ready();
-    table_read(2, word_addr, words[0], resp);
+    table_read(LANES - 1, word_addr, words[0], resp);
     if (resp != RESP_OKAY) fail("table read after the core reset refused");
   endtask
 
@@ -1993,9 +2007,9 @@ module kettledrum_tb;
     bring_up();
     quiet_set = reset_set();
     set_a = reset_set();
-    set_a.lane_en = 4'b0001;
+    set_a.lane_en = lane_bit(0);
     set_b = set_a;
-    set_b.lane_en = 4'b0011;
+    set_b.lane_en = lane_bit(0) | lane_bit(1);
     set_b.hyst = 20'd3000;
     set_b.recip[0] = 18'd16000;
     probe_i = 16'(rnd_range(3000, 6000));
@@ -2032,9 +2046,9 @@ module kettledrum_tb;
         if (busy_lane) sweep_case = {sweep_case, " with lane 0 busy"};
         note($sformatf("sweep %0d: table write, %s, old %h new %h", n, sweep_case, old_words[0], new_word));
         if (busy_lane) begin
-          write_reg(ADDR_LANE_EN, 32'h1);
+          write_reg(ADDR_LANE_EN, 32'(lane_bit(0)));
           commit(2'b01);
-          lanes_alphabet(4'b0001, 0, 0, 100);
+          lanes_alphabet(lane_bit(0), 0, 0, 100);
           core_wait(80);
         end
         write_reg(ADDR_TBL_ADDR, 32'(swept));
@@ -2225,9 +2239,9 @@ module kettledrum_tb;
     program_set(first);
     commit(2'b11);
     core_wait(300);
-    source_queue[2].push_back({1'b1, 16'h8000, 16'h8000});
+    source_queue[LANES - 1].push_back({1'b1, 16'h8000, 16'h8000});
     core_wait(200);
-    expect_sat(4'b0100);
+    expect_sat(lane_bit(LANES - 1));
     commit(2'b11);
     core_wait(200);
     expect_sat('0);
