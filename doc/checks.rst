@@ -21,6 +21,7 @@ yes.
 ================= ======================== ==================== ===
 Target            Input                    Bad-input target     CI
 ================= ======================== ==================== ===
+``check``         start and placed layout  ``check-bad``        yes
 ``scan-shift``    placed netlist           ``checks-bad``       yes
 ``reset-x``       RTL                      ``checks-bad``       yes
 ``reset-x-synth`` synthesized netlist      none of its own      no
@@ -32,6 +33,124 @@ Target            Input                    Bad-input target     CI
 
 The synthesized-netlist reset run uses the bench and script of
 ``reset-x``, whose bad input is run on the RTL.
+
+Floorplan and utilization
+-------------------------
+
+``make check`` holds the floorplan to the plan of *Kettledrum
+specification*, Floorplan. ``scripts/utilization.py`` reads the layout
+after scan replacement, before placement, and
+``scripts/check_floorplan.py`` reads that layout, the placed layout and
+the chain report. Both take the lane count from ``--lanes``, so the
+stripe, the column height, the macro count (five a lane) and the chain
+count follow the build. Each rule prints one PASS or FAIL line, with up
+to ten offending objects under a failed one. The floorplan scripts give
+these lines instead of ``FIGURE`` lines, and they exit 1 on any FAIL and
+2 when an input cannot be read.
+
+The band is found from the calibration macros in the placed DEF, not
+from the settings. Macros whose x ranges overlap form one column, so a
+macro shifted off its column fails that column and a macro moved away
+forms a column of its own. A column's blockage area is the column with a
+``MACRO_HALO`` on each side over the full core height. The band's west
+edge is the west edge of the first blockage area, and the control spine
+is the ``SPINE_WIDTH`` strip that ends there.
+
+=============== ==============================================================================
+Rule            Passes when
+=============== ==============================================================================
+Settings        ``CORE_UTILIZATION`` 0.62, ``CORE_ASPECT`` 1.3, signals on M1 to M7, four chains
+                a lane
+Outline         the core aspect is within 1% of 1.3 and the starting utilization within 0.01
+                of 62%
+Column          the core height H holds ``LANES`` calibration macros (42.0 um each), so the
+                column slack H - ``LANES`` x 42.0 um is zero or more
+Columns         the columns run FN N FN N west to east (MY R0 MY R0), and each holds one macro
+                of every lane, all at one x and one orientation, each inside its lane's stripe
+Look-ahead      each lane has one look-ahead macro at N, its keep-out inside the stripe and
+                west of the band
+Halos           calibration macros have a hard halo of ``MACRO_HALO`` on the west and east and
+                none on the north and south, look-ahead macros at least ``MACRO_HALO`` on every
+                side
+Overlaps        no macro overlaps another macro or its keep-out
+Cells           no standard cell overlaps a macro keep-out or a column's blockage area
+Blockages       each column's blockage area lies inside one placement blockage that is neither
+                soft nor partial
+Rows            no placement row overlaps a column's blockage area
+Pins            ``bb_*`` on the west and ``ph_*`` on the east edge inside their lane's stripe,
+                bus and scan pins on the north edge west of the band, ``rail_code`` and
+                ``rail_clk`` on the south edge under the control spine, ``clk_core`` within
+                5 um of the southwest corner and ``rst_core_n`` and ``clk_scan`` within 20 um,
+                every pin on M7 or below
+Chains          4 x ``LANES`` + 4 chains, each traced from ``scan_in`` to ``scan_out`` with one
+                region, clock and gate, and every scan flop in a chain
+=============== ==============================================================================
+
+The macro script makes the same column test before it places a macro.
+It prints the core height, the stripe and the column slack, and stops
+with an error when the slack is below zero.
+
+The five-lane layout passes every rule. The figures below are from
+``make check`` on the start layout (DEF sha256 ``97b5add9e8e1...``) and
+the placed layout (DEF sha256 ``0d24d12ed209...``) of the floorplan
+committed in ``58ae6a3``.
+
+=========================== =======================================================
+Figure                      Value
+=========================== =======================================================
+Core height, stripe         220.050 um, 44.010 um
+Column slack                10.050 um (210.00 um needed)
+Starting utilization        0.6228, aspect 1.2998
+Columns (west edge)         60.554, 89.274, 109.994 and 138.714 um
+Blockage areas              58.554 to 79.274, 87.274 to 107.994, 107.994 to 128.714
+                            and 136.714 to 157.434 um
+Control spine               42.554 to 58.554 um
+Rows in a column            0 of 3,650
+Cells in a keep-out         0, and 0 in a column
+Signal pins misplaced       0 of 479
+Chains                      24, of 15 to 804 flops, holding all 11,330 scan flops
+=========================== =======================================================
+
+``make check-bad`` runs every case below and passes only if each check
+exits 1 and prints the miss named in the table. The edited DEFs and the
+reports are written to ``build/checks/floorplan``. The layout tool run
+must exit with an error, write no database and log the column message.
+The target took 42 s on the same layouts, with the layout tool on two
+threads.
+
+======================================= ==================================================== ==========================================================
+Bad input                               Fault                                                Result
+======================================= ==================================================== ==========================================================
+``tests/cases/flow_bad_config.mk``      utilization 0.70, aspect 1.0, M9, 30 um halo,        both scripts fail ``CORE_UTILIZATION``, and the floorplan
+                                        two chains a lane                                    check fails every setting and most macro rules
+one lane more (``--lanes 6``)           the five-lane layouts judged for six lanes           column slack -31.950 um (252.00 um needed), in both
+                                                                                             scripts
+``floorplan_row_in_column.awk``         the first two pieces of the lowest row joined        only the row rule fails (1 of 3,649 rows)
+                                        across column 0
+``floorplan_bad_band.awk``              lane 0's column-1 macro moved up onto lane 1's,      every rule from Columns to Pins fails except Rows, and
+                                        lane 2's column-1 macro moved onto its column-0      the pins name ``hclk`` over the band and ``rail_clk``
+                                        one, a macro of column 2 turned, one of column 3     off the spine
+                                        shifted by 8 nm, a calibration halo cut to 1 um on
+                                        the east, a look-ahead halo made soft, a look-ahead
+                                        macro turned, a cell in a column gap and one in a
+                                        look-ahead halo, column 0's blockage made soft,
+                                        ``hclk`` and ``rail_clk`` moved
+short core                              the floorplan run with ``CORE_UTILIZATION`` 0.75     H 201.150 um, column slack -8.850 um, and the macro
+                                                                                             script stops: cannot hold a column of 5 macros
+======================================= ==================================================== ==========================================================
+
+The SLVT share check in the same target still refuses
+``tests/cases/slvt_heavy.v`` (share 0.75 against 0.32).
+
+Open points
+^^^^^^^^^^^
+
+* A column must lie inside a single blockage. A column covered by
+  several abutting blockages would be reported as a miss.
+* The stripe test allows 1 nm at each stripe edge for rounding.
+* ``floorplan_bad_band.awk`` puts ``hclk`` at x 95 um and ``rail_clk``
+  at x 30 um, which suits this floorplan only. On another floorplan the
+  case can stop showing its pin misses, and the target then fails.
 
 Scan shift
 ----------
