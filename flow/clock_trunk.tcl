@@ -204,6 +204,61 @@ set driver_net [add_buffer trunk_0 $driver_x $mux_y $core_root]
 set split [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
 set split_net [add_run trunk [list $driver_x $mux_y] $split $driver_net]
 
+# SCAN CLOCK
+# Placement repairs clk_scan as a data net, since functional mode stops it at both root muxes, and
+# its buffers put clk_scan far behind clk_core at the core mux. They are taken out. The bus mux
+# goes to the centroid of its registers, a port buffer beside the pin drives the core mux, and a run
+# of trunk buffers carries clk_scan on to the bus mux.
+lassign [root_net hclk] bus_mux bus_root
+set scan_net [[$block findBTerm clk_scan] getNet]
+set scan_loads {}
+set queue [list $scan_net]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {$inst eq $core_mux || $inst eq $bus_mux} {
+            lappend scan_loads $iterm
+        } elseif {[is_buffer $inst] || [string match INV* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+        } else {
+            error "clk_scan reaches [plain_name $inst], which is no root mux"
+        }
+    }
+    foreach inst $buffers {
+        lappend queue [output_net $inst]
+        odb::dbInst_destroy $inst
+    }
+    if {$net ne $scan_net} {
+        foreach iterm $scan_loads {
+            if {[$iterm getNet] eq $net} {
+                $iterm disconnect
+            }
+        }
+        odb::dbNet_destroy $net
+    }
+}
+if {[llength $scan_loads] != 2} {
+    error "clk_scan reaches [llength $scan_loads] root mux inputs, not 2"
+}
+foreach iterm $scan_loads {
+    $iterm disconnect
+}
+
+place_beside $bus_mux {*}[centroid [sinks_below $bus_root]]
+set scan_pin [[lindex [[$block findBTerm clk_scan] getBPins] 0] getBBox]
+set scan_x [expr {max([$core xMin], [$scan_pin xMin])}]
+set scan_driver [add_buffer scan_trunk_0 $scan_x [$core yMin] $scan_net]
+[$core_mux findITerm B1] connect $scan_driver
+lassign [$bus_mux getLocation] bus_x bus_y
+set bus_scan_net [add_run scan_trunk [list $scan_x [$core yMin]] [list $bus_x $bus_y] $scan_driver]
+[$bus_mux findITerm B1] connect $bus_scan_net
+
 # BRANCHES
 # Lanes pair off, each pair on one buffer between its gates. The control gate, an odd lane and the
 # ungated flops get a buffer of their own, so every gate is one buffer below the split.
@@ -250,7 +305,6 @@ foreach net $trunk_nets {
 detailed_placement
 
 # REGIONAL TREES
-lassign [root_net hclk] bus_mux bus_root
 set tree_nets [list [$ungated_net getName] [$bus_root getName]]
 foreach inst [$block getInsts] {
     if {[is_gate $inst]} {
@@ -413,7 +467,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
 }
 close $padding
-set_dont_touch [get_cells -quiet {trunk_* branch_* pad_*}]
+set_dont_touch [get_cells -quiet {trunk_* branch_* pad_* scan_trunk_*}]
 
 # FORWARDED CLOCK DELAY
 # The trunk brings clk_sm within a few ps of the clk_core registers, so rail_clk, which shift mode
@@ -422,25 +476,3 @@ set_dont_touch [get_cells -quiet {trunk_* branch_* pad_*}]
 set rail_net [[$block findBTerm rail_clk] getNet]
 insert_buffer -net [$rail_net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name rail_clk_trunk_delay \
     -net_name rail_clk_trunk_delayed
-
-# SCAN CLOCK PORT BUFFER
-# clk_scan feeds only the two root muxes, which the tree builder does not see here, so the port
-# would drive both wires itself. One buffer beside the pin drives them, as at every other port.
-set scan_pin [[$block findBTerm clk_scan] getBBox]
-set scan_x [expr {[um [$scan_pin xMin]] + 2.0}]
-set scan_y [expr {[um [$scan_pin yMin]] + 2.0}]
-insert_buffer -net clk_scan -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clk_scan_port_buffer \
-    -net_name clk_scan_buffered -location [list $scan_x $scan_y]
-
-# In shift, clk_scan reaches the bus registers about 45 ps ahead of the core registers, because the
-# bus tree is padded to the core only for hclk. Two delay buffers ahead of the bus mux's scan input
-# close most of that gap and leave the functional clocks as they are.
-set bus_scan_pin [get_pins u_hclk_mux.u_clock_ao/B1]
-lassign [$bus_mux getLocation] bus_x bus_y
-for {set index 0} {$index < 2} {incr index} {
-    set pin_net [get_name [get_nets -of_objects $bus_scan_pin]]
-    insert_buffer -net $pin_net -load_pins $bus_scan_pin -buffer_cell BUFx2_ASAP7_75t_R \
-        -buffer_name clk_scan_bus_delay_$index -net_name clk_scan_bus_delayed_$index \
-        -location [list [expr {[um $bus_x] - 1.0 - $index}] [um $bus_y]]
-}
-
