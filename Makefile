@@ -177,11 +177,17 @@ check-bad: place
 	    grep 'cannot hold a column of $(LANES) macros' $(CHECKS_DIR)/floorplan/short_core.log
 	@echo "every check refused its bad input"
 
+# The placed picture carries the five worst setup paths at SS; the routed one is kept small for the README.
+IMAGE_PATHS := $(BUILD_DIR)/image/placed_paths.txt
+
 image: place
 	mkdir -p doc/images $(BUILD_DIR)/image
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_FILE=$(BUILD_DIR)/image/placed.ppm IMAGE_RESOLUTION=0.125 \
+	    IMAGE_PATHS_FILE=$(IMAGE_PATHS) IMAGE_PATH_COUNT=5 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image/image.log
-	python3 flow/shrink_image.py --factor 2 $(BUILD_DIR)/image/placed.ppm doc/images/placed.png
+	python3 flow/shrink_image.py --factor 2 --paths $(IMAGE_PATHS) --count 5 $(BUILD_DIR)/image/placed.ppm \
+	    doc/images/placed.png
+	cut -c1-120 $(IMAGE_PATHS)
 
 ROUTED_DEF := $(BUILD_DIR)/final/$(DESIGN).def
 
@@ -189,7 +195,7 @@ image-routed: final
 	mkdir -p doc/images $(BUILD_DIR)/image
 	IMAGE_DEF=$(ROUTED_DEF) IMAGE_FILE=$(BUILD_DIR)/image/routed.ppm IMAGE_RESOLUTION=0.125 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image/image_routed.log
-	python3 flow/shrink_image.py --factor 2 $(BUILD_DIR)/image/routed.ppm doc/images/routed.png
+	python3 flow/shrink_image.py --factor 3 $(BUILD_DIR)/image/routed.ppm doc/images/routed.png
 
 # FLOW GATE
 # Every class of fault that the gate counts must fail it on a bad input. A bad case passes when the

@@ -29,6 +29,32 @@ def read_ppm(path):
     return width, height, data[position + 1:position + 1 + 3 * width * height]
 
 
+def draw_paths(width, height, pixels, path_file, count):
+    """Draws each path of the file as a polyline between its cells, worst first."""
+    pixels = bytearray(pixels)
+    colour = (255, 40, 40)
+    with open(path_file) as handle:
+        lines = [line.split() for line in handle if line.strip()]
+    if not lines or lines[0][0] != "area" or len(lines) < 2:
+        raise ValueError(f"{path_file} holds no picture area or no path")
+    x_low, y_low, units, resolution = (float(lines[0][index]) for index in (1, 2, 5, 6))
+    for words in lines[1:count + 1]:
+        values = [float(word) for word in words[1:]]
+        points = [((values[i] / units - x_low) / resolution, height - 1 - (values[i + 1] / units - y_low) / resolution)
+                  for i in range(0, len(values) - 1, 2)]
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            steps = int(max(abs(x1 - x0), abs(y1 - y0))) + 1
+            for step in range(steps + 1):
+                x = x0 + (x1 - x0) * step / steps
+                y = y0 + (y1 - y0) * step / steps
+                for dx in range(-2, 3):
+                    for dy in range(-2, 3):
+                        px, py = int(x) + dx, int(y) + dy
+                        if 0 <= px < width and 0 <= py < height:
+                            pixels[3 * (py * width + px):3 * (py * width + px) + 3] = bytes(colour)
+    return bytes(pixels)
+
+
 def shrink(width, height, pixels, factor, levels):
     out_width, out_height = width // factor, height // factor
     step = 256 // levels
@@ -79,8 +105,12 @@ def main():
     parser.add_argument("target")
     parser.add_argument("--factor", type=int, default=2)
     parser.add_argument("--levels", type=int, default=6, help="levels kept per colour channel")
+    parser.add_argument("--paths", help="area line, then one path a line: slack and x y of each cell in DEF units")
+    parser.add_argument("--count", type=int, default=5)
     args = parser.parse_args()
     width, height, pixels = read_ppm(args.source)
+    if args.paths:
+        pixels = draw_paths(width, height, pixels, args.paths, args.count)
     write_png(args.target, *shrink(width, height, pixels, args.factor, args.levels))
     return 0
 
