@@ -247,6 +247,14 @@ module kettledrum #(
       .ph_b       (ph_b[16*l +: 16]),
       .ph_valid   (ph_valid[l])
     );
+
+    // A calibration macro is clocked through its lane's gate, so its chip enable is never high at a
+    // clk_core edge that the gate holds back (enable and test enable low), as it would be if the gate
+    // closed on a drained lane during a table access.
+    for (genvar b = 0; b < 4; b++) begin : gen_cal_gate_check     // the four banks of cal_read
+      assert property (@(posedge core_clk) disable iff (core_reset)
+                       u_lane.u_cal_read.gen_bank[b].u_cal_ram.enable |-> (lane_gate_enable[l] | scan_en));
+    end
   end
 
   // BUS REGION

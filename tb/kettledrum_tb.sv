@@ -594,6 +594,7 @@ module kettledrum_tb;
   int bus_low_run = 0;
   int error_count = 0;
   int okay_count = 0;
+  int last_data_cycles = 0;             // hclk cycles of the last transfer's data phase
 
   typedef enum int {RESP_OKAY = 0, RESP_ERROR = 1, RESP_ABORT = 2, RESP_SKIPPED = 3} resp_e;
 
@@ -933,6 +934,7 @@ module kettledrum_tb;
     hwdata = write ? wdata : rnd();
     rdata = '0;
     resp = RESP_SKIPPED;
+    last_data_cycles = 0;
     if (!taken) return;
     bus_in_data = 1;
     waits = 0;
@@ -971,6 +973,7 @@ module kettledrum_tb;
       fail($sformatf("illegal response hreadyout %b hresp %b", hreadyout, hresp));
     end
     bus_in_data = 0;
+    last_data_cycles = waits + (resp == RESP_ERROR ? 2 : 1);
 
     table_read_active = 0;
     if (resp == RESP_OKAY) okay_count++;
@@ -2134,6 +2137,42 @@ module kettledrum_tb;
     $display("table copies split by both resets in %0d sweeps", split_count);
   endtask
 
+  // DRAINED LANES AND ONE TABLE COPY
+  // One lane is disabled, then every lane, with the sources running on. Once STATUS shows every lane
+  // idle their clock gates have closed, so the table write must open every gate and the read of one
+  // lane's copy that lane's gate again. Each access must end OKAY within the interface's bound: no wait
+  // state, except the table read, whose hreadyout is low for at most 12 hclk cycles.
+  task automatic timed_access(bit write, logic [15:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    resp_e resp;
+    int bound;
+    bus_access(write, addr, wdata, 3'd2, 2'b10, 1, rdata, resp);
+    bound = (!write && addr == ADDR_TBL_RDATA_LO) ? 13 : 1;
+    if (resp != RESP_OKAY) fail($sformatf("%s of %h with the lanes drained ended %s", write ? "write" : "read", addr, resp.name()));
+    if (last_data_cycles > bound)
+      fail($sformatf("%s of %h with the lanes drained took %0d hclk cycles, bound %0d", write ? "write" : "read", addr,
+                     last_data_cycles, bound));
+    note($sformatf("%s of %h with the lanes drained: data phase of %0d hclk cycles", write ? "write" : "read", addr, last_data_cycles));
+  endtask
+
+  task automatic drained_table_access(int lane, logic [9:0] addr, logic [63:0] word);
+    logic [31:0] low, high, unused;
+    write_reg(ADDR_LANE_EN, 32'(~lane_bit(lane)));
+    commit(2'b01);
+    core_wait(rnd_range(20, 60));
+    write_reg(ADDR_LANE_EN, 32'h0);
+    commit(2'b01);
+    wait_lanes_idle('1, 40);
+    wait_status(1, 1'b0, 60, "earlier table write applied once the lanes drained");
+    timed_access(1, ADDR_TBL_ADDR, {13'h0, 3'(lane), 6'h0, addr}, unused);
+    timed_access(1, ADDR_TBL_WDATA_LO, word[31:0], unused);
+    timed_access(1, ADDR_TBL_WDATA_HI, word[63:32], unused);
+    wait_status(1, 1'b0, 40, "table write into the drained lanes");
+    timed_access(0, ADDR_TBL_RDATA_LO, 32'h0, low);
+    $display("table read of drained lane %0d: data phase of %0d hclk cycles", lane, last_data_cycles);
+    timed_access(0, ADDR_TBL_RDATA_HI, 32'h0, high);
+    if ({high, low} !== word) fail($sformatf("drained lane %0d: table word %h read back as %h", lane, word, {high, low}));
+  endtask
+
   // LANE DISABLE AND RE-ENABLE
   task automatic run_lane_toggle();
     rail_set_t set;
@@ -2176,6 +2215,7 @@ module kettledrum_tb;
       commit(2'b01);
       core_wait(rnd_range(150, 250));
     end
+    drained_table_access((seed + 2) % LANES, 10'h2C0 + 10'(seed % 16), make_word(10'h2C0 + 10'(seed % 16), seed + 29));
     sources_off();
     wait_status(1, 1'b0, 60, "table write applied once the lanes drained");
     write_reg(ADDR_LANE_EN, 32'h0);
