@@ -370,9 +370,33 @@ The table copies are macros and keep their contents. A commit in flight
 is withdrawn. A table write in flight stays pending on the bus side and is
 applied to every lane after the release, unless ``hresetn`` meets it too. The bus side sees core_reset
 within 4 ``hclk`` cycles of assertion, and accesses that need the core
-end with ERROR while it is set. core_reset clears within 8 ``hclk``
-cycles after the release. The first commit after the release applies at
+end with ERROR while it is set. The first commit after the release applies at
 the first ``clk_sm`` edge that the request reaches.
+
+The release is seen at the ports as follows. Call R the first
+``clk_core`` edge after ``rst_core_n`` rises. The synchronizer releases
+the core after edge R+1 and the region pipelines after edge R+3.
+
+* ``bb_valid`` is ignored up to edge R+3, and the capture registers load
+  it again from edge R+4. Every lane is disabled after a reset, so a lane
+  takes its first sample at capture edge E+4 of the ``clk_sm`` edge E at
+  which a commit enables it, and a sample offered at E+3 is ignored.
+* The ``clk_sm`` divider restarts at edge R+3, so ``rail_clk`` does not
+  rise at edges R+4 to R+6. While the control gate stays open the
+  ``clk_sm`` edges are R+7, R+11 and every fourth edge after them, and E
+  is one of these if the gate has not closed since the release. A table
+  write pending over the reset holds the gate open past R+15. With
+  nothing pending the gate passes the edges up to R+5 and then closes,
+  and the divider goes on from where it stopped once the gate opens
+  again.
+* The reset status register clears at edge R+4 and reaches ``STATUS``
+  through a two-flop synchronizer on ``hclk``. Call H the first ``hclk``
+  rising edge after edge R+4. A transfer whose address phase is taken at
+  H or earlier sees core_reset set, one taken at H+2 or later sees it
+  clear, and one taken at H+1 sees it clear, or set when the
+  synchronizer's first flop resolves late. This holds for ``STATUS`` and
+  for the accesses that need the core, so a commit is accepted from H+1
+  or H+2 on.
 
 ``hresetn`` resets the bus slave and the register file. It is used as a
 synchronous reset on ``hclk`` and its minimum length is 16 ``hclk``

@@ -161,6 +161,7 @@ package kettledrum_ref_pkg;
     logic [LANES-1:0] enable;
     logic [LANES-1:0] enable_next;
     int enable_switch;
+    int enabled_at [LANES];           // capture edge from which a lane takes samples, -1 while disabled
     logic [2:0] pair;
     logic [17:0] recip;
     logic [LANES-1:0] sat;
@@ -198,6 +199,7 @@ package kettledrum_ref_pkg;
       enable = '0;
       enable_next = '0;
       enable_switch = -1;
+      for (int l = 0; l < LANES; l++) enabled_at[l] = -1;
       pair = 3'd7;
       recip = active.recip[7];
       sat = '0;
@@ -281,6 +283,7 @@ package kettledrum_ref_pkg;
       enable = '0;
       enable_next = '0;
       enable_switch = -1;
+      for (int l = 0; l < LANES; l++) enabled_at[l] = -1;
       pair = 3'd7;
       recip = active.recip[7];
       for (int l = 0; l < LANES; l++) if (sat[l]) sat_time[l] = now;
@@ -345,6 +348,8 @@ package kettledrum_ref_pkg;
 
       // CAPTURE
       if (enable_switch == k) begin
+        for (int l = 0; l < LANES; l++) if (enable_next[l] && !enable[l]) enabled_at[l] = k;
+        for (int l = 0; l < LANES; l++) if (!enable_next[l]) enabled_at[l] = -1;
         enable = enable_next;
         enable_switch = -1;
       end

@@ -124,11 +124,16 @@ module kettledrum_tb;
   // CLOCKS
   bit clocks_held = 0;                  // clk_core and hclk stop low
 
+  realtime core_next_rise = 0;          // the clk_core rising edge after the current one
+  realtime hclk_next_rise = 0;          // the next hclk rising edge, known from its falling edge on
+  realtime hclk_rises [$];              // the latest hclk rising edges
+
   initial begin
     #0;
     forever begin
       wait (!clocks_held);
       clk_core = 1'b1;
+      core_next_rise = $realtime + period;
       #(period / 2.0);
       clk_core = 1'b0;
       #(period / 2.0);
@@ -140,8 +145,11 @@ module kettledrum_tb;
     forever begin
       wait (!clocks_held);
       hclk = 1'b1;
+      hclk_rises.push_back($realtime);
+      if (hclk_rises.size() > 8) void'(hclk_rises.pop_front());
       #(HCLK_HALF);
       hclk = 1'b0;
+      hclk_next_rise = $realtime + HCLK_HALF + hclk_shift;
       #(HCLK_HALF + hclk_shift);
       hclk_shift = 0.0;
     end
@@ -263,6 +271,18 @@ module kettledrum_tb;
   bit commit_done_seen = 0;
   bit rst_fall_pending = 0;
   bit rst_rise_pending = 0;
+
+  // RELEASE OF THE CORE RESET
+  // R is the first clk_core edge after rst_core_n rises. The divider restarts at R+3, so clk_sm has no
+  // edge at R+4 to R+6 and, while the control gate stays open, has its edges at R+7 and every fourth
+  // edge after it. A table write pending over the reset holds the gate open past R+15.
+  int release_edge = -1000;
+  bit release_held = 0;                 // a table write was pending over the release
+  bit reset_met_write = 0;              // the reset met a table write that some lane had no slot for
+  int grid_broken_at = 1 << 30;         // first R+7+4n without a clk_sm edge
+  bit first_take_pending [LANES];       // lane has shown no sample since the release
+  int release_takes_checked = 0;
+  logic [LANES-1:0] offered [RING];     // bb_valid at each capture edge
   realtime rst_fall_time = 0;
   realtime rst_rise_time = 0;
 
@@ -357,6 +377,9 @@ module kettledrum_tb;
     // RESET EVENTS
     if (rst_fall_pending && rst_fall_time <= edge_time) begin
       rst_fall_pending = 0;
+      release_edge = -1000;
+      reset_met_write = table_pending && !table_maybe;
+      foreach (hyps[h]) if (hyps[h].slot_seen == '1) reset_met_write = 0;
       foreach (hyps[h]) hyps[h].reset_assert(k - 1, now);
       commit_window = 0;
       sm_check_from = k + 40;
@@ -370,6 +393,31 @@ module kettledrum_tb;
       rst_rise_pending = 0;
       foreach (hyps[h]) hyps[h].reset_release(k - 1);
       sm_check_from = k + 24;
+      release_edge = k;
+      release_held = reset_met_write && table_pending && !table_maybe && !table_met_bus_reset && hresetn === 1'b1;
+      grid_broken_at = 1 << 30;
+      for (int l = 0; l < LANES; l++) first_take_pending[l] = 1;
+      note($sformatf("core reset released before edge R = %0d%s", k, release_held ? ", table write pending" : ""));
+    end
+    offered[k % RING] = valid_in;
+
+    // CLK_SM AFTER THE RELEASE
+    if (release_edge >= 0 && !rst_fall_pending) begin
+      int after;
+      after = k - release_edge;
+      if (after >= 4 && after <= 6 && sm_edge)
+        fail($sformatf("rail_clk rose at R+%0d, before the first clk_sm edge R+7 after the core reset release", after));
+      if (after >= 7 && k < grid_broken_at) begin
+        if ((after - 7) % 4 == 0) begin
+          if (!sm_edge) begin
+            if (release_held && after <= 15)
+              fail($sformatf("no clk_sm edge at R+%0d, though a table write held the control gate open over the release", after));
+            grid_broken_at = k;
+          end
+        end else if (sm_edge) begin
+          fail($sformatf("clk_sm edge at R+%0d, off the edges R+7+4n that the release gives", after));
+        end
+      end
     end
 
     // CLK_SM CADENCE
@@ -526,6 +574,25 @@ module kettledrum_tb;
     return "";
   endfunction
 
+  // The first sample of a lane after a core reset release is taken at E+4 of the clk_sm edge E at which
+  // the commit that enabled the lane applied: one offered at E+3 is ignored. While the control gate has
+  // stayed open since the release, E is one of R+7+4n.
+  function automatic void first_take_check(int k, int lane);
+    int c, e;
+    c = k - LATENCY;
+    first_take_pending[lane] = 0;
+    if (c - 1 <= release_edge + 3 || !offered[(c - 1) % RING][lane]) return;
+    e = hyps[0].enabled_at[lane] - 4;
+    if (hyps[0].enabled_at[lane] != c)
+      fail($sformatf("lane %0d: first sample after the core reset release taken at R+%0d, though the one offered at R+%0d was not, and the lane takes samples from R+%0d",
+                     lane, c - release_edge, c - 1 - release_edge, hyps[0].enabled_at[lane] - release_edge));
+    if (e < grid_broken_at && (e - release_edge - 7) % 4 != 0)
+      fail($sformatf("lane %0d: commit applied at R+%0d, off the clk_sm edges R+7+4n of the release", lane, e - release_edge));
+    release_takes_checked++;
+    note($sformatf("lane %0d: first sample after the release taken at R+%0d = E+4, offered at E+3 and ignored, commit at clk_sm edge E = R+%0d%s",
+                   lane, c - release_edge, e - release_edge, e < grid_broken_at ? " on the release's grid" : ""));
+  endfunction
+
   function automatic void measure(int k, bit sm_edge, logic [2:0] rail_seen);
     int n;
     n = k % RING;
@@ -539,6 +606,8 @@ module kettledrum_tb;
         fifo_unsure[l] = 0;
         capture_fifo[l].delete();
       end
+      if (ph_valid[l] === 1'b1 && !hyps[0].dont_care(k) && release_edge >= 0 && first_take_pending[l])
+        first_take_check(k, l);
       if (ph_valid[l] === 1'b1 && !hyps[0].dont_care(k)) begin
         outputs_valid[l]++;
         if (count_window) window_count[l]++;
@@ -616,12 +685,35 @@ module kettledrum_tb;
     return table_pending && table_met_core_reset && table_met_bus_reset;
   endfunction
 
-  function automatic int core_reset_state();
-    realtime t;
-    t = $realtime;
-    if (core_reset_active) return (t - core_reset_assert_time < 4 * 2.5 + 0.5) ? 2 : 1;
-    if (t - core_reset_release_time < 8 * 2.5 + 0.5) return 2;
-    return 0;
+  // core_reset as seen by a transfer whose address phase is taken at the hclk edge address_edge. After
+  // a release the reset status register clears at clk_core edge R+4. With H the first hclk edge after
+  // it, a transfer taken at H or earlier sees core_reset set, one taken at H+2 or later sees it clear,
+  // and one taken at H+1 sees either, as the synchronizer's first flop resolves. An hclk edge within
+  // EDGE_NEAR of R+4 may count as H or not.
+  localparam real EDGE_NEAR = 0.05;
+  realtime status_clear_time = 0;
+
+  function automatic int core_reset_state(realtime address_edge);
+    int after;
+    bit near;
+    realtime last;
+    if (core_reset_active) return ($realtime - core_reset_assert_time < 4 * 2.5 + 0.5) ? 2 : 1;
+    after = 0;
+    near = 0;
+    last = -1.0;
+    foreach (hclk_rises[i]) begin
+      if (hclk_rises[i] > address_edge + 0.001) continue;
+      last = hclk_rises[i];
+      if (hclk_rises[i] > status_clear_time + EDGE_NEAR) after++;
+      else if (hclk_rises[i] >= status_clear_time - EDGE_NEAR) near = 1;
+    end
+    if (address_edge > last + 0.001) begin
+      if (address_edge > status_clear_time + EDGE_NEAR) after++;
+      else if (address_edge >= status_clear_time - EDGE_NEAR) near = 1;
+    end
+    if (after >= 3) return 0;
+    if (after == 0 || (after == 1 && !near)) return 1;
+    return 2;
   endfunction
 
   // Flags that changed in the last 40 ns may still be crossing into hclk.
@@ -676,7 +768,7 @@ module kettledrum_tb;
     // A COMMIT write of zero while busy is listed both as an ERROR and as a no-op.
     if (write && addr == ADDR_COMMIT) e = or3(e, (wdata[1:0] == 2'b00 && commit_busy_state != 0) ? 2 : commit_busy_state);
     if (write && staging_reg(addr)) e = or3(e, table_busy_now());
-    if (addr == ADDR_COMMIT || addr == ADDR_TBL_WDATA_HI || addr == ADDR_TBL_RDATA_LO) e = or3(e, core_reset_state());
+    if (addr == ADDR_COMMIT || addr == ADDR_TBL_WDATA_HI || addr == ADDR_TBL_RDATA_LO) e = or3(e, core_reset_state(hclk_next_rise));
     if (!write && addr == ADDR_TBL_RDATA_LO) begin
       int lane;
       e = or3(e, or3(table_busy_now(), commit_busy_state));
@@ -722,8 +814,10 @@ module kettledrum_tb;
 
     begin
       int state;
-      state = core_reset_state();
-      if (state != 2 && value[2] != state[0]) fail($sformatf("STATUS.core_reset %b, expected %0d", value[2], state));
+      state = core_reset_state(hclk_rises[$]);
+      if (state != 2 && value[2] != state[0])
+        fail($sformatf("STATUS.core_reset %b, expected %0d (address phase %0.3f ns, reset status register clear at %0.3f ns)",
+                       value[2], state, hclk_rises[$], status_clear_time));
     end
     for (int l = 0; l < LANES; l++) begin
       int state;
@@ -1128,6 +1222,7 @@ module kettledrum_tb;
     rst_rise_time = $realtime;
     core_reset_active = 0;
     core_reset_release_time = $realtime;
+    status_clear_time = core_next_rise + 4 * period;
   endtask
 
   task automatic bus_reset_assert();
@@ -1151,6 +1246,20 @@ module kettledrum_tb;
 
   task automatic wait_core_ready();
     wait_status(2, 1'b0, 12, "core_reset clear");
+  endtask
+
+  // A commit whose address phase is taken at H+1, the first hclk edge at which core_reset may read
+  // clear after a release, and again until it ends OKAY, which it must by H+2.
+  task automatic commit_after_release();
+    resp_e resp;
+    if ($realtime < status_clear_time + EDGE_NEAR) #(status_clear_time + EDGE_NEAR - $realtime);
+    @(posedge hclk);
+    for (int n = 0; n < 3; n++) begin
+      wr(ADDR_COMMIT, 32'h1, resp);
+      if (resp == RESP_OKAY) break;
+    end
+    if (resp != RESP_OKAY) fail("first commit after the core reset refused");
+    wait_status(0, 1'b0, 7, "commit_busy clear");
   endtask
 
   // SETS AND TABLE CONTENTS
@@ -2330,16 +2439,13 @@ module kettledrum_tb;
     wait_status(0, 1'b0, 7, "commit_busy clear");
     lanes_alphabet('1, 0, alphabet_i.size() - 1, 100);
     core_wait(400);
-    sources_off();
-    core_wait(100);
 
-    // Core reset alone, then a commit as soon as the bus allows it.
+    // Core reset alone in traffic, with a table write pending over it, then a commit as soon as the
+    // bus allows it. The pending write holds the control gate open, so the commit applies on the
+    // release's clk_sm edges and each lane takes its first sample at E+4 of that edge.
+    table_post(10'h2A7, make_word(10'h2A7, seed + 41));
     core_reset_pulse();
-    wait_core_ready();
-    wr(ADDR_COMMIT, 32'h1, resp);
-    if (resp != RESP_OKAY) fail("first commit after the core reset refused");
-    wait_status(0, 1'b0, 7, "commit_busy clear");
-    lanes_alphabet('1, 0, alphabet_i.size() - 1, 100);
+    commit_after_release();
     core_wait(300);
 
     scan_clock_check();
@@ -2363,6 +2469,7 @@ module kettledrum_tb;
     $display("FIGURE cycles %0d", cycle);
     $display("outputs checked %0d, without a written table word %0d, bus OKAY %0d ERROR %0d, hypotheses at most %0d",
              outputs_checked, outputs_unchecked, okay_count, error_count, hyps_peak);
+    $display("first samples after a core reset release checked at E+4: %0d", release_takes_checked);
     if (outputs_checked == 0) fail("no output was checked");
     finished = 1;
     $display("BENCH PASS");
