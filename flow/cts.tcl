@@ -92,13 +92,16 @@ if {$::env(CLOCK_TRUNK)} {
 }
 
 # HANG MACROS ON THE TREE
-# A macro clock pin loads as much as a whole leaf cluster, so each macro gets a buffer of its own,
-# of the nearest leaf buffer's size and fed from the same net, which keeps it at leaf latency.
+# A macro clock pin loads as much as a whole leaf cluster, so each macro gets a strong buffer of its
+# own, fed from the net above the nearest leaf buffer, which keeps it at leaf latency. A column puts
+# the four macros of a lane side by side, so each net above a leaf takes one macro buffer at most.
 set macro_roots [dict create]
 foreach entry $macro_clocks {
     lassign $entry iterm root_name
     dict lappend macro_roots [list [$iterm getInst] $root_name] $iterm
 }
+set macro_buffer [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set fed_nets {}
 set index 0
 dict for {key iterms} $macro_roots {
     lassign $key macro root_name
@@ -109,30 +112,35 @@ dict for {key iterms} $macro_roots {
     set box [[lindex $iterms 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest NULL
-    set best_distance inf
+    set candidates {}
     foreach net [leaf_nets $root] {
         set driver [driver_of $net]
         if {$driver == "NULL" || ![is_buffer [$driver getInst]]} {
             continue
         }
         lassign [[$driver getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
-            set nearest [$driver getInst]
-            set best_distance $distance
+        lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] [$driver getInst]]
+    }
+    set nearest NULL
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set feed [[[lindex $candidate 1] findITerm A] getNet]
+        if {[$feed getName] ni $fed_nets} {
+            set nearest [lindex $candidate 1]
+            break
         }
     }
     if {$nearest == "NULL"} {
-        error "no leaf of $root_name for [plain_name $macro]"
+        error "no free leaf of $root_name for [plain_name $macro]"
     }
+    set feed [[$nearest findITerm A] getNet]
+    lappend fed_nets [$feed getName]
 
-    set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_macro_$index]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {
         $iterm connect $net
