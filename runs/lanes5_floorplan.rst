@@ -32,3 +32,21 @@ them.
 We set ``LANES`` to 4, which gives 49.7 um stripes. Five lanes would need
 either a lower starting utilization or a flatter macro arrangement, both of
 which change the plan's floorplan rules.
+
+Outcome
+-------
+
+The refusal came from the band as one row of four macros in each stripe,
+not from five lanes. The revised floorplan stands the band as four
+full-height columns of five macros, one in each stripe, and shares the
+height left over, H - 5 x 42.0 um, over the four gaps and the two core
+edges, with abutment allowed. On the same rule of 62% at 1.3:1 the
+five-lane scan netlist of 76610bf gives::
+
+  core height 220.050 um, stripe 44.010 um, column slack 10.050 um
+  gap between column macros and at the core edges 1.675 um
+
+The column holds its five macros with 10.05 um to spare, and the script
+stops only when that slack falls below zero. ``LANES`` is 5 from 76610bf
+on, and the layout runs are ``lanes5_first_place``, ``lanes5_first_route``
+and ``lanes5_trunk``.
