@@ -7,10 +7,12 @@ transmit signal, and each lane turns a stream of complex baseband samples
 into two 16-bit branch phases for the RF DAC interface. A rail scheduler
 picks the supply rail pair of the chain's two amplifiers ahead of the
 samples that need it. The block is one flat level, ``kettledrum``, in
-ASAP7 at 1.40 GHz (``clk_core`` period 714 ps). We plan for four lanes,
-about 80,000 cells and 20 SRAM macros. ``LANES`` may be set from 2 to 5
-after trial synthesis, and the sizes below are for four lanes unless
-stated otherwise.
+ASAP7 at 1.40 GHz (``clk_core`` period 714 ps). The first plan was four
+lanes, about 80,000 cells and 20 SRAM macros, with ``LANES`` to be set
+from 2 to 5 after trial synthesis. Trial synthesis counted 44,381 cells at
+four lanes and 53,329 at five, so ``LANES`` is 5, the count nearest the
+estimate, and the block has 25 macros. The sizes below are for five lanes
+unless stated otherwise.
 
 The ports and registers are specified to the bit and to the cycle in
 *Kettledrum interface*, which is the reference for the testbench. This
@@ -132,8 +134,8 @@ Memories
 ============================ ====================== ======== ===== =============== =====================================
 Use                          Macro                  Per lane Total Size (um)       Notes
 ============================ ====================== ======== ===== =============== =====================================
-Calibration copy             ``fakeram_256x64``     4        16    16.72 x 42.00   single port, pins on the west edge
-Look-ahead                   ``fakeregfile_32x46``  1        4     6.08 x 16.80    two ports, project behavioural model
+Calibration copy             ``fakeram_256x64``     4        20    16.72 x 42.00   single port, pins on the west edge
+Look-ahead                   ``fakeregfile_32x46``  1        5     6.08 x 16.80    two ports, project behavioural model
 ============================ ====================== ======== ===== =============== =====================================
 
 Each macro sits behind a wrapper (``cal_ram``, ``lookahead_ram``). Both
@@ -192,17 +194,17 @@ Ports
 -----
 
 The full port list is in *Kettledrum interface*, section Ports. The pin
-counts below are for four lanes.
+counts below are for five lanes.
 
 ====== =============================================================== ============ ============== =====
 Edge   Ports                                                           Clock        Budget         Pins
 ====== =============================================================== ============ ============== =====
-West   ``bb_i``, ``bb_q``, ``bb_valid``, lane l in its stripe          ``clk_core`` 290 ps input   132
-East   ``ph_a``, ``ph_b``, ``ph_valid``, lane l in its stripe          ``clk_core`` 360 ps output  132
-South  ``rail_code[2:0]`` and ``rail_clk``, at the centre              ``rail_clk`` 1.3 ns output  4
+West   ``bb_i``, ``bb_q``, ``bb_valid``, lane l in its stripe          ``clk_core`` 290 ps input   165
+East   ``ph_a``, ``ph_b``, ``ph_valid``, lane l in its stripe          ``clk_core`` 360 ps output  165
+South  ``rail_code[2:0]`` and ``rail_clk``, below the control spine    ``rail_clk`` 1.3 ns output  4
 South  ``clk_core``, ``rst_core_n`` and ``clk_scan``, at the west end                              3
-North  AHB-Lite with ``hclk`` and ``hresetn``                          ``hclk``     1.1 ns each    92
-North  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``           ``clk_scan`` 2.0 ns each    42
+North  AHB-Lite with ``hclk`` and ``hresetn``, west of the band        ``hclk``     1.1 ns each    92
+North  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``           ``clk_scan`` 2.0 ns each    50
 ====== =============================================================== ============ ============== =====
 
 Budgets count from the mean clock arrival at the port registers, and the
@@ -219,49 +221,53 @@ Floorplan
 We size the core for 62% starting utilization, counting standard cells
 after scan replacement plus macros, in a rectangle 1.3 high by 1 wide.
 The floorplan script computes the area from the scan netlist and
-``LANES``. With the plan's estimate of 80,000 cells at 0.14 um2 each:
+``LANES``, so the outline follows the netlist. On the five-lane scan
+netlist (run ``lanes5_first_place``):
 
-* cells 11,200 um2, macros 4 x 2,911 = 11,644 um2, sum 22,844 um2
-* core area A = 22,844 / 0.62 = 36,846 um2
-* W = sqrt(A / 1.3) = 168.4 um, H = 1.3 W = 218.9 um
-* die = core plus a 1 um margin, 170.4 x 220.9 um
+* cells 8,645 um2 after scan, macros 5 x 2,911 = 14,556 um2
+* core area A = 23,201 / 0.62, rounded to whole rows and sites
+* core 169.290 x 220.050 um, die 171.342 x 222.210 um (38,074 um2)
 
 Lanes are horizontal stripes, lane 0 at the south, each H / ``LANES``
-high. Four calibration macros stand in one row in a stripe, so a stripe
-must hold a 42.0 um macro and its two halos.
+(44.0 um) high. A calibration macro is 42.0 um high, so a stripe cannot
+hold one with a 2 um halo above and below. The calibration band is
+therefore built as four full-height columns, each with one macro of every
+lane, one in each stripe. The height left over, H - 5 x 42.0 um, is shared
+evenly over the four gaps between the macros and the two core edges. The
+macros have no pins on their north and south edges, so they may abut.
 
-======== =========== ======== ============== ==========================
-LANES    Core (um)   Stripe   Left beside    Note
-                     (um)     macros (um)
-======== =========== ======== ============== ==========================
-2        145 x 189   94.5     52.5
-3        157 x 204   68.1     26.1
-4        168 x 219   54.7     12.7           planned
-5        179 x 232   46.5     4.5            halos at most 2.2 um each
-======== =========== ======== ============== ==========================
+======================= ============ =========================================
+Figure                  Five lanes   Rule
+======================= ============ =========================================
+Core height H           220.050 um   from 62% at 1.3:1
+Stripe                  44.010 um    H / ``LANES``
+Column slack            10.050 um    H - 5 x 42.0 um, at least 0
+Gap and edge            1.675 um     slack / (``LANES`` + 1)
+======================= ============ =========================================
 
-We stand the rectangle upright because a flat one gives 42.1 um stripes
-at four lanes, which is no room for a halo. At five lanes the halos must
-shrink, and the script checks the stripe against the macro and halos at
-the chosen ``LANES``. Tap insertion is known to leave rows shorter than
-14 um beside a macro without taps, and at four lanes the strip beside the
-macros is 12.7 um less the halos, so those rows must be checked for taps
-after the floorplan.
+Each column with its two side halos is a hard placement blockage over the
+full core height, and its rows are cut, so no cell, tap or filler lands
+in a gap. The calibration macros keep their 2 um halo on the west and east
+edges only, where the pins and the channels are. The script prints H, the
+stripe and the column slack and stops only if the slack is negative.
 
 Data flows west to east inside a stripe.
 
 * Input capture, the CORDIC, the look-ahead macro with its delay flops
   and rail scaling are placed from the west edge.
-* The control region is a vertical spine east of rail scaling. It holds
-  the scheduler at mid height, the table-update engine, the divider, the
+* The control spine runs the full height west of the band. It holds the
+  scheduler at mid height, the table-update engine, the divider, the
   reset synchronizers and the gate-enable flops. The rail code flops and
-  the ``rail_clk`` driver sit at its south end near their pins, and the
-  bus region sits at its north end under the bus pins.
-* East of the spine, the calibration band holds each lane's macros as two
-  facing pairs (MY, channel, R0), so the pins of each macro face a channel
-  with the address, write-data and bank-mux flops of that pair.
+  the ``rail_clk`` driver sit at its south end above their pins, and the
+  bus region at its north end. Every bus and scan pin stands over the
+  spine or the west region, none over a macro column.
+* The band holds the columns as two facing pairs (MY, channel, R0), so
+  the pins of every macro face a 12 um channel with the address,
+  write-data and bank-mux flops of that pair. The pairs meet on their
+  pinless edges, two halos apart.
 * Interpolation, branch phases and the output flops are placed east of
-  the band, with the output flops at the east edge.
+  the band, with the output flops at the east edge. The macros block M1
+  to M4 only, so the lane's wires to the east cross the band on M5 to M7.
 
 Macros are placed by a script that finds them by query and computes their
 positions from ``LANES`` and the die. Signals route on M1 to M7.
@@ -270,35 +276,34 @@ Clock trunk
 -----------
 
 The ``clk_core`` pin is at the southwest corner, so the farthest register
-at the northeast corner is W + H = 387 um away. The trunk takes most of
-the insertion budget. It is built by script from placed LVT or SLVT
-buffers on M6 and M7 with double width and double spacing, runs from the
-pin to the die centre and splits into a balanced tree whose ``LANES`` + 1
-ends are the regional gates at their regions' centroids. The control
-branch and any short branch (odd ``LANES``) are padded to the same delay.
+at the northeast corner is W + H = 389 um away. The trunk takes most of
+the insertion budget. It is built by script from placed SLVT buffers on
+M6 and M7 with double width and double spacing, runs from the pin to the
+die centre and splits into a balanced tree whose ``LANES`` + 1 ends, six
+at five lanes, are the regional gates at their regions' centroids. The
+control branch and the odd lane's branch are padded to the same delay.
 The tree builder makes only the regional trees below the gates and the
-``clk_sm``, ``hclk`` and ``clk_scan`` trees. Macro clock pins are
-balanced with the flops of their region.
+``clk_sm``, ``hclk`` and ungated trees. Macro clock pins are balanced with
+the flops of their region.
 
-The insertion budget at SS is derived from the plan's estimates.
+The budget at SS is taken from the four-lane layout (gates at 152 ps,
+leaves at 319 ps, root mux and 5% derate included) and scaled to the
+five-lane wire.
 
 ================================ ============ ============
 Segment                          ``clk_core`` ``clk_sm``
 ================================ ============ ============
-Trunk to the gates               250 ps       250 ps
+Root mux and trunk to the gates  170 ps       170 ps
 Regional gate                    25 ps        25 ps
 Divide ICG                                    25 ps
-Tree below, at most              100 ps       100 ps
-Insertion                        375 ps       400 ps
+Tree below, at most              165 ps       200 ps
+Insertion, at most               360 ps       420 ps
 Limit                            380 ps       450 ps
-Margin                           5 ps         50 ps
 ================================ ============ ============
 
-The ``clk_core`` margin is small, so the trunk delay is the first figure
-to check in the clock report. At five lanes W + H is 411 um and the trunk
-grows with it. Gate arrivals must stay within 25 ps of each other and
-each clock's skew within 60 ps. The port registers of each clock stay
-within 25 ps of their mean at SS and FF.
+Gate arrivals must stay within 25 ps of each other and each clock's skew
+within 60 ps. The port registers of each clock stay within 25 ps of their
+mean at SS and FF, on leaves of equal depth in every lane.
 
 As built
 ~~~~~~~~
@@ -307,38 +312,36 @@ The trunk is placed by ``flow/clock_trunk.tcl`` in the clock tree stage.
 The root mux sits beside the ``clk_core`` pin and drives only a
 ``BUFx16f`` SLVT next to it. Buffers of the same cell follow every 90 um
 up to the die centre, where the trunk splits. Lanes 0 and 1 share one
-branch buffer, lanes 2 and 3 another, and the control gate has its own,
-so every gate is one buffer below the split. Trunk and branch nets carry
-a rule of double width and double spacing and are routed on M6 and M7.
-The mux is sized to ``AO22x2`` and the gates to ``ICGx4``, both SLVT,
-because the tree builder sizes only the cells on the nets it builds.
+branch buffer, lanes 2 and 3 another, and lane 4, the control gate and
+the ungated branch have one each, so every gate is one buffer below the
+split. Trunk and branch nets carry a rule of double width and double
+spacing and are routed on M6 and M7. The mux is sized to ``AO22x2`` and
+the gates to ``ICGx4``, both SLVT.
 
 Each gate stands at the centroid of its region's registers, with its
 enable flop and the inverter after it beside the gate. The divide gate of
-``clk_sm`` is clocked from the control gate's output. The tree builder
-then makes the regional trees, the ``clk_sm``, ungated and ``hclk``
-trees, and nothing above them. Macro clock pins hang on their region's
-tree at leaf level.
-
-The regional trees differ in depth, so each region is padded with
-``BUFx2`` SLVT cells between its gate and the root of its tree, up to the
-latest region's mean register arrival. Padding below the gates keeps the
-gate arrivals as the trunk gives them. The control region is balanced on
-its ``clk_core`` registers alone, and padding stops once every region is
-within half a pad of the target. The ungated registers (enable flops,
-synchronizers) have a padded branch of their own. ``hclk`` is padded to
+``clk_sm`` is clocked from the control gate's output. Each region is
+padded with ``BUFx2`` SLVT cells between its gate and the root of its
+tree, up to the latest region's mean register arrival, so the gates keep
+the trunk's balance. The ungated registers (enable flops, synchronizers,
+wake term) have a padded branch of their own, and ``hclk`` is padded to
 the same target, because in shift ``clk_scan`` runs through both root
-muxes and an early bus tree would miss hold against the core registers.
-``rail_clk`` has two delay buffers ahead of its port for hold in shift.
+muxes.
 
-The trunk turned out faster than the plan assumed and the regional trees
-slower, because the tree builder puts five buffer levels under each lane
-gate and the shorter regions are padded up to the lanes. On the run
-``lanes4_trunk_rail_clk`` the gates arrive at 159 to 176 ps and the
-registers at 318 to 350 ps at SS, against 278 to 300 ps from the tree
-builder's own tree, which ``CLOCK_TRUNK`` = 0 still gives. The trunk
-costs about 1,100 to 2,200 more hold buffers. The figures of the final
-layout are in the clock report (``make clock-report``).
+Two details keep the figures within the limits at five lanes.
+
+* ``clk_scan`` is carried by its own port buffer to the core mux and by
+  trunk buffers to the bus mux, which stands at the centroid of the bus
+  registers. The padding measures the latest arrival over both modes,
+  and the placement's own buffers on ``clk_scan`` had made the shift mode
+  set it (``runs/lanes5_first_route.rst``).
+* Each macro clock pin hangs on a ``BUFx12f`` of its own, fed from the net
+  above the nearest leaf buffer, one macro to such a net
+  (``runs/lanes5_trunk.rst``).
+
+On the run ``lanes5_trunk`` the gates see ``clk_core`` at 172 to 179 ps
+and the registers at 324 to 356 ps at SS. The figures of the final layout
+are in the clock report (``make clock-report``).
 
 The gate-enable flops, the request synchronizer and the wake term of the
 control gate must run while the gates are closed, so they sit on the
@@ -346,8 +349,8 @@ padded ungated branch at the regional leaf latency. An enable launched
 there at about 340 ps reaches a gate whose next edge comes at about
 175 + 714 ps, which leaves more than 400 ps after clock-to-output and the
 ICG's enable setup. The gate's hold check is against the edge about
-165 ps before launch, so hold has a large margin. Paths from the control
-logic into the enable flops have a full cycle.
+165 ps before launch, so hold has a large margin. No register hangs on a
+trunk or branch net.
 
 Timing budgets
 --------------
@@ -372,8 +375,8 @@ so ``hrdata``, ``hreadyout`` and ``hresp`` are decoded from flops. The one
 exception is ``hresetn``, which forces ``hreadyout`` high and ``hresp``
 low in the same cycle so that the slave answers OKAY in every cycle of a
 bus reset. That path is timed like any other bus input to bus output path
-and had 168 ps of slack at placement (runs, four lanes, placed with 20 ps
-margin).
+and had 182 ps of slack at placement (run ``lanes5_first_place``, with
+20 ps of margin kept in hand).
 
 The table read closes between registers on consecutive edges. The macro's
 typical access time of 218 ps becomes 240 ps with the 10% derating, so
@@ -393,11 +396,12 @@ top straps. The M9 straps are the block's supply pins. Static drop is
 limited to 2% per rail at TT, which is 14 mV of 0.70 V, counted from the
 block's pins.
 
-* The macros count 16 x 3.0 + 4 x 1.5 = 54 mW, about 77 mA at 0.70 V.
-* A lane's macros count 13.5 mW, of which 12.0 mW sits in the calibration
-  band.
-* The standard cells draw 47.7 mW at full load on the workload's activity
-  (idle power script, ``doc/checks.rst``).
+* The macros count 20 x 3.0 + 5 x 1.5 = 67.5 mW, about 96 mA at 0.70 V.
+* A lane's macros count 13.5 mW, of which 12.0 mW sits in one stripe of
+  the calibration band, 3.0 mW in each column.
+* The standard cells draw about 48 mW at full load on the workload's
+  activity at four lanes, and about a quarter more at five (idle power
+  script, *Kettledrum project checks*).
 
 The look-ahead macros turned out to be the weak points, because each one
 draws 1.5 mW through eleven short M4 bars per net on a 6.08 um wide
@@ -410,7 +414,9 @@ outline. As built:
 * M7 and M9 pairs at a 10 um pitch, placed on either side of the
   look-ahead macros' centre column, and M8 pairs at the lane pitch, placed
   so that one crosses the middle of every look-ahead macro;
-* a macro grid with M5 straps at 2.7 um over the calibration RAMs.
+* a macro grid with M5 straps at 2.7 um over the calibration RAMs, which
+  crosses the M4 supply bars of every macro in a column and joins the
+  core's M6 straps above it.
 
 The strap positions are computed from the macro locations, so they follow
 ``LANES``. The derivation and the solver's segment currents are in
@@ -419,15 +425,16 @@ The strap positions are computed from the macro locations, so they follow
 Size
 ----
 
-The cell estimate is about 14,500 per lane (CORDIC 8,000, interpolation
-2,500, scaling 1,500, look-ahead and table interface 2,000, output 500),
-6,000 for the scheduler and 6,500 for control, bus and registers. That
-gives about 71,000 cells at four lanes before repair and clock buffers,
-and about 7,000 hold buffers at the macro inputs come on top. The
-scheduler figure was made for one engine per lane and is now an upper
-bound. Trial synthesis counts the real figure, ``LANES`` is then set
-within 2 to 5 to come nearest to 80,000, and the outline follows from
-that count.
+The first estimate was about 14,500 cells per lane (CORDIC 8,000,
+interpolation 2,500, scaling 1,500, look-ahead and table interface 2,000,
+output 500), 6,000 for the scheduler and 6,500 for control, bus and
+registers, about 71,000 at four lanes before repair. Trial synthesis
+counted 44,381 cells at four lanes and 53,329 at five. A lane is about
+8,950 cells, mainly because the CORDIC came out far smaller, and the
+scheduler, control, bus and registers take about 8,600. ``LANES`` is set
+within 2 to 5 to come nearest to the estimate of 80,000, which gives five
+lanes, about 53,000 synthesized cells and 25 macros, with hold and clock
+buffers on top. The outline follows from that count.
 
 Targets
 -------
