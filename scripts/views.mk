@@ -1,15 +1,18 @@
 # HAND-OFF VIEWS
 # The layout tool writes one timing model a session and corner. The slow session also writes the
-# abstract, the parasitics and both netlists.
+# abstract, the parasitics and both netlists, and every later session reads its parasitics.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_RUN_DIR := $(VIEWS_DIR)/run
 VIEW_SDC := $(VIEW_RUN_DIR)/func_model.sdc
-VIEW_INPUTS := $(call LAYOUT_DB,final) flow/setup.tcl flow/views.tcl $(VIEW_SDC)
+VIEW_INPUTS := $(call LAYOUT_DB,final) flow/setup.tcl flow/views.tcl
+VIEW_CORNERS := ss tt ff
 SLOW_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),_ss.lib .lef .spef .v _physical.v)
+HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
 VIEWS := $(SLOW_VIEWS) $(VIEWS_DIR)/$(DESIGN)_tt.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
-    $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).def func.sdc shift.sdc)
-view_run = VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
-    $(PNR) -log $(VIEW_RUN_DIR)/views_$(1).log flow/views.tcl > /dev/null
+    $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).def $(DESIGN).odb) $(HANDOFF_SDCS)
+upper = $(shell echo $(1) | tr a-z A-Z)
+view_run = VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) $(3) \
+    $(PNR) -log $(VIEW_RUN_DIR)/$(1)_$(strip $(4))$(2).log flow/views.tcl > /dev/null
 
 # write_timing_model counts a port's driving cell into every arc from it, so the models are written
 # from a copy of the functional constraints without set_driving_cell.
@@ -18,14 +21,20 @@ $(VIEW_SDC): $(SDC_FILE)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	grep -q set_driving_cell $< && ! grep -q set_driving_cell $@
 
-$(SLOW_VIEWS) &: $(VIEW_INPUTS)
-	$(call view_run,SS)
+$(SLOW_VIEWS) &: $(VIEW_INPUTS) $(VIEW_SDC)
+	$(call view_run,model,SS,VIEW_SDC=$(VIEW_SDC))
 
-$(VIEWS_DIR)/$(DESIGN)_tt.lib: $(VIEW_INPUTS)
-	$(call view_run,TT)
+$(VIEWS_DIR)/$(DESIGN)_tt.lib: $(VIEW_INPUTS) $(VIEW_SDC) $(VIEWS_DIR)/$(DESIGN).spef
+	$(call view_run,model,TT,VIEW_SDC=$(VIEW_SDC))
 
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEW_INPUTS)
-	$(call view_run,FF)
+$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEW_INPUTS) $(VIEW_SDC) $(VIEWS_DIR)/$(DESIGN).spef
+	$(call view_run,model,FF,VIEW_SDC=$(VIEW_SDC))
+
+# OpenROAD can't read the layout tool's database, so OpenROAD writes its own from the routed DEF.
+$(VIEWS_DIR)/$(DESIGN).odb: $(call LAYOUT_DB,final) flow/setup.tcl flow/views.tcl
+	mkdir -p $(VIEW_RUN_DIR)
+	VIEW_STEP=database VIEWS_DIR=$(VIEWS_DIR) openroad -no_splash -threads $(THREADS) -exit flow/views.tcl \
+	    > $(VIEW_RUN_DIR)/database.log
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
@@ -35,14 +44,83 @@ $(VIEWS_DIR)/$(DESIGN).def: $(call LAYOUT_DB,final)
 	mkdir -p $(@D)
 	cp $(ROUTED_DEF) $@
 
-$(VIEWS_DIR)/func.sdc: $(SDC_FILE)
-	mkdir -p $(@D)
-	cp $< $@
+# HAND-OFF CONSTRAINTS
+# Each mode and corner gets its own file, because the port delays take the clock arrivals of that corner.
+# A second session reads the file back and must time every port check as the project's SDC does or worse.
+# A file that still sources anything or names a sign-off procedure fails the views.
+sdc_stands_alone = ! grep -nE '(^|[;[{])[[:space:]]*source[[:space:]]|at_mean_arrival|mean_clock_arrival|clock_arrival::' $(1)
 
-$(VIEWS_DIR)/shift.sdc: $(SHIFT_SDC_FILE)
-	mkdir -p $(@D)
-	cp $< $@
+define handoff_sdc
+$(VIEWS_DIR)/$(1)_$(2).sdc: $(3) $(VIEW_INPUTS) $(VIEWS_DIR)/$(DESIGN).spef
+	$$(call view_run,constraints,$(call upper,$(2)),VIEW_MODE=$(1) VIEW_SDC=$(3) VIEW_OUT=$$@ \
+	    VIEW_SLACKS=$(VIEW_RUN_DIR)/$(1)_$(2).slacks,$(1)_)
+	$$(call view_run,recheck,$(call upper,$(2)),VIEW_MODE=$(1) VIEW_SDC=$$@ \
+	    VIEW_SLACKS=$(VIEW_RUN_DIR)/$(1)_$(2).slacks VIEW_RECHECK_SLACKS=$(VIEW_RUN_DIR)/$(1)_$(2).recheck,$(1)_)
+	grep '^RECHECK' $(VIEW_RUN_DIR)/recheck_$(1)_$(call upper,$(2)).log
+	$$(call sdc_stands_alone,$$@)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,func,$(corner),$(SDC_FILE))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,shift,$(corner),$(SHIFT_SDC_FILE))))
 
 views: $(VIEWS)
 	for file in $^; do test -s $$file; done
 	ls -l $^
+
+# A bad copy of each kind must fail its check: one that sources the sign-off procedures, and one
+# that times the baseband inputs 50 ps better than the project's SDC.
+VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
+
+views-bad: $(VIEWS_DIR)/func_ss.sdc
+	mkdir -p $(VIEWS_BAD_DIR)
+	{ cat $<; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_BAD_DIR)/sourcing.sdc
+	! { $(call sdc_stands_alone,$(VIEWS_BAD_DIR)/sourcing.sdc); }
+	awk '/^set_input_delay -clock clk_core -max/ && !done { $$5 = $$5 - 50; done = 1 } { print }' $< \
+	    > $(VIEWS_BAD_DIR)/func_ss.sdc
+	! cmp -s $< $(VIEWS_BAD_DIR)/func_ss.sdc
+	status=0; $(call view_run,recheck,SS,VIEW_MODE=func VIEW_SDC=$(VIEWS_BAD_DIR)/func_ss.sdc \
+	    VIEW_SLACKS=$(VIEW_RUN_DIR)/func_ss.slacks VIEW_RECHECK_SLACKS=$(VIEWS_BAD_DIR)/func_ss.recheck,bad_func_) \
+	    || status=$$?; \
+	    test $$status -ne 0 && grep -m3 '^FAIL' $(VIEW_RUN_DIR)/recheck_bad_func_SS.log
+	@echo "the hand-off constraints check refused both bad copies"
+
+# READ-BACK
+# The views are read in fresh OpenROAD sessions as chip integration would. The script exits 1 on a
+# missing or unreadable view, an absent arc class or a missed budget, and 2 when it cannot run.
+READBACK_DIR := $(BUILD_DIR)/readback
+DRIVER_LIB = $(firstword $(foreach file,$(LIB_FILES),$(if $(findstring _INVBUF_RVT_SS_,$(file)),$(file))))
+VIEWS_READBACK = python3 scripts/views_readback.py --design $(DESIGN) --tech-lef $(TECH_LEF) \
+    --lef $(SC_LEFS) $(MACRO_LEFS) --lib $(LIB_FILES) --driver-lib $(DRIVER_LIB) \
+    --unread 'htrans[0]' --threads 2 --jobs 3
+
+views-readback: scripts/views_readback.py scripts/views_readback.tcl
+	mkdir -p $(READBACK_DIR)
+	$(VIEWS_READBACK) --views $(VIEWS_DIR) --work $(READBACK_DIR)/views | tee $(READBACK_DIR)/readback.txt
+
+# Four bad copies of the views: the FF model missing, the abstract and the TT model cut short, and the
+# SS model without its hold arcs. Each must end in exit 1 with its own fault named.
+readback_bad = mkdir -p $(READBACK_DIR)/$(1); for view in $(notdir $(VIEWS)); do \
+    ln -sf $(abspath $(VIEWS_DIR))/$$view $(READBACK_DIR)/$(1)/$$view; done
+readback_refused = status=0; $(VIEWS_READBACK) --views $(READBACK_DIR)/$(1) --work $(READBACK_DIR)/$(1)_work \
+    > $(READBACK_DIR)/$(1).txt || status=$$?; test $$status -eq 1 && grep -m3 '$(2)' $(READBACK_DIR)/$(1).txt
+
+views-readback-bad: scripts/views_readback.py scripts/views_readback.tcl
+	$(call readback_bad,missing_model)
+	rm $(READBACK_DIR)/missing_model/$(DESIGN)_ff.lib
+	$(call readback_refused,missing_model,^FAIL missing view $(DESIGN)_ff.lib)
+	$(call readback_bad,cut_abstract)
+	rm $(READBACK_DIR)/cut_abstract/$(DESIGN).lef
+	head -c 20000 $(VIEWS_DIR)/$(DESIGN).lef > $(READBACK_DIR)/cut_abstract/$(DESIGN).lef
+	$(call readback_refused,cut_abstract,^FAIL unreadable $(DESIGN).lef)
+	$(call readback_bad,cut_model)
+	rm $(READBACK_DIR)/cut_model/$(DESIGN)_tt.lib
+	head -c 300000 $(VIEWS_DIR)/$(DESIGN)_tt.lib > $(READBACK_DIR)/cut_model/$(DESIGN)_tt.lib
+	$(call readback_refused,cut_model,^FAIL model_tt: unreadable liberty view $(DESIGN)_tt.lib)
+	$(call readback_bad,no_hold_arcs)
+	rm $(READBACK_DIR)/no_hold_arcs/$(DESIGN)_ss.lib
+	sed 's/timing_type : hold_rising;/timing_type : non_seq_hold_rising;/' $(VIEWS_DIR)/$(DESIGN)_ss.lib \
+	    > $(READBACK_DIR)/no_hold_arcs/$(DESIGN)_ss.lib
+	! cmp -s $(VIEWS_DIR)/$(DESIGN)_ss.lib $(READBACK_DIR)/no_hold_arcs/$(DESIGN)_ss.lib
+	$(call readback_refused,no_hold_arcs,^FAIL ss: .* has no hold arc)
+	@echo "the read-back refused every bad copy of the views"
+
+.PHONY: views-bad views-readback views-readback-bad
