@@ -10,6 +10,7 @@ from pathlib import Path
 
 SCRIPT = Path(__file__).with_name("clock_report.tcl")
 CORNERS = ("ss", "ff")
+MODES = ("func", "shift")
 
 # Limits of the specification, in ps. A slack must stay at or above its limit, the rest at or below.
 LIMITS = {
@@ -43,9 +44,11 @@ class CannotRun(Exception):
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description="Clock report of the routed layout at SS and FF")
+    parser = argparse.ArgumentParser(description="Clock report of the routed layout in both modes at SS and FF")
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
-    parser.add_argument("--sdc", required=True, type=Path)
+    parser.add_argument("--sdc", required=True, type=Path, help="functional constraints")
+    parser.add_argument("--shift-sdc", required=True, type=Path, help="shift constraints")
+    parser.add_argument("--bus-pattern", required=True, help="instance patterns of the bus region")
     parser.add_argument("--lib", required=True, nargs="+", type=Path, help="SS Liberty files")
     parser.add_argument("--tech-lef", required=True, type=Path)
     parser.add_argument("--lef", required=True, nargs="+", type=Path)
@@ -70,16 +73,18 @@ def corner_libraries(libraries, corner):
     return found
 
 
-def run_session(args, corner):
-    data = args.work / f"{corner}.dat"
-    log = args.work / f"{corner}.log"
+def run_session(args, mode, corner):
+    data = args.work / f"{mode}_{corner}.dat"
+    log = args.work / f"{mode}_{corner}.log"
     data.unlink(missing_ok=True)
     environment = dict(os.environ)
     environment.update({
         "CLOCK_WORK": str(args.work),
         "CLOCK_CORNER": corner,
+        "CLOCK_MODE": mode,
+        "CLOCK_BUS_PATTERN": args.bus_pattern,
         "CLOCK_DEF": str(args.def_file),
-        "CLOCK_SDC": str(args.sdc),
+        "CLOCK_SDC": str(args.sdc if mode == "func" else args.shift_sdc),
         "CLOCK_TECH_LEF": str(args.tech_lef),
         "CLOCK_LEFS": " ".join(str(lef) for lef in args.lef),
         "CLOCK_LIBS": " ".join(str(lib) for lib in corner_libraries(args.lib, corner)),
@@ -92,16 +97,16 @@ def run_session(args, corner):
             result = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT,
                                     timeout=args.timeout)
         except subprocess.TimeoutExpired:
-            raise CannotRun(f"{corner} session timed out after {args.timeout} s")
+            raise CannotRun(f"{mode} {corner} session timed out after {args.timeout} s")
         except FileNotFoundError:
             raise CannotRun("openroad not found")
     errors = [line for line in log.read_text(errors="replace").splitlines()
               if "[ERROR" in line or line.startswith("Error")]
     if result.returncode != 0 or errors:
         detail = errors[0] if errors else f"exit code {result.returncode}"
-        raise CannotRun(f"{corner} session failed ({detail}), see {log}")
+        raise CannotRun(f"{mode} {corner} session failed ({detail}), see {log}")
     if not data.is_file():
-        raise CannotRun(f"{corner} session wrote no {data}")
+        raise CannotRun(f"{mode} {corner} session wrote no {data}")
     return data
 
 
@@ -277,6 +282,44 @@ class Corner:
         self.figure("port_register_spread", worst)
 
 
+class ShiftCorner:
+    def __init__(self, name, records, lanes):
+        self.name = name
+        self.figures = {}
+        self.lines = []
+        if not records["unannotated"]:
+            raise CannotRun("no parasitic annotation count in shift")
+        missing = [fields[0] for fields in records["unannotated_clock"]]
+        if missing:
+            raise CannotRun(f"{len(missing)} clock drivers have no extracted wires in shift, first {missing[0]}")
+        sinks = {}
+        for clock, region, pin, kind, edge, late, early in records["sink"]:
+            if clock != "clk_scan":
+                raise CannotRun(f"sink {pin} on clock {clock} in shift")
+            sinks.setdefault(region, []).append((kind, float(late), float(early)))
+        regions = [f"lane{lane}" for lane in range(lanes)] + ["control", "bus"]
+        empty = [region for region in regions if not sinks.get(region)]
+        if empty or set(sinks) - set(regions):
+            raise CannotRun(f"shift regions {sorted(sinks)}, expected {regions}")
+
+        self.lines.append("INSERTION AND SKEW")
+        self.lines.append(f"{'clock':<9} {'region':<9} {'sinks':>6} {'min_ps':>8} {'mean_ps':>8} "
+                          f"{'max_ps':>8} {'skew_ps':>8} {'early_ps':>8}")
+        everything = [sink for region in regions for sink in sinks[region]]
+        for region, members in [("all", everything)] + [(region, sinks[region]) for region in regions]:
+            late = [sink[1] for sink in members]
+            early = min(sink[2] for sink in members)
+            self.lines.append(f"{'clk_scan':<9} {region:<9} {len(late):>6} {min(late):>8.1f} {mean(late):>8.1f} "
+                              f"{max(late):>8.1f} {spread(late):>8.1f} {early:>8.1f}")
+        late = [sink[1] for sink in everything]
+        macros = sum(1 for sink in everything if sink[0] == "macro")
+        self.lines.append(f"Sinks are register and macro clock pins ({macros} macro pins). The bus region is "
+                          "told by instance name, since every register runs on clk_scan.")
+        self.figures[f"clock_insertion_clk_scan_{name}_ps"] = max(late)
+        self.figures[f"clock_skew_clk_scan_{name}_ps"] = spread(late)
+        self.unannotated = int(records["unannotated"][0][0])
+
+
 def judge(figures):
     failures = []
     for key, value in figures.items():
@@ -291,19 +334,24 @@ def judge(figures):
     return failures
 
 
-def write_report(args, corner, digest, seconds):
-    failures = judge(corner.figures)
-    lines = [f"Clock report at {corner.name.upper()}, mode func",
-             f"Layout {args.def_file} (sha256 {digest[:12]}), constraints {args.sdc}",
+def write_report(args, corner, shift, digest, seconds):
+    figures = {**corner.figures, **shift.figures}
+    failures = judge(figures)
+    lines = [f"Clock report at {corner.name.upper()}, modes func and shift",
+             f"Layout {args.def_file} (sha256 {digest[:12]})",
              f"Patch {args.patch}" if args.patch else "No patch",
              "Arrivals are rise arrivals in ps on extracted wires, late and early with the 5% derate.",
-             "Insertion, skew and spreads use the late arrival.", ""]
+             "Insertion, skew and spreads use the late arrival.", "",
+             f"MODE FUNC, constraints {args.sdc}", ""]
     lines += corner.lines
+    lines += ["", f"MODE SHIFT, constraints {args.shift_sdc}", ""]
+    lines += shift.lines
     lines += ["", "FIGURES"]
-    lines += [f"FIGURE {key} {value:.1f}" for key, value in corner.figures.items()]
+    lines += [f"FIGURE {key} {value:.1f}" for key, value in figures.items()]
     lines += failures
-    lines += ["", f"{corner.unannotated} drivers without extracted wires, none of them on a clock.",
-              f"Both sessions took {seconds:.0f} s."]
+    lines += ["", f"{corner.unannotated} drivers without extracted wires in func and {shift.unannotated} in shift, "
+              "none of them on a clock.",
+              f"The four sessions took {seconds:.0f} s."]
     (args.work / f"{corner.name}.rpt").write_text("\n".join(lines) + "\n")
     return failures
 
@@ -312,20 +360,23 @@ def main():
     args = parse_arguments()
     start = time.time()
     try:
-        for path in [args.def_file, args.sdc, args.tech_lef, args.rules, *args.lef, *args.lib] + \
+        for path in [args.def_file, args.sdc, args.shift_sdc, args.tech_lef, args.rules, *args.lef, *args.lib] + \
                 ([args.patch] if args.patch else []):
             if not path.is_file():
                 raise CannotRun(f"missing file {path}")
         args.def_file = args.def_file.resolve()
         args.sdc = args.sdc.resolve()
+        args.shift_sdc = args.shift_sdc.resolve()
         args.patch = args.patch.resolve() if args.patch else None
         args.work.mkdir(parents=True, exist_ok=True)
         args.work = args.work.resolve()
         digest = hashlib.sha256(args.def_file.read_bytes()).hexdigest()
-        with concurrent.futures.ThreadPoolExecutor(len(CORNERS)) as pool:
-            sessions = {corner: pool.submit(run_session, args, corner) for corner in CORNERS}
-            data = {corner: session.result() for corner, session in sessions.items()}
-        corners = [Corner(corner, read_records(data[corner]), args.lanes) for corner in CORNERS]
+        with concurrent.futures.ThreadPoolExecutor(len(MODES) * len(CORNERS)) as pool:
+            sessions = {(mode, corner): pool.submit(run_session, args, mode, corner)
+                        for mode in MODES for corner in CORNERS}
+            data = {key: session.result() for key, session in sessions.items()}
+        corners = [(Corner(corner, read_records(data[("func", corner)]), args.lanes),
+                    ShiftCorner(corner, read_records(data[("shift", corner)]), args.lanes)) for corner in CORNERS]
     except CannotRun as problem:
         print(f"clock report cannot run: {problem}")
         print("CLOCK REPORT ERROR")
@@ -333,10 +384,10 @@ def main():
 
     seconds = time.time() - start
     failures = []
-    for corner in corners:
-        failures += write_report(args, corner, digest, seconds)
-    for corner in corners:
-        for key, value in corner.figures.items():
+    for corner, shift in corners:
+        failures += write_report(args, corner, shift, digest, seconds)
+    for corner, shift in corners:
+        for key, value in {**corner.figures, **shift.figures}.items():
             print(f"FIGURE {key} {value:.1f}")
     for line in failures:
         print(line)

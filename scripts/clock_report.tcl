@@ -1,5 +1,6 @@
 set work $::env(CLOCK_WORK)
 set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
 
 # LAYOUT
 read_lef $::env(CLOCK_TECH_LEF)
@@ -15,9 +16,9 @@ set block [ord::get_db_block]
 # PARASITICS
 # The extracted wires reach the timer only through a SPEF file.
 extract_parasitics -ext_model_file $::env(CLOCK_RULES)
-write_spef $work/$corner.spef
-read_spef $work/$corner.spef
-file delete $work/$corner.spef
+write_spef $work/${mode}_$corner.spef
+read_spef $work/${mode}_$corner.spef
+file delete $work/${mode}_$corner.spef
 # Nets that a patch adds are left out of this count, because it is taken before the patch.
 with_output_to_variable unannotated_text {report_parasitic_annotation -report_unannotated}
 
@@ -33,7 +34,7 @@ if {[sta::unit_scale_abbrev_suffix time] ne "ps"} {
     error "time unit is [sta::unit_scale_abbrev_suffix time], not ps"
 }
 
-set data [open $work/$corner.dat w]
+set data [open $work/${mode}_$corner.dat w]
 puts $data "corner $corner"
 
 proc microns {dbu} {
@@ -48,7 +49,18 @@ proc region {name clock} {
     if {[regexp {^gen_lane\[([0-9]+)\]\.} $name -> lane]} {
         return lane$lane
     }
-    return [expr {$clock eq "hclk" ? "bus" : "control"}]
+    if {$clock eq "hclk"} {
+        return bus
+    }
+    # In shift every register runs on clk_scan, so the bus region is told by name.
+    if {$clock eq "clk_scan"} {
+        foreach pattern $::env(CLOCK_BUS_PATTERN) {
+            if {[string match $pattern $name]} {
+                return bus
+            }
+        }
+    }
+    return control
 }
 
 # REGISTER SINKS
@@ -94,6 +106,32 @@ foreach master $macro_masters {
             puts $data "sink $clocks [region $pin_name $clocks] $pin_name macro rise [arrivals $pin]"
         }
     }
+}
+
+# PARASITICS CHECK
+if {![regexp {Found ([0-9]+) unannotated drivers} $unannotated_text -> unannotated]} {
+    error "no parasitic annotation summary"
+}
+puts $data "unannotated $unannotated"
+foreach line [lrange [split $unannotated_text \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "unannotated driver $name is no pin"
+    }
+    if {[sta::is_clock $pin]} {
+        puts $data "unannotated_clock $name"
+    }
+}
+
+# The shift mode is measured for its sinks alone. Gates, trunk, enables and port budgets are those of func.
+if {$mode eq "shift"} {
+    puts $data end
+    close $data
+    exit
 }
 
 # PORT ARRIVALS
@@ -228,25 +266,6 @@ foreach port $inputs {
 }
 foreach port $outputs {
     port_registers $port [get_fanin -to $port -startpoints_only -only_cells]
-}
-
-# PARASITICS CHECK
-if {![regexp {Found ([0-9]+) unannotated drivers} $unannotated_text -> unannotated]} {
-    error "no parasitic annotation summary"
-}
-puts $data "unannotated $unannotated"
-foreach line [lrange [split $unannotated_text \n] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} {
-        continue
-    }
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL"} {
-        error "unannotated driver $name is no pin"
-    }
-    if {[sta::is_clock $pin]} {
-        puts $data "unannotated_clock $name"
-    }
 }
 
 puts $data end
