@@ -96,8 +96,9 @@ views-readback: scripts/views_readback.py scripts/views_readback.tcl
 	mkdir -p $(READBACK_DIR)
 	$(VIEWS_READBACK) --views $(VIEWS_DIR) --work $(READBACK_DIR)/views | tee $(READBACK_DIR)/readback.txt
 
-# Four bad copies of the views: the FF model missing, the abstract and the TT model cut short, and the
-# SS model without its hold arcs. Each must end in exit 1 with its own fault named.
+# Four bad copies of the views: the FF model missing, the abstract and the TT model cut short, and
+# models without hold arcs at SS and with one setup arc on the wrong clock at TT. Each must end in
+# exit 1 with its own faults named.
 readback_bad = mkdir -p $(READBACK_DIR)/$(1); for view in $(notdir $(VIEWS)); do \
     ln -sf $(abspath $(VIEWS_DIR))/$$view $(READBACK_DIR)/$(1)/$$view; done
 readback_refused = status=0; $(VIEWS_READBACK) --views $(READBACK_DIR)/$(1) --work $(READBACK_DIR)/$(1)_work \
@@ -115,12 +116,16 @@ views-readback-bad: scripts/views_readback.py scripts/views_readback.tcl
 	rm $(READBACK_DIR)/cut_model/$(DESIGN)_tt.lib
 	head -c 300000 $(VIEWS_DIR)/$(DESIGN)_tt.lib > $(READBACK_DIR)/cut_model/$(DESIGN)_tt.lib
 	$(call readback_refused,cut_model,^FAIL model_tt: unreadable liberty view $(DESIGN)_tt.lib)
-	$(call readback_bad,no_hold_arcs)
-	rm $(READBACK_DIR)/no_hold_arcs/$(DESIGN)_ss.lib
+	$(call readback_bad,broken_arcs)
+	rm $(READBACK_DIR)/broken_arcs/$(DESIGN)_ss.lib $(READBACK_DIR)/broken_arcs/$(DESIGN)_tt.lib
 	sed 's/timing_type : hold_rising;/timing_type : non_seq_hold_rising;/' $(VIEWS_DIR)/$(DESIGN)_ss.lib \
-	    > $(READBACK_DIR)/no_hold_arcs/$(DESIGN)_ss.lib
-	! cmp -s $(VIEWS_DIR)/$(DESIGN)_ss.lib $(READBACK_DIR)/no_hold_arcs/$(DESIGN)_ss.lib
-	$(call readback_refused,no_hold_arcs,^FAIL ss: .* has no hold arc)
+	    > $(READBACK_DIR)/broken_arcs/$(DESIGN)_ss.lib
+	awk '/pin\("bb_i\[0\]"\)/ { found = 1 } found && /related_pin : "clk_core"/ && !done { sub(/clk_core/, "hclk"); \
+	    done = 1 } { print }' $(VIEWS_DIR)/$(DESIGN)_tt.lib > $(READBACK_DIR)/broken_arcs/$(DESIGN)_tt.lib
+	! cmp -s $(VIEWS_DIR)/$(DESIGN)_ss.lib $(READBACK_DIR)/broken_arcs/$(DESIGN)_ss.lib
+	! cmp -s $(VIEWS_DIR)/$(DESIGN)_tt.lib $(READBACK_DIR)/broken_arcs/$(DESIGN)_tt.lib
+	$(call readback_refused,broken_arcs,^FAIL ss: .* has no hold arc)
+	grep '^FAIL tt: bb_i\[0\] has arcs from clk_core and hclk' $(READBACK_DIR)/broken_arcs.txt
 	@echo "the read-back refused every bad copy of the views"
 
 .PHONY: views-bad views-readback views-readback-bad

@@ -252,6 +252,14 @@ def check_arcs(records, pins, unread, corner):
             faults.append(f"{corner}: clock pin {clock} has no {', '.join(missing)} arc")
     if ("clk_core", "combinational") not in arcs.get("rail_clk", set()):
         faults.append(f"{corner}: rail_clk has no arc from clk_core")
+
+    # The models leave out exceptions with -through or -to, which is harmless only while no port
+    # reaches registers of two clocks.
+    clock_pins = {ARC_CLOCK[budget[2]] for budget in BUDGETS}
+    for target, found in sorted(arcs.items()):
+        clocks = {source for source, role in found if source in clock_pins and source != target}
+        if len(clocks) > 1:
+            faults.append(f"{corner}: {target} has arcs from {' and '.join(sorted(clocks))}")
     return faults, arcs
 
 
