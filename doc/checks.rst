@@ -278,13 +278,14 @@ Clock report
 ------------
 
 ``make clock-report`` measures the clock tree of the routed layout in
-``func`` at SS and FF. It reads the final DEF, or the one named by
-``CLOCK_DEF``, in a separate OpenROAD run per corner, because several
-corners loaded together mix up the latency of a generated clock. Each
-run extracts the wires with the platform's RC rules, reads the SPEF
-back and only then reads ``constraints/func.sdc`` with
+``func`` and ``shift`` at SS and FF. It reads the final DEF, or the one
+named by ``CLOCK_DEF``, in a separate OpenROAD run per mode and corner,
+because several corners loaded together mix up the latency of a
+generated clock. Each run extracts the wires with the platform's RC
+rules, reads the SPEF back and only then reads the mode's SDC with
 ``::clock_tree_built`` set, so the port budgets follow the extracted
-tree. The reports are written to ``build/clock/ss.rpt`` and ``ff.rpt``.
+tree. Each corner's report, ``build/clock/ss.rpt`` and ``ff.rpt``, holds
+both modes.
 
 Every figure uses the late rise arrival with the 5% derate, and its key
 carries the corner and unit (``clock_skew_clk_core_ff_ps``). The limits
@@ -296,6 +297,7 @@ Figure                       Measured over                                      
 ``clock_insertion_clk_core`` latest ``clk_core`` register or macro clock pin          380 ps
 ``clock_insertion_clk_sm``   latest ``clk_sm`` clock pin and the ``rail_clk`` port    450 ps
 ``clock_insertion_hclk``     latest ``hclk`` clock pin                                none
+``clock_insertion_clk_scan`` latest ``clk_scan`` clock pin in ``shift``                none
 ``clock_skew_<clock>``       latest less earliest sink of the clock                   60 ps
 ``gate_arrival_spread``      clock pins of the four lane gates and the control gate   25 ps
 ``gate_enable_setup_slack``  worst setup path into the enable of every clock gate     0 ps
@@ -311,6 +313,13 @@ left out of the spread. For each gate the report also traces the clock
 back to the ``clk_core`` pin and lists every cell on the way with its
 location and arrival.
 
+In ``shift`` every register and macro runs on ``clk_scan``, and the
+report gives its insertion and skew over all sinks and per region (each
+lane, the bus and the control region). The bus region is told there by
+the instance patterns of ``BUS_REGION_PATTERN``, since no register is on
+``hclk``. Gates, trunk, enables and port registers are measured in
+``func`` only.
+
 Port registers are those in the fan-out of the data inputs and the
 fan-in of the outputs. The clock ports, ``scan_mode``, ``scan_en``,
 ``rst_core_n`` and the scan inputs are left out, because with ``scan_en``
@@ -324,12 +333,15 @@ or a clock driver has no extracted wires.
 ``make clock-report-bad`` sources ``tests/cases/clock_slow_lane_gate.tcl``
 once the SPEF is read. It puts four ``HB1xp67_ASAP7_75t_R`` buffers in
 front of the clock pin of the lane 1 gate, and the target passes only if
-the report exits 1 with a failed gate spread at SS.
+the report exits 1 with a failed gate spread at SS in ``func`` and a
+failed ``clk_scan`` skew at SS in ``shift``.
 
 The figures below are from the signed-off layout (final DEF sha256
 ``ed3b8954d0c0...``, run ``signoff_pass``), whose ``clk_core`` trunk is
-built by script. The run took 160 s with two OpenROAD runs of two threads
-each.
+built by script. The run took 212 s with four OpenROAD runs of two
+threads each. ``runs/clock_report_ss.txt`` and ``runs/clock_report_ff.txt``
+are its reports, with the trunk plan, the arrival at each regional gate,
+insertion and skew per clock and region, and the enable slacks.
 
 =============================== ======== ========
 Figure                          SS       FF
@@ -344,6 +356,8 @@ Gate arrival spread             15.6 ps  13.6 ps
 Gate-enable setup slack         307.0 ps 488.3 ps
 Gate-enable hold slack          248.6 ps 131.1 ps
 Port-register spread            14.0 ps  5.5 ps
+clk_scan insertion (``shift``)  344.4 ps 222.5 ps
+clk_scan skew (``shift``)       26.7 ps  27.2 ps
 =============================== ======== ========
 
 The layout meets every limit at both corners. The five regional gates
@@ -354,21 +368,27 @@ builder's tree on the earlier layout (final DEF sha256
 limit, with the lane 2 gate early. The scripted trunk balances the gates
 by construction and gives 15.6 ps (run ``lanes4_trunk_main``).
 
-The bad input has not been run on the signed-off layout. On the earlier
-layout it gave the figures below at SS, and the report failed the
-``clk_core`` insertion, the ``clk_core`` skew, the gate spread and the
-port-register spread at SS, and the same figures except the insertion at
-FF.
+In ``shift`` the ``clk_scan`` sinks arrive about 25 ps later than the
+``clk_core`` sinks at SS, and the bus region about 32 ps later than on
+``hclk``, because the clock enters through its port buffer and the scan
+inputs of the root muxes. The skew of each region is within 0.1 ps of that in ``func``. The sign-off command gives
+27.7 ps of ``clk_scan`` skew at SS by its own measure.
 
-======================= ============== ============
-Figure at SS            Earlier layout Bad input
-======================= ============== ============
-clk_core insertion      265.9 ps       426.9 ps
-clk_core skew           22.9 ps        183.9 ps
-Gate arrival spread     24.3 ps        180.6 ps
-Gate-enable hold slack  235.0 ps       83.7 ps
-Port-register spread    12.0 ps        131.0 ps
-======================= ============== ============
+The bad input was run on the signed-off layout and took 158 s. The
+report failed the ``clk_core`` insertion, the ``clk_core`` skew, the gate
+spread, the port-register spread and the ``clk_scan`` skew at SS, and
+the same figures except the insertion at FF.
+
+============================= ========== ============
+Figure at SS                  Signed-off Bad input
+============================= ========== ============
+clk_core insertion            319.4 ps   446.8 ps
+clk_core skew                 26.7 ps    155.1 ps
+Gate arrival spread           15.6 ps    137.3 ps
+Gate-enable hold slack        248.6 ps   147.2 ps
+Port-register spread          14.0 ps    105.1 ps
+clk_scan skew (``shift``)     26.7 ps    155.1 ps
+============================= ========== ============
 
 Open points
 ^^^^^^^^^^^
@@ -378,11 +398,11 @@ Open points
   from 163.8 ps to 180.5 ps, a spread of 16.7 ps). The latest
   ``clk_core`` arrival differs by 36.1 ps (11%) between the two
   extractions, and we have not found out which is closer.
-* The clock report measures ``func`` only, because two more OpenROAD
-  runs would double its time. In ``shift`` the sign-off command's
-  ``clock_skew_ns`` figure gives 27.7 ps of ``clk_scan`` skew at SS on
-  the signed-off layout. Before two delay buffers were put ahead of the
-  bus root mux's scan input it was 61.8 ps (run ``lanes4_trunk_main``).
+* The report and the sign-off command measure the ``clk_scan`` skew in
+  different ways and agree within 1 ps at SS. Before two delay buffers
+  were put ahead of the bus root mux's scan input the sign-off figure
+  was 61.8 ps (run ``lanes4_trunk_main``), which the report has not
+  measured.
 * The macros have typical views only, so their clock pin loads and
   arrivals are estimates.
 
@@ -586,17 +606,65 @@ Bad input                      Edit                                           Re
                                ``hresp``                                      (-1412.3 ps)
 ============================== ============================================== ========================================
 
+OpenROAD's DRC checker
+^^^^^^^^^^^^^^^^^^^^^^
+
+OpenROAD's own ``drt::check_drc`` reports violations on the final DEF
+where the router's checker and the sign-off DRC deck report none. We ran
+it in OpenROAD on the final DEF of the signed-off layout (final DEF sha256
+``ed3b8954d0c0...``) with the platform's LEFs. It took 4.5 minutes on
+four threads and 17.7 GB, and reported 404 violations at 192 places, all
+on M1 to M6 and none on a supply net. On the earlier layout (final DEF
+sha256 ``b37dbbfd631e...``) it had reported 468 of the same classes.
+
+============================== ==== ==== ==== ==== ==== ==== =====
+Class                          M1   M2   M3   M4   M5   M6   Total
+============================== ==== ==== ==== ==== ==== ==== =====
+End-of-line keep-out (LEF58)   0    25   119  24   27   12   207
+Metal spacing                  32   3    31   3    7    4    80
+Corner spacing                 0    26   19   4    5    1    55
+End-of-line spacing (LEF58)    0    2    14   7    9    4    36
+Minimum width                  1    0    0    0    25   0    26
+Total                          33   56   183  38   73   21   404
+============================== ==== ==== ==== ==== ==== ==== =====
+
+Most markers (345) name one net only, so the checker finds a net too
+close to its own metal. A place holds one to eight markers, at short
+jogs between two vias and at line ends, and the 25 minimum-width markers
+on M5 are exactly the small patches (24 nm wide, 13 nm to 17 nm long)
+that the router leaves beside via ends. The places spread over the
+whole core.
+
+We take them for faults of the checker, not of the layout:
+
+* KLayout's width and space checks on the merged GDS find no fault within
+  30 nm of any of the 404 markers. At one M3 group, on net
+  ``_021649_`` at (65.844, 16.061) um, the GDS holds one 18 nm wide
+  rectangle from 16.027 to 16.097 um, which joins the two via
+  enclosures. The checker reports a spacing and three end-of-line
+  faults in the 8 nm between the enclosures, as if the wire that joins
+  them were not there.
+* The verdict at a place depends on the window that is checked. With
+  ``-box`` on an 8 um window the checker reports 1 to 8 markers at each
+  of 13 places tried (every class and the layers M1 to M5 among them),
+  and on a 2 um window around the same places none.
+* The small window does check these rules. A 10 nm patch added to the
+  same net on M3, 8 nm from its neighbour, is reported there as metal
+  spacing with the end-of-line, corner, width and area faults around it,
+  and the look-ahead macro moved 10 nm off its tracks is reported at its
+  pins.
+
+The cause is not in the flow scripts, so nothing was changed there. The
+gate keeps counting the router's checker.
+
 Open points
 ^^^^^^^^^^^
 
-* OpenROAD's own ``drt::check_drc`` reported 468 violations on M1 to M6
-  of the earlier layout (final DEF sha256 ``b37dbbfd631e...``), with 271
-  LEF58 end-of-line keep-out, 80 metal spacing, 56 LEF58 end-of-line
-  spacing, 42 corner spacing and 19 minimum width, in 3 minutes and
-  17 GB. The router's checker reported none there. It has not been run
-  on the signed-off layout, where the router's checker reports none and
-  the sign-off DRC deck none in the windows it drew. The gate counts the
-  router's checker, and the difference is not resolved.
+* The end-of-line and corner rules of these markers were not checked by
+  a second tool, since the KLayout check covers width and spacing only.
+  The sign-off DRC deck reports none in the windows it draws.
+* OpenROAD's checker is not run by any target, and it has not been run
+  on a five-lane layout.
 
 Equivalence of the routed netlist
 ---------------------------------
