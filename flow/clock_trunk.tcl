@@ -469,6 +469,18 @@ for {set round 0} {$round <= $rounds} {incr round} {
 close $padding
 set_dont_touch [get_cells -quiet {trunk_* branch_* pad_* scan_trunk_*}]
 
+# NO REGISTER ON THE TRUNK
+# A register on a trunk or branch net would be clocked about 170 ps before the leaves.
+foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm getIoType] eq "INPUT" && ([$master isSequential] || [$master isBlock]) && ![is_gate [$iterm getInst]]} {
+            error "[plain_name [$iterm getInst]] hangs on the trunk net [$net getName]"
+        }
+    }
+}
+puts "no register or macro on [llength $trunk_nets] trunk and branch nets"
+
 # FORWARDED CLOCK DELAY
 # The trunk brings clk_sm within a few ps of the clk_core registers, so rail_clk, which shift mode
 # times from their mean arrival, leads that mean by about 10 ps less than with the tree builder's
