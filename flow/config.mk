@@ -34,7 +34,9 @@ export CORE_UTILIZATION = 0.62
 export CORE_ASPECT = 1.3
 export DIE_MARGIN = 1.0
 export PLACE_SITE = asap7sc7p5t
-export MIN_ROUTING_LAYER = M1
+# Signals keep off M1 and reach the cells' M1 pins by vias. A router wire on M1 across a pin can
+# widen the metal over a V0, which breaks a rule of the kit's deck that the router does not check.
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5

@@ -10,7 +10,8 @@ from utilization import TARGET_UTILIZATION, UTILIZATION_TOLERANCE, column_line, 
 
 TARGET_ASPECT = 1.3
 ASPECT_TOLERANCE = 0.01
-ROUTING_LAYERS = ("M1", "M7")
+# Within the specification's M1 to M7; M1 is left to the cells' own pins.
+ROUTING_LAYERS = ("M2", "M7")
 CHAINS_PER_LANE = 4
 LANE_PORT = re.compile(r"^(bb_i|bb_q|bb_valid|ph_a|ph_b|ph_valid)\[([0-9]+)\]$")
 NORTH = ("hclk", "hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready",
