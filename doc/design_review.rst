@@ -14,8 +14,9 @@ widths, the port budgets, the table read path, the pin counts per edge,
 and idle power and IR drop. Bench runs are named by their plusarg, and
 layout runs are recorded in ``runs/``. The clock rows name the clock
 report of the routed layout (``make clock-report``, *Kettledrum project
-checks*, Clock report) on the signed-off layout (final DEF sha256
-``ed3b8954d0c0...``, run ``signoff_pass``).
+checks*, Clock report) on the five-lane layout of run ``lanes5_m2``
+(final DEF sha256 ``636b0f4b5480...``). Rows 19 to 23 are the review of
+the change to five lanes.
 
 .. list-table::
    :header-rows: 1
@@ -105,26 +106,25 @@ checks*, Clock report) on the signed-off layout (final DEF sha256
      - major
      - The divide by 4 is an ICG after the control gate, with no flop or
        mux in the path, about 405 ps.
-     - ``make clock-report``: ``clk_sm`` insertion 383.9 ps at SS and
-       234.8 ps at FF, both at the ``rail_clk`` port. The latest
-       ``clk_sm`` register is at 301.9 ps at SS.
+     - ``make clock-report``: ``clk_sm`` insertion 398.1 ps at SS and
+       246.3 ps at FF, both at the ``rail_clk`` port. The latest
+       ``clk_sm`` register is at 320.4 ps at SS.
    * - 9
      - The control gate at the trunk's split arrives 60 to 95 ps before
        the lane gates. At five lanes lane 2 sits at the split.
      - major
      - The trunk has ``LANES`` + 1 balanced ends, and the control branch
        and any short branch are padded to the same delay.
-     - ``make clock-report``: the five regional gates are the five ends
+     - ``make clock-report``: the six regional gates are the six ends
        of the scripted trunk (``flow/clock_trunk.tcl``) and arrive within
-       15.6 ps at SS (137.2 ps to 152.8 ps) and 13.6 ps at FF. The
-       control gate is the early one. The router's own extraction of the
-       same layout puts them 16.7 ps apart at SS.
+       5.6 ps at SS (166.8 ps to 172.4 ps) and 4.9 ps at FF. The control
+       gate is the early one.
    * - 10
      - The fixed 170 x 220 um outline gives 68% utilization at five lanes
        and 55% at four.
      - major
      - The floorplan script computes the outline from the scan netlist
-       and ``LANES`` and checks the stripe height.
+       and ``LANES`` and checks the column height (row 20).
      - CI floorplan check
    * - 11
      - The control region has flops on gated ``clk_core``, ``clk_sm``
@@ -139,9 +139,8 @@ checks*, Clock report) on the signed-off layout (final DEF sha256
      - minor
      - Port registers of each clock within 25 ps of their mean at SS and
        FF, on leaves of equal depth.
-     - ``make clock-report``: port registers within 14.0 ps of their
-       clock's mean at SS and 5.5 ps at FF (282 on ``clk_core``, 516 on
-       ``hclk`` and 4 on ``clk_sm``)
+     - ``make clock-report``: port registers within 10.5 ps of their
+       clock's mean at SS and 6.7 ps at FF
    * - 13
      - The plan had one engine and three code bits per lane. The lanes
        are branches of one chain with one pair of amplifiers, so a lane
@@ -189,7 +188,69 @@ checks*, Clock report) on the signed-off layout (final DEF sha256
      - They run on a small ungated branch padded to the regional leaf
        latency, which leaves about 565 ps less clock-to-output and setup
        for an enable.
-     - ``make clock-report``: ``clk_core`` skew 26.7 ps at SS over all
+     - ``make clock-report``: ``clk_core`` skew 46.2 ps at SS over all
        sinks, and every gate enable meets setup and hold against the
-       gate's propagated arrival, with at least 307.0 ps of setup and
-       248.6 ps of hold slack at SS, and 488.3 ps and 131.1 ps at FF
+       gate's propagated arrival, with at least 298.8 ps of setup and
+       238.8 ps of hold slack at SS, and 488.1 ps and 132.6 ps at FF
+   * - 19
+     - A table read is taken only from a disabled, drained lane, whose
+       gate is closed, so its address flops, macro clocks and bank-mux
+       flops see no edge. The read never ends, or returns an old word
+       with OKAY.
+     - critical
+     - A gate is also open while a table read is pending for its
+       region, until the word is in the held register, and the access
+       bound counts the gate's opening. The RTL already did this: the
+       read's pending bit is part of the lane's gate enable.
+     - ``test=lane_toggle`` (and ``+seed=3``) disables one lane and then
+       every lane, waits for the drain, writes one copy and reads it back
+       with OKAY (the read's ``hreadyout`` low for 7 ``hclk`` cycles
+       against 12). An assertion in ``kettledrum`` holds in every run
+       that no calibration macro is enabled while its lane's gate enable
+       and ``scan_en`` are low, and fired on a copy whose read stopped
+       holding the gate open.
+   * - 20
+     - Five macros with fixed 2.0 um gaps and 1.0 um edge keep-outs need
+       220.0 um against an H of about 220.5 um. A netlist 1.6% smaller
+       stops the floorplan.
+     - major
+     - The height left over, H - 5 x 42.0 um, is shared over the four
+       gaps and the two edges, abutment allowed. The script stops only
+       below 5 x 42.0 um and prints the slack.
+     - Floorplan report on the five-lane scan netlist: H 220.050 um,
+       stripe 44.010 um, column slack 10.050 um, 1.675 um a gap
+       (``runs/lanes5_floorplan.rst``). ``make check`` holds it, and
+       ``make check-bad`` shows a short core stopped and a row left in a
+       column refused. Sign-off's goal on the die passes with 38,074 um2
+       against the locked window of 36,800 to 39,000 um2.
+   * - 21
+     - Registers on the trunk taps sit about 170 ps before the leaves,
+       so a pair of such a register and a leaf register breaks the 60 ps
+       skew limit.
+     - major
+     - No register hangs on a trunk tap. The enable flops,
+       synchronizers and the wake term sit on an ungated branch padded
+       to leaf latency.
+     - ``make clock-report``: ``clk_core`` skew over every register and
+       macro clock pin 46.2 ps at SS and 35.7 ps at FF, which bounds
+       every register pair. The clock tree stage stops if a register
+       or macro hangs on a trunk or branch net.
+   * - 22
+     - The lock's ``cells`` of 107,000 times the command's size ratio of
+       1.5 gives a bar of 160,500 synthesized cells, above the 110,000
+       that fit the machine.
+     - minor
+     - None. The synthesized count keeps the block within the machine.
+     - Sign-off ``size``: 52,969 synthesized cells in every whole run.
+   * - 23
+     - The budget split (trunk 250 ps, gate 25 ps, regional tree 100 ps)
+       does not match the four-lane layout and leaves out the root mux
+       and the 5% derate.
+     - minor
+     - Budgets from the measurement, scaled to the five-lane wire:
+       trunk to the gates about 170 ps, gate 25 ps, regional tree at
+       most 165 ps, ``clk_core`` within 360 ps, ``clk_sm`` about 420 ps.
+     - ``make clock-report`` at SS: gates at 166.8 to 172.4 ps, regions
+       at 335.6 to 358.4 ps (the latest register or macro of each),
+       ``clk_core`` insertion 358.4 ps and ``clk_sm`` 398.1 ps. At FF the
+       gates are at 112.9 to 117.8 ps and ``clk_core`` at 238.5 ps.
