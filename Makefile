@@ -234,14 +234,17 @@ flow-gate-bad: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tc
 # because OPEN exits 0 with items still pending.
 SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
-PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final
+PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final \
+    views-readback
+# A release passes SIGNOFF_FLAGS=--release, which also holds the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) clean
 	rm -rf $(CHECKS_DIR)
 	$(MAKE) final views
 	mkdir -p $(SIGNOFF_LOG_DIR)
-	status=0; signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) 2>&1 \
+	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) 2>&1 \
 	    | tee $(SIGNOFF_LOG_DIR)/signoff.log || status=$$?; \
 	    grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG_DIR)/signoff.log || status=1; echo "signoff $$status" > $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_LOG_DIR); for target in $(PROJECT_CHECKS); do \

@@ -24,6 +24,10 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `ir_top_straps`_           4       routed, GDS         +33.4       0.0        +5.7   1        0     19,309
 `ir_rail_straps`_          4       routed, GDS         +32.0       0.0        +10.7  1        0     19,326
 `lanes4_trunk_main`_       4       routed, GDS         +24.3       0.0        +8.7   2        0     19,449
+`lanes5_first_place`_      5       detailed placement  +21.8       0.0        +16.6  0.099    --    23,669
+`lanes5_first_route`_      5       routed, GDS         +25.7       0.0        +11.3  1        0     24,083
+`lanes5_trunk`_            5       routed, GDS         +27.2       0.0        +8.6   11       0     24,180
+`lanes5_m2`_               5       routed, GDS         +39.0       0.0        +2.2   11       0     24,120
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -41,8 +45,17 @@ still fails the IR drop limit at 3.7%. The two rows after the trunk place the to
 straps from the look-ahead macros (1.40% and 1.80%) and then the core M5 straps at
 2.7 um (1.40% and 1.39%), both on the tree builder's tree. The last row is the
 main flow with the scripted trunk and that grid, after its two clock fixes, on
-8 threads, and is the signed-off layout. Its slacks are the flow's own figures;
+8 threads, and was the signed-off four-lane layout. Its slacks are the flow's own figures;
 sign-off reads +35.2 and +13.2 ps on the same layout.
+
+The five-lane rows start from the column-band floorplan. The first route
+has the trunk as it was at four lanes, whose padding the shift mode set
+(``clk_core`` at 655 ps mean in the flow's report). ``lanes5_trunk`` adds
+the scan clock and macro clock fixes, and ``lanes5_m2`` routes signals on
+M2 to M7 after the first whole sign-off run found one V0 fault of a
+router wire on M1. Their slacks are the flow's figures; the overflow is
+what the last incremental global route left, which detailed routing
+cleared.
 
 Cell counts
 -----------
@@ -56,13 +69,16 @@ LANES   Synthesized   Registers Outcome
 4       44,381        9,324     placed (first run, RTL 96206da)
 4       42,063        9,333     placed (last run, RTL c01e349)
 5       53,329        11,340    nearest to 80,000, but a 44.0 um stripe
+5       52,994        11,350    placed in the column band (RTL 76610bf)
 ======= ============= ========= ============================================
 
-Five lanes come nearest to the target, but the outline that follows from
-62% utilization and an aspect of 1.3 gives stripes that cannot hold a
-calibration macro with its two halos, so the flow uses four lanes. The
-design is far smaller than the plan's estimate of 71,000 cells before
-repair, and the outline is smaller with it.
+Five lanes come nearest to the target. The outline that follows from 62%
+utilization and an aspect of 1.3 gives stripes that cannot hold a
+calibration macro with its two halos, so the flow stayed at four lanes
+until the band was rebuilt as full-height columns
+(``lanes5_floorplan``). The design is far smaller than the plan's
+estimate of 71,000 cells before repair, and the outline is smaller with
+it.
 
 .. _lanes5_floorplan: lanes5_floorplan.rst
 .. _lanes4_first_place: lanes4_first_place.rst
@@ -78,16 +94,24 @@ repair, and the outline is smaller with it.
 .. _lanes4_trunk_padded: lanes4_trunk_padded.rst
 .. _lanes4_trunk_root: lanes4_trunk_root.rst
 .. _lanes4_trunk_rail_clk: lanes4_trunk_rail_clk.rst
+.. _lanes5_first_place: lanes5_first_place.rst
+.. _lanes5_first_route: lanes5_first_route.rst
+.. _lanes5_trunk: lanes5_trunk.rst
+.. _lanes5_m2: lanes5_m2.rst
 
 Sign-off runs
 -------------
 
-=================== =========================== ======================================
-Run                 Layout                      Verdict
-=================== =========================== ======================================
-`signoff_first`_    ``lanes4_first_route``      FAIL on gatesim and ir, 26 checks pass
-`signoff_pass`_     ``lanes4_trunk_main``       PASS, 28 checks pass, 6 not applicable
-=================== =========================== ======================================
+========================= =========================== ======================================
+Run                       Layout                      Verdict
+========================= =========================== ======================================
+`signoff_first`_          ``lanes4_first_route``      FAIL on gatesim and ir, 26 checks pass
+`signoff_pass`_           ``lanes4_trunk_main``       PASS, 28 checks pass, 6 not applicable
+`signoff_lanes5_first`_   ``lanes5_trunk``            FAIL on drc and record, 27 checks pass
+`signoff_lanes5`_         ``lanes5_m2``               PASS, 28 checks pass, 6 not applicable
+========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst
 .. _signoff_pass: signoff_pass.rst
+.. _signoff_lanes5_first: signoff_lanes5_first.rst
+.. _signoff_lanes5: signoff_lanes5.rst
