@@ -339,9 +339,11 @@ Two details keep the figures within the limits at five lanes.
   above the nearest leaf buffer, one macro to such a net
   (``runs/lanes5_trunk.rst``).
 
-On the run ``lanes5_trunk`` the gates see ``clk_core`` at 172 to 179 ps
-and the registers at 324 to 356 ps at SS. The figures of the final layout
-are in the clock report (``make clock-report``).
+On the signed-off layout (run ``lanes5_m2``) the gates see ``clk_core`` at
+167 to 172 ps and the registers and macro clock pins at 312 to 358 ps at
+SS, so the trunk took the budget's 170 ps and the regional trees stayed
+within it. The figures are in the clock report (``make clock-report``,
+``runs/clock_report_ss.txt``).
 
 The gate-enable flops, the request synchronizer and the wake term of the
 control gate must run while the gates are closed, so they sit on the
