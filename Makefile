@@ -194,8 +194,10 @@ ROUTED_DEF := $(BUILD_DIR)/final/$(DESIGN).def
 image-routed: final
 	mkdir -p doc/images $(BUILD_DIR)/image
 	IMAGE_DEF=$(ROUTED_DEF) IMAGE_FILE=$(BUILD_DIR)/image/routed.ppm IMAGE_RESOLUTION=0.125 \
+	    IMAGE_TRUNK_FILE=$(BUILD_DIR)/image/trunk.txt \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image/image_routed.log
-	python3 flow/shrink_image.py --factor 3 $(BUILD_DIR)/image/routed.ppm doc/images/routed.png
+	python3 flow/shrink_image.py --factor 3 --paths $(BUILD_DIR)/image/trunk.txt --count 1000 --colour 40,220,255 \
+	    $(BUILD_DIR)/image/routed.ppm doc/images/routed.png
 
 # FLOW GATE
 # Every class of fault that the gate counts must fail it on a bad input. A bad case passes when the

@@ -24,6 +24,32 @@ foreach net [$block getNets] {
     }
 }
 
+# The trunk is drawn again over the picture from its cells, because its wires are too thin to see
+# at this size.
+if {[info exists ::env(IMAGE_TRUNK_FILE)]} {
+    set trunk_file [open $::env(IMAGE_TRUNK_FILE) w]
+    puts $trunk_file "area $area $units $::env(IMAGE_RESOLUTION)"
+    foreach net [$block getNets] {
+        if {![regexp $trunk_pattern [$net getName]]} {
+            continue
+        }
+        set points {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {[$iterm isOutputSignal]} {
+                set driver $point
+            } else {
+                lappend points $point
+            }
+        }
+        foreach point $points {
+            puts $trunk_file "0 $driver [lindex $point 0] [lindex $driver 1] $point"
+        }
+    }
+    close $trunk_file
+}
+
 # WORST PATHS
 # The placed picture also carries the worst setup paths at SS, drawn over it from the cell
 # locations by the picture script.

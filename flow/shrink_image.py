@@ -29,10 +29,9 @@ def read_ppm(path):
     return width, height, data[position + 1:position + 1 + 3 * width * height]
 
 
-def draw_paths(width, height, pixels, path_file, count):
+def draw_paths(width, height, pixels, path_file, count, colour):
     """Draws each path of the file as a polyline between its cells, worst first."""
     pixels = bytearray(pixels)
-    colour = (255, 40, 40)
     with open(path_file) as handle:
         lines = [line.split() for line in handle if line.strip()]
     if not lines or lines[0][0] != "area" or len(lines) < 2:
@@ -107,10 +106,12 @@ def main():
     parser.add_argument("--levels", type=int, default=6, help="levels kept per colour channel")
     parser.add_argument("--paths", help="area line, then one path a line: slack and x y of each cell in DEF units")
     parser.add_argument("--count", type=int, default=5)
+    parser.add_argument("--colour", default="255,40,40", help="red, green and blue of the lines")
     args = parser.parse_args()
     width, height, pixels = read_ppm(args.source)
     if args.paths:
-        pixels = draw_paths(width, height, pixels, args.paths, args.count)
+        colour = tuple(int(value) for value in args.colour.split(","))
+        pixels = draw_paths(width, height, pixels, args.paths, args.count, colour)
     write_png(args.target, *shrink(width, height, pixels, args.factor, args.levels))
     return 0
 
