@@ -5,8 +5,33 @@ Kettledrum is a flat hard block, ``kettledrum``, one per transmit chain.
 It takes baseband samples on its west edge, delivers branch phases on its
 east edge, drives the rail code of the chain's two amplifiers on its
 south edge and is programmed over AHB-Lite on its north edge. It is built
-with ``LANES`` = 4. Port and register details are in *Kettledrum
-interface*, and the structure is in *Kettledrum specification*.
+with ``LANES`` = 5 and ``SCAN_CHAINS`` = 24. Port and register details are
+in *Kettledrum interface*, and the structure is in *Kettledrum
+specification*. The figures below come from the layout of run
+``lanes5_m2`` (final DEF sha256 ``636b0f4b5480...``).
+
+Outline and pins
+----------------
+
+The die is 171.342 x 222.210 um. Signal pins are on M4 on the west and
+east edges and on M5 on the north and south edges. Lane l's pins stand
+within its stripe, which is 44.01 um high, lane 0 at the south.
+
+====== ================================================ ===== =========================================
+Edge   Ports                                            Pins  Position (um from the die's lower left)
+====== ================================================ ===== =========================================
+West   ``bb_i``, ``bb_q``, ``bb_valid``                 165   lane l within y 44.01 l to 44.01 (l + 1)
+East   ``ph_a``, ``ph_b``, ``ph_valid``                 165   lane l within y 44.01 l to 44.01 (l + 1)
+South  ``clk_core``                                     1     x 1.55, at the southwest corner
+South  ``rst_core_n``, ``clk_scan``                     2     x 13.4
+South  ``rail_code[2:0]``, ``rail_clk``                 4     x 45.8 to 50.7, below the control spine
+North  AHB-Lite with ``hclk`` and ``hresetn``           92    x 4.9 to 58.5, west of the macro band
+North  ``scan_en``, ``scan_mode``, ``scan_in``,         50    x 2.6 to 52.0, west of the macro band
+       ``scan_out``
+====== ================================================ ===== =========================================
+
+No north pin stands over the calibration band, which runs from x 60.6 to
+155.4 um and blocks M1 to M4.
 
 Clocks
 ------
@@ -21,16 +46,26 @@ Port         Frequency Source                                   Notes
 ============ ========= ======================================== ==========================================
 
 The block crosses between ``hclk`` and ``clk_core`` itself, so the chip
-needs no phase relation between them. The ``clk_core`` insertion inside
-the block is up to 380 ps. The ``bb_*`` and ``ph_*`` budgets count from
-the mean clock arrival at the block's port registers, so the chip's
-clock tree must balance the registers that drive ``bb_*`` and capture
-``ph_*`` against that insertion. On the signed-off layout (final DEF
-sha256 ``ed3b8954d0c0...``) the clock report measures a ``clk_core``
-insertion of 319.4 ps at SS and 209.0 ps at FF, with the ``clk_core``
-port registers at a mean arrival of 299.5 ps at SS and 197.2 ps at FF.
-``rail_clk`` leaves its port 383.9 ps after ``clk_core`` at SS and
-234.8 ps at FF (*Kettledrum project checks*, Clock report).
+needs no phase relation between them. The ``bb_*`` and ``ph_*`` budgets
+count from the mean clock arrival at the block's port registers, so the
+chip's clock tree must balance the registers that drive ``bb_*`` and
+capture ``ph_*`` against that insertion. The clock report of the layout
+gives:
+
+=============================== =========== ===========
+Figure                          SS          FF
+=============================== =========== ===========
+``clk_core`` insertion, latest  358.4 ps    238.5 ps
+``clk_core`` skew               46.2 ps     35.7 ps
+``clk_sm`` at ``rail_clk`` port 398.1 ps    246.3 ps
+``hclk`` insertion, latest      341.9 ps    198.0 ps
+Port registers from their mean  10.5 ps     6.7 ps
+=============================== =========== ===========
+
+The ``rail_code`` budget is taken against ``rail_clk`` at the pin, so the
+receiver captures ``rail_code`` on the next rising edge of ``rail_clk``.
+A rail code change leads the phases of the samples it serves by 8
+``clk_core`` cycles, the settling time of the supply switches.
 
 Resets
 ------
@@ -45,19 +80,23 @@ Reset          Assertion and release          Minimum length     Clears
 Either reset can be asserted alone or with the other. ``rst_core_n`` keeps
 the table contents, and a posted table write is applied after its
 release. ``hresetn`` keeps the shadow set, the staging registers and
-everything in the core. The minimum lengths count clock cycles, and ``clk_core`` must run for the
-whole of ``rst_core_n`` because the logic behind it is reset
-synchronously.
-While ``rst_core_n`` is asserted ``ph_valid`` is low, ``rail_code`` is 7
-and ``rail_clk`` keeps running.
+everything in the core. ``clk_core`` must run for the whole of
+``rst_core_n``, because the logic behind it is reset synchronously. While
+``rst_core_n`` is asserted ``ph_valid`` is low, ``rail_code`` is 7 and
+``rail_clk`` keeps running. The release is visible at the ports from
+fixed edges after R, the first ``clk_core`` edge after ``rst_core_n``
+rises: ``bb_valid`` is taken again from R+4, ``rail_clk`` does not rise
+at R+4 to R+6, and STATUS shows the core out of reset from the second
+``hclk`` edge after R+4 (*Kettledrum interface*, Resets).
 
 Modes
 -----
 
 * ``func``, with ``scan_mode`` and ``scan_en`` held low.
-* ``shift``, with ``scan_mode`` high. ``clk_scan`` then clocks all flops
-  and ``scan_en`` opens all clock gates. There are 20 chains at four
-  lanes. ``scan_out`` stays low until the chains are stitched.
+* ``shift``, with ``scan_mode`` high. ``clk_scan`` then clocks every flop
+  through both root muxes and ``scan_en`` opens every clock gate. The 24
+  chains run from ``scan_in[n]`` to ``scan_out[n]`` and are 15 to 804
+  flops long.
 
 Port budgets
 ------------
@@ -73,11 +112,7 @@ scan ports in ``shift``          ``clk_scan`` 2.0 ns each way  about 2.85 ns
 ================================ ============ ================ ============================
 
 The block assumes ``BUFx2_ASAP7_75t_R`` on its inputs,
-``BUFx4_ASAP7_75t_R`` on its clock inputs and 5 fF on each output. The
-``rail_code`` budget is taken against ``rail_clk`` at the pin, so the
-receiver captures ``rail_code`` on the next rising edge of ``rail_clk``.
-A rail code change leads the phases of the samples it serves by 8
-``clk_core`` cycles, the settling time of the supply switches.
+``BUFx4_ASAP7_75t_R`` on its clock inputs and 5 fF on each output.
 
 Bus fabric
 ----------
@@ -100,14 +135,21 @@ Bus fabric
 Power
 -----
 
-The supply pins are the M8 and M9 top straps. Static drop inside the
-block is limited to 2% per rail (14 mV at 0.70 V), counted from those
-pins. The drop of the chip grid up to these pins adds to it and must
-come out of the chip's share. The macros draw about 54 mW at TT by the
-estimate in *Kettledrum specification*, Power grid. On the signed-off
-layout the idle power run gives the standard cells 48.6 mW at TT under
-full load and 1.05 mW with every lane disabled, and the macros 93.0 mW
-under full load from their typical views (*Kettledrum project checks*,
+The supply pins are the M9 top straps, 17 shapes for each of ``VDD`` and
+``VSS`` at a 10 um pitch, with M8 straps below them. Inside, the grid has
+M1 and M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um, M7 straps
+under the M9 ones, M5 straps over every calibration macro that cross its
+M4 supply bars, and a denser M5 and M6 grid over each look-ahead macro.
+
+Static drop inside the block is limited to 2% per rail (14 mV at
+0.70 V), counted from the M9 pins with ideal supplies there. The drop of
+the chip grid up to these pins adds to it and must come out of the
+chip's share. On the signed-off layout the drop is 1.55% on ``VDD`` and
+1.51% on ``VSS``, both at a look-ahead macro, with the macros counted at
+the specification's 3.0 and 1.5 mW. On the workload's activity at TT the
+block draws 245.9 mW, 184.0 mW of it in the macros from their typical
+views. The idle power run gives the standard cells 61.7 mW under full
+load and 1.20 mW with every lane disabled (*Kettledrum project checks*,
 Idle power).
 
 Hand-off views
@@ -116,38 +158,70 @@ Hand-off views
 ``make views`` writes every view into ``build/kettledrum/views`` from the
 final database. None of them is kept in the repository.
 
-============================ ==================================================================
-File                         Content
-============================ ==================================================================
-``kettledrum.gds``           merged layout, a copy of the GDS of ``make final``
-``kettledrum.def``           routed layout
-``kettledrum.lef``           abstract with pins, supply pins and every used layer blocked
-``kettledrum_ss.lib``        timing model at SS (0.63 V)
-``kettledrum_tt.lib``        timing model at TT (0.70 V)
-``kettledrum_ff.lib``        timing model at FF (0.77 V)
-``kettledrum.spef``          parasitics of the routed block, with coupling capacitances
-``kettledrum.v``             routed netlist of logic cells and macros, without supplies
-``kettledrum_physical.v``    routed netlist of every cell, fill and taps included, with supplies
-``func.sdc``, ``shift.sdc``  constraints of both modes
-============================ ==================================================================
+============================== ==================================================================
+File                           Content
+============================== ==================================================================
+``kettledrum.gds``             merged layout, a copy of the GDS of ``make final``
+``kettledrum.def``             routed layout
+``kettledrum.odb``             routed database, written by OpenROAD from the DEF and the LEFs
+``kettledrum.lef``             abstract with pins, supply pins and every used layer blocked
+``kettledrum_ss.lib``          timing model at SS (0.63 V, 100 C)
+``kettledrum_tt.lib``          timing model at TT (0.70 V)
+``kettledrum_ff.lib``          timing model at FF (0.77 V)
+``kettledrum.spef``            parasitics of the routed block, with coupling capacitances
+``kettledrum.v``               routed netlist of logic cells and macros, without supplies
+``kettledrum_physical.v``      routed netlist of every cell, fill and taps included, with supplies
+``func_ss.sdc`` and so on      stand-alone constraints, one per mode (``func``, ``shift``) and corner
+============================== ==================================================================
 
 Each timing model is written by a separate run of the layout tool that
-loads only its own corner, because with several corners loaded the fast
-model took the slow clock-to-output. The SS run also writes the abstract,
-the parasitics and both netlists. The models are written from a copy of
-the functional constraints without ``set_driving_cell``, since the model
-would otherwise add the clock port's driving cell into every arc. At the
-smallest input slew the clock-to-output from ``clk_core`` to
-``ph_valid[0]`` was 370 ps at SS, 269 ps at TT and 214 ps at FF in the
-views of the earlier layout (final DEF sha256 ``b37dbbfd631e...``), and
-they have not been measured on the views of the signed-off layout.
+loads only its own corner, from a copy of the functional constraints
+without ``set_driving_cell``. The parasitics come from the platform's
+single set of RC rules, so one SPEF serves every corner.
 
-The parasitics come from the platform's single set of RC rules, so one
-SPEF serves every corner. The models leave out path exceptions with
-``-through`` or ``-to``, which can make them tighter than the block. Both
-SDC files source the sign-off command's SDC procedures for the port
-budgets, which must be present where they are read. The views have not yet
-been read back at a chip level.
+The hand-off SDCs need nothing outside themselves. The project's own
+constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``) set
+each port delay against the mean register arrival through the sign-off
+command's SDC procedures. The hand-off files are written from the routed
+session with those delays resolved to plain numbers against their clock
+for each corner, so there is one file a mode and corner, and every
+exception keeps its reason comment. ``make views`` reads each file back
+and fails if a port is timed better than by the project's constraints,
+or if the file sources anything.
 
-The block is signed off on the layout with final DEF sha256
-``ed3b8954d0c0...`` (run ``signoff_pass``).
+``make views-readback`` reads the views back in fresh OpenROAD sessions
+as chip integration would: the abstract and one timing model a session in
+a wrapper netlist with the specification's budgets, then the database,
+the netlist with the parasitics and each hand-off SDC. On the signed-off
+layout every view reads and every budget is met at the boundary
+(``runs/views_readback.rst``):
+
+=================== ========= ========= =========
+Boundary slack      SS        TT        FF
+=================== ========= ========= =========
+``bb_*`` setup      47.5 ps   156.4 ps  211.5 ps
+``bb_*`` hold       72.2 ps   43.2 ps   22.8 ps
+``ph_*`` setup      120.7 ps  185.7 ps  223.0 ps
+``ph_*`` hold       89.6 ps   55.3 ps   35.7 ps
+``rail_code`` setup 1039.6 ps 1187.2 ps 1271.3 ps
+``rail_code`` hold  187.0 ps  125.5 ps  87.8 ps
+AHB setup           43.8 ps   102.0 ps  133.9 ps
+AHB hold            34.4 ps   17.7 ps   9.6 ps
+=================== ========= ========= =========
+
+Estimates and limits
+--------------------
+
+* The SRAM macros have typical views only. Every figure on a path through
+  a macro, the power figures and the IR drop are estimates.
+* The timing models leave out the path exceptions with ``-through`` or
+  ``-to``. These are the bounds and hold false paths between ``hclk`` and
+  the core clocks, and they act inside the block only. No port reaches
+  registers of two clocks, which the read-back checks.
+* The models time ``rail_code`` from every ``clk_core`` edge. The chip
+  needs a start multicycle of 4 for setup and 3 for hold from
+  ``clk_core`` to ``rail_clk``, or setup fails by about 970 ps.
+* The models cover ``func`` only. Shift timing at the chip level needs
+  the netlist, the SPEF and the ``shift`` SDCs.
+* The block has not been instantiated in a chip. The read-back places it
+  in a wrapper only.
