@@ -36,3 +36,36 @@ Gate enable setup, hold    +318.4, +228.9 +298.8, +238.8 met
 The skew rose because lane 1's latest register and its macros now come at
 358.4 ps against 312.2 ps for the earliest control register. Both stay
 well within the limits.
+
+Congestion
+----------
+
+The first global route left 25,568 tracks of overflow, and its rip-up
+passes brought that to 13 tracks on 13 gcell edges before the routed
+repair. The congestion report places every one of them in the channel of
+the first column pair at lane 3 (x 82 to 90 um, y 130 to 137 um), against
+the pin edge of column 1's macros, where the bank-mux, address and
+write-data flops of lanes 3 and 4 and a few CORDIC flops of lane 4 meet::
+
+  violation type: Horizontal congestion
+  comment: capacity:27 usage:28 congestion:1
+  bbox = (88.9200, 132.8100) - (89.4900, 133.3800) on Layer -
+
+Detailed routing cleared them with no violation, and the repairs on the
+global routes left 11 tracks. The flow went on to detailed routing with
+that overflow, against the rule of starting it only from none. A variant
+with 13 um channels (``CAL_CHANNEL``) was run to global route to see
+whether the overflow is the channel's width. It ran on 4 threads, so its
+placement differs from the main run's in more than the channel:
+
+=============================== ============== ==============
+Item                            12 um channel  13 um channel
+=============================== ============== ==============
+Placed setup, clk_core          +12.0 ps       -7.3 ps
+Global route overflow, last     13 tracks      8 tracks
+Router violations after fill    0              0
+=============================== ============== ==============
+
+A wider channel shrinks the overflow but does not clear it, and it costs
+the west region width and placed slack, so the channel stays at 12 um.
+The overflow left in the lane-3 channel is listed as a known weakness.
