@@ -59,7 +59,7 @@ is the ``SPINE_WIDTH`` strip that ends there.
 =============== ==============================================================================
 Rule            Passes when
 =============== ==============================================================================
-Settings        ``CORE_UTILIZATION`` 0.62, ``CORE_ASPECT`` 1.3, signals on M1 to M7, four chains
+Settings        ``CORE_UTILIZATION`` 0.62, ``CORE_ASPECT`` 1.3, signals on M2 to M7, four chains
                 a lane
 Outline         the core aspect is within 1% of 1.3 and the starting utilization within 0.01
                 of 62%
@@ -91,9 +91,10 @@ It prints the core height, the stripe and the column slack, and stops
 with an error when the slack is below zero.
 
 The five-lane layout passes every rule. The figures below are from
-``make check`` on the start layout (DEF sha256 ``97b5add9e8e1...``) and
-the placed layout (DEF sha256 ``0d24d12ed209...``) of the floorplan
-committed in ``58ae6a3``.
+``make check`` on run ``lanes5_m2`` (final DEF sha256
+``636b0f4b5480...``), with its start layout (DEF sha256
+``97b5add9e8e1...``) and its placed layout (DEF sha256
+``34d9a0225ada...``). The check took 16 s.
 
 =========================== =======================================================
 Figure                      Value
@@ -115,8 +116,10 @@ Chains                      24, of 15 to 804 flops, holding all 11,330 scan flop
 exits 1 and prints the miss named in the table. The edited DEFs and the
 reports are written to ``build/checks/floorplan``. The layout tool run
 must exit with an error, write no database and log the column message.
-The target took 42 s on the same layouts, with the layout tool on two
-threads.
+The target has not been repeated on ``lanes5_m2``. The results below are
+from the same start layout and the earlier five-lane placed layout of
+the floorplan committed in ``58ae6a3`` (DEF sha256 ``0d24d12ed209...``),
+on which it took 42 s with the layout tool on two threads.
 
 ======================================= ==================================================== ==========================================================
 Bad input                               Fault                                                Result
@@ -175,8 +178,8 @@ through SI pins, buffers and inverters. A chain fails when the trace does
 not end at its own ``scan_out``, when its length or its first or last flop
 differs from the stitch report, or when the inverters on its links would
 change the parity. The traced order is written to
-``build/checks/scan/chains.txt``. The links carry 0 to 52 inverters, always
-an even number.
+``build/checks/scan/chains.txt``. On ``lanes5_m2`` the links of a chain
+carry 0 to 80 inverters in all, always an even number.
 
 Reset from an unknown state
 ---------------------------
@@ -213,6 +216,11 @@ Scan and reset results
 Bad inputs
 ^^^^^^^^^^
 
+``make checks-bad`` has not been repeated at five lanes. The results
+below were measured on the earlier four-lane layout (placed DEF sha256
+``af2fe0713ee7...``, RTL as of commit ``c01e349``), and the reset case on
+the four-lane RTL.
+
 ==================== ====================================================== ===============================
 Check                Bad input                                              Result
 ==================== ====================================================== ===============================
@@ -231,16 +239,16 @@ or ``--fault swap``). The patch is applied to a copy of the RTL under
 Figures
 ^^^^^^^
 
-The scan runs used the RTL as of commit ``c01e349``, its synthesized
-netlist (sha256 ``c0bd5a94fa4f...``) and its placed layout (DEF sha256
-``af2fe0713ee7...``). The reset runs used the RTL as of commit
-``e24d0f5`` and its synthesized netlist (sha256 ``a66369879a72...``).
+The figures are from run ``lanes5_m2`` (final DEF sha256
+``636b0f4b5480...``). The scan run used its placed layout (DEF sha256
+``34d9a0225ada...``), and the reset runs the RTL as of commit ``3f58d42``
+and its synthesized netlist (sha256 ``54e3f9eb9ec4...``).
 
 ================================= ===== ===============================
 Figure                            Value Note
 ================================= ===== ===============================
-scan_chains_failing               0     20 chains, 13 to 762 flops
-scan_flops_shifted                9315  every SDFH flop in the netlist
+scan_chains_failing               0     24 chains, 15 to 804 flops
+scan_flops_shifted                11330 every SDFH flop in the netlist
 reset_x_outputs (RTL)             1     ``rail_clk``, 5.4 ns to 25.7 ns
 reset_x_outputs_settled (RTL)     0
 reset_value_misses (RTL)          0
@@ -249,9 +257,11 @@ reset_x_outputs_settled (netlist) 0
 reset_value_misses (netlist)      0
 ================================= ===== ===============================
 
-The scan model takes about 2.5 minutes to build and the shift itself under
-a second, so ``make checks-bad`` with its two scan models takes about
-5 minutes. The RTL reset run takes 5 s and the netlist run 11 s.
+The scan model took 177 s to build and the shift itself 0.4 s, and the
+whole of ``make scan-shift``, with the netlist written from the placed
+DEF, took 183 s. The RTL reset run took 6 s and the netlist run 12 s.
+``make checks-bad`` builds two scan models and took about 5 minutes on
+the four-lane layout.
 
 Before commit ``e24d0f5`` the netlist run left the control clock and
 ``rail_clk`` unknown to the end. The bus-side table write request had no
@@ -299,7 +309,7 @@ Figure                       Measured over                                      
 ``clock_insertion_hclk``     latest ``hclk`` clock pin                                none
 ``clock_insertion_clk_scan`` latest ``clk_scan`` clock pin in ``shift``                none
 ``clock_skew_<clock>``       latest less earliest sink of the clock                   60 ps
-``gate_arrival_spread``      clock pins of the four lane gates and the control gate   25 ps
+``gate_arrival_spread``      clock pins of the five lane gates and the control gate   25 ps
 ``gate_enable_setup_slack``  worst setup path into the enable of every clock gate     0 ps
 ``gate_enable_hold_slack``   worst hold path into the enable of every clock gate      0 ps
 ``port_register_spread``     largest distance of a port register from the mean of     25 ps
@@ -336,70 +346,82 @@ front of the clock pin of the lane 1 gate, and the target passes only if
 the report exits 1 with a failed gate spread at SS in ``func`` and a
 failed ``clk_scan`` skew at SS in ``shift``.
 
-The figures below are from the signed-off layout (final DEF sha256
-``ed3b8954d0c0...``, run ``signoff_pass``), whose ``clk_core`` trunk is
-built by script. The run took 212 s with four OpenROAD runs of two
-threads each. ``runs/clock_report_ss.txt`` and ``runs/clock_report_ff.txt``
-are its reports, with the trunk plan, the arrival at each regional gate,
-insertion and skew per clock and region, and the enable slacks.
+The figures below are from the five-lane layout of run ``lanes5_m2``
+(final DEF sha256 ``636b0f4b5480...``), whose ``clk_core`` trunk is built
+by script. The run took 282 s with four OpenROAD runs of two threads
+each. Its reports, ``ss.rpt`` and ``ff.rpt`` in ``build/clock``, hold the
+trunk plan, the arrival at each regional gate, insertion and skew per
+clock and region, and the enable slacks. ``runs/clock_report_ss.txt`` and
+``runs/clock_report_ff.txt`` are still the reports of the signed-off
+four-lane layout (final DEF sha256 ``ed3b8954d0c0...``, run
+``signoff_pass``).
 
 =============================== ======== ========
 Figure                          SS       FF
 =============================== ======== ========
-clk_core insertion              319.4 ps 209.0 ps
-clk_core skew                   26.7 ps  22.5 ps
-clk_sm insertion (``rail_clk``) 383.9 ps 234.8 ps
-clk_sm skew                     8.3 ps   7.2 ps
-hclk insertion                  303.2 ps 176.7 ps
-hclk skew                       4.3 ps   3.5 ps
-Gate arrival spread             15.6 ps  13.6 ps
-Gate-enable setup slack         307.0 ps 488.3 ps
-Gate-enable hold slack          248.6 ps 131.1 ps
-Port-register spread            14.0 ps  5.5 ps
-clk_scan insertion (``shift``)  344.4 ps 222.5 ps
-clk_scan skew (``shift``)       26.7 ps  27.2 ps
+clk_core insertion              358.4 ps 238.5 ps
+clk_core skew                   46.2 ps  35.7 ps
+clk_sm insertion (``rail_clk``) 398.1 ps 246.3 ps
+clk_sm skew                     8.2 ps   4.4 ps
+hclk insertion                  341.9 ps 198.0 ps
+hclk skew                       11.7 ps  8.3 ps
+Gate arrival spread             5.6 ps   4.9 ps
+Gate-enable setup slack         298.8 ps 488.1 ps
+Gate-enable hold slack          238.8 ps 132.6 ps
+Port-register spread            10.5 ps  6.7 ps
+clk_scan insertion (``shift``)  382.6 ps 252.4 ps
+clk_scan skew (``shift``)       46.2 ps  35.7 ps
 =============================== ======== ========
 
-The layout meets every limit at both corners. The five regional gates
+The layout meets every limit at both corners. The six regional gates
 are the ends of the trunk, one branch buffer below its split, and arrive
-between 137.2 ps (control) and 152.8 ps (lane 3) at SS. The tree
-builder's tree on the earlier layout (final DEF sha256
-``b37dbbfd631e...``) left the gate spread at 24.3 ps, 0.7 ps inside the
-limit, with the lane 2 gate early. The scripted trunk balances the gates
-by construction and gives 15.6 ps (run ``lanes4_trunk_main``).
+between 166.8 ps (control) and 172.4 ps (lane 1) at SS. The five lane
+gates lie within 0.8 ps of each other. The ``clk_core`` skew of 46.2 ps
+comes from lane 1, whose latest sink arrives at 358.4 ps, against
+312.2 ps for the earliest sink of the control region. At four lanes the
+tree builder's tree (final DEF sha256 ``b37dbbfd631e...``) left the gate
+spread at 24.3 ps, 0.7 ps inside the limit, and the scripted trunk gave
+15.6 ps (run ``lanes4_trunk_main``).
 
 In ``shift`` the ``clk_scan`` sinks arrive about 25 ps later than the
-``clk_core`` sinks at SS, and the bus region about 32 ps later than on
+``clk_core`` sinks at SS, and the bus region about 34 ps later than on
 ``hclk``, because the clock enters through its port buffer and the scan
-inputs of the root muxes. The skew of each region is within 0.1 ps of that in ``func``. The sign-off command gives
-27.7 ps of ``clk_scan`` skew at SS by its own measure.
+inputs of the root muxes. The skew of each region is the same as in
+``func`` to 0.1 ps. The sign-off command gave 27.7 ps of ``clk_scan`` skew
+at SS by its own measure on the signed-off four-lane layout, and that
+figure has not been taken on ``lanes5_m2``.
 
-The bad input was run on the signed-off layout and took 158 s. The
-report failed the ``clk_core`` insertion, the ``clk_core`` skew, the gate
-spread, the port-register spread and the ``clk_scan`` skew at SS, and
-the same figures except the insertion at FF.
+The bad input was run on the same layout of ``lanes5_m2`` and took
+303 s, with the four OpenROAD runs held to two processor cores. The
+report exited 1 and the target passed. The report failed the
+``clk_core`` insertion, the ``clk_core`` skew, the gate spread, the
+port-register spread and the ``clk_scan`` skew at SS, and the same
+figures except the insertion at FF. The four buffers put the lane 1
+gate at 295.6 ps at SS, against 171.5 ps to 171.8 ps for the other lane
+gates.
 
 ============================= ========== ============
-Figure at SS                  Signed-off Bad input
+Figure at SS                  Good       Bad input
 ============================= ========== ============
-clk_core insertion            319.4 ps   446.8 ps
-clk_core skew                 26.7 ps    155.1 ps
-Gate arrival spread           15.6 ps    137.3 ps
-Gate-enable hold slack        248.6 ps   147.2 ps
-Port-register spread          14.0 ps    105.1 ps
-clk_scan skew (``shift``)     26.7 ps    155.1 ps
+clk_core insertion            358.4 ps   486.5 ps
+clk_core skew                 46.2 ps    174.2 ps
+Gate arrival spread           5.6 ps     128.8 ps
+Gate-enable hold slack        238.8 ps   117.4 ps
+Port-register spread          10.5 ps    113.3 ps
+clk_scan skew (``shift``)     46.2 ps    174.2 ps
 ============================= ========== ============
 
 Open points
 ^^^^^^^^^^^
 
 * On the router's own extraction of the same DEF the in-flow clock
-  report gives later arrivals (``clk_core`` sinks up to 355.5 ps, gates
-  from 163.8 ps to 180.5 ps, a spread of 16.7 ps). The latest
-  ``clk_core`` arrival differs by 36.1 ps (11%) between the two
-  extractions, and we have not found out which is closer.
+  report gives later arrivals (``clk_core`` sinks up to 393.7 ps, the
+  lane and control gates from 195.2 ps to 200.5 ps, a spread of 5.3 ps).
+  The latest ``clk_core`` arrival differs by 35.3 ps (10%) between the
+  two extractions, and we have not found out which is closer.
 * The report and the sign-off command measure the ``clk_scan`` skew in
-  different ways and agree within 1 ps at SS. Before two delay buffers
+  different ways and agreed within 1 ps at SS on the signed-off
+  four-lane layout. Before two delay buffers
   were put ahead of the bus root mux's scan input the sign-off figure
   was 61.8 ps (run ``lanes4_trunk_main``), which the report has not
   measured.
@@ -431,7 +453,7 @@ net. OpenROAD then reads the layout with the TT Liberty files, extracts
 parasitics with the platform's RC rules and reads ``constraints/func.sdc``.
 Each window's toggle rate and duty cycle are set on the driver of every
 net, and power is reported by group. The standard-cell power is the total
-less the 20 macros, so it contains the clock tree, the clock gates, the
+less the 25 macros, so it contains the clock tree, the clock gates, the
 flops and the logic. ``idle_power_pct`` is the idle standard-cell power as
 a share of the busy one.
 
@@ -445,45 +467,46 @@ all of its clock pins quiet, or the check exits 2. It also exits 2 on a
 missing input or ``FIGURE`` line, a failed bench, a window without
 toggles, fewer than half of the nets traced or a tool error.
 
-``make idle-power-bad`` ties the test enable of the four lane gates high
+``make idle-power-bad`` ties the test enable of every lane gate high
 (``tests/cases/power_lane_gates_open.txt``), so the lane clocks keep
 running in the idle window. It passes only if the check exits 1.
 
-The run used the signed-off layout (final DEF sha256
-``ed3b8954d0c0...``, run ``signoff_pass``), with 54,198 of 54,198 nets
-traced. The busy window held 1624 ``clk_core`` cycles and the idle window
-599. In the idle window all six gates were closed and none of the 9,207
-clock pins behind them carried activity. Only the ``clk_core`` and
+The run used the five-lane layout of run ``lanes5_m2`` (final DEF sha256
+``636b0f4b5480...``), with 66,649 of 66,649 nets traced. The busy window
+held 1896 ``clk_core`` cycles and the idle window 599. In the idle window
+all seven gates were closed and none of the 11,331 clock pins behind them
+carried activity. Only the ``clk_core`` and
 ``hclk`` trees ahead of the gates kept the clock rate.
 
 ============== =========== ============ ========== ========
 Window, group  Internal mW Switching mW Leakage mW Total mW
 ============== =========== ============ ========== ========
-busy clock     3.591       5.040        0.017      8.648
-busy seq.      20.310      5.749        0.030      26.089
-busy comb.     6.429       7.377        0.079      13.885
-busy cells     30.328      18.165       0.126      48.619
-idle clock     0.244       0.210        0.030      0.484
-idle seq.      0.295       0.000        0.031      0.326
-idle comb.     0.089       0.025        0.124      0.238
-idle cells     0.628       0.235        0.185      1.047
+busy clock     4.191       6.149        0.018      10.358
+busy seq.      25.406      7.513        0.044      32.963
+busy comb.     8.375       9.871        0.103      18.349
+busy cells     37.971      23.534       0.165      61.669
+idle clock     0.288       0.226        0.033      0.546
+idle seq.      0.296       0.000        0.045      0.341
+idle comb.     0.113       0.036        0.164      0.313
+idle cells     0.696       0.262        0.242      1.201
 ============== =========== ============ ========== ========
 
-The bad input has not been run on the signed-off layout, so its column
-is from the earlier layout (final DEF sha256 ``b37dbbfd631e...``), where
-the layout itself gave 0.945 mW idle, 1.98% of 47.712 mW.
+The bad input has not been repeated at five lanes, so its column was
+measured on an earlier four-lane layout (final DEF sha256
+``b37dbbfd631e...``), where the layout itself gave 0.945 mW idle, 1.98%
+of 47.712 mW.
 
-=========================== ================ ====================
-Figure                      Signed-off       Lane gates open,
-                            layout           earlier layout
-=========================== ================ ====================
-``full_load_cell_power_mw`` 48.619           47.712
-``idle_cell_power_mw``      1.047            22.002
-``idle_power_pct``          2.15 (pass)      46.11 (fail, exit 1)
-=========================== ================ ====================
+=========================== ================ ======================
+Figure                      Five lanes,      Lane gates open,
+                            ``lanes5_m2``    four-lane layout
+=========================== ================ ======================
+``full_load_cell_power_mw`` 61.669           47.712
+``idle_cell_power_mw``      1.201            22.002
+``idle_power_pct``          1.95 (pass)      46.11 (fail, exit 1)
+=========================== ================ ======================
 
-The run took 13 minutes: 25 s to write the netlist, 4 minutes to build
-the simulation, 1.8 to run it, 1.7 to count the windows and 5.2 for
+The run took 14 minutes: 32 s to write the netlist, 6.7 minutes to build
+the simulation, 1.7 to run it, 1.5 to count the windows and 3.6 for
 extraction and the two power reports.
 
 What is estimated
@@ -493,8 +516,8 @@ What is estimated
   the busy logic power more than the idle power, so the share is if
   anything overstated.
 * The macros have a typical view only. They are left out of the figure
-  and shown for reference (93.0 mW busy, and 2.6 mW idle, which is leakage
-  alone).
+  and shown for reference (116.2 mW busy, and 3.2 mW idle, which is
+  leakage alone).
 * Power is computed at TT with parasitics from the platform's RC rules,
   which have a single nominal corner.
 * Leakage depends on the state, which is taken from the duty cycle of
@@ -503,7 +526,7 @@ What is estimated
 Flow gate
 ---------
 
-``make flow-gate`` judges the routed layout in about four minutes, so
+``make flow-gate`` judges the routed layout in about six minutes, so
 that CI stops on a layout fault before the sign-off run. The driver
 ``scripts/flow_gate.py`` runs six jobs on the final DEF, three at a
 time with four threads each:
@@ -557,41 +580,41 @@ A few choices are not obvious:
 * SDC warnings count only what the timer prints. A query with ``-filter``
   that matches nothing is silent, and the functional SDC stops with an
   error of its own where its one such query finds no divide gate.
-* Slack comes from OpenROAD's extraction, which gives 13.0 ps more
-  worst setup slack at SS than the layout tool's report of the same
-  layout (37.3 against 24.3 ps), so the sign-off slack check stays the
-  reference.
+* Slack comes from OpenROAD's extraction, which gives 10.8 ps more
+  worst setup slack in ``func`` at SS than the layout tool's report of
+  the same layout (47.9 against 37.1 ps, the latter on ``hclk``), so the
+  sign-off slack check stays the reference.
 
-The results below are on the signed-off layout (final DEF sha256
-``ed3b8954d0c0...``, run ``signoff_pass``).
+The results below are on the five-lane layout of run ``lanes5_m2``
+(final DEF sha256 ``636b0f4b5480...``).
 
 ================================ ======== ================================
 Figure                           Value    Note
 ================================ ======== ================================
 ``gate_unconstrained_endpoints`` 0        ``rail_clk`` left out as a clock
 ``gate_sdc_warnings``            0
-``gate_illegal_macros``          0        20 macros, 2,832 pin shapes
+``gate_illegal_macros``          0        25 macros, 3,540 pin shapes
 ``gate_unconnected_supply``      0        VDD and VSS each in one piece
-``gate_unrouted_nets``           0        53,562 routed nets
+``gate_unrouted_nets``           0        65,563 routed nets
 ``gate_router_drc``              0
 ``gate_negative_slack``          0
-``func``, SS, setup              37.3 ps
-``func``, SS, hold               30.8 ps
-``func``, FF, hold               13.3 ps
-``shift``, SS, setup             243.2 ps
-``shift``, SS, hold              30.8 ps
-``shift``, FF, hold              13.3 ps
+``func``, SS, setup              47.9 ps
+``func``, SS, hold               21.9 ps
+``func``, FF, hold               9.4 ps
+``shift``, SS, setup             255.3 ps
+``shift``, SS, hold              15.4 ps
+``shift``, FF, hold              8.4 ps
 ================================ ======== ================================
 
-The gate took 231 s. The longest job is the layout check (125 s, most of
-it in ``check_power_grid``), and each timing job took 105 s to 119 s.
+The gate took 380 s. The longest job is the layout check (256 s), and
+each timing job took 163 s to 199 s.
 
 ``make flow-gate-bad`` runs the gate once for each of four cases and
 passes only if every one exits 1 with its classes counted. The DEF edits
 are applied to a copy of the final DEF, and the SDC case is appended to a
 copy of ``constraints/func.sdc`` in the build folder. The target took
-about 16 minutes and is not part of CI. It has not been run on the
-signed-off layout, and the results below are from the earlier layout
+about 16 minutes and is not part of CI. It has not been repeated at five
+lanes. The results below were measured on an earlier four-lane layout
 (final DEF sha256 ``b37dbbfd631e...``).
 
 ============================== ============================================== ========================================
@@ -611,11 +634,13 @@ OpenROAD's DRC checker
 
 OpenROAD's own ``drt::check_drc`` reports violations on the final DEF
 where the router's checker and the sign-off DRC deck report none. We ran
-it in OpenROAD on the final DEF of the signed-off layout (final DEF sha256
-``ed3b8954d0c0...``) with the platform's LEFs. It took 4.5 minutes on
+it in OpenROAD on the final DEF of the signed-off four-lane layout (final
+DEF sha256 ``ed3b8954d0c0...``, run ``signoff_pass``) with the platform's
+LEFs, and it has not been repeated at five lanes. It took 4.5 minutes on
 four threads and 17.7 GB, and reported 404 violations at 192 places, all
-on M1 to M6 and none on a supply net. On the earlier layout (final DEF
-sha256 ``b37dbbfd631e...``) it had reported 468 of the same classes.
+on M1 to M6 and none on a supply net. On an earlier four-lane layout
+(final DEF sha256 ``b37dbbfd631e...``) it had reported 468 of the same
+classes.
 
 ============================== ==== ==== ==== ==== ==== ==== =====
 Class                          M1   M2   M3   M4   M5   M6   Total
@@ -678,17 +703,17 @@ synthesis: the SDFH scan flops and their stitched chains, the clock
 trees, the hold buffers and the port buffers.
 
 Fill, tap, decap and antenna cells have no function and no Liberty view,
-so they are deleted before the netlist is written. On the signed-off
-layout (final DEF sha256 ``ed3b8954d0c0...``) that removes 211,770 fill
-cells and 6,567 taps and leaves 48,252 cells, of which 9,315 are scan
-flops.
+so they are deleted before the netlist is written. On the five-lane
+layout of run ``lanes5_m2`` (final DEF sha256 ``636b0f4b5480...``) that
+removes 294,937 fill cells and 7,932 taps and leaves 59,182 cells and the
+25 macros. Of these cells, 11,330 are scan flops.
 
 Registers are matched freely rather than one to one, because synthesis
-merges registers that always hold the same value (9,456 in the reference
-against 9,339 in the netlist). The claim is that every power-up state of
-the netlist behaves like some power-up state of the RTL. The 20 macros
-are compared at their pins, so the compare points are the 170 remaining
-output bits, 1,624 macro input pins and 18 pins of the six clock gates.
+merges registers that always hold the same value (11,493 in the
+reference against 11,357 in the netlist). The claim is that every power-up state of
+the netlist behaves like some power-up state of the RTL. The 25 macros
+are compared at their pins, so the compare points are the 203 remaining
+output bits, 2,030 macro input pins and 21 pins of the seven clock gates.
 ``clk_core``, ``hclk`` and ``clk_scan`` are all declared as clocks. With
 several clocks, glitches on clocks and resets are not looked for, as in
 the check of the synthesized netlist.
@@ -700,7 +725,7 @@ The scan logic is handled as follows:
   shift path is covered by ``make scan-shift``.
 * ``scan_mode`` is left free. In the RTL it only selects ``clk_scan`` at
   the two clock roots, and the proof holds for both selections.
-* ``scan_out`` (20 bits) is taken off the reference and off a copy of the
+* ``scan_out`` (24 bits) is taken off the reference and off a copy of the
   routed netlist, where it becomes an internal wire. The RTL ties it low,
   while in the netlist each bit follows the last flop of its chain.
 
@@ -717,16 +742,16 @@ script left unchanged fails the target.
 
 Each run has a wall-clock budget of 1,800 s, and a run without an
 answer counts as a failure. The times below are those of the check
-itself. On the signed-off layout the check ran on 8 threads with a peak
-of 1.43 GB, and the whole of ``make equiv-final``, with the netlist
-written and the reference kept from the same RTL, took 79 s. The bad
-input has not been run on the signed-off layout, so its row is from the
-earlier layout (final DEF sha256 ``b37dbbfd631e...``) on 4 threads.
+itself. On ``lanes5_m2`` the check ran on 8 threads with a peak of
+1,665 MB, and the whole of ``make equiv-final``, with the netlist written
+and the reference kept from the same RTL, took 89 s. The bad input has
+not been repeated at five lanes, so its row was measured on an earlier
+four-lane layout (final DEF sha256 ``b37dbbfd631e...``) on 4 threads.
 
 ============================ ================ ====================================== ===========
 Target                       Layout           Result                                 Wall time
 ============================ ================ ====================================== ===========
-``make equiv-final``         ``ed3b8954d0c0`` equivalent (exit 0)                    50 s
+``make equiv-final``         ``636b0f4b5480`` equivalent (exit 0)                    56 s
 ``make equiv-final-bad``     ``b37dbbfd631e`` difference at ``ph_a[5]`` (exit 1)     2 min 17 s
 ============================ ================ ====================================== ===========
 
