@@ -351,10 +351,9 @@ The figures below are from the five-lane layout of run ``lanes5_m2``
 by script. The run took 282 s with four OpenROAD runs of two threads
 each. Its reports, ``ss.rpt`` and ``ff.rpt`` in ``build/clock``, hold the
 trunk plan, the arrival at each regional gate, insertion and skew per
-clock and region, and the enable slacks. ``runs/clock_report_ss.txt`` and
-``runs/clock_report_ff.txt`` are still the reports of the signed-off
-four-lane layout (final DEF sha256 ``ed3b8954d0c0...``, run
-``signoff_pass``).
+clock and region, and the enable slacks, and are committed as
+``runs/clock_report_ss.txt`` and ``runs/clock_report_ff.txt``, the reports
+of the signed-off layout (run ``signoff_lanes5``).
 
 =============================== ======== ========
 Figure                          SS       FF
