@@ -109,9 +109,11 @@ Run                       Layout                      Verdict
 `signoff_pass`_           ``lanes4_trunk_main``       PASS, 28 checks pass, 6 not applicable
 `signoff_lanes5_first`_   ``lanes5_trunk``            FAIL on drc and record, 27 checks pass
 `signoff_lanes5`_         ``lanes5_m2``               PASS, 28 checks pass, 6 not applicable
+`signoff_release`_        ``lanes5_m2``, rebuilt      PASS with ``--release``, 1.0
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst
 .. _signoff_pass: signoff_pass.rst
 .. _signoff_lanes5_first: signoff_lanes5_first.rst
 .. _signoff_lanes5: signoff_lanes5.rst
+.. _signoff_release: signoff_release.rst
