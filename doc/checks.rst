@@ -216,16 +216,15 @@ Scan and reset results
 Bad inputs
 ^^^^^^^^^^
 
-``make checks-bad`` has not been repeated at five lanes. The results
-below were measured on the earlier four-lane layout (placed DEF sha256
-``af2fe0713ee7...``, RTL as of commit ``c01e349``), and the reset case on
-the four-lane RTL.
+``make checks-bad`` ran on the five-lane layout of ``lanes5_m2`` (placed
+DEF sha256 ``34d9a0225ada...``, RTL as of commit ``3f58d42``) and took
+324 s.
 
 ==================== ====================================================== ===============================
 Check                Bad input                                              Result
 ==================== ====================================================== ===============================
-scan-shift           SI of one flop in the middle of the netlist tied low   chain 10 fails, no lag matches,
-                                                                            trace breaks after 130 flops
+scan-shift           SI of one flop in the middle of the netlist tied low   chain 11 fails, trace breaks
+                                                                            after 338 flops
 scan-shift           SI nets of a lane 0 flop and a lane 1 flop exchanged   chains 2 and 6 fail, traced to
                                                                             each other's scan_out
 reset-x              ``tests/cases/reset_lane_enable.patch``: the active    ``rail_clk`` unknown to the
@@ -260,8 +259,7 @@ reset_value_misses (netlist)      0
 The scan model took 177 s to build and the shift itself 0.4 s, and the
 whole of ``make scan-shift``, with the netlist written from the placed
 DEF, took 183 s. The RTL reset run took 6 s and the netlist run 12 s.
-``make checks-bad`` builds two scan models and took about 5 minutes on
-the four-lane layout.
+``make checks-bad`` builds two scan models and took 324 s.
 
 Before commit ``e24d0f5`` the netlist run left the control clock and
 ``rail_clk`` unknown to the end. The bus-side table write request had no
@@ -743,15 +741,14 @@ Each run has a wall-clock budget of 1,800 s, and a run without an
 answer counts as a failure. The times below are those of the check
 itself. On ``lanes5_m2`` the check ran on 8 threads with a peak of
 1,665 MB, and the whole of ``make equiv-final``, with the netlist written
-and the reference kept from the same RTL, took 89 s. The bad input has
-not been repeated at five lanes, so its row was measured on an earlier
-four-lane layout (final DEF sha256 ``b37dbbfd631e...``) on 4 threads.
+and the reference kept from the same RTL, took 89 s. The bad input ran on the same layout, and its row gives the
+time of the whole target.
 
 ============================ ================ ====================================== ===========
 Target                       Layout           Result                                 Wall time
 ============================ ================ ====================================== ===========
 ``make equiv-final``         ``636b0f4b5480`` equivalent (exit 0)                    56 s
-``make equiv-final-bad``     ``b37dbbfd631e`` difference at ``ph_a[5]`` (exit 1)     2 min 17 s
+``make equiv-final-bad``     ``636b0f4b5480`` difference at ``ph_a[5]`` (exit 1)     2 min 39 s
 ============================ ================ ====================================== ===========
 
 Equivalence in the ``shift`` mode and glitches on the clock and reset
