@@ -610,20 +610,20 @@ each timing job took 163 s to 199 s.
 passes only if every one exits 1 with its classes counted. The DEF edits
 are applied to a copy of the final DEF, and the SDC case is appended to a
 copy of ``constraints/func.sdc`` in the build folder. The target took
-about 16 minutes and is not part of CI. It has not been repeated at five
-lanes. The results below were measured on an earlier four-lane layout
-(final DEF sha256 ``b37dbbfd631e...``).
+21 minutes on the five-lane layout of ``lanes5_m2`` (final DEF sha256
+``636b0f4b5480...``), from 290 s to 331 s a case, and is not part of CI.
 
 ============================== ============================================== ========================================
 Bad input                      Edit                                           Result
 ============================== ============================================== ========================================
 ``gate_unrouted_net.awk``      wiring of the ``hresp`` port net deleted       unrouted_nets 1 (``hresp``)
 ``gate_macro_off_grid.awk``    lane 2 look-ahead macro moved up by 10 nm      illegal_macros 1 (152 pin shapes off
-                                                                              their tracks), router_drc 284
-``gate_floating_strap.awk``    a short VDD strap on M9 that no via reaches    unconnected_supply 1 (PSM-0069)
+                                                                              their tracks), router_drc 285
+``gate_floating_strap.awk``    a short VDD strap on M9 that no via reaches    unconnected_supply 1 (PSM-0069),
+                                                                              router_drc 1
 ``gate_bad_constraints.sdc``   false path to a missing pin, output delay      sdc_warnings 2, unconstrained_endpoints
                                removed from ``hrdata[0]``, 2450 ps on         1 (``hrdata[0]``), negative_slack 1
-                               ``hresp``                                      (-1412.3 ps)
+                               ``hresp``                                      (-1579.8 ps)
 ============================== ============================================== ========================================
 
 OpenROAD's DRC checker
