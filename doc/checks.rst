@@ -488,18 +488,14 @@ idle comb.     0.113       0.036        0.164      0.313
 idle cells     0.696       0.262        0.242      1.201
 ============== =========== ============ ========== ========
 
-The bad input has not been repeated at five lanes, so its column was
-measured on an earlier four-lane layout (final DEF sha256
-``b37dbbfd631e...``), where the layout itself gave 0.945 mW idle, 1.98%
-of 47.712 mW.
+The bad input ran on the same layout and took 17 minutes.
 
 =========================== ================ ======================
-Figure                      Five lanes,      Lane gates open,
-                            ``lanes5_m2``    four-lane layout
+Figure                      ``lanes5_m2``    Lane gates open
 =========================== ================ ======================
-``full_load_cell_power_mw`` 61.669           47.712
-``idle_cell_power_mw``      1.201            22.002
-``idle_power_pct``          1.95 (pass)      46.11 (fail, exit 1)
+``full_load_cell_power_mw`` 61.669           61.669
+``idle_cell_power_mw``      1.201            28.140
+``idle_power_pct``          1.95 (pass)      45.63 (fail, exit 1)
 =========================== ================ ======================
 
 The run took 14 minutes: 32 s to write the netlist, 6.7 minutes to build
