@@ -5,7 +5,7 @@ These runs use the five-lane layout of run ``lanes5_m2`` (final DEF
 sha256 ``636b0f4b5480...``), and every figure below is a five-lane
 figure unless it is marked otherwise. The first read-back was made on the
 signed-off four-lane layout (final DEF sha256 ``ed3b8954d0c0...``, run
-``signoff_pass``), and the bad copies have been run only there.
+``signoff_pass``). The bad copies were run on both layouts.
 
 We wrote the views with ``make views`` (88 s, the layout tool on eight
 threads) and read them back with ``make views-readback`` (139 s, ten
@@ -167,11 +167,9 @@ we have not found the cause of the larger AHB hold gap.
 Bad inputs
 ----------
 
-Neither ``make views-readback-bad`` nor ``make views-bad`` has been
-repeated at five lanes. The results below were measured on the signed-off
-four-lane layout (final DEF sha256 ``ed3b8954d0c0...``), where
-``make views-readback-bad`` took 5.8 minutes and refused each copy with
-exit 1, and ``make views-bad`` refused both bad hand-off SDCs.
+On the five-lane layout ``make views-readback-bad`` took 4.6 minutes and
+refused each copy with exit 1, and ``make views-bad`` refused both bad
+hand-off SDCs. The four-lane layout gave the same results.
 
 ======================================== ============================================================
 Bad copy                                 Result
@@ -183,14 +181,13 @@ SS hold arcs retyped, one TT setup arc   ``ss: bb_i[0] has no hold arc from clk_
 on ``hclk``                              ``tt: bb_i[0] has arcs from clk_core and hclk``
 ``func_ss.sdc`` that sources the         the stand-alone check finds the ``source`` line
 sign-off procedures
-``func_ss.sdc`` with the baseband        ``bb_i[63] max slack 181.817 ... better than 131.817``
+``func_ss.sdc`` with the baseband        ``bb_i[79] max slack 142.716 ... better than 92.716``
 ``-max`` 50 ps lower
 ======================================== ============================================================
 
 Not checked
 -----------
 
-* The bad copies of the views were not run on five lanes.
 * The DEF, the GDS, the SPEF and the logic and physical netlists are read
   by OpenROAD or KLayout only as far as the netlist session and a header
   or top-cell check go. Neither the GDS nor the DEF is compared with the
