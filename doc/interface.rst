@@ -258,7 +258,7 @@ Address     Name             Access Fields
 0x084       ``TBL_WDATA_LO`` RW     word bits [31:0]
 0x088       ``TBL_WDATA_HI`` RW     word bits [63:32]; a write posts the word to every lane
 0x08C       ``TBL_RDATA_LO`` RO     a read fetches the word at ``TBL_ADDR`` and returns bits [31:0]
-0x090       ``TBL_RDATA_HI`` RO     bits [63:32] of the last fetched word
+0x090       ``TBL_RDATA_HI`` RO     bits [63:32] of the last fetched word, 0 after ``hresetn``
 =========== ================ ====== ====================================================
 
 Unused bits read as zero. A read of ``COMMIT`` returns zero.
@@ -291,8 +291,9 @@ changes nothing, when any of these holds:
   table_busy is set;
 * ``COMMIT``, ``TBL_WDATA_HI`` or ``TBL_RDATA_LO`` is accessed while
   core_reset is set;
-* ``TBL_RDATA_LO`` is read while table_busy or commit_busy is set, or
-  while the lane named in ``TBL_ADDR`` is not idle or does not exist.
+* ``TBL_RDATA_LO`` is read before ``TBL_ADDR`` has been written since
+  ``hresetn`` was last released, while table_busy or commit_busy is set,
+  or while the lane named in ``TBL_ADDR`` is not idle or does not exist.
 
 An ERROR takes two cycles, with ``hreadyout`` low and ``hresp`` high in
 the first, as AHB-Lite requires. Every other transfer ends with OKAY and
@@ -309,8 +310,10 @@ cycles later. Bit 0 copies the whole shadow set into the active set at
 that edge, so a threshold never runs with the reciprocal of another
 setting. Bit 1 clears every lane's saturation flag. commit_busy clears
 once the core has acknowledged, within 12 ``hclk`` cycles with a running
-``clk_core``. A write of ``COMMIT`` with neither bit set ends with OKAY
-and does nothing.
+``clk_core``. A write of ``COMMIT`` with neither bit set is not posted. It
+gets ERROR under the same conditions as any other write of ``COMMIT``
+(commit_busy or core_reset set), and otherwise ends with OKAY and changes
+nothing.
 
 Table access
 ~~~~~~~~~~~~
@@ -327,22 +330,28 @@ completes.
 
 A read of ``TBL_RDATA_LO`` fetches the word at ``TBL_ADDR[9:0]`` of the
 copy of lane ``TBL_ADDR[18:16]``, returns bits [31:0] and keeps bits
-[63:32] in ``TBL_RDATA_HI``.
+[63:32] in ``TBL_RDATA_HI``. The lane and address are taken only after a
+write of ``TBL_ADDR`` that ended with OKAY after ``hresetn`` was last
+released. Until there is one, as after power-up, a read of
+``TBL_RDATA_LO`` gets ERROR and starts no fetch. The staged address, lane
+and word are left as they are, so a posted write that the core is taking
+is not disturbed.
 
 Contention
 ~~~~~~~~~~
 
-=================================================== ==========================================================
-Case                                                Outcome
-=================================================== ==========================================================
-table write, then a read of the same word           the read gets ERROR while table_busy; after it, the new word
-table write while another is pending                ERROR, the pending word is unchanged
-table write to a lane that never goes quiet         stays pending, table_busy stays set, other transfers work
-shadow write or second commit during a commit       ERROR, the shadow set is unchanged
-commit that enables a lane, then a table read of it ERROR while commit_busy, ERROR afterwards since not idle
-table write and a sample read in one cycle          never: a copy is written only in a transmit-off slot
-commit during traffic                               each group is scaled with the reciprocal of the set that chose its pair
-=================================================== ==========================================================
+======================================================== ==========================================================
+Case                                                     Outcome
+======================================================== ==========================================================
+table write, then a read of the same word                the read gets ERROR while table_busy; after it, the new word
+table write while another is pending                     ERROR, the pending word is unchanged
+table write to a lane that never goes quiet              stays pending, table_busy stays set, other transfers work
+table read after ``hresetn`` before a ``TBL_ADDR`` write ERROR and no fetch, a word the core is taking is undisturbed
+shadow write or any ``COMMIT`` write during a commit     ERROR, the shadow set is unchanged
+commit that enables a lane, then a table read of it      ERROR while commit_busy, ERROR afterwards since not idle
+table write and a sample read in one cycle               never: a copy is written only in a transmit-off slot
+commit during traffic                                    each group is scaled with the reciprocal of the set that chose its pair
+======================================================== ==========================================================
 
 Resets
 ------
@@ -355,7 +364,8 @@ until the lanes take samples again:
 
 * ``bb_valid`` is ignored, ``ph_valid`` is low, ``ph_a`` and ``ph_b`` are
   zero;
-* ``rail_code`` is 7 and ``rail_clk`` keeps running;
+* ``rail_code`` is 7 until the scheduler's first decision after the
+  release (see below), and ``rail_clk`` keeps running;
 * the active set returns to its reset values (every lane disabled), the
   look-ahead valid ring and every pipeline valid bit clear, and every
   saturation flag clears;
@@ -389,6 +399,15 @@ the core after edge R+1 and the region pipelines after edge R+3.
   nothing pending the gate passes the edges up to R+5 and then closes,
   and the divider goes on from where it stopped once the gate opens
   again.
+* ``rail_code`` is 7 at every ``clk_sm`` edge up to R+3. At the first
+  ``clk_sm`` edge after R+3 the scheduler decides on an empty window with
+  the reset values of the active set, so ``rail_code`` goes to 0 there
+  while every lane is still disabled. With a table write pending over the
+  reset that edge is R+7. With nothing pending there is no ``clk_sm``
+  edge until the control gate opens again, so ``rail_code`` stays 7 until
+  then. When the first commit after the release opens the gate,
+  ``rail_code`` goes to 0 at the ``clk_sm`` edge at which that commit
+  applies.
 * The reset status register clears at edge R+4 and reaches ``STATUS``
   through a two-flop synchronizer on ``hclk``. Call H the first ``hclk``
   rising edge after edge R+4. A transfer whose address phase is taken at
@@ -400,21 +419,43 @@ the core after edge R+1 and the region pipelines after edge R+3.
 
 ``hresetn`` resets the bus slave and the register file. It is used as a
 synchronous reset on ``hclk`` and its minimum length is 16 ``hclk``
-cycles. While it is low ``hreadyout`` is high, ``hresp`` is OKAY and no
-transfer is taken. It does not change the shadow set, the table staging
-registers or anything in the core. A commit or table write answered with
-OKAY before ``hresetn`` was asserted is completed by a running core, and
-commit_busy and table_busy after the release show whether it is still
-under way. A table read under way is abandoned. On the eighth ``hclk``
-cycle of ``hresetn`` the bus side withdraws a pending table write request.
+cycles. Call B1 the first ``hclk`` rising edge at which ``hresetn`` is
+sampled low, B2 the next, and so on. While ``hresetn`` is low
+``hreadyout`` is high, ``hresp`` is OKAY and no transfer is taken.
+
+A transfer whose address phase was taken at the edge before B1 has its
+data phase in the first cycle of ``hresetn``, the cycle that ends at B1.
+That data phase ends with OKAY whatever the access, because AHB-Lite
+holds ``hreadyout`` high in reset and the master, reset by the same
+``hresetn``, discards the response. Its effect is as follows:
+
+* a write that would have ended with OKAY takes effect at B1. A shadow or
+  staging register is written, and a post to ``COMMIT`` or
+  ``TBL_WDATA_HI`` sets its request, which a running core completes like
+  a post answered before ``hresetn``. A write of ``TBL_ADDR`` changes the
+  staged lane and address but does not count as written for a table read;
+* a write that would have got ERROR changes nothing;
+* a read returns the register's value in that cycle (zero outside the
+  map). A read of ``TBL_RDATA_LO`` starts no fetch and returns bits
+  [31:0] of the last fetched word.
+
+``hresetn`` does not change the shadow set, the table staging registers
+or anything in the core. It clears the last fetched word at B1, so
+``TBL_RDATA_HI`` reads 0 until the next read of ``TBL_RDATA_LO`` fetches
+a word. It also clears the record of a ``TBL_ADDR`` write, so software
+writes ``TBL_ADDR`` again after ``hresetn`` before it reads a table word
+(see Table access). A commit or table write answered with OKAY before
+``hresetn`` was asserted is completed by a running core, and commit_busy
+and table_busy after the release show whether it is still under way. A
+table read under way is abandoned. At B9 the bus side withdraws a pending
+table write request.
 
 Both resets
 ~~~~~~~~~~~
 
 Power-up asserts both resets, and the bus side's table write request is
-undefined until ``hresetn`` has been low for eight ``hclk`` cycles. So a
-table write that both resets meet is dropped unless the core has already
-finished it:
+undefined until edge B9 of ``hresetn``. So a table write that both resets
+meet is dropped unless the core has already finished it:
 
 * each lane's copy holds either the old or the new word, and the copies
   can differ when a core reset stops the engine between lanes;

@@ -106,13 +106,15 @@ Thresholds, hysteresis, reciprocals and lane enables are loaded over the
 bus into a shadow set. A commit copies the whole set into the active set
 at one ``clk_sm`` edge, so a threshold never runs with the reciprocal of
 another setting. ``commit_busy`` stays set until the core acknowledges,
-and a shadow write or a second commit while it is set ends with ERROR.
+and a shadow write or any write of ``COMMIT`` while it is set ends with
+ERROR.
 
-A disabled lane ignores ``bb_valid`` from the next cycle, and its gate
-stays open until the lane is drained (valid bits clear, group maximum
-zero) and no table access is pending for it. Samples already taken leave
-normally. After a commit that enables a lane at edge E, the lane takes
-samples from capture edge E+4.
+The lane enables of a commit applied at ``clk_sm`` edge E take effect at
+capture edge E+4. A lane that the commit enables takes samples from E+4,
+and a lane that it disables ignores ``bb_valid`` from E+4. The gate of a
+disabled lane stays open until the lane is drained (valid bits clear,
+group maximum zero) and no table access is pending for it. Samples
+already taken leave normally.
 
 The table-update engine (``table_update``) writes a posted 64-bit word
 into each lane's copy, in a transmit-off slot of that lane. A slot is
