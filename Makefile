@@ -5,6 +5,11 @@ SHELL := /bin/bash
 
 include flow/config.mk
 
+# RELEASE
+# The checks, views and sign-off follow release 1.1, the ECO of the 1.0 layout. RELEASE=1.0 points
+# them at the base layout, which make still builds from the released sources.
+RELEASE ?= 1.1
+
 export BUILD_DIR := build/$(DESIGN)
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SYNTH_DIR := $(BUILD_DIR)/synth
@@ -18,6 +23,27 @@ export SHIFT_SDC_FILE := constraints/shift.sdc
 
 STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route final
 LAYOUT_DB = $(BUILD_DIR)/$(1)/$(DESIGN).odb
+
+ifeq ($(RELEASE),1.1)
+RELEASE_STAGE := eco/layout
+RELEASE_SYNTH := eco/synth
+RELEASE_SOURCES := $(BUILD_DIR)/eco/src
+RELEASE_CONFIG := signoff/$(DESIGN)_eco.toml
+else ifeq ($(RELEASE),1.0)
+RELEASE_STAGE := final
+RELEASE_SYNTH := synth
+RELEASE_SOURCES := .
+RELEASE_CONFIG := signoff/$(DESIGN).toml
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+RELEASE_DIR := $(BUILD_DIR)/$(RELEASE_STAGE)
+RELEASE_DB := $(RELEASE_DIR)/$(DESIGN).odb
+RELEASE_DEF := $(RELEASE_DIR)/$(DESIGN).def
+RELEASE_GDS := $(RELEASE_DIR)/$(DESIGN).gds
+RELEASE_NETLIST := $(BUILD_DIR)/$(RELEASE_SYNTH)/$(DESIGN).v
+RELEASE_DESIGN := $(RELEASE_SOURCES)/design.json
+RELEASE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_DESIGN)"))["files"]))')
 
 # STAGE INPUTS
 # Each stage hashes its scripts, its settings and the key of the stage before it. The key file is
@@ -99,6 +125,7 @@ $(FINAL_GDS): $(call LAYOUT_DB,final) flow/stream_gds.py
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(addprefix $(KIT_DIR)/,$(notdir $(GDS_FILES))) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ | tee $(FINAL_DIR)/gds.log
 
+include eco/eco.mk
 include tools/tools.mk
 -include tb/bench.mk
 -include scripts/checks.mk
@@ -115,15 +142,19 @@ final: $(FINAL_GDS)
 CHECK_DIR := $(BUILD_DIR)/check
 PLACED_DEF := $(BUILD_DIR)/place/$(DESIGN).def
 
-check: place
+# The floorplan and scan targets are held on the placed 1.0 design and on the release's layout.
+check: place $(RELEASE_DB)
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/utilization.py --lanes $(LANES) --config flow/config.mk --def $(BUILD_DIR)/scan_swap/$(DESIGN).def \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) | tee $(CHECK_DIR)/utilization.txt
-	python3 scripts/slvt_share.py --config flow/config.mk --netlist $(NETLIST) | tee $(CHECK_DIR)/slvt_share_synth.txt
-	python3 scripts/slvt_share.py --config flow/config.mk --def $(PLACED_DEF) | tee $(CHECK_DIR)/slvt_share.txt
+	python3 scripts/slvt_share.py --config flow/config.mk --netlist $(RELEASE_NETLIST) | tee $(CHECK_DIR)/slvt_share_synth.txt
+	python3 scripts/slvt_share.py --config flow/config.mk --def $(RELEASE_DEF) | tee $(CHECK_DIR)/slvt_share.txt
 	python3 scripts/check_floorplan.py --lanes $(LANES) --config flow/config.mk --def $(PLACED_DEF) \
 	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) | tee $(CHECK_DIR)/floorplan.txt
+	python3 scripts/check_floorplan.py --lanes $(LANES) --config flow/config.mk --def $(RELEASE_DEF) \
+	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) | tee $(CHECK_DIR)/floorplan_release.txt
 
 # Each check must refuse a bad input: these runs pass only if every check fails on its case.
 check-bad: place
@@ -210,9 +241,9 @@ gate_bad = status=0; $(FLOW_GATE) --def $(2) --func-sdc $(3) --work $(GATE_BAD_D
     > $(GATE_BAD_DIR)/$(1).txt || status=$$?; \
     test $$status -eq 1; for class in $(4); do grep "^FIGURE gate_$$class [1-9]" $(GATE_BAD_DIR)/$(1).txt; done
 
-flow-gate: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tcl
+flow-gate: $(RELEASE_DB) scripts/flow_gate.py scripts/flow_gate.tcl
 	mkdir -p $(GATE_DIR)
-	$(FLOW_GATE) --def $(ROUTED_DEF) --func-sdc $(SDC_FILE) --work $(GATE_DIR)/final | tee $(GATE_DIR)/flow_gate.txt
+	$(FLOW_GATE) --def $(RELEASE_DEF) --func-sdc $(SDC_FILE) --work $(GATE_DIR)/final | tee $(GATE_DIR)/flow_gate.txt
 
 flow-gate-bad: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tcl
 	mkdir -p $(GATE_BAD_DIR)
@@ -231,9 +262,10 @@ flow-gate-bad: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tc
 	@echo "the flow gate refused every bad input"
 
 # SIGN-OFF
-# Everything is rebuilt from nothing. The sign-off command and each project check then run to the
-# end whatever the others give, and the target fails if any of them failed. Only SIGNOFF PASS counts,
-# because OPEN exits 0 with items still pending.
+# Everything is rebuilt from nothing, the 1.0 layout first and then the release's ECO on it. The
+# sign-off command and each project check then run to the end whatever the others give, and the
+# target fails if any of them failed. Only SIGNOFF PASS counts, because OPEN exits 0 with items still
+# pending.
 SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
 PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final \
@@ -244,9 +276,9 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean
 	rm -rf $(CHECKS_DIR)
-	$(MAKE) final views
+	$(MAKE) final $(RELEASE_GDS) views
 	mkdir -p $(SIGNOFF_LOG_DIR)
-	status=0; signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) 2>&1 \
+	status=0; signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) 2>&1 \
 	    | tee $(SIGNOFF_LOG_DIR)/signoff.log || status=$$?; \
 	    grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG_DIR)/signoff.log || status=1; echo "signoff $$status" > $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_LOG_DIR); for target in $(PROJECT_CHECKS); do \

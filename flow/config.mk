@@ -98,3 +98,9 @@ export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_7
 # GDS
 export GDS_ALLOW_EMPTY = fake.*
 export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# ECO
+# Spares are 1% of the logic cells, in clusters of eight with a tie cell to every four.
+export SPARE_SHARE = 0.01
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+export SPARE_CLUSTER_SIZE = 8

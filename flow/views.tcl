@@ -2,13 +2,14 @@ source [file dirname [info script]]/setup.tcl
 
 set step $::env(VIEW_STEP)
 set dir $::env(VIEWS_DIR)
+set layout $build_dir/$::env(VIEW_LAYOUT)
 file mkdir $dir
 
 # OPENROAD DATABASE
 # OpenROAD can't read the layout tool's database, so this step runs in OpenROAD on the routed DEF.
 if {$step eq "database"} {
     read_physical
-    read_def $build_dir/final/$design.def
+    read_def $layout/$design.def
     write_db $dir/$design.odb
     exit
 }
@@ -19,7 +20,7 @@ set corner $::env(VIEW_CORNER)
 foreach lib [string map [list _SS_ _${corner}_] [env_list LIB_FILES]] {
     read_liberty $lib
 }
-read_db $build_dir/final/$design.odb
+read_db $layout/$design.odb
 
 # PARASITICS
 # The platform has one set of RC rules, so every session reads the extraction of the slow one.

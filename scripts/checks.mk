@@ -8,24 +8,44 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(CHAIN_REPORT) --lib $(LIB_
 # The four-state simulator command is set with the other tool settings.
 RESET_X = python3 scripts/reset_xcheck.py --simulator "$(SIMULATOR)" --lib $(LIB_FILES) --models $(CHECK_MODELS) \
     --lanes $(LANES)
+RESET_TESTS := $(RELEASE_SOURCES)/tests/reset
+# Release 1.1 adds the four-state run of the first table read after each reset.
+FIRST_READ := $(filter 1.1,$(RELEASE))
+# Scan is checked on the placed 1.0 design, and on the release's routed layout once there is an ECO.
+SCAN_DEF := $(if $(FIRST_READ),$(RELEASE_DEF),$(BUILD_DIR)/place/$(DESIGN).def)
 
-.PHONY: scan-shift reset-x reset-x-synth checks-bad
+.PHONY: scan-shift reset-x reset-x-synth checks-bad first-read-bad
 
-$(PLACED_NETLIST): $(BUILD_DIR)/place/$(DESIGN).odb scripts/scan_shift.tcl
+$(PLACED_NETLIST): $(SCAN_DEF) scripts/scan_shift.tcl
 	mkdir -p $(@D)
-	PLACED_DEF=$(BUILD_DIR)/place/$(DESIGN).def NETLIST_OUT=$@ \
+	PLACED_DEF=$(SCAN_DEF) NETLIST_OUT=$@ \
 	    openroad -no_splash -exit scripts/scan_shift.tcl > $(@D)/netlist.log
 
 scan-shift: $(PLACED_NETLIST)
 	$(SCAN_SHIFT) --work $(CHECKS_DIR)/scan | tee $(CHECKS_DIR)/scan_shift.txt
 
-reset-x:
+reset-x: $(RELEASE_DESIGN)
 	mkdir -p $(CHECKS_DIR)
-	$(RESET_X) --work $(CHECKS_DIR)/reset | tee $(CHECKS_DIR)/reset_x.txt
+	$(RESET_X) --design $(RELEASE_DESIGN) --testbench $(RESET_TESTS)/reset_x_tb.sv --work $(CHECKS_DIR)/reset \
+	    | tee $(CHECKS_DIR)/reset_x.txt
+	$(if $(FIRST_READ),$(RESET_X) --first-read --design $(RELEASE_DESIGN) --testbench $(RESET_TESTS)/first_read_tb.sv \
+	    --work $(CHECKS_DIR)/first_read | tee $(CHECKS_DIR)/first_read.txt)
 
-reset-x-synth: $(NETLIST)
+reset-x-synth: $(RELEASE_NETLIST) $(RELEASE_DESIGN)
 	mkdir -p $(CHECKS_DIR)
-	$(RESET_X) --netlist $(NETLIST) --work $(CHECKS_DIR)/reset_synth | tee $(CHECKS_DIR)/reset_x_synth.txt
+	$(RESET_X) --netlist $(RELEASE_NETLIST) --testbench $(RESET_TESTS)/reset_x_tb.sv --work $(CHECKS_DIR)/reset_synth \
+	    | tee $(CHECKS_DIR)/reset_x_synth.txt
+	$(if $(FIRST_READ),$(RESET_X) --first-read --netlist $(RELEASE_NETLIST) --testbench $(RESET_TESTS)/first_read_tb.sv \
+	    --work $(CHECKS_DIR)/first_read_synth | tee $(CHECKS_DIR)/first_read_synth.txt)
+
+# The first-read run must fail on the 1.0 RTL, which leaves the staged lane undefined after reset.
+first-read-bad: $(RELEASE_DESIGN)
+	mkdir -p $(CHECKS_DIR)
+	status=0; $(RESET_X) --first-read --design design.json --testbench $(ECO_SRC)/tests/reset/first_read_tb.sv \
+	    --work $(CHECKS_DIR)/first_read_1.0 > $(CHECKS_DIR)/first_read_1.0.txt || status=$$?; \
+	    cat $(CHECKS_DIR)/first_read_1.0.txt; \
+	    test $$status -eq 1 && grep -q '^FIGURE bus_first_read_misses [1-9]' $(CHECKS_DIR)/first_read_1.0.txt
+	@echo "the first-read run refused the 1.0 RTL"
 
 # A check refuses its bad input when it exits 1 with a nonzero figure; exit 2 means it could not run.
 checks-bad: $(PLACED_NETLIST)

@@ -1,6 +1,6 @@
 # CLOCK REPORT
 CLOCK_DIR := build/clock
-CLOCK_DEF ?= $(BUILD_DIR)/final/$(DESIGN).def
+CLOCK_DEF ?= $(RELEASE_DEF)
 CLOCK_REPORT = python3 scripts/clock_report.py --def $(CLOCK_DEF) --sdc constraints/func.sdc \
     --shift-sdc constraints/shift.sdc --bus-pattern '$(BUS_REGION_PATTERN)' --lib $(LIB_FILES) \
     --tech-lef $(TECH_LEF) --lef $(SC_LEFS) $(MACRO_LEFS) --rules $(PLATFORM_DIR)/rcx_patterns.rules --lanes $(LANES)

@@ -1,15 +1,16 @@
 # IDLE POWER
 POWER_DIR := build/power
-POWER_LAYOUT ?= $(BUILD_DIR)/final
+POWER_LAYOUT ?= $(RELEASE_DIR)
 POWER_LIBS = $(subst _SS_,_TT_,$(LIB_FILES))
 POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 IDLE_POWER = python3 scripts/idle_power.py --def $(POWER_LAYOUT)/$(DESIGN).def --lib $(POWER_LIBS) \
     --models models/fakeram_256x64.v models/fakeregfile_32x46.v --sdc constraints/func.sdc \
-    --rules $(PLATFORM_DIR)/rcx_patterns.rules --period-ns $(POWER_PERIOD)
+    --rules $(PLATFORM_DIR)/rcx_patterns.rules --period-ns $(POWER_PERIOD) \
+    --testbench $(RELEASE_SOURCES)/tb/kettledrum_ref_pkg.sv $(RELEASE_SOURCES)/tb/kettledrum_tb.sv
 
 .PHONY: idle-power idle-power-bad
 
-idle-power:
+idle-power: $(RELEASE_DB) $(RELEASE_DESIGN)
 	mkdir -p $(POWER_DIR)/final
 	$(IDLE_POWER) --work $(POWER_DIR)/final | tee $(POWER_DIR)/final/idle_power.txt
 

@@ -4,14 +4,14 @@
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_RUN_DIR := $(VIEWS_DIR)/run
 VIEW_SDC := $(VIEW_RUN_DIR)/func_model.sdc
-VIEW_INPUTS := $(call LAYOUT_DB,final) flow/setup.tcl flow/views.tcl
+VIEW_INPUTS := $(RELEASE_DB) flow/setup.tcl flow/views.tcl
 VIEW_CORNERS := ss tt ff
 SLOW_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),_ss.lib .lef .spef .v _physical.v)
 HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
 VIEWS := $(SLOW_VIEWS) $(VIEWS_DIR)/$(DESIGN)_tt.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
     $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).def $(DESIGN).odb) $(HANDOFF_SDCS)
 upper = $(shell echo $(1) | tr a-z A-Z)
-view_run = VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) $(3) \
+view_run = VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_LAYOUT=$(RELEASE_STAGE) $(3) \
     $(PNR) -log $(VIEW_RUN_DIR)/$(1)_$(strip $(4))$(2).log flow/views.tcl > /dev/null
 
 # write_timing_model counts a port's driving cell into every arc from it, so the models are written
@@ -31,18 +31,18 @@ $(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEW_INPUTS) $(VIEW_SDC) $(VIEWS_DIR)/$(DESIGN)
 	$(call view_run,model,FF,VIEW_SDC=$(VIEW_SDC))
 
 # OpenROAD can't read the layout tool's database, so OpenROAD writes its own from the routed DEF.
-$(VIEWS_DIR)/$(DESIGN).odb: $(call LAYOUT_DB,final) flow/setup.tcl flow/views.tcl
+$(VIEWS_DIR)/$(DESIGN).odb: $(RELEASE_DB) flow/setup.tcl flow/views.tcl
 	mkdir -p $(VIEW_RUN_DIR)
-	VIEW_STEP=database VIEWS_DIR=$(VIEWS_DIR) openroad -no_splash -threads $(THREADS) -exit flow/views.tcl \
+	VIEW_STEP=database VIEWS_DIR=$(VIEWS_DIR) VIEW_LAYOUT=$(RELEASE_STAGE) openroad -no_splash -threads $(THREADS) -exit flow/views.tcl \
 	    > $(VIEW_RUN_DIR)/database.log
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+$(VIEWS_DIR)/$(DESIGN).gds: $(RELEASE_GDS)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).def: $(call LAYOUT_DB,final)
+$(VIEWS_DIR)/$(DESIGN).def: $(RELEASE_DB)
 	mkdir -p $(@D)
-	cp $(ROUTED_DEF) $@
+	cp $(RELEASE_DEF) $@
 
 # HAND-OFF CONSTRAINTS
 # Each mode and corner gets its own file, because the port delays take the clock arrivals of that corner.

@@ -1,0 +1,57 @@
+# RELEASE 1.1
+# The 1.0 sources stay as released, so that the base layout rebuilds bit for bit. Release 1.1 is the
+# patches in eco/ applied to a copy of the RTL and tests, and the ECO stage on the routed 1.0 database.
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPY := rtl tb tests models design.json
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+# The copy's design file names its sources from the project root, as sign-off reads it.
+$(ECO_DESIGN): $(ECO_PATCHES) $(shell find $(ECO_COPY) -type f) eco/eco.mk scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 --batch --quiet -d $(ECO_SRC) -i $(CURDIR)/$$patch; done
+	python3 scripts/eco_design.py $(ECO_SRC)
+
+.PHONY: eco-src
+eco-src: $(ECO_DESIGN)
+
+# PATCH
+# The changed registers and outputs are found by comparing each candidate's cone in both netlists,
+# with registers matched by name, and their cones are written as commands for the ECO stage.
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+
+$(ECO_PATCH): $(ECO_NETLIST) $(NETLIST) flow/eco_cones.py
+	python3 flow/eco_cones.py --netlist $(ECO_NETLIST) --base $(NETLIST) --lib $(LIB_FILES) \
+	    --work $(ECO_DIR)/cones --out $@ | tee $(ECO_DIR)/cones.txt
+
+# ECO STAGE
+# It starts only from the released layout, so the base DEF must hash to the release's.
+ECO_STAGE := eco/layout
+ECO_LAYOUT_DIR := $(BUILD_DIR)/$(ECO_STAGE)
+ECO_LAYOUT := $(ECO_LAYOUT_DIR)/$(DESIGN).odb
+ECO_DEF := $(ECO_LAYOUT_DIR)/$(DESIGN).def
+ECO_GDS := $(ECO_LAYOUT_DIR)/$(DESIGN).gds
+eco/layout_INPUTS := flow/setup.tcl flow/scenes.tcl flow/eco.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+    eco/base.sha256
+eco/layout_VARS := LAYOUT_DONT_USE HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT \
+    FILL_CELLS SPINE_WIDTH SPARE_SHARE SPARE_TIE_CELL SPARE_CLUSTER_SIZE
+
+$(ECO_LAYOUT_DIR)/inputs.sha: $(BUILD_DIR)/final/inputs.sha $(ECO_PATCH)
+$(ECO_LAYOUT): | $(call LAYOUT_DB,final)
+
+.PHONY: eco eco-gds
+eco: $(ECO_LAYOUT)
+eco-gds: $(ECO_GDS)
+
+$(ECO_GDS): $(ECO_LAYOUT) flow/stream_gds.py
+	rm -rf $(ECO_LAYOUT_DIR)/kit
+	mkdir -p $(ECO_LAYOUT_DIR)/kit
+	cp $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_FILES) $(ECO_LAYOUT_DIR)/kit/
+	$(PYTHON_EXE) flow/stream_gds.py --tech $(ECO_LAYOUT_DIR)/kit/asap7.lyt --def $(ECO_DEF) \
+	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(addprefix $(ECO_LAYOUT_DIR)/kit/,$(notdir $(GDS_FILES))) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ | tee $(ECO_LAYOUT_DIR)/gds.log

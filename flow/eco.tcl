@@ -1,0 +1,555 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+set ::clock_tree_built 1
+set mode $::env(ECO_MODE)
+set start_stage $::env(ECO_START)
+set out_stage $::env(ECO_STAGE)
+set dir $build_dir/$out_stage
+file mkdir $dir
+load_scenes $start_stage
+set_dont_use [env_list LAYOUT_DONT_USE]
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+proc count_violations {file} {
+    detailed_route -check_only -output_drc $file
+    if {![file exists $file]} {
+        error "the router wrote no report to $file"
+    }
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    return $count
+}
+
+proc is_physical {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isFiller] || [string match TAPCELL* [$master getName]]}]
+}
+
+# START STATE
+# Every cell of the start database is recorded with its master and place, for the change report.
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![is_physical $inst]} {
+        dict set start_cells [plain_name $inst] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+}
+extract_parasitics -for_timing -ext_model_file $rules
+read_modes
+report_slack $out_stage/start
+
+# PATCH COMMANDS
+set new_cells {}
+set touched_nets [dict create]
+set old_nets {}
+
+proc touch {net} {
+    dict set ::touched_nets [$net getName] 1
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        error "instance $name is not in the database"
+    }
+    return $inst
+}
+
+proc find_iterm {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[plain_name $inst] has no pin $pin"
+    }
+    return $iterm
+}
+
+# An input port reaches the logic through its port buffer, after any hold buffers ahead of it, so
+# new loads join that buffer's output as the start logic does.
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "port $name is not in the database"
+    }
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                    continue
+                }
+                set output [[find_iterm $inst Y] getNet]
+                if {[string match input* [$inst getName]]} {
+                    return $output
+                }
+                lappend next $output
+            }
+        }
+        set nets $next
+    }
+    return [$bterm getNet]
+}
+
+proc resolve {kind value} {
+    switch $kind {
+        new {
+            set net [$::block findNet $value]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $::block $value]
+            }
+            return $net
+        }
+        instance {
+            lassign $value name pin
+            set net [[find_iterm [find_inst $name] $pin] getNet]
+            if {$net eq "NULL"} {
+                error "$name/$pin drives no net"
+            }
+            return $net
+        }
+        port {
+            return [port_net $value]
+        }
+        default {
+            error "cone input of kind $kind is not handled"
+        }
+    }
+}
+
+proc eco_cell {name master} {
+    if {$::mode ne "functional"} {
+        error "a metal-only change places no cell: $name"
+    }
+    set library_cell [$::db findMaster $master]
+    if {$library_cell eq "NULL"} {
+        error "no master $master"
+    }
+    set inst [odb::dbInst_create $::block $library_cell $name]
+    lappend ::new_cells $inst
+    return $inst
+}
+
+proc eco_connect {name pin kind value} {
+    set net [resolve $kind $value]
+    set iterm [find_iterm [find_inst $name] $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        touch $old
+        lappend ::old_nets [$old getName]
+    }
+    $iterm connect $net
+    touch $net
+}
+
+proc eco_register {name master sibling} {
+    set inst [eco_cell $name $master]
+    set clock [[find_iterm [find_inst $sibling] CLK] getNet]
+    [find_iterm $inst CLK] connect $clock
+    touch $clock
+    set ::new_register_clock([$inst getName]) $sibling
+}
+
+proc eco_sink {kind name reference_kind value} {
+    set net [resolve $reference_kind $value]
+    if {$kind eq "register"} {
+        set iterm [find_iterm [find_inst $name] D]
+    } else {
+        set driver [[[$::block findBTerm $name] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            error "output $name has no port buffer"
+        }
+        set iterm [find_iterm [$driver getInst] A]
+    }
+    set old [$iterm getNet]
+    $iterm disconnect
+    touch $old
+    lappend ::old_nets [$old getName]
+    $iterm connect $net
+    touch $net
+}
+
+# REMOVE FILL AND LOCK THE START CELLS
+remove_fillers
+set start_status [dict create]
+foreach inst [$block getInsts] {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+global_route -start_incremental
+source $::env(ECO_PATCH)
+
+# SWEEP
+# Gates left driving nothing after the cut are removed, back to the registers and ports.
+set removed {}
+set queue $old_nets
+while {[llength $queue] > 0} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        } elseif {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$loads > 0} {
+        continue
+    }
+    if {$driver ne ""} {
+        set master [$driver getMaster]
+        if {[$driver isDoNotTouch] || [$master isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} [$master getName]]} {
+            continue
+        }
+        foreach iterm [$driver getITerms] {
+            set input [$iterm getNet]
+            if {[$iterm isInputSignal] && $input ne "NULL"} {
+                lappend queue [$input getName]
+                touch $input
+            }
+        }
+        lappend removed [list [plain_name $driver] [[$driver getMaster] getName] "drives nothing once the changed cones are rebuilt"]
+        odb::dbInst_destroy $driver
+    }
+    dict unset touched_nets [$net getName]
+    odb::dbNet_destroy $net
+}
+
+# PLACE THE NEW CELLS
+# Each new cell starts at the mean of the placed cells that share its nets, working inward from
+# the cone's leaves and sinks, and the legalizer then moves only the unlocked cells.
+proc neighbour_centre {inst placed} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour ne $inst && [dict exists $placed [$neighbour getName]]} {
+                lassign [dict get $placed [$neighbour getName]] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {[llength $xs] == 0} {
+        return {}
+    }
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set placed [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+        dict set placed [$inst getName] [$inst getLocation]
+    }
+}
+set waiting $new_cells
+while {[llength $waiting] > 0} {
+    set next {}
+    set centres [dict create]
+    foreach inst $waiting {
+        set centre [neighbour_centre $inst $placed]
+        if {$centre eq {}} {
+            lappend next $inst
+        } else {
+            dict set centres [$inst getName] $centre
+        }
+    }
+    if {[dict size $centres] == 0} {
+        error "[llength $next] new cells share no net with a placed cell"
+    }
+    dict for {name centre} $centres {
+        dict set placed $name $centre
+        set inst [$block findInst $name]
+        $inst setLocation {*}$centre
+        $inst setPlacementStatus PLACED
+    }
+    set waiting $next
+}
+
+# SPARE CELLS
+# Regions are found from the macro blockages: the west region split into lane stripes, the control
+# spine beside the band, each channel inside the band and the east strip. Each region gets spares in
+# proportion to its share of the logic cells, in small clusters on a lattice so that every part of it
+# has some near. The mix follows the design's own use of each function.
+proc interval_gaps {intervals low high} {
+    set gaps {}
+    set edge $low
+    foreach interval [lsort -integer -index 0 $intervals] {
+        lassign $interval start end
+        if {$start > $edge} {
+            lappend gaps [list $edge $start]
+        }
+        set edge [expr {max($edge, $end)}]
+    }
+    if {$edge < $high} {
+        lappend gaps [list $edge $high]
+    }
+    return $gaps
+}
+
+set spares {}
+if {$mode eq "functional"} {
+    set core [$block getCoreArea]
+    set blocked {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box yMin] <= [$core yMin] && [$box yMax] >= [$core yMax]} {
+            lappend blocked [list [$box xMin] [$box xMax]]
+        }
+    }
+    if {[llength $blocked] == 0} {
+        error "no full-height macro blockage found"
+    }
+    set band_low [tcl::mathfunc::min {*}[lmap interval $blocked {lindex $interval 0}]]
+    set band_high [tcl::mathfunc::max {*}[lmap interval $blocked {lindex $interval 1}]]
+    set spine_low [expr {$band_low - [dbu $::env(SPINE_WIDTH)]}]
+    set stripe [expr {([$core yMax] - [$core yMin]) / double($lanes)}]
+    set regions {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        lappend regions [list west$lane [$core xMin] [expr {round([$core yMin] + $lane * $stripe)}] \
+            $spine_low [expr {round([$core yMin] + ($lane + 1) * $stripe)}]]
+    }
+    lappend regions [list spine $spine_low [$core yMin] $band_low [$core yMax]]
+    set channel 0
+    foreach gap [interval_gaps $blocked $band_low $band_high] {
+        lassign $gap low high
+        if {$high - $low >= [dbu 1.0]} {
+            lappend regions [list channel$channel $low [$core yMin] $high [$core yMax]]
+            incr channel
+        }
+    }
+    lappend regions [list east $band_high [$core yMin] [$core xMax] [$core yMax]]
+
+    # Design use of each spare function, counted over the placed logic.
+    set families {
+        nand2 NAND2x*      NAND2x1_ASAP7_75t_R
+        nor2  NOR2x*       NOR2x1_ASAP7_75t_R
+        inv   INVx*        INVx1_ASAP7_75t_R
+        ao22  AO22x*       AO22x1_ASAP7_75t_R
+        oa22  OA22x*       OA22x2_ASAP7_75t_R
+        buf   BUFx*        BUFx2_ASAP7_75t_R
+        flop  SDFHx*       SDFHx1_ASAP7_75t_R
+    }
+    set use [dict create]
+    set region_cells [dict create]
+    set logic_cells 0
+    foreach inst [$block getInsts] {
+        if {[is_physical $inst] || [[$inst getMaster] isBlock] || [lsearch -exact $new_cells $inst] >= 0} {
+            continue
+        }
+        incr logic_cells
+        set master [[$inst getMaster] getName]
+        foreach {family pattern cell} $families {
+            if {[string match $pattern $master]} {
+                dict incr use $family
+            }
+        }
+        lassign [$inst getLocation] x y
+        foreach region $regions {
+            lassign $region name low_x low_y high_x high_y
+            if {$x >= $low_x && $x < $high_x && $y >= $low_y && $y < $high_y} {
+                dict incr region_cells $name
+                break
+            }
+        }
+    }
+    set family_total [tcl::mathop::+ {*}[dict values $use]]
+    set spare_total [expr {round($::env(SPARE_SHARE) * $logic_cells)}]
+    set spare_report [open $dir/spares.rpt w]
+    puts $spare_report "logic cells $logic_cells, spare share $::env(SPARE_SHARE), spares $spare_total"
+    foreach {family pattern cell} $families {
+        puts $spare_report [format "use %-5s %6d %5.1f%%" $family [dict get $use $family] \
+            [expr {100.0 * [dict get $use $family] / $family_total}]]
+    }
+
+    set tie_master [$db findMaster $::env(SPARE_TIE_CELL)]
+    set cluster_size $::env(SPARE_CLUSTER_SIZE)
+    foreach region $regions {
+        lassign $region name low_x low_y high_x high_y
+        set cells [expr {[dict exists $region_cells $name] ? [dict get $region_cells $name] : 0}]
+        set count [expr {double($spare_total) * $cells / $logic_cells}]
+        set group {}
+        foreach {family pattern cell} $families {
+            set number [expr {max(1, round($count * [dict get $use $family] / $family_total))}]
+            for {set index 0} {$index < $number} {incr index} {
+                lappend group [list $family $cell]
+            }
+        }
+        # Clusters on a lattice of near-square cells over the region.
+        set clusters [expr {int(ceil([llength $group] / double($cluster_size)))}]
+        set width [expr {$high_x - $low_x}]
+        set height [expr {$high_y - $low_y}]
+        set columns [expr {max(1, round(sqrt($clusters * double($width) / $height)))}]
+        set rows [expr {int(ceil($clusters / double($columns)))}]
+        set placed_here [dict create]
+        set number 0
+        foreach spare $group {
+            lassign $spare family cell
+            set cluster [expr {$number / $cluster_size}]
+            set x [expr {round($low_x + ($cluster % $columns + 0.5) * $width / $columns)}]
+            set y [expr {round($low_y + ($cluster / $columns + 0.5) * $height / $rows)}]
+            set inst [odb::dbInst_create $block [$db findMaster $cell] spare_${name}_${family}_$number]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            # Every input of a spare is tied low, one tie cell to every four spares.
+            if {$number % 4 == 0} {
+                set tie [odb::dbInst_create $block $tie_master spare_${name}_tie_$number]
+                $tie setLocation $x $y
+                $tie setPlacementStatus PLACED
+                set tie_net [odb::dbNet_create $block spare_${name}_low_$number]
+                [$tie findITerm L] connect $tie_net
+                lappend spares $tie
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $tie_net
+                }
+            }
+            lappend spares $inst
+            dict incr placed_here $family
+            incr number
+        }
+        puts $spare_report [format "region %-9s x %7.2f-%7.2f y %7.2f-%7.2f cells %6d spares %4d  %s" $name \
+            [um $low_x] [um $high_x] [um $low_y] [um $high_y] $cells $number $placed_here]
+    }
+    close $spare_report
+
+    # Combinational spares and their ties are kept from repair; flops stay free for the tree builder.
+    foreach inst $spares {
+        if {![string match *_flop_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
+# LEGALIZE
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[dict exists $start_status [$inst getName]]} {
+        $inst setPlacementStatus [dict get $start_status [$inst getName]]
+    }
+}
+check_placement -verbose
+global_connect
+
+# REROUTE THE TOUCHED NETS
+# Only nets whose pins changed lose their wires. The tie nets of the spares are new and have none.
+set rerouted 0
+dict for {name flag} $touched_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+foreach inst $spares {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+            incr rerouted
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# The start layout met every check, so any path that now fails runs through the patch.
+extract_parasitics -for_timing -ext_model_file $rules
+read_modes
+report_slack $out_stage/routed
+set cells_before [lmap inst [$block getInsts] {$inst getName}]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -extract_args [list -for_timing -ext_model_file $rules] \
+    -route_args [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+read_modes
+report_slack $out_stage/repaired
+
+# FILL AND CHECKS
+filler_placement [env_list FILL_CELLS]
+global_connect
+check_placement -verbose
+set violations [count_violations $dir/drc_check.rpt]
+set antennas [check_antennas -report_file $dir/antenna.rpt]
+set wiring_faults [check_wiring]
+
+# CHANGE REPORT
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+    if {[is_physical $inst]} {
+        continue
+    }
+    set name [plain_name $inst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $start_cells $name]} {
+        lappend added [list $name $master]
+        continue
+    }
+    lassign [dict get $start_cells $name] start_master x y
+    if {$master ne $start_master} {
+        lappend resized [list $name $start_master $master]
+    }
+    if {[list $x $y] ne [$inst getLocation]} {
+        lappend moved [list $name $x $y {*}[$inst getLocation]]
+    }
+}
+set report [open $dir/changes.rpt w]
+puts $report "cells_added [llength $added]"
+puts $report "cells_removed [llength $removed]"
+puts $report "cells_resized [llength $resized]"
+puts $report "cells_moved [llength $moved]"
+puts $report "spare_cells [llength $spares]"
+puts $report "nets_rerouted $rerouted"
+puts $report "router_violations $violations"
+puts $report "antenna_violations $antennas"
+puts $report "wiring_faults $wiring_faults"
+foreach item $removed {
+    puts $report "removed [join $item { | }]"
+}
+foreach item $resized {
+    puts $report "resized [join $item { }]"
+}
+foreach item $moved {
+    puts $report "moved [join $item { }]"
+}
+foreach item $added {
+    puts $report "added [join $item { }]"
+}
+close $report
+
+save_stage $out_stage
