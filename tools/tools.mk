@@ -27,11 +27,11 @@ EQUIV_DIR = $(realpath $(BUILD_DIR))
 EQUIV_CLOCKS = clk_core hclk clk_scan
 quoted_list = $(subst $(space),$(comma) ,$(foreach item,$(strip $(1)),'$(item)'))
 
-equiv: $(NETLIST)
+equiv: $(RELEASE_NETLIST)
 	mkdir -p $(BUILD_DIR)/equiv
 	{ echo "input_paths:"; \
-	  echo "  - ['synth/reference.v', 'synth/reference.v.boxes']"; \
-	  echo "  - ['synth/$(DESIGN).v', 'synth/reference.v.boxes']"; \
+	  echo "  - ['$(RELEASE_SYNTH)/reference.v', '$(RELEASE_SYNTH)/reference.v.boxes']"; \
+	  echo "  - ['$(RELEASE_SYNTH)/$(DESIGN).v', '$(RELEASE_SYNTH)/reference.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN)'"; \
 	  echo "verilog_design2_top: '$(DESIGN)'"; \
 	  echo "liberty_files: [$(call quoted_list,$(LIB_FILES))]"; \
@@ -40,7 +40,7 @@ equiv: $(NETLIST)
 	  echo "coarse_cells: true"; \
 	  echo "control_rule: off"; \
 	  echo "clock: [$(call quoted_list,$(EQUIV_CLOCKS))]"; \
-	  echo "hints: ['synth/stages']"; \
+	  echo "hints: ['$(RELEASE_SYNTH)/stages']"; \
 	  echo "report_json: equiv/report.json"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(THREADS)"; } > $(BUILD_DIR)/equiv/job.yaml
@@ -68,7 +68,7 @@ equiv_final_job = \
 	  echo "control_rule: off"; \
 	  echo "clock: [$(call quoted_list,$(EQUIV_CLOCKS))]"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['synth/stages']"; \
+	  echo "hints: ['$(RELEASE_SYNTH)/stages']"; \
 	  echo "report_json: equiv_final/$(2)"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(THREADS)"; }
@@ -78,15 +78,15 @@ equiv_final_job = \
 port_to_wire = s/,\s*$(1)(?=[,)])// or die "$(1) not in the port list\n"; \
     s/^ output (\[\d+:\d+\] )?$(1);/ wire $${1}$(1);/m or die "$(1) is not an output\n";
 
-$(EQUIV_FINAL_DIR)/reference.v: $(NETLIST)
+$(EQUIV_FINAL_DIR)/reference.v: $(RELEASE_NETLIST)
 	mkdir -p $(@D)
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(LIB_FILES)) -G LANES=$(LANES) --threads $(THREADS) \
 	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $(@D)/reference.findings \
-	    -o $@ $(RTL_FILES) 2> $(@D)/reference.log
+	    -o $@ $(RELEASE_RTL_FILES) 2> $(@D)/reference.log
 
-$(EQUIV_FINAL_DIR)/$(DESIGN)_routed.v: $(call LAYOUT_DB,final) scripts/final_netlist.tcl
+$(EQUIV_FINAL_DIR)/$(DESIGN)_routed.v: $(RELEASE_DB) scripts/final_netlist.tcl
 	mkdir -p $(@D)
-	FINAL_DEF=$(FINAL_DIR)/$(DESIGN).def NETLIST_OUT=$@ \
+	FINAL_DEF=$(RELEASE_DEF) NETLIST_OUT=$@ \
 	    openroad -no_splash -exit scripts/final_netlist.tcl > $(@D)/netlist.log
 	grep '^removed' $(@D)/netlist.log
 
@@ -109,3 +109,21 @@ equiv-final-bad: $(EQUIV_FINAL_DIR)/reference.v $(EQUIV_FINAL_DIR)/$(DESIGN).v $
 	@echo "the routed netlist check refused its bad input"
 
 .PHONY: equiv-final equiv-final-bad
+
+# RELEASE 1.1 SYNTHESIS
+# The patched RTL goes through the same script and settings as the base, so that unchanged logic
+# keeps its structure and the ECO copies only the cones that the change reaches.
+$(ECO_NETLIST): $(ECO_DESIGN) tools/synth.tcl $(SDC_FILE)
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(@D) $(SYNTH) tools/synth.tcl 2> $(@D)/synth.log
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(LIB_FILES)) -G LANES=$(LANES) --threads $(THREADS) \
+	    --findings $(@D)/reference.findings -o $(@D)/reference.v $(ECO_RTL_FILES) 2> $(@D)/reference.log
+	grep -E 'FLOW-040|PROOF-001' $(@D)/synth.log
+
+# ECO STAGE
+$(ECO_LAYOUT): $(ECO_LAYOUT_DIR)/inputs.sha
+	sha256sum --check --quiet eco/base.sha256 || { echo "the base layout is not the released 1.0 layout"; exit 1; }
+	ECO_MODE=functional ECO_START=final ECO_STAGE=$(ECO_STAGE) ECO_PATCH=$(ECO_PATCH) \
+	    $(PNR) -log $(ECO_LAYOUT_DIR)/run.log flow/eco.tcl > /dev/null
+	grep -E 'ERROR|\[WARNING (DPL|RSZ|GRT|DRT|ANT)' $(ECO_LAYOUT_DIR)/run.log | sort | uniq -c | head -20 || true
