@@ -8,7 +8,7 @@ kettledrum,bench_lane_samples_per_cycle,1
 kettledrum,bench_latency_cycles,62
 kettledrum,bench_latency_spread_cycles,0
 kettledrum,bench_rail_lead_cycles,8
-kettledrum,cell_area_um2,9332.98
+kettledrum,cell_area_um2,9446.89
 kettledrum,core_area_um2,37252.3
 kettledrum,die_area_um2,38073.9
 kettledrum,excepted_endpoints,1256
@@ -16,8 +16,8 @@ kettledrum,exceptions,12
 kettledrum,hold_slack_ns,0.008653
 kettledrum,max_delays_ns,2.142
 kettledrum,period_ns,0.714
-kettledrum,power_mw,245.926
+kettledrum,power_mw,245.934
 kettledrum,setup_slack_ns,0.046593
-kettledrum,synth_cells,52969
-kettledrum,timed_endpoints,60196
-kettledrum,wire_length_um,492677
+kettledrum,synth_cells,53165
+kettledrum,timed_endpoints,60198
+kettledrum,wire_length_um,494714
