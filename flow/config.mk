@@ -104,3 +104,4 @@ export GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 export SPARE_SHARE = 0.01
 export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
 export SPARE_CLUSTER_SIZE = 8
+export SPARE_PATTERN = spare_*

@@ -2,6 +2,7 @@
 """Holds a placed layout and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -368,7 +369,7 @@ def region_of(name, settings):
     return "control"
 
 
-def check_chains(report, layout, macros, settings, lanes):
+def check_chains(report, layout, macros, settings, lanes, spares):
     netlist = Netlist(layout, macros)
     ports = sorted((int(name[8:-1]) for name in layout["pins"] if re.match(r"^scan_in\[[0-9]+\]$", name)))
     wanted = CHAINS_PER_LANE * lanes + 4
@@ -409,7 +410,12 @@ def check_chains(report, layout, macros, settings, lanes):
     report.check(not broken, f"every chain runs from scan_in to scan_out ({len(broken)} broken)")
     report.check(not crossing, f"every chain has one region, one clock and one gate ({len(crossing)} mixed)")
     scan_flops = {name for name, entry in layout["components"].items() if entry["master"].startswith("SDFH")}
-    report.check(scan_flops == stitched, f"{len(stitched)} of {len(scan_flops)} scan flops are in a chain")
+    spare_flops = {name for name in scan_flops if spares and fnmatch.fnmatchcase(name, spares)}
+    report.check(scan_flops - spare_flops == stitched,
+                 f"{len(stitched)} of {len(scan_flops - spare_flops)} scan flops are in a chain")
+    if spares:
+        # Spare flops stay out of the chains until a metal-only change uses them.
+        report.check(not (spare_flops & stitched), f"{len(spare_flops)} spare scan flops ({spares}) are in no chain")
     if lengths:
         print(f"chain lengths {min(lengths)} to {max(lengths)}")
 
@@ -422,6 +428,7 @@ def main():
     parser.add_argument("--chains", help="chain report of the flow, printed for reference")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lanes", type=int)
+    parser.add_argument("--spares", help="name pattern of spare cells, whose flops stay out of the chains")
     args = parser.parse_args()
 
     report = Report()
@@ -443,7 +450,7 @@ def main():
         check_blockages(report, layout, plan)
         check_rows(report, layout, plan)
         check_pins(report, layout, lanes, plan, number_setting(settings, "SPINE_WIDTH"))
-        check_chains(report, layout, macros, settings, lanes)
+        check_chains(report, layout, macros, settings, lanes, args.spares)
     except (OSError, ReadError, ValueError, KeyError) as error:
         print(f"FAIL check_floorplan: cannot run: {error!r}")
         return 2

@@ -4,7 +4,7 @@ CHECK_MODELS := models/fakeram_256x64.v models/fakeregfile_32x46.v
 PLACED_NETLIST := $(CHECKS_DIR)/scan/$(DESIGN)_placed.v
 CHAIN_REPORT := $(BUILD_DIR)/scan_stitch/chains.rpt
 SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(CHAIN_REPORT) --lib $(LIB_FILES) --models $(CHECK_MODELS) \
-    --lanes $(LANES) --netlist $(PLACED_NETLIST)
+    --lanes $(LANES) --netlist $(PLACED_NETLIST) $(if $(FIRST_READ),--spares '$(SPARE_PATTERN)')
 # The four-state simulator command is set with the other tool settings.
 RESET_X = python3 scripts/reset_xcheck.py --simulator "$(SIMULATOR)" --lib $(LIB_FILES) --models $(CHECK_MODELS) \
     --lanes $(LANES)

@@ -2,6 +2,7 @@
 """Shifts a pseudo-random pattern through every scan chain of the placed netlist."""
 
 import argparse
+import fnmatch
 import gzip
 import random
 import re
@@ -285,6 +286,7 @@ def main():
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--fault", choices=("cut", "swap"))
+    parser.add_argument("--spares", help="name pattern of spare cells, whose flops stay out of the chains")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -311,7 +313,11 @@ def check(args):
     else:
         netlist = Path(args.netlist)
     cells, empty = netlist_cells(text)
-    scan_flops = sum(1 for _, cell, _, _ in instances(text) if SCAN_FLOP.match(cell))
+    spares = [name.lstrip("\\") for _, cell, name, _ in instances(text)
+              if SCAN_FLOP.match(cell) and args.spares and fnmatch.fnmatchcase(name.lstrip("\\"), args.spares)]
+    scan_flops = sum(1 for _, cell, _, _ in instances(text) if SCAN_FLOP.match(cell)) - len(spares)
+    if args.spares:
+        print(f"spare scan flops ({args.spares}) left out of the chains: {len(spares)}")
     macros = {Path(model).stem for model in args.models}
     modelled = write_cell_models(cells - macros, args.lib, work / "cells.v", empty_cells=empty)
     print(f"netlist {args.netlist}: {len(cells)} cell types ({modelled} from Liberty), {scan_flops} scan flops")
