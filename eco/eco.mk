@@ -55,3 +55,19 @@ $(ECO_GDS): $(ECO_LAYOUT) flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py --tech $(ECO_LAYOUT_DIR)/kit/asap7.lyt --def $(ECO_DEF) \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(addprefix $(ECO_LAYOUT_DIR)/kit/,$(notdir $(GDS_FILES))) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ | tee $(ECO_LAYOUT_DIR)/gds.log
+
+# METAL-ONLY CHANGE
+# A later fix that only rewires spare cells starts from the 1.1 layout, changes metal and vias only,
+# and is judged by sign-off's frozen check against that layout (signoff/kettledrum_metal.toml).
+# The committed example moves a spare inverter's input from its tie to a live net, which leaves the
+# function unchanged, so that the path can be run at any time.
+METAL_PATCH ?= tests/cases/eco_metal_spare.tcl
+METAL_STAGE := eco/metal
+METAL_LAYOUT := $(BUILD_DIR)/$(METAL_STAGE)/$(DESIGN).odb
+
+.PHONY: eco-metal eco-metal-check
+eco-metal: $(METAL_LAYOUT)
+
+eco-metal-check: $(METAL_LAYOUT)
+	signoff run signoff/$(DESIGN)_metal.toml --only frozen --out build/signoff/metal 2>&1 | tee $(BUILD_DIR)/$(METAL_STAGE)/frozen.log
+	grep -q '^PASS  frozen' $(BUILD_DIR)/$(METAL_STAGE)/frozen.log

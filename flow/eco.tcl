@@ -135,9 +135,13 @@ proc eco_cell {name master} {
     return $inst
 }
 
+# Spares are dont_touch against repair, so a rewiring lifts that for the edit alone.
 proc eco_connect {name pin kind value} {
     set net [resolve $kind $value]
-    set iterm [find_iterm [find_inst $name] $pin]
+    set inst [find_inst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set iterm [find_iterm $inst $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         $iterm disconnect
@@ -146,6 +150,20 @@ proc eco_connect {name pin kind value} {
     }
     $iterm connect $net
     touch $net
+    $inst setDoNotTouch $held
+}
+
+proc eco_disconnect {name pin} {
+    set inst [find_inst $name]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set iterm [find_iterm $inst $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        touch $old
+    }
+    $inst setDoNotTouch $held
 }
 
 proc eco_register {name master sibling} {
@@ -176,12 +194,16 @@ proc eco_sink {kind name reference_kind value} {
 }
 
 # REMOVE FILL AND LOCK THE START CELLS
-remove_fillers
+# A metal-only change keeps every cell and filler where it is, so it skips this, the sweep, the
+# placement, the repair and the new fill.
 set start_status [dict create]
-foreach inst [$block getInsts] {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+if {$mode eq "functional"} {
+    remove_fillers
+    foreach inst [$block getInsts] {
+        dict set start_status [$inst getName] [$inst getPlacementStatus]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
 }
 
@@ -191,7 +213,7 @@ source $::env(ECO_PATCH)
 # SWEEP
 # Gates left driving nothing after the cut are removed, back to the registers and ports.
 set removed {}
-set queue $old_nets
+set queue [expr {$mode eq "functional" ? $old_nets : {}}]
 while {[llength $queue] > 0} {
     set net [$block findNet [lindex $queue 0]]
     set queue [lrange $queue 1 end]
@@ -448,10 +470,12 @@ if {$mode eq "functional"} {
 }
 
 # LEGALIZE
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]]} {
-        $inst setPlacementStatus [dict get $start_status [$inst getName]]
+if {$mode eq "functional"} {
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $start_status [$inst getName]]
+        }
     }
 }
 check_placement -verbose
@@ -493,14 +517,18 @@ set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -extract_args [list -for_timing -ext_model_file $rules] \
-    -route_args [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
-read_modes
-report_slack $out_stage/repaired
+if {$mode eq "functional"} {
+    repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) \
+        -extract_args [list -for_timing -ext_model_file $rules] -route_args [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+    read_modes
+    report_slack $out_stage/repaired
+}
 
 # FILL AND CHECKS
-filler_placement [env_list FILL_CELLS]
-global_connect
+if {$mode eq "functional"} {
+    filler_placement [env_list FILL_CELLS]
+    global_connect
+}
 check_placement -verbose
 set violations [count_violations $dir/drc_check.rpt]
 set antennas [check_antennas -report_file $dir/antenna.rpt]
