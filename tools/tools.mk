@@ -127,3 +127,8 @@ $(ECO_LAYOUT): $(ECO_LAYOUT_DIR)/inputs.sha
 	ECO_MODE=functional ECO_START=final ECO_STAGE=$(ECO_STAGE) ECO_PATCH=$(ECO_PATCH) \
 	    $(PNR) -log $(ECO_LAYOUT_DIR)/run.log flow/eco.tcl > /dev/null
 	grep -E 'ERROR|\[WARNING (DPL|RSZ|GRT|DRT|ANT)' $(ECO_LAYOUT_DIR)/run.log | sort | uniq -c | head -20 || true
+
+$(METAL_LAYOUT): $(ECO_LAYOUT) $(METAL_PATCH) flow/eco.tcl
+	mkdir -p $(@D)
+	ECO_MODE=metal ECO_START=$(ECO_STAGE) ECO_STAGE=$(METAL_STAGE) ECO_PATCH=$(METAL_PATCH) \
+	    $(PNR) -log $(@D)/run.log flow/eco.tcl > /dev/null
