@@ -18,6 +18,23 @@ checks*, Clock report) on the five-lane layout of run ``lanes5_m2``
 (final DEF sha256 ``636b0f4b5480...``). Rows 19 to 23 are the review of
 the change to five lanes.
 
+Rows 24 to 28 come from a read of the released 1.0 RTL against the
+interface, which worked bus transfers, the handshakes across ``hclk`` and
+``clk_core``, resets of one domain, lane enable and disable, and the rail
+code timing. It found no wrong data or hang at the ports in ordinary
+operation. Row 24 needed an RTL change, which release 1.1 carries as an
+ECO. Rows 25 to 28 are cases where the RTL was right and the documents
+were not. The same read found these consistent with the documents:
+back-to-back transfers, ``hsel`` dropping, non-word ``hsize``, commit and
+table handshakes with either reset in mid-transfer, the 12-cycle access
+bound, the transmit-off slot rule, the drain condition, the 62-cycle
+latency and the rail lead of 8 cycles. Three of its cases had never been
+simulated (``hready`` low from another slave, a new transfer in the
+second cycle of an ERROR and in the last cycle of a table read), and
+``test=tables`` now drives them. Those two transfers reach lines 90 and
+91 of ``rtl/ahb_slave.sv``, and line and branch coverage is 100% in run
+``signoff_1_1``.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 38 8 32 18
@@ -254,3 +271,62 @@ the change to five lanes.
        at 335.6 to 358.4 ps (the latest register or macro of each),
        ``clk_core`` insertion 358.4 ps and ``clk_sm`` 398.1 ps. At FF the
        gates are at 112.9 to 117.8 ps and ``clk_core`` at 238.5 ps.
+   * - 24
+     - ``TBL_RDATA_LO`` is read after power-up before ``TBL_ADDR`` has
+       been written. The staged lane has no reset, so ``hreadyout`` and
+       ``hresp`` are unknown for a cycle in four-state simulation, and
+       in silicon the read gets ERROR or fetches from an arbitrary lane.
+     - major
+     - A flag cleared by ``hresetn`` and set by a ``TBL_ADDR`` write. A
+       table read while it is clear ends with ERROR and starts no fetch,
+       and the staged word is left alone (*Kettledrum interface*, Table
+       access). Release 1.1, by ECO.
+     - ``make reset-x`` runs the first table read after power-up and
+       after ``hresetn`` alone in four states. On the 1.0 RTL it sees
+       ``hreadyout`` and ``hresp`` unknown in the first data cycle and
+       OKAY for both reads (``make first-read-bad``). On the 1.1 RTL and
+       netlist both reads end with ERROR, and nothing is unknown over 73
+       cycles. The bench checks the same in ``test=tables`` and
+       ``test=reset_alone``.
+   * - 25
+     - With a table write pending across ``rst_core_n`` the scheduler
+       leaves pair 7 at ``clk_sm`` edge R+7, while every lane is still
+       disabled. The interface said ``rail_code`` stays 7 until the
+       lanes take samples.
+     - major
+     - The RTL follows the decision rule. The interface gives the edge:
+       R+7 with a write pending, else the edge at which the control gate
+       next opens (the first commit's edge).
+     - ``test=reset_alone``, ``test=wake`` and ``test=reset_sweep``
+       check ``rail_code`` at every ``clk_sm`` edge after a core reset,
+       with and without a pending write.
+   * - 26
+     - A ``COMMIT`` write with neither bit set while commit_busy is set
+       got ERROR in one paragraph and OKAY in another. The bench took
+       either.
+     - minor
+     - ERROR, as built, in both places.
+     - ``test=tables`` checks ERROR with commit_busy set and OKAY
+       without, and ``test=reset_alone`` ERROR during a core reset.
+   * - 27
+     - A data phase in the first cycle of ``hresetn`` gets OKAY whatever
+       the access, which the interface did not say.
+     - minor
+     - Stated in the interface, with the reason: AHB-Lite holds
+       ``hreadyout`` high in reset and the master is reset by the same
+       ``hresetn``. A write that would have been accepted takes effect.
+     - ``test=reset_alone`` checks a read, accepted and refused writes,
+       a ``TBL_ADDR`` write that leaves the flag of row 24 clear, and
+       both posts, and ``test=reset_sweep`` meets the cycle four times.
+   * - 28
+     - The interface gave the eighth ``hclk`` edge of ``hresetn`` for the
+       withdrawal of a pending table write (the RTL uses the ninth),
+       called ``TBL_RDATA_HI`` the last fetched word (it reads 0 after
+       ``hresetn``), and the specification let a disabled lane ignore
+       ``bb_valid`` from the next cycle (the RTL uses capture edge E+4).
+     - minor
+     - The documents follow the RTL, each cycle given once.
+     - ``test=reset_sweep`` places the core's sampling of the request
+       on either side of the ninth edge, ``test=tables`` and
+       ``test=reset_alone`` read ``TBL_RDATA_HI`` as 0, and
+       ``test=lane_toggle`` checks the first ignored sample at E+4.

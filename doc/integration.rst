@@ -7,8 +7,39 @@ east edge, drives the rail code of the chain's two amplifiers on its
 south edge and is programmed over AHB-Lite on its north edge. It is built
 with ``LANES`` = 5 and ``SCAN_CHAINS`` = 24. Port and register details are
 in *Kettledrum interface*, and the structure is in *Kettledrum
-specification*. The figures below come from the layout of run
-``lanes5_m2`` (final DEF sha256 ``636b0f4b5480...``).
+specification*. These notes describe release 1.1, the ECO of the 1.0
+layout (run ``eco_1_1``, final DEF sha256 ``201f6494edc6...``). Figures
+that the ECO left unchanged come from the 1.0 layout of run
+``lanes5_m2`` (final DEF sha256 ``636b0f4b5480...``), as marked.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one outcome at the ports. A read of ``TBL_RDATA_LO``
+before ``TBL_ADDR`` has been written since ``hresetn`` was last released
+now ends with ERROR and starts no fetch. In release 1.0 such a read took
+the staged lane and address, which have no reset, so after power-up a
+chip simulation saw ``hreadyout`` and ``hresp`` unknown for a cycle and
+silicon gave ERROR or a read of an arbitrary lane. Software that writes
+``TBL_ADDR`` before every table read, as the driver sequence does, sees
+no difference. A ``TBL_ADDR`` write whose data phase falls in the first
+cycle of ``hresetn`` changes the staged address but does not count.
+
+The other corrections of the release are in the documents only, and the
+RTL behaves as before: when ``rail_code`` leaves 7 after a core reset,
+ERROR for a ``COMMIT`` write with neither bit set while commit_busy is
+set, the outcome of a data phase in the first cycle of ``hresetn``, the
+ninth ``hclk`` edge of ``hresetn`` at which a pending table write is
+withdrawn, ``TBL_RDATA_HI`` reading 0 after ``hresetn``, and capture edge
+E+4 for a lane that a commit disables (*Kettledrum interface*, Table
+access and Resets).
+
+Ports, pins, pin order, outline, placement of every 1.0 cell and the
+clock tree are those of release 1.0, which sign-off's frozen check
+confirms against the 1.0 database. 21 cells of the old cones were removed
+and 846 added (the new cones, one register, 592 spare cells and 160 tie
+cells). The hand-off views below are those of 1.1, and a chip that used
+the 1.0 views takes them again.
 
 Outline and pins
 ----------------
@@ -119,7 +150,10 @@ Bus fabric
 
 * Only 32-bit transfers to word-aligned addresses are accepted. Other
   transfers get a two-cycle ERROR response and change nothing.
-* ``hrdata``, ``hreadyout`` and ``hresp`` come from flops.
+* ``hrdata``, ``hreadyout`` and ``hresp`` are decoded from the slave's
+  state and address flops. ``hresetn`` also reaches ``hreadyout`` and
+  ``hresp`` through logic, so that the slave answers OKAY in every cycle
+  of a bus reset.
 * Register writes, commits and table writes complete without wait
   states. A table read holds ``hreadyout`` low until the word arrives,
   and no transfer holds it low for more than 12 ``hclk`` cycles.
@@ -131,6 +165,8 @@ Bus fabric
   ``table_busy`` can stay set. A table read needs its lane idle.
 * While ``core_reset`` is set, a commit, a table write or a table read
   ends with ERROR.
+* After power-up and after every ``hresetn``, ``TBL_ADDR`` must be
+  written before a table read, or the read ends with ERROR.
 
 Power
 -----
@@ -208,6 +244,39 @@ Boundary slack      SS        TT        FF
 AHB setup           43.8 ps   102.0 ps  133.9 ps
 AHB hold            34.4 ps   17.7 ps   9.6 ps
 =================== ========= ========= =========
+
+Changes after release
+---------------------
+
+The block keeps spare cells for later fixes, 592 of them (1% of the
+logic cells) and 160 tie cells, in every region: each lane's part of the
+west region, the control spine, both channels of the calibration band
+and the east strip (*Kettledrum specification*, Spare cells). They are
+two-input NAND and NOR gates, inverters, AO22 and OA22 gates, buffers and
+scan flops (``SDFHx1``), named ``spare_REGION_FUNCTION_N``, with every
+input tied low and the outputs open. A multiplexer is made from an AO22
+and an inverter. The spare flops are in no scan chain, and the project's
+scan checks count them apart.
+
+A fix that needs no new cell is made as a metal-only change:
+
+* Write the rewiring as a list of ``eco_connect`` and ``eco_disconnect``
+  commands on cells and nets of the 1.1 layout (the example in
+  ``tests/cases/eco_metal_spare.tcl`` moves a spare inverter's input to a
+  live net). Pick spares near the logic from ``spares.rpt`` of the ECO
+  stage.
+* ``make eco-metal METAL_PATCH=FILE`` runs the ECO stage in its metal
+  mode on the 1.1 database. It adds, moves and removes no cell, keeps
+  the fill, lifts a spare's dont_touch only for its rewiring and
+  reroutes only the touched nets.
+* ``make eco-metal-check`` runs sign-off's frozen check against the 1.1
+  DEF with ``base_layers`` kept, which fails on any change below the
+  metal and via layers. The example gives 2 rerouted nets and passes.
+* The fix then gets its RTL as a further patch in ``eco/``, and a whole
+  sign-off run with the metal layout as its DEF, as release 1.1 had.
+
+A fix that needs new cells goes through the functional path of the same
+stage, as release 1.1 did (``make eco``).
 
 Estimates and limits
 --------------------

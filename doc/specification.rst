@@ -426,6 +426,76 @@ The strap positions are computed from the macro locations, so they follow
 ``LANES``. The derivation and the solver's segment currents are in
 ``runs/ir_top_straps.rst`` and ``runs/ir_rail_straps.rst``.
 
+Changes after release
+---------------------
+
+A fix after a release keeps the signed-off layout. The released sources
+stay as they are, so that ``make`` rebuilds the released database bit for
+bit, and the RTL and test changes of the next release are patches in
+``eco/`` that ``make`` applies to a copy. The ECO stage
+(``flow/eco.tcl``, ``make eco``) starts only from a base layout whose
+final DEF has the released hash. It takes from the resynthesized netlist
+the fan-in cones of the registers and outputs whose function changed,
+locks every released cell, places the new cells in free sites, removes
+the gates that are left driving nothing, reroutes only the touched nets
+and repairs timing only where a path now fails. A later fix that only
+rewires spare cells takes the metal-only path of the same stage
+(*Kettledrum integration notes*, Changes after release).
+
+The changed points are found by comparison, not by hand. Every register
+whose fan-in cone reaches a new register, or whose cone inputs differ
+from the released netlist's, and every output is a candidate. For each
+candidate the released and the resynthesized cone, with registers matched
+by name, are handed to an SMT solver, and a point that is not proved
+equal counts as changed. Synthesis restructures logic far from the
+change, so the released cones themselves cannot be compared by shape.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO stage places spare cells with every functional change, 1% of the
+logic cells, for later metal-only fixes. The regions are found from the
+macro blockages: the west region in one part a lane stripe, the control
+spine, each channel of the calibration band and the east strip. Each
+region gets spares in proportion to its logic cells, in clusters of eight
+on a lattice over the region, so that every part of it has some near.
+The mix follows the design's own use of each function, counted on the
+routed 1.0 layout (59,161 logic cells):
+
+============= ================ ========= ======== =======
+Function      Spare cell       Design    Share    Spares
+============= ================ ========= ======== =======
+Inverter      ``INVx1``        12,721    41.0%    243
+Scan flop     ``SDFHx1``       11,330    36.5%    215
+Buffer        ``BUFx2``        4,490     14.5%    86
+NOR2          ``NOR2x1``       1,221     3.9%     24
+NAND2         ``NAND2x1``      632       2.0%     11
+AO22          ``AO22x1``       335       1.1%     10
+OA22          ``OA22x2``       286       0.9%     9
+============= ================ ========= ======== =======
+
+Each region gets at least one of every function. The kit has no
+multiplexer cell, so a spare multiplexer is an AO22 with a spare
+inverter on its select, as the design's own clock muxes are. Every input
+of a spare is tied low, one ``TIELOx1`` to every four spares, and the
+outputs are open. The combinational spares and the ties are dont_touch.
+The flops are left free so that a later tree build can take them, and
+their clock pins are tied low until a fix uses them, which keeps them out
+of the scan chains.
+
+================= ========================================== =============== =======
+Region            Extent                                     Logic cells     Spares
+================= ========================================== =============== =======
+West, each lane   x 1.03 to 42.55 um, the lane's stripe      5,237 to 6,630  53 to 67
+Spine             x 42.55 to 58.55 um                        14,092          142
+Channel 0         x 79.27 to 87.27 um                        4,776           49
+Channel 1         x 128.71 to 136.71 um                      6,817           69
+East              x 157.43 to 170.32 um                      4,087           43
+================= ========================================== =============== =======
+
+The counts are those of the ECO of release 1.1 (run ``eco_1_1``), 592
+spares and 160 ties.
+
 Size
 ----
 
