@@ -222,9 +222,9 @@ image: place
 
 ROUTED_DEF := $(BUILD_DIR)/final/$(DESIGN).def
 
-image-routed: final
+image-routed: $(RELEASE_GDS)
 	mkdir -p doc/images $(BUILD_DIR)/image
-	IMAGE_DEF=$(ROUTED_DEF) IMAGE_FILE=$(BUILD_DIR)/image/routed.ppm IMAGE_RESOLUTION=0.125 \
+	IMAGE_DEF=$(RELEASE_DEF) IMAGE_FILE=$(BUILD_DIR)/image/routed.ppm IMAGE_RESOLUTION=0.125 \
 	    IMAGE_TRUNK_FILE=$(BUILD_DIR)/image/trunk.txt \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image/image_routed.log
 	python3 flow/shrink_image.py --factor 3 --paths $(BUILD_DIR)/image/trunk.txt --count 1000 --colour 40,220,255 \
