@@ -105,6 +105,21 @@ order, outline, placement and clock tree, with these exceptions
 The stage is deterministic at 8 threads: run again after a change to the
 script's metal path, it wrote the same DEF (sha256 ``201f6494edc6...``).
 
+Bad inputs
+----------
+
+* The base hash: with one digit of ``eco/base.sha256`` changed, the
+  stage's guard reports ``build/kettledrum/final/kettledrum.def: FAILED``
+  and exits 1, so the stage does not start.
+* The spare flops: the floorplan check with ``--spares 'u_regfile.*'``,
+  which names 498 chained bus flops as spares, fails both its chain items
+  (``11330 of 11047 scan flops are in a chain`` and ``498 spare scan
+  flops (u_regfile.*) are in no chain``). The scan shift's ``--spares``
+  count was not tried on a bad pattern.
+* The first-read run of design review row 24 fails on the 1.0 RTL
+  (``make first-read-bad``: first-read misses 2, one unknown response
+  cycle) and passes on the 1.1 RTL and netlist.
+
 Not done
 --------
 
