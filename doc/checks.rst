@@ -23,7 +23,8 @@ Target            Input                    Bad-input target     CI
 ================= ======================== ==================== ===
 ``check``         start and placed layout  ``check-bad``        yes
 ``scan-shift``    placed netlist           ``checks-bad``       yes
-``reset-x``       RTL                      ``checks-bad``       yes
+``reset-x``       RTL                      ``checks-bad``,      yes
+                                           ``first-read-bad``
 ``reset-x-synth`` synthesized netlist      none of its own      no
 ``clock-report``  routed layout, SS and FF ``clock-report-bad`` no
 ``idle-power``    routed netlist, TT       ``idle-power-bad``   no
@@ -33,6 +34,16 @@ Target            Input                    Bad-input target     CI
 
 The synthesized-netlist reset run uses the bench and script of
 ``reset-x``, whose bad input is run on the RTL.
+
+The checks follow release 1.1 by default: the layout checks read the
+ECO's routed layout, the scan checks its netlist as well as the placed
+1.0 design, and the reset runs the patched sources and the resynthesized
+netlist (``RELEASE=1.0`` gives the 1.0 inputs). The 1.1 layout has 215
+spare scan flops that are in no chain. The floorplan check and the scan
+shift take the spares' name pattern (``--spares 'spare_*'``), count those
+flops apart and require that none is chained. Given a pattern that names
+498 chained bus flops, the floorplan check fails on both chain items
+(``runs/eco_1_1.rst``).
 
 Floorplan and utilization
 -------------------------
@@ -209,6 +220,29 @@ to show that the run started from an unknown state.
 the generated cell models. Both targets take the simulator command from the
 make variable ``SIMULATOR``, which belongs with the other tool settings. The
 check exits 2 while it is unset.
+
+First table read after each reset
+---------------------------------
+
+From release 1.1 ``make reset-x`` also runs a second four-state
+testbench (``tests/reset/first_read_tb.sv``, with ``--first-read``). From
+an unknown state it releases both resets at their minimum lengths, waits
+until the bus sees the core out of reset, and makes a ``TBL_RDATA_LO``
+read the first bus access. That read must end with ERROR in two cycles,
+and after a ``TBL_ADDR`` write naming lane 0 a second read must end with
+OKAY within 12 cycles. The same three transfers follow an ``hresetn``
+alone with the core running. ``hreadyout`` and ``hresp`` are sampled
+before every ``hclk`` rise from the first release on and must never be
+unknown. The run prints ``bus_first_read_misses``,
+``bus_table_read_misses`` and ``bus_unknown_response_cycles``, and exits
+2 if the run did not start unknown or sampled no cycle.
+
+``make first-read-bad`` runs the same testbench on the 1.0 RTL and
+passes only if it fails there. It does: after power-up ``hreadyout`` and
+``hresp`` are unknown in the first data cycle and the read ends with
+OKAY, and after ``hresetn`` alone the read fetches from the stale staged
+lane with OKAY (first-read misses 2, one unknown cycle). On the 1.1 RTL
+and on the resynthesized netlist all three figures are 0 over 73 cycles.
 
 Scan and reset results
 ----------------------
