@@ -228,22 +228,27 @@ or if the file sources anything.
 ``make views-readback`` reads the views back in fresh OpenROAD sessions
 as chip integration would: the abstract and one timing model a session in
 a wrapper netlist with the specification's budgets, then the database,
-the netlist with the parasitics and each hand-off SDC. On the signed-off
-layout every view reads and every budget is met at the boundary
-(``runs/views_readback.rst``):
+the netlist with the parasitics and each hand-off SDC. On the 1.1 layout
+every view reads and every budget is met at the boundary (``make
+views-readback``, READBACK PASS; the 1.0 record is
+``runs/views_readback.rst``):
 
 =================== ========= ========= =========
 Boundary slack      SS        TT        FF
 =================== ========= ========= =========
-``bb_*`` setup      47.5 ps   156.4 ps  211.5 ps
-``bb_*`` hold       72.2 ps   43.2 ps   22.8 ps
-``ph_*`` setup      120.7 ps  185.7 ps  223.0 ps
-``ph_*`` hold       89.6 ps   55.3 ps   35.7 ps
-``rail_code`` setup 1039.6 ps 1187.2 ps 1271.3 ps
+``bb_*`` setup      46.6 ps   157.0 ps  211.9 ps
+``bb_*`` hold       71.3 ps   43.8 ps   23.3 ps
+``ph_*`` setup      119.8 ps  186.3 ps  223.4 ps
+``ph_*`` hold       88.7 ps   55.9 ps   36.1 ps
+``rail_code`` setup 1039.5 ps 1187.2 ps 1271.3 ps
 ``rail_code`` hold  187.0 ps  125.5 ps  87.8 ps
-AHB setup           43.8 ps   102.0 ps  133.9 ps
-AHB hold            34.4 ps   17.7 ps   9.6 ps
+AHB setup           30.4 ps   87.2 ps   119.5 ps
+AHB hold            34.8 ps   17.8 ps   9.7 ps
 =================== ========= ========= =========
+
+The worst AHB setup at SS is the path from ``hresetn`` to ``hresp``,
+through the cone that release 1.1 rebuilt. On 1.0 the worst AHB setup
+was 43.8 ps.
 
 Changes after release
 ---------------------
