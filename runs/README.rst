@@ -28,6 +28,7 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `lanes5_first_route`_      5       routed, GDS         +25.7       0.0        +11.3  1        0     24,083
 `lanes5_trunk`_            5       routed, GDS         +27.2       0.0        +8.6   11       0     24,180
 `lanes5_m2`_               5       routed, GDS         +39.0       0.0        +2.2   11       0     24,120
+`eco_1_1`_                 5       ECO of 1.0, GDS     +22.3       0.0        +2.2   1        0     24,234
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -57,6 +58,11 @@ router wire on M1. Their slacks are the flow's figures; the overflow is
 what the last incremental global route left, which detailed routing
 cleared.
 
+``eco_1_1`` is the ECO of release 1.1 on the routed ``lanes5_m2``
+database, not a flow run. Its worst setup path is ``hclk`` from
+``hresetn`` to ``hreadyout`` in the stage's own timing, and its overflow
+is what the incremental global route left on one edge.
+
 Cell counts
 -----------
 
@@ -70,6 +76,7 @@ LANES   Synthesized   Registers Outcome
 4       42,063        9,333     placed (last run, RTL c01e349)
 5       53,329        11,340    nearest to 80,000, but a 44.0 um stripe
 5       52,994        11,350    placed in the column band (RTL 76610bf)
+5       53,165        11,351    release 1.1 sources, resynthesized for the ECO
 ======= ============= ========= ============================================
 
 Five lanes come nearest to the target. The outline that follows from 62%
@@ -98,6 +105,7 @@ it.
 .. _lanes5_first_route: lanes5_first_route.rst
 .. _lanes5_trunk: lanes5_trunk.rst
 .. _lanes5_m2: lanes5_m2.rst
+.. _eco_1_1: eco_1_1.rst
 
 Sign-off runs
 -------------
@@ -110,6 +118,8 @@ Run                       Layout                      Verdict
 `signoff_lanes5_first`_   ``lanes5_trunk``            FAIL on drc and record, 27 checks pass
 `signoff_lanes5`_         ``lanes5_m2``               PASS, 28 checks pass, 6 not applicable
 `signoff_release`_        ``lanes5_m2``, rebuilt      PASS with ``--release``, 1.0
+`signoff_1_1`_            ``eco_1_1``                 PASS, 29 checks pass, frozen included
+`signoff_release_1_1`_    ``eco_1_1``, rebuilt        PASS with ``--release``, 1.1
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst
@@ -117,3 +127,5 @@ Run                       Layout                      Verdict
 .. _signoff_lanes5_first: signoff_lanes5_first.rst
 .. _signoff_lanes5: signoff_lanes5.rst
 .. _signoff_release: signoff_release.rst
+.. _signoff_1_1: signoff_1_1.rst
+.. _signoff_release_1_1: signoff_release_1_1.rst
