@@ -114,8 +114,10 @@ Bad inputs
 * The spare flops: the floorplan check with ``--spares 'u_regfile.*'``,
   which names 498 chained bus flops as spares, fails both its chain items
   (``11330 of 11047 scan flops are in a chain`` and ``498 spare scan
-  flops (u_regfile.*) are in no chain``). The scan shift's ``--spares``
-  count was not tried on a bad pattern.
+  flops (u_regfile.*) are in no chain``). The scan shift with the same
+  pattern counts 11,047 scan flops against the chains' 11,330 and exits 1
+  (``MISS the chains hold 11330 flops, the netlist has 11047 scan
+  flops``).
 * The first-read run of design review row 24 fails on the 1.0 RTL
   (``make first-read-bad``: first-read misses 2, one unknown response
   cycle) and passes on the 1.1 RTL and netlist.
