@@ -128,7 +128,10 @@ $(ECO_LAYOUT): $(ECO_LAYOUT_DIR)/inputs.sha
 	    $(PNR) -log $(ECO_LAYOUT_DIR)/run.log flow/eco.tcl > /dev/null
 	grep -E 'ERROR|\[WARNING (DPL|RSZ|GRT|DRT|ANT)' $(ECO_LAYOUT_DIR)/run.log | sort | uniq -c | head -20 || true
 
-$(METAL_LAYOUT): $(ECO_LAYOUT) $(METAL_PATCH) flow/eco.tcl
-	mkdir -p $(@D)
+$(METAL_LAYOUT): $(METAL_DIR)/inputs.sha
+	sha256sum --check --quiet eco/base_1_1.sha256 || { echo "the base layout is not the released 1.1 layout"; exit 1; }
+	rm -rf $(METAL_DIR)/paths
 	ECO_MODE=metal ECO_START=$(ECO_STAGE) ECO_STAGE=$(METAL_STAGE) ECO_PATCH=$(METAL_PATCH) \
-	    $(PNR) -log $(@D)/run.log flow/eco.tcl > /dev/null
+	    $(PNR) -log $(METAL_DIR)/run.log flow/eco.tcl > /dev/null
+	grep -E 'ERROR|\[WARNING (DPL|RSZ|GRT|DRT|ANT)' $(METAL_DIR)/run.log | sort | uniq -c | head -20 || true
+	test ! -e $(METAL_DIR)/paths/pins.txt || ECO_STAGE=$(METAL_STAGE) $(PNR) -log $(METAL_DIR)/paths.log flow/eco_paths.tcl > /dev/null
