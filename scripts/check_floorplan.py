@@ -369,7 +369,24 @@ def region_of(name, settings):
     return "control"
 
 
-def check_chains(report, layout, macros, settings, lanes, spares):
+def read_spare_list(path):
+    """Free spare cells and the function of each used one, from a spare cell report."""
+    free, used = set(), {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for line in lines:
+        fields = line.split()
+        if len(fields) < 3 or fields[2] not in ("free", "used") or (fields[2] == "used" and len(fields) < 4):
+            raise ReadError(f"unparsed spare list line: {line}")
+        if fields[2] == "free":
+            free.add(fields[0])
+        else:
+            used[fields[0]] = fields[3]
+    return free, used
+
+
+def check_chains(report, layout, macros, settings, lanes, spares, spare_list=None):
+    free, used = read_spare_list(spare_list) if spare_list else (set(), {})
     netlist = Netlist(layout, macros)
     ports = sorted((int(name[8:-1]) for name in layout["pins"] if re.match(r"^scan_in\[[0-9]+\]$", name)))
     wanted = CHAINS_PER_LANE * lanes + 4
@@ -398,7 +415,8 @@ def check_chains(report, layout, macros, settings, lanes, spares):
             continue
         stitched.update(flops)
         lengths.append(len(flops))
-        kinds = {(region_of(flop, settings),) + netlist.source(flop, "CLK") for flop in flops}
+        # A used spare belongs to the region of the register whose function it took.
+        kinds = {(region_of(used.get(flop, flop), settings),) + netlist.source(flop, "CLK") for flop in flops}
         if len(kinds) != 1:
             crossing.append(f"chain {index} spans {len(kinds)} region, gate and clock sets: "
                             + "; ".join(" ".join(kind) for kind in sorted(kinds)[:3]))
@@ -410,12 +428,16 @@ def check_chains(report, layout, macros, settings, lanes, spares):
     report.check(not broken, f"every chain runs from scan_in to scan_out ({len(broken)} broken)")
     report.check(not crossing, f"every chain has one region, one clock and one gate ({len(crossing)} mixed)")
     scan_flops = {name for name, entry in layout["components"].items() if entry["master"].startswith("SDFH")}
-    spare_flops = {name for name in scan_flops if spares and fnmatch.fnmatchcase(name, spares)}
+    spare_flops = {name for name in scan_flops
+                   if spares and fnmatch.fnmatchcase(name, spares) and name not in used or name in free}
     report.check(scan_flops - spare_flops == stitched,
                  f"{len(stitched)} of {len(scan_flops - spare_flops)} scan flops are in a chain")
-    if spares:
+    if spares or spare_list:
         # Spare flops stay out of the chains until a metal-only change uses them.
-        report.check(not (spare_flops & stitched), f"{len(spare_flops)} spare scan flops ({spares}) are in no chain")
+        report.check(not (spare_flops & stitched),
+                     f"{len(spare_flops)} spare scan flops ({spare_list or spares}) are in no chain")
+    if spare_list:
+        report.check(set(used) <= stitched, f"{len(set(used) & stitched)} of {len(used)} used spare flops are in a chain")
     if lengths:
         print(f"chain lengths {min(lengths)} to {max(lengths)}")
 
@@ -429,6 +451,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lanes", type=int)
     parser.add_argument("--spares", help="name pattern of spare cells, whose flops stay out of the chains")
+    parser.add_argument("--spare-list", help="spare cell report of a metal-only change")
     args = parser.parse_args()
 
     report = Report()
@@ -450,7 +473,7 @@ def main():
         check_blockages(report, layout, plan)
         check_rows(report, layout, plan)
         check_pins(report, layout, lanes, plan, number_setting(settings, "SPINE_WIDTH"))
-        check_chains(report, layout, macros, settings, lanes, args.spares)
+        check_chains(report, layout, macros, settings, lanes, args.spares, args.spare_list)
     except (OSError, ReadError, ValueError, KeyError) as error:
         print(f"FAIL check_floorplan: cannot run: {error!r}")
         return 2

@@ -2,15 +2,14 @@
 CHECKS_DIR := build/checks
 CHECK_MODELS := models/fakeram_256x64.v models/fakeregfile_32x46.v
 PLACED_NETLIST := $(CHECKS_DIR)/scan/$(DESIGN)_placed.v
-CHAIN_REPORT := $(BUILD_DIR)/scan_stitch/chains.rpt
-SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(CHAIN_REPORT) --lib $(LIB_FILES) --models $(CHECK_MODELS) \
-    --lanes $(LANES) --netlist $(PLACED_NETLIST) $(if $(FIRST_READ),--spares '$(SPARE_PATTERN)')
+SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(RELEASE_CHAINS) --lib $(LIB_FILES) --models $(CHECK_MODELS) \
+    --lanes $(LANES) --netlist $(PLACED_NETLIST) $(RELEASE_SPARES)
 # The four-state simulator command is set with the other tool settings.
 RESET_X = python3 scripts/reset_xcheck.py --simulator "$(SIMULATOR)" --lib $(LIB_FILES) --models $(CHECK_MODELS) \
     --lanes $(LANES)
 RESET_TESTS := $(RELEASE_SOURCES)/tests/reset
 # Release 1.1 adds the four-state run of the first table read after each reset.
-FIRST_READ := $(filter 1.1,$(RELEASE))
+FIRST_READ := $(filter 1.1 1.2,$(RELEASE))
 # Scan is checked on the placed 1.0 design, and on the release's routed layout once there is an ECO.
 SCAN_DEF := $(if $(FIRST_READ),$(RELEASE_DEF),$(BUILD_DIR)/place/$(DESIGN).def)
 
@@ -56,5 +55,12 @@ checks-bad: $(PLACED_NETLIST)
 	status=0; $(RESET_X) --patch tests/cases/reset_lane_enable.patch --work $(CHECKS_DIR)/reset_bad \
 	    > $(CHECKS_DIR)/reset_bad.txt || status=$$?; \
 	    test $$status -eq 1 && grep -q '^FIGURE reset_x_outputs_settled [1-9]' $(CHECKS_DIR)/reset_bad.txt
+	$(if $(filter 1.2,$(RELEASE)),$(call scan_link_cut))
 	grep -h '^FIGURE' $(CHECKS_DIR)/scan_cut.txt $(CHECKS_DIR)/scan_swap.txt $(CHECKS_DIR)/reset_bad.txt
 	@echo "both checks refused their bad inputs"
+
+# Release 1.2 links a used spare flop into the bus chain. Cutting the link out of it must fail the shift.
+USED_SPARE = $$(awk '$$3 == "used" { print $$1 }' $(BUILD_DIR)/eco/metal/spare_cells.rpt)
+scan_link_cut = status=0; $(SCAN_SHIFT) --fault cut --cut-after $(USED_SPARE) --work $(CHECKS_DIR)/scan_link_cut \
+    > $(CHECKS_DIR)/scan_link_cut.txt || status=$$?; grep '^fault:' $(CHECKS_DIR)/scan_link_cut.txt; \
+    test $$status -eq 1 && grep -q '^FIGURE scan_chains_failing [1-9]' $(CHECKS_DIR)/scan_link_cut.txt

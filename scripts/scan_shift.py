@@ -174,13 +174,23 @@ def netlist_cells(text):
     return {cell for cell in cells}, {cell for cell, connected in cells.items() if not connected}
 
 
-def break_netlist(text, fault):
+def break_netlist(text, fault, cut_after=None):
     """Cuts one scan link or swaps the scan inputs of two flops in different lanes."""
     links = [(match, name, pins) for match, cell, name, pins in instances(text)
              if SCAN_FLOP.match(cell) and "SI" in pins and "scan_in" not in pins["SI"]]
     if len(links) < 2:
         raise CheckError("the netlist has too few scan links to break")
-    if fault == "cut":
+    if cut_after:
+        outputs = [pins["QN"].strip() for _, cell, name, pins in instances(text)
+                   if name.strip().lstrip("\\") == cut_after and "QN" in pins]
+        if len(outputs) != 1:
+            raise CheckError(f"no scan flop {cut_after} to cut after")
+        cut = [link for link in links if link[2]["SI"].strip() == outputs[0]]
+        if len(cut) != 1:
+            raise CheckError(f"{len(cut)} scan inputs on the output of {cut_after}")
+        match, name, pins = cut[0]
+        edits = [(match, name, pins["SI"].strip(), "1'b0")]
+    elif fault == "cut":
         match, name, pins = links[len(links) // 2]
         edits = [(match, name, pins["SI"].strip(), "1'b0")]
     else:
@@ -196,6 +206,20 @@ def break_netlist(text, fault):
         print(f"fault: {name} SI {old} -> {new}")
     pieces.append(text[position:])
     return "".join(pieces)
+
+
+def read_spare_list(path):
+    """Names of the free spare cells in a spare cell report (name, master, free or used, function)."""
+    free = set()
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) < 3 or fields[2] not in ("free", "used"):
+            raise CheckError(f"unparsed spare list line: {line}")
+        if fields[2] == "free":
+            free.add(fields[0])
+    if not free:
+        raise CheckError(f"spare list {path} names no free cell")
+    return free
 
 
 # CHAIN TABLE
@@ -287,6 +311,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--fault", choices=("cut", "swap"))
     parser.add_argument("--spares", help="name pattern of spare cells, whose flops stay out of the chains")
+    parser.add_argument("--spare-list", help="spare cell report of a metal-only change; its free flops stay out")
+    parser.add_argument("--cut-after", help="with --fault cut, cut the scan input that this flop drives")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -307,17 +333,19 @@ def check(args):
     # NETLIST AND MODELS
     text = Path(args.netlist).read_text()
     if args.fault:
-        text = break_netlist(text, args.fault)
+        text = break_netlist(text, args.fault, args.cut_after)
         netlist = work / "netlist_fault.v"
         netlist.write_text(text)
     else:
         netlist = Path(args.netlist)
     cells, empty = netlist_cells(text)
+    free = read_spare_list(args.spare_list) if args.spare_list else None
     spares = [name.lstrip("\\") for _, cell, name, _ in instances(text)
-              if SCAN_FLOP.match(cell) and args.spares and fnmatch.fnmatchcase(name.lstrip("\\"), args.spares)]
+              if SCAN_FLOP.match(cell) and (free is not None and name.strip().lstrip("\\") in free
+                                            or args.spares and fnmatch.fnmatchcase(name.lstrip("\\"), args.spares))]
     scan_flops = sum(1 for _, cell, _, _ in instances(text) if SCAN_FLOP.match(cell)) - len(spares)
-    if args.spares:
-        print(f"spare scan flops ({args.spares}) left out of the chains: {len(spares)}")
+    if args.spares or free is not None:
+        print(f"spare scan flops ({args.spare_list or args.spares}) left out of the chains: {len(spares)}")
     macros = {Path(model).stem for model in args.models}
     modelled = write_cell_models(cells - macros, args.lib, work / "cells.v", empty_cells=empty)
     print(f"netlist {args.netlist}: {len(cells)} cell types ({modelled} from Liberty), {scan_flops} scan flops")
