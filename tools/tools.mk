@@ -90,8 +90,13 @@ $(EQUIV_FINAL_DIR)/$(DESIGN)_routed.v: $(RELEASE_DB) scripts/final_netlist.tcl
 	    openroad -no_splash -exit scripts/final_netlist.tcl > $(@D)/netlist.log
 	grep '^removed' $(@D)/netlist.log
 
-$(EQUIV_FINAL_DIR)/$(DESIGN).v: $(EQUIV_FINAL_DIR)/$(DESIGN)_routed.v
-	perl -0pe '$(foreach port,$(EQUIV_REMOVED_PORTS),$(call port_to_wire,$(port)))' $< > $@
+# A spare flop that a metal-only change put to use keeps its own name in the layout, so the copy
+# swaps its name with that of the register whose function it holds, as the spare list gives.
+$(EQUIV_FINAL_DIR)/$(DESIGN).v: $(EQUIV_FINAL_DIR)/$(DESIGN)_routed.v $(RELEASE_SPARE_LIST) scripts/spare_names.py
+	$(if $(RELEASE_SPARE_LIST),python3 scripts/spare_names.py --spare-list $(RELEASE_SPARE_LIST) --netlist $< \
+	    --out $(@D)/$(DESIGN)_named.v)
+	perl -0pe '$(foreach port,$(EQUIV_REMOVED_PORTS),$(call port_to_wire,$(port)))' \
+	    $(if $(RELEASE_SPARE_LIST),$(@D)/$(DESIGN)_named.v,$<) > $@
 
 equiv-final: $(EQUIV_FINAL_DIR)/reference.v $(EQUIV_FINAL_DIR)/$(DESIGN).v
 	$(call equiv_final_job,$(DESIGN).v,report.json) > $(EQUIV_FINAL_DIR)/job.yaml
