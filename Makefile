@@ -6,9 +6,10 @@ SHELL := /bin/bash
 include flow/config.mk
 
 # RELEASE
-# The checks, views and sign-off follow release 1.1, the ECO of the 1.0 layout. RELEASE=1.0 points
-# them at the base layout, which make still builds from the released sources.
-RELEASE ?= 1.1
+# The checks, views and sign-off follow release 1.2, the metal-only change of the 1.1 layout, which is
+# the ECO of the 1.0 layout. RELEASE=1.1 or 1.0 points them at an earlier layout, which make still
+# builds from its released sources.
+RELEASE ?= 1.2
 
 export BUILD_DIR := build/$(DESIGN)
 export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -24,18 +25,30 @@ export SHIFT_SDC_FILE := constraints/shift.sdc
 STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route final
 LAYOUT_DB = $(BUILD_DIR)/$(1)/$(DESIGN).odb
 
-ifeq ($(RELEASE),1.1)
+ifeq ($(RELEASE),1.2)
+RELEASE_STAGE := eco/metal
+RELEASE_SYNTH := eco/synth
+RELEASE_SOURCES := $(BUILD_DIR)/eco/src
+RELEASE_CONFIG := signoff/$(DESIGN)_1_2.toml
+RELEASE_CHAINS := $(BUILD_DIR)/eco/metal/chains.rpt
+RELEASE_SPARE_LIST := $(BUILD_DIR)/eco/metal/spare_cells.rpt
+RELEASE_SPARES := --spare-list $(RELEASE_SPARE_LIST)
+else ifeq ($(RELEASE),1.1)
 RELEASE_STAGE := eco/layout
 RELEASE_SYNTH := eco/synth
 RELEASE_SOURCES := $(BUILD_DIR)/eco/src
 RELEASE_CONFIG := signoff/$(DESIGN)_eco.toml
+RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
+RELEASE_SPARES := --spares '$(SPARE_PATTERN)'
 else ifeq ($(RELEASE),1.0)
 RELEASE_STAGE := final
 RELEASE_SYNTH := synth
 RELEASE_SOURCES := .
 RELEASE_CONFIG := signoff/$(DESIGN).toml
+RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
+RELEASE_SPARES :=
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
 RELEASE_DIR := $(BUILD_DIR)/$(RELEASE_STAGE)
 RELEASE_DB := $(RELEASE_DIR)/$(DESIGN).odb
@@ -153,7 +166,7 @@ check: place $(RELEASE_DB)
 	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) | tee $(CHECK_DIR)/floorplan.txt
 	python3 scripts/check_floorplan.py --lanes $(LANES) --config flow/config.mk --def $(RELEASE_DEF) \
-	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt --spares '$(SPARE_PATTERN)' \
+	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(RELEASE_CHAINS) $(RELEASE_SPARES) \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) | tee $(CHECK_DIR)/floorplan_release.txt
 
 # Each check must refuse a bad input: these runs pass only if every check fails on its case.

@@ -3,14 +3,13 @@ name = "kettledrum"
 design = "$build/eco/src/design.json"
 patience = 3
 
-# A metal-only change on the release 1.1 layout. Only the frozen check is run on it while the fix is
-# made; the change then gets the whole run with its own [files].
+# The example of a metal-only change on the release 1.1 layout, judged by the frozen check alone.
 [vars]
 build = "build/kettledrum"
 
 [files]
 synth = "$build/eco/synth/kettledrum.v"
-def = "$build/eco/metal/kettledrum.def"
+def = "$build/eco/metal_example/kettledrum.def"
 
 [frozen]
 start = "$build/eco/layout/kettledrum.def"
