@@ -35,6 +35,13 @@ second cycle of an ERROR and in the last cycle of a table read), and
 91 of ``rtl/ahb_slave.sv``, and line and branch coverage is 100% in run
 ``signoff_1_1``.
 
+Rows 29 to 33 come from a read of a planned speed grade, with ``clk_core``
+at 666 ps and ``clk_sm`` and ``rail_clk`` at 2664 ps, against the
+requirements and the release 1.1 project. Row 29 decides it: no speed
+grade is planned, and the block is specified at 1.40 GHz only. Rows 30 to
+33 are moot without a faster grade and are kept because they hold for any
+faster clock.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 38 8 32 18
@@ -330,3 +337,51 @@ second cycle of an ERROR and in the last cycle of a table read), and
        on either side of the ninth edge, ``test=tables`` and
        ``test=reset_alone`` read ``TBL_RDATA_HI`` as 0, and
        ``test=lane_toggle`` checks the first ignored sample at E+4.
+   * - 29
+     - The rail lead is 8 ``clk_core`` cycles, which at 714 ps is the
+       switches' settling time of 5.712 ns. At 666 ps the 8 cycles are
+       5.328 ns, so on every move up the first sample that needs the
+       higher pair reaches the amplifiers 384 ps before the rails have
+       settled, while the bench and the lead figures (8 and 8) still
+       pass. A lead of 9 cycles would break the exact 8 of the
+       requirements.
+     - critical
+     - No speed grade. The lead is fixed in ``clk_core`` cycles, so the
+       block is specified at 1.40 GHz, and a faster ``clk_core`` would
+       shorten the lead below the settling time.
+     - *Kettledrum integration notes*, Clocks
+   * - 30
+     - The two spare latency cycles (62 of 64) cannot be spent where the
+       time is short. The tail from rail scaling to the output register
+       must stay exactly 8 stages for the lead, and the 16 CORDIC
+       iterations form one path class, so two stages can split at most
+       two of them.
+     - major
+     - Moot. A faster grade would close the CORDIC and the tail with
+       synthesis, Vt and placement only.
+     - None
+   * - 31
+     - The reference model fixes the latency at 62 cycles and every stage
+       offset, so an added stage fails every bench run (``ph_valid`` low
+       where the model expects a sample).
+     - major
+     - Moot. An added stage needs the interface's stage table changed
+       first and the bench derived again from it.
+     - None
+   * - 32
+     - The plan gave 376 ps and 306 ps inside the block on ``bb_*`` and
+       ``ph_*`` at 666 ps and left out the 21.5 ps setup uncertainty.
+       The ``bb_valid`` path already takes about 355 ps, so it would
+       miss by about 1 ps at 666 ps.
+     - major
+     - Moot at 714 ps, where the worst ``clk_core`` setup slack is
+       +46.6 ps (run ``signoff_1_1``).
+     - None
+   * - 33
+     - The locked periods are the longest allowed, so an SDC at any
+       period up to 714 ps passes, and the bench takes its period from
+       the design file.
+     - minor
+     - Moot. A faster grade would need limits of its own with the
+       shorter periods.
+     - None
