@@ -15,8 +15,10 @@ if {$step eq "database"} {
 }
 
 # One corner a session, because with several corners loaded the fast model takes the slow corner's
-# clock-to-output. The slow model session also writes the corner-free views.
+# clock-to-output. The slow functional model session also writes the corner-free views.
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set slow_session [expr {$step eq "model" && $corner eq "SS" && $mode eq "func"}]
 foreach lib [string map [list _SS_ _${corner}_] [env_list LIB_FILES]] {
     read_liberty $lib
 }
@@ -24,7 +26,7 @@ read_db $layout/$design.odb
 
 # PARASITICS
 # The platform has one set of RC rules, so every session reads the extraction of the slow one.
-if {$step eq "model" && $corner eq "SS"} {
+if {$slow_session} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $dir/$design.spef
 }
@@ -34,9 +36,10 @@ set ::clock_tree_built 1
 if {$step eq "model"} {
     # TIMING MODEL
     # The constraints come without set_driving_cell, which the model would add into every arc from the clock port.
+    set model $::env(VIEW_MODEL)
     read_sdc $::env(VIEW_SDC)
-    write_timing_model -library_name ${design}_[string tolower $corner] $dir/${design}_[string tolower $corner].lib
-    if {$corner ne "SS"} {
+    write_timing_model -library_name $model $dir/$model.lib
+    if {!$slow_session} {
         exit
     }
 
@@ -313,7 +316,6 @@ foreach statement $statements {
 }
 
 # WRITE
-set mode $::env(VIEW_MODE)
 set out [open $handoff_sdc w]
 puts $out "# Mode $mode at $corner from the routed layout. Port delays are plain numbers against the clock ports."
 set carried "\n"

@@ -1,34 +1,43 @@
 # HAND-OFF VIEWS
-# The layout tool writes one timing model a session and corner. The slow session also writes the
-# abstract, the parasitics and both netlists, and every later session reads its parasitics.
+# The layout tool writes one timing model a session, mode and corner. The slow functional session also
+# writes the abstract, the parasitics and both netlists, and every later session reads its parasitics.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_RUN_DIR := $(VIEWS_DIR)/run
-VIEW_SDC := $(VIEW_RUN_DIR)/func_model.sdc
 VIEW_INPUTS := $(RELEASE_DB) flow/setup.tcl flow/views.tcl
 VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 SLOW_VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),_ss.lib .lef .spef .v _physical.v)
-HANDOFF_SDCS := $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
-VIEWS := $(SLOW_VIEWS) $(VIEWS_DIR)/$(DESIGN)_tt.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib \
-    $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).def $(DESIGN).odb) $(HANDOFF_SDCS)
+MODEL_VIEWS := $(foreach corner,tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
+HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
+BOUNDARY_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_boundary_$(mode).sdc)
+VIEWS := $(SLOW_VIEWS) $(MODEL_VIEWS) $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).def $(DESIGN).odb) \
+    $(HANDOFF_SDCS) $(BOUNDARY_SDCS)
 upper = $(shell echo $(1) | tr a-z A-Z)
 view_run = VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_LAYOUT=$(RELEASE_STAGE) $(3) \
     $(PNR) -log $(VIEW_RUN_DIR)/$(1)_$(strip $(4))$(2).log flow/views.tcl > /dev/null
 
 # write_timing_model counts a port's driving cell into every arc from it, so the models are written
-# from a copy of the functional constraints without set_driving_cell.
-$(VIEW_SDC): $(SDC_FILE)
-	mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	grep -q set_driving_cell $< && ! grep -q set_driving_cell $@
+# from copies of the mode constraints without set_driving_cell.
+define model_sdc
+$(VIEW_RUN_DIR)/$(1)_model.sdc: $(2)
+	mkdir -p $$(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+	grep -q set_driving_cell $$< && ! grep -q set_driving_cell $$@
+endef
+$(eval $(call model_sdc,func,$(SDC_FILE)))
+$(eval $(call model_sdc,shift,$(SHIFT_SDC_FILE)))
 
-$(SLOW_VIEWS) &: $(VIEW_INPUTS) $(VIEW_SDC)
-	$(call view_run,model,SS,VIEW_SDC=$(VIEW_SDC))
+$(SLOW_VIEWS) &: $(VIEW_INPUTS) $(VIEW_RUN_DIR)/func_model.sdc
+	$(call view_run,model,SS,VIEW_MODE=func VIEW_MODEL=$(DESIGN)_ss VIEW_SDC=$(VIEW_RUN_DIR)/func_model.sdc,func_)
 
-$(VIEWS_DIR)/$(DESIGN)_tt.lib: $(VIEW_INPUTS) $(VIEW_SDC) $(VIEWS_DIR)/$(DESIGN).spef
-	$(call view_run,model,TT,VIEW_SDC=$(VIEW_SDC))
-
-$(VIEWS_DIR)/$(DESIGN)_ff.lib: $(VIEW_INPUTS) $(VIEW_SDC) $(VIEWS_DIR)/$(DESIGN).spef
-	$(call view_run,model,FF,VIEW_SDC=$(VIEW_SDC))
+# The functional models keep their names, and the shift models carry the mode in theirs.
+define timing_model
+$(VIEWS_DIR)/$(3).lib: $(VIEW_INPUTS) $(VIEW_RUN_DIR)/$(1)_model.sdc $(VIEWS_DIR)/$(DESIGN).spef
+	$$(call view_run,model,$(call upper,$(2)),VIEW_MODE=$(1) VIEW_MODEL=$(3) VIEW_SDC=$(VIEW_RUN_DIR)/$(1)_model.sdc,$(1)_)
+endef
+$(foreach corner,tt ff,$(eval $(call timing_model,func,$(corner),$(DESIGN)_$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,shift,$(corner),$(DESIGN)_shift_$(corner))))
 
 # OpenROAD can't read the layout tool's database, so OpenROAD writes its own from the routed DEF.
 $(VIEWS_DIR)/$(DESIGN).odb: $(RELEASE_DB) flow/setup.tcl flow/views.tcl
@@ -62,18 +71,28 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,func,$(corner),$(SDC_FILE))))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,shift,$(corner),$(SHIFT_SDC_FILE))))
 
+# BOUNDARY CONSTRAINTS
+# The exceptions that the models leave out, one file a mode, copied as they are committed.
+$(VIEWS_DIR)/$(DESIGN)_boundary_%.sdc: constraints/boundary_%.sdc
+	mkdir -p $(@D)
+	$(call sdc_stands_alone,$<)
+	cp $< $@
+
 views: $(VIEWS)
 	for file in $^; do test -s $$file; done
 	ls -l $^
 
-# A bad copy of each kind must fail its check: one that sources the sign-off procedures, and one
-# that times the baseband inputs 50 ps better than the project's SDC.
+# A bad copy of each kind must fail its check: a hand-off file and a boundary file that source the
+# sign-off procedures, and a hand-off file that times the baseband inputs 50 ps better than the
+# project's SDC.
 VIEWS_BAD_DIR := $(VIEWS_DIR)/bad
 
-views-bad: $(VIEWS_DIR)/func_ss.sdc
+views-bad: $(VIEWS_DIR)/func_ss.sdc constraints/boundary_func.sdc
 	mkdir -p $(VIEWS_BAD_DIR)
 	{ cat $<; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_BAD_DIR)/sourcing.sdc
 	! { $(call sdc_stands_alone,$(VIEWS_BAD_DIR)/sourcing.sdc); }
+	{ cat constraints/boundary_func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_BAD_DIR)/boundary_func.sdc
+	! { $(call sdc_stands_alone,$(VIEWS_BAD_DIR)/boundary_func.sdc); }
 	awk '/^set_input_delay -clock clk_core -max/ && !done { $$5 = $$5 - 50; done = 1 } { print }' $< \
 	    > $(VIEWS_BAD_DIR)/func_ss.sdc
 	! cmp -s $< $(VIEWS_BAD_DIR)/func_ss.sdc
@@ -81,7 +100,7 @@ views-bad: $(VIEWS_DIR)/func_ss.sdc
 	    VIEW_SLACKS=$(VIEW_RUN_DIR)/func_ss.slacks VIEW_RECHECK_SLACKS=$(VIEWS_BAD_DIR)/func_ss.recheck,bad_func_) \
 	    || status=$$?; \
 	    test $$status -ne 0 && grep -m3 '^FAIL' $(VIEW_RUN_DIR)/recheck_bad_func_SS.log
-	@echo "the hand-off constraints check refused both bad copies"
+	@echo "the hand-off constraints check refused every bad copy"
 
 # READ-BACK
 # The views are read in fresh OpenROAD sessions as chip integration would. The script exits 1 on a
@@ -96,9 +115,11 @@ views-readback: scripts/views_readback.py scripts/views_readback.tcl
 	mkdir -p $(READBACK_DIR)
 	$(VIEWS_READBACK) --views $(VIEWS_DIR) --work $(READBACK_DIR)/views | tee $(READBACK_DIR)/readback.txt
 
-# Four bad copies of the views: the FF model missing, the abstract and the TT model cut short, and
-# models without hold arcs at SS and with one setup arc on the wrong clock at TT. Each must end in
-# exit 1 with its own faults named.
+# Seven bad copies of the views: the FF model missing, the abstract and the TT model cut short, models
+# without hold arcs at SS and with one setup arc on the wrong clock at TT, the FF shift model missing,
+# shift models without the arcs of scan_out[0] at SS and with one scan_in[0] arc on clk_core at TT, and
+# the functional boundary file missing beside a shift one that names a port the block lacks. Each must
+# end in exit 1 with its own faults named.
 readback_bad = mkdir -p $(READBACK_DIR)/$(1); for view in $(notdir $(VIEWS)); do \
     ln -sf $(abspath $(VIEWS_DIR))/$$view $(READBACK_DIR)/$(1)/$$view; done
 readback_refused = status=0; $(VIEWS_READBACK) --views $(READBACK_DIR)/$(1) --work $(READBACK_DIR)/$(1)_work \
@@ -126,6 +147,28 @@ views-readback-bad: scripts/views_readback.py scripts/views_readback.tcl
 	! cmp -s $(VIEWS_DIR)/$(DESIGN)_tt.lib $(READBACK_DIR)/broken_arcs/$(DESIGN)_tt.lib
 	$(call readback_refused,broken_arcs,^FAIL ss: .* has no hold arc)
 	grep '^FAIL tt: bb_i\[0\] has arcs from clk_core and hclk' $(READBACK_DIR)/broken_arcs.txt
+	$(call readback_bad,missing_shift_model)
+	rm $(READBACK_DIR)/missing_shift_model/$(DESIGN)_shift_ff.lib
+	$(call readback_refused,missing_shift_model,^FAIL missing view $(DESIGN)_shift_ff.lib)
+	$(call readback_bad,shift_arcs)
+	rm $(READBACK_DIR)/shift_arcs/$(DESIGN)_shift_ss.lib $(READBACK_DIR)/shift_arcs/$(DESIGN)_shift_tt.lib
+	awk '/^    pin\("scan_out\[0\]"\)/ { inside = 1 } inside && /^      timing\(\) \{/ { skip = 1 } !skip { print } \
+	    skip && /^      \}$$/ { skip = 0 } inside && /^    \}$$/ { inside = 0 }' $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib \
+	    > $(READBACK_DIR)/shift_arcs/$(DESIGN)_shift_ss.lib
+	awk '/pin\("scan_in\[0\]"\)/ { found = 1 } found && /related_pin : "clk_scan"/ && !done { sub(/clk_scan/, "clk_core"); \
+	    done = 1 } { print }' $(VIEWS_DIR)/$(DESIGN)_shift_tt.lib > $(READBACK_DIR)/shift_arcs/$(DESIGN)_shift_tt.lib
+	! cmp -s $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib $(READBACK_DIR)/shift_arcs/$(DESIGN)_shift_ss.lib
+	! cmp -s $(VIEWS_DIR)/$(DESIGN)_shift_tt.lib $(READBACK_DIR)/shift_arcs/$(DESIGN)_shift_tt.lib
+	$(call readback_refused,shift_arcs,^FAIL shift_ss: scan_out\[0\] has no Reg_Clk_to_Q arc from clk_scan)
+	grep '^FAIL shift_tt: scan_in\[0\] has arcs from clk_core, a clock of another mode' $(READBACK_DIR)/shift_arcs.txt
+	$(call readback_bad,no_boundary)
+	rm $(READBACK_DIR)/no_boundary/$(DESIGN)_boundary_func.sdc $(READBACK_DIR)/no_boundary/$(DESIGN)_boundary_shift.sdc
+	sed 's/get_ports scan_mode/get_ports scan_mod/' $(VIEWS_DIR)/$(DESIGN)_boundary_shift.sdc \
+	    > $(READBACK_DIR)/no_boundary/$(DESIGN)_boundary_shift.sdc
+	! cmp -s $(VIEWS_DIR)/$(DESIGN)_boundary_shift.sdc $(READBACK_DIR)/no_boundary/$(DESIGN)_boundary_shift.sdc
+	$(call readback_refused,no_boundary,^FAIL missing view $(DESIGN)_boundary_func.sdc)
+	for corner in ss tt ff; do grep "^FAIL $$corner: rail_code setup misses its budget by" $(READBACK_DIR)/no_boundary.txt; done
+	grep "^FAIL model_shift_ss: the boundary constraints gave .*port 'scan_mod' not found" $(READBACK_DIR)/no_boundary.txt
 	@echo "the read-back refused every bad copy of the views"
 
 .PHONY: views-bad views-readback views-readback-bad

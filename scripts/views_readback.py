@@ -13,17 +13,28 @@ SCRIPT = Path(__file__).with_name("views_readback.tcl")
 CORNERS = ("ss", "tt", "ff")
 MODES = ("func", "shift")
 
-# Port budgets of the specification, in ps: name, ports, clock, direction, max and min delay.
-BUDGETS = [
-    ("bb", "bb_*", "clk_core", "input", 290, 0),
-    ("ph", "ph_*", "clk_core", "output", 360, 0),
-    ("rail_code", "rail_code*", "rail_clk", "output", 1300, 0),
-    ("ahb_in", "hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready", "hclk", "input", 1100, 0),
-    ("ahb_out", "hrdata* hreadyout hresp", "hclk", "output", 1100, 0),
-]
+# Port budgets of the specification in each mode, in ps: name, ports, clock, direction, max and min delay.
+BUDGETS = {
+    "func": [
+        ("bb", "bb_*", "clk_core", "input", 290, 0),
+        ("ph", "ph_*", "clk_core", "output", 360, 0),
+        ("rail_code", "rail_code*", "rail_clk", "output", 1300, 0),
+        ("ahb_in", "hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready", "hclk", "input", 1100, 0),
+        ("ahb_out", "hrdata* hreadyout hresp", "hclk", "output", 1100, 0),
+    ],
+    "shift": [
+        ("scan_in", "scan_in*", "clk_scan", "input", 2000, 0),
+        ("scan_en", "scan_en", "clk_scan", "input", 2000, 0),
+        ("scan_out", "scan_out*", "clk_scan", "output", 2000, 0),
+    ],
+}
 
 # rail_code leaves registers on clk_sm, which the model folds into its clk_core pin.
-ARC_CLOCK = {"clk_core": "clk_core", "rail_clk": "clk_core", "hclk": "hclk"}
+ARC_CLOCK = {"clk_core": "clk_core", "rail_clk": "clk_core", "hclk": "hclk", "clk_scan": "clk_scan"}
+MODE_CLOCKS = {"func": ("clk_core", "hclk"), "shift": ("clk_scan",)}
+# rail_clk forwards clk_sm in func and the gated clk_scan in shift, and each model holds it as an arc
+# from that clock's pin.
+FORWARDED_CLOCK = {"func": "clk_core", "shift": "clk_scan"}
 INPUT_CLASSES = ("setup", "hold")
 OUTPUT_CLASSES = ("Reg_Clk_to_Q",)
 CLOCK_CLASSES = ("min_clock_tree_path", "max_clock_tree_path")
@@ -39,6 +50,7 @@ RECORDS = {
     "value": [NAME, NAME, NAME, NUMBER, NUMBER],
     "boundary": [NAME, "max|min", NUMBER, NAME, NAME],
     "clocks": [r".*"],
+    "boundary_read": [NAME],
     "block": [NAME, "max|min", NUMBER],
     "end": [],
 }
@@ -64,6 +76,10 @@ def parse_arguments():
     return parser.parse_args()
 
 
+def present(path):
+    return path.is_file() and path.stat().st_size > 0
+
+
 def corner_file(path, corner):
     # Only the standard cells have corner views. The macros keep their typical view.
     if corner != "ss":
@@ -73,10 +89,22 @@ def corner_file(path, corner):
     return path
 
 
+def model_name(design, mode, corner):
+    return f"{design}_{corner}.lib" if mode == "func" else f"{design}_{mode}_{corner}.lib"
+
+
+def boundary_name(design, mode):
+    return f"{design}_boundary_{mode}.sdc"
+
+
+def label(mode, corner):
+    return corner if mode == "func" else f"{mode}_{corner}"
+
+
 def expected_views(design):
     names = [f"{design}.lef", f"{design}.gds", f"{design}.def", f"{design}.odb", f"{design}.spef",
              f"{design}.v", f"{design}_physical.v"]
-    names += [f"{design}_{corner}.lib" for corner in CORNERS]
+    names += [model_name(design, mode, corner) for mode in MODES for corner in CORNERS]
     names += [f"{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     return names
 
@@ -114,12 +142,13 @@ def check_text_views(views, design):
     return faults
 
 
-def read_references(path):
+def read_references(path, clocks):
     references = {}
     pattern = r"# Counted from the (\S+) arrival at \S+, which is (-?[\d.]+) ps late and (-?[\d.]+) ps early"
     for match in re.finditer(pattern, path.read_text()):
-        references[match.group(1)] = (float(match.group(3)), float(match.group(2)))
-    missing = [clock for clock in ("clk_core", "hclk") if clock not in references]
+        if match.group(1) in clocks:
+            references[match.group(1)] = (float(match.group(3)), float(match.group(2)))
+    missing = [clock for clock in clocks if clock not in references]
     if missing:
         return None, f"unreadable {path.name}: no reference arrival of {', '.join(missing)}"
     return references, None
@@ -173,9 +202,9 @@ def write_wrapper(pins, design, path):
 
 
 # SESSIONS
-def tcl_budgets():
-    return " ".join("{" + f"{name} {{{ports}}} {clock} {direction} {high} {low}" + "}"
-                    for name, ports, clock, direction, high, low in BUDGETS)
+def tcl_budgets(mode):
+    return " ".join("{" + f"{name} {{{ports}}} {clock} {direction} {high} {low} {ARC_CLOCK[clock]}" + "}"
+                    for name, ports, clock, direction, high, low in BUDGETS[mode])
 
 
 def run_session(args, key, settings):
@@ -184,8 +213,7 @@ def run_session(args, key, settings):
     data.unlink(missing_ok=True)
     environment = dict(os.environ)
     environment.update({"READBACK_VIEWS": str(args.views), "READBACK_DESIGN": args.design,
-                        "READBACK_DATA": str(data), "READBACK_BUDGETS": tcl_budgets(),
-                        "READBACK_TECH_LEF": str(args.tech_lef)})
+                        "READBACK_DATA": str(data), "READBACK_TECH_LEF": str(args.tech_lef)})
     environment.update(settings)
     command = ["openroad", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", str(SCRIPT)]
     with open(log, "w") as output:
@@ -201,7 +229,23 @@ def run_session(args, key, settings):
     records = read_records(data)
     if result.returncode != 0 and not records["unreadable"]:
         raise CannotRun(f"{key} session failed with exit {result.returncode}, see {log}")
+    records["boundary_warnings"] = boundary_warnings(log, records)
     return records
+
+
+def boundary_warnings(log, records):
+    text = log.read_text(errors="replace")
+    if "BOUNDARY READ START" not in text:
+        if records["boundary_read"]:
+            raise CannotRun(f"{log} does not mark the read of the boundary constraints")
+        return []
+    section = text.split("BOUNDARY READ START", 1)[1]
+    if "BOUNDARY READ END" not in section:
+        if records["unreadable"]:
+            return []
+        raise CannotRun(f"{log} does not mark the end of the boundary constraints")
+    section = section.split("BOUNDARY READ END", 1)[0]
+    return [line.strip() for line in section.splitlines() if re.search(r"warning|error", line, re.I)]
 
 
 def read_records(path):
@@ -228,12 +272,12 @@ def budget_ports(pins, budget):
     return [pin["name"] for pin in pins if any(fnmatch.fnmatchcase(pin["name"], p) for p in patterns)]
 
 
-def check_arcs(records, pins, unread, corner):
+def check_arcs(records, pins, unread, mode, corner):
     faults = []
     arcs = {}
     for source, target, role in records["arc"]:
         arcs.setdefault(target, set()).add((source, role))
-    for budget in BUDGETS:
+    for budget in BUDGETS[mode]:
         name, _, clock, direction = budget[:4]
         source = ARC_CLOCK[clock]
         classes = INPUT_CLASSES if direction == "input" else OUTPUT_CLASSES
@@ -246,20 +290,26 @@ def check_arcs(records, pins, unread, corner):
             missing = [role for role in classes if (source, role) not in arcs.get(port, set())]
             if missing:
                 faults.append(f"{corner}: {port} has no {', '.join(missing)} arc from {source}")
-    for clock in sorted({ARC_CLOCK[budget[2]] for budget in BUDGETS}):
+    clock_pins = set(MODE_CLOCKS[mode])
+    for clock in sorted(clock_pins):
         missing = [role for role in CLOCK_CLASSES if ("-", role) not in arcs.get(clock, set())]
         if missing:
             faults.append(f"{corner}: clock pin {clock} has no {', '.join(missing)} arc")
-    if ("clk_core", "combinational") not in arcs.get("rail_clk", set()):
-        faults.append(f"{corner}: rail_clk has no arc from clk_core")
+
+    forwarded = FORWARDED_CLOCK[mode]
+    if (forwarded, "combinational") not in arcs.get("rail_clk", set()):
+        faults.append(f"{corner}: rail_clk has no arc from {forwarded}")
 
     # The models leave out exceptions with -through or -to, which is harmless only while no port
     # reaches registers of two clocks.
-    clock_pins = {ARC_CLOCK[budget[2]] for budget in BUDGETS}
+    other_clocks = {clock for other in MODES if other != mode for clock in MODE_CLOCKS[other]}
     for target, found in sorted(arcs.items()):
         clocks = {source for source, role in found if source in clock_pins and source != target}
         if len(clocks) > 1:
             faults.append(f"{corner}: {target} has arcs from {' and '.join(sorted(clocks))}")
+        strangers = sorted({source for source, role in found if source in other_clocks})
+        if strangers:
+            faults.append(f"{corner}: {target} has arcs from {' and '.join(strangers)}, a clock of another mode")
     return faults, arcs
 
 
@@ -290,9 +340,17 @@ def main():
         args.work.mkdir(parents=True, exist_ok=True)
         args.work = args.work.resolve()
 
-        missing = [name for name in expected_views(args.design) if not (args.views / name).is_file()
-                   or (args.views / name).stat().st_size == 0]
+        missing = [name for name in expected_views(args.design) if not present(args.views / name)]
         faults += [f"missing view {name}" for name in missing]
+
+        # Without its boundary file a mode is still read, so that the read-back shows what the file holds.
+        boundaries = {}
+        for mode in MODES:
+            path = args.views / boundary_name(args.design, mode)
+            if present(path):
+                boundaries[mode] = path
+            else:
+                faults.append(f"missing view {path.name}")
         pins = None
         if not missing:
             faults += check_text_views(args.views, args.design)
@@ -305,21 +363,25 @@ def main():
             write_wrapper(pins, args.design, wrapper)
             sessions = {"database": {"READBACK_STEP": "database"}}
             for corner in CORNERS:
-                references, fault = read_references(args.views / f"func_{corner}.sdc")
-                if fault:
-                    faults.append(fault)
-                    continue
-                args.references[corner] = references
-                sessions[f"model_{corner}"] = {
-                    "READBACK_STEP": "model", "READBACK_CORNER": corner, "READBACK_WRAPPER": str(wrapper),
-                    "READBACK_DRIVER_LIB": str(corner_file(args.driver_lib, corner)),
-                    "READBACK_REFERENCE": " ".join(f"{clock} {early} {late}"
-                                                   for clock, (early, late) in references.items())}
                 for mode in MODES:
                     sessions[f"{mode}_{corner}"] = {
                         "READBACK_STEP": "netlist", "READBACK_CORNER": corner, "READBACK_MODE": mode,
+                        "READBACK_BUDGETS": tcl_budgets(mode),
                         "READBACK_CELL_LEFS": " ".join(str(lef) for lef in args.lef),
                         "READBACK_CELL_LIBS": " ".join(str(corner_file(lib, corner)) for lib in args.lib)}
+                    references, fault = read_references(args.views / f"{mode}_{corner}.sdc", MODE_CLOCKS[mode])
+                    if fault:
+                        faults.append(fault)
+                        continue
+                    args.references[(mode, corner)] = references
+                    sessions[f"model_{label(mode, corner)}"] = {
+                        "READBACK_STEP": "model", "READBACK_CORNER": corner, "READBACK_MODE": mode,
+                        "READBACK_MODEL": model_name(args.design, mode, corner),
+                        "READBACK_BOUNDARY": str(boundaries.get(mode, "")), "READBACK_BUDGETS": tcl_budgets(mode),
+                        "READBACK_WRAPPER": str(wrapper),
+                        "READBACK_DRIVER_LIB": str(corner_file(args.driver_lib, corner)),
+                        "READBACK_REFERENCE": " ".join(f"{clock} {early} {late}"
+                                                       for clock, (early, late) in references.items())}
             with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
                 futures = {key: pool.submit(run_session, args, key, settings) for key, settings in sessions.items()}
                 results = {key: future.result() for key, future in futures.items()}
@@ -331,6 +393,7 @@ def main():
     if results is not None:
         for key, records in results.items():
             faults += [f"{key}: unreadable {kind} view {name}: {message}" for kind, name, message in records["unreadable"]]
+            faults += [f"{key}: the boundary constraints gave {line}" for line in records["boundary_warnings"]]
         blocks = results["database"]["database"]
         if blocks:
             name, instances, nets, terminals = blocks[0]
@@ -354,56 +417,60 @@ def main():
 
 def report_corners(args, results, pins, faults):
     lines = []
-    for corner in CORNERS:
-        records = results.get(f"model_{corner}")
-        if records is None or records["unreadable"]:
-            continue
-        faults += [f"{corner}: pin {pin} is in the {side.replace('_only', '')} view only"
-                   for pin, side in records["pin_mismatch"]]
-        arc_faults, arcs = check_arcs(records, pins, args.unread, corner)
-        faults += arc_faults
-        classes = {}
-        for source, target, role in records["arc"]:
-            classes[role] = classes.get(role, 0) + 1
-        lines += ["", f"MODEL {args.design}_{corner}.lib",
-                  "Arc classes: " + ", ".join(f"{role} {count}" for role, count in sorted(classes.items()))]
-        lines.append(f"{'clock':<9} {'reference_early':>15} {'reference_late':>14} {'model_min':>9} {'model_max':>9}")
-        for clock, early, late in records["latency"]:
-            reference = args.references[corner][clock]
-            lines.append(f"{clock:<9} {reference[0]:>15.1f} {reference[1]:>14.1f} {float(early):>9.1f} "
-                         f"{float(late):>9.1f}")
-        lines.append("The budgets count from the reference arrival, the block's register arrival that the "
-                     "hand-off SDC counts from. The model's internal latency is what a clock tree tool sees.")
-        values = summarize_values(records)
-        lines.append(f"{'budget':<10} {'arc':<13} {'ports':>5} {'min_ps':>8} {'max_ps':>8}")
-        for (name, role), (low, high, ports) in sorted(values.items()):
-            lines.append(f"{name:<10} {role:<13} {len(ports):>5} {low:>8.1f} {high:>8.1f}")
+    for mode in MODES:
+        for corner in CORNERS:
+            lines += report_model(args, results, pins, faults, mode, corner)
+    return lines
 
-        block = {}
-        for mode in MODES:
-            for name, check, slack in results[f"{mode}_{corner}"]["block"]:
-                if mode == "func":
-                    block[(name, check)] = float(slack)
-        lines.append(f"{'budget':<10} {'check':<6} {'boundary_ps':>11} {'block_ps':>9}  worst path")
-        for name, check, slack, startpoint, endpoint in records["boundary"]:
-            inside = block.get((name, check))
-            inside_text = f"{inside:>9.1f}" if inside is not None else f"{'-':>9}"
-            lines.append(f"{name:<10} {'setup' if check == 'max' else 'hold':<6} {float(slack):>11.1f} "
-                         f"{inside_text}  {startpoint} to {endpoint}")
-            lines.append(f"FIGURE readback_{name}_{'setup' if check == 'max' else 'hold'}_{corner}_ps "
-                         f"{float(slack):.1f}")
-            if float(slack) < 0:
-                faults.append(f"{corner}: {name} {'setup' if check == 'max' else 'hold'} misses its budget "
-                              f"by {-float(slack):.1f} ps at the boundary")
-        found = {(record[0], record[1]) for record in records["boundary"]}
-        for name, *_ in BUDGETS:
-            for check in ("max", "min"):
-                if (name, check) not in found:
-                    faults.append(f"{corner}: no {'setup' if check == 'max' else 'hold'} path at the {name} boundary")
-        for mode in MODES:
-            clocks = results[f"{mode}_{corner}"]["clocks"]
-            if clocks:
-                lines.append(f"{mode}_{corner}.sdc read with the netlist and parasitics, clocks {clocks[0][0]}")
+
+def report_model(args, results, pins, faults, mode, corner):
+    lines = []
+    name = label(mode, corner)
+    records = results.get(f"model_{name}")
+    if records is None or records["unreadable"]:
+        return lines
+    faults += [f"{name}: pin {pin} is in the {side.replace('_only', '')} view only"
+               for pin, side in records["pin_mismatch"]]
+    arc_faults, arcs = check_arcs(records, pins, args.unread, mode, name)
+    faults += arc_faults
+    classes = {}
+    for source, target, role in records["arc"]:
+        classes[role] = classes.get(role, 0) + 1
+    lines += ["", f"MODEL {model_name(args.design, mode, corner)}",
+              "Arc classes: " + ", ".join(f"{role} {count}" for role, count in sorted(classes.items()))]
+    boundary = records["boundary_read"]
+    lines.append(f"Boundary constraints: {boundary[0][0]}" if boundary
+                 else f"Boundary constraints: none, {boundary_name(args.design, mode)} not read")
+    lines.append(f"{'clock':<9} {'reference_early':>15} {'reference_late':>14} {'model_min':>9} {'model_max':>9}")
+    for clock, early, late in records["latency"]:
+        reference = args.references[(mode, corner)][clock]
+        lines.append(f"{clock:<9} {reference[0]:>15.1f} {reference[1]:>14.1f} {float(early):>9.1f} "
+                     f"{float(late):>9.1f}")
+    lines.append("The budgets count from the reference arrival, the block's register arrival that the "
+                 "hand-off SDC counts from. The model's internal latency is what a clock tree tool sees.")
+    values = summarize_values(records)
+    lines.append(f"{'budget':<10} {'arc':<13} {'ports':>5} {'min_ps':>8} {'max_ps':>8}")
+    for (budget, role), (low, high, ports) in sorted(values.items()):
+        lines.append(f"{budget:<10} {role:<13} {len(ports):>5} {low:>8.1f} {high:>8.1f}")
+
+    netlist = results[f"{mode}_{corner}"]
+    block = {(budget, check): float(slack) for budget, check, slack in netlist["block"]}
+    lines.append(f"{'budget':<10} {'check':<6} {'boundary_ps':>11} {'block_ps':>9}  worst path")
+    for budget, check, slack, startpoint, endpoint in records["boundary"]:
+        kind = "setup" if check == "max" else "hold"
+        inside = block.get((budget, check))
+        inside_text = f"{inside:>9.1f}" if inside is not None else f"{'-':>9}"
+        lines.append(f"{budget:<10} {kind:<6} {float(slack):>11.1f} {inside_text}  {startpoint} to {endpoint}")
+        lines.append(f"FIGURE readback_{budget}_{kind}_{name}_ps {float(slack):.1f}")
+        if float(slack) < 0:
+            faults.append(f"{name}: {budget} {kind} misses its budget by {-float(slack):.1f} ps at the boundary")
+    found = {(record[0], record[1]) for record in records["boundary"]}
+    for budget, *_ in BUDGETS[mode]:
+        for check in ("max", "min"):
+            if (budget, check) not in found:
+                faults.append(f"{name}: no {'setup' if check == 'max' else 'hold'} path at the {budget} boundary")
+    if netlist["clocks"]:
+        lines.append(f"{mode}_{corner}.sdc read with the netlist and parasitics, clocks {netlist['clocks'][0][0]}")
     return lines
 
 

@@ -65,9 +65,10 @@ if {$step eq "netlist"} {
 # WRAPPER
 # The block is read as chip integration would: the abstract and one timing model, placed once in a
 # wrapper whose ports carry the block's.
+set mode $::env(READBACK_MODE)
 read_view lef $views/$design.lef [list read_lef $views/$design.lef]
 read_liberty $::env(READBACK_DRIVER_LIB)
-set model $views/${design}_$corner.lib
+set model $views/$::env(READBACK_MODEL)
 read_view liberty $model [list read_liberty $model]
 read_verilog $::env(READBACK_WRAPPER)
 link_design ${design}_wrapper
@@ -109,28 +110,44 @@ foreach arc_set [$cell timing_arc_sets] {
     puts $data "arc $from [[$arc_set to] name] [string map {{ } _} [$arc_set role]]"
 }
 
-# CLOCKS AND BUDGETS
-# Each budget counts from the block's register arrival that its own hand-off SDC of this corner counts
-# from, so the chip's tree is taken to balance its registers to that arrival.
-create_clock -name clk_core -period 714 [get_ports clk_core]
-create_clock -name hclk -period 2500 [get_ports hclk]
-create_generated_clock -name rail_clk -source [get_ports clk_core] -edges {1 2 9} [get_ports rail_clk]
-set_clock_uncertainty -setup 21.5 [get_clocks clk_core]
-set_clock_uncertainty -setup 75 [get_clocks hclk]
-set_clock_uncertainty -setup 85.7 [get_clocks rail_clk]
+# CLOCKS
+if {$mode eq "func"} {
+    create_clock -name clk_core -period 714 [get_ports clk_core]
+    create_clock -name hclk -period 2500 [get_ports hclk]
+    create_generated_clock -name rail_clk -source [get_ports clk_core] -edges {1 2 9} [get_ports rail_clk]
+    set_clock_uncertainty -setup 21.5 [get_clocks clk_core]
+    set_clock_uncertainty -setup 75 [get_clocks hclk]
+    set_clock_uncertainty -setup 85.7 [get_clocks rail_clk]
+} else {
+    create_clock -name clk_scan -period 5000 [get_ports clk_scan]
+    set_clock_uncertainty -setup 150 [get_clocks clk_scan]
+}
 set_clock_uncertainty -hold 8 [all_clocks]
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports {clk_core hclk clk_scan}]
 set_load 5 [all_outputs]
 
-# The model launches rail_code on every clk_core edge, where the block launches it on clk_sm, one
-# clk_core edge in four. A start multicycle of four puts the launch back on the clk_sm edge.
-set_multicycle_path -setup -start 4 -from [get_clocks clk_core] -to [get_clocks rail_clk]
-set_multicycle_path -hold -start 3 -from [get_clocks clk_core] -to [get_clocks rail_clk]
+# DERATES
+# The chip is taken to derate its own cells and nets as the block does.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 
+# BOUNDARY CONSTRAINTS
+# The log marks the read, because a name that matches nothing is only a warning there.
+set boundary $::env(READBACK_BOUNDARY)
+if {$boundary ne ""} {
+    puts "BOUNDARY READ START"
+    read_view boundary $boundary [list read_sdc $boundary]
+    puts "BOUNDARY READ END"
+    puts $data "boundary_read [file tail $boundary]"
+}
+
+# LATENCY
 proc internal_latency {clock} {
     with_output_to_variable text [list report_clock_latency -include_internal_latency -clock $clock]
     if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $text -> early late]} {
@@ -139,13 +156,14 @@ proc internal_latency {clock} {
     return [list $early $late]
 }
 
-foreach clock {clk_core hclk} {
-    puts $data "latency $clock [join [internal_latency $clock]]"
-}
 foreach {clock early late} $::env(READBACK_REFERENCE) {
+    puts $data "latency $clock [join [internal_latency $clock]]"
     set latency($clock) [list $early $late]
 }
 
+# BUDGETS
+# Each budget counts from the block's register arrival that its own hand-off SDC of this mode and corner
+# counts from, so the chip's tree is taken to balance its registers to that arrival.
 foreach budget $::env(READBACK_BUDGETS) {
     lassign $budget name patterns clock direction max min
     set ports [get_ports $patterns]
@@ -181,8 +199,7 @@ proc edge_values {from to} {
 }
 
 foreach budget $::env(READBACK_BUDGETS) {
-    lassign $budget name patterns clock direction
-    set source [expr {$clock eq "hclk" ? "hclk" : "clk_core"}]
+    lassign $budget name patterns clock direction max min source
     foreach port [get_ports $patterns] {
         set port_name [get_full_name $port]
         foreach value [edge_values [get_pins u_block/$source] [get_pins u_block/$port_name]] {
