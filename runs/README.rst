@@ -29,6 +29,7 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `lanes5_trunk`_            5       routed, GDS         +27.2       0.0        +8.6   11       0     24,180
 `lanes5_m2`_               5       routed, GDS         +39.0       0.0        +2.2   11       0     24,120
 `eco_1_1`_                 5       ECO of 1.0, GDS     +22.3       0.0        +2.2   1        0     24,234
+`eco_1_2`_                 5       metal-only, GDS     +22.4       0.0        +2.2   0        0     24,234
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -61,7 +62,9 @@ cleared.
 ``eco_1_1`` is the ECO of release 1.1 on the routed ``lanes5_m2``
 database, not a flow run. Its worst setup path is ``hclk`` from
 ``hresetn`` to ``hreadyout`` in the stage's own timing, and its overflow
-is what the incremental global route left on one edge.
+is what the incremental global route left on one edge. ``eco_1_2`` is
+the metal-only change of release 1.2 on the 1.1 database: 8 nets routed
+again, no cell changed, and no new congestion in the incremental route.
 
 Cell counts
 -----------
@@ -106,6 +109,7 @@ it.
 .. _lanes5_trunk: lanes5_trunk.rst
 .. _lanes5_m2: lanes5_m2.rst
 .. _eco_1_1: eco_1_1.rst
+.. _eco_1_2: eco_1_2.rst
 
 Sign-off runs
 -------------
@@ -120,6 +124,8 @@ Run                       Layout                      Verdict
 `signoff_release`_        ``lanes5_m2``, rebuilt      PASS with ``--release``, 1.0
 `signoff_1_1`_            ``eco_1_1``                 PASS, 29 checks pass, frozen included
 `signoff_release_1_1`_    ``eco_1_1``, rebuilt        PASS with ``--release``, 1.1
+`signoff_1_2`_            ``eco_1_2``                 PASS, 30 checks pass, base layers kept
+`signoff_release_1_2`_    ``eco_1_2``, rebuilt        PASS with ``--release``, 1.2
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst
@@ -129,3 +135,5 @@ Run                       Layout                      Verdict
 .. _signoff_release: signoff_release.rst
 .. _signoff_1_1: signoff_1_1.rst
 .. _signoff_release_1_1: signoff_release_1_1.rst
+.. _signoff_1_2: signoff_1_2.rst
+.. _signoff_release_1_2: signoff_release_1_2.rst

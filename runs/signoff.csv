@@ -19,5 +19,5 @@ kettledrum,period_ns,0.714
 kettledrum,power_mw,245.934
 kettledrum,setup_slack_ns,0.046593
 kettledrum,synth_cells,53165
-kettledrum,timed_endpoints,60198
-kettledrum,wire_length_um,494714
+kettledrum,timed_endpoints,60201
+kettledrum,wire_length_um,494655
