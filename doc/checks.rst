@@ -35,15 +35,24 @@ Target            Input                    Bad-input target     CI
 The synthesized-netlist reset run uses the bench and script of
 ``reset-x``, whose bad input is run on the RTL.
 
-The checks follow release 1.1 by default: the layout checks read the
-ECO's routed layout, the scan checks its netlist as well as the placed
-1.0 design, and the reset runs the patched sources and the resynthesized
-netlist (``RELEASE=1.0`` gives the 1.0 inputs). The 1.1 layout has 215
-spare scan flops that are in no chain. The floorplan check and the scan
-shift take the spares' name pattern (``--spares 'spare_*'``), count those
-flops apart and require that none is chained. Given a pattern that names
-498 chained bus flops, the floorplan check fails on both chain items
-(``runs/eco_1_1.rst``).
+The checks follow release 1.2 by default: the layout checks read the
+routed 1.2 layout, the scan checks its netlist as well as the placed 1.0
+design, and the reset runs the 1.1 sources and the resynthesized netlist,
+since 1.2 changed no RTL (``RELEASE=1.1`` and ``RELEASE=1.0`` give the
+earlier inputs). The 1.1 layout has 215 spare scan flops that are in no
+chain, and the floorplan check and the scan shift take the spares' name
+pattern (``--spares 'spare_*'``), count those flops apart and require
+that none is chained. Given a pattern that names 498 chained bus flops,
+the floorplan check fails on both chain items (``runs/eco_1_1.rst``).
+
+On 1.2 both checks read the spare list of the metal-only change
+(``--spare-list``, ``build/kettledrum/eco/metal/spare_cells.rpt``) in
+place of the pattern. It names every spare, the one in use and the
+register whose function it holds. The 214 free spare flops are counted
+apart and must be in no chain, the used one must be in a chain, and the
+floorplan check places it in the region of its register, so the bus
+chain keeps one region. The chain report is the one that the change
+writes, with the bus chain one flop longer.
 
 Floorplan and utilization
 -------------------------
@@ -122,6 +131,11 @@ Cells in a keep-out         0, and 0 in a column
 Signal pins misplaced       0 of 479
 Chains                      24, of 15 to 804 flops, holding all 11,330 scan flops
 =========================== =======================================================
+
+On the 1.2 layout (final DEF sha256 ``13d6a3b136e7...``) the release part
+of ``make check`` passes every rule as well. Its chains hold 11,331 scan
+flops, with chain 23 at 520, and the 214 free spare flops are in no
+chain.
 
 ``make check-bad`` runs every case below and passes only if each check
 exits 1 and prints the miss named in the table. The edited DEFs and the
@@ -269,6 +283,13 @@ The scan faults are made by the script from the good netlist (``--fault cut``
 or ``--fault swap``). The patch is applied to a copy of the RTL under
 ``build/checks``.
 
+On release 1.2 ``make checks-bad`` also cuts the link that leaves the
+spare flop of the metal-only change (``--fault cut --cut-after
+spare_spine_flop_92``, the used spare of the spare list). It passes only
+if the scan shift fails, and on the 1.2 netlist chain 23 fails with its
+trace broken after 413 of 520 flops (``FIGURE scan_chains_failing 1``).
+The two older cases fail as before, and the whole target took 6 minutes.
+
 Figures
 ^^^^^^^
 
@@ -289,6 +310,12 @@ reset_x_outputs (netlist)         1     ``rail_clk``, 5.4 ns to 25.7 ns
 reset_x_outputs_settled (netlist) 0
 reset_value_misses (netlist)      0
 ================================= ===== ===============================
+
+On the 1.2 layout (final DEF sha256 ``13d6a3b136e7...``) the scan shift
+runs on the routed netlist. ``scan_chains_failing`` is 0 and
+``scan_flops_shifted`` 11,331, with chain 23 at 520 flops and the 214 free
+spare flops counted apart. The reset runs of the 1.1 sources and netlist
+give the figures above, and the first-read figures are 0.
 
 The scan model took 177 s to build and the shift itself 0.4 s, and the
 whole of ``make scan-shift``, with the netlist written from the placed
@@ -780,6 +807,18 @@ Target                       Layout           Result                            
 ``make equiv-final``         ``636b0f4b5480`` equivalent (exit 0)                    56 s
 ``make equiv-final-bad``     ``636b0f4b5480`` difference at ``ph_a[5]`` (exit 1)     2 min 39 s
 ============================ ================ ====================================== ===========
+
+On release 1.2 the flag of the register file sits on a spare flop that
+keeps its own instance name, ``spare_spine_flop_92``. The copy of the
+routed netlist swaps that name with the flag's,
+``u_regfile.table_addr_valid$_SDFFE_PP0P_``, which the old flop carries,
+as the spare list gives (``scripts/spare_names.py``). The swap only
+guides the pairing, since registers are matched freely and the proof
+does not rest on names. Without it the check ended with no answer
+(exit 2) after 7 minutes, with 351 registers left unpaired. With it the
+1.2 netlist is equivalent to the 1.1 RTL (exit 0) in about a minute,
+and ``make equiv-final-bad`` reports the difference at ``ph_a[5]``
+(exit 1) as before.
 
 Equivalence in the ``shift`` mode and glitches on the clock and reset
 nets are not covered.

@@ -7,10 +7,26 @@ east edge, drives the rail code of the chain's two amplifiers on its
 south edge and is programmed over AHB-Lite on its north edge. It is built
 with ``LANES`` = 5 and ``SCAN_CHAINS`` = 24. Port and register details are
 in *Kettledrum interface*, and the structure is in *Kettledrum
-specification*. These notes describe release 1.1, the ECO of the 1.0
-layout (run ``eco_1_1``, final DEF sha256 ``201f6494edc6...``). Figures
-that the ECO left unchanged come from the 1.0 layout of run
-``lanes5_m2`` (final DEF sha256 ``636b0f4b5480...``), as marked.
+specification*. These notes describe release 1.2, a metal-only change of
+the 1.1 layout (run ``eco_1_2``, final DEF sha256 ``13d6a3b136e7...``),
+which is itself the ECO of the 1.0 layout (run ``eco_1_1``, final DEF
+sha256 ``201f6494edc6...``). Figures that the ECOs left unchanged come
+from the 1.0 layout of run ``lanes5_m2`` (final DEF sha256
+``636b0f4b5480...``), as marked.
+
+Release 1.2
+-----------
+
+Release 1.2 changes nothing at the ports in functional operation. The
+table-address flag that 1.1 added to the register file now sits on a
+spare scan flop of the control spine, in the bus scan chain, so that the
+flag and the bus logic that 1.1 rebuilt are reached by scan. Chain 23,
+from ``scan_in[23]`` to ``scan_out[23]``, is one flop longer (520), and a
+chip's test patterns must be generated for 1.2. Every cell of 1.1 keeps
+its master and place and only metal and vias changed, which sign-off's
+frozen check confirms against the 1.1 database. The hand-off views are
+those of 1.2 and now model both modes, and a boundary constraint file
+carries the exceptions that the models leave out (Hand-off views).
 
 Release 1.1
 -----------
@@ -38,8 +54,8 @@ Ports, pins, pin order, outline, placement of every 1.0 cell and the
 clock tree are those of release 1.0, which sign-off's frozen check
 confirms against the 1.0 database. 21 cells of the old cones were removed
 and 846 added (the new cones, one register, 592 spare cells and 160 tie
-cells). The hand-off views below are those of 1.1, and a chip that used
-the 1.0 views takes them again.
+cells). A chip that used the 1.0 views takes those of the latest
+release.
 
 Outline and pins
 ----------------
@@ -89,14 +105,20 @@ Figure                          SS          FF
 ``clk_core`` insertion, latest  358.4 ps    238.5 ps
 ``clk_core`` skew               46.2 ps     35.7 ps
 ``clk_sm`` at ``rail_clk`` port 398.1 ps    246.3 ps
-``hclk`` insertion, latest      341.9 ps    198.0 ps
-Port registers from their mean  10.5 ps     6.7 ps
+``hclk`` insertion, latest      342.2 ps    198.2 ps
+Port registers from their mean  10.8 ps     6.7 ps
 =============================== =========== ===========
 
 The ``rail_code`` budget is taken against ``rail_clk`` at the pin, so the
 receiver captures ``rail_code`` on the next rising edge of ``rail_clk``.
 A rail code change leads the phases of the samples it serves by 8
 ``clk_core`` cycles, the settling time of the supply switches.
+The lead is fixed in ``clk_core`` cycles, so the block is specified at
+1.40 GHz only. A faster ``clk_core`` would shorten the lead below the
+switches' settling time of 5.71 ns (at 666 ps, 8 cycles are 5.33 ns, and
+the first sample after a move up would reach the amplifiers 384 ps before
+the rails settle), so no faster speed grade is planned (*Kettledrum design
+review*, row 29).
 
 Resets
 ------
@@ -194,26 +216,56 @@ Hand-off views
 ``make views`` writes every view into ``build/kettledrum/views`` from the
 final database. None of them is kept in the repository.
 
-============================== ==================================================================
-File                           Content
-============================== ==================================================================
-``kettledrum.gds``             merged layout, a copy of the GDS of ``make final``
-``kettledrum.def``             routed layout
-``kettledrum.odb``             routed database, written by OpenROAD from the DEF and the LEFs
-``kettledrum.lef``             abstract with pins, supply pins and every used layer blocked
-``kettledrum_ss.lib``          timing model at SS (0.63 V, 100 C)
-``kettledrum_tt.lib``          timing model at TT (0.70 V)
-``kettledrum_ff.lib``          timing model at FF (0.77 V)
-``kettledrum.spef``            parasitics of the routed block, with coupling capacitances
-``kettledrum.v``               routed netlist of logic cells and macros, without supplies
-``kettledrum_physical.v``      routed netlist of every cell, fill and taps included, with supplies
-``func_ss.sdc`` and so on      stand-alone constraints, one per mode (``func``, ``shift``) and corner
-============================== ==================================================================
+=================================== ==================================================================
+File                                Content
+=================================== ==================================================================
+``kettledrum.gds``                  merged layout, a copy of the release's GDS
+``kettledrum.def``                  routed layout
+``kettledrum.odb``                  routed database, written by OpenROAD from the DEF and the LEFs
+``kettledrum.lef``                  abstract with pins, supply pins and every used layer blocked
+``kettledrum_ss.lib``               timing model of ``func`` at SS (0.63 V, 100 C)
+``kettledrum_tt.lib``               timing model of ``func`` at TT (0.70 V)
+``kettledrum_ff.lib``               timing model of ``func`` at FF (0.77 V)
+``kettledrum_shift_ss.lib`` and so  timing models of ``shift`` at SS, TT and FF, scan ports against
+on                                  ``clk_scan``
+``kettledrum_boundary_func.sdc``    boundary constraints of ``func``, for the chip's timing
+``kettledrum_boundary_shift.sdc``   boundary constraints of ``shift``
+``kettledrum.spef``                 parasitics of the routed block, with coupling capacitances
+``kettledrum.v``                    routed netlist of logic cells and macros, without supplies
+``kettledrum_physical.v``           routed netlist of every cell, fill and taps included, with supplies
+``func_ss.sdc`` and so on           stand-alone constraints, one per mode (``func``, ``shift``) and corner
+=================================== ==================================================================
 
 Each timing model is written by a separate run of the layout tool that
-loads only its own corner, from a copy of the functional constraints
-without ``set_driving_cell``. The parasitics come from the platform's
-single set of RC rules, so one SPEF serves every corner.
+loads only its own corner, from a copy of the mode's constraints without
+``set_driving_cell``. The parasitics come from the platform's single set
+of RC rules, so one SPEF serves every corner.
+
+The models leave out what a chip needs to time the block correctly, and
+the boundary constraints carry it, one file a mode. They are committed as
+``constraints/boundary_func.sdc`` and ``constraints/boundary_shift.sdc``
+and name the block's ports, so at a chip each ``-from`` or ``-to`` a port
+becomes ``-through`` the instance pin:
+
+=================================== ======= ==================================================================
+Constraint                          Mode    Reason
+=================================== ======= ==================================================================
+``rail_code*`` multicycle, start 4  func    the models launch ``rail_code`` on every ``clk_core`` edge, the
+setup and 3 hold from ``clk_core``          block on the ``clk_sm`` edge, one in four
+``scan_mode`` and ``scan_en`` at 0  func    the models are written with both held and have no arcs from them
+``scan_mode`` at 1                  shift   the shift models are written with it held
+False path from ``rst_core_n``      both    the release is synchronized and its bound closed inside the block,
+                                            which the models keep only as a plain setup arc
+No chip derate on the model cell    both    the models carry the block's own derates (5%, 10% on the macros)
+=================================== ======= ==================================================================
+
+The forwarded clock must still be created at the chip as a generated
+clock of ``clk_core`` on ``rail_clk`` (edges 1, 2 and 9), as the wrapper
+of the read-back does. The other exceptions of the block, the bounds and
+hold false paths between ``hclk`` and the core clocks, act inside the
+block only, and no port has arcs from two clocks. The only port-to-port
+arcs are ``hresetn`` to ``hreadyout`` and ``hresp``, on ``hclk`` at both
+ends.
 
 The hand-off SDCs need nothing outside themselves. The project's own
 constraints (``constraints/func.sdc`` and ``constraints/shift.sdc``) set
@@ -223,62 +275,92 @@ session with those delays resolved to plain numbers against their clock
 for each corner, so there is one file a mode and corner, and every
 exception keeps its reason comment. ``make views`` reads each file back
 and fails if a port is timed better than by the project's constraints,
-or if the file sources anything.
+or if it or a boundary file sources anything.
 
 ``make views-readback`` reads the views back in fresh OpenROAD sessions
-as chip integration would: the abstract and one timing model a session in
-a wrapper netlist with the specification's budgets, then the database,
-the netlist with the parasitics and each hand-off SDC. On the 1.1 layout
-every view reads and every budget is met at the boundary (``make
-views-readback``, READBACK PASS; the 1.0 record is
+as chip integration would: the abstract, one timing model and the
+boundary constraints of its mode a session in a wrapper netlist with the
+specification's budgets and the chip's 5% derates, then the database,
+the netlist with the parasitics and each hand-off SDC. On the 1.2 layout
+every view reads and every budget is met at the boundary (READBACK PASS,
+``runs/signoff_release_1_2.rst``; the 1.0 record is
 ``runs/views_readback.rst``):
 
-=================== ========= ========= =========
-Boundary slack      SS        TT        FF
-=================== ========= ========= =========
-``bb_*`` setup      46.6 ps   157.0 ps  211.9 ps
-``bb_*`` hold       71.3 ps   43.8 ps   23.3 ps
-``ph_*`` setup      119.8 ps  186.3 ps  223.4 ps
-``ph_*`` hold       88.7 ps   55.9 ps   36.1 ps
-``rail_code`` setup 1039.5 ps 1187.2 ps 1271.3 ps
-``rail_code`` hold  187.0 ps  125.5 ps  87.8 ps
-AHB setup           30.4 ps   87.2 ps   119.5 ps
-AHB hold            34.8 ps   17.8 ps   9.7 ps
-=================== ========= ========= =========
+======================= ========= ========= =========
+Boundary slack, func    SS        TT        FF
+======================= ========= ========= =========
+``bb_*`` setup          46.5 ps   156.8 ps  211.7 ps
+``bb_*`` hold           71.2 ps   43.7 ps   23.0 ps
+``ph_*`` setup          119.7 ps  186.3 ps  223.3 ps
+``ph_*`` hold           88.6 ps   55.9 ps   35.9 ps
+``rail_code`` setup     1039.5 ps 1187.2 ps 1271.3 ps
+``rail_code`` hold      187.0 ps  125.5 ps  87.8 ps
+AHB setup               29.3 ps   87.2 ps   119.8 ps
+AHB hold                32.5 ps   16.6 ps   9.1 ps
+======================= ========= ========= =========
 
-The worst AHB setup at SS is the path from ``hresetn`` to ``hresp``,
-through the cone that release 1.1 rebuilt. On 1.0 the worst AHB setup
-was 43.8 ps.
+======================= ========= ========= =========
+Boundary slack, shift   SS        TT        FF
+======================= ========= ========= =========
+``scan_in`` setup       2540.8 ps 2643.8 ps 2694.7 ps
+``scan_in`` hold        35.9 ps   30.5 ps   21.1 ps
+``scan_en`` setup       1651.0 ps 2009.0 ps 2204.0 ps
+``scan_en`` hold        146.1 ps  92.3 ps   56.7 ps
+``scan_out`` setup      2337.0 ps 2515.6 ps 2617.7 ps
+``scan_out`` hold       113.9 ps  78.2 ps   52.3 ps
+======================= ========= ========= =========
+
+Without the functional boundary file ``rail_code`` setup misses by
+1161.0 ps at SS, 997.0 ps at TT and 904.0 ps at FF, which
+``make views-readback-bad`` requires. The worst AHB setup at SS is the
+path from ``hresetn`` to ``hresp``, through the cone that release 1.1
+rebuilt.
 
 Changes after release
 ---------------------
 
-The block keeps spare cells for later fixes, 592 of them (1% of the
-logic cells) and 160 tie cells, in every region: each lane's part of the
-west region, the control spine, both channels of the calibration band
-and the east strip (*Kettledrum specification*, Spare cells). They are
-two-input NAND and NOR gates, inverters, AO22 and OA22 gates, buffers and
-scan flops (``SDFHx1``), named ``spare_REGION_FUNCTION_N``, with every
-input tied low and the outputs open. A multiplexer is made from an AO22
-and an inverter. The spare flops are in no scan chain, and the project's
-scan checks count them apart.
+The block keeps spare cells for later fixes in every region: each lane's
+part of the west region, the control spine, both channels of the
+calibration band and the east strip (*Kettledrum specification*, Spare
+cells). They are two-input NAND and NOR gates, inverters, AO22 and OA22
+gates, buffers and scan flops (``SDFHx1``), named
+``spare_REGION_FUNCTION_N``, with every input tied low and the outputs
+open, and 160 tie cells. A multiplexer is made from an AO22 and an
+inverter. After release 1.2, 591 of the 592 spares of 1.1 are free, and
+the flag flop that 1.2 retired is a spare too. The free spare flops are
+in no scan chain, and the project's scan checks count them apart.
 
 A fix that needs no new cell is made as a metal-only change:
 
-* Write the rewiring as a list of ``eco_connect`` and ``eco_disconnect``
-  commands on cells and nets of the 1.1 layout (the example in
-  ``tests/cases/eco_metal_spare.tcl`` moves a spare inverter's input to a
-  live net). Pick spares near the logic from ``spares.rpt`` of the ECO
-  stage.
-* ``make eco-metal METAL_PATCH=FILE`` runs the ECO stage in its metal
-  mode on the 1.1 database. It adds, moves and removes no cell, keeps
-  the fill, lifts a spare's dont_touch only for its rewiring and
-  reroutes only the touched nets.
-* ``make eco-metal-check`` runs sign-off's frozen check against the 1.1
-  DEF with ``base_layers`` kept, which fails on any change below the
-  metal and via layers. The example gives 2 rerouted nets and passes.
-* The fix then gets its RTL as a further patch in ``eco/``, and a whole
-  sign-off run with the metal layout as its DEF, as release 1.1 had.
+* Write the rewiring as ``eco_connect`` and ``eco_disconnect`` commands
+  on cells and nets of the released layout, finding the spares by query
+  from the ECO stage's spare report (``spares.rpt``). The fix of release
+  1.2 is ``eco/flag_scan.tcl``, and a change that rewires a spare
+  inverter without changing the function is kept as an example
+  (``tests/cases/eco_metal_spare.tcl``).
+* ``make eco-metal`` runs the ECO stage in its metal mode on the released
+  database, after checking its DEF hash (``eco/base_1_1.sha256``). It
+  adds, moves and removes no cell, keeps the fill, lifts a spare's
+  dont_touch only for its rewiring and reroutes only the touched nets.
+  A command file that writes ``paths/pins.txt`` gets the setup and hold
+  paths through those pins in both modes at SS and FF.
+* Sign-off's frozen check runs against the released DEF with
+  ``base_layers`` kept, which fails on any change below the metal and
+  via layers (``make eco-metal-example`` runs it on the example, which
+  gives 2 rerouted nets and passes).
+* The fix then gets its own sign-off configuration and a whole run with
+  the metal layout as its DEF, as 1.2 has (``signoff/kettledrum_1_2.toml``).
+
+The fix of release 1.2 moved ``u_regfile.table_addr_valid`` onto
+``spare_spine_flop_92`` in the spine, 30 um from the flag's driver and
+loads, and linked it into chain 23 ahead of
+``u_ahb_slave.access_addr[3]``, 0.5 um away (run ``eco_1_2``). The flop
+is clocked from that neighbour's ``hclk`` leaf, because on the flag's own
+leaf, 73 um away, it arrived 27 ps late and took the ``clk_scan`` skew to
+56.9 ps. It rerouted 8 nets, added, moved, removed and resized no cell,
+and left every clock figure and the sign-off slacks as on 1.1. The new
+chain links hold by +45.5 and +53.6 ps at FF in ``shift``, so no spare
+buffer was needed.
 
 A fix that needs new cells goes through the functional path of the same
 stage, as release 1.1 did (``make eco``).
@@ -292,10 +374,11 @@ Estimates and limits
   ``-to``. These are the bounds and hold false paths between ``hclk`` and
   the core clocks, and they act inside the block only. No port reaches
   registers of two clocks, which the read-back checks.
-* The models time ``rail_code`` from every ``clk_core`` edge. The chip
-  needs a start multicycle of 4 for setup and 3 for hold from
-  ``clk_core`` to ``rail_clk``, or setup fails by about 970 ps.
-* The models cover ``func`` only. Shift timing at the chip level needs
-  the netlist, the SPEF and the ``shift`` SDCs.
+* The models time ``rail_code`` from every ``clk_core`` edge, and the
+  functional boundary file puts the launch back on the ``clk_sm`` edge.
+  A chip that does not read it misses ``rail_code`` setup by about
+  1.16 ns at SS.
+* The models read the AHB input hold 4 to 6 ps worse than the block
+  itself at every corner, for a reason not found.
 * The block has not been instantiated in a chip. The read-back places it
   in a wrapper only.

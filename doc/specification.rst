@@ -442,6 +442,13 @@ and repairs timing only where a path now fails. A later fix that only
 rewires spare cells takes the metal-only path of the same stage
 (*Kettledrum integration notes*, Changes after release).
 
+Release 1.2 is such a change. It moves the one register that 1.1 added
+onto a spare scan flop of the spine and links it into the bus chain, so
+that the flag and the cone that 1.1 rebuilt are reached by scan. The
+command file (``eco/flag_scan.tcl``, ``make eco-metal``) starts only from
+the released 1.1 layout, changes metal and vias only and leaves the RTL
+as it is.
+
 The changed points are found by comparison, not by hand. Every register
 whose fan-in cone reaches a new register, or whose cone inputs differ
 from the released netlist's, and every output is a candidate. For each
@@ -495,6 +502,17 @@ East              x 157.43 to 170.32 um                      4,087           43
 
 The counts are those of the ECO of release 1.1 (run ``eco_1_1``), 592
 spares and 160 ties.
+
+Release 1.2 put one spare to use. ``spare_spine_flop_92`` holds the
+table-address flag of the register file and sits in the bus scan chain,
+and the flag's old ``DFFHQNx1``
+(``u_regfile.table_addr_valid$_SDFFE_PP0P_``) is a spare from then on,
+with its inputs on a tie net, its clock pin tied low and its output open
+(run ``eco_1_2``). After 1.2 the block has 592 spare cells, 214 of the
+flops ``SDFHx1`` and one ``DFFHQNx1``, and the 160 ties. A metal-only
+change writes the spares that remain, the one in use and the register
+whose function it holds, to ``spare_cells.rpt`` in its stage folder, and
+the scan and floorplan checks read that list.
 
 Size
 ----
