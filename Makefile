@@ -145,6 +145,7 @@ include tools/tools.mk
 -include scripts/clock.mk
 -include scripts/power.mk
 -include scripts/views.mk
+-include scripts/drc.mk
 
 # TARGETS
 .PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route final check check-bad image image-routed clean FORCE

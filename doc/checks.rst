@@ -687,51 +687,56 @@ OpenROAD's DRC checker
 ^^^^^^^^^^^^^^^^^^^^^^
 
 OpenROAD's own ``drt::check_drc`` reports violations on the final DEF
-where the router's checker and the sign-off DRC deck report none. We ran
-it in OpenROAD on the final DEF of the signed-off four-lane layout (final
-DEF sha256 ``ed3b8954d0c0...``, run ``signoff_pass``) with the platform's
-LEFs, and it has not been repeated at five lanes. It took 4.5 minutes on
-four threads and 17.7 GB, and reported 404 violations at 192 places, all
-on M1 to M6 and none on a supply net. On an earlier four-lane layout
-(final DEF sha256 ``b37dbbfd631e...``) it had reported 468 of the same
-classes.
+where the router's checker and the sign-off DRC deck report none. ``make
+openroad-drc`` runs it in OpenROAD on the release DEF with the platform's
+LEFs (``scripts/openroad_drc.tcl``) and summarizes its report by class,
+layer and place (``scripts/openroad_drc.py``). It is a report, not a
+gate, and it fails when the report is missing or holds a line that the
+summary cannot read, which was seen on a missing report and on an added
+line. ``make openroad-drc-trace`` repeats the trace below, and ``make
+openroad-drc-bad`` runs the whole layout with two seeded faults.
+
+On the release 1.2 layout (final DEF sha256 ``13d6a3b136e7...``) the
+checker took 158 s on four threads and 19.5 GB, and reported 486
+markers at 193 places, all on M1 to M6. A place holds one to eight
+markers. 392 markers name one net only, 4 a net and a cell, and none a
+supply net. The four-lane layout of run ``signoff_pass`` had given 404
+markers at 192 places of the same classes.
 
 ============================== ==== ==== ==== ==== ==== ==== =====
 Class                          M1   M2   M3   M4   M5   M6   Total
 ============================== ==== ==== ==== ==== ==== ==== =====
-End-of-line keep-out (LEF58)   0    25   119  24   27   12   207
-Metal spacing                  32   3    31   3    7    4    80
-Corner spacing                 0    26   19   4    5    1    55
-End-of-line spacing (LEF58)    0    2    14   7    9    4    36
-Minimum width                  1    0    0    0    25   0    26
-Total                          33   56   183  38   73   21   404
+End-of-line keep-out (LEF58)   0    49   116  51   12   29   257
+Metal spacing                  40   14   26   8    4    4    96
+Corner spacing                 0    57   13   5    0    2    77
+End-of-line spacing (LEF58)    0    7    12   13   4    4    40
+Minimum width                  0    0    0    5    10   1    16
+Total                          40   127  167  82   30   40   486
 ============================== ==== ==== ==== ==== ==== ==== =====
-
-Most markers (345) name one net only, so the checker finds a net too
-close to its own metal. A place holds one to eight markers, at short
-jogs between two vias and at line ends, and the 25 minimum-width markers
-on M5 are exactly the small patches (24 nm wide, 13 nm to 17 nm long)
-that the router leaves beside via ends. The places spread over the
-whole core.
 
 We take them for faults of the checker, not of the layout:
 
-* KLayout's width and space checks on the merged GDS find no fault within
-  30 nm of any of the 404 markers. At one M3 group, on net
-  ``_021649_`` at (65.844, 16.061) um, the GDS holds one 18 nm wide
-  rectangle from 16.027 to 16.097 um, which joins the two via
-  enclosures. The checker reports a spacing and three end-of-line
-  faults in the 8 nm between the enclosures, as if the wire that joins
-  them were not there.
-* The verdict at a place depends on the window that is checked. With
-  ``-box`` on an 8 um window the checker reports 1 to 8 markers at each
-  of 13 places tried (every class and the layers M1 to M5 among them),
-  and on a 2 um window around the same places none.
-* The small window does check these rules. A 10 nm patch added to the
-  same net on M3, 8 nm from its neighbour, is reported there as metal
-  spacing with the end-of-line, corner, width and area faults around it,
-  and the look-ahead macro moved 10 nm off its tracks is reported at its
-  pins.
+* KLayout's width, space and corner checks on the merged GDS find no
+  fault within 30 nm of any marker. Every marker that names one net
+  touches one piece of merged metal, so the checker finds a net too close
+  to a part of itself that the GDS joins. At the places opened by hand it
+  measures from a via enclosure as if the wire beside it were missing
+  (on M4, net ``net5966`` at (40.307, 133.632) um, a 2 nm gap between two
+  enclosures that the GDS and OpenROAD's own database fill with a 69 nm
+  wire). The 16 minimum-width markers are the router's small patches
+  beside via ends, merged with their vias in the GDS.
+* Every marker lies within 60 nm of a line x or y = 1.995 + 3.99 k um,
+  the middle of tiles of seven of the checker's 0.57 um gcells.
+* The verdict follows the window that is checked. At 12 places that cover
+  every class and the layers M1 to M6, an 8 um window reports every
+  marker of the whole run and a 2 um window none.
+* The small window does check these rules. A 10 nm patch added on M3,
+  8 nm from its neighbour's wire (``tests/cases/drc_m3_patch.awk``), is
+  reported there as metal spacing and minimum width, and KLayout finds
+  the same two faults in the patched GDS. The lane 2 look-ahead macro
+  moved 10 nm off its tracks is reported at its pins. The whole layout
+  with both faults gives 776 markers: the 486 of the clean layout, 5 at
+  the patch and 285 at the macro.
 
 The cause is not in the flow scripts, so nothing was changed there. The
 gate keeps counting the router's checker.
@@ -739,11 +744,17 @@ gate keeps counting the router's checker.
 Open points
 ^^^^^^^^^^^
 
-* The end-of-line and corner rules of these markers were not checked by
-  a second tool, since the KLayout check covers width and spacing only.
-  The sign-off DRC deck reports none in the windows it draws.
-* OpenROAD's checker is not run by any target, and it has not been run
-  on a five-lane layout.
+* Why the checker loses wires beside via enclosures near its tile lines,
+  and why its verdict moves with the window's edges, is not known.
+* The end-of-line rules have no second tool, so for the single-net
+  end-of-line markers the only evidence is one piece of metal with no
+  notch in the GDS. Of the 17 end-of-line keep-out markers that name two
+  sources, 14 have a box of zero area, and two were opened by hand and
+  show the missing wire. The other 15 were not opened.
+* The 40 M1 markers sit at cell pins with V1 enclosures, each one piece
+  in the GDS. The cells' LEF pin shapes were not compared with their GDS.
+* The seeded faults are placed for the 1.2 DEF, so another layout needs
+  new seed points.
 
 Equivalence of the routed netlist
 ---------------------------------
