@@ -163,6 +163,19 @@ path is bounded to one ``clk_core`` period. Both flops then see a release
 within the same cycle or the next. The minimum reset length of 32
 ``clk_core`` cycles dwarfs the assertion delay.
 
+Boundary constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The timing models of the hand-off views cannot carry everything above,
+so ``constraints/boundary_func.sdc`` and ``constraints/boundary_shift.sdc``
+go to chip integration with them (*Kettledrum integration notes*,
+Hand-off views). They hold the start multicycle of 4 for setup and 3 for
+hold on ``rail_code`` from ``clk_core``, the case analysis of
+``scan_mode`` and ``scan_en`` for each mode, a false path from
+``rst_core_n``, whose bound above is closed inside the block, and a
+derate of 1.0 on the model cell, whose arcs already hold the block's
+derates. The block's own sign-off reads neither file.
+
 Sign-off configuration
 ----------------------
 

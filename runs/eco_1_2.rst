@@ -142,3 +142,10 @@ Bad inputs
 * The scan shift with the link out of the new flop cut (``make
   checks-bad``, ``--cut-after spare_spine_flop_92``) fails chain 23: the
   trace ends after 413 of 520 flops and ``FIGURE scan_chains_failing 1``.
+* The base hash: with the first digit of ``eco/base_1_1.sha256`` changed
+  in the clone of the release run, ``make eco-metal`` stops with
+  ``build/kettledrum/eco/layout/kettledrum.def: FAILED`` and ``the base
+  layout is not the released 1.1 layout`` (exit 2), and the stage does
+  not start. With the hash restored the stage ran again in 62 s and wrote
+  the same DEF (sha256 ``13d6a3b136e7...``), so it repeats exactly at 8
+  threads.
