@@ -56,3 +56,14 @@ Check               Exit Result
 ``views-readback``  0    READBACK PASS in both modes, AHB setup 29.3 ps at SS the
                          worst, figures as in the integration notes
 =================== ==== ==========================================================
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of c9033a5, with an empty ``HOME``,
+passed all eleven steps in 14.5 minutes: function checks on the 1.1
+sources (design, bench, coverage, mutants), the flow (4.4 minutes), the
+ECO (1.6 minutes), the metal-only change (1.0 minute), the flow gate on
+the 1.2 layout, the floorplan check, early sign-off, both equivalence
+checks, the scan shift and the four-state reset with the first table
+read. Commits after c9033a5 change documents and run records only.
