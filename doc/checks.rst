@@ -35,6 +35,14 @@ Target            Input                    Bad-input target     CI
 The synthesized-netlist reset run uses the bench and script of
 ``reset-x``, whose bad input is run on the RTL.
 
+On release 1.2 these bad-input targets were run on the 1.2 layout and
+each refused its bad input: ``checks-bad`` (with the cut of the new chain
+link), ``first-read-bad``, ``clock-report-bad``, ``idle-power-bad`` (idle
+at 45.63% with the lane gates held open), ``equiv-final-bad``,
+``views-bad`` and ``views-readback-bad``. ``check-bad`` and
+``flow-gate-bad`` read the placed and routed 1.0 layouts, which 1.2 does
+not change, and were not run again.
+
 The checks follow release 1.2 by default: the layout checks read the
 routed 1.2 layout, the scan checks its netlist as well as the placed 1.0
 design, and the reset runs the 1.1 sources and the resynthesized netlist,
