@@ -133,8 +133,14 @@ passes. Its ``rtl`` check pairs registers by name, and the first whole
 run failed it (``1 registers of the final netlist have no partner:
 spare_spine_flop_92``, and so the flag's next state, ``hresp`` and the
 four registers that read the flag). The 1.2 configuration lists the flag
-under ``[[retimed]]``, with that reason, so that what it feeds rests on
-the check's random runs.
+under ``[[retimed]]``, with that reason, and the check then proves every
+register's next state (``runs/signoff_1_2.rst``). The project's
+routed-netlist check (``make equiv-final``) ended with no answer after 7
+minutes on the plain netlist, with 351 registers unpaired. Its copy of the
+netlist now swaps the names of the spare flop and the old flag flop, as
+the spare list gives, and the 1.2 netlist is proved equal to the 1.1 RTL
+in about a minute. Registers are matched freely there, so the swap guides
+the pairing and the proof does not rest on it.
 
 Bad inputs
 ----------
