@@ -3,16 +3,28 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
+# BLOCK
+# kettledrum is the five-lane block of releases 1.0 to 1.2. kettledrum4, the four-lane derivative of
+# release 1.3, is laid out from a copy of the 1.2 sources with the patches in kettledrum4/. BLOCK
+# selects the one that the flow, the checks and the views work on; make signoff runs both.
+BLOCK ?= kettledrum
+ifeq ($(BLOCK),kettledrum4)
+include kettledrum4/config.mk
+else ifneq ($(BLOCK),kettledrum)
+$(error BLOCK is kettledrum or kettledrum4)
+endif
+
 include flow/config.mk
 
 # RELEASE
-# The checks, views and sign-off follow release 1.2, the metal-only change of the 1.1 layout, which is
-# the ECO of the 1.0 layout. RELEASE=1.1 or 1.0 points them at an earlier layout, which make still
-# builds from its released sources.
+# The five-lane checks, views and sign-off follow release 1.2, the metal-only change of the 1.1
+# layout, which is the ECO of the 1.0 layout. RELEASE=1.1 or 1.0 points them at an earlier layout,
+# which make still builds from its released sources. The derivative is release 1.3.
 RELEASE ?= 1.2
 
 export BUILD_DIR := build/$(DESIGN)
-export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES := $(if $(DERIVATIVE_SRC),$(DERIVATIVE_RTL_FILES),\
+    $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 export SYNTH_DIR := $(BUILD_DIR)/synth
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SDC_DIR := /opt/signoff
@@ -25,7 +37,15 @@ export SHIFT_SDC_FILE := constraints/shift.sdc
 STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route final
 LAYOUT_DB = $(BUILD_DIR)/$(1)/$(DESIGN).odb
 
-ifeq ($(RELEASE),1.2)
+ifeq ($(BLOCK),kettledrum4)
+RELEASE_STAGE := final
+RELEASE_SYNTH := synth
+RELEASE_SOURCES := $(DERIVATIVE_SRC)
+RELEASE_CONFIG := signoff/$(DESIGN).toml
+RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
+RELEASE_SPARES := --spares '$(SPARE_PATTERN)'
+RELEASE_FIRST_READ := 1
+else ifeq ($(RELEASE),1.2)
 RELEASE_STAGE := eco/metal
 RELEASE_SYNTH := eco/synth
 RELEASE_SOURCES := $(BUILD_DIR)/eco/src
@@ -33,6 +53,7 @@ RELEASE_CONFIG := signoff/$(DESIGN)_1_2.toml
 RELEASE_CHAINS := $(BUILD_DIR)/eco/metal/chains.rpt
 RELEASE_SPARE_LIST := $(BUILD_DIR)/eco/metal/spare_cells.rpt
 RELEASE_SPARES := --spare-list $(RELEASE_SPARE_LIST)
+RELEASE_FIRST_READ := 1
 else ifeq ($(RELEASE),1.1)
 RELEASE_STAGE := eco/layout
 RELEASE_SYNTH := eco/synth
@@ -40,6 +61,7 @@ RELEASE_SOURCES := $(BUILD_DIR)/eco/src
 RELEASE_CONFIG := signoff/$(DESIGN)_eco.toml
 RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
 RELEASE_SPARES := --spares '$(SPARE_PATTERN)'
+RELEASE_FIRST_READ := 1
 else ifeq ($(RELEASE),1.0)
 RELEASE_STAGE := final
 RELEASE_SYNTH := synth
@@ -48,7 +70,7 @@ RELEASE_CONFIG := signoff/$(DESIGN).toml
 RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
 RELEASE_SPARES :=
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE of kettledrum is 1.0, 1.1 or 1.2)
 endif
 RELEASE_DIR := $(BUILD_DIR)/$(RELEASE_STAGE)
 RELEASE_DB := $(RELEASE_DIR)/$(DESIGN).odb
@@ -76,8 +98,9 @@ global_place_INPUTS := flow/setup.tcl flow/global_place.tcl flow/report.tcl $(SD
 global_place_VARS := LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED
 scan_stitch_INPUTS := flow/setup.tcl flow/scan_stitch.tcl $(SDC_FILE)
 scan_stitch_VARS := LANE_NAME_PATTERN BUS_REGION_PATTERN SCAN_CHAINS_PER_LANE
-place_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl $(SDC_FILE)
-place_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN
+place_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl flow/spares.tcl $(SDC_FILE)
+place_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN SPARES_AT_PLACE SPARE_SHARE SPARE_TIE_CELL \
+    SPARE_CLUSTER_SIZE SPINE_WIDTH
 cts_INPUTS := flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/clock_trunk.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 cts_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN HOLD_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS \
     CTS_MAX_SKEW CLOCK_WIRE_LAYER CLOCK_TRUNK TRUNK_BUFFER TRUNK_STEP TRUNK_PAD_BUFFER TRUNK_PAD_DELAY LANE_NAME_PATTERN
@@ -93,7 +116,7 @@ $(BUILD_DIR)/%/inputs.sha: FORCE
 	   cat $(filter-out FORCE,$^); sha256sum $($*_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
-$(BUILD_DIR)/synth/inputs.sha: $(if $(filter $(SCRATCH_SDC),$(SDC_FILE)),$(SCRATCH_SDC))
+$(BUILD_DIR)/synth/inputs.sha: $(if $(filter $(SCRATCH_SDC),$(SDC_FILE)),$(SCRATCH_SDC)) $(DERIVATIVE_DESIGN)
 $(BUILD_DIR)/floorplan/inputs.sha: $(BUILD_DIR)/synth/inputs.sha
 $(BUILD_DIR)/pdn/inputs.sha: $(BUILD_DIR)/floorplan/inputs.sha
 $(BUILD_DIR)/scan_swap/inputs.sha: $(BUILD_DIR)/pdn/inputs.sha
@@ -139,6 +162,7 @@ $(FINAL_GDS): $(call LAYOUT_DB,final) flow/stream_gds.py
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ | tee $(FINAL_DIR)/gds.log
 
 include eco/eco.mk
+include kettledrum4/derivative.mk
 include tools/tools.mk
 -include tb/bench.mk
 -include scripts/checks.mk

@@ -36,7 +36,7 @@ ECO_LAYOUT_DIR := $(BUILD_DIR)/$(ECO_STAGE)
 ECO_LAYOUT := $(ECO_LAYOUT_DIR)/$(DESIGN).odb
 ECO_DEF := $(ECO_LAYOUT_DIR)/$(DESIGN).def
 ECO_GDS := $(ECO_LAYOUT_DIR)/$(DESIGN).gds
-eco/layout_INPUTS := flow/setup.tcl flow/scenes.tcl flow/eco.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
+eco/layout_INPUTS := flow/setup.tcl flow/scenes.tcl flow/eco.tcl flow/spares.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) \
     eco/base.sha256
 eco/layout_VARS := LAYOUT_DONT_USE HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT \
     FILL_CELLS SPINE_WIDTH SPARE_SHARE SPARE_TIE_CELL SPARE_CLUSTER_SIZE
@@ -66,7 +66,7 @@ METAL_DIR := $(BUILD_DIR)/$(METAL_STAGE)
 METAL_LAYOUT := $(METAL_DIR)/$(DESIGN).odb
 METAL_DEF := $(METAL_DIR)/$(DESIGN).def
 METAL_GDS := $(METAL_DIR)/$(DESIGN).gds
-$(METAL_STAGE)_INPUTS := flow/setup.tcl flow/scenes.tcl flow/eco.tcl flow/eco_paths.tcl flow/clock_report.tcl \
+$(METAL_STAGE)_INPUTS := flow/setup.tcl flow/scenes.tcl flow/eco.tcl flow/spares.tcl flow/eco_paths.tcl flow/clock_report.tcl \
     $(SDC_FILE) $(SHIFT_SDC_FILE) eco/base_1_1.sha256 $(METAL_PATCH)
 $(METAL_STAGE)_VARS := LAYOUT_DONT_USE CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT
 

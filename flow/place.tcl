@@ -16,6 +16,14 @@ report_stage place/before_timing_repair
 # Clocks are still ideal, so the repair leaves the clock network alone.
 repair_timing -setup -skip_last_gasp -setup_margin $::env(SETUP_MARGIN)
 
+# SPARE CELLS
+# The derivative places its spares with the logic, so that later fixes can be metal-only.
+if {[info exists ::env(SPARES_AT_PLACE)] && $::env(SPARES_AT_PLACE)} {
+    source [file dirname [info script]]/spares.tcl
+    set spares [place_spares $build_dir/place/spares.rpt {}]
+    puts "placed [llength $spares] spare cells and ties"
+}
+
 # LEGALIZE
 detailed_placement
 check_placement -verbose

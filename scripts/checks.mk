@@ -9,7 +9,7 @@ RESET_X = python3 scripts/reset_xcheck.py --simulator "$(SIMULATOR)" --lib $(LIB
     --lanes $(LANES)
 RESET_TESTS := $(RELEASE_SOURCES)/tests/reset
 # Release 1.1 adds the four-state run of the first table read after each reset.
-FIRST_READ := $(filter 1.1 1.2,$(RELEASE))
+FIRST_READ := $(RELEASE_FIRST_READ)
 # Scan is checked on the placed 1.0 design, and on the release's routed layout once there is an ECO.
 SCAN_DEF := $(if $(FIRST_READ),$(RELEASE_DEF),$(BUILD_DIR)/place/$(DESIGN).def)
 
