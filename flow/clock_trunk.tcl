@@ -345,6 +345,47 @@ proc mean_arrival {net} {
     return $mean
 }
 
+# GATE PADDING
+# The lanes pair off by position, so the pairs' forks sit symmetric about the split. A gate with no
+# partner that lies near the split, such as the control gate at an even lane count, takes the trunk's
+# clock early. If it is more than half a pad ahead of the latest gate, its branch buffer moves beside
+# the nearest fork, so that its clock runs the pairs' trunk wire and back. The divide gate behind
+# the control gate moves with it.
+proc gate_arrival {gate} {
+    return [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]
+}
+foreach region [array names gate_of] {
+    set gate_before($region) [gate_arrival $gate_of($region)]
+}
+set gate_target [tcl::mathfunc::max {*}[lmap region [array names gate_of] {set gate_before($region)}]]
+set moved_branches {}
+foreach region [lsort [array names gate_of]] {
+    if {$region in $paired || $gate_target - $gate_before($region) <= $::env(TRUNK_PAD_DELAY) / 2.0} {
+        continue
+    }
+    set branch [$block findInst branch_$region]
+    lassign [$branch getLocation] x y
+    set nearest {}
+    foreach fork [lmap lane [lsearch -all -inline -glob $paired lane*] {string range $lane 4 end}] {
+        set fork_inst [$block findInst branch_$fork]
+        if {$fork_inst == "NULL"} {
+            continue
+        }
+        lassign [$fork_inst getLocation] fork_x fork_y
+        set distance [expr {abs($fork_x - $x) + abs($fork_y - $y)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $fork_x $fork_y]
+        }
+    }
+    lassign $nearest distance fork_x fork_y
+    $branch setLocation [expr {$fork_x + [dbu 2.0]}] $fork_y
+    lappend moved_branches $region
+    puts [format "%s branch moved %.1f um to beside its nearest fork" $region [um $distance]]
+}
+if {[llength $moved_branches]} {
+    estimate_parasitics -placement
+}
+
 # Pins that a region's pads drive, and the net whose registers give its arrival.
 array set padded_gate [array get gate_of]
 set padded_gate(divided) $divider
@@ -413,6 +454,12 @@ set padding [open $build_dir/cts/trunk.rpt w]
 puts $padding [format "%-24s %9s" "trunk pin" late_ps]
 foreach inst [lsort -dictionary [lmap cell [get_cells {trunk_* branch_*}] {get_full_name $cell}]] {
     puts $padding [format "%-24s %9.1f" $inst/Y [get_property [get_pins $inst/Y] arrival_max_rise]]
+}
+puts $padding ""
+puts $padding [format "%-8s %9s %9s %s" gate before_ps after_ps branch]
+foreach region [lsort [array names gate_of]] {
+    puts $padding [format "%-8s %9.1f %9.1f %s" $region $gate_before($region) [gate_arrival $gate_of($region)] \
+        [expr {$region in $moved_branches ? "moved beside the nearest fork" : "as built"}]]
 }
 puts $padding ""
 puts $padding [format "%-5s %-8s %9s %9s %5s %9s" round region mean_ps target_ps pads pad_ps]
