@@ -179,6 +179,8 @@ final: $(FINAL_GDS)
 
 CHECK_DIR := $(BUILD_DIR)/check
 PLACED_DEF := $(BUILD_DIR)/place/$(DESIGN).def
+# The derivative's placed design holds its spares already.
+PLACED_SPARES := $(if $(SPARES_AT_PLACE),--spares '$(SPARE_PATTERN)')
 
 # The floorplan and scan targets are held on the placed 1.0 design and on the release's layout.
 check: place $(RELEASE_DB)
@@ -188,7 +190,7 @@ check: place $(RELEASE_DB)
 	python3 scripts/slvt_share.py --config flow/config.mk --netlist $(RELEASE_NETLIST) | tee $(CHECK_DIR)/slvt_share_synth.txt
 	python3 scripts/slvt_share.py --config flow/config.mk --def $(RELEASE_DEF) | tee $(CHECK_DIR)/slvt_share.txt
 	python3 scripts/check_floorplan.py --lanes $(LANES) --config flow/config.mk --def $(PLACED_DEF) \
-	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt \
+	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt $(PLACED_SPARES) \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) | tee $(CHECK_DIR)/floorplan.txt
 	python3 scripts/check_floorplan.py --lanes $(LANES) --config flow/config.mk --def $(RELEASE_DEF) \
 	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(RELEASE_CHAINS) $(RELEASE_SPARES) \
@@ -300,10 +302,12 @@ flow-gate-bad: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tc
 	@echo "the flow gate refused every bad input"
 
 # SIGN-OFF
-# Everything is rebuilt from nothing, the 1.0 layout first and then the release's ECO on it. The
-# sign-off command and each project check then run to the end whatever the others give, and the
-# target fails if any of them failed. Only SIGNOFF PASS counts, because OPEN exits 0 with items still
-# pending.
+# Both blocks are signed off one after the other, since one sign-off run needs most of the memory.
+# For each, everything is rebuilt from nothing: for the five-lane block the 1.0 layout first and then
+# the release's ECO on it. The sign-off command and each project check then run to the end whatever
+# the others give, and the target fails if any of them failed. Only SIGNOFF PASS counts, because
+# OPEN exits 0 with items still pending.
+SIGNOFF_BLOCKS := kettledrum kettledrum4
 SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
 PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final \
@@ -312,6 +316,14 @@ PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report 
 SIGNOFF_FLAGS ?=
 
 signoff:
+	status=0; for block in $(SIGNOFF_BLOCKS); do $(MAKE) signoff-block BLOCK=$$block || status=1; done; \
+	    for block in $(SIGNOFF_BLOCKS); do \
+	        echo "$$block: $$(grep -h '^SIGNOFF ' build/$$block/signoff/signoff.log 2>/dev/null | cut -c1-60)"; \
+	        awk '$$2 != 0 { print "  failed: " $$1 }' build/$$block/signoff/status.txt 2>/dev/null; \
+	    done; \
+	    exit $$status
+
+signoff-block:
 	$(MAKE) clean
 	rm -rf $(CHECKS_DIR)
 	$(MAKE) final $(RELEASE_GDS) views
@@ -328,7 +340,7 @@ signoff:
 	@failed=$$(awk '$$2 != 0' $(SIGNOFF_STATUS) | wc -l); echo "sign-off and project checks: $$failed failed"; \
 	    test $$failed -eq 0 && test $$(wc -l < $(SIGNOFF_STATUS)) -eq $(words signoff $(PROJECT_CHECKS))
 
-.PHONY: views flow-gate flow-gate-bad signoff
+.PHONY: views flow-gate flow-gate-bad signoff signoff-block
 
 clean:
 	rm -rf $(BUILD_DIR) build/flow

@@ -147,7 +147,7 @@ chain.
 
 ``make check-bad`` runs every case below and passes only if each check
 exits 1 and prints the miss named in the table. The edited DEFs and the
-reports are written to ``build/checks/floorplan``. The layout tool run
+reports are written to ``build/kettledrum/checks/floorplan``. The layout tool run
 must exit with an error, write no database and log the column message.
 The target has not been repeated on ``lanes5_m2``. The results below are
 from the same start layout and the earlier five-lane placed layout of
@@ -211,7 +211,7 @@ through SI pins, buffers and inverters. A chain fails when the trace does
 not end at its own ``scan_out``, when its length or its first or last flop
 differs from the stitch report, or when the inverters on its links would
 change the parity. The traced order is written to
-``build/checks/scan/chains.txt``. On ``lanes5_m2`` the links of a chain
+``build/kettledrum/checks/scan/chains.txt``. On ``lanes5_m2`` the links of a chain
 carry 0 to 80 inverters in all, always an even number.
 
 Reset from an unknown state
@@ -289,7 +289,7 @@ reset-x              ``tests/cases/reset_lane_enable.patch``: the active    ``ra
 
 The scan faults are made by the script from the good netlist (``--fault cut``
 or ``--fault swap``). The patch is applied to a copy of the RTL under
-``build/checks``.
+``build/kettledrum/checks``.
 
 On release 1.2 ``make checks-bad`` also cuts the link that leaves the
 spare flop of the metal-only change (``--fault cut --cut-after
@@ -361,7 +361,7 @@ because several corners loaded together mix up the latency of a
 generated clock. Each run extracts the wires with the platform's RC
 rules, reads the SPEF back and only then reads the mode's SDC with
 ``::clock_tree_built`` set, so the port budgets follow the extracted
-tree. Each corner's report, ``build/clock/ss.rpt`` and ``ff.rpt``, holds
+tree. Each corner's report, ``build/kettledrum/clock/ss.rpt`` and ``ff.rpt``, holds
 both modes.
 
 Every figure uses the late rise arrival with the 5% derate, and its key
@@ -416,7 +416,7 @@ failed ``clk_scan`` skew at SS in ``shift``.
 The figures below are from the five-lane layout of run ``lanes5_m2``
 (final DEF sha256 ``636b0f4b5480...``), whose ``clk_core`` trunk is built
 by script. The run took 282 s with four OpenROAD runs of two threads
-each. Its reports, ``ss.rpt`` and ``ff.rpt`` in ``build/clock``, hold the
+each. Its reports, ``ss.rpt`` and ``ff.rpt`` in ``build/kettledrum/clock``, hold the
 trunk plan, the arrival at each regional gate, insertion and skew per
 clock and region, and the enable slacks, and are committed as
 ``runs/clock_report_ss.txt`` and ``runs/clock_report_ff.txt``, the reports

@@ -1,9 +1,9 @@
 # PROJECT CHECKS
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_MODELS := models/fakeram_256x64.v models/fakeregfile_32x46.v
 PLACED_NETLIST := $(CHECKS_DIR)/scan/$(DESIGN)_placed.v
 SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(RELEASE_CHAINS) --lib $(LIB_FILES) --models $(CHECK_MODELS) \
-    --lanes $(LANES) --netlist $(PLACED_NETLIST) $(RELEASE_SPARES)
+    --lanes $(LANES) --netlist $(PLACED_NETLIST) --testbench $(RELEASE_SOURCES)/tests/scan/scan_shift_tb.sv $(RELEASE_SPARES)
 # The four-state simulator command is set with the other tool settings.
 RESET_X = python3 scripts/reset_xcheck.py --simulator "$(SIMULATOR)" --lib $(LIB_FILES) --models $(CHECK_MODELS) \
     --lanes $(LANES)

@@ -1,5 +1,5 @@
 # CLOCK REPORT
-CLOCK_DIR := build/clock
+CLOCK_DIR := $(BUILD_DIR)/clock
 CLOCK_DEF ?= $(RELEASE_DEF)
 CLOCK_REPORT = python3 scripts/clock_report.py --def $(CLOCK_DEF) --sdc constraints/func.sdc \
     --shift-sdc constraints/shift.sdc --bus-pattern '$(BUS_REGION_PATTERN)' --lib $(LIB_FILES) \

@@ -1,5 +1,5 @@
 # IDLE POWER
-POWER_DIR := build/power
+POWER_DIR := $(BUILD_DIR)/power
 POWER_LAYOUT ?= $(RELEASE_DIR)
 POWER_LIBS = $(subst _SS_,_TT_,$(LIB_FILES))
 POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
