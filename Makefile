@@ -261,6 +261,7 @@ image: place
 	cut -c1-120 $(IMAGE_PATHS)
 
 ROUTED_DEF := $(BUILD_DIR)/final/$(DESIGN).def
+ROUTED_IMAGE := doc/images/$(if $(DERIVATIVE_SRC),routed_$(DESIGN),routed).png
 
 image-routed: $(RELEASE_GDS)
 	mkdir -p doc/images $(BUILD_DIR)/image
@@ -268,7 +269,7 @@ image-routed: $(RELEASE_GDS)
 	    IMAGE_TRUNK_FILE=$(BUILD_DIR)/image/trunk.txt \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD_DIR)/image/image_routed.log
 	python3 flow/shrink_image.py --factor 3 --paths $(BUILD_DIR)/image/trunk.txt --count 1000 --colour 40,220,255 \
-	    $(BUILD_DIR)/image/routed.ppm doc/images/routed.png
+	    $(BUILD_DIR)/image/routed.ppm $(ROUTED_IMAGE)
 
 # FLOW GATE
 # Every class of fault that the gate counts must fail it on a bad input. A bad case passes when the

@@ -72,11 +72,13 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,func,$(corner),$(SDC_
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,shift,$(corner),$(SHIFT_SDC_FILE))))
 
 # BOUNDARY CONSTRAINTS
-# The exceptions that the models leave out, one file a mode, copied as they are committed.
+# The exceptions that the models leave out, one file a mode, copied as they are committed. The
+# committed files name the five-lane model cell, which the copy renames to the block's own.
 $(VIEWS_DIR)/$(DESIGN)_boundary_%.sdc: constraints/boundary_%.sdc
 	mkdir -p $(@D)
 	$(call sdc_stands_alone,$<)
-	cp $< $@
+	grep -q 'get_lib_cells \*/kettledrum\]' $<
+	sed 's|get_lib_cells \*/kettledrum\]|get_lib_cells */$(DESIGN)]|' $< > $@
 
 views: $(VIEWS)
 	for file in $^; do test -s $$file; done
