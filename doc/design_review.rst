@@ -42,6 +42,16 @@ grade is planned, and the block is specified at 1.40 GHz only. Rows 30 to
 33 are moot without a faster grade and are kept because they hold for any
 faster clock.
 
+Rows 34 to 36 come from a read of the plan of the four-lane derivative
+``kettledrum4``, the release 1.2 RTL at ``LANES`` = 4 in its own outline,
+against the requirements and the whole plan. The same read recomputed and
+found sound the outline (core about 30,400 um2, 152.9 x 198.8 um, die
+about 31,100 um2, stripes of 49.7 um, column slack 30.8 um), the 62-cycle
+latency and the 8-cycle lead, the port and scan widths, the pins per
+stripe, the 54 mW of macros for IR drop, the insertion budget and the
+cell ceiling of 85,000. The layout gave a die of 30,782 um2, stripes of
+49.41 um and a column slack of 29.64 um (run ``kettledrum4_floorplan``).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 38 8 32 18
@@ -385,3 +395,43 @@ faster clock.
      - Moot. A faster grade would need limits of its own with the
        shorter periods.
      - None
+   * - 34
+     - The plan called the derivative's five trunk ends an odd count as
+       before, but the five-lane trunk has six. At four lanes the lane
+       gates pair off about the middle and the control gate, beside the
+       split, has no partner, so by the five-lane rule it would arrive
+       early (the plan's estimate was about 50 ps against the 25 ps
+       allowed).
+     - minor
+     - The trunk pairs the lane gates by position and moves the branch
+       of a gate without a partner that is more than half a pad early
+       beside the nearest fork. Measured, the control gate was 9.9 ps
+       early, and 2.4 ps within the lane gates after the move.
+     - Run ``kettledrum4_trunk``, and the derivative's clock report at
+       SS and FF in both modes (``runs/clock_report_kettledrum4_ss.txt``):
+       gate spread 6.8 ps, the control gate's arrival named.
+   * - 35
+     - The plan let the floorplan put rows into the 6.2 um gaps between
+       the column macros. The gaps are hard blockages without north and
+       south halos, the floorplan check refuses a row inside a column,
+       rows there would put M1 and M2 rails against a macro edge, and
+       every gap crosses a stripe boundary, so its rows would mix two
+       lanes' gated regions. A rule taken from the slack alone would also
+       change the released five-lane floorplan.
+     - minor
+     - The gaps stay hard blockages, as at five lanes, with about
+       13,000 um2 open for 7,000 um2 of cells.
+     - ``make check BLOCK=kettledrum4`` (no row inside a column, no cell
+       in a keep-out) in run ``kettledrum4_first_route``, and the 1.0 DEF
+       rebuilt with its hash in the same run and in ``make signoff``.
+   * - 36
+     - Spares placed by the flow at placement would, if switched on for
+       the five-lane flow too, add about 590 cells to the 1.0 rebuild, so
+       the 1.1 ECO and the 1.2 metal-only change would start from another
+       layout.
+     - risk
+     - Spares at placement are switched on by the derivative's settings
+       only (``SPARES_AT_PLACE`` in ``kettledrum4/config.mk``).
+     - CI's ECO step, which refuses a 1.0 DEF without the released hash,
+       and ``make signoff``, which rebuilds 1.0, 1.1 and 1.2 bit for bit
+       (run ``signoff_release_1_3``).

@@ -12,7 +12,8 @@ lanes, about 80,000 cells and 20 SRAM macros, with ``LANES`` to be set
 from 2 to 5 after trial synthesis. Trial synthesis counted 44,381 cells at
 four lanes and 53,329 at five, so ``LANES`` is 5, the count nearest the
 estimate, and the block has 25 macros. The sizes below are for five lanes
-unless stated otherwise.
+unless stated otherwise. A four-lane derivative, ``kettledrum4``, serves
+chains that need 5.6 GS/s (Four-lane derivative, below).
 
 The ports and registers are specified to the bit and to the cycle in
 *Kettledrum interface*, which is the reference for the testbench. This
@@ -513,6 +514,100 @@ flops ``SDFHx1`` and one ``DFFHQNx1``, and the 160 ties. A metal-only
 change writes the spares that remain, the one in use and the register
 whose function it holds, to ``spare_cells.rpt`` in its stage folder, and
 the scan and floorplan checks read that list.
+
+Four-lane derivative
+--------------------
+
+The SoC carries four controllers, one per transmit chain, and each chain
+needs 5.6 GS/s, which is four lanes at 1.40 GHz. In the five-lane block
+the fifth lane would never be enabled there, and it costs about 7,300 um2
+of die in each instance. The derivative ``kettledrum4`` is the same
+design at ``LANES`` = 4 in its own outline, laid out from the frozen RTL
+by the same flow and scripts. It is release 1.3. The five-lane block
+stays at its 1.2 layout, and ``make`` still rebuilds 1.0, 1.1 and 1.2 bit
+for bit.
+
+Its sources are a copy of the 1.2 sources with one more patch,
+``kettledrum4/rtl.patch``, which renames the top module and sets its
+``LANES`` default to 4. Every name below the top stays as it is, so both
+blocks' views can sit in one chip library, and the ID register reads
+4 lanes. ``kettledrum4/tests.patch`` changes only the lane count and the
+top's name in the testbench and in the project's own benches.
+``make BLOCK=kettledrum4`` builds the copy and runs the flow, the checks
+and the views on it.
+
+The ports are those of the block at ``LANES`` = 4: ``bb_i``, ``bb_q``,
+``ph_a`` and ``ph_b`` are 64 bits wide, ``bb_valid`` and ``ph_valid``
+4 bits, and ``scan_in`` and ``scan_out`` 20 bits for 20 chains. Clocks,
+modes, budgets, the 62-cycle latency and the 8-cycle rail lead are those
+of the five-lane block.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis of the derivative gave 42,194 cells, 9,334 of them
+registers, with 16 ``fakeram_256x64`` and 4 ``fakeregfile_32x46``
+macros (run ``kettledrum4_floorplan``). The floorplan script applies the
+five-lane rule to that netlist:
+
+* cells 6,957 um2 after scan, macros 16 x 702.2 + 4 x 102.1 = 11,644 um2
+* core area A = 18,601 / 0.62 = 30,002 um2, rounded to whole rows in
+  each of the four stripes and to whole sites
+* core 152.010 x 197.640 um, die 154.062 x 199.800 um (30,782 um2)
+
+The sign-off configuration ``signoff/kettledrum4.toml`` holds the die to
+29,850 to 31,700 um2, 3% either way.
+
+======================= ============ ============ ==========================
+Figure                  Four lanes   Five lanes   Rule
+======================= ============ ============ ==========================
+Core height H           197.640 um   220.050 um   from 62% at 1.3:1
+Stripe                  49.410 um    44.010 um    H / ``LANES``
+Column slack            29.640 um    10.050 um    H - ``LANES`` x 42.0 um
+Gap and edge            5.928 um     1.675 um     slack / (``LANES`` + 1)
+======================= ============ ============ ==========================
+
+The band is four full-height columns of four macros, one in each stripe,
+and the spine, the bus region, the pin sides and the data flow are as at
+five lanes. The gaps between the column macros stay inside the columns'
+hard blockages with their rows cut, as at five lanes. Rows in a 5.9 um
+gap would put M1 and M2 rails against a macro edge, with the halos back
+only about 2 um would be left, and every gap crosses a stripe boundary,
+so its rows would mix two lanes' gated regions. The open area is about
+13,000 um2 for 7,000 um2 of cells.
+
+Clock trunk
+~~~~~~~~~~~
+
+The die is 17 um narrower and 22 um lower than the five-lane one, so the
+farthest register is about 350 um of wire from the ``clk_core`` pin. The
+trunk has five ends. The lane gates stand at about 26, 60, 137 and
+171 um height and pair off by position, (0, 1) and (2, 3), each pair on
+one buffer midway between its gates, so the two forks lie 75 um from the
+split on either side of the die centre. The control gate stands 13 um
+from the split and has no partner. The trunk script measures each gate's
+arrival once the trees are built, and a gate without a partner that is
+more than half a pad (7.5 ps) ahead of the latest gate has its branch
+buffer moved beside the nearest fork, so that its clock runs the pairs'
+trunk wire and back. At four lanes that moves the control gate's branch
+58 um and brings the gate from 9.9 ps ahead of the latest lane gate to
+within their spread (run ``kettledrum4_trunk``). The divide gate hangs on
+the control gate's output and moves with it. At five lanes the control
+gate is 5.6 ps ahead and keeps its branch.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative's place stage places spares with the logic, by the rules
+and mix of the ECO stage (``flow/spares.tcl``), so that later fixes of
+``kettledrum4`` can be metal-only from its first layout. They are
+switched on by the derivative's settings only (``SPARES_AT_PLACE`` in
+``kettledrum4/config.mk``), so the five-lane flow places none and its 1.0
+layout keeps the hash that the ECO stage checks. On the routed layout
+there are 450 spares and 116 ties in eight regions (four west lane
+stripes, the spine, two band channels and the east strip), 187 of the
+spares ``SDFHx1`` flops, which stay outside the 20 chains with their
+clock pins tied low.
 
 Size
 ----

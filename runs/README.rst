@@ -30,6 +30,9 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `lanes5_m2`_               5       routed, GDS         +39.0       0.0        +2.2   11       0     24,120
 `eco_1_1`_                 5       ECO of 1.0, GDS     +22.3       0.0        +2.2   1        0     24,234
 `eco_1_2`_                 5       metal-only, GDS     +22.4       0.0        +2.2   0        0     24,234
+`kettledrum4_floorplan`_   4       floorplan           --          --         --     --       --    --
+`kettledrum4_trunk`_       4       clock tree          +32.2       0.0        +10.0  n/a      --    --
+`kettledrum4_first_route`_ 4       routed, GDS         +33.6       0.0        +13.4  0        0     19,545
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -66,6 +69,13 @@ is what the incremental global route left on one edge. ``eco_1_2`` is
 the metal-only change of release 1.2 on the 1.1 database: 8 nets routed
 again, no cell changed, and no new congestion in the incremental route.
 
+The ``kettledrum4`` rows are the four-lane derivative of release 1.3,
+laid out from the 1.2 sources at ``LANES`` = 4 by the same flow. Its trunk
+row is the third of the three trunks compared in its record, on the first
+placed layout. The first route is the derivative's released layout, and
+its overflow is that of the first global route's final report (the
+incremental route after repair reported none).
+
 Cell counts
 -----------
 
@@ -80,6 +90,7 @@ LANES   Synthesized   Registers Outcome
 5       53,329        11,340    nearest to 80,000, but a 44.0 um stripe
 5       52,994        11,350    placed in the column band (RTL 76610bf)
 5       53,165        11,351    release 1.1 sources, resynthesized for the ECO
+4       42,194        9,334     derivative ``kettledrum4``, 1.2 sources
 ======= ============= ========= ============================================
 
 Five lanes come nearest to the target. The outline that follows from 62%
@@ -110,6 +121,9 @@ it.
 .. _lanes5_m2: lanes5_m2.rst
 .. _eco_1_1: eco_1_1.rst
 .. _eco_1_2: eco_1_2.rst
+.. _kettledrum4_floorplan: kettledrum4_floorplan.rst
+.. _kettledrum4_trunk: kettledrum4_trunk.rst
+.. _kettledrum4_first_route: kettledrum4_first_route.rst
 
 Sign-off runs
 -------------

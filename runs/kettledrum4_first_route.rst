@@ -9,7 +9,7 @@ Placement met the clock with ideal clocks at +19.8 ps (SS, 20 ps margin
 kept), hold +8.8 ps, and a final density overflow of 0.099. The place
 stage put 450 spares (1% of 44,259 logic cells is 443, and each region
 gets at least one of each function) and 116 tie cells into
-the nine regions of the five-lane ECO stage (four west lane stripes, the
+the regions of the five-lane ECO stage (four west lane stripes, the
 spine, two band channels and the east strip), with the five-lane mix::
 
   region west0     x    1.03-  28.73 y    1.08-  50.49 cells   4636 spares   49
