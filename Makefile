@@ -196,7 +196,9 @@ check: place $(RELEASE_DB)
 	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(RELEASE_CHAINS) $(RELEASE_SPARES) \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) | tee $(CHECK_DIR)/floorplan_release.txt
 
-# Each check must refuse a bad input: these runs pass only if every check fails on its case.
+# Each check must refuse a bad input: these runs pass only if every check fails on its case. The
+# short core comes from a utilization at which the core is lower than a column of LANES macros.
+SHORT_CORE_UTILIZATION ?= 0.75
 check-bad: place
 	@test -n "$(CHECKS_DIR)" && mkdir -p $(CHECKS_DIR)/floorplan
 	status=0; python3 scripts/utilization.py --lanes $(LANES) --config tests/cases/flow_bad_config.mk \
@@ -211,38 +213,38 @@ check-bad: place
 	    > $(CHECKS_DIR)/floorplan/slvt_heavy.txt || status=$$?; \
 	    test $$status -eq 1 && grep '^slvt_share: FAIL' $(CHECKS_DIR)/floorplan/slvt_heavy.txt
 	status=0; python3 scripts/check_floorplan.py --lanes $(LANES) --config tests/cases/flow_bad_config.mk --def $(PLACED_DEF) \
-	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt \
+	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt $(PLACED_SPARES) \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) > $(CHECKS_DIR)/floorplan/bad_config.txt || status=$$?; \
 	    test $$status -eq 1 && grep '^FAIL setting CORE_UTILIZATION' $(CHECKS_DIR)/floorplan/bad_config.txt
 	status=0; python3 scripts/check_floorplan.py --lanes $$(($(LANES) + 1)) --config flow/config.mk --def $(PLACED_DEF) \
-	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt \
+	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(BUILD_DIR)/scan_stitch/chains.rpt $(PLACED_SPARES) \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) > $(CHECKS_DIR)/floorplan/extra_lane.txt || status=$$?; \
 	    test $$status -eq 1 && grep '^FAIL core height .* column slack -' $(CHECKS_DIR)/floorplan/extra_lane.txt
 	awk -f tests/cases/floorplan_row_in_column.awk $(PLACED_DEF) > $(CHECKS_DIR)/floorplan/row_in_column.def
 	! cmp -s $(PLACED_DEF) $(CHECKS_DIR)/floorplan/row_in_column.def
 	status=0; python3 scripts/check_floorplan.py --lanes $(LANES) --config flow/config.mk \
 	    --def $(CHECKS_DIR)/floorplan/row_in_column.def --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def \
-	    --chains $(BUILD_DIR)/scan_stitch/chains.rpt --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	    --chains $(BUILD_DIR)/scan_stitch/chains.rpt $(PLACED_SPARES) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
 	    > $(CHECKS_DIR)/floorplan/row_in_column.txt || status=$$?; \
 	    test $$status -eq 1 && grep '^FAIL no placement row inside a column (1 of' $(CHECKS_DIR)/floorplan/row_in_column.txt
-	awk -f tests/cases/floorplan_bad_band.awk $(PLACED_DEF) > $(CHECKS_DIR)/floorplan/bad_band.def
+	awk -v last_lane=$$(($(LANES) - 1)) -f tests/cases/floorplan_bad_band.awk $(PLACED_DEF) > $(CHECKS_DIR)/floorplan/bad_band.def
 	status=0; python3 scripts/check_floorplan.py --lanes $(LANES) --config flow/config.mk \
 	    --def $(CHECKS_DIR)/floorplan/bad_band.def --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def \
-	    --chains $(BUILD_DIR)/scan_stitch/chains.rpt --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	    --chains $(BUILD_DIR)/scan_stitch/chains.rpt $(PLACED_SPARES) --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
 	    > $(CHECKS_DIR)/floorplan/bad_band.txt || status=$$?; \
 	    test $$status -eq 1; \
 	    for miss in 'calibration macros have a hard halo' 'look-ahead macros have a hard halo' \
 	        'column 0 holds one macro of every lane' 'column 1 holds one macro of every lane' \
 	        'column 1 macros lie inside' 'column 2 macros share one orientation' 'column 3 macros share one x' \
-	        '4 band columns west to east' 'lane 4 has one look-ahead macro' 'no macro overlaps' \
-	        '1 standard cells inside a macro keep-out' '1 standard cells inside a column' \
-	        'a hard placement blockage over each' '479 signal pins'; do \
+	        '4 band columns west to east' 'lane $(shell echo $$(($(LANES) - 1))) has one look-ahead macro' \
+	        'no macro overlaps' '1 standard cells inside a macro keep-out' '1 standard cells inside a column' \
+	        'a hard placement blockage over each' '[0-9]* signal pins'; do \
 	        grep "^FAIL $$miss" $(CHECKS_DIR)/floorplan/bad_band.txt || { echo "not refused: $$miss"; exit 1; }; \
 	    done; \
 	    grep 'hclk on top .* not north and west of the band' $(CHECKS_DIR)/floorplan/bad_band.txt; \
 	    grep 'rail_clk on bottom .* not south under the control spine' $(CHECKS_DIR)/floorplan/bad_band.txt
 	rm -rf $(CHECKS_DIR)/floorplan/short_core
-	status=0; BUILD_DIR=$(CHECKS_DIR)/floorplan/short_core CORE_UTILIZATION=0.75 \
+	status=0; BUILD_DIR=$(CHECKS_DIR)/floorplan/short_core CORE_UTILIZATION=$(SHORT_CORE_UTILIZATION) \
 	    $(PNR) -log $(CHECKS_DIR)/floorplan/short_core.log flow/floorplan.tcl > /dev/null || status=$$?; \
 	    test $$status -ne 0 && test ! -e $(CHECKS_DIR)/floorplan/short_core/floorplan/$(DESIGN).odb && \
 	    grep 'cannot hold a column of $(LANES) macros' $(CHECKS_DIR)/floorplan/short_core.log

@@ -62,6 +62,20 @@ floorplan check places it in the region of its register, so the bus
 chain keeps one region. The chain report is the one that the change
 writes, with the bus chain one flop longer.
 
+With ``BLOCK=kettledrum4`` every check runs on the four-lane derivative:
+the layout checks on its routed layout, the scan shift on its routed
+netlist through all 20 chains, the reset runs on its copy of the sources
+and its synthesized netlist. Its place stage already holds the spares, so
+the floorplan check of the placed design takes the spares' name pattern
+too. The short core of ``check-bad`` needs 90% utilization at four lanes,
+where 75% still leaves room for a column of four macros, and the bad-band
+case moves the macros of the highest lane, whichever ``LANES`` gives.
+On the derivative ``check-bad``, ``checks-bad`` (a chain cut, two
+swapped scan inputs, the lane-enable reset fault), ``clock-report-bad``,
+``idle-power-bad``, ``equiv-final-bad``, ``views-bad`` and
+``views-readback-bad`` each refused its bad input
+(``runs/signoff_release_1_3.rst``).
+
 Floorplan and utilization
 -------------------------
 

@@ -12,7 +12,85 @@ the 1.1 layout (run ``eco_1_2``, final DEF sha256 ``13d6a3b136e7...``),
 which is itself the ECO of the 1.0 layout (run ``eco_1_1``, final DEF
 sha256 ``201f6494edc6...``). Figures that the ECOs left unchanged come
 from the 1.0 layout of run ``lanes5_m2`` (final DEF sha256
-``636b0f4b5480...``), as marked.
+``636b0f4b5480...``), as marked. The four-lane derivative of release
+1.3, ``kettledrum4``, has a section of its own.
+
+Release 1.3: the four-lane derivative
+-------------------------------------
+
+A chip whose transmit chains need 5.6 GS/s each takes ``kettledrum4``,
+the four-lane derivative, one per chain. It is the RTL of release 1.2 at
+``LANES`` = 4 in its own layout (run ``kettledrum4_first_route``, final
+DEF sha256 ``99254dd92bde...``), signed off on its own
+(``runs/signoff_kettledrum4.rst``). Its register map, bus timing,
+resets, modes and latency are those of the five-lane block, and its ID
+register reads 4 lanes. A chip that needs 7 GS/s takes ``kettledrum``.
+Both blocks' views can sit in one chip library: only the top module's
+name differs, and every name below it is the same.
+
+At the ports the derivative differs in width only:
+
+================================ ==================== ====================
+Ports                            ``kettledrum``       ``kettledrum4``
+================================ ==================== ====================
+``bb_i``, ``bb_q``               80 bits each         64 bits each
+``ph_a``, ``ph_b``               80 bits each         64 bits each
+``bb_valid``, ``ph_valid``       5 bits each          4 bits each
+``scan_in``, ``scan_out``        24 bits, 24 chains   20 bits, 20 chains
+Signal pins                      479                  405
+================================ ==================== ====================
+
+Its die is 154.062 x 199.800 um (30,782 um2), 7,292 um2 smaller than the
+five-lane die, and it draws 196.1 mW on the workload at TT against
+245.9 mW (147.3 and 184.0 mW of it in the macros). The pins keep the
+five-lane sides. Lane l's baseband and phase pins stand within its
+stripe, 49.41 um high: the west pins from y 5.0 to 189.2 um, the east
+pins from y 9.1 to 185.9 um. ``clk_core`` is at x 1.55 on the south edge,
+``rst_core_n`` and ``clk_scan`` at x 13.4, ``rail_clk`` at x 30.4 and
+``rail_code`` at x 43.9 to 44.1, below the control spine. The 92 AHB
+pins and the 42 scan pins stand on the north edge from x 2.6 to 44.7 um,
+west of the macro band, which runs from x 46.7 to 141.6 um.
+
+The clock report of the derivative's layout
+(``runs/clock_report_kettledrum4_ss.txt`` and ``_ff.txt``) gives:
+
+=============================== =========== ===========
+Figure                          SS          FF
+=============================== =========== ===========
+``clk_core`` insertion, latest  319.8 ps    209.8 ps
+``clk_core`` skew               34.9 ps     22.7 ps
+``clk_sm`` at ``rail_clk`` port 388.7 ps    243.6 ps
+``hclk`` insertion, latest      290.1 ps    166.8 ps
+Port registers from their mean  20.9 ps     13.7 ps
+=============================== =========== ===========
+
+The supply pins are M9 straps as in the five-lane block, 15 shapes for
+each of ``VDD`` and ``VSS``, and the static drop inside is 1.40% on
+``VDD`` and 1.39% on ``VSS``. The hand-off views are written by
+``make views BLOCK=kettledrum4`` into ``build/kettledrum4/views`` under
+the block's own name (``kettledrum4.lef``, ``kettledrum4_ss.lib`` and so
+on), with the same two boundary files, which name the derivative's model
+cell. Read back in a wrapper, every budget is met at SS, TT and FF
+(READBACK PASS):
+
+======================= ========= ========= =========
+Boundary slack, func    SS        TT        FF
+======================= ========= ========= =========
+``bb_*`` setup          35.1 ps   150.5 ps  206.4 ps
+``bb_*`` hold           75.5 ps   43.0 ps   23.7 ps
+``ph_*`` setup          107.7 ps  183.7 ps  224.5 ps
+``ph_*`` hold           84.3 ps   52.4 ps   34.1 ps
+``rail_code`` setup     1182.9 ps 1281.9 ps 1338.2 ps
+``rail_code`` hold      190.9 ps  125.2 ps  85.6 ps
+AHB setup               64.9 ps   115.8 ps  142.2 ps
+AHB hold                40.7 ps   22.3 ps   13.3 ps
+``scan_in`` hold, shift 49.3 ps   35.6 ps   25.6 ps
+``scan_out`` hold       100.5 ps  66.2 ps   44.8 ps
+======================= ========= ========= =========
+
+The derivative has 450 spare cells and 116 tie cells from its first
+layout (*Kettledrum specification*, Four-lane derivative), so a later
+fix can take the metal-only path described under Changes after release.
 
 Release 1.2
 -----------

@@ -15,3 +15,8 @@ DERIVATIVE_RTL_FILES := $(addprefix $(DERIVATIVE_SRC)/,$(patsubst rtl/kettledrum
 # Spares are placed with the logic, so that later fixes of the derivative can be metal-only. The
 # five-lane flow places none, so that its 1.0 layout stays as released.
 export SPARES_AT_PLACE := 1
+
+# CHECKS
+# Four 42 um macros need 168 um of core height, which 62% gives with room to spare, so the short-core
+# case of check-bad needs a higher utilization than at five lanes.
+SHORT_CORE_UTILIZATION := 0.90

@@ -1,5 +1,6 @@
 # Faults in the band, the keep-outs, the blockages and the pins of a placed layout, one of each kind.
 # Fields of a placed component: $2 name, $3 master, $7 x, $8 y, $10 orientation.
+# Run with -v last_lane=N, the highest lane number.
 
 function macro(lane, part) {
     return section == "COMPONENTS" && $1 == "-" && $2 == "gen_lane\\[" lane "\\].u_lane." part ".u_macro"
@@ -20,7 +21,7 @@ function bank(lane, number) {
 bank(3, 2) {
     $10 = "N"                                    # column 2 loses its single orientation
 }
-bank(4, 3) {
+bank(last_lane, 3) {
     $7 += 8                                      # column 3 loses its single x
 }
 bank(0, 1) {
@@ -39,7 +40,7 @@ bank(1, 0) {
 macro(1, "u_lookahead.u_lookahead_ram") {
     sub(/HALO /, "HALO SOFT ")
 }
-macro(4, "u_lookahead.u_lookahead_ram") {
+macro(last_lane, "u_lookahead.u_lookahead_ram") {
     $10 = "FN"
 }
 
@@ -82,7 +83,7 @@ section == "PINS" && $1 == "-" && ($2 == "hclk" || $2 == "rail_clk") {
     pin = $2
 }
 pin && $2 == "PLACED" {
-    $4 = pin == "hclk" ? 95000 : 30000           # hclk over column 1, rail_clk west of the spine
+    $4 = pin == "hclk" ? 95000 : 10000           # hclk over the band, rail_clk west of the spine
     pin = ""
 }
 
@@ -91,6 +92,6 @@ pin && $2 == "PLACED" {
 }
 
 END {
-    if (moved != 2 || !softened)
+    if (moved != 2 || !softened || last_lane == "")
         exit 1
 }
