@@ -174,7 +174,15 @@ hold on ``rail_code`` from ``clk_core``, the case analysis of
 ``scan_mode`` and ``scan_en`` for each mode, a false path from
 ``rst_core_n``, whose bound above is closed inside the block, and a
 derate of 1.0 on the model cell, whose arcs already hold the block's
-derates. The block's own sign-off reads neither file.
+derates. The block's own sign-off reads neither file. The files name the
+five-lane model cell, ``kettledrum``, and ``make views`` renames it in
+its copy for the derivative, whose model cell is ``kettledrum4``.
+
+The derivative ``kettledrum4`` uses the same constraint files. None of
+them names a lane, and the port patterns (``bb_*``, ``ph_*``,
+``scan_in*``) take the narrower buses. Its sign-off configuration,
+``signoff/kettledrum4.toml``, has the modes, macros, crossings, scan and
+power entries of the five-lane one and adds the goal on its die area.
 
 Sign-off configuration
 ----------------------
