@@ -140,6 +140,8 @@ Run                       Layout                      Verdict
 `signoff_release_1_1`_    ``eco_1_1``, rebuilt        PASS with ``--release``, 1.1
 `signoff_1_2`_            ``eco_1_2``                 PASS, 30 checks pass, base layers kept
 `signoff_release_1_2`_    ``eco_1_2``, rebuilt        PASS with ``--release``, 1.2
+`signoff_kettledrum4`_    ``kettledrum4_first_route`` FAIL on record, then PASS, 28 checks
+`signoff_release_1_3`_    both blocks, rebuilt        PASS with ``--release`` for both, 1.3
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst
@@ -151,3 +153,5 @@ Run                       Layout                      Verdict
 .. _signoff_release_1_1: signoff_release_1_1.rst
 .. _signoff_1_2: signoff_1_2.rst
 .. _signoff_release_1_2: signoff_release_1_2.rst
+.. _signoff_kettledrum4: signoff_kettledrum4.rst
+.. _signoff_release_1_3: signoff_release_1_3.rst
