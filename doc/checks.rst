@@ -72,8 +72,8 @@ where 75% still leaves room for a column of four macros, and the bad-band
 case moves the macros of the highest lane, whichever ``LANES`` gives.
 On the derivative ``check-bad``, ``checks-bad`` (a chain cut, two
 swapped scan inputs, the lane-enable reset fault), ``clock-report-bad``,
-``idle-power-bad``, ``equiv-final-bad``, ``views-bad`` and
-``views-readback-bad`` each refused its bad input
+``idle-power-bad``, ``equiv-final-bad``, ``views-bad``,
+``views-readback-bad`` and ``flow-gate-bad`` each refused its bad input
 (``runs/signoff_release_1_3.rst``).
 
 Floorplan and utilization

@@ -68,6 +68,9 @@ link fails 1 chain, two swapped scan inputs fail 2, the lane-enable
 reset fault leaves 1 output unknown), ``clock-report-bad`` (gate spread
 59.8 ps, port registers 45.2 ps, ``clk_scan`` skew 86.2 ps at FF),
 ``idle-power-bad``, ``equiv-final-bad`` (a difference on ``ph_a[5]``),
-``views-bad`` and ``views-readback-bad``. ``check-bad`` also ran again on
+``views-bad``, ``views-readback-bad`` and ``flow-gate-bad`` (an unrouted
+net, a macro off the grid with 284 router violations, a floating strap,
+and constraints that match nothing, leave an endpoint unconstrained and
+fail setup). ``check-bad`` also ran again on
 the five-lane placed layout after its bad-band case was written for any
 lane count, and refused every input.
