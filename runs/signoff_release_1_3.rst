@@ -74,3 +74,15 @@ and constraints that match nothing, leave an endpoint unconstrained and
 fail setup). ``check-bad`` also ran again on
 the five-lane placed layout after its bad-band case was written for any
 lane count, and refused every input.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of 2b018e6, with an empty ``HOME``,
+passed all eighteen steps in 19.1 minutes. The function checks of both
+blocks ran one after the other on four cores beside the flows: the
+five-lane flow (3.2 minutes), its ECO (1.7) and metal-only change (0.9),
+then the derivative's flow (2.7). The flow gate, floorplan check, early
+sign-off and both equivalence checks followed for each block, then the
+five-lane scan shift and four-state reset. Commits after 2b018e6 change
+documents and run records only.
