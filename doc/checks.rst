@@ -763,6 +763,19 @@ We take them for faults of the checker, not of the layout:
 The cause is not in the flow scripts, so nothing was changed there. The
 gate keeps counting the router's checker.
 
+On the derivative's layout (``make openroad-drc BLOCK=kettledrum4``,
+final DEF sha256 ``99254dd92bde...``) the checker took 98 s and 17.1 GB
+and reported 432 markers at 150 places, of the same five classes on M1
+to M6 (250 end-of-line keep-out, 62 metal spacing, 58 corner spacing,
+45 end-of-line spacing, 17 minimum width), none on a supply net. The
+first two steps of the trace, run by hand with
+``scripts/openroad_drc_trace.py`` (``gds`` and ``tiles``), give the same
+picture: KLayout finds no fault within 30 nm of any marker, the 363
+markers that name one net each touch one piece of merged metal, and all
+432 lie on the lines of the seven-gcell tiles. The window steps and the
+seeded faults were not run on it, because their points are placed for
+the 1.2 DEF.
+
 Open points
 ^^^^^^^^^^^
 
