@@ -79,6 +79,9 @@ RELEASE_GDS := $(RELEASE_DIR)/$(DESIGN).gds
 RELEASE_NETLIST := $(BUILD_DIR)/$(RELEASE_SYNTH)/$(DESIGN).v
 RELEASE_DESIGN := $(RELEASE_SOURCES)/design.json
 RELEASE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_DESIGN)"))["files"]))')
+# The hand-off views, among them the scan description that the scan shift check also reads
+VIEWS_DIR := $(BUILD_DIR)/views
+SCAN_DESCRIPTION := $(VIEWS_DIR)/$(DESIGN).scan
 
 # STAGE INPUTS
 # Each stage hashes its scripts, its settings and the key of the stage before it. The key file is

@@ -1,7 +1,6 @@
 # HAND-OFF VIEWS
 # The layout tool writes one timing model a session, mode and corner. The slow functional session also
 # writes the abstract, the parasitics and both netlists, and every later session reads its parasitics.
-VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_RUN_DIR := $(VIEWS_DIR)/run
 VIEW_INPUTS := $(RELEASE_DB) flow/setup.tcl flow/views.tcl
 VIEW_CORNERS := ss tt ff
@@ -11,7 +10,7 @@ MODEL_VIEWS := $(foreach corner,tt ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
 HANDOFF_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(mode)_$(corner).sdc))
 BOUNDARY_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_boundary_$(mode).sdc)
-VIEWS := $(SLOW_VIEWS) $(MODEL_VIEWS) $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).def $(DESIGN).odb) \
+VIEWS := $(SLOW_VIEWS) $(MODEL_VIEWS) $(addprefix $(VIEWS_DIR)/,$(DESIGN).gds $(DESIGN).def $(DESIGN).odb $(DESIGN).scan) \
     $(HANDOFF_SDCS) $(BOUNDARY_SDCS)
 upper = $(shell echo $(1) | tr a-z A-Z)
 view_run = VIEW_STEP=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_LAYOUT=$(RELEASE_STAGE) $(3) \
@@ -52,6 +51,18 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(RELEASE_GDS)
 $(VIEWS_DIR)/$(DESIGN).def: $(RELEASE_DB)
 	mkdir -p $(@D)
 	cp $(RELEASE_DEF) $@
+
+# SCAN DESCRIPTION
+# The chains are traced in the release database alone, without the timing models, so the shift
+# simulation can depend on the file at little cost.
+$(VIEWS_DIR)/$(DESIGN).scan: $(RELEASE_DB) flow/scan_description.tcl flow/setup.tcl
+	mkdir -p $(VIEW_RUN_DIR)
+	rm -f $@.tmp
+	def_hash=$$(sha256sum $(RELEASE_DEF) | cut -c1-12); \
+	    SCAN_LAYOUT=$(RELEASE_DB) SCAN_DEF=$(RELEASE_DEF) SCAN_DEF_SHA=$$def_hash SCAN_OUT=$@.tmp \
+	    $(PNR) -log $(VIEW_RUN_DIR)/scan_description.log flow/scan_description.tcl > /dev/null
+	mv $@.tmp $@
+	grep '^scan description' $(VIEW_RUN_DIR)/scan_description.log
 
 # HAND-OFF CONSTRAINTS
 # Each mode and corner gets its own file, because the port delays take the clock arrivals of that corner.
@@ -113,9 +124,15 @@ VIEWS_READBACK = python3 scripts/views_readback.py --design $(DESIGN) --tech-lef
     --lef $(SC_LEFS) $(MACRO_LEFS) --lib $(LIB_FILES) --driver-lib $(DRIVER_LIB) \
     --unread 'htrans[0]' --threads 2 --jobs 3
 
-views-readback: scripts/views_readback.py scripts/views_readback.tcl
+# The scan description is traced again in the hand-off netlist. It exits 1 on a chain, an outside
+# entry or a macro that differs, and 2 on an unparsed line, a wrong count or a missing file.
+SCAN_READBACK = python3 scripts/scan_readback.py --netlist $(VIEWS_DIR)/$(DESIGN).v --def $(RELEASE_DEF) \
+    --spares '$(SPARE_PATTERN)'
+
+views-readback: scripts/views_readback.py scripts/views_readback.tcl scripts/scan_readback.py $(SCAN_DESCRIPTION)
 	mkdir -p $(READBACK_DIR)
 	$(VIEWS_READBACK) --views $(VIEWS_DIR) --work $(READBACK_DIR)/views | tee $(READBACK_DIR)/readback.txt
+	$(SCAN_READBACK) --scan $(SCAN_DESCRIPTION) | tee $(READBACK_DIR)/scan_readback.txt
 
 # Seven bad copies of the views: the FF model missing, the abstract and the TT model cut short, models
 # without hold arcs at SS and with one setup arc on the wrong clock at TT, the FF shift model missing,
@@ -127,7 +144,27 @@ readback_bad = mkdir -p $(READBACK_DIR)/$(1); for view in $(notdir $(VIEWS)); do
 readback_refused = status=0; $(VIEWS_READBACK) --views $(READBACK_DIR)/$(1) --work $(READBACK_DIR)/$(1)_work \
     > $(READBACK_DIR)/$(1).txt || status=$$?; test $$status -eq 1 && grep -m3 '$(2)' $(READBACK_DIR)/$(1).txt
 
-views-readback-bad: scripts/views_readback.py scripts/views_readback.tcl
+# Two bad copies of the scan description: the first two flops of chain 0 swapped, names and masters
+# with them, and the parity_in of flop 3 of chain 0 flipped. Each must end in exit 1 with its fault named.
+SCAN_BAD_DIR := $(READBACK_DIR)/scan_bad
+scan_refused = status=0; $(SCAN_READBACK) --scan $(SCAN_BAD_DIR)/$(1).scan > $(SCAN_BAD_DIR)/$(1).txt || status=$$?; \
+    test $$status -eq 1 && grep '$(2)' $(SCAN_BAD_DIR)/$(1).txt
+
+scan-readback-bad: scripts/scan_readback.py $(SCAN_DESCRIPTION)
+	mkdir -p $(SCAN_BAD_DIR)
+	awk 'NR == FNR { if ($$1 == "chain") chain = $$2; else if (chain == "0" && $$2 == "flop" && $$1 <= 2) \
+	    { name[$$1] = $$3; master[$$1] = $$4 } next } $$1 == "chain" { chain = $$2 } \
+	    chain == "0" && $$2 == "flop" && $$1 <= 2 { $$3 = name[3 - $$1]; $$4 = master[3 - $$1] } { print }' \
+	    $(SCAN_DESCRIPTION) $(SCAN_DESCRIPTION) > $(SCAN_BAD_DIR)/swapped.scan
+	awk '$$1 == "chain" { chain = $$2 } chain == "0" && $$1 == "3" && $$2 == "flop" { $$5 = 1 - $$5 } { print }' \
+	    $(SCAN_DESCRIPTION) > $(SCAN_BAD_DIR)/parity.scan
+	! cmp -s $(SCAN_DESCRIPTION) $(SCAN_BAD_DIR)/swapped.scan
+	! cmp -s $(SCAN_DESCRIPTION) $(SCAN_BAD_DIR)/parity.scan
+	$(call scan_refused,swapped,^FAIL chain 0: element [0-9]* (flop 1) instance )
+	$(call scan_refused,parity,^FAIL chain 0: element [0-9]* (flop 3) parity_in )
+	@echo "the scan read-back refused both bad descriptions"
+
+views-readback-bad: scripts/views_readback.py scripts/views_readback.tcl scan-readback-bad
 	$(call readback_bad,missing_model)
 	rm $(READBACK_DIR)/missing_model/$(DESIGN)_ff.lib
 	$(call readback_refused,missing_model,^FAIL missing view $(DESIGN)_ff.lib)
@@ -173,4 +210,4 @@ views-readback-bad: scripts/views_readback.py scripts/views_readback.tcl
 	grep "^FAIL model_shift_ss: the boundary constraints gave .*port 'scan_mod' not found" $(READBACK_DIR)/no_boundary.txt
 	@echo "the read-back refused every bad copy of the views"
 
-.PHONY: views-bad views-readback views-readback-bad
+.PHONY: views-bad views-readback views-readback-bad scan-readback-bad
