@@ -20,6 +20,10 @@ INSTANCE = re.compile(r"^[ \t]+([A-Za-z_][A-Za-z0-9_]*)[ \t]+(\\\S+[ \t]|[A-Za-z
 CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\(([^()]*)\)")
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
+LOAD_RANDOM_FLOPS = 5
+ELEMENT_KINDS = ("flop", "buffer", "inverter", "lockup")
+OUTSIDE_REASONS = ("spare", "clock_tied", "not_scan_flop", "unscanned")
+CHAIN_KEYS = ("scan_in", "scan_out", "clock", "edge", "length", "parity", "domain", "gate")
 
 
 class CheckError(Exception):
@@ -276,6 +280,114 @@ def trace_chains(text, count):
     return traces
 
 
+# SCAN DESCRIPTION
+def read_description(path):
+    """Reads a scan description. Any line outside its format makes the file unreadable."""
+    lines = [(number, line.split(" ")) for number, line in enumerate(Path(path).read_text().splitlines(), 1)
+             if line.strip() and not line.startswith("#")]
+    position = 0
+
+    def take(keyword=None, size=None):
+        nonlocal position
+        if position == len(lines):
+            raise CheckError(f"description {path} ends early")
+        number, fields = lines[position]
+        position += 1
+        if keyword and fields[0] != keyword or size and len(fields) != size:
+            raise CheckError(f"description line {number} unparsed: {' '.join(fields)}")
+        return number, fields
+
+    def count(keyword):
+        number, fields = take(keyword, 2)
+        if not fields[1].isdigit():
+            raise CheckError(f"description line {number} unparsed: {' '.join(fields)}")
+        return int(fields[1])
+
+    description = {"design": take("design", 2)[1][1], "layout": " ".join(take("layout", 4)[1][1:]),
+                   "shift": " ".join(take("shift", 11)[1][1:]), "chains": []}
+    for index in range(count("chains")):
+        number, fields = take("chain", 18)
+        settings = dict(zip(fields[2::2], fields[3::2]))
+        if fields[1] != str(index) or tuple(fields[2::2]) != CHAIN_KEYS or not settings["length"].isdigit() \
+                or settings["parity"] not in ("0", "1") or settings["edge"] not in ("rise", "fall"):
+            raise CheckError(f"description line {number} unparsed: {' '.join(fields)}")
+        chain = dict(settings, length=int(settings["length"]), parity=int(settings["parity"]), elements=[])
+        while True:
+            number, fields = take()
+            if fields == ["end"]:
+                break
+            flops = sum(element["kind"] == "flop" for element in chain["elements"])
+            kind_ok = len(fields) == 6 and fields[1] in ELEMENT_KINDS
+            place_ok = kind_ok and fields[0] == (str(flops + 1) if fields[1] == "flop" else "-")
+            if not place_ok or fields[4] not in ("0", "1") or fields[5] not in ("0", "1"):
+                raise CheckError(f"description line {number} unparsed: {' '.join(fields)}")
+            chain["elements"].append({"kind": fields[1], "name": fields[2], "master": fields[3],
+                                      "parity_in": int(fields[4]), "parity_out": int(fields[5])})
+        chain["flops"] = [element for element in chain["elements"] if element["kind"] == "flop"]
+        if len(chain["flops"]) != chain["length"]:
+            raise CheckError(f"description chain {index} lists {len(chain['flops'])} flops, length {chain['length']}")
+        description["chains"].append(chain)
+    for keyword, size in (("outside", 3), ("macros", 2)):
+        for _ in range(count(keyword)):
+            number, fields = take(size=size)
+            if keyword == "outside" and fields[2] not in OUTSIDE_REASONS:
+                raise CheckError(f"description line {number} unparsed: {' '.join(fields)}")
+        take("end", 1)
+    if position != len(lines):
+        raise CheckError(f"description line {lines[position][0]} follows the last section")
+    return description
+
+
+def description_problems(chain, index, report, trace, masters):
+    """Lists where one described chain differs from the stitch report, the netlist trace or its own parity."""
+    problems = []
+    if (chain["scan_in"], chain["scan_out"]) != (f"scan_in[{index}]", f"scan_out[{index}]"):
+        problems.append(f"ports {chain['scan_in']} and {chain['scan_out']}")
+    if (chain["clock"], chain["edge"]) != ("clk_scan", "rise"):
+        problems.append(f"shifts on the {chain['edge']} edge of {chain['clock']}")
+    if chain["length"] != report["length"]:
+        problems.append(f"length {chain['length']}, report {report['length']}")
+    names = [flop["name"] for flop in chain["flops"]]
+    if names != trace["flops"]:
+        differ = next((position for position, pair in enumerate(zip(names, trace["flops"]), 1)
+                       if pair[0] != pair[1]), min(len(names), len(trace["flops"])) + 1)
+        problems.append(f"flop order differs from the trace at position {differ}")
+    if chain["parity"] != (len(trace["flops"]) + trace["inverters"]) % 2:
+        problems.append(f"parity {chain['parity']}, traced {(len(trace['flops']) + trace['inverters']) % 2}")
+    inverters = sum(element["kind"] == "inverter" for element in chain["elements"])
+    if inverters != trace["inverters"]:
+        problems.append(f"{inverters} link inverters, traced {trace['inverters']}")
+    wrong_masters = [flop["name"] for flop in chain["flops"] if masters.get(flop["name"]) != flop["master"]]
+    if wrong_masters:
+        problems.append(f"{len(wrong_masters)} flop masters differ from the netlist, first {wrong_masters[0]}")
+    wrong_parity = [element["name"] for element in chain["elements"]
+                    if element["parity_in"] ^ element["parity_out"] != chain["parity"]]
+    if wrong_parity:
+        problems.append(f"{len(wrong_parity)} elements whose parities do not add up to the chain's, "
+                        f"first {wrong_parity[0]}")
+    return problems
+
+
+def state_registers(models):
+    """Maps each flop model to its state register and whether that register holds the inverse of Q."""
+    registers = {}
+    for name, body in re.findall(r"^module (\S+) \(.*?\);\n(.*?)^endmodule", models, re.M | re.S):
+        state = re.search(r"^  reg (\w+);", body, re.M)
+        output = re.search(r"^  assign (Q|QN) = (~?)(\w+);", body, re.M)
+        if not state or not output:
+            continue
+        inverse = re.search(rf"^  wire (\w+) = ~{state.group(1)};", body, re.M)
+        pin, negated, source = output.groups()
+        if source == state.group(1):
+            inverted = (pin == "QN") != bool(negated)
+        elif inverse and source == inverse.group(1):
+            inverted = (pin == "QN") == bool(negated)
+        else:
+            continue
+        registers[name] = (state.group(1), inverted)
+    return registers
+
+
 # SIMULATION
 def run(command, log, timeout):
     with open(log, "w") as handle:
@@ -304,6 +416,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True, help="chain report of the stitch stage")
+    parser.add_argument("--description", required=True, help="scan description of the released layout")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--models", nargs="*", default=[], help="macro models")
     parser.add_argument("--testbench", default="tests/scan/scan_shift_tb.sv")
@@ -322,6 +435,7 @@ def main():
     except (CheckError, OSError) as error:
         print(f"ERROR {error}")
         print("FIGURE scan_chains_failing unknown")
+        print("FIGURE scan_loaded_flops_wrong unknown")
         return BROKEN
 
 
@@ -378,9 +492,61 @@ def check(args):
                 print(f"MISS trace of chain {index}: " + ", ".join(problems))
             table.write(f"chain {index} length {len(flops)} inverters {trace['inverters']} end {trace['end']}\n")
             table.writelines(f"  {name}\n" for name in flops)
-    cycles = max(lengths) + TAIL_CYCLES
+
+    # DESCRIPTION
+    description = read_description(args.description)
+    described = description["chains"]
+    print(f"description {args.description}: design {description['design']}, layout {description['layout']}, "
+          f"{len(described)} chains")
+    masters = {name.strip().lstrip("\\"): cell for _, cell, name, _ in instances(text)}
+    top = re.search(r"^module\s+(\S+)", text, re.M)
+    general = []
+    if not top or description["design"] != top.group(1):
+        general.append(f"design {description['design']}, netlist {top.group(1) if top else 'without a module'}")
+    if description["shift"] != "clock clk_scan edge rise enable scan_en 1 mode scan_mode 1":
+        general.append(f"shift {description['shift']}")
+    if len(described) != chains:
+        general.append(f"{len(described)} chains, report {chains}")
+    for problem in general:
+        print(f"MISS description: {problem}")
+    described_wrong = set()
+    for index, (chain, trace) in enumerate(zip(report, traces)):
+        problems = (description_problems(described[index], index, chain, trace, masters)
+                    if index < len(described) else ["not described"])
+        if problems:
+            described_wrong.add(index)
+            print(f"MISS description of chain {index}: " + ", ".join(problems))
+
+    # LOAD TARGETS
+    # Every chain is loaded for the longest chain's length, so flop p of a chain holds the bit driven
+    # before edge load_cycles - p, and shows it on scan_out length - p edges after the load.
+    load_cycles = max(lengths)
+    cycles = 2 * load_cycles + TAIL_CYCLES
     generator = random.Random(args.seed)
     inputs = [[generator.randrange(2) for _ in range(chains)] for _ in range(cycles)]
+    registers = state_registers((work / "cells.v").read_text())
+    targets = []
+    for index in sorted(set(range(chains)) - described_wrong):
+        flops = described[index]["flops"]
+        length = len(flops)
+        fixed = {1, length, (length + 1) // 2}
+        others = sorted(set(range(1, length + 1)) - fixed)
+        for position in sorted(fixed | set(generator.sample(others, min(LOAD_RANDOM_FLOPS, len(others))))):
+            flop = flops[position - 1]
+            if masters[flop["name"]] not in registers:
+                raise CheckError(f"no state register in the model of {masters[flop['name']]}")
+            targets.append({"chain": index, "position": position, "flop": flop, "value": generator.randrange(2)})
+    if targets and len({target["value"] for target in targets}) == 1:
+        targets[0]["value"] ^= 1
+    for target in targets:
+        inputs[load_cycles - target["position"]][target["chain"]] = target["value"] ^ target["flop"]["parity_in"]
+
+    # Every instance name is escaped in the reads, because the names hold dots and brackets.
+    with open(work / "scan_load_peek.svh", "w") as peeks:
+        for target in targets:
+            state = registers[masters[target["flop"]["name"]]][0]
+            peeks.write(f'$fwrite(peek, "%0d %0d %b\\n", {target["chain"]}, {target["position"]}, '
+                        f'dut.\\{target["flop"]["name"]} .{state});\n')
     with open(work / "pattern.hex", "w") as pattern:
         for bits in inputs:
             pattern.write(f"{sum(bit << chain for chain, bit in enumerate(bits)):x}\n")
@@ -390,13 +556,14 @@ def check(args):
     run(["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--timescale", "1ns/1ps", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
          "--top-module", "scan_shift_tb", "--Mdir", str(binary_dir),
-         f"-GCHAINS={chains}", f"-GCYCLES={cycles}", f"-GLANES={args.lanes}",
-         str(work / "cells.v"), *args.models, str(netlist), args.testbench],
+         f"-GCHAINS={chains}", f"-GCYCLES={cycles}", f"-GLANES={args.lanes}", f"-GLOAD_CYCLES={load_cycles}",
+         f"+incdir+{work}", str(work / "cells.v"), *args.models, str(netlist), args.testbench],
         work / "build.log", BUILD_TIMEOUT_S)
     built = time.time()
     output_path = work / "scan_out.hex"
-    run([str(binary_dir / "Vscan_shift_tb"), f"+pattern={work / 'pattern.hex'}", f"+out={output_path}"],
-        work / "run.log", RUN_TIMEOUT_S)
+    peek_path = work / "scan_load_peek.txt"
+    run([str(binary_dir / "Vscan_shift_tb"), f"+pattern={work / 'pattern.hex'}", f"+out={output_path}",
+         f"+peek={peek_path}"], work / "run.log", RUN_TIMEOUT_S)
 
     # COMPARE
     samples = [line.strip() for line in output_path.read_text().splitlines() if line.strip()]
@@ -409,8 +576,36 @@ def check(args):
         value = int(line, 16)
         outputs.append([(value >> chain) & 1 for chain in range(chains)])
 
+    peeked = {}
+    for line in peek_path.read_text().splitlines():
+        if not re.fullmatch(r"\d+ \d+ [01]", line):
+            raise CheckError(f"unparsed peek line {line}")
+        index, position, value = map(int, line.split())
+        peeked[(index, position)] = value
+    if set(peeked) != {(target["chain"], target["position"]) for target in targets}:
+        raise CheckError(f"{len(peeked)} peeks for {len(targets)} loaded flops")
+    checked, wrong = [0] * chains, [0] * chains
+    peek_misses = unload_misses = 0
+    with open(work / "loaded.txt", "w") as loaded:
+        for target in targets:
+            index, position, flop = target["chain"], target["position"], target["flop"]
+            inverted = registers[masters[flop["name"]]][1]
+            held = peeked[(index, position)] ^ inverted
+            sample = outputs[load_cycles - 1 + len(described[index]["flops"]) - position][index]
+            unloaded = sample ^ flop["parity_out"]
+            checked[index] += 1
+            wrong[index] += held != target["value"] or unloaded != target["value"]
+            peek_misses += held != target["value"]
+            unload_misses += unloaded != target["value"]
+            loaded.write(f"{index} {position} {flop['name']} target {target['value']} held {held} "
+                         f"unloaded {unloaded}\n")
+            if held != target["value"] or unloaded != target["value"]:
+                print(f"MISS chain {index} flop {position} {flop['name']}: loaded {target['value']}, "
+                      f"held {held}, unloaded {unloaded}")
+
     failing = 0
-    print(f"{'chain':>5} {'length':>6} {'parity':>6} {'observed':>8} {'traced':>6}  result")
+    print(f"{'chain':>5} {'length':>6} {'parity':>6} {'observed':>8} {'traced':>6} {'described':>9} "
+          f"{'loaded':>6} {'wrong':>5}  result")
     for chain, length in enumerate(lengths):
         parity = length % 2
         matched = all(outputs[k][chain] == inputs[k - length + 1][chain] ^ parity for k in range(length - 1, cycles))
@@ -420,13 +615,19 @@ def check(args):
             lag, inverted = observed_length(inputs, outputs, chain, cycles)
             seen = "none" if lag is None else f"{lag}{'~' if inverted != parity else ''}"
         traced = "ok" if chain not in traced_wrong else "wrong"
-        passed = matched and chain not in traced_wrong
+        described_ok = "ok" if chain not in described_wrong else "wrong"
+        passed = matched and chain not in traced_wrong and chain not in described_wrong and not wrong[chain]
         failing += not passed
-        print(f"{chain:>5} {length:>6} {parity:>6} {seen:>8} {traced:>6}  {'PASS' if passed else 'FAIL'}")
-    passed = failing == 0 and sum(lengths) == scan_flops
+        print(f"{chain:>5} {length:>6} {parity:>6} {seen:>8} {traced:>6} {described_ok:>9} {checked[chain]:>6} "
+              f"{wrong[chain]:>5}  {'PASS' if passed else 'FAIL'}")
+    passed = failing == 0 and sum(lengths) == scan_flops and not general
     print(f"{cycles} shift cycles, build {built - start:.0f} s, run {time.time() - built:.1f} s")
+    print(f"load {load_cycles} cycles: {len(targets)} flops loaded, {peek_misses} held wrong, "
+          f"{unload_misses} unloaded wrong")
     print(f"FIGURE scan_chains_failing {failing}")
     print(f"FIGURE scan_flops_shifted {sum(lengths) if passed else 0}")
+    print(f"FIGURE scan_loaded_flops_checked {len(targets)}")
+    print(f"FIGURE scan_loaded_flops_wrong {sum(wrong)}")
     return PASS if passed else MISS
 
 

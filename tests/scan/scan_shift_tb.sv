@@ -58,25 +58,41 @@ module scan_shift_tb;
     .scan_out   (scan_out)
   );
 
+  // LOAD CHECK
+  // scan_shift.py writes the include, one read of the model state register per loaded flop.
+  parameter int LOAD_CYCLES = 1;
+  string peek_file;
+  int peek;
+
+  task automatic peek_loaded();
+    `include "scan_load_peek.svh"
+  endtask
+
   // SHIFT
   // scan_in changes while clk_scan is low, and scan_out is read 1 ns after the rising edge.
   initial begin
-    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("out=%s", out_file)) begin
-      $fatal(1, "usage: +pattern=FILE +out=FILE");
+    if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("out=%s", out_file)
+        || !$value$plusargs("peek=%s", peek_file)) begin
+      $fatal(1, "usage: +pattern=FILE +out=FILE +peek=FILE");
     end
     $readmemh(pattern_file, pattern);
     out = $fopen(out_file, "w");
-    if (out == 0) begin
-      $fatal(1, "cannot write %s", out_file);
+    peek = $fopen(peek_file, "w");
+    if (out == 0 || peek == 0) begin
+      $fatal(1, "cannot write %s or %s", out_file, peek_file);
     end
     #10;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       scan_in = pattern[cycle];
       #HALF_PERIOD clk_scan = 1'b1;
       #1 $fwrite(out, "%h\n", scan_out);
+      if (cycle == LOAD_CYCLES - 1) begin
+        peek_loaded();
+      end
       #(HALF_PERIOD - 1) clk_scan = 1'b0;
     end
     $fclose(out);
+    $fclose(peek);
     $finish;
   end
 
