@@ -18,19 +18,22 @@ the check exits 1 and reports the fault. ``make signoff`` runs every
 check in the table after the sign-off command. CI runs those marked
 yes.
 
-================= ======================== ==================== ===
-Target            Input                    Bad-input target     CI
-================= ======================== ==================== ===
-``check``         start and placed layout  ``check-bad``        yes
-``scan-shift``    placed netlist           ``checks-bad``       yes
-``reset-x``       RTL                      ``checks-bad``,      yes
-                                           ``first-read-bad``
-``reset-x-synth`` synthesized netlist      none of its own      no
-``clock-report``  routed layout, SS and FF ``clock-report-bad`` no
-``idle-power``    routed netlist, TT       ``idle-power-bad``   no
-``flow-gate``     routed layout            ``flow-gate-bad``    yes
-``equiv-final``   routed netlist           ``equiv-final-bad``  yes
-================= ======================== ==================== ===
+================== ======================== ======================= ===
+Target             Input                    Bad-input target        CI
+================== ======================== ======================= ===
+``check``          start and placed layout  ``check-bad``           yes
+``scan-shift``     placed or routed netlist ``checks-bad``          yes
+                   and scan description
+``reset-x``        RTL                      ``checks-bad``,         yes
+                                            ``first-read-bad``
+``reset-x-synth``  synthesized netlist      none of its own         no
+``clock-report``   routed layout, SS and FF ``clock-report-bad``    no
+``idle-power``     routed netlist, TT       ``idle-power-bad``      no
+``flow-gate``      routed layout            ``flow-gate-bad``       yes
+``equiv-final``    routed netlist           ``equiv-final-bad``     yes
+``views-readback`` hand-off views and scan  ``views-readback-bad``, no
+                   description              ``scan-readback-bad``
+================== ======================== ======================= ===
 
 The synthesized-netlist reset run uses the bench and script of
 ``reset-x``, whose bad input is run on the RTL.
@@ -227,6 +230,30 @@ differs from the stitch report, or when the inverters on its links would
 change the parity. The traced order is written to
 ``build/kettledrum/checks/scan/chains.txt``. On ``lanes5_m2`` the links of a chain
 carry 0 to 80 inverters in all, always an even number.
+
+From release 1.3.1 the run also loads known values through the scan
+description of the released layout (``build/<design>/views/<design>.scan``,
+*Kettledrum integration notes*, Scan test). A chain whose description
+differs from the stitch report or the netlist trace in order, length,
+masters or parity fails. In every chain the first, middle and last flop
+and five seeded random ones are given seeded random values, and the
+``scan_in`` bits of the first N cycles, N being the longest chain, are
+computed from them with each flop's parity_in. After the N-th edge the
+testbench reads the state register of each of these flops in its cell
+model, and as the shift goes on each value must reach ``scan_out``
+inverted by the flop's parity_out. ``scan_loaded_flops_checked`` counts
+the loaded flops and ``scan_loaded_flops_wrong``, which must be 0, those
+read or unloaded wrong. Only these eight flops a chain have their
+parities exercised in simulation, and the parities of the link cells
+are checked only through the trace and the rule that parity_in XOR
+parity_out is the chain's parity. The run holds every chain to the
+description's shift line (``clk_scan``, rising edge), but neither it nor
+the read-back of the views checks the functional clock of a chain
+(``domain``).
+
+``checks-bad`` also runs the check on a copy of the description in which
+both parities of the first flop of chain 0 are flipped. That leaves the
+unload unchanged, so only the read of the loaded flop can find it.
 
 Reset from an unknown state
 ---------------------------

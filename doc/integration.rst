@@ -187,6 +187,10 @@ Figure                          SS          FF
 Port registers from their mean  10.8 ps     6.7 ps
 =============================== =========== ===========
 
+The clock report counts every register and macro clock pin, and the
+sign-off command's skew counts only registers, so the skews of the two
+differ (the README's targets table gives both).
+
 The ``rail_code`` budget is taken against ``rail_clk`` at the pin, so the
 receiver captures ``rail_code`` on the next rising edge of ``rail_clk``.
 A rail code change leads the phases of the samples it serves by 8
@@ -312,6 +316,8 @@ on                                  ``clk_scan``
 ``kettledrum.v``                    routed netlist of logic cells and macros, without supplies
 ``kettledrum_physical.v``           routed netlist of every cell, fill and taps included, with supplies
 ``func_ss.sdc`` and so on           stand-alone constraints, one per mode (``func``, ``shift``) and corner
+``kettledrum.scan``                 scan description: every chain in shift order with its parities, the
+                                    flops outside the chains and the macros (Scan test)
 =================================== ==================================================================
 
 Each timing model is written by a separate run of the layout tool that
@@ -394,6 +400,253 @@ Without the functional boundary file ``rail_code`` setup misses by
 path from ``hresetn`` to ``hresp``, through the cone that release 1.1
 rebuilt.
 
+From release 1.3.1 ``make views-readback`` also traces every chain of
+the scan description in the hand-off netlist (``kettledrum.v``), from
+its ``scan_in`` port through SI, QN and every buffer or inverter to its
+``scan_out`` port, and compares order, instances, masters, length and
+each parity with the description. It also requires the ``outside`` list
+to hold exactly the sequential cells in no chain, and the ``macros``
+list exactly the macros of the netlist. The script
+(``scripts/scan_readback.py``) prints one line a chain, ends with
+SCAN READBACK PASS or FAIL, and exits 1 on any difference. It does not
+check the clock, edge and domain fields, which the writer takes from
+the timer. ``make scan-readback-bad``, which ``views-readback-bad``
+runs, requires it to fail on a copy with the first two flops of chain 0
+swapped and on one with the parity_in of flop 3 of chain 0 flipped.
+
+Scan test
+---------
+
+Both blocks are full-scan designs. Every flop of the logic is an
+``SDFH`` scan flop in one chain, except the few listed apart below. The
+scan flop has only a QN output, so the inversion parity changes along a
+chain. ``kettledrum`` has 24 chains and ``kettledrum4`` 20: four for
+each lane, then one each for the control region on ungated ``clk_core``,
+on gated ``clk_core`` and on ``clk_sm``, and last one for the bus region
+on ``hclk``. No chain crosses a region, a clock or a clock gate.
+
+``make views`` (``make views BLOCK=kettledrum4`` for the derivative)
+writes the scan description of the released routed layout into
+``build/<design>/views/<design>.scan``, handed off as ``<design>.scan``.
+The read-back of the views (``make views-readback``) traces every chain
+of the description on the routed netlist. The scan shift check
+(*Kettledrum project checks*, Scan shift) loads values computed from the
+description into the chains of that netlist and checks the unload
+against it.
+
+The descriptions of the released layouts (five-lane 1.2, final DEF sha256
+``13d6a3b136e7...``; derivative 1.3, ``99254dd92bde...``) hold, as written
+by ``make views`` and read back by ``make views-readback``:
+
+=============================== ======================== ========================
+Figure                          ``kettledrum``           ``kettledrum4``
+=============================== ======================== ========================
+Chains                          24                       20
+Lengths, lane chains            491, 491, 491 and 489    491, 491, 491 and 489
+Lengths, control and bus chains 15, 182, 804 and 520     13, 176, 762 and 517
+Flops in chains                 11,331                   9,316
+Link cells, buffers/inverters   400 / 410                378 / 462
+Parity changes along the chains 11,741                   9,778
+Chain parity 0 (even)           chains 21, 22 and 23     chains 17 and 18
+Outside, ``spare``              214                      187
+Outside, ``clock_tied``         1                        0
+Outside, ``not_scan_flop``      20                       18
+Outside, ``unscanned``          0                        0
+Macros                          25                       20
+Flops loaded and read in        192 of 192 right         160 of 160 right
+the scan shift check
+=============================== ======================== ========================
+
+Every lane has the same four chain lengths in both blocks. A parity
+change is a flop's QN or an inverter on a link, and every chain has an
+even number of link inverters, mostly pairs that repair put on long
+links, so a chain's parity is that of its length.
+
+Scan description
+~~~~~~~~~~~~~~~~
+
+The description is plain text with tokens separated by single spaces.
+Lines that begin with ``#`` are comments, and instance names are the
+database names without escapes. Without its comment lines, the
+five-lane description begins like this::
+
+   design kettledrum
+   layout kettledrum.def sha256 13d6a3b136e7
+   shift clock clk_scan edge rise enable scan_en 1 mode scan_mode 1
+   chains 24
+   chain 0 scan_in scan_in[0] scan_out scan_out[0] clock clk_scan edge rise length 491 parity 1 domain clk_core gate gen_lane[0].u_lane_gate.u_icg
+   - buffer input5474 BUFx2_ASAP7_75t_L 0 1
+   - inverter rebuffer5233 INVx2_ASAP7_75t_SL 1 0
+   - inverter rebuffer5232 INVx4_ASAP7_75t_SL 0 1
+   1 flop gen_lane[0].u_lane.u_cordic_vec.x[11][18]$_DFF_P_ SDFHx2_ASAP7_75t_R 0 1
+   2 flop gen_lane[0].u_lane.u_cordic_vec.y[11][1]$_DFF_P_ SDFHx2_ASAP7_75t_SL 1 0
+
+A ``chain`` line gives the chain's ports, clock and active edge, its
+length L in flops, its parity, the functional clock of its flops
+(``domain``) and their clock gate (``gate``, ``none`` on an ungated
+root). Its element lines follow in shift order up to ``end``, each with
+position, kind, instance, master, parity_in and parity_out. Flops are
+numbered 1 to L from ``scan_in``, and a link cell has the position
+``-``. The kind ``lockup`` is reserved, since neither block has a
+lock-up latch.
+
+Parity counts inversions modulo 2. ``parity_in`` runs from ``scan_in``
+to the flop's stored value (what a Q output would show) or to a link
+cell's output, and ``parity_out`` from there to ``scan_out``, for a
+flop including its own QN. ``SDFH``, ``INV`` and ``CKINV`` cells
+invert, buffers do not, and for every element parity_in XOR parity_out
+is the chain's parity. With ``scan_mode`` and ``scan_en`` high:
+
+* A bit b driven on ``scan_in[N]`` before rising edge c of ``clk_scan``
+  (c = 0 to L - 1) is stored in flop L - c as b XOR parity_in after L
+  edges, so the first bit of a load ends nearest ``scan_out``.
+* Flop p with stored value s shows s XOR parity_out on ``scan_out[N]``
+  after L - p further edges. Flop L shows before the first edge.
+* When all chains shift together for the length of the longest, a
+  shorter chain takes its bits in the last L edges of a load, and only
+  the first L bits of its unload come from its flops.
+
+The ``outside`` block gives instance, master and reason of every flop
+in no chain: free spare flops (``spare``), flops whose clock is tied or
+open (``clock_tied``, such as ``u_regfile.table_addr_valid$_SDFFE_PP0P_``,
+retired in release 1.2 on the five-lane block) and the flops that scan
+leaves out (``not_scan_flop``), the first stage of every synchronizer
+and both flops of the reset synchronizer, whose asynchronous set has no
+scan twin. Any other flop in no chain would be ``unscanned``. The
+``macros`` block lists the 25 macros of ``kettledrum`` or the 20 of
+``kettledrum4``.
+
+Test protocol
+~~~~~~~~~~~~~
+
+Both blocks take the same protocol:
+
+================================ ========================= ===============================
+Port                             Shift                     Capture cycle
+================================ ========================= ===============================
+``scan_mode``                    high                      high
+``scan_en``                      high                      low
+``clk_scan``                     running, 200 MHz at most  one rising edge
+``clk_core``, ``hclk``           held low                  held low
+``rst_core_n``                   high                      high
+``hresetn``, AHB inputs          held                      pattern values
+``bb_i``, ``bb_q``, ``bb_valid`` held                      pattern values
+``scan_in``                      load data                 any
+``scan_out``                     unload data               flop L of each chain
+``rail_clk``                     follows ``clk_scan``      one pulse or none
+Other outputs                    not strobed               strobed before the capture edge
+================================ ========================= ===============================
+
+The shift constraints set ``clk_scan`` at 5 ns, which makes 200 MHz the
+highest rate for shift and capture. Every tester input, ``scan_en``
+included, may change up to 2.0 ns after a rising edge of ``clk_scan``,
+and every output is valid 2.0 ns before the next one. ``scan_en`` is
+timed on its shift and capture arcs alike, so no dead cycle is needed.
+
+With ``scan_mode`` high both root muxes (``clock_mux``) pass
+``clk_scan``, and every flop shifts and captures on its rising edge.
+Paths between the ``hclk`` and ``clk_core`` regions become ordinary
+paths timed at 5 ns. The muxes are AO22 gates and not glitch-free, and
+the tester changes ``scan_mode`` only while all three clocks are low.
+
+The regional gates (``clock_gate``) are ICG cells with ``scan_en`` on
+their test enable and are open in shift. In a capture cycle a gate
+passes the edge only if its functional enable, as loaded by the last
+shift edge, is high, because its latch takes the enable while the clock
+is low. The enables are chain flops of ``u_core_ctrl``. A lane captures
+only if its bit of ``lane_gate_enable`` is high, the control region on
+gated ``clk_core`` only if ``ctrl_gate_enable`` is, and the ``clk_sm``
+chain and ``rail_clk`` only if ``sm_tick`` is high as well. A flop
+behind a closed gate keeps its loaded value.
+
+Scan does not bypass the reset synchronizer. ``rst_core_n`` drives the
+asynchronous set of both its flops, which ``clk_scan`` clocks in scan
+mode. The tester holds ``rst_core_n`` high from before the first load,
+and ``core_reset`` is then low from the second ``clk_scan`` edge on.
+``rst_core_n`` is not timed as a tester input and must not change within
+a pattern set. ``hresetn`` is a synchronous reset that reaches the bus
+flops through their data logic, and it is an ordinary pattern input.
+
+In shift ``rail_clk`` runs with ``clk_scan`` and ``rail_code`` follows
+the chain contents, and the chip must keep the amplifiers' rail switches
+from acting on them. The macros are clocked through the lane gates and
+take their enables from chain flops, so they read and write at random
+while the chains shift. Software loads the tables again after a scan
+test, as after power-up.
+
+What scan does not reach
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 25 SRAM macros of ``kettledrum`` and the 20 of ``kettledrum4`` are
+not scanned, and neither block has a memory built-in self-test. A
+synchronizer's first stage is clocked in shift and capture alike and
+holds at the capture edge what its source held before the last shift
+edge, which a pattern generator either models or treats as unknown. The
+reset synchronizer keeps ``core_reset`` low in every capture, so the
+gate enables, the status register and the region reset pipelines are
+tested with that input at 0 only.
+
+Every macro input comes from registers (the address, data, bank enable
+and write enable registers of ``cal_read``, and the pointers, the CORDIC
+output registers and the valid ring of ``lookahead``). The logic ahead
+of them is observed there, but no flop observes the wiring from them to
+the macro pins. The macro outputs are unknown after shift, and the
+registers that take them (``out_word`` and ``tbl_rdata`` behind the bank
+mux of ``cal_read``, the first decision-wait registers of ``lookahead``)
+capture values that must be masked. Scan therefore does not test the
+bank mux, and the look-ahead write mask is tied high.
+
+The calibration macros can be tested in a chip over the AHB table port,
+with both resets released, ``clk_core`` at 1.40 GHz and every lane
+disabled (*Kettledrum interface*, Table access). A write goes to every
+lane's copy at once, and a read fetches one lane's copy:
+
+* To write a word, the master writes ``TBL_ADDR``, ``TBL_WDATA_LO`` and
+  ``TBL_WDATA_HI`` and then reads ``STATUS`` until table_busy clears.
+* To read a word, it writes ``TBL_ADDR`` with the lane in bits [18:16],
+  reads ``TBL_RDATA_LO``, which waits for the word, and ``TBL_RDATA_HI``,
+  and then reads ``STATUS`` until table_busy clears.
+
+We estimate from the RTL that ``TBL_RDATA_LO`` waits about six cycles
+for the crossings into ``clk_core`` and back, and that table_busy clears
+about six cycles after the post. A word then takes about 14 ``hclk``
+cycles to write or to read with a master that leaves an idle cycle after
+each transfer. A test that writes a pattern to all 1024 addresses, reads
+back every lane's copy and repeats this with the inverted pattern makes
+12,288 word accesses on ``kettledrum``, about 172,000 cycles or 0.43 ms
+at 400 MHz, and 10,240 on ``kettledrum4``, about 0.36 ms. This is an
+estimate from the protocol, and no such test has been run.
+
+The look-ahead macros are reached only through the data path. With a
+lane enabled and ``bb_valid`` high in every cycle, the lane writes one
+word per ``clk_core`` cycle in the order of its write pointer and reads
+it 31 cycles later, and the sample leaves on ``ph_a`` and ``ph_b`` 62
+cycles after its capture edge. A faulty bit of the magnitude (word bits
+[19:0]) or of theta (bits [39:24]) shows as wrong phases. A magnitude
+bit shows only where it moves the table point or fraction, and the test
+needs tables whose entries all differ and several reciprocals. It cannot
+see bits [23:20] and [45:40], the write mask, any address pair but a
+read one word ahead of the write, or a word kept longer than 31 cycles.
+
+This leaves untested:
+
+* Faults of the calibration macros that two passes miss, such as
+  coupling and retention, and the look-ahead bits, mask, addresses and
+  retention named above.
+* The wiring to the macro pins, the bank mux and the registers behind
+  the macros, where the functional tests do not reach them.
+* The reset synchronizer and the first stages of the synchronizers.
+* Timing at functional speed, because every capture runs on
+  ``clk_scan``.
+
+Not done in this release:
+
+* No stuck-at patterns were generated, and there is no fault coverage
+  figure. Pattern generation is not part of this release.
+* There are no test patterns for the chips. The chip's test team
+  generates them from the description.
+* Neither block has a memory built-in self-test.
+
 Changes after release
 ---------------------
 
@@ -460,3 +713,204 @@ Estimates and limits
   itself at every corner, for a reason not found.
 * The block has not been instantiated in a chip. The read-back places it
   in a wrapper only.
+
+Releases
+--------
+
+The five-lane block has had three releases, the later two each made
+from the layout of the one before, and release 1.3 added the four-lane
+derivative beside it. The commit, runs and DEF hash of each release are
+in the release table of the README, and the sections Release 1.3,
+Release 1.2 and Release 1.1 above describe what a chip sees of each
+change.
+
+======= =============== ================================================================
+Release Block           Change
+======= =============== ================================================================
+1.0     ``kettledrum``  first layout, full flow from the 1.0 sources
+1.1     ``kettledrum``  ECO of the 1.0 layout, after which a ``TBL_RDATA_LO`` read before
+                        any ``TBL_ADDR`` write ends with ERROR (*Kettledrum design
+                        review*, row 24)
+1.2     ``kettledrum``  metal-only change of the 1.1 layout, which puts the table-address
+                        flag that 1.1 added on a spare scan flop in the bus scan chain
+                        (run ``eco_1_2``)
+1.3     ``kettledrum4`` the 1.2 RTL at ``LANES`` = 4, laid out from scratch in its own
+                        outline by the same flow and scripts
+1.3.1   both            no layout change; the scan description joins the hand-off views,
+                        with its read-back and the load check of the scan shift (Scan test)
+======= =============== ================================================================
+
+======= ======= ==================================================================================
+Release Commit  Runs
+======= ======= ==================================================================================
+1.0     a2f025c ``lanes5_m2``, ``signoff_lanes5``, ``signoff_release``
+1.1     035efe2 ``eco_1_1``, ``signoff_1_1``, ``signoff_release_1_1``
+1.2     20f0134 ``eco_1_2``, ``signoff_1_2``, ``signoff_release_1_2``
+1.3     02c70ca ``kettledrum4_floorplan``, ``kettledrum4_trunk``, ``kettledrum4_first_route``,
+                ``signoff_kettledrum4``, ``signoff_release_1_3``
+======= ======= ==================================================================================
+
+The 1.0 sources are kept as they were released, so that ``make``
+rebuilds the 1.0 layout bit for bit, and each five-lane change starts
+only from a layout with its release's DEF hash. The 1.1 sources are a
+copy with the patches of ``eco/`` applied (``make eco-src``), and ``make
+eco`` takes the routed 1.0 database to the 1.1 layout. ``make eco-metal``
+takes the 1.1 database to the 1.2 layout with the command file
+``eco/flag_scan.tcl``, and the RTL of 1.2 is that of 1.1. The
+derivative's sources are a copy of the 1.2 sources with one patch in
+``kettledrum4/`` that renames the top and sets its lane count (``make
+derivative-src``). The RTL of releases 1.1 to 1.3 is therefore the 1.0
+RTL, frozen at 3f58d42, with ``eco/rtl.patch``, frozen again at 230da96,
+and the derivative adds only the top's name and lane count.
+
+Release 1.2 passes sign-off's frozen check against the 1.1 database with
+two listed exceptions in ``signoff/kettledrum_1_2.toml``, the spare flop
+that takes the flag and the flag's old flop, whose clock pins change
+leaves. The whole sign-off run on the derivative's layout (run
+``signoff_kettledrum4``) gives SIGNOFF PASS in both modes at SS, TT and
+FF, and every project check passes on it.
+
+Trial synthesis gave 44,381 cells at four lanes and 53,329 at five, and
+``LANES`` was set within 2 to 5 to the count nearest the plan's estimate
+of 80,000, which is five (*Kettledrum specification*, Size). The flow's
+synthesis gives:
+
+============================ ======= ========= ======
+Netlist                      Cells   Registers Macros
+============================ ======= ========= ======
+1.0 RTL                      52,969  11,350    25
+1.1 and 1.2 RTL              53,165  11,351    25
+1.3 RTL, four lanes          42,194  9,334     20
+============================ ======= ========= ======
+
+The calibration band is four full-height columns of one macro per lane,
+with the core height left over shared over the gaps (runs
+``lanes5_floorplan`` and ``kettledrum4_floorplan``). The column slack
+that this leaves is in the README's targets table, and the die sizes are
+given under Outline and pins and Release 1.3 above. The README shows the
+routed derivative (``doc/images/routed_kettledrum4.png``) with the four
+columns of calibration macros, the look-ahead macros west of them and
+the ``clk_core`` trunk in light blue. ``doc/images/routed.png`` is the
+routed five-lane block.
+
+We measured both blocks on their signed-off layouts, run ``signoff_1_2``
+for the five-lane block and ``signoff_kettledrum4`` for the derivative,
+with the idle power script on each (``make idle-power``). The die area
+and power of each block are in the README's targets table and the
+macros' share under Release 1.3 above. The standard-cell area is
+9,447 um2 at five lanes and 7,706 um2 at four. Against the five-lane
+block the derivative saves, per instance and over the four instances of
+a four-chain chip:
+
+=================================== =================== =========================
+Figure                              Saved per instance  Saved over four instances
+=================================== =================== =========================
+Die area                            7,292 um2 (19.2%)   29,169 um2
+Standard-cell area                  1,741 um2 (18.4%)   6,965 um2
+Power at full load, TT, workload    49.8 mW (20.3%)     199.3 mW
+of which macros                     36.7 mW             146.8 mW
+Standard cells at full load, TT     13.0 mW (21.1%)     52.0 mW
+=================================== =================== =========================
+
+The macro power rests on the SRAMs' typical views, so the power figures
+are estimates (Estimates and limits).
+
+Known weaknesses
+----------------
+
+The estimates and the limits of the hand-off views are listed under
+Estimates and limits, and the open points of scan test under Scan test.
+The other open items of both blocks follow by class, with the figures
+and runs behind them.
+
+Weaknesses of both blocks:
+
+* The timing models leave out the exceptions with ``-through`` or
+  ``-to``, which act inside the block only, and time ``rail_code`` from
+  every ``clk_core`` edge, which the functional boundary constraints
+  correct (Hand-off views, Estimates and limits).
+* The false path on ``rst_core_n`` and the derate rule of the boundary
+  files are our judgements for this block. A chip team may replace them
+  with its own reset and derate methods.
+* The free spare flops (214 at five lanes, 187 at four) and the flag flop
+  that 1.2 retired are outside the scan chains by design.
+* The bench's check of the ninth ``hclk`` edge of ``hresetn`` relies on
+  the table engine sampling the request at R+2, which *Kettledrum
+  interface* does not state.
+* The scripted trunk costs more insertion delay and about twice the hold
+  buffers of the tree builder's own tree, as measured on the first
+  four-lane layout (run ``lanes4_trunk_main``).
+
+Weaknesses of the five-lane block:
+
+* Global routing leaves 13 tracks of overflow in the channel of the first
+  column pair at lane 3, which detailed routing clears with no violation.
+  A 13 um channel left 8 (run ``lanes5_m2``). The derivative's global
+  route ends with none.
+* The ECO stage's cone comparison takes as candidates the registers whose
+  cone reaches a new register or whose cone inputs changed, and every
+  output. A change that alters a cone's function without either would be
+  missed by the stage and caught only by the equivalence checks of
+  sign-off and ``make equiv-final``.
+* In the flow's own timing the loads that the ECO of 1.1 added on the
+  ``hresetn`` input buffer take ``hclk`` setup from +37.1 to +22.3 ps on
+  the path from ``hresetn`` to ``hreadyout`` (run ``eco_1_1``). Sign-off
+  reads the bus outputs at +67.6 ps or better.
+* The flag of 1.2 sits on a spare flop that keeps its spare name.
+  Sign-off's rtl check pairs registers by name, so the flag is listed
+  under ``[[retimed]]`` for it, and the routed-netlist check swaps the two
+  instance names in its copy (run ``eco_1_2``). Sign-off's equiv pairs
+  them by function without help.
+* The command file of 1.2 clocks that flop from its chain neighbour's
+  ``hclk`` leaf, not from the flag's old leaf, whose buffer stands in the
+  band's east channel and made the flop late (Changes after release).
+
+Weaknesses of the four-lane derivative:
+
+* Its ``clk_core`` port registers spread close to the 25 ps limit at SS
+  (Release 1.3). The control region's registers, among them the chain
+  ends that drive ``scan_out``, arrive about 15 ps after the lanes' mean
+  on the routed layout, because the regional pads are set on placement
+  estimates. Sign-off reads the port skew at 18.3 ps against its
+  35.7 ps.
+* The trunk moves the control gate's branch on the arrivals of the clock
+  tree stage. On the routed layout the control gate is the latest of the
+  five gates, still inside the 25 ps (regional gate arrivals in the
+  README's targets table).
+* The flow's spare placement rounds each function up to one per region,
+  so the derivative has 450 spares where 1% of its logic cells is 443.
+
+Not done:
+
+* The views were read back in a wrapper but not in a chip.
+* A commit posted in the first cycle of ``hresetn`` raises its request
+  for one ``hclk`` cycle only (*Kettledrum interface*, Resets). The core
+  takes it because ``clk_core`` runs 3.5 times faster than ``hclk``, and
+  the bench shows it applied, but the margin was not analysed further.
+* Chip test patterns must be generated for the 1.2 chains and for the
+  derivative's 20.
+
+Limits of the tools:
+
+* The sign-off DRC deck runs on sampled windows of the die.
+* The concurrent assertion in the top module needs a SystemVerilog front
+  end that reads assertions, and a plain Verilog reader refuses it.
+* The models read the AHB input hold worse than the block itself
+  (Estimates and limits), by 5.0 ps at four lanes, for a reason not
+  found.
+* OpenROAD's own DRC checker (``make openroad-drc``) reports 486 markers
+  at 193 places on the 1.2 layout where the router's checker and the
+  sign-off DRC deck report none. KLayout finds no width, space or corner
+  fault at any of them, they all lie on the checker's own tile lines, and
+  their verdict follows the checked window. On the derivative it reports
+  432 markers at 150 places of the same classes, with no KLayout fault
+  near any and all on the tile lines, but the window and seeded-fault
+  steps were not run there. The cause inside the checker is not known,
+  and the end-of-line rules have no second tool (*Kettledrum project
+  checks*, OpenROAD's DRC checker).
+* One mutant of the five-lane block survives, bit 4 of an exclusive-or in
+  the last carry-save stage of lane 4's offset sum stuck at 1. A model of
+  that carry-save tree over all 2^24 slope and fraction values gave the
+  same sum, so no test can catch it, but the sign-off command's own proof
+  did not finish and counts it as a survivor. The derivative has no
+  lane 4, and all 30 of its sampled mutants are caught.
