@@ -164,7 +164,22 @@ scan-readback-bad: scripts/scan_readback.py $(SCAN_DESCRIPTION)
 	$(call scan_refused,parity,^FAIL chain 0: element [0-9]* (flop 3) parity_in )
 	@echo "the scan read-back refused both bad descriptions"
 
-views-readback-bad: scripts/views_readback.py scripts/views_readback.tcl scan-readback-bad
+# The writer must stop, and write nothing, on a copy of the release database in which the scan input
+# of the second flop of chain 0 is left open.
+scan-description-bad: $(SCAN_DESCRIPTION) flow/scan_description.tcl tests/cases/scan_open_si.tcl
+	mkdir -p $(SCAN_BAD_DIR)
+	rm -f $(SCAN_BAD_DIR)/open_si.odb $(SCAN_BAD_DIR)/open_si.scan
+	flop=$$(awk '$$1 == "chain" { chain = $$2 } chain == "0" && $$1 == "2" && $$2 == "flop" { print $$3; exit }' \
+	    $(SCAN_DESCRIPTION)); test -n "$$flop"; \
+	    SCAN_LAYOUT=$(RELEASE_DB) SCAN_OPEN_FLOP=$$flop SCAN_BAD_LAYOUT=$(SCAN_BAD_DIR)/open_si.odb \
+	    $(PNR) -log $(SCAN_BAD_DIR)/open_si_case.log tests/cases/scan_open_si.tcl > /dev/null
+	status=0; SCAN_LAYOUT=$(SCAN_BAD_DIR)/open_si.odb SCAN_DEF=$(RELEASE_DEF) SCAN_DEF_SHA=000000000000 \
+	    SCAN_OUT=$(SCAN_BAD_DIR)/open_si.scan $(PNR) -log $(SCAN_BAD_DIR)/open_si.log flow/scan_description.tcl \
+	    > /dev/null || status=$$?; test $$status -ne 0 && test ! -e $(SCAN_BAD_DIR)/open_si.scan
+	grep -m1 'chain 0 breaks after' $(SCAN_BAD_DIR)/open_si.log
+	@echo "the scan description writer refused the open scan input"
+
+views-readback-bad: scripts/views_readback.py scripts/views_readback.tcl scan-readback-bad scan-description-bad
 	$(call readback_bad,missing_model)
 	rm $(READBACK_DIR)/missing_model/$(DESIGN)_ff.lib
 	$(call readback_refused,missing_model,^FAIL missing view $(DESIGN)_ff.lib)
@@ -210,4 +225,4 @@ views-readback-bad: scripts/views_readback.py scripts/views_readback.tcl scan-re
 	grep "^FAIL model_shift_ss: the boundary constraints gave .*port 'scan_mod' not found" $(READBACK_DIR)/no_boundary.txt
 	@echo "the read-back refused every bad copy of the views"
 
-.PHONY: views-bad views-readback views-readback-bad scan-readback-bad
+.PHONY: views-bad views-readback views-readback-bad scan-readback-bad scan-description-bad
