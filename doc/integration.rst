@@ -412,7 +412,13 @@ SCAN READBACK PASS or FAIL, and exits 1 on any difference. It does not
 check the clock, edge and domain fields, which the writer takes from
 the timer. ``make scan-readback-bad``, which ``views-readback-bad``
 runs, requires it to fail on a copy with the first two flops of chain 0
-swapped and on one with the parity_in of flop 3 of chain 0 flipped.
+swapped and on one with the parity_in of flop 3 of chain 0 flipped, and
+``make scan-description-bad``, which it runs too, requires the writer
+(``flow/scan_description.tcl``) to stop and write nothing on a copy of
+the release database in which the scan input of the second flop of
+chain 0 is left open. The writer also stops on a fork, a loop, a chain
+that ends on another chain's port and a chain with flops of two clocks
+or gates, which were tried once by hand and have no target.
 
 Scan test
 ---------
