@@ -418,7 +418,8 @@ swapped and on one with the parity_in of flop 3 of chain 0 flipped, and
 the release database in which the scan input of the second flop of
 chain 0 is left open. The writer also stops on a fork, a loop, a chain
 that ends on another chain's port and a chain with flops of two clocks
-or gates, which were tried once by hand and have no target.
+or gates. Those cases were tried once, on faults put into the database
+in memory, and have no target.
 
 Scan test
 ---------
