@@ -235,21 +235,19 @@ From release 1.3.1 the run also loads known values through the scan
 description of the released layout (``build/<design>/views/<design>.scan``,
 *Kettledrum integration notes*, Scan test). A chain whose description
 differs from the stitch report or the netlist trace in order, length,
-masters or parity fails. In every chain the first, middle and last flop
-and five seeded random ones are given seeded random values, and the
-``scan_in`` bits of the first N cycles, N being the longest chain, are
-computed from them with each flop's parity_in. After the N-th edge the
-testbench reads the state register of each of these flops in its cell
-model, and as the shift goes on each value must reach ``scan_out``
-inverted by the flop's parity_out. ``scan_loaded_flops_checked`` counts
-the loaded flops and ``scan_loaded_flops_wrong``, which must be 0, those
-read or unloaded wrong. Only these eight flops a chain have their
-parities exercised in simulation, and the parities of the link cells
-are checked only through the trace and the rule that parity_in XOR
-parity_out is the chain's parity. The run holds every chain to the
-description's shift line (``clk_scan``, rising edge), but neither it nor
-the read-back of the views checks the functional clock of a chain
-(``domain``).
+masters or parity fails. Every flop of every chain is given a seeded
+random value, and the ``scan_in`` bits of the first N cycles, N being the
+longest chain, are computed from these values with each flop's
+parity_in. After the N-th edge the testbench reads the state register of
+every flop in its cell model, and as the shift goes on each value must
+reach ``scan_out`` inverted by the flop's parity_out.
+``scan_loaded_flops_checked`` counts the loaded flops (every chained
+flop) and ``scan_loaded_flops_wrong``, which must be 0, those read or
+unloaded wrong. The parities of the link cells are checked only through
+the trace and the rule that parity_in XOR parity_out is the chain's
+parity. The run holds every chain to the description's shift line
+(``clk_scan``, rising edge), but neither it nor the read-back of the
+views checks the functional clock of a chain (``domain``).
 
 ``checks-bad`` also runs the check on a copy of the description in which
 both parities of the first flop of chain 0 are flipped. That leaves the

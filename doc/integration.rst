@@ -460,7 +460,7 @@ Outside, ``clock_tied``         1                        0
 Outside, ``not_scan_flop``      20                       18
 Outside, ``unscanned``          0                        0
 Macros                          25                       20
-Flops loaded and read in        192 of 192 right         160 of 160 right
+Flops loaded and read in        11,331 of 11,331 right   9,316 of 9,316 right
 the scan shift check
 =============================== ======================== ========================
 

@@ -20,7 +20,6 @@ INSTANCE = re.compile(r"^[ \t]+([A-Za-z_][A-Za-z0-9_]*)[ \t]+(\\\S+[ \t]|[A-Za-z
 CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\(([^()]*)\)")
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
-LOAD_RANDOM_FLOPS = 5
 ELEMENT_KINDS = ("flop", "buffer", "inverter", "lockup")
 OUTSIDE_REASONS = ("spare", "clock_tied", "not_scan_flop", "unscanned")
 CHAIN_KEYS = ("scan_in", "scan_out", "clock", "edge", "length", "parity", "domain", "gate")
@@ -518,8 +517,9 @@ def check(args):
             print(f"MISS description of chain {index}: " + ", ".join(problems))
 
     # LOAD TARGETS
-    # Every chain is loaded for the longest chain's length, so flop p of a chain holds the bit driven
-    # before edge load_cycles - p, and shows it on scan_out length - p edges after the load.
+    # Every flop of every chain gets a seeded value. Every chain is loaded for the longest chain's
+    # length, so flop p of a chain holds the bit driven before edge load_cycles - p, and shows it on
+    # scan_out length - p edges after the load.
     load_cycles = max(lengths)
     cycles = 2 * load_cycles + TAIL_CYCLES
     generator = random.Random(args.seed)
@@ -527,12 +527,7 @@ def check(args):
     registers = state_registers((work / "cells.v").read_text())
     targets = []
     for index in sorted(set(range(chains)) - described_wrong):
-        flops = described[index]["flops"]
-        length = len(flops)
-        fixed = {1, length, (length + 1) // 2}
-        others = sorted(set(range(1, length + 1)) - fixed)
-        for position in sorted(fixed | set(generator.sample(others, min(LOAD_RANDOM_FLOPS, len(others))))):
-            flop = flops[position - 1]
+        for position, flop in enumerate(described[index]["flops"], 1):
             if masters[flop["name"]] not in registers:
                 raise CheckError(f"no state register in the model of {masters[flop['name']]}")
             targets.append({"chain": index, "position": position, "flop": flop, "value": generator.randrange(2)})
