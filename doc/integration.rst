@@ -443,7 +443,8 @@ against it.
 
 The descriptions of the released layouts (five-lane 1.2, final DEF sha256
 ``13d6a3b136e7...``; derivative 1.3, ``99254dd92bde...``) hold, as written
-by ``make views`` and read back by ``make views-readback``:
+by ``make views`` and read back by ``make views-readback`` in run
+``signoff_release_1_3_1``:
 
 =============================== ======================== ========================
 Figure                          ``kettledrum``           ``kettledrum4``
@@ -755,6 +756,7 @@ Release Commit  Runs
 1.2     20f0134 ``eco_1_2``, ``signoff_1_2``, ``signoff_release_1_2``
 1.3     02c70ca ``kettledrum4_floorplan``, ``kettledrum4_trunk``, ``kettledrum4_first_route``,
                 ``signoff_kettledrum4``, ``signoff_release_1_3``
+1.3.1   87dcfa9 ``signoff_release_1_3_1``
 ======= ======= ==================================================================================
 
 The 1.0 sources are kept as they were released, so that ``make``
@@ -895,7 +897,8 @@ Not done:
   takes it because ``clk_core`` runs 3.5 times faster than ``hclk``, and
   the bench shows it applied, but the margin was not analysed further.
 * Chip test patterns must be generated for the 1.2 chains and for the
-  derivative's 20.
+  derivative's 20, from the scan descriptions of release 1.3.1, and no
+  stuck-at patterns or fault coverage exist yet (Scan test).
 
 Limits of the tools:
 

@@ -142,6 +142,7 @@ Run                       Layout                      Verdict
 `signoff_release_1_2`_    ``eco_1_2``, rebuilt        PASS with ``--release``, 1.2
 `signoff_kettledrum4`_    ``kettledrum4_first_route`` FAIL on record, then PASS, 28 checks
 `signoff_release_1_3`_    both blocks, rebuilt        PASS with ``--release`` for both, 1.3
+`signoff_release_1_3_1`_  both blocks, rebuilt        PASS with ``--release`` for both, 1.3.1
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst
@@ -155,3 +156,4 @@ Run                       Layout                      Verdict
 .. _signoff_release_1_2: signoff_release_1_2.rst
 .. _signoff_kettledrum4: signoff_kettledrum4.rst
 .. _signoff_release_1_3: signoff_release_1_3.rst
+.. _signoff_release_1_3_1: signoff_release_1_3_1.rst
