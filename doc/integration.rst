@@ -13,7 +13,9 @@ which is itself the ECO of the 1.0 layout (run ``eco_1_1``, final DEF
 sha256 ``201f6494edc6...``). Figures that the ECOs left unchanged come
 from the 1.0 layout of run ``lanes5_m2`` (final DEF sha256
 ``636b0f4b5480...``), as marked. The four-lane derivative of release
-1.3, ``kettledrum4``, has a section of its own.
+1.3, ``kettledrum4``, has a section of its own. Release 1.3.1 adds the
+scan description of both blocks to the hand-off views and changes no
+layout (Scan test).
 
 Release 1.3: the four-lane derivative
 -------------------------------------
