@@ -64,6 +64,18 @@ Loaded flops read right         11,331 of 11,331         9,316 of 9,316
   FIGURE scan_readback_faults 0
   SCAN READBACK PASS
 
+Two points were settled before this run. The writer's first version
+named the ``clk_sm`` chain (chain 22 at five lanes, 18 at four) by its
+master clock, ``clk_core``. Taking each flop's clock as the timer names
+it then stopped the writer (``chain 22 has flops of the domains
+clk_core, clk_sm``), because the master clock passes the divide gate
+beside the clock generated there, so every flop behind it sees both. The
+writer now takes the generated clock, and the chain reads ``clk_sm``.
+The first scan shift with the description read eight flops a chain after
+the load (192 and 160). Reading every chained flop cost 5 s more of
+model build at four lanes (80 to 85 s) and nothing in the run, so the
+check now reads all of them.
+
 Project checks
 --------------
 
