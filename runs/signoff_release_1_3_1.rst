@@ -118,6 +118,18 @@ Target                      Bad input                                     Result
 and the reset fault on both blocks, and the cut after the used spare on
 the five-lane block.
 
+Continuous integration
+----------------------
+
+``bash .ci/run`` on a clean clone of the same commit, with an empty
+``HOME``, passed all 19 steps in 24.2 minutes, the derivative's scan
+shift (119 s) among them::
+
+  === scan-shift passed in 138 s
+  === scan-shift4 passed in 119 s
+  === reset-x passed in 7 s
+  ci: 19 passed, 0 failed
+
 Not run here
 ------------
 
