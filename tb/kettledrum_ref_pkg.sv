@@ -185,7 +185,7 @@ package kettledrum_ref_pkg;
 
     bit in_reset;
     int quiet_from;                   // first edge at which outputs must be quiet
-    int tail_until;                   // rail code may still show the reset code
+    int decide_from;                  // first clk_sm edge that decides after a core reset release
     int last_taken [LANES];
     bit idle [LANES];
     realtime idle_time [LANES];
@@ -221,7 +221,7 @@ package kettledrum_ref_pkg;
       window = '0;
       in_reset = 0;
       quiet_from = 0;
-      tail_until = -1;
+      decide_from = 0;
       for (int l = 0; l < LANES; l++) begin
         last_taken[l] = -1000;
         idle[l] = 1;
@@ -298,11 +298,11 @@ package kettledrum_ref_pkg;
       for (int l = 0; l < LANES; l++) last_taken[l] = -1000;
     endfunction
 
-    // The synchronizer and reset pipelines hide the exact release edge, so
-    // the rail code may keep the reset code for a few clk_sm edges.
+    // k is R, the first clk_core edge after rst_core_n rises. The scheduler
+    // is held until R+3, so a clk_sm edge up to there keeps pair 7.
     function void reset_release(int k);
       in_reset = 0;
-      tail_until = k + 24;
+      decide_from = k + 4;
     endfunction
 
     function bit dont_care(int k);
@@ -322,8 +322,7 @@ package kettledrum_ref_pkg;
       // SCHEDULER
       if (sm_edge && !in_reset) begin
         logic [2:0] chosen;
-        chosen = decide(window, pair, active);
-        if (k <= tail_until && rail_seen == 3'd7 && chosen != 3'd7 && pair == 3'd7) chosen = 3'd7;
+        chosen = (k < decide_from) ? 3'd7 : decide(window, pair, active);
         pair = chosen;
         recip = active.recip[chosen];
         for (int l = 0; l < LANES; l++) begin
