@@ -52,6 +52,16 @@ stripe, the 54 mW of macros for IR drop, the insertion budget and the
 cell ceiling of 85,000. The layout gave a die of 30,782 um2, stripes of
 49.41 um and a column slack of 29.64 um (run ``kettledrum4_floorplan``).
 
+Rows 37 to 41 come from a read of the plan of release 2.0, the memory
+self-test, against the requirements and the whole plan, which worked
+cases through it for about ten minutes. Each was fixed in the plan before
+the specification was written. The same read recomputed and found sound
+the run length of 20,480 operation cycles (14.6 us), the 25 and 20 fail
+bits, about 2,150 and 1,800 cells, a five-lane die of about 38,700 um2
+(39,300 at twice the cell estimate) within the 39,400 um2 bound, the
+compare path (400 to 550 ps of 693), idle power, the gate enables, chains
+within their regions and the scan hold at the macro pins.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 38 8 32 18
@@ -435,3 +445,71 @@ cell ceiling of 85,000. The layout gave a die of 30,782 um2, stripes of
      - CI's ECO step, which refuses a 1.0 DEF without the released hash,
        and ``make signoff``, which rebuilds 1.0, 1.1 and 1.2 bit for bit
        (run ``signoff_release_1_3``).
+   * - 37
+     - With the self-test's selects at the D inputs of the look-ahead
+       pointer registers, March C- ends with its last write at address 0
+       and its last read at 31, so the read pointer is left behind or
+       equal to the write pointer. Only ``rst_core_n`` restores them, so
+       after a run the latency is 32 or 63 cycles and the rail lead -22
+       or 9.
+     - critical
+     - The self-test reaches the macros through selects between the
+       functional registers and the pins, and never writes the pointers
+       or the valid ring.
+     - Bench run ``test=mbist``: a run, a table reload, every lane
+       enabled and samples streamed with latency 62, spread 0 and lead 8,
+       and an assertion that the read pointer is the write pointer plus
+       1 (mod 32) whenever the self-test is idle.
+   * - 38
+     - Fail bits read raw beside a synchronized done show done with busy
+       clear and cleared or stale fail bits for 2 to 3 ``hclk`` cycles
+       after a start.
+     - major
+     - busy, done and the fail bits are ``hclk`` registers. The bus side
+       sets busy and clears done and the fail bits when it accepts a
+       start, and loads the fail bits on the rising edge of the
+       synchronized done level.
+     - Bench run ``test=mbist``: a run with a fault, then a clean run,
+       with ``MBIST_STATUS`` and ``MBIST_FAIL`` read in each of the 8
+       ``hclk`` cycles after the second start. The crossing is declared
+       as data qualified by the done synchronizer in the sign-off
+       configuration.
+   * - 39
+     - A mux level costs 33 to 58 ps at SS with OCV, not 15 ps: ASAP7 has
+       no 2:1 mux and its AO22 is 31 to 55 ps at SS before OCV, while the
+       table address path from rail scaling had +32.2 ps at four lanes.
+     - major
+     - The selects sit between the registers and the macro pins, whose
+       paths end in a 50 ps setup with several hundred ps in hand, so no
+       closed path into a functional register gains a gate. Each
+       register-to-pin slack is read in the 1.2 and 1.3 sign-off timing
+       before the RTL is written.
+     - Run ``macro_pin_slack_1_2_1_3``, and STA at SS in ``func`` on both
+       2.0 netlists compared endpoint by endpoint with 1.2 and 1.3 for
+       the macro input registers and pins.
+   * - 40
+     - Moving 2.0 into ``rtl/`` breaks the rebuild of the released levels:
+       the 1.0 flow, the 1.1 patch and the 1.3 copy read ``rtl/``, and
+       2.0 already holds the 1.1 change, so the patch no longer applies
+       and the 1.0 DEF hash fails. Leaving ``rtl/`` at 1.0 with 2.0 in a
+       folder of its own was proposed.
+     - major
+     - ``rtl/`` holds the current design, since that is where a reader
+       looks. The 1.0 sources move unchanged into ``releases/1.0`` with a
+       committed sha256 list, which make checks before it builds any 1.x
+       level, and the 1.x settings name that folder.
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone, which
+       rebuilds 1.0, 1.1, 1.2 and ``kettledrum4`` 1.3 with their
+       released DEF and GDS hashes, and ``make frozen-bad``, which
+       refuses a 1.x build with one frozen file altered.
+   * - 41
+     - One command address for a 1024-word and a 32-word memory: if the
+       look-ahead took the low five address bits, "up r0 w1" would write
+       its word 0 at address 0 and read it again at address 32 expecting
+       0, so every good look-ahead macro would fail.
+     - minor
+     - The look-ahead takes part only in commands whose address bits
+       [9:5] are zero.
+     - Bench run ``test=mbist`` (every fail bit clear on fault-free
+       models at both lane counts), and the fault runs, in which each
+       look-ahead fault sets only its macro's bit.

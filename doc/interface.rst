@@ -247,7 +247,7 @@ every field before it commits or posts them.
 =========== ================ ====== ====================================================
 Address     Name             Access Fields
 =========== ================ ====== ====================================================
-0x000       ``ID``           RO     [31:16] 0x4B44, [15:8] LANES, [7:0] 0x01
+0x000       ``ID``           RO     [31:16] 0x4B44, [15:8] LANES, [7:0] revision 0x02
 0x004       ``STATUS``       RO     see below
 0x010       ``COMMIT``       WO     [0] apply the shadow set, [1] clear the saturation flags
 0x014       ``LANE_EN``      RW     [LANES-1:0] lane enables (shadow)
@@ -259,9 +259,13 @@ Address     Name             Access Fields
 0x088       ``TBL_WDATA_HI`` RW     word bits [63:32]; a write posts the word to every lane
 0x08C       ``TBL_RDATA_LO`` RO     a read fetches the word at ``TBL_ADDR`` and returns bits [31:0]
 0x090       ``TBL_RDATA_HI`` RO     bits [63:32] of the last fetched word, 0 after ``hresetn``
+0x0A0       ``MBIST_CTRL``   WO     [0] start a memory self-test run
+0x0A4       ``MBIST_STATUS`` RO     [0] busy, [1] done, [2] fail (any bit of ``MBIST_FAIL``)
+0x0A8       ``MBIST_FAIL``   RO     bit 5l+b: bank b of lane l, bit 5l+4: look-ahead of lane l
 =========== ================ ====== ====================================================
 
-Unused bits read as zero. A read of ``COMMIT`` returns zero.
+Unused bits read as zero. A read of ``COMMIT`` or ``MBIST_CTRL`` returns
+zero. The revision in ``ID`` is 0x01 in the 1.x releases.
 
 ======= ============== ===========================================================
 Bits    Field          Meaning
@@ -293,7 +297,11 @@ changes nothing, when any of these holds:
   core_reset is set;
 * ``TBL_RDATA_LO`` is read before ``TBL_ADDR`` has been written since
   ``hresetn`` was last released, while table_busy or commit_busy is set,
-  or while the lane named in ``TBL_ADDR`` is not idle or does not exist.
+  or while the lane named in ``TBL_ADDR`` is not idle or does not exist;
+* ``COMMIT``, ``TBL_WDATA_HI``, ``TBL_RDATA_LO`` or ``MBIST_CTRL`` is
+  accessed while the self-test is busy;
+* ``MBIST_CTRL`` is written while commit_busy or table_busy is set, while
+  core_reset is set, or while any lane is not idle.
 
 An ERROR takes two cycles, with ``hreadyout`` low and ``hresp`` high in
 the first, as AHB-Lite requires. Every other transfer ends with OKAY and
@@ -351,7 +359,135 @@ shadow write or any ``COMMIT`` write during a commit     ERROR, the shadow set i
 commit that enables a lane, then a table read of it      ERROR while commit_busy, ERROR afterwards since not idle
 table write and a sample read in one cycle               never: a copy is written only in a transmit-off slot
 commit during traffic                                    each group is scaled with the reciprocal of the set that chose its pair
+start in the cycle after a commit or table post          ERROR, the post goes on
+commit, table post or read in the cycle after a start    ERROR, the run goes on
+start after a commit that enables a lane                 ERROR while commit_busy, ERROR afterwards since not idle
+start, then ``MBIST_STATUS`` read in each later cycle    busy until the handshake closes, done never before the run ends
+start while the previous run's handshake closes          ERROR while busy
+shadow write during a run                                OKAY, applied by the next commit after the run
 ======================================================== ==========================================================
+
+Memory self-test
+----------------
+
+The self-test (MBIST) checks every SRAM macro of the block at speed: the
+four calibration banks and the look-ahead macro of every lane, 25 macros
+at five lanes and 20 at four. It runs March C- twice over every lane's
+calibration copy, once with a solid and once with a checkerboard
+background, on ``clk_core`` with one memory operation per cycle. All lanes
+run in parallel, and the result is one fail bit per macro.
+
+Software sequence
+~~~~~~~~~~~~~~~~~
+
+#. Disable every lane with a commit and wait until ``STATUS`` shows every
+   lane idle, commit_busy and table_busy clear.
+#. Write ``MBIST_CTRL`` with bit 0 set. The write ends with OKAY and sets
+   busy, or ends with ERROR and changes nothing (see Responses).
+#. Poll ``MBIST_STATUS`` until busy is clear. done is then set, and
+   ``MBIST_FAIL`` holds the result of the run.
+#. Load the calibration tables again, as after power-up, because the run
+   leaves test data in them. Then write the shadow set and commit.
+
+A write of ``MBIST_CTRL`` with bit 0 clear starts nothing. It gets ERROR
+under the same conditions as a start, and otherwise ends with OKAY and
+changes nothing.
+
+Status
+~~~~~~
+
+======= ====== ===================================================================
+Bit     Field  Meaning
+======= ====== ===================================================================
+[0]     busy   a run or its handshake is under way; a start gets ERROR
+[1]     done   the last run finished and ``MBIST_FAIL`` holds its result
+[2]     fail   OR of every ``MBIST_FAIL`` bit
+======= ====== ===================================================================
+
+The cycle that accepts a start sets busy and clears done and every fail
+bit. At the end of the run the core raises its done level. On the rising
+edge of that level, as seen through a two-flop synchronizer on ``hclk``,
+the bus side loads the fail bits from the core and sets done. busy clears
+once the core has seen the request withdrawn, within 6 ``hclk`` cycles
+after done is set. So ``MBIST_STATUS`` steps through busy only, busy with
+done, and done only. No read shows done with busy clear before the run
+has finished, and ``MBIST_FAIL`` is either zero (no run finished since the
+last start or reset) or the result of the last finished run.
+
+Call A the ``hclk`` edge that ends the data phase of an accepted start.
+done is set at an ``hclk`` edge between 20,498 ``clk_core`` periods plus 2
+``hclk`` periods and 20,501 ``clk_core`` periods plus 4 ``hclk`` periods
+after A. At 714 ps and 2.5 ns that is edge A+5,857 to A+5,859, about
+14.64 us.
+
+``MBIST_FAIL`` bit 5l+b (b = 0 to 3) is set when a read of calibration
+bank b of lane l (table addresses 256b to 256b+255) returned a wrong
+word, and bit 5l+4 when a read of the look-ahead macro of lane l did.
+Bits from 5*``LANES`` up read as zero.
+
+Algorithm
+~~~~~~~~~
+
+A run applies March C- to the 1024 addresses a of every lane's
+calibration copy, first with the solid background (g = 0) and then with
+the checkerboard (g = 1):
+
+======= ========= ====================== =====================
+Element Order     Operations at address  Cycles per background
+======= ========= ====================== =====================
+M0      up        write D0               1024
+M1      up        read D0, write D1      2048
+M2      up        read D1, write D0      2048
+M3      down      read D0, write D1      2048
+M4      down      read D1, write D0      2048
+M5      up        read D0                1024
+======= ========= ====================== =====================
+
+Up is address 0 to 1023 and down is 1023 to 0. The two operations at one
+address take two consecutive cycles. D0 is the background word and D1 its
+complement. Bit j of D0 at address a is 0 for the solid background and
+(j + a) mod 2 for the checkerboard, so the bits alternate along the word
+and invert from one address to the next (D0 at address 0 is
+0xAAAA_AAAA_AAAA_AAAA). The bank is a[9:8] and the bank address a[7:0], as
+for a table access.
+
+The look-ahead macro of each lane takes part only in the operations whose
+address has a[9:5] = 0. It writes word a[4:0] through its write port and
+reads it through its read port, with the 46-bit background of the same
+rule. So it sees March C- over its own 32 words, with both backgrounds, in
+the same pass. Its write mask stays all ones.
+
+A run issues 2 x 10,240 = 20,480 operations on 20,480 consecutive
+``clk_core`` cycles. Each calibration bank sees 5,120 and each look-ahead
+macro 640 of them, the reads compared with the expected word. Call S the
+first ``clk_core`` edge at which the controller sees the synchronized
+start. The first operation reaches the macro pins at edge S+7, the last at
+S+20,486, and the core raises done at edge S+20,496. A run takes 20,496
+``clk_core`` cycles, 14.64 us at 1.40 GHz.
+
+During a run
+~~~~~~~~~~~~
+
+* Every lane clock gate and the control gate are open.
+* ``ph_valid`` stays low with ``ph_a`` and ``ph_b`` at zero, since every
+  lane is disabled and drained and no sample enters.
+* ``rail_code`` holds and ``rail_clk`` stays low: the ``clk_sm`` gate
+  passes no edge from the cycle in which the synchronized start reaches
+  the core until the core has seen the request withdrawn after done.
+* Every commit, table write, table read and new start ends with ERROR.
+  Shadow registers, ``TBL_ADDR`` and ``TBL_WDATA_LO`` can be written, and
+  a later commit applies the shadow set as usual.
+* ``STATUS`` shows every lane idle.
+
+The run writes test data into every calibration copy and every look-ahead
+macro. The look-ahead write and read pointers and the valid ring are
+never written by the self-test, so after a run the read pointer is still
+one address ahead of the write pointer and the ring is clear. Samples
+taken after a run have the latency of 62 cycles and the rail codes lead
+them by 8 cycles, once the tables are loaded again.
+
+In scan mode (``scan_mode`` high) no run starts, and every macro's chip
+enable and write enable are held inactive (see Scan).
 
 Resets
 ------
@@ -382,6 +518,17 @@ applied to every lane after the release, unless ``hresetn`` meets it too. The bu
 within 4 ``hclk`` cycles of assertion, and accesses that need the core
 end with ERROR while it is set. The first commit after the release applies at
 the first ``clk_sm`` edge that the request reaches.
+
+A self-test run stops. The bus side clears busy, done and every fail bit
+and withdraws the start request in each cycle in which it sees core_reset
+set, so ``MBIST_STATUS`` and ``MBIST_FAIL`` read zero from at most 4
+``hclk`` cycles after assertion, and after the release until the next
+start. The macros keep what the run had written. The minimum length of 32
+``clk_core`` cycles also covers a run: the request is withdrawn on the bus
+side within about 14 ``clk_core`` cycles and reaches the core's
+synchronizer within 3 more, so the core never starts again from the old
+request after the release. A start is accepted from the same edge as a
+commit (H+1 or H+2, below).
 
 The release is seen at the ports as follows. Call R the first
 ``clk_core`` edge after ``rst_core_n`` rises. The synchronizer releases
@@ -439,8 +586,9 @@ holds ``hreadyout`` high in reset and the master, reset by the same
   map). A read of ``TBL_RDATA_LO`` starts no fetch and returns bits
   [31:0] of the last fetched word.
 
-``hresetn`` does not change the shadow set, the table staging registers
-or anything in the core. It clears the last fetched word at B1, so
+``hresetn`` does not change the shadow set, the table staging registers,
+the self-test's busy, done and fail bits or its request, or anything in
+the core. It clears the last fetched word at B1, so
 ``TBL_RDATA_HI`` reads 0 until the next read of ``TBL_RDATA_LO`` fetches
 a word. It also clears the record of a ``TBL_ADDR`` write, so software
 writes ``TBL_ADDR`` again after ``hresetn`` before it reads a table word
@@ -449,6 +597,17 @@ writes ``TBL_ADDR`` again after ``hresetn`` before it reads a table word
 and table_busy after the release show whether it is still under way. A
 table read under way is abandoned. At B9 the bus side withdraws a pending
 table write request.
+
+A self-test run goes on through ``hresetn`` alone, and its handshake
+completes after the release. So in the first cycle after ``hresetn`` ends
+``MBIST_STATUS`` and ``MBIST_FAIL`` read what they would have read
+without the reset: busy while the run or its handshake is under way, then
+done with the run's fail bits. A start is refused while busy, so none is
+accepted while the core is still running. A start whose data phase falls
+in the first cycle of ``hresetn`` takes effect like any other write in
+that cycle: it sets busy and the request, and the core runs it. The
+minimum length of 16 ``hclk`` cycles is unchanged, since the self-test
+registers do not take part in this reset.
 
 Both resets
 ~~~~~~~~~~~
@@ -462,7 +621,9 @@ meet is dropped unless the core has already finished it:
 * table_busy clears within 40 ``hclk`` cycles after the later release,
   and no write reaches the copies after that;
 * a commit in flight is withdrawn, as under ``rst_core_n`` alone, and a
-  table read in flight is abandoned.
+  table read in flight is abandoned;
+* a self-test run stops, and busy, done and the fail bits read zero after
+  both releases, from any state before them.
 
 Software rewrites the tables after such a reset, as after power-up. Every
 other outcome is that of each reset alone.
@@ -475,6 +636,14 @@ With ``scan_en`` high every clock gate is open and every chain shifts on
 ``clk_scan``. There are four chains per lane, and one each for the control
 region on gated ``clk_core``, on ``clk_sm`` and on ungated ``clk_core``,
 and one for the bus region. No chain crosses a region, a clock or a gate.
+
+While ``scan_mode`` is high, a cell in each macro wrapper holds the chip
+enable and write enable of the calibration banks and the write and read
+enables of the look-ahead macro inactive, and the self-test controller
+does not leave its idle state. So shift and capture never read or write a
+macro, and the tables survive a scan test. After ``scan_mode`` falls every
+flop holds a value from the shift, so both resets must be asserted before
+functional use.
 
 ``scan_out`` is tied low in the RTL. In the stitched netlist each bit
 shows the last flop of its chain, so it has no meaning outside shift.

@@ -146,6 +146,135 @@ have typical views only, so the constraints derate them by 10% and any
 figure that rests on them is an estimate. For IR drop a 256x64 macro
 counts 3.0 mW and a 32x46 macro 1.5 mW.
 
+Memory self-test
+----------------
+
+Release 2.0 adds a memory built-in self-test, so that chip test can check
+every macro at speed with a known algorithm and read one result per
+macro. Scan reaches none of the macros, and before 2.0 the calibration
+copies could be tested only over the AHB table port and the look-ahead
+macros only through the data path. The algorithm, the registers and the
+outcomes are in *Kettledrum interface*, Memory self-test. This section
+gives the structure.
+
+============== ============================ =============================================================
+Unit           Place and clock              Work
+============== ============================ =============================================================
+``mbist_ctrl`` control region, control gate steps March C-, one command a cycle to every lane
+``mbist_lane`` each lane, lane gate         command stage, macro commands, expected word, compare, fail bits
+``cal_ram``    each bank                    select between function and self-test at the pins, scan hold
+``lookahead``  each lane                    select at the pins, scan hold, full word in the first wait register
+``regfile``    bus region, ``hclk``         start, busy, done and fail registers, done synchronizer
+``core_ctrl``  control region               start synchronizer, gate enables, ``clk_sm`` hold
+============== ============================ =============================================================
+
+Controller
+~~~~~~~~~~
+
+``mbist_ctrl`` has three states. It leaves IDLE at the first control
+clock edge S at which the synchronized start request is high and
+``scan_mode`` is low, spends exactly 20,496 cycles in RUN and enters DONE
+at edge S+20,496. It returns to IDLE when it sees the request low. Its
+done level is the DONE state, and it holds the lanes' fail bits unchanged
+from done until the next start. A 15-bit step counter i orders the run,
+and at edge S+i the command register takes command i:
+
+================ =================================================
+Step i           Command
+================ =================================================
+0 to 3           clear the fail bits, select self-test
+4 to 20,483      operation i-4 of the run, select self-test
+20,484 to 20,489 none, select self-test (last compares drain)
+20,490 to 20,495 none, select function
+================ =================================================
+
+A command is an operation code (none, clear, read, write), the 10-bit
+address a, the background g and the data polarity (D0 or D1), and the
+select, 15 bits in all. Operation k of a background follows from the
+element table of the interface: k = a in M0, 1024 + 2a (read) and
+1025 + 2a (write) in M1, 3072 + 2a and 3073 + 2a in M2, the same with
+1023 - a in place of a from 5120 in M3 and from 7168 in M4, and 9216 + a
+in M5. The checkerboard background takes operations 10,240 to 20,479.
+
+The run level (RUN state) holds every lane gate open. The control gate is
+held open by the synchronized request and by every state but IDLE, and
+the ``clk_sm`` tick is held low under the same two conditions, so
+``rail_code`` holds through the run. The request is synchronized by two
+flops on ungated ``clk_core``, beside those of the commit and table
+requests.
+
+Lane side
+~~~~~~~~~
+
+Commands cross from the control spine to each lane through a command
+stage register in the lane's region, and a second register stage beside
+the lane's macros decodes them: a chip enable per bank from a[9:8], the
+write enable, the bank address, the look-ahead write and read enables
+and address (when a[9:5] = 0), the select, and the write word. The write
+word is two bits, the value of the even and of the odd bit positions,
+since every background word alternates or is solid. The same two bits and
+the read's bank travel two more stages as the expected word, to the edge
+at which the read data is registered.
+
+================ ============================================================
+Edge             Work for operation k (command step k+4)
+================ ============================================================
+S+k+4            controller command register
+S+k+5            lane command stage
+S+k+6            macro command registers beside the macros
+S+k+7            macro read or write
+S+k+8            ``out_word`` behind the bank mux, first decision-wait register
+S+k+9            sticky fail bit of the macro read
+================ ============================================================
+
+The lane gates open at edge S+2, so the lanes see the clear commands of
+steps 1 to 3 and every operation. The compare takes the word in the
+registers that already take the macro output in function: ``out_word``
+of ``cal_read``, so the bank mux and its wiring are tested with the banks,
+and the first decision-wait register of ``lookahead``. That register
+takes the whole 46-bit word in 2.0. The 10 bits that the data path never
+reads ([23:20] and [45:40]) feed only the compare. A compare is a 64-bit
+and a 46-bit exclusive OR with the expected word and an OR reduction, one
+cycle from register to fail flop.
+
+The select sits in each wrapper between the functional input registers
+and the macro pins. The functional registers and the paths into them are
+unchanged, and the self-test never writes the look-ahead pointers or the
+valid ring, so their one-address offset survives a run. In scan mode an
+AND cell in the wrapper holds the enables low after the select.
+
+Bus side
+~~~~~~~~
+
+``regfile`` keeps the start request, busy, done and the fail bits as
+``hclk`` registers. None of them is reset by ``hresetn``. Each cycle in
+which the synchronized core reset status is high clears them, which also
+sets them at power-up, when both resets are asserted. The core's done
+level is taken by two flops on ``hclk`` and one more flop gives its rising
+edge, at which the fail bits are loaded. The fail bits cross as data
+qualified by that edge: the core holds them from its done until the next
+start, which the bus side cannot accept before the done level has fallen.
+busy is set by an accepted start and kept while the request is up or the
+synchronized done level is high, so it clears only after the four-phase
+handshake has closed.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+The estimate was about 400 cells for the controller and 350 per lane (the
+compare of 110 bits, the selects at the pins, the command stages), 2,200
+at five lanes and 1,800 at four, about 4% of the logic. The five-lane die
+goal's upper bound of 39,400 um2 leaves room for about 4,300 cells more
+than release 1.2 at 62% utilization, which is the change's area budget.
+
+ASAP7 has no 2:1 mux cell, so a select is an AO22 or similar, 33 to
+58 ps at SS with OCV, and the scan hold adds one level on the enables.
+Both sit only on the paths from a register to a macro pin, which end in
+the macro's setup of about 50 ps. The slack of each such path in the 1.2
+and 1.3 sign-off timing is recorded before the RTL change (run
+``macro_pin_slack_1_2_1_3``). The compare path is estimated at 400 to
+550 ps at SS of the 693 ps left after uncertainty.
+
 Clocks, resets and modes
 ------------------------
 
