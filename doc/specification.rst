@@ -272,7 +272,14 @@ ASAP7 has no 2:1 mux cell, so a select is an AO22 or similar, 33 to
 Both sit only on the paths from a register to a macro pin, which end in
 the macro's setup of about 50 ps. The slack of each such path in the 1.2
 and 1.3 sign-off timing is recorded before the RTL change (run
-``macro_pin_slack_1_2_1_3``). The compare path is estimated at 400 to
+``macro_pin_slack_1_2_1_3``). Every class has at least 148 ps left after
+a 58 ps select but one: the look-ahead read enable, which is the valid
+ring's 32-to-1 read, had 82.7 ps (1.2) and 90.9 ps (1.3). There the
+select and the scan hold must cost one level together, so the wrapper
+forms two static terms from the select and ``scan_mode`` and the read
+enable is one AO22 of the functional and the self-test enable with them.
+The hold buffers that the router put before that pin (53 to 109 ps at SS)
+give part of the level back. The compare path is estimated at 400 to
 550 ps at SS of the 693 ps left after uncertainty.
 
 Clocks, resets and modes
