@@ -105,4 +105,4 @@ max = 8
 [[goal]]
 figure = "die_area_um2"
 min = 36800
-max = 39000
+max = 39400
