@@ -3,28 +3,64 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
 
-# BLOCK
-# kettledrum is the five-lane block of releases 1.0 to 1.2. kettledrum4, the four-lane derivative of
-# release 1.3, is laid out from a copy of the 1.2 sources with the patches in kettledrum4/. BLOCK
-# selects the one that the flow, the checks and the views work on; make signoff runs both.
+# BLOCK AND RELEASE
+# kettledrum is the five-lane block and kettledrum4 its four-lane derivative. Release 2.0 of both is
+# built from rtl/, tb/, tests/ and design.json. The released layouts are rebuilt from the frozen 1.0
+# sources in releases/1.0: RELEASE=1.0, 1.1 or 1.2 for kettledrum and RELEASE=1.3 for kettledrum4.
+# Both lines share a design name, so each level has a build folder of its own.
 BLOCK ?= kettledrum
+RELEASE ?= 2.0
+LEVEL_DIRS := kettledrum/2.0:kettledrum kettledrum/1.0:kettledrum_1 kettledrum/1.1:kettledrum_1 \
+    kettledrum/1.2:kettledrum_1 kettledrum4/2.0:kettledrum4 kettledrum4/1.3:kettledrum4_1_3
+level_dir = $(patsubst $(1)/$(2):%,build/%,$(filter $(1)/$(2):%,$(LEVEL_DIRS)))
+export BUILD_DIR := $(call level_dir,$(BLOCK),$(RELEASE))
+ifeq ($(BUILD_DIR),)
+$(error BLOCK=kettledrum takes RELEASE 2.0, 1.0, 1.1 or 1.2, and BLOCK=kettledrum4 takes RELEASE 2.0 or 1.3)
+endif
+FROZEN_LINE := $(filter 1.%,$(RELEASE))
+
+# FROZEN 1.0 SOURCES
+# Every 1.x level reads releases/1.0, never rtl/ or tb/. The folder is held to its sha256 list on
+# every make run that copies or synthesizes from it, and make stops on a changed, missing or extra
+# file. The stamp is rewritten only when the list changes, so a passing check remakes nothing.
+FROZEN_DIR := releases/1.0
+FROZEN_LIST := releases/1.0.sha256
+FROZEN_WORK := $(BUILD_DIR)/frozen
+FROZEN_STAMP := $(FROZEN_WORK)/checked.sha
+FROZEN_DESIGN := $(FROZEN_WORK)/design.json
+FROZEN_REFUSAL := refused: $(FROZEN_DIR) differs from $(FROZEN_LIST), so no 1.x source is copied or synthesized
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+$(FROZEN_STAMP): FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/check_frozen.py --root $(FROZEN_DIR) --list $(FROZEN_LIST) > $(@D)/check.txt \
+	    || { cat $(@D)/check.txt; echo "$(FROZEN_REFUSAL)"; exit 1; }
+	@tail -n 1 $(@D)/check.txt
+	@{ echo $(FROZEN_DIR); cat $(FROZEN_LIST); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The frozen design file names its sources from its own folder, so a copy of it names them from the
+# project root, as synthesis and sign-off read it.
+$(FROZEN_DESIGN): $(FROZEN_STAMP) scripts/eco_design.py
+	python3 scripts/eco_design.py $(FROZEN_DIR) --out $@
+
 ifeq ($(BLOCK),kettledrum4)
 include kettledrum4/config.mk
-else ifneq ($(BLOCK),kettledrum)
-$(error BLOCK is kettledrum or kettledrum4)
 endif
-
 include flow/config.mk
 
-# RELEASE
-# The five-lane checks, views and sign-off follow release 1.2, the metal-only change of the 1.1
-# layout, which is the ECO of the 1.0 layout. RELEASE=1.1 or 1.0 points them at an earlier layout,
-# which make still builds from its released sources. The derivative is release 1.3.
-RELEASE ?= 1.2
-
-export BUILD_DIR := build/$(DESIGN)
-export RTL_FILES := $(if $(DERIVATIVE_SRC),$(DERIVATIVE_RTL_FILES),\
-    $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+# SOURCES
+# The five-lane flow of a 1.x level is the 1.0 flow. The derivative reads its own copy.
+ifeq ($(BLOCK),kettledrum4)
+FLOW_DESIGN := $(DERIVATIVE_DESIGN)
+export RTL_FILES := $(DERIVATIVE_RTL_FILES)
+else ifneq ($(FROZEN_LINE),)
+FLOW_DESIGN := $(FROZEN_DESIGN)
+export RTL_FILES := $(addprefix $(FROZEN_DIR)/,$(call design_files,$(FROZEN_DIR)/design.json))
+else
+FLOW_DESIGN :=
+export RTL_FILES := $(call design_files,design.json)
+endif
 export SYNTH_DIR := $(BUILD_DIR)/synth
 export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 export SDC_DIR := /opt/signoff
@@ -37,18 +73,33 @@ export SHIFT_SDC_FILE := constraints/shift.sdc
 STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route final
 LAYOUT_DB = $(BUILD_DIR)/$(1)/$(DESIGN).odb
 
+# RELEASE LAYOUT
+# The checks, views and sign-off follow the layout of the level that RELEASE names. Release 1.1 is
+# the ECO of the 1.0 layout and 1.2 the metal-only change of the 1.1 layout, both built on the 1.0
+# flow in the same folder.
 ifeq ($(BLOCK),kettledrum4)
 RELEASE_STAGE := final
 RELEASE_SYNTH := synth
 RELEASE_SOURCES := $(DERIVATIVE_SRC)
-RELEASE_CONFIG := signoff/$(DESIGN).toml
+RELEASE_DESIGN := $(DERIVATIVE_DESIGN)
+RELEASE_CONFIG := signoff/$(DESIGN)$(if $(FROZEN_LINE),_1_3).toml
 RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
 RELEASE_SPARES := --spares '$(SPARE_PATTERN)'
+RELEASE_FIRST_READ := 1
+else ifeq ($(RELEASE),2.0)
+RELEASE_STAGE := final
+RELEASE_SYNTH := synth
+RELEASE_SOURCES := .
+RELEASE_DESIGN := design.json
+RELEASE_CONFIG := signoff/$(DESIGN).toml
+RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
+RELEASE_SPARES :=
 RELEASE_FIRST_READ := 1
 else ifeq ($(RELEASE),1.2)
 RELEASE_STAGE := eco/metal
 RELEASE_SYNTH := eco/synth
 RELEASE_SOURCES := $(BUILD_DIR)/eco/src
+RELEASE_DESIGN := $(RELEASE_SOURCES)/design.json
 RELEASE_CONFIG := signoff/$(DESIGN)_1_2.toml
 RELEASE_CHAINS := $(BUILD_DIR)/eco/metal/chains.rpt
 RELEASE_SPARE_LIST := $(BUILD_DIR)/eco/metal/spare_cells.rpt
@@ -58,27 +109,27 @@ else ifeq ($(RELEASE),1.1)
 RELEASE_STAGE := eco/layout
 RELEASE_SYNTH := eco/synth
 RELEASE_SOURCES := $(BUILD_DIR)/eco/src
+RELEASE_DESIGN := $(RELEASE_SOURCES)/design.json
 RELEASE_CONFIG := signoff/$(DESIGN)_eco.toml
 RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
 RELEASE_SPARES := --spares '$(SPARE_PATTERN)'
 RELEASE_FIRST_READ := 1
-else ifeq ($(RELEASE),1.0)
+else
 RELEASE_STAGE := final
 RELEASE_SYNTH := synth
-RELEASE_SOURCES := .
-RELEASE_CONFIG := signoff/$(DESIGN).toml
+RELEASE_SOURCES := $(FROZEN_DIR)
+RELEASE_DESIGN := $(FROZEN_DESIGN)
+RELEASE_CONFIG := signoff/$(DESIGN)_1_0.toml
 RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
 RELEASE_SPARES :=
-else
-$(error RELEASE of kettledrum is 1.0, 1.1 or 1.2)
 endif
 RELEASE_DIR := $(BUILD_DIR)/$(RELEASE_STAGE)
 RELEASE_DB := $(RELEASE_DIR)/$(DESIGN).odb
 RELEASE_DEF := $(RELEASE_DIR)/$(DESIGN).def
 RELEASE_GDS := $(RELEASE_DIR)/$(DESIGN).gds
 RELEASE_NETLIST := $(BUILD_DIR)/$(RELEASE_SYNTH)/$(DESIGN).v
-RELEASE_DESIGN := $(RELEASE_SOURCES)/design.json
-RELEASE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASE_DESIGN)"))["files"]))')
+RELEASE_RTL_FILES = $(call design_files,$(RELEASE_DESIGN))
+RELEASE_PREFIX := $(filter-out ./,$(RELEASE_SOURCES)/)
 # The hand-off views, among them the scan description that the scan shift check also reads
 VIEWS_DIR := $(BUILD_DIR)/views
 SCAN_DESCRIPTION := $(VIEWS_DIR)/$(DESIGN).scan
@@ -119,7 +170,7 @@ $(BUILD_DIR)/%/inputs.sha: FORCE
 	   cat $(filter-out FORCE,$^); sha256sum $($*_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
-$(BUILD_DIR)/synth/inputs.sha: $(if $(filter $(SCRATCH_SDC),$(SDC_FILE)),$(SCRATCH_SDC)) $(DERIVATIVE_DESIGN)
+$(BUILD_DIR)/synth/inputs.sha: $(if $(filter $(SCRATCH_SDC),$(SDC_FILE)),$(SCRATCH_SDC)) $(FLOW_DESIGN)
 $(BUILD_DIR)/floorplan/inputs.sha: $(BUILD_DIR)/synth/inputs.sha
 $(BUILD_DIR)/pdn/inputs.sha: $(BUILD_DIR)/floorplan/inputs.sha
 $(BUILD_DIR)/scan_swap/inputs.sha: $(BUILD_DIR)/pdn/inputs.sha
@@ -175,7 +226,8 @@ include tools/tools.mk
 -include scripts/drc.mk
 
 # TARGETS
-.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route final check check-bad image image-routed clean FORCE
+.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route final check check-bad frozen-bad \
+    image image-routed clean FORCE
 synth: $(NETLIST)
 $(STAGES): %: $(BUILD_DIR)/%/$(DESIGN).odb
 final: $(FINAL_GDS)
@@ -185,7 +237,7 @@ PLACED_DEF := $(BUILD_DIR)/place/$(DESIGN).def
 # The derivative's placed design holds its spares already.
 PLACED_SPARES := $(if $(SPARES_AT_PLACE),--spares '$(SPARE_PATTERN)')
 
-# The floorplan and scan targets are held on the placed 1.0 design and on the release's layout.
+# The floorplan and scan targets are held on the placed design and on the release's layout.
 check: place $(RELEASE_DB)
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/utilization.py --lanes $(LANES) --config flow/config.mk --def $(BUILD_DIR)/scan_swap/$(DESIGN).def \
@@ -253,6 +305,37 @@ check-bad: place
 	    grep 'cannot hold a column of $(LANES) macros' $(CHECKS_DIR)/floorplan/short_core.log
 	@echo "every check refused its bad input"
 
+# FROZEN SOURCES, BAD COPIES
+# Three copies of releases/1.0 stand in for it, one with a line of the top changed, one with the scan
+# testbench missing and one with a testbench added. On each, the 1.1 source copy, the 1.0 synthesis
+# and the 1.3 source copy must stop with the refusal and leave nothing in their build folder but the
+# check's report. The sub-make goes through a variable, so that make -n only lists these runs.
+FROZEN_BAD_DIR := $(BUILD_DIR)/frozen_bad
+FROZEN_BAD_RUNS := eco-src:kettledrum:1.1 synth:kettledrum:1.0 derivative-src:kettledrum4:1.3
+FROZEN_BAD_MAKE = $(MAKE) --no-print-directory
+frozen_refused = for run in $(FROZEN_BAD_RUNS); do \
+    set -- $$(echo $$run | tr : ' '); build=$(FROZEN_BAD_DIR)/$(1)_$$1; log=$$build.log; \
+    status=0; $(FROZEN_BAD_MAKE) $$1 BLOCK=$$2 RELEASE=$$3 FROZEN_DIR=$(FROZEN_BAD_DIR)/$(1) BUILD_DIR=$$build \
+        > $$log 2>&1 || status=$$?; \
+    if test $$status -ne 0 && grep -qx 'FAIL $(2)' $$log && grep -q '^refused: $(FROZEN_BAD_DIR)/$(1) differs' $$log \
+        && test "$$(ls $$build)" = frozen; then echo "$(1): $$1 at $$3 refused"; \
+    else echo "not refused: $(1) at $$1 $$3 (exit $$status, log $$log)"; exit 1; fi; \
+    done
+
+frozen-bad: scripts/check_frozen.py
+	rm -rf $(FROZEN_BAD_DIR)
+	mkdir -p $(FROZEN_BAD_DIR)
+	for fault in changed missing extra; do cp -r $(FROZEN_DIR) $(FROZEN_BAD_DIR)/$$fault; done
+	sed -i 's/^\(\s*parameter int LANES = \)5,/\16,/' $(FROZEN_BAD_DIR)/changed/rtl/kettledrum.sv
+	! cmp -s $(FROZEN_DIR)/rtl/kettledrum.sv $(FROZEN_BAD_DIR)/changed/rtl/kettledrum.sv
+	rm $(FROZEN_BAD_DIR)/missing/tests/scan/scan_shift_tb.sv
+	cp $(FROZEN_DIR)/tests/reset/reset_x_tb.sv $(FROZEN_BAD_DIR)/extra/tests/reset/reset_x_old_tb.sv
+	$(call frozen_refused,changed,changed rtl/kettledrum.sv)
+	$(call frozen_refused,missing,missing tests/scan/scan_shift_tb.sv)
+	$(call frozen_refused,extra,extra tests/reset/reset_x_old_tb.sv)
+	grep -h '^FAIL\|^refused' $(FROZEN_BAD_DIR)/changed_synth.log
+	@echo "make refused every bad copy of the frozen sources"
+
 # The placed picture carries the five worst setup paths at SS; the routed one is kept small for the README.
 IMAGE_PATHS := $(BUILD_DIR)/image/placed_paths.txt
 
@@ -309,23 +392,25 @@ flow-gate-bad: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tc
 
 # SIGN-OFF
 # Both blocks are signed off one after the other, since one sign-off run needs most of the memory.
-# For each, everything is rebuilt from nothing: for the five-lane block the 1.0 layout first and then
-# the release's ECO on it. The sign-off command and each project check then run to the end whatever
-# the others give, and the target fails if any of them failed. Only SIGNOFF PASS counts, because
-# OPEN exits 0 with items still pending.
-SIGNOFF_BLOCKS := kettledrum kettledrum4
+# For each, everything is rebuilt from nothing: for the five-lane 1.x levels the 1.0 layout first and
+# then the release's ECO on it. The sign-off command and each project check then run to the end
+# whatever the others give, and the target fails if any of them failed. Only SIGNOFF PASS counts,
+# because OPEN exits 0 with items still pending. A 1.x RELEASE signs off the last released pair.
+SIGNOFF_LEVELS ?= $(if $(FROZEN_LINE),kettledrum/1.2 kettledrum4/1.3,kettledrum/2.0 kettledrum4/2.0)
 SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff
 SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
 PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final \
     views-readback
 # A release passes SIGNOFF_FLAGS=--release, which also holds the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+level_build = $(call level_dir,$(firstword $(subst /, ,$(1))),$(lastword $(subst /, ,$(1))))
 
 signoff:
-	status=0; for block in $(SIGNOFF_BLOCKS); do $(MAKE) signoff-block BLOCK=$$block || status=1; done; \
-	    for block in $(SIGNOFF_BLOCKS); do \
-	        echo "$$block: $$(grep -h '^SIGNOFF ' build/$$block/signoff/signoff.log 2>/dev/null | cut -c1-60)"; \
-	        awk '$$2 != 0 { print "  failed: " $$1 }' build/$$block/signoff/status.txt 2>/dev/null; \
+	status=0; for level in $(SIGNOFF_LEVELS); do \
+	    $(MAKE) signoff-block BLOCK=$${level%/*} RELEASE=$${level#*/} || status=1; done; \
+	    for entry in $(foreach level,$(SIGNOFF_LEVELS),$(level)=$(call level_build,$(level))); do \
+	        echo "$${entry%=*}: $$(grep -h '^SIGNOFF ' $${entry#*=}/signoff/signoff.log 2>/dev/null | cut -c1-60)"; \
+	        awk '$$2 != 0 { print "  failed: " $$1 }' $${entry#*=}/signoff/status.txt 2>/dev/null; \
 	    done; \
 	    exit $$status
 
@@ -334,7 +419,7 @@ signoff-block:
 	rm -rf $(CHECKS_DIR)
 	$(MAKE) final $(RELEASE_GDS) views
 	mkdir -p $(SIGNOFF_LOG_DIR)
-	status=0; signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN) 2>&1 \
+	status=0; signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(notdir $(BUILD_DIR)) 2>&1 \
 	    | tee $(SIGNOFF_LOG_DIR)/signoff.log || status=$$?; \
 	    grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG_DIR)/signoff.log || status=1; echo "signoff $$status" > $(SIGNOFF_STATUS)
 	mkdir -p $(SIGNOFF_LOG_DIR); for target in $(PROJECT_CHECKS); do \

@@ -1,19 +1,20 @@
 # RELEASE 1.1
 # The 1.0 sources stay as released, so that the base layout rebuilds bit for bit. Release 1.1 is the
-# patches in eco/ applied to a copy of the RTL and tests, and the ECO stage on the routed 1.0 database.
+# patches in eco/ applied to a copy of the frozen 1.0 RTL and tests, and the ECO stage on the routed
+# 1.0 database.
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPY := rtl tb tests models design.json
+ECO_COPY := rtl tb tests/reset tests/scan models design.json
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_NETLIST := $(ECO_DIR)/synth/$(DESIGN).v
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+ECO_RTL_FILES = $(call design_files,$(ECO_DESIGN))
 
 # The copy's design file names its sources from the project root, as sign-off reads it.
-$(ECO_DESIGN): $(ECO_PATCHES) $(shell find $(ECO_COPY) -type f) eco/eco.mk scripts/eco_design.py
+$(ECO_DESIGN): $(FROZEN_STAMP) $(ECO_PATCHES) eco/eco.mk scripts/eco_design.py
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
+	cd $(FROZEN_DIR) && cp -r --parents $(ECO_COPY) $(abspath $(ECO_SRC))/
 	for patch in $(ECO_PATCHES); do patch -p1 --batch --quiet -d $(ECO_SRC) -i $(CURDIR)/$$patch; done
 	python3 scripts/eco_design.py $(ECO_SRC)
 
@@ -44,10 +45,6 @@ eco/layout_VARS := LAYOUT_DONT_USE HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYE
 $(ECO_LAYOUT_DIR)/inputs.sha: $(BUILD_DIR)/final/inputs.sha $(ECO_PATCH)
 $(ECO_LAYOUT): | $(call LAYOUT_DB,final)
 
-.PHONY: eco eco-gds
-eco: $(ECO_LAYOUT)
-eco-gds: $(ECO_GDS)
-
 $(ECO_GDS): $(ECO_LAYOUT) flow/stream_gds.py
 	rm -rf $(ECO_LAYOUT_DIR)/kit
 	mkdir -p $(ECO_LAYOUT_DIR)/kit
@@ -73,10 +70,6 @@ $(METAL_STAGE)_VARS := LAYOUT_DONT_USE CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_RO
 $(METAL_DIR)/inputs.sha: $(ECO_LAYOUT_DIR)/inputs.sha
 $(METAL_LAYOUT): | $(ECO_LAYOUT)
 
-.PHONY: eco-metal eco-metal-gds eco-metal-example
-eco-metal: $(METAL_LAYOUT)
-eco-metal-gds: $(METAL_GDS)
-
 $(METAL_GDS): $(METAL_LAYOUT) flow/stream_gds.py
 	rm -rf $(METAL_DIR)/kit
 	mkdir -p $(METAL_DIR)/kit
@@ -85,6 +78,16 @@ $(METAL_GDS): $(METAL_LAYOUT) flow/stream_gds.py
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --cells $(addprefix $(METAL_DIR)/kit/,$(notdir $(GDS_FILES))) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ | tee $(METAL_DIR)/gds.log
 
+# TARGETS
+# The ECO stages start only from the five-lane 1.x layouts, whose base DEFs eco/base.sha256 and
+# eco/base_1_1.sha256 name.
+.PHONY: eco eco-gds eco-metal eco-metal-gds eco-metal-example
+ifneq ($(filter kettledrum/1.0 kettledrum/1.1 kettledrum/1.2,$(BLOCK)/$(RELEASE)),)
+eco: $(ECO_LAYOUT)
+eco-gds: $(ECO_GDS)
+eco-metal: $(METAL_LAYOUT)
+eco-metal-gds: $(METAL_GDS)
+
 # The example of the metal-only path moves a spare inverter's input from its tie to a live net,
 # which leaves the function unchanged, and is judged by the frozen check alone.
 eco-metal-example:
@@ -92,3 +95,8 @@ eco-metal-example:
 	signoff run signoff/$(DESIGN)_metal.toml --only frozen --out build/signoff/metal 2>&1 \
 	    | tee $(BUILD_DIR)/eco/metal_example/frozen.log
 	grep -q '^PASS  frozen' $(BUILD_DIR)/eco/metal_example/frozen.log
+else
+eco eco-gds eco-metal eco-metal-gds eco-metal-example:
+	@echo "the ECO stages start only from the five-lane 1.x layouts: build them with BLOCK=kettledrum and RELEASE=1.1 or 1.2"
+	@exit 1
+endif

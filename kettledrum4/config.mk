@@ -1,15 +1,17 @@
 # DESIGN
 export DESIGN := kettledrum4
 export LANES := 4
-RELEASE := 1.3
 
 # SOURCES
-# The 1.2 sources, the 1.0 files with the patches of eco/, copied and patched once more for the top's
-# name and lane count. The file list is that of the five-lane design file with the top renamed.
-DERIVATIVE_SRC := build/$(DESIGN)/src
+# Release 1.3 is the 1.2 sources, the frozen 1.0 files with the patches of eco/, patched once more
+# for the top's name and lane count. Release 2.0 is the current sources, turned into the derivative
+# by a script, because its testbench still changes. The file list is that of the five-lane design
+# file with the top renamed.
+DERIVATIVE_SRC := $(BUILD_DIR)/src
 DERIVATIVE_DESIGN := $(DERIVATIVE_SRC)/design.json
+DERIVATIVE_BASE := $(if $(FROZEN_LINE),$(FROZEN_DIR)/design.json,design.json)
 DERIVATIVE_RTL_FILES := $(addprefix $(DERIVATIVE_SRC)/,$(patsubst rtl/kettledrum.sv,rtl/$(DESIGN).sv,\
-    $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+    $(call design_files,$(DERIVATIVE_BASE))))
 
 # PLACEMENT
 # Spares are placed with the logic, so that later fixes of the derivative can be metal-only. The

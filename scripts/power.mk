@@ -2,11 +2,11 @@
 POWER_DIR := $(BUILD_DIR)/power
 POWER_LAYOUT ?= $(RELEASE_DIR)
 POWER_LIBS = $(subst _SS_,_TT_,$(LIB_FILES))
-POWER_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(RELEASE_DESIGN)"))["clocks"][0]["period_ns"])')
 IDLE_POWER = python3 scripts/idle_power.py --def $(POWER_LAYOUT)/$(DESIGN).def --lib $(POWER_LIBS) \
-    --models models/fakeram_256x64.v models/fakeregfile_32x46.v --sdc constraints/func.sdc \
+    --models $(CHECK_MODELS) --sdc constraints/func.sdc \
     --rules $(PLATFORM_DIR)/rcx_patterns.rules --period-ns $(POWER_PERIOD) \
-    --testbench $(RELEASE_SOURCES)/tb/kettledrum_ref_pkg.sv $(RELEASE_SOURCES)/tb/kettledrum_tb.sv
+    --testbench $(RELEASE_PREFIX)tb/kettledrum_ref_pkg.sv $(RELEASE_PREFIX)tb/kettledrum_tb.sv
 
 .PHONY: idle-power idle-power-bad
 
@@ -15,7 +15,7 @@ idle-power: $(RELEASE_DB) $(RELEASE_DESIGN)
 	$(IDLE_POWER) --work $(POWER_DIR)/final | tee $(POWER_DIR)/final/idle_power.txt
 
 # The open lane gates pass only when the script exits 1 with a failed ratio. Exit 2 means it could not run.
-idle-power-bad:
+idle-power-bad: $(RELEASE_DESIGN)
 	mkdir -p $(POWER_DIR)/bad
 	status=0; $(IDLE_POWER) --tie tests/cases/power_lane_gates_open.txt --work $(POWER_DIR)/bad \
 	    > $(POWER_DIR)/bad/idle_power.txt || status=$$?; \

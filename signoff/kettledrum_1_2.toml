@@ -6,7 +6,7 @@ patience = 3
 # Release 1.2: the metal-only change of the 1.1 layout. The RTL is that of 1.1, so files.synth is
 # the 1.1 netlist. A layout built in another folder is judged with -D build=FOLDER.
 [vars]
-build = "build/kettledrum"
+build = "build/kettledrum_1"
 
 [files]
 synth = "$build/eco/synth/kettledrum.v"
@@ -43,11 +43,11 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
+model = ["$build/eco/src/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["models/fakeregfile_32x46.v"]
+model = ["$build/eco/src/models/fakeregfile_32x46.v"]
 
 # PORTS
 # The scan ports carry nothing in functional operation and have no budget there. They are held to

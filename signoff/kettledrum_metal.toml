@@ -5,7 +5,7 @@ patience = 3
 
 # The example of a metal-only change on the release 1.1 layout, judged by the frozen check alone.
 [vars]
-build = "build/kettledrum"
+build = "build/kettledrum_1"
 
 [files]
 synth = "$build/eco/synth/kettledrum.v"
@@ -27,11 +27,11 @@ sdc = ["constraints/shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
+model = ["$build/eco/src/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["models/fakeregfile_32x46.v"]
+model = ["$build/eco/src/models/fakeregfile_32x46.v"]
 
 # PORTS
 # The scan ports carry nothing in functional operation and have no budget there. They are held to
