@@ -15,10 +15,12 @@
     "rtl/cal_read.sv",
     "rtl/cal_interp.sv",
     "rtl/phase_out.sv",
+    "rtl/mbist_lane.sv",
     "rtl/lane.sv",
     "rtl/rail_sched.sv",
     "rtl/table_update.sv",
     "rtl/core_ctrl.sv",
+    "rtl/mbist_ctrl.sv",
     "rtl/regfile.sv",
     "rtl/ahb_slave.sv",
     "rtl/kettledrum.sv"

@@ -11,6 +11,13 @@ module cal_read (
   input  logic        tbl_re,
   input  logic  [9:0] tbl_addr,
   input  logic [63:0] tbl_wdata,
+  input  logic        scan_mode,
+  input  logic        test_select,
+  input  logic  [3:0] test_enable,
+  input  logic        test_write_enable,
+  input  logic  [7:0] test_address,
+  input  logic  [1:0] test_bank,
+  input  logic [63:0] test_write_data,
   output logic [63:0] tbl_rdata,
   output logic        tbl_rvalid,
   output logic        out_valid,
@@ -35,6 +42,7 @@ module cal_read (
   logic      [15:0] address_theta;
 
   logic      [63:0] bank_word [BANKS];
+  logic       [1:0] selected_bank;
   logic       [1:0] read_bank;
   logic             read_valid;
   logic             read_table;
@@ -72,12 +80,18 @@ module cal_read (
   // BANKS (C+58)
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     cal_ram u_cal_ram (
-      .clk          (clk),
-      .enable       (bank_enable[b]),
-      .write_enable (write_enable),
-      .address      (address[7:0]),
-      .write_data   (write_data),
-      .read_data    (bank_word[b])
+      .clk               (clk),
+      .scan_mode         (scan_mode),
+      .enable            (bank_enable[b]),
+      .write_enable      (write_enable),
+      .address           (address[7:0]),
+      .write_data        (write_data),
+      .test_select       (test_select),
+      .test_enable       (test_enable[b]),
+      .test_write_enable (test_write_enable),
+      .test_address      (test_address),
+      .test_write_data   (test_write_data),
+      .read_data         (bank_word[b])
     );
   end
 
@@ -91,8 +105,12 @@ module cal_read (
     end
   end
 
+  // read_bank follows the bank that the macros were given, which in a self-test run is the
+  // test bank, so the bank mux also serves the compare.
+  assign selected_bank = test_select ? test_bank : address[9:8];
+
   always_ff @(posedge clk) begin
-    read_bank <= address[9:8];
+    read_bank <= selected_bank;
     read_fraction <= address_fraction;
     read_theta <= address_theta;
   end

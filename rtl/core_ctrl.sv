@@ -14,12 +14,16 @@ module core_ctrl #(
   input  logic [LANES-1:0] lane_enable,
   input  logic [LANES-1:0] access_pending,
   input  logic             table_engaged,
+  input  logic             mbist_req,
+  input  logic             mbist_run,
+  input  logic             mbist_active,
   output logic             core_reset,
   output logic             ctrl_reset,
   output logic [LANES-1:0] lane_gate_enable,
   output logic             ctrl_gate_enable,
   output logic             write_req_sync,
   output logic             read_req_sync,
+  output logic             mbist_req_sync,
   output logic             sm_tick,
   output logic [LANES-1:0] take,
   output logic             apply_set,
@@ -36,6 +40,8 @@ module core_ctrl #(
   logic [LANES-1:0] lane_gate_next;
   logic             ctrl_gate_next;
   logic [1:0]       sm_phase;
+  logic             tick;
+  logic             sm_hold;
   logic             realign;
   logic             clear_pending;
 
@@ -74,11 +80,19 @@ module core_ctrl #(
     .q   (read_req_sync)
   );
 
+  sync_cell u_mbist_sync (
+    .clk (core_clk),
+    .d   (mbist_req),
+    .q   (mbist_req_sync)
+  );
+
   // GATE ENABLES
-  assign lane_gate_next = {LANES{core_reset | commit_engaged}} | lane_reset_active | lane_enable | take | lane_busy | access_pending;
+  assign lane_gate_next = {LANES{core_reset | commit_engaged | mbist_run}} | lane_reset_active | lane_enable | take
+                        | lane_busy | access_pending;
 
   assign ctrl_gate_next = core_reset | ctrl_reset_active | (|lane_gate_enable) | (|lane_enable) | (|take)
-                        | commit_req_sync | write_req_sync | read_req_sync | commit_engaged | table_engaged;
+                        | commit_req_sync | write_req_sync | read_req_sync | commit_engaged | table_engaged
+                        | mbist_req_sync | mbist_active;
 
   always_ff @(posedge core_clk) begin
     lane_gate_enable <= lane_gate_next;
@@ -100,12 +114,17 @@ module core_ctrl #(
   always_ff @(posedge ctrl_clk) begin
     if (realign) begin
       sm_phase <= 2'd0;
-      sm_tick <= 1'b0;
+      tick <= 1'b0;
     end else begin
       sm_phase <= sm_phase + 2'd1;
-      sm_tick <= (sm_phase == 2'd2);
+      tick <= (sm_phase == 2'd2);
     end
   end
+
+  // The self-test hold acts after the tick register, because the control gate can close on a high
+  // tick and would then pass a clk_sm edge at the first control edge after the start.
+  assign sm_hold = mbist_req_sync | mbist_active;
+  assign sm_tick = tick & ~sm_hold;
 
   // LANE TAKE
   // Loaded one edge before each clk_sm edge E, so enables applied at E

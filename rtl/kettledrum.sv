@@ -59,6 +59,15 @@ module kettledrum #(
   logic [LANES-1:0][2:0]  lane_pair;
   logic [LANES-1:0][17:0] lane_recip;
 
+  // MEMORY SELF-TEST
+  logic                   mbist_req;
+  logic                   mbist_req_sync;
+  logic [14:0]            mbist_command;
+  logic                   mbist_run;
+  logic                   mbist_active;
+  logic                   mbist_done;
+  logic [LANES-1:0][4:0]  lane_fail;
+
   // TABLE
   logic [LANES-1:0]       tbl_we;
   logic [LANES-1:0]       tbl_re;
@@ -150,12 +159,16 @@ module kettledrum #(
     .lane_enable       (lane_enable),
     .access_pending    (access_pending),
     .table_engaged     (table_engaged),
+    .mbist_req         (mbist_req),
+    .mbist_run         (mbist_run),
+    .mbist_active      (mbist_active),
     .core_reset        (core_reset),
     .ctrl_reset        (ctrl_reset),
     .lane_gate_enable  (lane_gate_enable),
     .ctrl_gate_enable  (ctrl_gate_enable),
     .write_req_sync    (write_req_sync),
     .read_req_sync     (read_req_sync),
+    .mbist_req_sync    (mbist_req_sync),
     .sm_tick           (sm_tick),
     .take              (take),
     .apply_set         (apply_set),
@@ -206,6 +219,17 @@ module kettledrum #(
     .read_word      (table_read_word)
   );
 
+  mbist_ctrl u_mbist_ctrl (
+    .clk       (ctrl_clk),
+    .rst       (ctrl_reset),
+    .start     (mbist_req_sync),
+    .scan_mode (scan_mode),
+    .command   (mbist_command),
+    .run       (mbist_run),
+    .active    (mbist_active),
+    .done      (mbist_done)
+  );
+
   // LANES
   for (genvar l = 0; l < LANES; l++) begin : gen_lane
     clock_gate u_lane_gate (
@@ -223,38 +247,48 @@ module kettledrum #(
     );
 
     lane u_lane (
-      .clk        (lane_clk[l]),
-      .rst        (lane_reset[l]),
-      .take       (take[l]),
-      .bb_i       (bb_i[16*l +: 16]),
-      .bb_q       (bb_q[16*l +: 16]),
-      .bb_valid   (bb_valid[l]),
-      .sm_tick    (sm_tick),
-      .pair       (lane_pair[l]),
-      .recip      (lane_recip[l]),
-      .sat_clear  (sat_clear),
-      .group_max  (group_max[l]),
-      .busy       (lane_busy[l]),
-      .quiet      (lane_quiet[l]),
-      .sat        (lane_sat[l]),
-      .tbl_we     (tbl_we[l]),
-      .tbl_re     (tbl_re[l]),
-      .tbl_addr   (tbl_addr),
-      .tbl_wdata  (tbl_wdata),
-      .tbl_rdata  (tbl_rdata[l]),
-      .tbl_rvalid (tbl_rvalid[l]),
-      .ph_a       (ph_a[16*l +: 16]),
-      .ph_b       (ph_b[16*l +: 16]),
-      .ph_valid   (ph_valid[l])
+      .clk           (lane_clk[l]),
+      .rst           (lane_reset[l]),
+      .take          (take[l]),
+      .bb_i          (bb_i[16*l +: 16]),
+      .bb_q          (bb_q[16*l +: 16]),
+      .bb_valid      (bb_valid[l]),
+      .sm_tick       (sm_tick),
+      .pair          (lane_pair[l]),
+      .recip         (lane_recip[l]),
+      .sat_clear     (sat_clear),
+      .group_max     (group_max[l]),
+      .busy          (lane_busy[l]),
+      .quiet         (lane_quiet[l]),
+      .sat           (lane_sat[l]),
+      .tbl_we        (tbl_we[l]),
+      .tbl_re        (tbl_re[l]),
+      .tbl_addr      (tbl_addr),
+      .tbl_wdata     (tbl_wdata),
+      .tbl_rdata     (tbl_rdata[l]),
+      .tbl_rvalid    (tbl_rvalid[l]),
+      .scan_mode     (scan_mode),
+      .mbist_command (mbist_command),
+      .mbist_fail    (lane_fail[l]),
+      .ph_a          (ph_a[16*l +: 16]),
+      .ph_b          (ph_b[16*l +: 16]),
+      .ph_valid      (ph_valid[l])
     );
 
     // A calibration macro is clocked through its lane's gate, so its chip enable is never high at a
     // clk_core edge that the gate holds back (enable and test enable low), as it would be if the gate
-    // closed on a drained lane during a table access.
+    // closed on a drained lane during a table access or a self-test run.
     for (genvar b = 0; b < 4; b++) begin : gen_cal_gate_check     // the four banks of cal_read
       assert property (@(posedge core_clk) disable iff (core_reset)
-                       u_lane.u_cal_read.gen_bank[b].u_cal_ram.enable |-> (lane_gate_enable[l] | scan_en));
+                       u_lane.u_cal_read.gen_bank[b].u_cal_ram.macro_enable |-> (lane_gate_enable[l] | scan_en));
     end
+
+    // The self-test never writes the look-ahead pointers, so their one-word offset, and with it the
+    // latency, survives a run. The check runs on the lane clock, whose gate passes no edge before
+    // the core reset opens it, so the pointers are never seen before their reset.
+    assert property (@(posedge lane_clk[l]) disable iff (core_reset)
+                     !mbist_active
+                     |-> (u_lane.u_lookahead.read_pointer == 5'(u_lane.u_lookahead.write_pointer + 5'd1)));
   end
 
   // BUS REGION
@@ -314,7 +348,10 @@ module kettledrum #(
     .core_reset_status  (core_reset_status),
     .lane_sat           (lane_sat),
     .lane_idle          (lane_idle),
-    .core_read_word     (table_read_word)
+    .core_read_word     (table_read_word),
+    .mbist_req          (mbist_req),
+    .mbist_done         (mbist_done),
+    .mbist_result       (lane_fail)
   );
 
   // SCAN

@@ -20,6 +20,9 @@ module lane (
   input  logic [63:0] tbl_wdata,
   output logic [63:0] tbl_rdata,
   output logic        tbl_rvalid,
+  input  logic        scan_mode,
+  input  logic [14:0] mbist_command,
+  output logic  [4:0] mbist_fail,
   output logic [15:0] ph_a,
   output logic [15:0] ph_b,
   output logic        ph_valid
@@ -61,6 +64,18 @@ module lane (
 
   logic        upstream_active;
 
+  logic        test_select;
+  logic  [3:0] test_bank_enable;
+  logic        test_bank_write_enable;
+  logic  [7:0] test_bank_address;
+  logic  [1:0] test_bank;
+  logic [63:0] test_bank_data;
+  logic        test_lookahead_write_enable;
+  logic        test_lookahead_read_enable;
+  logic  [4:0] test_lookahead_address;
+  logic [45:0] test_lookahead_data;
+  logic [45:0] wait_word;
+
   // DATAPATH
   lane_input u_lane_input (
     .clk      (clk),
@@ -88,17 +103,24 @@ module lane (
   );
 
   lookahead u_lookahead (
-    .clk           (clk),
-    .rst           (rst),
-    .in_valid      (cordic_valid),
-    .in_magnitude  (cordic_magnitude),
-    .in_phase      (cordic_phase),
-    .sm_tick       (sm_tick),
-    .group_max     (group_max),
-    .out_valid     (wait_valid),
-    .out_magnitude (wait_magnitude),
-    .out_theta     (wait_theta),
-    .active        (lookahead_active)
+    .clk               (clk),
+    .rst               (rst),
+    .in_valid          (cordic_valid),
+    .in_magnitude      (cordic_magnitude),
+    .in_phase          (cordic_phase),
+    .sm_tick           (sm_tick),
+    .scan_mode         (scan_mode),
+    .test_select       (test_select),
+    .test_address      (test_lookahead_address),
+    .test_write_enable (test_lookahead_write_enable),
+    .test_write_data   (test_lookahead_data),
+    .test_read_enable  (test_lookahead_read_enable),
+    .group_max         (group_max),
+    .out_valid         (wait_valid),
+    .out_magnitude     (wait_magnitude),
+    .out_theta         (wait_theta),
+    .active            (lookahead_active),
+    .wait_word         (wait_word)
   );
 
   rail_scale u_rail_scale (
@@ -120,24 +142,31 @@ module lane (
   );
 
   cal_read u_cal_read (
-    .clk          (clk),
-    .rst          (rst),
-    .in_valid     (scaled_valid),
-    .in_pair      (scaled_pair),
-    .in_point     (scaled_point),
-    .in_fraction  (scaled_fraction),
-    .in_theta     (scaled_theta),
-    .tbl_we       (tbl_we),
-    .tbl_re       (tbl_re),
-    .tbl_addr     (tbl_addr),
-    .tbl_wdata    (tbl_wdata),
-    .tbl_rdata    (tbl_rdata),
-    .tbl_rvalid   (tbl_rvalid),
-    .out_valid    (word_valid),
-    .out_word     (word),
-    .out_fraction (word_fraction),
-    .out_theta    (word_theta),
-    .active       (read_active)
+    .clk               (clk),
+    .rst               (rst),
+    .in_valid          (scaled_valid),
+    .in_pair           (scaled_pair),
+    .in_point          (scaled_point),
+    .in_fraction       (scaled_fraction),
+    .in_theta          (scaled_theta),
+    .tbl_we            (tbl_we),
+    .tbl_re            (tbl_re),
+    .tbl_addr          (tbl_addr),
+    .tbl_wdata         (tbl_wdata),
+    .scan_mode         (scan_mode),
+    .test_select       (test_select),
+    .test_enable       (test_bank_enable),
+    .test_write_enable (test_bank_write_enable),
+    .test_address      (test_bank_address),
+    .test_bank         (test_bank),
+    .test_write_data   (test_bank_data),
+    .tbl_rdata         (tbl_rdata),
+    .tbl_rvalid        (tbl_rvalid),
+    .out_valid         (word_valid),
+    .out_word          (word),
+    .out_fraction      (word_fraction),
+    .out_theta         (word_theta),
+    .active            (read_active)
   );
 
   cal_interp u_cal_interp (
@@ -164,6 +193,25 @@ module lane (
     .ph_a      (ph_a),
     .ph_b      (ph_b),
     .ph_valid  (ph_valid)
+  );
+
+  // MEMORY SELF-TEST
+  mbist_lane u_mbist_lane (
+    .clk                    (clk),
+    .command                (mbist_command),
+    .test_select            (test_select),
+    .bank_enable            (test_bank_enable),
+    .bank_write_enable      (test_bank_write_enable),
+    .bank_address           (test_bank_address),
+    .bank                   (test_bank),
+    .bank_write_data        (test_bank_data),
+    .lookahead_write_enable (test_lookahead_write_enable),
+    .lookahead_read_enable  (test_lookahead_read_enable),
+    .lookahead_address      (test_lookahead_address),
+    .lookahead_write_data   (test_lookahead_data),
+    .bank_word              (word),
+    .lookahead_word         (wait_word),
+    .fail                   (mbist_fail)
   );
 
   // STATUS

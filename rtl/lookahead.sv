@@ -6,11 +6,18 @@ module lookahead (
   input  logic [19:0] in_magnitude,
   input  logic [19:0] in_phase,
   input  logic        sm_tick,
+  input  logic        scan_mode,
+  input  logic        test_select,
+  input  logic  [4:0] test_address,
+  input  logic        test_write_enable,
+  input  logic [45:0] test_write_data,
+  input  logic        test_read_enable,
   output logic [19:0] group_max,
   output logic        out_valid,
   output logic [19:0] out_magnitude,
   output logic [15:0] out_theta,
-  output logic        active       // ring, read or wait stage holds a valid sample
+  output logic        active,      // ring, read or wait stage holds a valid sample
+  output logic [45:0] wait_word    // first decision-wait register, the whole macro word
 );
 
   localparam int WAITS = 5;
@@ -23,8 +30,8 @@ module lookahead (
   logic [19:0] write_magnitude;
 
   logic [WAITS-1:0] wait_valid;
-  logic      [19:0] wait_magnitude [WAITS];
-  logic      [15:0] wait_theta [WAITS];
+  logic      [19:0] wait_magnitude [1:WAITS-1];
+  logic      [15:0] wait_theta [1:WAITS-1];
 
   // POINTERS AND VALID RING
   // The read pointer runs one word ahead of the write pointer, so every
@@ -46,13 +53,19 @@ module lookahead (
 
   // MACRO
   lookahead_ram u_lookahead_ram (
-    .clk           (clk),
-    .write_address (write_pointer),
-    .write_enable  (in_valid),
-    .write_data    ({6'd0, in_phase, in_magnitude}),
-    .read_address  (read_pointer),
-    .read_enable   (ring[read_pointer]),
-    .read_data     (read_word)
+    .clk               (clk),
+    .scan_mode         (scan_mode),
+    .write_address     (write_pointer),
+    .write_enable      (in_valid),
+    .write_data        ({6'd0, in_phase, in_magnitude}),
+    .read_address      (read_pointer),
+    .read_enable       (ring[read_pointer]),
+    .test_select       (test_select),
+    .test_address      (test_address),
+    .test_write_enable (test_write_enable),
+    .test_write_data   (test_write_data),
+    .test_read_enable  (test_read_enable),
+    .read_data         (read_word)
   );
 
   // GROUP MAXIMUM
@@ -73,10 +86,13 @@ module lookahead (
       wait_valid <= {wait_valid[WAITS-2:0], read_valid};
   end
 
+  // The first register keeps all 46 bits for the self-test compare. Bits [23:20] and [45:40]
+  // go nowhere else.
   always_ff @(posedge clk) begin
-    wait_magnitude[0] <= read_word[19:0];
-    wait_theta[0] <= read_word[39:24];
-    for (int i = 1; i < WAITS; i++) begin
+    wait_word <= read_word;
+    wait_magnitude[1] <= wait_word[19:0];
+    wait_theta[1] <= wait_word[39:24];
+    for (int i = 2; i < WAITS; i++) begin
       wait_magnitude[i] <= wait_magnitude[i-1];
       wait_theta[i] <= wait_theta[i-1];
     end

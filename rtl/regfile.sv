@@ -1,4 +1,4 @@
-// Bus register file with the shadow set, table staging, request flags and status synchronizers.
+// Bus register file with the shadow set, table staging, request flags, self-test registers and status synchronizers.
 module regfile #(
   parameter int LANES = 5
 ) (
@@ -32,10 +32,14 @@ module regfile #(
   input  logic                   core_reset_status,
   input  logic [LANES-1:0]       lane_sat,
   input  logic [LANES-1:0]       lane_idle,
-  input  logic [63:0]            core_read_word   // held while table_done is high
+  input  logic [63:0]            core_read_word,  // held while table_done is high
+  output logic                   mbist_req,
+  input  logic                   mbist_done,
+  input  logic [5*LANES-1:0]     mbist_result     // held by the lanes from mbist_done until the next start
 );
 
   localparam logic [15:0] ID_VALUE = 16'h4B44;
+  localparam logic [7:0]  REVISION = 8'h02;
 
   logic             commit_engaged_sync;
   logic             commit_done_sync;
@@ -45,6 +49,13 @@ module regfile #(
   logic [LANES-1:0] sat_sync;
   logic [LANES-1:0] idle_sync;
   logic [7:0]       idle_padded;
+  logic             mbist_done_sync;
+  logic             mbist_done_delayed;
+  logic             mbist_done_edge;
+  logic             mbist_start;
+  logic             mbist_busy;
+  logic             mbist_complete;      // done bit of MBIST_STATUS
+  logic [5*LANES-1:0] mbist_fail;
   logic             commit_busy;
   logic             table_busy;
   logic [31:0]      status;
@@ -69,6 +80,9 @@ module regfile #(
   logic             is_wdata_hi;
   logic             is_rdata_lo;
   logic             is_rdata_hi;
+  logic             is_mbist_ctrl;
+  logic             is_mbist_status;
+  logic             is_mbist_fail;
   logic             mapped;
   logic             read_only;
   logic             is_shadow;
@@ -160,12 +174,15 @@ module regfile #(
   assign is_wdata_hi = in_page && (word_index == 6'h22);
   assign is_rdata_lo = in_page && (word_index == 6'h23);
   assign is_rdata_hi = in_page && (word_index == 6'h24);
+  assign is_mbist_ctrl = in_page && (word_index == 6'h28);
+  assign is_mbist_status = in_page && (word_index == 6'h29);
+  assign is_mbist_fail = in_page && (word_index == 6'h2A);
 
-  assign read_only = is_id | is_status | is_rdata_lo | is_rdata_hi;
+  assign read_only = is_id | is_status | is_rdata_lo | is_rdata_hi | is_mbist_status | is_mbist_fail;
   assign is_shadow = is_lane_enable | is_hyst | is_thresh | is_recip;
   assign is_staging = is_table_addr | is_wdata_lo | is_wdata_hi;
   assign needs_core = is_commit | is_wdata_hi | is_rdata_lo;
-  assign mapped = read_only | is_shadow | is_staging | is_commit;
+  assign mapped = read_only | is_shadow | is_staging | is_commit | is_mbist_ctrl;
 
   // ACCESS CHECK
   assign access_table_read = !access_write && is_rdata_lo;
@@ -175,7 +192,9 @@ module regfile #(
                       | (access_write & (is_shadow | is_commit) & commit_busy)
                       | (access_write & is_staging & table_busy)
                       | (needs_core & core_reset_sync)
-                      | (access_table_read & (!table_addr_valid | table_busy | commit_busy | !idle_padded[table_lane]));
+                      | (access_table_read & (!table_addr_valid | table_busy | commit_busy | !idle_padded[table_lane]))
+                      | ((needs_core | is_mbist_ctrl) & mbist_busy)
+                      | (access_write & is_mbist_ctrl & (commit_busy | table_busy | core_reset_sync | !(&idle_sync)));
 
   // SHADOW SET AND STAGING
   // These registers have no reset. Software writes every field before a
@@ -282,11 +301,47 @@ module regfile #(
     end
   end
 
+  // SELF-TEST HANDSHAKE
+  // None of these registers takes hresetn. The synchronized core reset clears them, also at power-up.
+  sync_cell u_mbist_done_sync (
+    .clk (clk),
+    .d   (mbist_done),
+    .q   (mbist_done_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    mbist_done_delayed <= mbist_done_sync;
+  end
+
+  assign mbist_done_edge = mbist_done_sync & ~mbist_done_delayed;
+  assign mbist_start = write_enable & is_mbist_ctrl & write_data[0];
+
+  always_ff @(posedge clk) begin
+    if (core_reset_sync) begin
+      mbist_req <= 1'b0;
+      mbist_busy <= 1'b0;
+      mbist_complete <= 1'b0;
+      mbist_fail <= '0;
+    end else if (mbist_start) begin
+      mbist_req <= 1'b1;
+      mbist_busy <= 1'b1;
+      mbist_complete <= 1'b0;
+      mbist_fail <= '0;
+    end else begin
+      if (mbist_done_edge) begin
+        mbist_req <= 1'b0;
+        mbist_complete <= 1'b1;
+        mbist_fail <= mbist_result;
+      end
+      mbist_busy <= mbist_busy & (mbist_req | mbist_done_sync);
+    end
+  end
+
   // READ DATA
   always_comb begin
     read_data = '0;
     if (is_id) begin
-      read_data = {ID_VALUE, 8'(LANES), 8'h01};
+      read_data = {ID_VALUE, 8'(LANES), REVISION};
     end
     if (is_status) begin
       read_data = status;
@@ -318,6 +373,12 @@ module regfile #(
     end
     if (is_rdata_hi) begin
       read_data = fetched_word[63:32];
+    end
+    if (is_mbist_status) begin
+      read_data[2:0] = {|mbist_fail, mbist_complete, mbist_busy};
+    end
+    if (is_mbist_fail) begin
+      read_data[5*LANES-1:0] = mbist_fail;
     end
   end
 
