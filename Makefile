@@ -49,6 +49,12 @@ include kettledrum4/config.mk
 endif
 include flow/config.mk
 
+# Release 2.0 places spares with the logic in both blocks, so that its later fixes can be metal-only.
+# The 1.0 flow places none, so that its layout stays as released.
+ifeq ($(RELEASE),2.0)
+export SPARES_AT_PLACE := 1
+endif
+
 # SOURCES
 # The five-lane flow of a 1.x level is the 1.0 flow. The derivative reads its own copy.
 ifeq ($(BLOCK),kettledrum4)
@@ -93,7 +99,7 @@ RELEASE_SOURCES := .
 RELEASE_DESIGN := design.json
 RELEASE_CONFIG := signoff/$(DESIGN).toml
 RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
-RELEASE_SPARES :=
+RELEASE_SPARES := --spares '$(SPARE_PATTERN)'
 RELEASE_FIRST_READ := 1
 else ifeq ($(RELEASE),1.2)
 RELEASE_STAGE := eco/metal

@@ -14,8 +14,7 @@ DERIVATIVE_RTL_FILES := $(addprefix $(DERIVATIVE_SRC)/,$(patsubst rtl/kettledrum
     $(call design_files,$(DERIVATIVE_BASE))))
 
 # PLACEMENT
-# Spares are placed with the logic, so that later fixes of the derivative can be metal-only. The
-# five-lane flow places none, so that its 1.0 layout stays as released.
+# Spares are placed with the logic in 1.3 too, so that later fixes of the derivative can be metal-only.
 export SPARES_AT_PLACE := 1
 
 # CHECKS
