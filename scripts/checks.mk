@@ -119,3 +119,17 @@ macro-pin-compare-bad:
 	    > $(CHECKS_DIR)/macro_pin_negative.txt || status=$$?; grep '^FAIL' $(CHECKS_DIR)/macro_pin_negative.txt; \
 	    test $$status -eq 1 && grep -q '^FIGURE macro_pin_negative_slack 1$$' $(CHECKS_DIR)/macro_pin_negative.txt
 	@echo "the macro pin compare refused the negative slack"
+
+# The placed layout is timed with the flow's placement estimate, for a first look at the macro paths
+# before the clock tree and routing.
+MACRO_PIN_PLACED_TSV := $(CHECKS_DIR)/macro_pin_placed.tsv
+
+.PHONY: macro-pin-placed
+
+macro-pin-placed: $(BUILD_DIR)/place/$(DESIGN).odb scripts/macro_pin_slack.tcl
+	mkdir -p $(CHECKS_DIR)
+	PIN_SLACK_DEF=$(BUILD_DIR)/place/$(DESIGN).def PIN_SLACK_SPEF=placement PIN_SLACK_SDC=$(SDC_FILE) \
+	    PIN_SLACK_TSV=$(MACRO_PIN_PLACED_TSV) openroad -no_splash -exit scripts/macro_pin_slack.tcl \
+	    > $(CHECKS_DIR)/macro_pin_placed.log
+	awk -F'\t' '$$1 == "pin" || $$1 == "register" { count[$$1]++ } END { print count["pin"] " macro pins, " count["register"] " registers" }' \
+	    $(MACRO_PIN_PLACED_TSV)

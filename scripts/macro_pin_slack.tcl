@@ -29,16 +29,25 @@ foreach lib [string map [list _SS_ _${corner}_] $::env(LIB_FILES)] {
 read_def $::env(PIN_SLACK_DEF)
 
 # PARASITICS
+# A placed layout has no wires, so PIN_SLACK_SPEF=placement takes the flow's placement estimate.
 set spef [expr {[info exists ::env(PIN_SLACK_SPEF)] ? $::env(PIN_SLACK_SPEF) : ""}]
-if {$spef eq ""} {
+if {$spef eq "placement"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+} elseif {$spef eq ""} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set spef [file rootname $table_file]_$corner.spef
     write_spef $spef
 }
-read_spef $spef
+if {$spef ne "placement"} {
+    read_spef $spef
+}
 
 # CONSTRAINTS
-set ::clock_tree_built 1
+# A placed layout has no clock tree, so its clocks stay ideal, as in the flow's placement report.
+if {$spef ne "placement"} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(PIN_SLACK_SDC)
 if {[sta::unit_scale_abbrev_suffix time] ne "ps"} {
     error "time unit is [sta::unit_scale_abbrev_suffix time], not ps"
@@ -49,7 +58,11 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 # Read the parasitics again, as sign-off does. Once the port budgets have asked for arrivals, the
 # timer keeps each net's reduced model, which the SDC's port loads no longer reach.
-read_spef $spef
+if {$spef eq "placement"} {
+    estimate_parasitics -placement
+} else {
+    read_spef $spef
+}
 
 # PATHS
 proc worst_path {pin side} {

@@ -41,13 +41,13 @@ output_ns = [0.0, 0.286]
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regfile.commit_req", "u_regfile.write_req", "u_regfile.read_req"]
-reason = "commit, table write and table read request levels from hclk, each taken by two flops on ungated clk_core"
+from = ["u_regfile.commit_req", "u_regfile.write_req", "u_regfile.read_req", "u_regfile.mbist_req"]
+reason = "commit, table write, table read and self-test start request levels from hclk, each taken by two flops on ungated clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_ctrl.commit_engaged", "u_core_ctrl.commit_done", "u_table_update.engaged", "u_table_update.done"]
-reason = "engaged and done levels of the commit and table handshakes, each taken by two flops on hclk"
+from = ["u_core_ctrl.commit_engaged", "u_core_ctrl.commit_done", "u_table_update.engaged", "u_table_update.done", "u_mbist_ctrl.done"]
+reason = "engaged and done levels of the commit, table and self-test handshakes, each taken by two flops on hclk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -68,6 +68,11 @@ reason = "posted table address, lane and word, held on hclk while table_busy is 
 scheme = "qualified"
 from = ["u_table_update.read_word"]
 reason = "fetched table word, held in the core while done is high and taken on hclk only after the synchronized done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["gen_lane[*].u_lane.u_mbist_lane.fail"]
+reason = "self-test fail bits, held in the lanes from the controller's done until the next start and loaded on hclk only at the rising edge of the synchronized done level"
 
 [[crossing]]
 scheme = "reset"
