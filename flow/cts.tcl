@@ -129,8 +129,14 @@ dict for {key iterms} $macro_roots {
             break
         }
     }
+    # A lane tree with fewer nets above its leaves than the lane has macros feeds the rest from the
+    # net of the nearest leaf, which then drives two macro buffers.
+    if {$nearest == "NULL" && [llength $candidates]} {
+        set nearest [lindex [lsort -integer -index 0 $candidates] 0 1]
+        puts "[plain_name $macro] shares the feed of [plain_name $nearest], since every feed of $root_name has a macro"
+    }
     if {$nearest == "NULL"} {
-        error "no free leaf of $root_name for [plain_name $macro]"
+        error "no leaf of $root_name for [plain_name $macro]"
     }
     set feed [[$nearest findITerm A] getNet]
     lappend fed_nets [$feed getName]
