@@ -473,7 +473,8 @@ During a run
   lane is disabled and drained and no sample enters.
 * ``rail_code`` holds and ``rail_clk`` stays low: the ``clk_sm`` gate
   passes no edge from the cycle in which the synchronized start reaches
-  the core until the core has seen the request withdrawn after done.
+  the core until the core has seen the request withdrawn after done. A
+  core reset ends this hold at once (see Resets).
 * Every commit, table write, table read and new start ends with ERROR.
   Shadow registers, ``TBL_ADDR`` and ``TBL_WDATA_LO`` can be written, and
   a later commit applies the shadow set as usual.

@@ -198,8 +198,9 @@ in M5. The checkerboard background takes operations 10,240 to 20,479.
 
 The run level (RUN state) holds every lane gate open. The control gate is
 held open by the synchronized request and by every state but IDLE, and
-the ``clk_sm`` tick is held low under the same two conditions, so
-``rail_code`` holds through the run. The request is synchronized by two
+the ``clk_sm`` tick is held low under the same two conditions outside a
+core reset, so ``rail_code`` holds through the run and ``rail_clk`` runs
+through a core reset as before. The request is synchronized by two
 flops on ungated ``clk_core``, beside those of the commit and table
 requests.
 

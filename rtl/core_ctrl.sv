@@ -122,8 +122,9 @@ module core_ctrl #(
   end
 
   // The self-test hold acts after the tick register, because the control gate can close on a high
-  // tick and would then pass a clk_sm edge at the first control edge after the start.
-  assign sm_hold = mbist_req_sync | mbist_active;
+  // tick and would then pass a clk_sm edge at the first control edge after the start. A core reset
+  // lifts it at once, so rail_clk runs through the reset while the bus side still holds the request.
+  assign sm_hold = (mbist_req_sync | mbist_active) & ~core_reset;
   assign sm_tick = tick & ~sm_hold;
 
   // LANE TAKE
