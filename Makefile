@@ -155,7 +155,7 @@ pdn_VARS := TAPCELL TAP_DISTANCE STRAP_PITCH RAIL_STRAP_PITCH TOP_STRAP_WIDTH TO
 scan_swap_INPUTS := flow/setup.tcl flow/scan_swap.tcl $(SDC_FILE)
 scan_swap_VARS := SCAN_FLOP_PATTERN SCAN_EXCLUDE
 global_place_INPUTS := flow/setup.tcl flow/global_place.tcl flow/report.tcl $(SDC_FILE)
-global_place_VARS := LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED
+global_place_VARS := LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED SPINE_UNITS SPINE_WIDTH
 scan_stitch_INPUTS := flow/setup.tcl flow/scan_stitch.tcl $(SDC_FILE)
 scan_stitch_VARS := LANE_NAME_PATTERN BUS_REGION_PATTERN SCAN_CHAINS_PER_LANE
 place_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl flow/spares.tcl $(SDC_FILE)
@@ -225,6 +225,7 @@ include eco/eco.mk
 include kettledrum4/derivative.mk
 include tools/tools.mk
 -include tb/bench.mk
+-include tests/mbist/mbist.mk
 -include scripts/checks.mk
 -include scripts/clock.mk
 -include scripts/power.mk

@@ -40,7 +40,7 @@
     "data": [],
     "seconds": 20,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=rails", "+test=tables", "+test=reset_alone", "+test=reset_sweep", "+test=lane_toggle", "+test=saturation", "+test=wake", "+test=rails +seed=2", "+test=lane_toggle +seed=3", "+test=saturation +seed=4", "+test=tables +seed=5"]
+    "plusargs": ["+test=workload", "+test=rails", "+test=tables", "+test=reset_alone", "+test=reset_sweep", "+test=lane_toggle", "+test=saturation", "+test=wake", "+test=rails,tables +seed=2,5", "+test=lane_toggle,saturation +seed=3,4", "+test=mbist", "+test=mbist_reset"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/kettledrum_ref_pkg.sv",

@@ -20,7 +20,10 @@ package kettledrum_ref_pkg;
   localparam logic [15:0] ADDR_TBL_WDATA_HI = 16'h088;
   localparam logic [15:0] ADDR_TBL_RDATA_LO = 16'h08C;
   localparam logic [15:0] ADDR_TBL_RDATA_HI = 16'h090;
-  localparam logic [31:0] ID_VALUE = {16'h4B44, 8'(LANES), 8'h01};
+  localparam logic [15:0] ADDR_MBIST_CTRL = 16'h0A0;
+  localparam logic [15:0] ADDR_MBIST_STATUS = 16'h0A4;
+  localparam logic [15:0] ADDR_MBIST_FAIL = 16'h0A8;
+  localparam logic [31:0] ID_VALUE = {16'h4B44, 8'(LANES), 8'h02};
 
   // CORDIC ANGLES
   localparam int ATAN [16] = '{131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
@@ -416,5 +419,206 @@ package kettledrum_ref_pkg;
     endfunction
 
   endclass
+
+  // MEMORY SELF-TEST
+  // Edges count clk_core cycles from S, the first edge at which the controller sees the start.
+  localparam int MBIST_ADDRESSES = 1024;
+  localparam int MBIST_OPERATIONS = 20480;        // on consecutive cycles
+  localparam int MBIST_BANK_OPERATIONS = 5120;
+  localparam int MBIST_LOOKAHEAD_OPERATIONS = 640;
+  localparam int MBIST_FIRST_OPERATION = 7;       // edge at the macro pins
+  localparam int MBIST_LAST_OPERATION = 20486;
+  localparam int MBIST_DONE_LEVEL = 20496;
+  localparam int MBIST_BUSY_TAIL = 6;             // hclk cycles from done to busy clear
+  localparam int MBIST_MACROS = 5;                // per lane
+  localparam int MACRO_LOOKAHEAD = 4;
+
+  // Window of the hclk edge that sets done, after A, the edge that ends the start's data phase.
+  function automatic realtime mbist_done_earliest(realtime accept, real core_period, real bus_period);
+    return accept + 20498 * core_period + 2 * bus_period;
+  endfunction
+
+  function automatic realtime mbist_done_latest(realtime accept, real core_period, real bus_period);
+    return accept + 20501 * core_period + 4 * bus_period;
+  endfunction
+
+  // Bit j of D0 at address a is 0 on the solid background and (j + a) mod 2 on the checkerboard.
+  function automatic logic [63:0] background(int address, int checkerboard, int width, bit inverse);
+    logic [63:0] word;
+    word = '0;
+    for (int j = 0; j < width; j++) word[j] = (checkerboard != 0) ? 1'((j + address) % 2) : 1'b0;
+    if (inverse) for (int j = 0; j < width; j++) word[j] = ~word[j];
+    return word;
+  endfunction
+
+  // A clean run ends with D0 of the checkerboard in every calibration word.
+  function automatic logic [63:0] word_after_run(logic [9:0] addr);
+    return background(int'(addr), 1, 64, 0);
+  endfunction
+
+  // MACRO FAULTS
+  typedef enum int {
+    FAULT_NONE, FAULT_STUCK_0, FAULT_STUCK_1, FAULT_NO_RISE, FAULT_NO_FALL, FAULT_DECODER, FAULT_COUPLING, FAULT_BRIDGE
+  } fault_kind_e;
+
+  // address and bit_index name the faulty cell. For the decoder fault the address that differs from
+  // it in address bit bit_index reaches the same word, for coupling a write that changes word address
+  // inverts bit bit_index of the next word, and a bridge joins bits bit_index and bit_index + 1.
+  typedef struct {
+    fault_kind_e kind;
+    int lane;
+    int macro;                                    // bank 0 to 3, or MACRO_LOOKAHEAD
+    int address;
+    int bit_index;
+  } memory_fault_t;
+
+  function automatic string fault_name(fault_kind_e kind);
+    case (kind)
+      FAULT_STUCK_0: return "stuck_0";
+      FAULT_STUCK_1: return "stuck_1";
+      FAULT_NO_RISE: return "no_rise";
+      FAULT_NO_FALL: return "no_fall";
+      FAULT_DECODER: return "decoder";
+      FAULT_COUPLING: return "coupling";
+      FAULT_BRIDGE: return "bridge";
+      default: return "none";
+    endcase
+  endfunction
+
+  function automatic bit fault_kind_of(string name, output fault_kind_e kind);
+    kind = FAULT_NONE;
+    for (int k = FAULT_NONE; k <= FAULT_BRIDGE; k++) begin
+      if (fault_name(fault_kind_e'(k)) == name) begin
+        kind = fault_kind_e'(k);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // One macro as a word array with at most one fault. Bits above width stay zero.
+  class fault_memory;
+    int words;
+    int width;
+    memory_fault_t fault;
+    logic [63:0] cells [];
+    int operations;
+    int writes;
+
+    function new(int words, int width, memory_fault_t fault);
+      this.words = words;
+      this.width = width;
+      this.fault = fault;
+      cells = new[words];
+      foreach (cells[a]) begin
+        cells[a] = '0;
+        for (int j = 0; j < width; j++) cells[a][j] = 1'bx;
+      end
+      operations = 0;
+      writes = 0;
+    endfunction
+
+    function int word_of(int address);
+      if (fault.kind == FAULT_DECODER && address == (fault.address ^ (1 << fault.bit_index))) return fault.address;
+      return address;
+    endfunction
+
+    function void write(int address, logic [63:0] data);
+      int word, b;
+      logic [63:0] old, value;
+      operations++;
+      writes++;
+      word = word_of(address);
+      b = fault.bit_index;
+      old = cells[word];
+      value = '0;
+      for (int j = 0; j < width; j++) value[j] = data[j];
+      if (word == fault.address) begin
+        case (fault.kind)
+          FAULT_NO_RISE: if (old[b] === 1'b0) value[b] = 1'b0;
+          FAULT_NO_FALL: if (old[b] === 1'b1) value[b] = 1'b1;
+          FAULT_BRIDGE: begin
+            value[b] = value[b] & value[b + 1];
+            value[b + 1] = value[b];
+          end
+          default: ;
+        endcase
+      end
+      cells[word] = value;
+      if (fault.kind == FAULT_COUPLING && word == fault.address && value !== old && word + 1 < words)
+        cells[word + 1][b] = ~cells[word + 1][b];
+    endfunction
+
+    function logic [63:0] read(int address);
+      int word;
+      logic [63:0] value;
+      operations++;
+      word = word_of(address);
+      value = cells[word];
+      if (word == fault.address && fault.kind == FAULT_STUCK_0) value[fault.bit_index] = 1'b0;
+      if (word == fault.address && fault.kind == FAULT_STUCK_1) value[fault.bit_index] = 1'b1;
+      return value;
+    endfunction
+  endclass
+
+  // MARCH C-
+  // Elements M0 to M5: whether each reads and writes, and with D1 (1) or D0 (0).
+  localparam bit MARCH_READS [6] = '{0, 1, 1, 1, 1, 1};
+  localparam bit MARCH_READ_D1 [6] = '{0, 0, 1, 0, 1, 0};
+  localparam bit MARCH_WRITES [6] = '{1, 1, 1, 1, 1, 0};
+  localparam bit MARCH_WRITE_D1 [6] = '{0, 1, 0, 1, 0, 0};
+
+  function automatic void march_access(fault_memory macros [MBIST_MACROS], int address, int checkerboard, bit write,
+                                       bit inverse, inout logic [MBIST_MACROS-1:0] failed);
+    int bank;
+    bank = address / 256;
+    if (write) macros[bank].write(address % 256, background(address, checkerboard, 64, inverse));
+    else if (macros[bank].read(address % 256) !== background(address, checkerboard, 64, inverse)) failed[bank] = 1'b1;
+    if (address < 32) begin
+      if (write) macros[MACRO_LOOKAHEAD].write(address, background(address, checkerboard, 46, inverse));
+      else if (macros[MACRO_LOOKAHEAD].read(address) !== background(address, checkerboard, 46, inverse))
+        failed[MACRO_LOOKAHEAD] = 1'b1;
+    end
+  endfunction
+
+  // A run over the macros of one lane: the solid background, then the checkerboard. failed,
+  // operations and writes are per macro, bank b at index b.
+  function automatic void march_lane(memory_fault_t fault, int lane, output logic [MBIST_MACROS-1:0] failed,
+                                     output int operations [MBIST_MACROS], output int writes [MBIST_MACROS]);
+    fault_memory macros [MBIST_MACROS];
+    memory_fault_t none, own;
+    none = '{kind: FAULT_NONE, lane: -1, macro: -1, address: -1, bit_index: 0};
+    for (int m = 0; m < MBIST_MACROS; m++) begin
+      own = (fault.kind != FAULT_NONE && fault.lane == lane && fault.macro == m) ? fault : none;
+      if (m == MACRO_LOOKAHEAD) macros[m] = new(32, 46, own);
+      else macros[m] = new(256, 64, own);
+    end
+    failed = '0;
+    for (int g = 0; g < 2; g++) begin
+      for (int element = 0; element < 6; element++) begin
+        for (int n = 0; n < MBIST_ADDRESSES; n++) begin
+          int a;
+          a = (element == 3 || element == 4) ? MBIST_ADDRESSES - 1 - n : n;
+          if (MARCH_READS[element]) march_access(macros, a, g, 0, MARCH_READ_D1[element], failed);
+          if (MARCH_WRITES[element]) march_access(macros, a, g, 1, MARCH_WRITE_D1[element], failed);
+        end
+      end
+    end
+    for (int m = 0; m < MBIST_MACROS; m++) begin
+      operations[m] = macros[m].operations;
+      writes[m] = macros[m].writes;
+    end
+  endfunction
+
+  // MBIST_FAIL after a run, bit 5l+b for bank b of lane l and 5l+4 for its look-ahead macro. Lanes
+  // without the fault hold fault-free macros, so only the faulty lane is run.
+  function automatic logic [31:0] mbist_expected_fail(memory_fault_t fault);
+    logic [MBIST_MACROS-1:0] failed;
+    int operations [MBIST_MACROS];
+    int writes [MBIST_MACROS];
+    march_lane(fault, fault.kind == FAULT_NONE ? 0 : fault.lane, failed, operations, writes);
+    if (fault.kind == FAULT_NONE) return 32'(failed);
+    return 32'(failed) << (MBIST_MACROS * fault.lane);
+  endfunction
 
 endpackage

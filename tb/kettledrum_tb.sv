@@ -67,7 +67,12 @@ module kettledrum_tb;
   );
 
   // RUN OPTIONS
+  // One run can carry several tests, each with its own seed (+test=rails,tables +seed=2,5), with
+  // both resets between them.
   string test_name = "workload";
+  string seed_text = "1";
+  string test_list [$];
+  int seed_list [$];
   int seed = 1;
   real period = 0.714;
   real hclk_offset = 0.37;
@@ -80,9 +85,28 @@ module kettledrum_tb;
   initial begin
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("seed=%s", seed_text));
     void'($value$plusargs("period_ns=%f", period));
+    split_list(test_name, test_list);
+    begin
+      string seeds [$];
+      split_list(seed_text, seeds);
+      foreach (seeds[n]) seed_list.push_back(seeds[n].atoi());
+    end
+    seed = seed_list.size() > 0 ? seed_list[0] : 1;
   end
+
+  function automatic void split_list(string text, output string items [$]);
+    int from;
+    items = {};
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > from) items.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
 
   // RANDOM NUMBERS
   // A private generator keeps the stimulus independent of the simulator seed.
@@ -459,8 +483,21 @@ module kettledrum_tb;
 
     // The control gate closes once the block has nothing to do.
     if (!all_idle() || commit_window || commit_busy_state != 0 || table_pending || table_busy_state != 0 || table_read_active
-        || core_reset_active || rst_fall_pending || rst_rise_pending || hyps[0].in_reset)
+        || core_reset_active || rst_fall_pending || rst_rise_pending || hyps[0].in_reset || mbist_pending)
       last_activity = k;
+
+    // SELF-TEST RUN
+    // From a few cycles after A, when the synchronized start has reached the core, until done can
+    // first be set, the clk_sm gate passes no edge, rail_code holds and no lane delivers a sample.
+    if (mbist_pending && edge_time > mbist_accept + 6 * period && edge_time < mbist_earliest()) begin
+      if (!mbist_rail_held) begin
+        mbist_rail_held = 1;
+        mbist_rail = rail_seen;
+      end
+      if (sm_edge) fail("rail_clk rose during a self-test run");
+      if (rail_seen !== mbist_rail) fail($sformatf("rail_code changed from %0d to %0d during a self-test run", mbist_rail, rail_seen));
+      if (ph_valid !== '0) fail($sformatf("ph_valid %b during a self-test run", ph_valid));
+    end
     if (sm_edge && k - last_activity > 150)
       fail($sformatf("rail_clk still running %0d cycles after the block went idle", k - last_activity));
 
@@ -789,17 +826,30 @@ module kettledrum_tb;
     return state;
   endfunction
 
+  // 1 when some lane is surely not idle, 2 when one may not be.
+  function automatic int lanes_busy_state();
+    int state;
+    state = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_idle_state(l) == 0) return 1;
+      if (lane_idle_state(l) == 2) state = 2;
+    end
+    return state;
+  endfunction
+
   function automatic bit mapped(logic [15:0] addr);
     if (addr == ADDR_ID || addr == ADDR_STATUS || addr == ADDR_COMMIT) return 1;
     if (addr == ADDR_LANE_EN || addr == ADDR_HYST) return 1;
     if (addr >= ADDR_THRESH && addr < ADDR_THRESH + 32) return 1;
     if (addr >= ADDR_RECIP && addr < ADDR_RECIP + 32) return 1;
     if (addr >= ADDR_TBL_ADDR && addr <= ADDR_TBL_RDATA_HI) return 1;
+    if (addr == ADDR_MBIST_CTRL || addr == ADDR_MBIST_STATUS || addr == ADDR_MBIST_FAIL) return 1;
     return 0;
   endfunction
 
   function automatic bit read_only(logic [15:0] addr);
-    return addr == ADDR_ID || addr == ADDR_STATUS || addr == ADDR_TBL_RDATA_LO || addr == ADDR_TBL_RDATA_HI;
+    return addr == ADDR_ID || addr == ADDR_STATUS || addr == ADDR_TBL_RDATA_LO || addr == ADDR_TBL_RDATA_HI
+           || addr == ADDR_MBIST_STATUS || addr == ADDR_MBIST_FAIL;
   endfunction
 
   function automatic bit shadow_reg(logic [15:0] addr);
@@ -818,6 +868,12 @@ module kettledrum_tb;
     if (write && (shadow_reg(addr) || addr == ADDR_COMMIT)) e = or3(e, commit_busy_state);
     if (write && staging_reg(addr)) e = or3(e, table_busy_now());
     if (addr == ADDR_COMMIT || addr == ADDR_TBL_WDATA_HI || addr == ADDR_TBL_RDATA_LO) e = or3(e, core_reset_state(hclk_next_rise));
+    if (addr == ADDR_COMMIT || addr == ADDR_TBL_WDATA_HI || addr == ADDR_TBL_RDATA_LO || addr == ADDR_MBIST_CTRL)
+      e = or3(e, mbist_busy_state(hclk_next_rise));
+    if (write && addr == ADDR_MBIST_CTRL) begin
+      e = or3(e, or3(commit_busy_state, table_busy_now()));
+      e = or3(e, or3(core_reset_state(hclk_next_rise), lanes_busy_state()));
+    end
     if (!write && addr == ADDR_TBL_RDATA_LO) begin
       int lane;
       e = or3(e, or3(table_busy_now(), commit_busy_state));
@@ -878,6 +934,132 @@ module kettledrum_tb;
     end
   endfunction
 
+  // SELF-TEST STATE AS THE BENCH KNOWS IT
+  // A read shows the registers as they are after its address edge. done is set at one hclk edge E in
+  // the interface's window after A, and busy stays set at E and the edge after, since it clears only
+  // once the withdrawn request has crossed to the core and the falling done level back through two
+  // flops. A core reset clears everything within 4 hclk cycles of its assertion.
+  localparam real BUS_PERIOD = 2.5;
+  realtime read_address_edge = 0;
+  bit mbist_pending = 0;                // start accepted, busy not yet seen clear
+  realtime mbist_accept = 0;            // A
+  realtime mbist_not_done = -1.0;       // latest read edge of this run with done clear
+  realtime mbist_done_seen = -1.0;      // first read edge of this run with done set
+  bit mbist_done = 0;                   // done and busy clear after the last run
+  logic [31:0] mbist_clean_fail;        // reference model on fault-free macros
+  logic [31:0] mbist_want = '0;         // MBIST_FAIL of the last finished run
+  realtime mbist_zero_from = -1.0;      // reads from this edge on see the core reset's clear
+  int mbist_runs = 0;
+  bit mbist_rail_held = 0;
+  logic [2:0] mbist_rail;
+
+  function automatic realtime mbist_earliest();
+    return mbist_done_earliest(mbist_accept, period, BUS_PERIOD);
+  endfunction
+
+  function automatic realtime mbist_latest();
+    return mbist_done_latest(mbist_accept, period, BUS_PERIOD);
+  endfunction
+
+  function automatic void mbist_accept_start();
+    note("self-test start accepted");
+    release_quiet = 0;
+    for (int l = 0; l < LANES; l++)
+      for (int a = 0; a < 1024; a++) table_known[l][a] = 0;
+    // A start that met the core reset's assertion is cleared with everything else.
+    if (core_reset_active) return;
+    mbist_pending = 1;
+    mbist_accept = hclk_next_rise;
+    mbist_not_done = -1.0;
+    mbist_done_seen = -1.0;
+    mbist_done = 0;
+    mbist_rail_held = 0;
+  endfunction
+
+  // The run has ended, and after it the calibration words hold D0 of the checkerboard.
+  function automatic void mbist_finished();
+    mbist_pending = 0;
+    mbist_done = 1;
+    mbist_want = mbist_clean_fail;
+    mbist_runs++;
+    for (int l = 0; l < LANES; l++) begin
+      for (int a = 0; a < 1024; a++) begin
+        table_word[l][a] = word_after_run(10'(a));
+        table_known[l][a] = 1;
+      end
+    end
+  endfunction
+
+  function automatic void mbist_settle(realtime at);
+    if (mbist_pending && at > mbist_latest() + MBIST_BUSY_TAIL * BUS_PERIOD + EDGE_NEAR) mbist_finished();
+  endfunction
+
+  function automatic int mbist_busy_state(realtime at);
+    realtime done_from;
+    if (at < mbist_zero_from) return 2;
+    mbist_settle(at);
+    if (!mbist_pending) return 0;
+    done_from = mbist_earliest() - EDGE_NEAR;
+    if (mbist_not_done + BUS_PERIOD > done_from) done_from = mbist_not_done + BUS_PERIOD;
+    return at < done_from + BUS_PERIOD + EDGE_NEAR ? 1 : 2;
+  endfunction
+
+  function automatic void check_mbist_status(logic [31:0] value, realtime at);
+    int after;
+    after = int'((at - mbist_accept) / BUS_PERIOD);
+    if ((value & ~32'h7) != 0) fail($sformatf("MBIST_STATUS unused bits set: %h", value));
+    if (at < mbist_zero_from) return;
+    mbist_settle(at);
+    if (!mbist_pending) begin
+      if (value[2:0] !== {mbist_done && mbist_want != 0, mbist_done, 1'b0})
+        fail($sformatf("MBIST_STATUS %h with no run under way, expected done %b fail %b", value, mbist_done,
+                       mbist_done && mbist_want != 0));
+      return;
+    end
+    if (value[1]) begin
+      if (at < mbist_earliest() - EDGE_NEAR)
+        fail($sformatf("MBIST_STATUS shows done at A+%0d, before the earliest edge A+%0.1f", after,
+                       (mbist_earliest() - mbist_accept) / BUS_PERIOD));
+      if (mbist_done_seen < 0) begin
+        mbist_done_seen = at;
+        note($sformatf("self-test done seen at A+%0d", after));
+      end
+      if (value[2] !== (mbist_clean_fail != 0)) fail($sformatf("MBIST_STATUS fail %b at done", value[2]));
+      if (value[0]) begin
+        if (at > mbist_done_seen + MBIST_BUSY_TAIL * BUS_PERIOD + EDGE_NEAR)
+          fail($sformatf("MBIST_STATUS busy still set at A+%0d, more than %0d hclk cycles after done at A+%0d", after,
+                         MBIST_BUSY_TAIL, int'((mbist_done_seen - mbist_accept) / BUS_PERIOD)));
+      end else begin
+        note($sformatf("self-test busy clear at A+%0d", after));
+        mbist_finished();
+      end
+    end else begin
+      if (!value[0]) fail($sformatf("MBIST_STATUS %h at A+%0d: busy clear before done", value, after));
+      if (mbist_done_seen >= 0) fail($sformatf("MBIST_STATUS done clear again at A+%0d", after));
+      if (at > mbist_latest() + EDGE_NEAR)
+        fail($sformatf("MBIST_STATUS done still clear at A+%0d, after the latest edge A+%0.1f", after,
+                       (mbist_latest() - mbist_accept) / BUS_PERIOD));
+      if (value[2]) fail($sformatf("MBIST_STATUS fail set before done at A+%0d", after));
+      mbist_not_done = at;
+    end
+  endfunction
+
+  // The fail bits are loaded at the edge that sets done.
+  function automatic void check_mbist_fail(logic [31:0] value, realtime at);
+    if (at < mbist_zero_from) return;
+    mbist_settle(at);
+    if (!mbist_pending) begin
+      if (value !== (mbist_done ? mbist_want : 32'h0))
+        fail($sformatf("MBIST_FAIL %h with no run under way, expected %h", value, mbist_done ? mbist_want : 32'h0));
+    end else if ((mbist_done_seen >= 0 && at >= mbist_done_seen) || at > mbist_latest() + EDGE_NEAR) begin
+      if (value !== mbist_clean_fail) fail($sformatf("MBIST_FAIL %h after done, reference model %h", value, mbist_clean_fail));
+    end else if (at <= mbist_not_done || at < mbist_earliest() - EDGE_NEAR) begin
+      if (value !== 32'h0) fail($sformatf("MBIST_FAIL %h before the run ended, expected 0", value));
+    end else if (value !== 32'h0 && value !== mbist_clean_fail) begin
+      fail($sformatf("MBIST_FAIL %h near done, expected 0 or %h", value, mbist_clean_fail));
+    end
+  endfunction
+
   function automatic void check_read(logic [15:0] addr, logic [31:0] value);
     logic [31:0] want;
     bit known;
@@ -889,6 +1071,15 @@ module kettledrum_tb;
         return;
       end
       ADDR_COMMIT: want = 32'h0;
+      ADDR_MBIST_CTRL: want = 32'h0;
+      ADDR_MBIST_STATUS: begin
+        check_mbist_status(value, read_address_edge);
+        return;
+      end
+      ADDR_MBIST_FAIL: begin
+        check_mbist_fail(value, read_address_edge);
+        return;
+      end
       ADDR_LANE_EN: begin
         want = 32'(shadow.lane_en);
         known = lane_en_known;
@@ -1017,6 +1208,9 @@ module kettledrum_tb;
       post_table(maybe);
     end else if (addr == ADDR_COMMIT) begin
       post_commit(data[1:0], maybe);
+    end else if (addr == ADDR_MBIST_CTRL && data[0]) begin
+      if (maybe) fail("a self-test start whose outcome the bench cannot know");
+      mbist_accept_start();
     end
   endfunction
 
@@ -1093,7 +1287,7 @@ module kettledrum_tb;
     bit taken;
     taken = t.select && t.trans[1] && hready === 1'b1 && hresetn === 1'b1;
     expect_error = taken ? error_expect(t.write, t.addr, t.size, t.wdata) : 0;
-    address_time = $realtime;
+    address_time = hclk_next_rise;
     table_read_active = taken && !t.write && t.addr == ADDR_TBL_RDATA_LO;
     if (taken && !t.write && t.addr == ADDR_TBL_RDATA_LO) release_quiet = 0;
     if (commit_busy_state == 1) commit_busy_state = 2;
@@ -1156,6 +1350,7 @@ module kettledrum_tb;
     string what;
     what = $sformatf("%s of %h (size %0d)", t.write ? "write" : "read", t.addr, t.size);
     table_read_active = 0;
+    read_address_edge = address_time;
     last_data_cycles = waits + (resp == RESP_ERROR ? 2 : 1);
 
     // A table read under way is abandoned by hresetn.
@@ -1200,19 +1395,26 @@ module kettledrum_tb;
   // Starts a little after a drive point and ends at the drive point after
   // the last data phase. Only this process touches the bus, because a task
   // with delays is copied by Verilator into every place that calls it.
-  // A chained transfer is driven as the next address phase during the data
-  // phase of the first, so it is taken at the edge that ends that data
-  // phase. other_waits puts a transfer to another slave first, whose data
+  // Each chained transfer is driven as the next address phase during the
+  // data phase of the one before, so it is taken at the edge that ends that
+  // data phase. other_waits puts a transfer to another slave first, whose data
   // phase holds hready low while the first transfer's address is driven.
-  // reset_in_data drops hresetn in the first data-phase cycle.
-  task automatic bus_transfer(input transfer_t first, input bit chained, input transfer_t second,
-                              input int other_waits, input bit reset_in_data,
+  // reset_in_data drops hresetn, and core_reset_in_data rst_core_n, in the
+  // first data-phase cycle.
+  // With start_on_done set, the first MBIST_STATUS read that shows busy with
+  // done in its data phase puts a start in place of the next chained transfer.
+  // The read data are decoded from flops, so they are valid at the drive point.
+  bit start_on_done = 0;
+  int start_injected = -1;              // chain index of that start
+
+  task automatic bus_transfer(input transfer_t first, input transfer_t chain [$],
+                              input int other_waits, input bit reset_in_data, input bit core_reset_in_data,
                               output logic [31:0] rdata, output resp_e resp,
-                              output logic [31:0] second_rdata, output resp_e second_resp);
+                              output logic [31:0] chain_rdata [$], output resp_e chain_resp [$]);
     transfer_t current;
-    bit taken, second_taken;
-    int expect_error, second_expect;
-    realtime address_time, second_time;
+    bit taken;
+    int expect_error;
+    realtime address_time;
     logic [31:0] data;
     resp_e outcome;
     int waits;
@@ -1220,11 +1422,9 @@ module kettledrum_tb;
 
     rdata = '0;
     resp = RESP_SKIPPED;
-    second_rdata = '0;
-    second_resp = RESP_SKIPPED;
-    second_taken = 0;
-    second_expect = 0;
-    second_time = 0;
+    chain_rdata = {};
+    chain_resp = {};
+    start_injected = -1;
 
     if (other_waits > 0) begin
       logic [31:0] r;
@@ -1254,25 +1454,41 @@ module kettledrum_tb;
     @(posedge hclk);
     #(HCLK_DRIVE);
     if (reset_in_data && taken) bus_reset_assert();
+    if (core_reset_in_data && taken) core_reset_assert();
     current = first;
-    for (int n = 0; n < (chained ? 2 : 1); n++) begin
-      if (n == 0 && chained) address_drive(second);
-      else bus_idle_drive();
+    for (int n = 0; n <= chain.size(); n++) begin
+      transfer_t next;
+      bit next_taken;
+      int next_expect;
+      realtime next_time;
+      next_taken = 0;
+      next_expect = 0;
+      next_time = 0;
+      if (n < chain.size()) begin
+        next = chain[n];
+        if (start_on_done && taken && !current.write && current.addr == ADDR_MBIST_STATUS
+            && hrdata[1:0] === 2'b11) begin
+          next = '{write: 1'b1, addr: ADDR_MBIST_CTRL, wdata: 32'h1, size: 3'd2, trans: 2'b10, select: 1'b1};
+          start_on_done = 0;
+          start_injected = n;
+        end
+        address_drive(next);
+      end else bus_idle_drive();
       data = '0;
       outcome = RESP_SKIPPED;
       if (!taken) begin
         hwdata = rnd();
         last_data_cycles = 0;
-        if (n == 0 && chained) begin
+        if (n < chain.size()) begin
           #(HCLK_SAMPLE - HCLK_DRIVE);
-          second_taken = address_sample(second, second_expect, second_time);
+          next_taken = address_sample(next, next_expect, next_time);
           @(posedge hclk);
           #(HCLK_DRIVE);
         end
       end else begin
         data_phase(current, data, outcome, waits, in_reset);
         transfer_done(current, expect_error, address_time, data, outcome, waits, in_reset);
-        if (n == 0 && chained) second_taken = address_sample(second, second_expect, second_time);
+        if (n < chain.size()) next_taken = address_sample(next, next_expect, next_time);
         @(posedge hclk);
         #(HCLK_DRIVE);
       end
@@ -1280,27 +1496,28 @@ module kettledrum_tb;
         rdata = data;
         resp = outcome;
       end else begin
-        second_rdata = data;
-        second_resp = outcome;
+        chain_rdata.push_back(data);
+        chain_resp.push_back(outcome);
       end
-      current = second;
-      taken = second_taken;
-      expect_error = second_expect;
-      address_time = second_time;
+      current = next;
+      taken = next_taken;
+      expect_error = next_expect;
+      address_time = next_time;
     end
+    start_on_done = 0;
   endtask
 
   bit request_valid = 0;
   bit request_done = 0;
   transfer_t request;
-  bit request_chained = 0;
-  transfer_t request_second;
+  transfer_t request_chain [$];
   int request_other_waits = 0;
   bit request_reset = 0;
+  bit request_core_reset = 0;
   logic [31:0] response_data;
   resp_e response;
-  logic [31:0] second_data;
-  resp_e second_response;
+  logic [31:0] chain_data [$];
+  resp_e chain_response [$];
 
   initial begin
     forever begin
@@ -1308,8 +1525,8 @@ module kettledrum_tb;
       #(HCLK_DRIVE + 0.02);
       while (request_valid) begin
         request_valid = 0;
-        bus_transfer(request, request_chained, request_second, request_other_waits, request_reset,
-                     response_data, response, second_data, second_response);
+        bus_transfer(request, request_chain, request_other_waits, request_reset, request_core_reset,
+                     response_data, response, chain_data, chain_response);
         #0.02;
         request_done = 1;
         #0.01;
@@ -1324,9 +1541,10 @@ module kettledrum_tb;
     request_valid = 1;
     wait (request_done);
     request_done = 0;
-    request_chained = 0;
+    request_chain = {};
     request_other_waits = 0;
     request_reset = 0;
+    request_core_reset = 0;
     rdata = response_data;
     resp = response;
   endtask
@@ -1404,11 +1622,23 @@ module kettledrum_tb;
                                 bit next_write, logic [15:0] next_addr, logic [31:0] next_wdata,
                                 output logic [31:0] rdata, output resp_e resp,
                                 output logic [31:0] next_rdata, output resp_e next_resp);
-    request_chained = 1;
-    request_second = '{write: next_write, addr: next_addr, wdata: next_wdata, size: 3'd2, trans: 2'b10, select: 1'b1};
+    request_chain = '{'{write: next_write, addr: next_addr, wdata: next_wdata, size: 3'd2, trans: 2'b10, select: 1'b1}};
     bus_access(write, addr, wdata, 3'd2, 2'b10, 1, rdata, resp);
-    next_rdata = second_data;
-    next_resp = second_response;
+    next_rdata = chain_data[0];
+    next_resp = chain_response[0];
+  endtask
+
+  // Transfers back to back, each taken at the edge that ends the data phase of the one before.
+  task automatic burst_access(transfer_t list [$], output logic [31:0] rdata [$], output resp_e resp [$]);
+    logic [31:0] first_data;
+    resp_e first_resp;
+    request_chain = list[1:$];
+    bus_access(list[0].write, list[0].addr, list[0].wdata, list[0].size, list[0].trans, list[0].select,
+               first_data, first_resp);
+    rdata = chain_data;
+    resp = chain_response;
+    rdata.push_front(first_data);
+    resp.push_front(first_resp);
   endtask
 
   // A TBL_RDATA_LO read with no TBL_ADDR write since hresetn.
@@ -1438,6 +1668,10 @@ module kettledrum_tb;
     core_reset_active = 1;
     core_reset_assert_time = $realtime;
     if (table_pending) table_met_core_reset = 1;
+    mbist_zero_from = $realtime + 4 * BUS_PERIOD + 0.5;
+    mbist_pending = 0;
+    mbist_done = 0;
+    mbist_want = '0;
     commit_timed = 0;
     if (commit_busy_state != 0) commit_busy_state = 2;
   endtask
@@ -1658,11 +1892,6 @@ module kettledrum_tb;
   task automatic scan_clock_check();
     rail_set_t set;
     logic [31:0] data;
-    polar_t sample;
-    logic [2:0] pair;
-    scaled_t scaled;
-    logic [9:0] word_addr;
-    logic [31:0] want;
     int mark;
     int rail_last;
     int rail_count;
@@ -1696,7 +1925,7 @@ module kettledrum_tb;
     if (data !== 32'(((1 << LANES) - 1) << 16))
       fail($sformatf("scan mode: STATUS %h nine clk_scan cycles after the core reset release", data));
     scan_read(ADDR_ID, data);
-    if (data !== {16'h4B44, 8'(LANES), 8'h01}) fail($sformatf("scan mode: ID %h", data));
+    if (data !== ID_VALUE) fail($sformatf("scan mode: ID %h", data));
 
     // Commit on clk_scan
     set = reset_set();
@@ -1736,13 +1965,9 @@ module kettledrum_tb;
     scan_read(ADDR_STATUS, data);
     if (data !== 32'h0) fail($sformatf("scan mode: STATUS %h with every lane enabled", data));
 
-    // One sample per lane through the pipeline
-    sample = cordic(alphabet_i[0], alphabet_q[0]);
-    pair = decide(sample.mag, 3'd0, set);
-    scaled = scale(sample.mag, set.recip[pair]);
-    word_addr = {pair, scaled.point};
+    // One sample per lane through the pipeline. Scan mode holds every macro's enables inactive, so
+    // the phases come from words the macros gave before and only the timing is checked.
     for (int l = 0; l < LANES; l++) begin
-      if (!table_known[l][word_addr]) fail($sformatf("scan mode: no table word at %h of lane %0d", word_addr, l));
       bb_i[16*l +: 16] = alphabet_i[0];
       bb_q[16*l +: 16] = alphabet_q[0];
     end
@@ -1752,16 +1977,10 @@ module kettledrum_tb;
     for (int k = 1; k <= 70; k++) begin
       scan_step(1);
       for (int l = 0; l < LANES; l++) begin
-        if (ph_valid[l] !== (k == LATENCY)) begin
+        if (ph_valid[l] !== (k == LATENCY))
           fail($sformatf("scan mode: lane %0d ph_valid %b at clk_scan edge C+%0d", l, ph_valid[l], k));
-        end else if (k == LATENCY) begin
-          want = branch_phases(table_word[l][word_addr], scaled.frac, sample.phase);
-          if ({ph_a[16*l +: 16], ph_b[16*l +: 16]} !== want)
-            fail($sformatf("scan mode: lane %0d ph_a %h ph_b %h, model %h %h (pair %0d)",
-                           l, ph_a[16*l +: 16], ph_b[16*l +: 16], want[31:16], want[15:0], pair));
-        end else if (ph_a[16*l +: 16] !== '0 || ph_b[16*l +: 16] !== '0) begin
+        else if (k != LATENCY && (ph_a[16*l +: 16] !== '0 || ph_b[16*l +: 16] !== '0))
           fail($sformatf("scan mode: lane %0d phases nonzero with ph_valid low", l));
-        end
       end
     end
     note("scan mode: bus, commit, rail_clk and lanes ran on clk_scan");
@@ -1891,8 +2110,10 @@ module kettledrum_tb;
   task automatic bus_error_cases();
     logic [31:0] data;
     resp_e resp;
-    logic [15:0] unmapped [10] = '{16'h008, 16'h00C, 16'h01C, 16'h060, 16'h07C, 16'h094, 16'h098, 16'h100, 16'h800, 16'hFFFC};
-    logic [15:0] read_only_regs [4] = '{ADDR_ID, ADDR_STATUS, ADDR_TBL_RDATA_LO, ADDR_TBL_RDATA_HI};
+    logic [15:0] unmapped [12] = '{16'h008, 16'h00C, 16'h01C, 16'h060, 16'h07C, 16'h094, 16'h098, 16'h09C, 16'h0AC,
+                                   16'h100, 16'h800, 16'hFFFC};
+    logic [15:0] read_only_regs [6] = '{ADDR_ID, ADDR_STATUS, ADDR_TBL_RDATA_LO, ADDR_TBL_RDATA_HI, ADDR_MBIST_STATUS,
+                                        ADDR_MBIST_FAIL};
 
     foreach (unmapped[a]) begin
       bus_access(1, unmapped[a], rnd(), 3'd2, 2'b10, 1, data, resp);
@@ -2923,16 +3144,433 @@ module kettledrum_tb;
     scan_clock_check();
   endtask
 
+  // BOTH RESETS BETWEEN TESTS OF ONE RUN
+  // The next test starts as after power-up. The tables keep their words through the resets, but the
+  // bench forgets them, so that the test writes the same words as when it runs alone.
+  task automatic power_cycle();
+    sources_off();
+    core_wait(100);
+    hclk_drive();
+    core_reset_assert();
+    bus_reset_assert();
+    for (int l = 0; l < LANES; l++)
+      for (int a = 0; a < 1024; a++) table_known[l][a] = 0;
+    for (int a = 0; a < 1024; a++) word_listed[a] = 0;
+    needed_words.delete();
+  endtask
+
+  // MEMORY SELF-TEST
+  function automatic transfer_t transfer_of(bit write, logic [15:0] addr, logic [31:0] wdata);
+    return '{write: write, addr: addr, wdata: wdata, size: 3'd2, trans: 2'b10, select: 1'b1};
+  endfunction
+
+  task automatic mbist_access(bit write, logic [15:0] addr, logic [31:0] wdata, resp_e want, string when);
+    logic [31:0] data;
+    resp_e resp;
+    bus_access(write, addr, wdata, 3'd2, 2'b10, 1, data, resp);
+    if (resp != want)
+      fail($sformatf("%s of %h %s ended %s, expected %s", write ? "write" : "read", addr, when, resp.name(), want.name()));
+  endtask
+
+  // A start followed by reads in each of the next cycles, the first of them taken at A.
+  task automatic mbist_start(int reads);
+    transfer_t list [$];
+    logic [31:0] data [$];
+    resp_e resps [$];
+    list.push_back(transfer_of(1, ADDR_MBIST_CTRL, 32'h1));
+    for (int n = 0; n < reads; n++) list.push_back(transfer_of(0, n % 2 == 0 ? ADDR_MBIST_STATUS : ADDR_MBIST_FAIL, 32'h0));
+    burst_access(list, data, resps);
+    if (resps[0] != RESP_OKAY) fail("self-test start refused with the block idle");
+    if (!mbist_pending) fail("self-test start not recorded");
+  endtask
+
+  // Reads MBIST_STATUS in every hclk cycle from a little before the done window until busy clears.
+  // A start follows the first read that shows busy with done, while busy must still be set.
+  task automatic mbist_finish();
+    transfer_t polls [$];
+    logic [31:0] data [$];
+    resp_e resps [$];
+    if (!mbist_pending) fail("no self-test run to finish");
+    while ($realtime < mbist_earliest() - 5 * BUS_PERIOD) @(posedge hclk);
+    hclk_drive();
+    for (int n = 0; n < 20; n++) polls.push_back(transfer_of(0, ADDR_MBIST_STATUS, 32'h0));
+    start_on_done = 1;
+    burst_access(polls, data, resps);
+    if (start_injected < 0) fail("no MBIST_STATUS read showed busy with done");
+    if (resps[start_injected + 1] != RESP_ERROR) fail("start in the cycle after busy with done showed was not refused");
+    if (mbist_pending) fail("MBIST_STATUS busy still set after the polls");
+    note($sformatf("self-test run %0d finished", mbist_runs));
+  endtask
+
+  function automatic int latency_spread();
+    int spread;
+    spread = 0;
+    for (int l = 0; l < LANES; l++)
+      for (int m = 0; m < LANES; m++)
+        if (lane_latency_max[l] >= 0 && lane_latency_min[m] < (1 << 30) && lane_latency_max[l] - lane_latency_min[m] > spread)
+          spread = lane_latency_max[l] - lane_latency_min[m];
+    return spread;
+  endfunction
+
+  task automatic run_mbist();
+    logic [15:0] inphase [8];
+    logic [19:0] mags [8];
+    logic [7:0][19:0] thresh;
+    rail_set_t probe_set, traffic_set;
+    logic [63:0] words [LANES];
+    logic [63:0] word;
+    logic [31:0] value, next_value;
+    resp_e resp, next_resp;
+    bit all_equal;
+    logic [9:0] probes [6] = '{10'h000, 10'h001, 10'h155, 10'h2AA, 10'h3FE, 10'h3FF};
+    transfer_t list [$];
+    logic [31:0] data [$];
+    resp_e resps [$];
+
+    bring_up();
+
+    // REGISTERS AFTER RESET
+    read_reg(ADDR_MBIST_STATUS, value, resp);
+    read_reg(ADDR_MBIST_FAIL, value, resp);
+    read_reg(ADDR_MBIST_CTRL, value, resp);
+    mbist_access(1, ADDR_MBIST_STATUS, 32'h1, RESP_ERROR, "after reset");
+    mbist_access(1, ADDR_MBIST_FAIL, 32'h1, RESP_ERROR, "after reset");
+    mbist_access(1, ADDR_MBIST_CTRL, 32'h0, RESP_OKAY, "with bit 0 clear and the block idle");
+    mbist_access(1, ADDR_MBIST_CTRL, 32'hFFFF_FFFE, RESP_OKAY, "with bit 0 clear and the block idle");
+    read_reg(ADDR_MBIST_STATUS, value, resp);
+    if (value !== 32'h0) fail($sformatf("MBIST_STATUS %h after a write with bit 0 clear", value));
+
+    ladder(40000, 50000, inphase, mags);
+    for (int p = 0; p < 7; p++) thresh[p] = mags[p];
+    thresh[7] = 20'd1048575;
+    traffic_set = make_set('1, 20'd5000, thresh);
+    probe_set = reset_set();
+    probe_set.lane_en = lane_bit(0);
+    alphabet_clear();
+    for (int p = 0; p < 8; p++) void'(alphabet_add(inphase[p], 16'(rnd_range(-200, 200))));
+    need_alphabet(probe_set);
+    program_set(probe_set);
+    write_needed(seed);
+
+    // START REFUSED
+    // In the cycle after a commit that enables a lane, and again once the commit has applied.
+    chained_access(1, ADDR_COMMIT, 32'h1, 1, ADDR_MBIST_CTRL, 32'h1, value, resp, next_value, next_resp);
+    if (resp != RESP_OKAY || next_resp != RESP_ERROR)
+      fail($sformatf("commit, then a start in the next cycle, ended %s and %s", resp.name(), next_resp.name()));
+    wait_status(0, 1'b0, 8, "commit_busy clear after the refused start");
+    core_wait(100);
+    mbist_access(1, ADDR_MBIST_CTRL, 32'h1, RESP_ERROR, "with lane 0 enabled");
+    mbist_access(1, ADDR_MBIST_CTRL, 32'h0, RESP_ERROR, "with bit 0 clear and lane 0 enabled");
+
+    // While lane 0, disabled under traffic, still holds samples.
+    lanes_alphabet(lane_bit(0), 0, 7, 100);
+    core_wait(150);
+    write_reg(ADDR_LANE_EN, 32'h0);
+    commit(2'b01);
+    if (lanes_busy_state() != 1) fail("lane 0 drained before a start could meet it");
+    mbist_access(1, ADDR_MBIST_CTRL, 32'h1, RESP_ERROR, "while lane 0 drains");
+    sources_off();
+    wait_lanes_idle('1, 40);
+
+    // Right after a commit post.
+    wr(ADDR_COMMIT, 32'h1, resp);
+    mbist_access(1, ADDR_MBIST_CTRL, 32'h1, RESP_ERROR, "right after a commit post");
+    wait_status(0, 1'b0, 8, "commit_busy clear");
+
+    // In the cycle after a table post, and right after one. Each post goes on.
+    word = make_word(10'h3C3, seed + 17);
+    write_reg(ADDR_TBL_ADDR, 32'h3C3);
+    write_reg(ADDR_TBL_WDATA_LO, word[31:0]);
+    chained_access(1, ADDR_TBL_WDATA_HI, word[63:32], 1, ADDR_MBIST_CTRL, 32'h1, value, resp, next_value, next_resp);
+    if (resp != RESP_OKAY || next_resp != RESP_ERROR)
+      fail($sformatf("table post, then a start in the next cycle, ended %s and %s", resp.name(), next_resp.name()));
+    wait_status(1, 1'b0, 40, "table write applied after the refused start");
+    read_copies(10'h3C3, words, all_equal);
+    table_post(10'h0C5, make_word(10'h0C5, seed + 18));
+    mbist_access(1, ADDR_MBIST_CTRL, 32'h1, RESP_ERROR, "right after a table post");
+    wait_status(1, 1'b0, 40, "table write applied");
+    read_copies(10'h0C5, words, all_equal);
+
+    // In the cycle after a table read. table_busy may still be set while the read's handshake
+    // closes, so the start can go either way, and an accepted one must run as any other.
+    write_reg(ADDR_TBL_ADDR, {13'h0, 3'd1, 6'h0, 10'h3C3});
+    chained_access(0, ADDR_TBL_RDATA_LO, 32'h0, 1, ADDR_MBIST_CTRL, 32'h1, value, resp, next_value, next_resp);
+    $display("start in the cycle after a table read: %s", next_resp.name());
+    if (next_resp == RESP_OKAY) mbist_finish();
+
+    // During a core reset.
+    core_reset_with_accesses(0);
+    commit_after_release();
+
+    // RUN
+    // The shadow set for the traffic after the run is written during it.
+    mbist_start(8);
+    program_set(traffic_set);
+    for (int p = 0; p < 8; p++) read_reg(ADDR_THRESH + 16'(4 * p), value, resp);
+    read_reg(ADDR_LANE_EN, value, resp);
+    read_reg(ADDR_HYST, value, resp);
+    write_reg(ADDR_TBL_ADDR, 32'h0001_0155);
+    write_reg(ADDR_TBL_WDATA_LO, 32'h1357_9BDF);
+    read_reg(ADDR_TBL_ADDR, value, resp);
+    read_reg(ADDR_TBL_WDATA_LO, value, resp);
+    mbist_access(1, ADDR_COMMIT, 32'h1, RESP_ERROR, "during a run");
+    mbist_access(0, ADDR_COMMIT, 32'h0, RESP_ERROR, "during a run");
+    mbist_access(1, ADDR_TBL_WDATA_HI, 32'h2468_ACE0, RESP_ERROR, "during a run");
+    mbist_access(0, ADDR_TBL_WDATA_HI, 32'h0, RESP_ERROR, "during a run");
+    mbist_access(0, ADDR_TBL_RDATA_LO, 32'h0, RESP_ERROR, "during a run");
+    mbist_access(1, ADDR_MBIST_CTRL, 32'h1, RESP_ERROR, "during a run");
+    mbist_access(1, ADDR_MBIST_CTRL, 32'h0, RESP_ERROR, "with bit 0 clear during a run");
+    mbist_access(0, ADDR_MBIST_CTRL, 32'h0, RESP_ERROR, "during a run");
+    read_status(value);
+    read_reg(ADDR_MBIST_FAIL, value, resp);
+    mbist_finish();
+
+    // AFTER THE RUN
+    // Every calibration word holds D0 of the checkerboard until the tables are loaded again. Each
+    // read follows its TBL_ADDR write in the next cycle.
+    for (int l = 0; l < LANES; l++) begin
+      foreach (probes[a]) begin
+        list.delete();
+        list.push_back(transfer_of(1, ADDR_TBL_ADDR, {13'h0, 3'(l), 6'h0, probes[a]}));
+        list.push_back(transfer_of(0, ADDR_TBL_RDATA_LO, 32'h0));
+        list.push_back(transfer_of(0, ADDR_TBL_RDATA_HI, 32'h0));
+        burst_access(list, data, resps);
+        word = {data[2], data[1]};
+        if (resps[1] != RESP_OKAY || word !== word_after_run(probes[a]))
+          fail($sformatf("lane %0d word %h after a run: %s %h, expected %h", l, probes[a], resps[1].name(), word,
+                         word_after_run(probes[a])));
+      end
+    end
+    read_reg(ADDR_TBL_WDATA_HI, value, resp);
+    for (int a = 0; a < 1024; a++) word_listed[a] = 0;
+    need_alphabet(traffic_set);
+    write_needed(seed + 1);
+    commit(2'b01);
+
+    // Every lane at full load. The model holds the latency at 62 and the rail lead at 8.
+    latency_min = 1 << 30;
+    latency_max = -1;
+    lead_min = 1 << 30;
+    lead_max = -1;
+    for (int l = 0; l < LANES; l++) begin
+      lane_latency_min[l] = 1 << 30;
+      lane_latency_max[l] = -1;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      source_mode[l] = SRC_ALPHABET;
+      source_density[l] = 100;
+      source_low[l] = 0;
+      source_high[l] = 3;
+    end
+    for (int step = 0; step < 12; step++) begin
+      for (int l = 0; l < LANES; l++) source_high[l] = rnd_range(1, 7);
+      core_wait(rnd_range(80, 160));
+    end
+    sources_off();
+    core_wait(100);
+    write_reg(ADDR_LANE_EN, 32'h0);
+    commit(2'b01);
+    wait_lanes_idle('1, 40);
+    for (int l = 0; l < LANES; l++)
+      if (lane_latency_max[l] < 0) fail($sformatf("lane %0d delivered no sample after the run", l));
+    if (latency_min != LATENCY || latency_max != LATENCY || latency_spread() != 0)
+      fail($sformatf("latency %0d to %0d, spread %0d after a run", latency_min, latency_max, latency_spread()));
+    if (lead_max < 0 || lead_min != 8 || lead_max != 8)
+      fail($sformatf("rail lead %0d to %0d after a run", lead_min, lead_max));
+
+    // A commit, and then a table post, in the cycle after a start. Each run goes on.
+    chained_access(1, ADDR_MBIST_CTRL, 32'h1, 1, ADDR_COMMIT, 32'h1, value, resp, next_value, next_resp);
+    if (resp != RESP_OKAY || next_resp != RESP_ERROR)
+      fail($sformatf("start, then a commit in the next cycle, ended %s and %s", resp.name(), next_resp.name()));
+    mbist_finish();
+    write_reg(ADDR_TBL_ADDR, 32'h2D2);
+    write_reg(ADDR_TBL_WDATA_LO, 32'h0F0F_0F0F);
+    chained_access(1, ADDR_MBIST_CTRL, 32'h1, 1, ADDR_TBL_WDATA_HI, 32'h7070_7070, value, resp, next_value, next_resp);
+    if (resp != RESP_OKAY || next_resp != RESP_ERROR)
+      fail($sformatf("start, then a table post in the next cycle, ended %s and %s", resp.name(), next_resp.name()));
+    read_reg(ADDR_TBL_WDATA_HI, value, resp);
+    mbist_finish();
+    read_status(value);
+  endtask
+
+  // SELF-TEST AND THE RESETS
+  // A core reset of minimum length with self-test accesses while it is asserted. With first_access
+  // the release falls just after the master has taken up a MBIST_STATUS read and a start, so that the
+  // read is the first address phase after it.
+  task automatic core_reset_with_accesses(bit first_access);
+    realtime asserted;
+    logic [31:0] value;
+    resp_e resp;
+    transfer_t list [$];
+    logic [31:0] data [$];
+    resp_e resps [$];
+    @(posedge clk_core);
+    #(period * 0.25);
+    core_reset_assert();
+    asserted = $realtime;
+    hclk_wait(5);
+    read_reg(ADDR_MBIST_STATUS, value, resp);
+    read_reg(ADDR_MBIST_FAIL, value, resp);
+    mbist_access(1, ADDR_MBIST_CTRL, 32'h1, RESP_ERROR, "during a core reset");
+    mbist_access(1, ADDR_MBIST_CTRL, 32'h0, RESP_ERROR, "with bit 0 clear during a core reset");
+    while ($realtime < asserted + 32.5 * period) @(posedge clk_core);
+    if (!first_access) begin
+      #(period * 0.25);
+      core_reset_release();
+      return;
+    end
+    hclk_drive();
+    #0.01;
+    list.push_back(transfer_of(0, ADDR_MBIST_STATUS, 32'h0));
+    list.push_back(transfer_of(1, ADDR_MBIST_CTRL, 32'h1));
+    fork
+      burst_access(list, data, resps);
+      begin
+        #0.05;
+        if (core_next_rise - $realtime < 0.1) #0.15;
+        core_reset_release();
+      end
+    join
+    if (data[0] !== 32'h0 || resps[1] != RESP_ERROR)
+      fail($sformatf("first cycle after a core reset: MBIST_STATUS %h, start %s", data[0], resps[1].name()));
+  endtask
+
+  // hresetn of minimum length, then a MBIST_STATUS read and a start in the first cycle after it.
+  task automatic bus_reset_then_access(output logic [31:0] status, output resp_e start);
+    transfer_t list [$];
+    logic [31:0] data [$];
+    resp_e resps [$];
+    hclk_drive();
+    bus_reset_assert();
+    hclk_wait(16);
+    hresetn = 1'b1;
+    list.push_back(transfer_of(0, ADDR_MBIST_STATUS, 32'h0));
+    list.push_back(transfer_of(1, ADDR_MBIST_CTRL, 32'h1));
+    burst_access(list, data, resps);
+    status = data[0];
+    start = resps[1];
+  endtask
+
+  // After a core reset no run restarts from the old request, which would hold clk_sm and so the commit.
+  task automatic mbist_cleared();
+    logic [31:0] value;
+    resp_e resp;
+    commit_after_release();
+    read_reg(ADDR_MBIST_STATUS, value, resp);
+    read_reg(ADDR_MBIST_FAIL, value, resp);
+    if (mbist_pending || mbist_done) fail("self-test state left after a core reset");
+  endtask
+
+  task automatic run_mbist_reset();
+    rail_set_t set;
+    logic [31:0] value, status;
+    resp_e resp, start;
+    transfer_t list [$];
+    logic [31:0] data [$];
+    resp_e resps [$];
+    realtime released;
+
+    bring_up();
+    set = reset_set();
+    alphabet_clear();
+    for (int n = 0; n < 6; n++) void'(alphabet_add(16'(rnd_range(-12000, 12000)), 16'(rnd_range(-12000, 12000))));
+    program_set(set);
+
+    // The first commit takes rail_code from 7 to 0, so that a core reset must bring it back to 7.
+    commit(2'b01);
+
+    // CORE RESET IN MID-RUN
+    // A table read in the cycle after the start is refused for the run alone.
+    write_reg(ADDR_TBL_ADDR, {13'h0, 3'd2, 6'h0, 10'h044});
+    list.push_back(transfer_of(1, ADDR_MBIST_CTRL, 32'h1));
+    list.push_back(transfer_of(0, ADDR_TBL_RDATA_LO, 32'h0));
+    burst_access(list, data, resps);
+    if (resps[0] != RESP_OKAY || resps[1] != RESP_ERROR)
+      fail($sformatf("start, then a table read in the next cycle, ended %s and %s", resps[0].name(), resps[1].name()));
+    core_wait(rnd_range(1000, 19000));
+    core_reset_with_accesses(1);
+    mbist_cleared();
+    for (int n = 0; n < 8; n++) begin
+      core_wait(20);
+      read_reg(ADDR_MBIST_STATUS, value, resp);
+    end
+
+    // A new run is accepted and clean, and samples after it keep their latency.
+    mbist_start(4);
+    mbist_finish();
+    write_reg(ADDR_LANE_EN, 32'('1));
+    commit(2'b01);
+    lanes_alphabet('1, 0, alphabet_i.size() - 1, 100);
+    core_wait(300);
+    sources_off();
+    core_wait(80);
+    write_reg(ADDR_LANE_EN, 32'h0);
+    commit(2'b01);
+    wait_lanes_idle('1, 40);
+
+    // BUS RESET WITH DONE SET, THEN IN MID-RUN
+    // Neither changes the self-test state, and the run started in the first cycle after the first
+    // goes on through the second.
+    bus_reset_then_access(status, start);
+    if (status !== 32'h2 || start != RESP_OKAY)
+      fail($sformatf("first cycle after hresetn with done set: MBIST_STATUS %h, start %s", status, start.name()));
+    core_wait(rnd_range(1000, 19000));
+    bus_reset_then_access(status, start);
+    if (status !== 32'h1 || start != RESP_ERROR)
+      fail($sformatf("first cycle after hresetn in mid-run: MBIST_STATUS %h, start %s", status, start.name()));
+    mbist_finish();
+
+    // RESETS IN THE START CROSSING
+    // Each reset is asserted in the start's data phase or in one of the three cycles from A on.
+    for (int offset = -1; offset <= 2; offset++) begin
+      note($sformatf("core reset at A%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset));
+      if (offset < 0) begin
+        request_core_reset = 1;
+        mbist_access(1, ADDR_MBIST_CTRL, 32'h1, RESP_OKAY, "with rst_core_n asserted in its data phase");
+      end else begin
+        mbist_access(1, ADDR_MBIST_CTRL, 32'h1, RESP_OKAY, "with the block idle");
+        if (offset > 0) hclk_wait(offset);
+        core_reset_assert();
+      end
+      repeat (32) @(posedge clk_core);
+      #(period * 0.25);
+      core_reset_release();
+      mbist_cleared();
+
+      note($sformatf("hresetn at A%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset));
+      if (offset < 0) begin
+        reset_transfer(1, ADDR_MBIST_CTRL, 32'h1, value, resp);
+        if (!mbist_pending) fail("start in the first cycle of hresetn did not take effect");
+      end else begin
+        mbist_access(1, ADDR_MBIST_CTRL, 32'h1, RESP_OKAY, "with the block idle");
+        if (offset > 0) hclk_wait(offset);
+        bus_reset_assert();
+        hclk_wait(16);
+        hresetn = 1'b1;
+      end
+      list.delete();
+      list.push_back(transfer_of(0, ADDR_MBIST_STATUS, 32'h0));
+      list.push_back(transfer_of(1, ADDR_MBIST_CTRL, 32'h1));
+      burst_access(list, data, resps);
+      if (data[0] !== 32'h1 || resps[1] != RESP_ERROR)
+        fail($sformatf("first cycle after hresetn at A%s%0d: MBIST_STATUS %h, start %s", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+                       data[0], resps[1].name()));
+      mbist_finish();
+    end
+
+    // BOTH RESETS FROM A RANDOM POINT OF A RUN
+    mbist_start(2);
+    core_wait(rnd_range(10, 20400));
+    sweep_reset(2, 0, released);
+    hclk_drive();
+    wait_core_ready();
+    mbist_cleared();
+  endtask
+
   task automatic finish_run();
     if (latency_max >= 0) begin
-      int spread;
-      spread = 0;
-      for (int l = 0; l < LANES; l++)
-        for (int m = 0; m < LANES; m++)
-          if (lane_latency_max[l] >= 0 && lane_latency_min[m] < (1 << 30) && lane_latency_max[l] - lane_latency_min[m] > spread)
-            spread = lane_latency_max[l] - lane_latency_min[m];
       $display("FIGURE latency_cycles %0d", latency_max);
-      $display("FIGURE latency_spread_cycles %0d", spread);
+      $display("FIGURE latency_spread_cycles %0d", latency_spread());
     end
     if (lead_max >= 0) begin
       if (lead_min != lead_max) fail($sformatf("rail lead varies from %0d to %0d cycles", lead_min, lead_max));
@@ -2952,6 +3590,7 @@ module kettledrum_tb;
   // MAIN
   initial begin
     core_model first;
+    memory_fault_t no_fault;
     shadow = reset_set();
     for (int p = 0; p < 8; p++) begin
       thresh_known[p] = 0;
@@ -2959,8 +3598,9 @@ module kettledrum_tb;
     end
     for (int l = 0; l < LANES; l++)
       for (int a = 0; a < 1024; a++) table_known[l][a] = 0;
+    no_fault = '{kind: FAULT_NONE, lane: 0, macro: 0, address: 0, bit_index: 0};
+    mbist_clean_fail = mbist_expected_fail(no_fault);
     #0;
-    rng_state = mix(32'(seed) + 32'h1234_5678) | 32'h1;
     first = new();
     first.reset_assert(0, 0);
     hyps.push_back(first);
@@ -2970,17 +3610,26 @@ module kettledrum_tb;
         fail("watchdog");
       end
     join_none
-    case (test_name)
-      "workload": run_workload();
-      "rails": run_rails();
-      "tables": run_tables();
-      "reset_alone": run_reset_alone();
-      "reset_sweep": run_reset_sweep();
-      "lane_toggle": run_lane_toggle();
-      "saturation": run_saturation();
-      "wake": run_wake();
-      default: fail({"unknown test ", test_name});
-    endcase
+    if (test_list.size() == 0) fail("no test given");
+    foreach (test_list[t]) begin
+      if (t > 0) power_cycle();
+      seed = t < seed_list.size() ? seed_list[t] : 1;
+      rng_state = mix(32'(seed) + 32'h1234_5678) | 32'h1;
+      note($sformatf("test %s, seed %0d", test_list[t], seed));
+      case (test_list[t])
+        "workload": run_workload();
+        "rails": run_rails();
+        "tables": run_tables();
+        "reset_alone": run_reset_alone();
+        "reset_sweep": run_reset_sweep();
+        "lane_toggle": run_lane_toggle();
+        "saturation": run_saturation();
+        "wake": run_wake();
+        "mbist": run_mbist();
+        "mbist_reset": run_mbist_reset();
+        default: fail({"unknown test ", test_list[t]});
+      endcase
+    end
     finish_run();
   end
 
