@@ -50,6 +50,7 @@ export CAL_CHANNEL = 12.0          # pin edge to pin edge of a facing pair
 export CAL_EAST_SHARE = 0.2        # of the width outside the band
 export LOOKAHEAD_X_SHARE = 0.55    # of the width west of the band
 export SPINE_WIDTH = 16.0          # control spine west of the band, for the rail code pins
+export SPINE_UNITS = u_mbist_ctrl.*  # registers kept in the control spine
 
 # POWER GRID
 export TAPCELL = TAPCELL_ASAP7_75t_R
