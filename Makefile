@@ -49,10 +49,12 @@ include kettledrum4/config.mk
 endif
 include flow/config.mk
 
-# Release 2.0 places spares with the logic in both blocks, so that its later fixes can be metal-only.
+# Release 2.0 places spares with the logic in both blocks, so that its later fixes can be metal-only,
+# and keeps its north and spine pins clear of their region ends.
 # The 1.0 flow places none, so that its layout stays as released.
 ifeq ($(RELEASE),2.0)
 export SPARES_AT_PLACE := 1
+export PIN_CLEARANCE := 0.5
 endif
 
 # SOURCES
@@ -149,7 +151,7 @@ synth_VARS := DONT_USE_CELLS
 floorplan_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(SDC_FILE)
 floorplan_VARS := CORE_UTILIZATION CORE_ASPECT DIE_MARGIN PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MACRO_HALO LANE_NAME_PATTERN CAL_MACRO LOOKAHEAD_MACRO \
-    CAL_CHANNEL CAL_EAST_SHARE LOOKAHEAD_X_SHARE SPINE_WIDTH SCAN_FLOP_PATTERN
+    CAL_CHANNEL CAL_EAST_SHARE LOOKAHEAD_X_SHARE SPINE_WIDTH SCAN_FLOP_PATTERN PIN_CLEARANCE
 pdn_INPUTS := flow/setup.tcl flow/pdn.tcl $(SDC_FILE)
 pdn_VARS := TAPCELL TAP_DISTANCE STRAP_PITCH RAIL_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH LOOKAHEAD_M6_PITCH MACRO_HALO CAL_MACRO LOOKAHEAD_MACRO
 scan_swap_INPUTS := flow/setup.tcl flow/scan_swap.tcl $(SDC_FILE)

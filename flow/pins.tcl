@@ -53,7 +53,11 @@ set others [lsearch -all -inline -not -exact $edge_group(south_west) clk_core]
 set_io_pin_constraint -pin_names $others -region bottom:[expr {$corner_x + 1.0}]-[expr {$corner_x + 12.0}]
 set spine_east [expr {$band_x - $::env(MACRO_HALO)}]
 set spine_west [expr {$spine_east - $::env(SPINE_WIDTH)}]
-set_io_pin_constraint -pin_names $edge_group(south_spine) -region bottom:$spine_west-$spine_east
-set_io_pin_constraint -pin_names $edge_group(north) -region top:[expr {$corner_x + 1.0}]-$spine_east
+# A pin placed on the end of its region reaches half its width past it, so release 2.0 keeps the pins
+# that much inside the spine and west of the band. The 1.0 floorplan keeps its regions as released.
+set clearance [expr {[info exists ::env(PIN_CLEARANCE)] && $::env(PIN_CLEARANCE) ne "" ? $::env(PIN_CLEARANCE) : 0.0}]
+set_io_pin_constraint -pin_names $edge_group(south_spine) \
+    -region bottom:[expr {$spine_west + $clearance}]-[expr {$spine_east - $clearance}]
+set_io_pin_constraint -pin_names $edge_group(north) -region top:[expr {$corner_x + 1.0}]-[expr {$spine_east - $clearance}]
 
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL)
