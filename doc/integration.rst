@@ -15,7 +15,78 @@ from the 1.0 layout of run ``lanes5_m2`` (final DEF sha256
 ``636b0f4b5480...``), as marked. The four-lane derivative of release
 1.3, ``kettledrum4``, has a section of its own. Release 1.3.1 adds the
 scan description of both blocks to the hand-off views and changes no
-layout (Scan test).
+layout (Scan test). Release 2.0, with a memory self-test, is laid out but
+not yet signed off (below).
+
+Release 2.0: memory self-test (in progress)
+-------------------------------------------
+
+Release 2.0 adds a memory built-in self-test to both blocks, keeps the
+macros still while scan shifts, and takes the 1.1 table-address flag
+into the RTL. Both blocks are laid out anew from that RTL, ``kettledrum``
+in a die of 38,998 um2 and ``kettledrum4`` in 31,122 um2 (runs
+``mbist5_first_route`` and ``mbist4_first_route``). They are routed but
+not yet signed off, so a chip takes release 1.2 or 1.3 until 2.0 is
+released. Ports, clocks, modes, port budgets, the 62-cycle latency and
+the 8-cycle rail lead are those of release 1.2, and ``ID[7:0]`` reads
+0x02.
+
+For a chip the release changes three things:
+
+* Three registers start the self-test and give its result, one fail bit
+  per macro (*Kettledrum interface*, Memory self-test). A run takes
+  20,496 ``clk_core`` cycles, 14.64 us at 1.40 GHz, and needs every lane
+  disabled and drained. It leaves test data in every table, so software
+  loads the tables again after it, as after power-up.
+* While ``scan_mode`` is high the macros neither read nor write, so the
+  tables survive a scan test, and the macro outputs hold their last
+  value through shift and capture.
+* ``rail_clk`` stays low and ``rail_code`` holds during a run.
+
+Not yet done on the 2.0 layouts: a whole sign-off run (only its slack
+and electrical checks were run), the hand-off views, the clock report,
+idle power and IR drop, and the scan-hold test, which loads a table,
+shifts a full random load through every chain in scan mode and reads the
+table back on the routed netlist.
+
+Frozen release sources
+~~~~~~~~~~~~~~~~~~~~~~
+
+The released layouts are rebuilt from ``releases/1.0``, which holds the
+1.0 RTL, testbench, reset and scan benches, macro models and design file
+exactly as released, with their sha256 list in ``releases/1.0.sha256``.
+Release 2.0 is written in ``rtl/``, ``tb/``, ``tests/`` and
+``design.json``, and no 1.x level reads those. A fix to a released level
+goes into a patch of its own (``eco/``, ``kettledrum4/1.3/``) and makes a
+new level.
+
+=========== ============= ========================= ========================================== ================================
+Block       ``RELEASE``   Build folder              Sources                                    Sign-off configuration
+=========== ============= ========================= ========================================== ================================
+kettledrum  2.0 (default) ``build/kettledrum``      ``rtl/``, ``tb/``, ``tests/``, design file ``signoff/kettledrum.toml``
+kettledrum  1.0           ``build/kettledrum_1``    ``releases/1.0``                           ``signoff/kettledrum_1_0.toml``
+kettledrum  1.1           ``build/kettledrum_1``    copy of ``releases/1.0``, ``eco/`` patches ``signoff/kettledrum_eco.toml``
+kettledrum  1.2           ``build/kettledrum_1``    as 1.1, with the metal-only change         ``signoff/kettledrum_1_2.toml``
+kettledrum4 2.0 (default) ``build/kettledrum4``     script copy of the 2.0 sources             ``signoff/kettledrum4.toml``
+kettledrum4 1.3           ``build/kettledrum4_1_3`` as 1.1, ``kettledrum4/1.3/`` patches       ``signoff/kettledrum4_1_3.toml``
+=========== ============= ========================= ========================================== ================================
+
+Every make run that reaches a 1.x source copy or synthesis first holds
+``releases/1.0`` to its list. Each listed file must hash as listed, and
+no file under the folder may be missing or extra. On any difference make
+names the files and stops before anything is copied or synthesized, and
+``make frozen-bad`` shows this on three altered copies. The 2.0
+derivative is made by ``scripts/derivative_copy.py``, which renames the
+top, sets ``LANES`` = 4 and stops if an expected replacement does not
+match exactly once.
+
+The flow scripts, constraints, synthesis script and flow settings are
+shared by both lines, so a 2.0 change there could move a 1.x layout. CI
+therefore rebuilds every released layout and checks its DEF against the
+released hash: 1.0 ``636b0f4b5480``, 1.1 ``201f6494edc6``, 1.2
+``13d6a3b136e7``, 1.3 ``99254dd92bde``. The GDS is compared by its
+records rather than its hash, because the stream writer stamps the time
+into it.
 
 Release 1.3: the four-lane derivative
 -------------------------------------
