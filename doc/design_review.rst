@@ -457,9 +457,9 @@ within their regions and the scan hold at the macro pins.
        functional registers and the pins, and never writes the pointers
        or the valid ring.
      - Bench run ``test=mbist``: a run, a table reload, every lane
-       enabled and samples streamed with latency 62, spread 0 and lead 8,
-       and an assertion that the read pointer is the write pointer plus
-       1 (mod 32) whenever the self-test is idle.
+       enabled and samples streamed with latency 62, spread 0 and lead 8.
+       An assertion in the top level holds the read pointer at the write
+       pointer plus 1 (mod 32) whenever the self-test is idle.
    * - 38
      - Fail bits read raw beside a synchronized done show done with busy
        clear and cleared or stale fail bits for 2 to 3 ``hclk`` cycles
@@ -469,9 +469,10 @@ within their regions and the scan hold at the macro pins.
        sets busy and clears done and the fail bits when it accepts a
        start, and loads the fail bits on the rising edge of the
        synchronized done level.
-     - Bench run ``test=mbist``: a run with a fault, then a clean run,
-       with ``MBIST_STATUS`` and ``MBIST_FAIL`` read in each of the 8
-       ``hclk`` cycles after the second start. The crossing is declared
+     - The fault bench (``make mbist-faults``): in every case a run with
+       a fault, then a clean run, with ``MBIST_STATUS`` and
+       ``MBIST_FAIL`` read in the 8 ``hclk`` cycles after the second
+       start. The crossing is declared
        as data qualified by the done synchronizer in the sign-off
        configuration.
    * - 39

@@ -264,7 +264,11 @@ Size and timing
 
 The estimate was about 400 cells for the controller and 350 per lane (the
 compare of 110 bits, the selects at the pins, the command stages), 2,200
-at five lanes and 1,800 at four, about 4% of the logic. The five-lane die
+at five lanes and 1,800 at four, about 4% of the logic. Synthesis gave
+2,630 cells more than the 1.1 netlist at five lanes and 2,334 more than
+the 1.3 netlist at four (runs ``mbist5_first_route`` and
+``mbist4_first_route``). The selects alone take one cell per macro pin
+bit, about 350 per lane. The five-lane die
 goal's upper bound of 39,400 um2 leaves room for about 4,300 cells more
 than release 1.2 at 62% utilization, which is the change's area budget.
 

@@ -33,6 +33,8 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `kettledrum4_floorplan`_   4       floorplan           --          --         --     --       --    --
 `kettledrum4_trunk`_       4       clock tree          +32.2       0.0        +10.0  n/a      --    --
 `kettledrum4_first_route`_ 4       routed, GDS         +33.6       0.0        +13.4  0        0     19,545
+`mbist5_first_route`_      5       routed, GDS         +31.7       0.0        +12.4  35       0     24,579
+`mbist4_first_route`_      4       routed, GDS         +43.7       0.0        +13.5  6        0     19,825
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -52,6 +54,10 @@ straps from the look-ahead macros (1.40% and 1.80%) and then the core M5 straps 
 main flow with the scripted trunk and that grid, after its two clock fixes, on
 8 threads, and was the signed-off four-lane layout. Its slacks are the flow's own figures;
 sign-off reads +35.2 and +13.2 ps on the same layout.
+
+The two release 2.0 rows give the layout of record of each record, the
+last of its runs (controller in the spine, core-reset fix and, at four
+lanes, pin clearance). The first route of each is in its record.
 
 The five-lane rows start from the column-band floorplan. The first route
 has the trunk as it was at four lanes, whose padding the shift mode set
@@ -124,6 +130,8 @@ it.
 .. _kettledrum4_floorplan: kettledrum4_floorplan.rst
 .. _kettledrum4_trunk: kettledrum4_trunk.rst
 .. _kettledrum4_first_route: kettledrum4_first_route.rst
+.. _mbist5_first_route: mbist5_first_route.rst
+.. _mbist4_first_route: mbist4_first_route.rst
 
 Sign-off runs
 -------------

@@ -14,12 +14,12 @@ def = "$build/final/kettledrum4.def"
 gds = "$build/final/kettledrum4.gds"
 
 # OUTLINE
-# 62% starting utilization at 1.3 high by 1 wide on the scan netlist gives a die of 30,782 um2
-# (154.062 x 199.800 um), and the goal allows 3% either way.
+# 62% starting utilization at 1.3 high by 1 wide on the 2.0 scan netlist gives a die of 31,122 um2
+# (154.926 x 200.880 um), and the goal allows 3% either way.
 [[goal]]
 figure = "die_area_um2"
-min = 29850
-max = 31700
+min = 30190
+max = 32060
 
 # MODES
 [[mode]]
