@@ -139,7 +139,10 @@ The register rows take the worst register that drives each pin class,
 which in 2.0 includes the self-test's own registers beside the macros.
 The look-ahead read enable keeps 77.9 ps (1.3: 90.9 ps), and every other pin at least 108 ps.
 
-On the layout of record ``make flow-gate``, ``make check``, ``make
-equiv``, ``make equiv-final`` and ``make scan-shift`` passed. Not run on
+``bash .ci/run`` on a clean clone of ec1a047 with an empty ``HOME``
+rebuilt this layout and the derivative's bit for bit and passed all 25
+steps in 29.9 minutes, among them the flow gate, ``make check``, early
+sign-off, both equivalence checks and the scan shift on each 2.0 block,
+the fault bench and the 1.x DEF hashes. Not run on
 it: the whole sign-off, the clock report, idle power, the views and the
 testbench on its netlists.
