@@ -94,6 +94,7 @@ RELEASE_CONFIG := signoff/$(DESIGN)$(if $(FROZEN_LINE),_1_3).toml
 RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
 RELEASE_SPARES := --spares '$(SPARE_PATTERN)'
 RELEASE_FIRST_READ := 1
+RELEASE_SCAN_HOLD := $(if $(FROZEN_LINE),,--hold)
 else ifeq ($(RELEASE),2.0)
 RELEASE_STAGE := final
 RELEASE_SYNTH := synth
@@ -103,6 +104,7 @@ RELEASE_CONFIG := signoff/$(DESIGN).toml
 RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
 RELEASE_SPARES := --spares '$(SPARE_PATTERN)'
 RELEASE_FIRST_READ := 1
+RELEASE_SCAN_HOLD := --hold
 else ifeq ($(RELEASE),1.2)
 RELEASE_STAGE := eco/metal
 RELEASE_SYNTH := eco/synth

@@ -3,7 +3,8 @@ CHECKS_DIR := $(BUILD_DIR)/checks
 CHECK_MODELS := $(addprefix $(RELEASE_PREFIX)models/,fakeram_256x64.v fakeregfile_32x46.v)
 PLACED_NETLIST := $(CHECKS_DIR)/scan/$(DESIGN)_placed.v
 SCAN_SHIFT = python3 scripts/scan_shift.py --chains $(RELEASE_CHAINS) --lib $(LIB_FILES) --models $(CHECK_MODELS) \
-    --lanes $(LANES) --netlist $(PLACED_NETLIST) --testbench $(RELEASE_PREFIX)tests/scan/scan_shift_tb.sv $(RELEASE_SPARES)
+    --lanes $(LANES) --netlist $(PLACED_NETLIST) --testbench $(RELEASE_PREFIX)tests/scan/scan_shift_tb.sv $(RELEASE_SPARES) \
+    $(RELEASE_SCAN_HOLD)
 # The four-state simulator command is set with the other tool settings.
 RESET_X = python3 scripts/reset_xcheck.py --simulator "$(SIMULATOR)" --lib $(LIB_FILES) --models $(CHECK_MODELS) \
     --lanes $(LANES)
@@ -57,6 +58,15 @@ SCAN_PARITY_BAD := $(CHECKS_DIR)/scan_parity.scan
 # project root, so the patch's paths are moved into the release's source folder.
 RESET_BAD_PATCH := $(CHECKS_DIR)/reset_lane_enable.patch
 
+# Release 2.0 holds the macros' enables while scan_mode is high. The bad input is a copy of the
+# layout's netlist in which each gate of that hold takes the scan_mode-low level: words must change.
+SCAN_HOLD_CUT_NETLIST := $(CHECKS_DIR)/scan_hold_cut.v
+scan_hold_cut = python3 tests/cases/scan_hold_cut.py $(PLACED_NETLIST) $(SCAN_HOLD_CUT_NETLIST) \
+    > $(CHECKS_DIR)/scan_hold_cut_edit.txt && tail -1 $(CHECKS_DIR)/scan_hold_cut_edit.txt && { status=0; \
+    $(SCAN_SHIFT) --netlist $(SCAN_HOLD_CUT_NETLIST) --description $(SCAN_DESCRIPTION) --work $(CHECKS_DIR)/scan_hold_cut \
+    > $(CHECKS_DIR)/scan_hold_cut.txt || status=$$?; grep '^MISS hold' $(CHECKS_DIR)/scan_hold_cut.txt | head -5; \
+    test $$status -eq 1 && grep -q '^FIGURE scan_hold_words_changed [1-9]' $(CHECKS_DIR)/scan_hold_cut.txt; }
+
 checks-bad: $(PLACED_NETLIST) $(RELEASE_DESIGN) $(SCAN_DESCRIPTION)
 	status=0; $(SCAN_SHIFT) --description $(SCAN_DESCRIPTION) --fault cut --work $(CHECKS_DIR)/scan_cut \
 	    > $(CHECKS_DIR)/scan_cut.txt || status=$$?; \
@@ -75,8 +85,9 @@ checks-bad: $(PLACED_NETLIST) $(RELEASE_DESIGN) $(SCAN_DESCRIPTION)
 	    --work $(CHECKS_DIR)/reset_bad > $(CHECKS_DIR)/reset_bad.txt || status=$$?; \
 	    test $$status -eq 1 && grep -q '^FIGURE reset_x_outputs_settled [1-9]' $(CHECKS_DIR)/reset_bad.txt
 	$(if $(filter 1.2,$(RELEASE)),$(call scan_link_cut))
+	$(if $(RELEASE_SCAN_HOLD),$(call scan_hold_cut))
 	grep -h '^FIGURE' $(CHECKS_DIR)/scan_cut.txt $(CHECKS_DIR)/scan_swap.txt $(CHECKS_DIR)/scan_parity.txt \
-	    $(CHECKS_DIR)/reset_bad.txt
+	    $(CHECKS_DIR)/reset_bad.txt $(if $(RELEASE_SCAN_HOLD),$(CHECKS_DIR)/scan_hold_cut.txt)
 	@echo "both checks refused their bad inputs"
 
 # Release 1.2 links a used spare flop into the bus chain. Cutting the link out of it must fail the shift.

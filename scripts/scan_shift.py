@@ -225,6 +225,22 @@ def read_spare_list(path):
     return free
 
 
+# MACROS
+def macro_arrays(text, models):
+    """Lists (instance, width, depth) for each macro instance, from the memory array of its model."""
+    shapes = {}
+    for model in models:
+        body = Path(model).read_text()
+        array = re.search(r"^\s*reg\s*\[(\d+):0\]\s*mem\s*\[0:(\d+)\]\s*;", body, re.M)
+        if not array:
+            raise CheckError(f"no memory array 'mem' in the macro model {model}")
+        shapes[Path(model).stem] = (int(array.group(1)) + 1, int(array.group(2)) + 1)
+    found = [(name.strip().lstrip("\\"), *shapes[cell]) for _, cell, name, _ in instances(text) if cell in shapes]
+    if not found:
+        raise CheckError("no macro instance in the netlist for the hold check")
+    return sorted(found)
+
+
 # CHAIN TABLE
 def read_chain_report(path):
     chains = {}
@@ -425,6 +441,8 @@ def main():
     parser.add_argument("--spares", help="name pattern of spare cells, whose flops stay out of the chains")
     parser.add_argument("--spare-list", help="spare cell report of a metal-only change; its free flops stay out")
     parser.add_argument("--cut-after", help="with --fault cut, cut the scan input that this flop drives")
+    parser.add_argument("--hold", action="store_true",
+                        help="fill every macro before the shift and compare every word after it (scan-mode hold)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
@@ -435,6 +453,8 @@ def main():
         print(f"ERROR {error}")
         print("FIGURE scan_chains_failing unknown")
         print("FIGURE scan_loaded_flops_wrong unknown")
+        if args.hold:
+            print("FIGURE scan_hold_words_changed unknown")
         return BROKEN
 
 
@@ -546,6 +566,23 @@ def check(args):
         for bits in inputs:
             pattern.write(f"{sum(bit << chain for chain, bit in enumerate(bits)):x}\n")
 
+    # SCAN-MODE HOLD
+    # With --hold, every word of every macro gets a seeded value before the first shift edge, and is
+    # read back after the shift, two capture edges and the fall of scan_mode. The seed is apart from
+    # the chain pattern's, so the load above is the same with and without the hold check.
+    hold_macros = macro_arrays(text, args.models) if args.hold else []
+    hold_words = {}
+    hold_generator = random.Random(args.seed + 7919)
+    with open(work / "scan_hold_fill.svh", "w") as fill, open(work / "scan_hold_dump.svh", "w") as dump:
+        for index, (name, width, depth) in enumerate(hold_macros):
+            for word in range(depth):
+                value = hold_generator.getrandbits(width)
+                hold_words[(index, word)] = value
+                fill.write(f"dut.\\{name} .mem[{word}] = {width}'h{value:x};\n")
+                dump.write(f'$fwrite(hold, "%0d %0d %h\\n", {index}, {word}, dut.\\{name} .mem[{word}]);\n')
+    if args.hold:
+        print(f"hold: {len(hold_macros)} macros, {len(hold_words)} words filled before the shift")
+
     # BUILD AND RUN
     binary_dir = work / "obj"
     run(["verilator", "--binary", "--timing", "-j", str(args.jobs), "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -557,8 +594,10 @@ def check(args):
     built = time.time()
     output_path = work / "scan_out.hex"
     peek_path = work / "scan_load_peek.txt"
+    hold_path = work / "scan_hold_dump.txt"
+    hold_path.unlink(missing_ok=True)
     run([str(binary_dir / "Vscan_shift_tb"), f"+pattern={work / 'pattern.hex'}", f"+out={output_path}",
-         f"+peek={peek_path}"], work / "run.log", RUN_TIMEOUT_S)
+         f"+peek={peek_path}", *([f"+hold={hold_path}"] if args.hold else [])], work / "run.log", RUN_TIMEOUT_S)
 
     # COMPARE
     samples = [line.strip() for line in output_path.read_text().splitlines() if line.strip()]
@@ -598,6 +637,29 @@ def check(args):
                 print(f"MISS chain {index} flop {position} {flop['name']}: loaded {target['value']}, "
                       f"held {held}, unloaded {unloaded}")
 
+    hold_changed = 0
+    if args.hold:
+        if not hold_path.exists():
+            raise CheckError(f"the testbench wrote no macro dump {hold_path}: it does not run the hold check")
+        dumped = {}
+        for line in hold_path.read_text().splitlines():
+            fields = line.split()
+            if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit() \
+                    or re.search(r"[^0-9a-fA-F]", fields[2]):
+                raise CheckError(f"unparsed macro dump line {line}")
+            dumped[(int(fields[0]), int(fields[1]))] = int(fields[2], 16)
+        if set(dumped) != set(hold_words):
+            raise CheckError(f"{len(dumped)} dumped words for {len(hold_words)} filled")
+        changed_macros = {}
+        for key, value in hold_words.items():
+            if dumped[key] != value:
+                hold_changed += 1
+                changed_macros[key[0]] = changed_macros.get(key[0], 0) + 1
+        for index, count in sorted(changed_macros.items()):
+            print(f"MISS hold: {count} words of {hold_macros[index][0]} changed during scan")
+        print(f"hold: {len(hold_words) - hold_changed} of {len(hold_words)} words unchanged in "
+              f"{len(hold_macros) - len(changed_macros)} of {len(hold_macros)} macros")
+
     failing = 0
     print(f"{'chain':>5} {'length':>6} {'parity':>6} {'observed':>8} {'traced':>6} {'described':>9} "
           f"{'loaded':>6} {'wrong':>5}  result")
@@ -615,7 +677,7 @@ def check(args):
         failing += not passed
         print(f"{chain:>5} {length:>6} {parity:>6} {seen:>8} {traced:>6} {described_ok:>9} {checked[chain]:>6} "
               f"{wrong[chain]:>5}  {'PASS' if passed else 'FAIL'}")
-    passed = failing == 0 and sum(lengths) == scan_flops and not general
+    passed = failing == 0 and sum(lengths) == scan_flops and not general and not hold_changed
     print(f"{cycles} shift cycles, build {built - start:.0f} s, run {time.time() - built:.1f} s")
     print(f"load {load_cycles} cycles: {len(targets)} flops loaded, {peek_misses} held wrong, "
           f"{unload_misses} unloaded wrong")
@@ -623,6 +685,9 @@ def check(args):
     print(f"FIGURE scan_flops_shifted {sum(lengths) if passed else 0}")
     print(f"FIGURE scan_loaded_flops_checked {len(targets)}")
     print(f"FIGURE scan_loaded_flops_wrong {sum(wrong)}")
+    if args.hold:
+        print(f"FIGURE scan_hold_words_checked {len(hold_words)}")
+        print(f"FIGURE scan_hold_words_changed {hold_changed}")
     return PASS if passed else MISS
 
 

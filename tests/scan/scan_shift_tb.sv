@@ -68,6 +68,20 @@ module scan_shift_tb;
     `include "scan_load_peek.svh"
   endtask
 
+  // SCAN-MODE HOLD
+  // With +hold=FILE, scan_shift.py's includes fill every macro word before the first edge and dump
+  // every word after the shift, two capture edges (scan_en low) and the fall of scan_mode.
+  string hold_file;
+  int hold;
+
+  task automatic hold_fill();
+    `include "scan_hold_fill.svh"
+  endtask
+
+  task automatic hold_dump();
+    `include "scan_hold_dump.svh"
+  endtask
+
   // SHIFT
   // scan_in changes while clk_scan is low, and scan_out is read 1 ns after the rising edge.
   initial begin
@@ -81,6 +95,9 @@ module scan_shift_tb;
     if (out == 0 || peek == 0) begin
       $fatal(1, "cannot write %s or %s", out_file, peek_file);
     end
+    if ($value$plusargs("hold=%s", hold_file)) begin
+      hold_fill();
+    end
     #10;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       scan_in = pattern[cycle];
@@ -93,6 +110,22 @@ module scan_shift_tb;
     end
     $fclose(out);
     $fclose(peek);
+    if (hold_file != "") begin
+      scan_en = 1'b0;
+      repeat (2) begin
+        #HALF_PERIOD clk_scan = 1'b1;
+        #HALF_PERIOD clk_scan = 1'b0;
+      end
+      scan_en = 1'b1;
+      #HALF_PERIOD scan_mode = 1'b0;
+      #HALF_PERIOD;
+      hold = $fopen(hold_file, "w");
+      if (hold == 0) begin
+        $fatal(1, "cannot write %s", hold_file);
+      end
+      hold_dump();
+      $fclose(hold);
+    end
     $finish;
   end
 
