@@ -2,6 +2,8 @@
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 SIMULATOR := poppy sim
+# The layout scripts take the tool's own repair commands from this file.
+export LAYOUT_TOOL_TCL := tools/layout.tcl
 
 # SYNTHESIS
 $(NETLIST): $(BUILD_DIR)/synth/inputs.sha
