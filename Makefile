@@ -50,11 +50,15 @@ endif
 include flow/config.mk
 
 # Release 2.0 places spares with the logic in both blocks, so that its later fixes can be metal-only,
-# and keeps its north and spine pins clear of their region ends.
+# and keeps its north and spine pins clear of their region ends and the scan_mode buffer tree from
+# timing repair (flow/setup.tcl, case port trees) with the root muxes' select inverters beside
+# their muxes (flow/clock_trunk.tcl).
 # The 1.0 flow places none, so that its layout stays as released.
 ifeq ($(RELEASE),2.0)
 export SPARES_AT_PLACE := 1
 export PIN_CLEARANCE := 0.5
+export CASE_PORT_TREES := scan_mode
+export ROOT_SELECT_BESIDE := 1
 endif
 
 # SOURCES
@@ -163,13 +167,13 @@ global_place_VARS := LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED SPINE_UNITS SPINE_
 scan_stitch_INPUTS := flow/setup.tcl flow/scan_stitch.tcl $(SDC_FILE)
 scan_stitch_VARS := LANE_NAME_PATTERN BUS_REGION_PATTERN SCAN_CHAINS_PER_LANE
 place_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl flow/spares.tcl $(SDC_FILE)
-place_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN SPARES_AT_PLACE SPARE_SHARE SPARE_TIE_CELL \
+place_VARS := LAYOUT_DONT_USE CASE_PORT_TREES SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN SPARES_AT_PLACE SPARE_SHARE SPARE_TIE_CELL \
     SPARE_CLUSTER_SIZE SPINE_WIDTH
 cts_INPUTS := flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/clock_trunk.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-cts_VARS := LAYOUT_DONT_USE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN HOLD_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS \
+cts_VARS := LAYOUT_DONT_USE CASE_PORT_TREES ROOT_SELECT_BESIDE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN HOLD_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS \
     CTS_MAX_SKEW CLOCK_WIRE_LAYER CLOCK_TRUNK TRUNK_BUFFER TRUNK_STEP TRUNK_PAD_BUFFER TRUNK_PAD_DELAY LANE_NAME_PATTERN
 route_INPUTS := flow/setup.tcl flow/scenes.tcl flow/route.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-route_VARS := LAYOUT_DONT_USE SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+route_VARS := LAYOUT_DONT_USE CASE_PORT_TREES SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     CLOCK_MIN_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_TIME_LIMIT FILL_CELLS
 final_INPUTS := flow/setup.tcl flow/scenes.tcl flow/final.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 final_VARS :=
@@ -177,7 +181,7 @@ final_VARS :=
 $(BUILD_DIR)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@{ $(foreach v,$(COMMON_VARS) $($*_VARS),printf '%s=%s\n' '$(v)' '$(strip $($(v)))';) \
-	   cat $(filter-out FORCE,$^); sha256sum $($*_INPUTS); } | sha256sum > $@.new
+	   cat $(filter-out FORCE,$^); sha256sum $($*_INPUTS) $(LAYOUT_TOOL_TCL); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(BUILD_DIR)/synth/inputs.sha: $(if $(filter $(SCRATCH_SDC),$(SDC_FILE)),$(SCRATCH_SDC)) $(FLOW_DESIGN)

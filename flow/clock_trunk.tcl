@@ -259,6 +259,32 @@ lassign [$bus_mux getLocation] bus_x bus_y
 set bus_scan_net [add_run scan_trunk [list $scan_x [$core yMin]] [list $bus_x $bus_y] $scan_driver]
 [$bus_mux findITerm B1] connect $bus_scan_net
 
+# ROOT SELECTS
+# Each mux's select inverter is an instantiated cell that repair may not resize, and placement
+# leaves it near the scan_mode tree, up to 90 um from its mux (0.35 ns of slew at SS). With
+# ROOT_SELECT_BESIDE it goes beside its mux, and the scan_mode tree's repair drives the long wire.
+if {[info exists ::env(ROOT_SELECT_BESIDE)] && $::env(ROOT_SELECT_BESIDE)} {
+    foreach mux [list $core_mux $bus_mux] {
+        set moved 0
+        foreach pin {A1 A2 B1 B2} {
+            set net [[$mux findITerm $pin] getNet]
+            if {$net eq "NULL" || [set driver [driver_of $net]] eq "NULL"} {
+                continue
+            }
+            set inverter [$driver getInst]
+            if {[string match INV* [[$inverter getMaster] getName]] && [string match *select_inv [plain_name $inverter]]} {
+                lassign [$mux getLocation] x y
+                place_beside $inverter [expr {$x + [dbu 3.0]}] $y
+                puts "[plain_name $inverter] beside [plain_name $mux]"
+                incr moved
+            }
+        }
+        if {$moved != 1} {
+            error "[plain_name $mux] has $moved select inverters, not 1"
+        }
+    }
+}
+
 # BRANCHES
 # Lanes pair off, each pair on one buffer between its gates. The control gate, an odd lane and the
 # ungated flops get a buffer of their own, so every gate is one buffer below the split.

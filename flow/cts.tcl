@@ -10,13 +10,19 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # PORT BUFFERS
+hold_case_port_trees 0
 buffer_ports -inputs -outputs
 
 # SCAN ENABLE TREE
+# With CASE_PORT_TREES the trees of those ports are repaired again behind their new port buffers
+# and then kept from timing repair (flow/setup.tcl).
 set enable_net [[$block findBTerm scan_en] getNet]
-if {[llength [$enable_net getITerms]] > $::env(SCAN_ENABLE_MAX_FANOUT)} {
-    repair_design -case_ports
+if {[info exists ::env(CASE_PORT_TREES)] && [env_list CASE_PORT_TREES] ne ""} {
+    repair_case_port_trees 10
+} elseif {[llength [$enable_net getITerms]] > $::env(SCAN_ENABLE_MAX_FANOUT)} {
+    repair_case_port_nets
 }
+hold_case_port_trees
 
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own that arrives well before the flops, so their
@@ -170,6 +176,7 @@ estimate_parasitics -placement
 read_modes
 report_slack cts/before_timing_repair
 
+hold_case_port_trees
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 
 detailed_placement

@@ -364,7 +364,7 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 if {$mode eq "functional"} {
-    repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) \
+    repair_on_routes -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) \
         -extract_args [list -for_timing -ext_model_file $rules] -route_args [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
     read_modes
     report_slack $out_stage/repaired

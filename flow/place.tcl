@@ -8,7 +8,8 @@ set_dont_use [env_list LAYOUT_DONT_USE]
 # scan_en is held at 0 by case analysis in the functional SDC, and its net is left alone
 # unless the repair is told to buffer such ports too.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_case_port_nets
+hold_case_port_trees
 
 report_stage place/before_timing_repair
 

@@ -23,6 +23,7 @@ report_clock_tree route/global
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+repair_case_port_trees 20
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
@@ -40,7 +41,7 @@ detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -droute_time_limit $
 extract_parasitics -for_timing -ext_model_file $rules
 read_modes
 report_slack route/extracted
-repair_routed_timing -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -extract_args [list -for_timing -ext_model_file $rules] \
+repair_on_routes -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -extract_args [list -for_timing -ext_model_file $rules] \
     -route_args [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
 read_modes
 report_slack route/extracted_repaired
