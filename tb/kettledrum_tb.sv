@@ -1892,12 +1892,24 @@ module kettledrum_tb;
   task automatic scan_clock_check();
     rail_set_t set;
     logic [31:0] data;
+    logic [63:0] word;
+    logic [9:0] hold_addr [4];          // one word per calibration bank
+    logic [63:0] hold_word [4];
+    resp_e resp;
     int mark;
     int rail_last;
     int rail_count;
 
     sources_off();
     core_wait(100);
+
+    // Known words for the scan hold
+    for (int b = 0; b < 4; b++) begin
+      hold_addr[b] = {2'(b), 8'(rnd())};
+      hold_word[b] = make_word(hold_addr[b], seed + 60 + b);
+      table_write(hold_addr[b], hold_word[b]);
+    end
+
     @(negedge clk_core);
     clocks_held = 1;
     #10;
@@ -1984,6 +1996,59 @@ module kettledrum_tb;
       end
     end
     note("scan mode: bus, commit, rail_clk and lanes ran on clk_scan");
+
+    // Table posts in scan mode
+    // A post need not complete in scan mode, so the responses are not judged, and one still pending
+    // at the exit is withdrawn by hresetn.
+    for (int b = 0; b < 4; b++) begin
+      word = ~hold_word[b];
+      scan_transfer(1, ADDR_TBL_ADDR, 32'(hold_addr[b]), data, resp);
+      scan_transfer(1, ADDR_TBL_WDATA_LO, word[31:0], data, resp);
+      scan_transfer(1, ADDR_TBL_WDATA_HI, word[63:32], data, resp);
+      mark = scan_edges;
+      do scan_read(ADDR_STATUS, data);
+      while (data[1] !== 1'b0 && scan_edges - mark < 60);
+      note($sformatf("scan mode: table post to %h, table_busy %b after %0d clk_scan cycles", hold_addr[b], data[1], scan_edges - mark));
+    end
+    if (data[1] !== 1'b0) table_busy_state = 2;
+
+    // Scan exit with both resets
+    // scan_mode falls with clk_scan low and the functional clocks held, so the clock roots see no
+    // edge. The core reset is released after hresetn, by which time a pending post is withdrawn.
+    @(negedge clk_scan);
+    #(SCAN_DRIVE);
+    scan_mode = 1'b0;
+    #(SCAN_DRIVE);
+    core_reset_assert();
+    bus_reset_assert();
+    #(SCAN_DRIVE);
+    clocks_held = 0;
+    hclk_drive();
+    hclk_wait(16);
+    hresetn = 1'b1;
+    @(posedge clk_core);
+    #(period * 0.25);
+    core_reset_release();
+    hclk_wait(2);
+    wait_core_ready();
+    wait_status(1, 1'b0, 24, "table_busy clear after the scan exit");
+    wait_lanes_idle('1, 20);
+
+    // Table words after the scan exit
+    // The bench forgets each word for its read, so that the mismatch is reported here.
+    for (int b = 0; b < 4; b++) begin
+      for (int l = 0; l < LANES; l++) begin
+        table_known[l][hold_addr[b]] = 0;
+        table_read(l, hold_addr[b], word, resp);
+        if (resp != RESP_OKAY) fail($sformatf("table read of lane %0d word %h refused after the scan exit", l, hold_addr[b]));
+        if (word !== hold_word[b])
+          fail($sformatf("lane %0d table word %h did not survive scan mode: read %h, written %h before it",
+                         l, hold_addr[b], word, hold_word[b]));
+        table_word[l][hold_addr[b]] = hold_word[b];
+        table_known[l][hold_addr[b]] = 1;
+      end
+    end
+    note("scan mode: calibration words survived the table posts");
   endtask
 
   // RUNS
