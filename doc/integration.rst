@@ -25,29 +25,31 @@ Release 2.0 adds a memory built-in self-test to both blocks, keeps the
 macros still while scan shifts, and takes the 1.1 table-address flag
 into the RTL. Both blocks are laid out anew from that RTL, ``kettledrum``
 in a die of 38,998 um2 and ``kettledrum4`` in 31,122 um2 (runs
-``mbist5_first_route`` and ``mbist4_first_route``). They are routed but
-not yet signed off, so a chip takes release 1.2 or 1.3 until 2.0 is
-released. Ports, clocks, modes, port budgets, the 62-cycle latency and
-the 8-cycle rail lead are those of release 1.2, and ``ID[7:0]`` reads
-0x02.
+``mbist5_first_route``, ``mbist4_first_route`` and
+``mbist_scan_mode_tree``). Ports, clocks, modes, port budgets, the
+62-cycle latency and the 8-cycle rail lead are those of release 1.2, and
+``ID[7:0]`` reads 0x02. Until 2.0 is released a chip takes release 1.2 or
+1.3.
 
 For a chip the release changes three things:
 
 * Three registers start the self-test and give its result, one fail bit
-  per macro (*Kettledrum interface*, Memory self-test). A run takes
-  20,496 ``clk_core`` cycles, 14.64 us at 1.40 GHz, and needs every lane
-  disabled and drained. It leaves test data in every table, so software
-  loads the tables again after it, as after power-up.
+  per macro (Memory self-test below, and *Kettledrum interface*, Memory
+  self-test). A run takes 20,496 ``clk_core`` cycles, 14.64 us at
+  1.40 GHz, and needs every lane disabled and drained. It leaves test
+  data in every table, so software loads the tables again after it, as
+  after power-up.
 * While ``scan_mode`` is high the macros neither read nor write, so the
   tables survive a scan test, and the macro outputs hold their last
-  value through shift and capture.
+  value through shift and capture (Scan test, Scan-mode hold).
 * ``rail_clk`` stays low and ``rail_code`` holds during a run.
 
-Not yet done on the 2.0 layouts: a whole sign-off run (only its slack
-and electrical checks were run), the hand-off views, the clock report,
-idle power and IR drop, and the scan-hold test, which loads a table,
-shifts a full random load through every chain in scan mode and reads the
-table back on the routed netlist.
+The layouts of record (DEF sha256 ``b45f6fb014ae...`` and
+``5cf7a0f3078c...``) pass the sign-off command's slack and electrical
+checks in both modes at SS, TT and FF. Their whole sign-off runs, clock
+reports and views are recorded in run ``signoff_2_0``; the derivative's
+``clk_core`` skew at SS is over its limit there, so 2.0 is not yet
+released.
 
 Frozen release sources
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -494,6 +496,90 @@ that ends on another chain's port and a chain with flops of two clocks
 or gates. Those cases were tried once, on faults put into the database
 in memory, and have no target.
 
+Memory self-test
+----------------
+
+Release 2.0 tests every SRAM macro of the block at speed with a memory
+built-in self-test: the four calibration banks and the look-ahead macro
+of each lane, 25 macros in ``kettledrum`` and 20 in ``kettledrum4``. The
+registers, the algorithm and every response are in *Kettledrum
+interface*, Memory self-test; the structure is in *Kettledrum
+specification*, Memory self-test.
+
+Running it from a chip
+~~~~~~~~~~~~~~~~~~~~~~
+
+Chip test or boot software runs it over AHB, with ``clk_core`` and
+``hclk`` running and ``scan_mode`` low:
+
+#. Disable every lane (``LANE_EN`` = 0 in the shadow set, then
+   ``COMMIT``), and poll ``STATUS`` (0x004) until every lane is idle and
+   commit_busy and table_busy are clear.
+#. Write 1 to ``MBIST_CTRL`` (0x0A0). OKAY means the run has started;
+   ERROR means it was refused and nothing changed (a lane still enabled or
+   not drained, a commit or table transfer pending, ``core_reset`` set or
+   a run already busy).
+#. Poll ``MBIST_STATUS`` (0x0A4) until busy (bit 0) is clear. done (bit 1)
+   is then set and fail (bit 2) is the OR of ``MBIST_FAIL``.
+#. Read ``MBIST_FAIL`` (0x0A8): bit 5l+b is calibration bank b of lane l,
+   bit 5l+4 the look-ahead macro of lane l. A set bit names the macro that
+   returned a wrong word.
+#. Load the calibration tables again, write the shadow set and commit,
+   as after power-up: the run leaves test patterns in every table.
+
+A run takes 20,496 ``clk_core`` cycles, 14.64 us at 1.40 GHz, from the
+first ``clk_core`` edge that sees the synchronized start to done in the
+core; done shows on the bus 5,857 to 5,859 ``hclk`` cycles after the start
+(at 2.5 ns). During the run ``ph_valid`` stays low, ``rail_code`` holds
+and ``rail_clk`` stays low, and every commit, table access or new start
+ends with ERROR. ``hresetn`` leaves the self-test registers alone;
+``rst_core_n`` ends a run and clears them. The result stays readable until
+the next start or core reset.
+
+What it finds and what it does not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+March C- reads every word after each write of it, in both address orders,
+and the run repeats it with the checkerboard background. By the
+algorithm's known fault coverage it finds the classes below. The fault
+bench (``make mbist-faults``) injects one fault of six of them at a time
+(stuck-at 0, stuck-at 1, a transition fault, two addresses reaching one
+word, an inversion coupling between neighbouring words and a bridge
+between adjacent bits) into a model of one calibration bank or one
+look-ahead macro; each sets exactly its macro's fail bit, at five and at
+four lanes. It finds:
+
+* stuck-at faults of every cell, and transition faults in both directions;
+* address-decoder faults: no word, several words, or one word at two
+  addresses;
+* inversion and idempotent coupling faults between words, including
+  neighbouring words, in both address orders;
+* bridges between adjacent bits of a word, which only the checkerboard
+  background shows, since the solid one writes equal values into both;
+* on the look-ahead macros, the same over their 32 words through the
+  write and the read port, with every data bit, including bits [23:20]
+  and [45:40] that the data path never exercises.
+
+It does not find:
+
+* data retention faults: a word waits at most about 4,100 cycles
+  (2.9 us) between a write and its next read, so a cell that loses its
+  value only after a longer pause passes; a chip that needs this test
+  writes a table over AHB, waits, and reads it back;
+* faults that show only at another clock rate or voltage: the run is at
+  the ``clk_core`` rate the chip gives it, so test it at the rates and
+  supplies of the chip's test plan;
+* read-disturb and neighbourhood pattern faults beyond neighbouring words,
+  coupling faults that need more than two cells, and faults between bits
+  that the two backgrounds write alike other than adjacent ones;
+* the look-ahead write mask, which stays all ones during a run;
+* the macro's clock and enable paths beyond what a wrong word shows: a
+  read or write enable stuck so that the data still compares equal
+  passes.
+
+The self-test logic itself is covered by scan (its flops are in their
+regions' chains).
+
 Scan test
 ---------
 
@@ -542,6 +628,35 @@ Every lane has the same four chain lengths in both blocks. A parity
 change is a flop's QN or an inverter on a link, and every chain has an
 even number of link inverters, mostly pairs that repair put on long
 links, so a chain's parity is that of its length.
+
+Scan-mode hold (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``scan_mode`` is high, the enables of every macro are held off
+inside ``cal_ram`` and ``lookahead_ram``: no read and no write in shift or
+capture, so the calibration tables and look-ahead words survive a scan
+test and the macro outputs keep their last value. The hold uses
+``scan_mode``, not ``scan_en``, so capture cycles leave the macros alone
+too. The scan shift check (``make scan-shift``) tests it on the routed
+netlist: it seeds every word of every macro, shifts a full random load
+through every chain, gives two capture edges with ``scan_en`` low, lowers
+``scan_mode`` and compares every word. Its bad input is the same netlist
+with each input of the hold tied to its level for ``scan_mode`` low
+(``tests/cases/scan_hold_cut.py``, in ``make checks-bad``): words then
+change in every macro.
+
+What scan does not reach:
+
+* the macro cells, which the memory self-test covers (Memory self-test);
+* the paths from the macro outputs into the logic, which capture only with
+  the held outputs, and the macro input pins, which scan cannot observe:
+  the self-test reaches both at speed, through its compare on the read
+  data and the words it writes;
+* the flops outside the chains (``spare``, ``clock_tied``,
+  ``not_scan_flop`` in the scan description), the clock multiplexers at
+  the clock roots, which ``scan_mode`` holds on ``clk_scan``, and the
+  functional enables of the clock gates, whose test enable is held open in
+  shift.
 
 Scan description
 ~~~~~~~~~~~~~~~~

@@ -35,6 +35,8 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `kettledrum4_first_route`_ 4       routed, GDS         +33.6       0.0        +13.4  0        0     19,545
 `mbist5_first_route`_      5       routed, GDS         +31.7       0.0        +12.4  35       0     24,579
 `mbist4_first_route`_      4       routed, GDS         +43.7       0.0        +13.5  6        0     19,825
+`mbist_scan_mode_tree`_    5       routed, GDS         +27.7       0.0        +12.0  44       0     24,842
+`mbist_scan_mode_tree`_    4       routed, GDS         +39.8       0.0        +12.1  13       0     19,951
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -55,9 +57,11 @@ main flow with the scripted trunk and that grid, after its two clock fixes, on
 8 threads, and was the signed-off four-lane layout. Its slacks are the flow's own figures;
 sign-off reads +35.2 and +13.2 ps on the same layout.
 
-The two release 2.0 rows give the layout of record of each record, the
-last of its runs (controller in the spine, core-reset fix and, at four
-lanes, pin clearance). The first route of each is in its record.
+The first two release 2.0 rows give the first layout of record of each
+block, the last of its runs (controller in the spine, core-reset fix and,
+at four lanes, pin clearance). The first route of each is in its record.
+The last two are the layouts of record after the ``scan_mode`` tree fix,
+which the whole sign-off runs of release 2.0 judge.
 
 The five-lane rows start from the column-band floorplan. The first route
 has the trunk as it was at four lanes, whose padding the shift mode set
@@ -132,6 +136,7 @@ it.
 .. _kettledrum4_first_route: kettledrum4_first_route.rst
 .. _mbist5_first_route: mbist5_first_route.rst
 .. _mbist4_first_route: mbist4_first_route.rst
+.. _mbist_scan_mode_tree: mbist_scan_mode_tree.rst
 
 Sign-off runs
 -------------
