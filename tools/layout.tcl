@@ -3,8 +3,8 @@
 
 # Buffers the nets of ports under case analysis too (scan_en, scan_mode), which the plain repair
 # leaves with all their loads.
-proc repair_case_port_nets {} {
-    repair_design -case_ports
+proc repair_case_port_nets {args} {
+    repair_design -case_ports {*}$args
 }
 
 # Setup and hold repair on the detailed routes, with extraction and rerouting of what it changes.
