@@ -344,8 +344,21 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $::env(CTS_ROOT_BUFFER) -buf
 # It is moved to the control gate's own output, so clk_sm adds only its gate and its own tree.
 set control_net [output_net $gate_of(control)]
 set divider_clock [$divider findITerm CLK]
+set divider_leaf [$divider_clock getNet]
 $divider_clock disconnect
 $divider_clock connect $control_net
+
+# Where the tree builder gave the divide gate a leaf buffer of its own, that buffer now drives
+# nothing and is removed with its net.
+if {[llength [$divider_leaf getITerms]] == 1} {
+    set leaf_buffer [[lindex [$divider_leaf getITerms] 0] getInst]
+    if {![is_buffer $leaf_buffer]} {
+        error "[plain_name $leaf_buffer] is left alone on the divide gate's old clock net"
+    }
+    puts "removed [plain_name $leaf_buffer], left without loads by the divide gate's move"
+    odb::dbInst_destroy $leaf_buffer
+    odb::dbNet_destroy $divider_leaf
+}
 
 # PADDING
 # Every region is padded with delay buffers up to the latest region's mean register arrival. The
