@@ -44,12 +44,12 @@ For a chip the release changes three things:
   value through shift and capture (Scan test, Scan-mode hold).
 * ``rail_clk`` stays low and ``rail_code`` holds during a run.
 
-The layouts of record (DEF sha256 ``b45f6fb014ae...`` and
-``5cf7a0f3078c...``) pass the sign-off command's slack and electrical
-checks in both modes at SS, TT and FF. Their whole sign-off runs, clock
-reports and views are recorded in run ``signoff_2_0``; the derivative's
-``clk_core`` skew at SS is over its limit there, so 2.0 is not yet
-released.
+The layouts of record (DEF sha256 ``a8fa4a4dc869...`` and
+``5cf7a0f3078c...``) and their whole sign-off runs are in run
+``signoff_2_0``. The project's clock report fails on both at SS, with a
+``clk_core`` skew of 62.4 and 64.8 ps against 60 ps, because the control
+region's clock arrives about 30 ps after the lanes' once the layout is
+routed. So 2.0 is not yet released.
 
 Frozen release sources
 ~~~~~~~~~~~~~~~~~~~~~~

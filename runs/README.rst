@@ -156,6 +156,7 @@ Run                       Layout                      Verdict
 `signoff_kettledrum4`_    ``kettledrum4_first_route`` FAIL on record, then PASS, 28 checks
 `signoff_release_1_3`_    both blocks, rebuilt        PASS with ``--release`` for both, 1.3
 `signoff_release_1_3_1`_  both blocks, rebuilt        PASS with ``--release`` for both, 1.3.1
+`signoff_2_0`_            ``mbist_scan_mode_tree``    FAIL on record, then PASS, 28 checks
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst
@@ -168,5 +169,6 @@ Run                       Layout                      Verdict
 .. _signoff_1_2: signoff_1_2.rst
 .. _signoff_release_1_2: signoff_release_1_2.rst
 .. _signoff_kettledrum4: signoff_kettledrum4.rst
+.. _signoff_2_0: signoff_2_0.rst
 .. _signoff_release_1_3: signoff_release_1_3.rst
 .. _signoff_release_1_3_1: signoff_release_1_3_1.rst
