@@ -253,6 +253,23 @@ views checks the functional clock of a chain (``domain``).
 both parities of the first flop of chain 0 are flipped. That leaves the
 unload unchanged, so only the read of the loaded flop can find it.
 
+From release 2.0 the run also checks the scan-mode hold of the macros
+(``--hold``). Before the first edge the testbench writes a seeded word
+into every word of every macro model. After the shift it gives two
+``clk_scan`` edges with ``scan_en`` low, lowers ``scan_mode`` with the
+clocks low and dumps every word, which must equal what was written.
+``scan_hold_words_checked`` counts the words (5,280 at five lanes, 4,224
+at four) and ``scan_hold_words_changed`` must be 0. The words are seeded
+apart from the chain pattern, so the load is the same with and without the
+hold check. Its bad input in ``checks-bad`` is a copy of the netlist made
+by ``tests/cases/scan_hold_cut.py``: every gate that ``scan_mode`` reaches
+through buffers and inverters and whose output reaches only macro pins
+takes that input from its level for ``scan_mode`` low. On the five-lane
+2.0 layout (``a8fa4a4dc869``) that ties 21 inputs, and 3,964 words change
+in all 25 macros. The
+clock multiplexers reach clock pins and stay as they are. The 1.x levels
+have no hold and run without it.
+
 Reset from an unknown state
 ---------------------------
 
