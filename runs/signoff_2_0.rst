@@ -78,10 +78,13 @@ removes such a buffer, which changed the five-lane layout only.
 Other checks
 ------------
 
-On ``kettledrum4`` (``5cf7a0f3078c``), ``make check``, ``make
-scan-shift`` (with every word of the 20 macros unchanged through a scan
-load), ``make reset-x``, ``make reset-x-synth``, ``make flow-gate`` and
-``make idle-power`` (2.29% idle, 1.18 of 51.5 mW) passed and ``make
-views`` wrote the views. ``make equiv``, ``make equiv-final`` and ``make
-views-readback`` were not run on either 2.0 layout, and none of the
-project checks other than the clock report was run on ``a8fa4a4dc869``.
+On both layouts of record, ``make check``, ``make scan-shift`` (with every
+word of every macro unchanged through a scan load: 5,280 and 4,224
+words), ``make flow-gate``, ``make equiv-final``, ``make idle-power``,
+``make views`` and ``make views-readback`` (READBACK PASS, SCAN READBACK
+PASS) passed. Idle power is 2.05% of full load at five lanes (1.31 of
+64.0 mW) and 2.29% at four (1.18 of 51.5 mW). ``make reset-x`` and ``make
+reset-x-synth`` passed on the derivative; on the five-lane RTL
+``reset-x`` passed in CI. ``make checks-bad`` refused every bad input on
+the five-lane layout, the new scan-hold case included. ``make equiv`` ran
+in CI only. Pictures of the routed 2.0 blocks were not made.
