@@ -52,13 +52,15 @@ include flow/config.mk
 # Release 2.0 places spares with the logic in both blocks, so that its later fixes can be metal-only,
 # and keeps its north and spine pins clear of their region ends and the scan_mode buffer tree from
 # timing repair (flow/setup.tcl, case port trees) with the root muxes' select inverters beside
-# their muxes (flow/clock_trunk.tcl).
+# their muxes (flow/clock_trunk.tcl), and sets its trunk pads again on the routed layout
+# (flow/trunk_eco.tcl).
 # The 1.0 flow places none, so that its layout stays as released.
 ifeq ($(RELEASE),2.0)
 export SPARES_AT_PLACE := 1
 export PIN_CLEARANCE := 0.5
 export CASE_PORT_TREES := scan_mode
 export ROOT_SELECT_BESIDE := 1
+export TRUNK_ECO := 1
 endif
 
 # SOURCES
@@ -82,7 +84,9 @@ SCRATCH_SDC := build/flow/scratch.sdc
 export SDC_FILE := $(if $(wildcard constraints/func.sdc),constraints/func.sdc,$(SCRATCH_SDC))
 export SHIFT_SDC_FILE := constraints/shift.sdc
 
-STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route final
+STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route $(if $(TRUNK_ECO),trunk_eco) final
+# The final stage starts from the trunk ECO where there is one.
+export FINAL_START := $(if $(TRUNK_ECO),trunk_eco,route)
 LAYOUT_DB = $(BUILD_DIR)/$(1)/$(DESIGN).odb
 
 # RELEASE LAYOUT
@@ -175,8 +179,11 @@ cts_VARS := LAYOUT_DONT_USE CASE_PORT_TREES ROOT_SELECT_BESIDE SCAN_ENABLE_MAX_F
 route_INPUTS := flow/setup.tcl flow/scenes.tcl flow/route.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 route_VARS := LAYOUT_DONT_USE CASE_PORT_TREES SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     CLOCK_MIN_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_TIME_LIMIT FILL_CELLS
+trunk_eco_INPUTS := flow/setup.tcl flow/scenes.tcl flow/trunk_eco.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+trunk_eco_VARS := LAYOUT_DONT_USE HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT FILL_CELLS \
+    LANE_NAME_PATTERN TRUNK_PAD_BUFFER TRUNK_PAD_DELAY TRUNK_ECO_SKEW TRUNK_ECO_PORT_SPREAD TRUNK_ECO_ROUNDS
 final_INPUTS := flow/setup.tcl flow/scenes.tcl flow/final.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-final_VARS :=
+final_VARS := FINAL_START
 
 $(BUILD_DIR)/%/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -193,7 +200,8 @@ $(BUILD_DIR)/scan_stitch/inputs.sha: $(BUILD_DIR)/global_place/inputs.sha
 $(BUILD_DIR)/place/inputs.sha: $(BUILD_DIR)/scan_stitch/inputs.sha
 $(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/inputs.sha
 $(BUILD_DIR)/route/inputs.sha: $(BUILD_DIR)/cts/inputs.sha
-$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/route/inputs.sha
+$(BUILD_DIR)/trunk_eco/inputs.sha: $(BUILD_DIR)/route/inputs.sha
+$(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/$(FINAL_START)/inputs.sha
 
 $(call LAYOUT_DB,floorplan): | $(NETLIST)
 $(call LAYOUT_DB,pdn): | $(call LAYOUT_DB,floorplan)
@@ -203,7 +211,8 @@ $(call LAYOUT_DB,scan_stitch): | $(call LAYOUT_DB,global_place)
 $(call LAYOUT_DB,place): | $(call LAYOUT_DB,scan_stitch)
 $(call LAYOUT_DB,cts): | $(call LAYOUT_DB,place)
 $(call LAYOUT_DB,route): | $(call LAYOUT_DB,cts)
-$(call LAYOUT_DB,final): | $(call LAYOUT_DB,route)
+$(call LAYOUT_DB,trunk_eco): | $(call LAYOUT_DB,route)
+$(call LAYOUT_DB,final): | $(call LAYOUT_DB,$(FINAL_START))
 
 $(SCRATCH_SDC):
 	@mkdir -p $(@D)
@@ -241,7 +250,7 @@ include tools/tools.mk
 -include scripts/drc.mk
 
 # TARGETS
-.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route final check check-bad frozen-bad \
+.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route trunk_eco final check check-bad frozen-bad \
     image image-routed clean FORCE
 synth: $(NETLIST)
 $(STAGES): %: $(BUILD_DIR)/%/$(DESIGN).odb

@@ -89,6 +89,12 @@ export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TRUNK_STEP = 90
 export TRUNK_PAD_BUFFER = BUFx2_ASAP7_75t_SL
 export TRUNK_PAD_DELAY = 15
+# The trunk ECO (release 2.0) sets the pads again on the routed layout, up to two rounds, for these
+# targets in ps: the clock report's limits of 60 and 25 less a margin for the difference between the
+# layout tool's arrivals and the clock report's, which differ by 8 to 13 ps between regions.
+export TRUNK_ECO_SKEW = 45
+export TRUNK_ECO_PORT_SPREAD = 18
+export TRUNK_ECO_ROUNDS = 2
 
 # ROUTING
 export CLOCK_MIN_ROUTING_LAYER = M4

@@ -3,7 +3,7 @@ source [file dirname [info script]]/scenes.tcl
 source [file dirname [info script]]/clock_report.tcl
 
 set ::clock_tree_built 1
-load_scenes route
+load_scenes $::env(FINAL_START)
 
 # The database and DEF are written first, because extraction drops the router's patches.
 save_stage final
