@@ -1,5 +1,6 @@
 include = "signoff/kettledrum4.limits.toml"
-name = "kettledrum4"
+# A name of its own for this level, so that its recorded figures in runs/signoff.csv are its own.
+name = "kettledrum4-1.3"
 design = "$build/src/design.json"
 patience = 3
 

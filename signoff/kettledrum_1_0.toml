@@ -1,5 +1,6 @@
 include = "signoff/kettledrum.limits.toml"
-name = "kettledrum"
+# A name of its own for this level, so that its recorded figures in runs/signoff.csv are its own.
+name = "kettledrum-1.0"
 design = "$build/frozen/design.json"
 patience = 3
 
