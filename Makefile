@@ -373,7 +373,8 @@ image: place
 	cut -c1-120 $(IMAGE_PATHS)
 
 ROUTED_DEF := $(BUILD_DIR)/final/$(DESIGN).def
-ROUTED_IMAGE := doc/images/$(if $(DERIVATIVE_SRC),routed_$(DESIGN),routed).png
+# Release 2.0 pictures carry the release in their names, beside the 1.x ones.
+ROUTED_IMAGE := doc/images/$(if $(FROZEN_LINE),$(if $(DERIVATIVE_SRC),routed_$(DESIGN),routed),routed_$(DESIGN)_2_0).png
 
 image-routed: $(RELEASE_GDS)
 	mkdir -p doc/images $(BUILD_DIR)/image
@@ -415,47 +416,87 @@ flow-gate-bad: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tc
 	@echo "the flow gate refused every bad input"
 
 # SIGN-OFF
-# Both blocks are signed off one after the other, since one sign-off run needs most of the memory.
-# For each, everything is rebuilt from nothing: for the five-lane 1.x levels the 1.0 layout first and
-# then the release's ECO on it. The sign-off command and each project check then run to the end
-# whatever the others give, and the target fails if any of them failed. Only SIGNOFF PASS counts,
-# because OPEN exits 0 with items still pending. A 1.x RELEASE signs off the last released pair.
-SIGNOFF_LEVELS ?= $(if $(FROZEN_LINE),kettledrum/1.2 kettledrum4/1.3,kettledrum/2.0 kettledrum4/2.0)
-SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff
+# scripts/signoff_levels.sh builds every level's layout first, levels that share a build folder one
+# after the other and the folders side by side, each from nothing: for the five-lane 1.x levels the
+# 1.0 layout and then the releases' ECOs on it. Each 1.x layout must hash to its released DEF. The
+# levels are then signed off one at a time, since one sign-off run needs most of the memory, each
+# by its own configuration, and the project checks of each 2.0 block run beside the later sign-off
+# runs. Every step runs to the end whatever the others give, and the target fails if any failed.
+# Only SIGNOFF PASS counts, because OPEN exits 0 with items still pending. Release 2.0 signs off both
+# 2.0 blocks and the four released 1.x levels; a 1.x RELEASE signs off the last released pair.
+SIGNOFF_LEVELS ?= $(if $(FROZEN_LINE),kettledrum/1.2 kettledrum4/1.3,\
+    kettledrum/2.0 kettledrum4/2.0 kettledrum/1.0 kettledrum/1.1 kettledrum/1.2 kettledrum4/1.3)
+SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff/$(RELEASE)
 SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
 PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final \
     views-readback
+# A 1.x level's project checks ran at its release; here its layout is held to its released DEF.
+LEVEL_CHECKS := $(if $(FROZEN_LINE),layout-hash,$(PROJECT_CHECKS))
 # A release passes SIGNOFF_FLAGS=--release, which also holds the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-level_build = $(call level_dir,$(firstword $(subst /, ,$(1))),$(lastword $(subst /, ,$(1))))
+SIGNOFF_OUT := build/signoff/$(BLOCK)-$(RELEASE)
+RELEASED_LAYOUTS := releases/layouts.sha256
 
 signoff:
-	status=0; for level in $(SIGNOFF_LEVELS); do \
-	    $(MAKE) signoff-block BLOCK=$${level%/*} RELEASE=$${level#*/} || status=1; done; \
-	    for entry in $(foreach level,$(SIGNOFF_LEVELS),$(level)=$(call level_build,$(level))); do \
-	        echo "$${entry%=*}: $$(grep -h '^SIGNOFF ' $${entry#*=}/signoff/signoff.log 2>/dev/null | cut -c1-60)"; \
-	        awk '$$2 != 0 { print "  failed: " $$1 }' $${entry#*=}/signoff/status.txt 2>/dev/null; \
-	    done; \
-	    exit $$status
+	bash scripts/signoff_levels.sh '$(SIGNOFF_FLAGS)' $(SIGNOFF_LEVELS)
 
+# One level from nothing: its layout, its sign-off run and its checks.
 signoff-block:
 	$(MAKE) clean
-	rm -rf $(CHECKS_DIR)
-	$(MAKE) final $(RELEASE_GDS) views
-	mkdir -p $(SIGNOFF_LOG_DIR)
-	status=0; signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(notdir $(BUILD_DIR)) 2>&1 \
-	    | tee $(SIGNOFF_LOG_DIR)/signoff.log || status=$$?; \
-	    grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG_DIR)/signoff.log || status=1; echo "signoff $$status" > $(SIGNOFF_STATUS)
-	mkdir -p $(SIGNOFF_LOG_DIR); for target in $(PROJECT_CHECKS); do \
-	    status=0; $(MAKE) $$target 2>&1 | tee $(SIGNOFF_LOG_DIR)/$$target.log || status=$$?; \
-	    echo "$$target $$status" >> $(SIGNOFF_STATUS); \
-	done
-	@grep '^SIGNOFF ' $(SIGNOFF_LOG_DIR)/signoff.log || echo "the sign-off command gave no verdict"
-	@printf '%-16s %s\n' step exit; printf '%-16s %s\n' $$(cat $(SIGNOFF_STATUS))
-	@failed=$$(awk '$$2 != 0' $(SIGNOFF_STATUS) | wc -l); echo "sign-off and project checks: $$failed failed"; \
-	    test $$failed -eq 0 && test $$(wc -l < $(SIGNOFF_STATUS)) -eq $(words signoff $(PROJECT_CHECKS))
+	$(MAKE) signoff-build
+	$(MAKE) signoff-run
+	$(MAKE) signoff-checks
+	$(MAKE) signoff-status
 
-.PHONY: views flow-gate flow-gate-bad signoff signoff-block
+signoff-build:
+	$(MAKE) final $(RELEASE_GDS) $(if $(FROZEN_LINE),,views)
+	rm -rf $(SIGNOFF_LOG_DIR)
+	mkdir -p $(SIGNOFF_LOG_DIR)
+
+signoff-run:
+	mkdir -p $(SIGNOFF_LOG_DIR)
+	status=0; signoff run $(RELEASE_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_LOG_DIR)/signoff.log 2>&1 \
+	    || status=$$?; grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG_DIR)/signoff.log || status=1; \
+	    echo "signoff $$status" >> $(SIGNOFF_STATUS); tail -1 $(SIGNOFF_LOG_DIR)/signoff.log
+
+signoff-checks:
+	mkdir -p $(SIGNOFF_LOG_DIR); for target in $(LEVEL_CHECKS); do \
+	    status=0; $(MAKE) $$target > $(SIGNOFF_LOG_DIR)/$$target.log 2>&1 || status=$$?; \
+	    echo "$$target $$status" >> $(SIGNOFF_STATUS); echo "$(BLOCK) $(RELEASE) $$target exit $$status"; \
+	done
+
+# Each step of the level, its exit status, and a fail unless all passed.
+signoff-status:
+	@grep -h '^SIGNOFF ' $(SIGNOFF_LOG_DIR)/signoff.log 2>/dev/null | cut -c1-60 || echo "the sign-off command gave no verdict"
+	@printf '%-16s %s\n' step exit; printf '%-16s %s\n' $$(cat $(SIGNOFF_STATUS) 2>/dev/null)
+	@failed=$$(awk '$$2 != 0' $(SIGNOFF_STATUS) 2>/dev/null | wc -l); echo "$(BLOCK) $(RELEASE): $$failed steps failed"; \
+	    test $$failed -eq 0 && test "$$(awk '{print $$1}' $(SIGNOFF_STATUS) | sort | tr '\n' ' ')" = \
+	    "$$(printf '%s\n' signoff $(LEVEL_CHECKS) | sort | tr '\n' ' ')"
+
+print-build-dir:
+	@echo $(BUILD_DIR)
+
+print-release-def:
+	@echo $(RELEASE_DEF)
+
+# RELEASED LAYOUTS
+# A 1.x layout rebuilt from the frozen sources must hash to its released DEF.
+layout-hash: $(RELEASE_DB)
+	test -n "$(FROZEN_LINE)"
+	grep -F '  $(RELEASE_DEF)' $(RELEASED_LAYOUTS) | sha256sum --check --strict
+
+# A copy of the layout with one space added must fail the hash.
+layout-hash-bad: $(RELEASE_DB)
+	test -n "$(FROZEN_LINE)"
+	mkdir -p $(CHECKS_DIR)
+	sed '1s/$$/ /' $(RELEASE_DEF) > $(CHECKS_DIR)/changed_layout.def
+	! cmp -s $(RELEASE_DEF) $(CHECKS_DIR)/changed_layout.def
+	grep -F '  $(RELEASE_DEF)' $(RELEASED_LAYOUTS) | sed 's|  .*|  $(CHECKS_DIR)/changed_layout.def|' \
+	    | { ! sha256sum --check --strict; }
+	@echo "the changed layout failed its released hash"
+
+.PHONY: views flow-gate flow-gate-bad signoff signoff-block signoff-build signoff-run signoff-checks signoff-status \
+    layout-hash layout-hash-bad print-build-dir print-release-def
 
 clean:
 	rm -rf $(BUILD_DIR) build/flow
