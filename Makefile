@@ -437,8 +437,12 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/$(BLOCK)-$(RELEASE)
 RELEASED_LAYOUTS := releases/layouts.sha256
 
+# Settings that a block or release makes for itself are kept from the other levels' runs, which
+# would otherwise take them from the environment (the 1.0 flow then ran the 2.0 trunk ECO).
+LEVEL_SETTINGS := DESIGN LANES SPARES_AT_PLACE PIN_CLEARANCE CASE_PORT_TREES ROOT_SELECT_BESIDE TRUNK_ECO
+
 signoff:
-	bash scripts/signoff_levels.sh '$(SIGNOFF_FLAGS)' $(SIGNOFF_LEVELS)
+	env $(addprefix -u ,$(LEVEL_SETTINGS)) bash scripts/signoff_levels.sh '$(SIGNOFF_FLAGS)' $(SIGNOFF_LEVELS)
 
 # One level from nothing: its layout, its sign-off run and its checks.
 signoff-block:
