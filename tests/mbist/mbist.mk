@@ -65,3 +65,46 @@ mbist-faults-bad: $(MBIST_BAD_PATCH) $(MBIST_RTL)
 	    for name in bridge_bank bridge_lookahead; do grep -q "^FAIL .* $$name " $(MBIST_BAD_DIR)/result.txt; done; \
 	    grep -q '^PASS .* stuck_0_bank ' $(MBIST_BAD_DIR)/result.txt
 	@echo "the fault bench refused the solid-background copy on both bridge cases"
+
+# ROUTED NETLIST
+# The same bench runs on the netlist that the router's DEF gives, with cell models from the Liberty
+# files as in the scan shift check. The four-lane block takes the bench of the four-lane copy.
+MBIST_ROUTED_DIR := $(MBIST_DIR)/routed
+MBIST_ROUTED_NETLIST := $(MBIST_ROUTED_DIR)/$(DESIGN)_routed.v
+
+$(MBIST_ROUTED_NETLIST): $(RELEASE_DEF) scripts/scan_shift.tcl
+	mkdir -p $(@D)
+	PLACED_DEF=$(RELEASE_DEF) NETLIST_OUT=$@ \
+	    openroad -no_splash -exit scripts/scan_shift.tcl > $(@D)/netlist.log
+
+# One clean case and one fault of each macro kind, side by side. The bench reads the result over
+# the bus only, because the flat netlist keeps none of the RTL's hierarchy.
+MBIST_ROUTED_CASES := tests/mbist/cases_routed.txt
+MBIST_ROUTED_BENCH := $(if $(DERIVATIVE_SRC),$(MBIST_COPY4)/$(MBIST_BENCH),$(MBIST_BENCH))
+MBIST_ROUTED_PACKAGE := $(if $(DERIVATIVE_SRC),$(MBIST_COPY4)/tb/kettledrum_ref_pkg.sv,tb/kettledrum_ref_pkg.sv)
+mbist_routed = python3 tests/mbist/mbist_faults.py --simulator "$(SIMULATOR)" --cases $(MBIST_ROUTED_CASES) \
+    --lanes $(LANES) --jobs 3 --timeout 600 --netlist $(MBIST_ROUTED_NETLIST) --lib $(LIB_FILES) \
+    --sources $(MBIST_ROUTED_PACKAGE) $(1) $(MBIST_ROUTED_BENCH)
+
+.PHONY: mbist-routed mbist-routed-bad
+
+mbist-routed: $(MBIST_ROUTED_NETLIST) $(if $(DERIVATIVE_SRC),$(MBIST_COPY4)/copied)
+	$(call mbist_routed,$(MBIST_MACROS)) --work $(MBIST_ROUTED_DIR)/run | tee $(MBIST_ROUTED_DIR)/result.txt
+
+# BAD INPUT ON THE ROUTED NETLIST
+# The look-ahead model's faults are switched off in a copy, so the look-ahead case reads no fail bit
+# where the reference model expects its own. The check must end in exit 1 on exactly that case.
+MBIST_ROUTED_BAD_DIR := $(MBIST_ROUTED_DIR)/bad
+MBIST_FAULT_FREE := $(MBIST_ROUTED_BAD_DIR)/fakeregfile_32x46.sv
+
+mbist-routed-bad: $(MBIST_ROUTED_NETLIST) $(if $(DERIVATIVE_SRC),$(MBIST_COPY4)/copied)
+	rm -rf $(MBIST_ROUTED_BAD_DIR)
+	mkdir -p $(MBIST_ROUTED_BAD_DIR)
+	sed 's/faulty(lane, macro, /1'"'"'b0 \&\& faulty(lane, macro, /g' tests/mbist/macros/fakeregfile_32x46.sv \
+	    > $(MBIST_FAULT_FREE)
+	test $$(diff tests/mbist/macros/fakeregfile_32x46.sv $(MBIST_FAULT_FREE) | grep -c '^>') -eq 7
+	status=0; $(call mbist_routed,$(filter-out %/fakeregfile_32x46.sv,$(MBIST_MACROS)) $(MBIST_FAULT_FREE)) \
+	    --only coupling_lookahead --work $(MBIST_ROUTED_BAD_DIR)/run > $(MBIST_ROUTED_BAD_DIR)/result.txt || status=$$?; \
+	    cat $(MBIST_ROUTED_BAD_DIR)/result.txt; test $$status -eq 1; \
+	    grep -q '^FAIL .* coupling_lookahead .* expected 00080000 read 00000000 done 1 ' $(MBIST_ROUTED_BAD_DIR)/result.txt
+	@echo "the routed fault bench refused the fault-free look-ahead model"

@@ -237,6 +237,8 @@ module mbist_fault_tb;
     result_t results [$];
     logic [31:0] value;
     int step, both;
+    bit fail_wrong;
+    logic fail_seen;                    // fail bit of the first done read that disagrees
 
     earliest = mbist_done_earliest(accepted, CORE_PERIOD, BUS_PERIOD);
     latest = mbist_done_latest(accepted, CORE_PERIOD, BUS_PERIOD);
@@ -246,6 +248,8 @@ module mbist_fault_tb;
 
     step = 0;
     both = 0;
+    fail_wrong = 1'b0;
+    fail_seen = 1'b0;
     done_edge = -1.0;
     clear_edge = -1.0;
     foreach (results[n]) begin
@@ -272,15 +276,22 @@ module mbist_fault_tb;
                          (earliest - accepted) / BUS_PERIOD, (latest - accepted) / BUS_PERIOD));
       end
       if (!seen[0] && clear_edge < 0) clear_edge = at;
-      if (seen[1] && seen[2] !== (want != 0)) miss($sformatf("MBIST_STATUS fail %b at done, reference model MBIST_FAIL %h", seen[2], want));
+      if (seen[1] && seen[2] !== (want != 0) && !fail_wrong) begin
+        fail_wrong = 1'b1;
+        fail_seen = seen[2];
+      end
     end
+
+    // The RUN line comes ahead of the checks below, so that a refused run still shows what it read.
+    read_reg(ADDR_MBIST_FAIL, value);
+    $display("RUN fault %s: expected %h read %h done %0d cycles %0d", fault_on ? "on" : "off", want, value,
+             done_edge >= 0, done_edge >= 0 ? int'((done_edge - accepted) / CORE_PERIOD) : -1);
     if (done_edge < 0) miss("done not set by the end of the window");
     done_at = done_edge;
+    if (fail_wrong) miss($sformatf("MBIST_STATUS fail %b at done, reference model MBIST_FAIL %h", fail_seen, want));
     if (both == 0) miss("busy cleared at the edge that set done, so busy with done never showed");
     if (clear_edge < 0 || clear_edge > done_edge + MBIST_BUSY_TAIL * BUS_PERIOD + EDGE_SLACK)
       miss($sformatf("busy still set %0d hclk cycles after done", MBIST_BUSY_TAIL));
-
-    read_reg(ADDR_MBIST_FAIL, value);
     if (value !== want) miss($sformatf("MBIST_FAIL %h, reference model %h", value, want));
     $display("run: done at A+%0d, busy clear at A+%0d, MBIST_FAIL %h", int'((done_edge - accepted) / BUS_PERIOD),
              int'((clear_edge - accepted) / BUS_PERIOD), value);
