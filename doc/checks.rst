@@ -15,8 +15,8 @@ undefined during the first core reset after power-up.
 
 Every check has a target that runs it on a bad input and passes only if
 the check exits 1 and reports the fault. ``make signoff`` runs every
-check in the table after the sign-off command. CI runs those marked
-yes.
+check in the table beside the sign-off runs, the layout hash on the 1.x
+levels and the others on the 2.0 blocks. CI runs those marked yes.
 
 ================== ======================== ======================= ===
 Target             Input                    Bad-input target        CI
@@ -33,6 +33,8 @@ Target             Input                    Bad-input target        CI
 ``equiv-final``    routed netlist           ``equiv-final-bad``     yes
 ``views-readback`` hand-off views and scan  ``views-readback-bad``, no
                    description              ``scan-readback-bad``
+``mbist-routed``   routed netlist, 2.0      ``mbist-routed-bad``    yes
+``layout-hash``    rebuilt 1.x layout       ``layout-hash-bad``     yes
 ================== ======================== ======================= ===
 
 The synthesized-netlist reset run uses the bench and script of
@@ -77,7 +79,11 @@ On the derivative ``check-bad``, ``checks-bad`` (a chain cut, two
 swapped scan inputs, the lane-enable reset fault), ``clock-report-bad``,
 ``idle-power-bad``, ``equiv-final-bad``, ``views-bad``,
 ``views-readback-bad`` and ``flow-gate-bad`` each refused its bad input
-(``runs/signoff_release_1_3.rst``).
+(``runs/signoff_release_1_3.rst``). On the released five-lane 2.0 layout
+``clock-report-bad``, ``checks-bad``, ``idle-power-bad``,
+``equiv-final-bad``, ``flow-gate-bad``, ``mbist-routed-bad`` and
+``views-readback-bad`` each refused its bad input
+(``runs/signoff_release_2_0.rst``).
 
 Floorplan and utilization
 -------------------------
@@ -265,10 +271,42 @@ hold check. Its bad input in ``checks-bad`` is a copy of the netlist made
 by ``tests/cases/scan_hold_cut.py``: every gate that ``scan_mode`` reaches
 through buffers and inverters and whose output reaches only macro pins
 takes that input from its level for ``scan_mode`` low. On the five-lane
-2.0 layout (``a8fa4a4dc869``) that ties 21 inputs, and 3,964 words change
-in all 25 macros. The
+2.0 layouts (``a8fa4a4dc869`` and the released ``b54c56145a8f``) that
+ties 21 inputs, and 3,964 words change in all 25 macros. The
 clock multiplexers reach clock pins and stay as they are. The 1.x levels
 have no hold and run without it.
+
+Memory self-test on the routed netlist
+--------------------------------------
+
+``make mbist-routed`` runs the self-test fault bench of ``make
+mbist-faults`` on the netlist of the release's routed DEF, with cell
+models written from the Liberty functions as for the scan shift. Three
+cases run side by side: a clean run, a stuck-at-0 bit in a calibration
+bank (lane 2, bank 2) and a coupling fault in a look-ahead macro (lane
+3). The bench starts the test over the bus and reads ``MBIST_STATUS`` and
+``MBIST_FAIL`` only, so it needs none of the RTL's hierarchy. A case
+passes when done is set and the fail bits equal those of the reference
+model, exactly the faulty macro's bit or none. The twelve fault cases of
+``make mbist-faults`` run on the RTL only.
+
+======== ============ ============ ======== ================= ======
+Block    Case         Fail bits    Done     ``clk_core``      Wall
+======== ============ ============ ======== ================= ======
+five     clean        00000000     1        20,508            21 s
+five     bank         00001000     1        20,508            20 s
+five     look-ahead   00080000     1        20,508            19 s
+four     clean        00000000     1        20,508            12 s
+four     bank         00001000     1        20,508            12 s
+four     look-ahead   00080000     1        20,508            15 s
+======== ============ ============ ======== ================= ======
+
+The cycle count runs from the accepted start to the first bus read that
+shows done. ``make mbist-routed-bad`` swaps in a look-ahead model with
+its seven fault hooks switched off; the look-ahead case then reads no
+fail bit where the reference expects 0x00080000, and the check exits 1
+on both blocks. The cell models carry no delays, so the check covers the
+logic and its connections, not timing.
 
 Reset from an unknown state
 ---------------------------

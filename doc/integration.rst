@@ -7,29 +7,32 @@ east edge, drives the rail code of the chain's two amplifiers on its
 south edge and is programmed over AHB-Lite on its north edge. It is built
 with ``LANES`` = 5 and ``SCAN_CHAINS`` = 24. Port and register details are
 in *Kettledrum interface*, and the structure is in *Kettledrum
-specification*. These notes describe release 1.2, a metal-only change of
-the 1.1 layout (run ``eco_1_2``, final DEF sha256 ``13d6a3b136e7...``),
-which is itself the ECO of the 1.0 layout (run ``eco_1_1``, final DEF
-sha256 ``201f6494edc6...``). Figures that the ECOs left unchanged come
-from the 1.0 layout of run ``lanes5_m2`` (final DEF sha256
-``636b0f4b5480...``), as marked. The four-lane derivative of release
-1.3, ``kettledrum4``, has a section of its own. Release 1.3.1 adds the
-scan description of both blocks to the hand-off views and changes no
-layout (Scan test). Release 2.0, with a memory self-test, is laid out but
-not yet signed off (below).
+specification*. These notes describe release 2.0 of the block and of its
+four-lane derivative ``kettledrum4``, which add a memory self-test, laid
+out anew (final DEF sha256 ``b54c56145a8f...`` and ``296c1003e599...``,
+runs ``trunk_eco_2_0`` and ``signoff_release_2_0``). Unless a section
+says otherwise, the figures of the sections below the release sections
+come from the five-lane 1.2 layout, a metal-only change of the 1.1 layout
+(run ``eco_1_2``, final DEF sha256 ``13d6a3b136e7...``), which is itself
+the ECO of the 1.0 layout (run ``eco_1_1``, ``201f6494edc6...``), or from
+the 1.0 layout of run ``lanes5_m2`` (``636b0f4b5480...``), as marked.
+Ports, clocks, modes and budgets are the same in 2.0, and its own figures
+are under Release 2.0 and Releases. Release 1.3 is the four-lane
+derivative of the 1.2 RTL, and release 1.3.1 adds the scan description
+of both blocks to the hand-off views (Scan test).
 
-Release 2.0: memory self-test (in progress)
--------------------------------------------
+Release 2.0: memory self-test
+-----------------------------
 
 Release 2.0 adds a memory built-in self-test to both blocks, keeps the
 macros still while scan shifts, and takes the 1.1 table-address flag
 into the RTL. Both blocks are laid out anew from that RTL, ``kettledrum``
 in a die of 38,998 um2 and ``kettledrum4`` in 31,122 um2 (runs
-``mbist5_first_route``, ``mbist4_first_route`` and
-``mbist_scan_mode_tree``). Ports, clocks, modes, port budgets, the
-62-cycle latency and the 8-cycle rail lead are those of release 1.2, and
-``ID[7:0]`` reads 0x02. Until 2.0 is released a chip takes release 1.2 or
-1.3.
+``mbist5_first_route``, ``mbist4_first_route``, ``mbist_scan_mode_tree``
+and ``trunk_eco_2_0``). Ports, clocks, modes, port budgets, the 62-cycle
+latency and the 8-cycle rail lead are those of release 1.2, and
+``ID[7:0]`` reads 0x02. The 1.x layouts stay released, so a chip that
+needs no self-test may keep release 1.2 or 1.3.
 
 For a chip the release changes three things:
 
@@ -44,12 +47,16 @@ For a chip the release changes three things:
   value through shift and capture (Scan test, Scan-mode hold).
 * ``rail_clk`` stays low and ``rail_code`` holds during a run.
 
-The layouts of record (DEF sha256 ``a8fa4a4dc869...`` and
-``5cf7a0f3078c...``) and their whole sign-off runs are in run
-``signoff_2_0``. The project's clock report fails on both at SS, with a
-``clk_core`` skew of 62.4 and 64.8 ps against 60 ps, because the control
-region's clock arrives about 30 ps after the lanes' once the layout is
-routed. So 2.0 is not yet released.
+The clock tree stage pads the trunk's regions on placement estimates, and
+on the first 2.0 layouts the routed ``clk_core`` skew came out at 62.4
+and 64.8 ps at SS, over the 60 ps limit (run ``signoff_2_0``). A stage
+after routing now sets the pads again from arrivals on the extracted
+routes and reroutes only their nets (run ``trunk_eco_2_0``). On the
+released layouts (DEF sha256 ``b54c56145a8f...`` and ``296c1003e599...``)
+the clock report passes with 41.2 and 41.8 ps of skew. The release run
+``signoff_release_2_0`` gave SIGNOFF PASS for both and passed every
+project check on both. The figures of each block are in the README's
+targets table and under Releases.
 
 Frozen release sources
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -84,9 +91,12 @@ match exactly once.
 
 The flow scripts, constraints, synthesis script and flow settings are
 shared by both lines, so a 2.0 change there could move a 1.x layout. CI
-therefore rebuilds every released layout and checks its DEF against the
-released hash: 1.0 ``636b0f4b5480``, 1.1 ``201f6494edc6``, 1.2
-``13d6a3b136e7``, 1.3 ``99254dd92bde``. The GDS is compared by its
+and the release run therefore rebuild every released layout and check
+its DEF against the released hash in ``releases/layouts.sha256`` (``make
+layout-hash``): 1.0 ``636b0f4b5480``, 1.1 ``201f6494edc6``, 1.2
+``13d6a3b136e7``, 1.3 ``99254dd92bde``. Settings that release 2.0 makes
+for itself (the trunk ECO, the spares at placement, the pin clearance,
+the ``scan_mode`` tree) are kept from the 1.x runs. The GDS is compared by its
 records rather than its hash, because the stream writer stamps the time
 into it.
 
@@ -913,12 +923,13 @@ Estimates and limits
 Releases
 --------
 
-The five-lane block has had three releases, the later two each made
-from the layout of the one before, and release 1.3 added the four-lane
-derivative beside it. The commit, runs and DEF hash of each release are
-in the release table of the README, and the sections Release 1.3,
-Release 1.2 and Release 1.1 above describe what a chip sees of each
-change.
+The five-lane block had three 1.x releases, the later two each made from
+the layout of the one before, and release 1.3 added the four-lane
+derivative beside it. Release 2.0 lays out both blocks anew from the RTL
+with the memory self-test. The commit, runs and DEF hash of each release
+are in the release table of the README, and the sections Release 2.0,
+Release 1.3, Release 1.2 and Release 1.1 above describe what a chip sees
+of each change.
 
 ======= =============== ================================================================
 Release Block           Change
@@ -934,6 +945,8 @@ Release Block           Change
                         outline by the same flow and scripts
 1.3.1   both            no layout change; the scan description joins the hand-off views,
                         with its read-back and the load check of the scan shift (Scan test)
+2.0     both            memory self-test, macros held in scan mode, the 1.1 flag in the
+                        RTL; both blocks laid out anew, trunk pads set on the routed layout
 ======= =============== ================================================================
 
 ======= ======= ==================================================================================
@@ -945,6 +958,8 @@ Release Commit  Runs
 1.3     02c70ca ``kettledrum4_floorplan``, ``kettledrum4_trunk``, ``kettledrum4_first_route``,
                 ``signoff_kettledrum4``, ``signoff_release_1_3``
 1.3.1   87dcfa9 ``signoff_release_1_3_1``
+2.0     aba3fb2 ``mbist5_first_route``, ``mbist4_first_route``, ``mbist_scan_mode_tree``,
+                ``signoff_2_0``, ``trunk_eco_2_0``, ``signoff_release_2_0``
 ======= ======= ==================================================================================
 
 The 1.0 sources are kept as they were released, so that ``make``
@@ -978,17 +993,42 @@ Netlist                      Cells   Registers Macros
 1.0 RTL                      52,969  11,350    25
 1.1 and 1.2 RTL              53,165  11,351    25
 1.3 RTL, four lanes          42,194  9,334     20
+2.0 RTL                      55,795  11,761    25
+2.0 RTL, four lanes          44,508  9,670     20
 ============================ ======= ========= ======
+
+The self-test and the scan-mode hold add 2,630 cells at five lanes and
+2,334 at four against the 1.1 and 1.3 netlists, within the plan's budget
+of 4,300.
 
 The calibration band is four full-height columns of one macro per lane,
 with the core height left over shared over the gaps (runs
 ``lanes5_floorplan`` and ``kettledrum4_floorplan``). The column slack
 that this leaves is in the README's targets table, and the die sizes are
 given under Outline and pins and Release 1.3 above. The README shows the
-routed derivative (``doc/images/routed_kettledrum4.png``) with the four
-columns of calibration macros, the look-ahead macros west of them and
-the ``clk_core`` trunk in light blue. ``doc/images/routed.png`` is the
-routed five-lane block.
+routed five-lane 2.0 block (``doc/images/routed_kettledrum_2_0.png``)
+with the calibration macros in four columns, the look-ahead macros west
+of them and the ``clk_core`` trunk in light blue.
+``doc/images/routed_kettledrum4_2_0.png`` is the routed 2.0 derivative,
+and ``routed.png`` and ``routed_kettledrum4.png`` are the 1.2 and 1.3
+layouts.
+
+Release 2.0 closes three open items of the 1.x layouts, on its own
+layouts only:
+
+* The derivative's ``clk_core`` port registers spread 20.9 ps from their
+  mean at SS in 1.3, close to the 25 ps limit. On the 2.0 derivative,
+  with the pads set on the routed layout, they spread 11.4 ps (run
+  ``trunk_eco_2_0``), and its control gate lies within 3.0 ps of the lane
+  gates.
+* The 1.2 table-address flag sits on a spare flop with a spare's name and
+  its chain neighbour's clock leaf. In 2.0 the flag is a register of the
+  RTL, laid out with the rest (run ``signoff_release_2_0``).
+* The loads that the 1.1 ECO put on the ``hresetn`` input buffer cut the
+  flow's ``hclk`` setup to +22.3 ps. The 2.0 five-lane layout, laid out
+  from the RTL, has +37.7 ps in the flow and +83.8 ps at sign-off from
+  ``hresetn`` to ``hreadyout`` (runs ``trunk_eco_2_0``,
+  ``signoff_release_2_0``).
 
 We measured both blocks on their signed-off layouts, run ``signoff_1_2``
 for the five-lane block and ``signoff_kettledrum4`` for the derivative,
@@ -1037,42 +1077,58 @@ Weaknesses of both blocks:
 * The scripted trunk costs more insertion delay and about twice the hold
   buffers of the tree builder's own tree, as measured on the first
   four-lane layout (run ``lanes4_trunk_main``).
+* The trunk ECO of 2.0 brings the lanes and the bus up to the divided
+  region, which it cannot pad down. That costs 10 and 8 pad buffers and
+  7 and 18 ps of setup slack at five and four lanes, and the five-lane
+  ``hclk`` tree now arrives 43 ps later (run ``trunk_eco_2_0``).
+* The trunk ECO judges on the layout tool's arrivals, which run 8 to
+  13 ps above the clock report's depending on the region, so its targets
+  keep 15 ps below the skew limit and 7 ps below the port-register limit.
+  The clock report remains the check.
+* The bench's scan-hold case writes and reads back the calibration
+  banks. The look-ahead macros' hold in scan mode is shown only by the
+  gate-level scan shift check, which compares every word of every macro.
+* Extra mutant draws in the self-test logic left three survivors (the
+  done edge taken as a level, the select dropped one cycle early, the
+  test write enable stuck), which we argue cannot be seen at the ports
+  because the status reads after the run give the same values. No test
+  catches them.
 
 Weaknesses of the five-lane block:
 
-* Global routing leaves 13 tracks of overflow in the channel of the first
-  column pair at lane 3, which detailed routing clears with no violation.
-  A 13 um channel left 8 (run ``lanes5_m2``). The derivative's global
-  route ends with none.
+* Global routing leaves overflow in the band's channels, which detailed
+  routing clears with no violation: 13 tracks at lane 3 on the 1.0
+  layout (a 13 um channel left 8, run ``lanes5_m2``), and 37 tracks on
+  the 2.0 layout. The 2.0 derivative's global route ends with 13.
 * The ECO stage's cone comparison takes as candidates the registers whose
   cone reaches a new register or whose cone inputs changed, and every
   output. A change that alters a cone's function without either would be
   missed by the stage and caught only by the equivalence checks of
   sign-off and ``make equiv-final``.
-* In the flow's own timing the loads that the ECO of 1.1 added on the
+* In release 1.1 and 1.2, in the flow's own timing, the loads that the ECO of 1.1 added on the
   ``hresetn`` input buffer take ``hclk`` setup from +37.1 to +22.3 ps on
   the path from ``hresetn`` to ``hreadyout`` (run ``eco_1_1``). Sign-off
   reads the bus outputs at +67.6 ps or better.
-* The flag of 1.2 sits on a spare flop that keeps its spare name.
+* In release 1.2 the flag sits on a spare flop that keeps its spare name.
   Sign-off's rtl check pairs registers by name, so the flag is listed
   under ``[[retimed]]`` for it, and the routed-netlist check swaps the two
   instance names in its copy (run ``eco_1_2``). Sign-off's equiv pairs
   them by function without help.
-* The command file of 1.2 clocks that flop from its chain neighbour's
+* In release 1.2 the command file clocks that flop from its chain neighbour's
   ``hclk`` leaf, not from the flag's old leaf, whose buffer stands in the
   band's east channel and made the flop late (Changes after release).
 
 Weaknesses of the four-lane derivative:
 
-* Its ``clk_core`` port registers spread close to the 25 ps limit at SS
-  (Release 1.3). The control region's registers, among them the chain
+* In release 1.3 its ``clk_core`` port registers spread close to the
+  25 ps limit at SS (Release 1.3); 2.0 closes this (Releases). The control region's registers, among them the chain
   ends that drive ``scan_out``, arrive about 15 ps after the lanes' mean
   on the routed layout, because the regional pads are set on placement
   estimates. Sign-off reads the port skew at 18.3 ps against its
   35.7 ps.
-* The trunk moves the control gate's branch on the arrivals of the clock
-  tree stage. On the routed layout the control gate is the latest of the
-  five gates, still inside the 25 ps (regional gate arrivals in the
+* In release 1.3 the trunk moves the control gate's branch on the
+  arrivals of the clock tree stage. On the routed layout the control gate
+  is the latest of the five gates, still inside the 25 ps (regional gate arrivals in the
   README's targets table).
 * The flow's spare placement rounds each function up to one per region,
   so the derivative has 450 spares where 1% of its logic cells is 443.
@@ -1084,13 +1140,15 @@ Not done:
   for one ``hclk`` cycle only (*Kettledrum interface*, Resets). The core
   takes it because ``clk_core`` runs 3.5 times faster than ``hclk``, and
   the bench shows it applied, but the margin was not analysed further.
-* Chip test patterns must be generated for the 1.2 chains and for the
-  derivative's 20, from the scan descriptions of release 1.3.1, and no
-  stuck-at patterns or fault coverage exist yet (Scan test).
+* Chip test patterns must be generated from the scan descriptions of the
+  released views (24 chains at five lanes, 20 at four), and no stuck-at
+  patterns or fault coverage exist yet (Scan test).
 
 Limits of the tools:
 
-* The sign-off DRC deck runs on sampled windows of the die.
+* The sign-off DRC deck runs on sampled windows of the die (83 of 414
+  windows on the five-lane 2.0 layout, tried again in run
+  ``trunk_eco_2_0``).
 * The concurrent assertion in the top module needs a SystemVerilog front
   end that reads assertions, and a plain Verilog reader refuses it.
 * The models read the AHB input hold worse than the block itself

@@ -37,6 +37,8 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `mbist4_first_route`_      4       routed, GDS         +43.7       0.0        +13.5  6        0     19,825
 `mbist_scan_mode_tree`_    5       routed, GDS         +27.7       0.0        +12.0  44       0     24,842
 `mbist_scan_mode_tree`_    4       routed, GDS         +39.8       0.0        +12.1  13       0     19,951
+`trunk_eco_2_0`_           5       trunk ECO, GDS      +24.0       0.0        +12.1  1        0     24,814
+`trunk_eco_2_0`_           4       trunk ECO, GDS      +29.2       0.0        +10.7  0        0     19,951
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -60,8 +62,10 @@ sign-off reads +35.2 and +13.2 ps on the same layout.
 The first two release 2.0 rows give the first layout of record of each
 block, the last of its runs (controller in the spine, core-reset fix and,
 at four lanes, pin clearance). The first route of each is in its record.
-The last two are the layouts of record after the ``scan_mode`` tree fix,
-which the whole sign-off runs of release 2.0 judge.
+The next two are the layouts after the ``scan_mode`` tree fix, which the
+first whole sign-off runs of release 2.0 judged. The last two are the
+released 2.0 layouts, with the trunk pads set again on the routed layout;
+their overflow is that of the stage's incremental global route.
 
 The five-lane rows start from the column-band floorplan. The first route
 has the trunk as it was at four lanes, whose padding the shift mode set
@@ -137,6 +141,7 @@ it.
 .. _mbist5_first_route: mbist5_first_route.rst
 .. _mbist4_first_route: mbist4_first_route.rst
 .. _mbist_scan_mode_tree: mbist_scan_mode_tree.rst
+.. _trunk_eco_2_0: trunk_eco_2_0.rst
 
 Sign-off runs
 -------------
@@ -157,6 +162,8 @@ Run                       Layout                      Verdict
 `signoff_release_1_3`_    both blocks, rebuilt        PASS with ``--release`` for both, 1.3
 `signoff_release_1_3_1`_  both blocks, rebuilt        PASS with ``--release`` for both, 1.3.1
 `signoff_2_0`_            ``mbist_scan_mode_tree``    FAIL on record, then PASS, 28 checks
+`trunk_eco_2_0`_          ``trunk_eco_2_0``           PASS with ``--record`` for both, 2.0
+`signoff_release_2_0`_    six levels, rebuilt         see the run record
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst
@@ -172,3 +179,4 @@ Run                       Layout                      Verdict
 .. _signoff_2_0: signoff_2_0.rst
 .. _signoff_release_1_3: signoff_release_1_3.rst
 .. _signoff_release_1_3_1: signoff_release_1_3_1.rst
+.. _signoff_release_2_0: signoff_release_2_0.rst

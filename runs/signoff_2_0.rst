@@ -1,5 +1,5 @@
 Release 2.0: whole sign-off runs and clock reports
-=================================================
+==================================================
 
 ``signoff run signoff/kettledrum.toml`` and ``signoff run
 signoff/kettledrum4.toml`` were run whole on the layouts of record after
@@ -88,3 +88,11 @@ reset-x-synth`` passed on the derivative; on the five-lane RTL
 ``reset-x`` passed in CI. ``make checks-bad`` refused every bad input on
 the five-lane layout, the new scan-hold case included. ``make equiv`` ran
 in CI only. Pictures of the routed 2.0 blocks were not made.
+
+Resolution
+----------
+
+The trunk ECO stage of run ``trunk_eco_2_0`` sets the pads on the routed
+layout. On its layouts the clock report passes on both blocks (skew 41.2
+and 41.8 ps) and the whole sign-off runs pass again; the release run
+``signoff_release_2_0`` judges those layouts.
