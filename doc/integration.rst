@@ -962,6 +962,24 @@ Release Commit  Runs
                 ``signoff_2_0``, ``trunk_eco_2_0``, ``signoff_release_2_0``
 ======= ======= ==================================================================================
 
+Release 2.0 of both blocks, from the release run ``signoff_release_2_0``
+and the clock reports of run ``trunk_eco_2_0``:
+
+=================================== ====================== ======================
+Figure                              ``kettledrum``         ``kettledrum4``
+=================================== ====================== ======================
+Final DEF sha256                    ``b54c56145a8f``       ``296c1003e599``
+Die                                 38,998 um2             31,122 um2
+Setup at SS / hold                  +23.4 / +12.0 ps       +23.0 / +10.6 ps
+``clk_core`` insertion / skew, SS   375.3 / 41.2 ps        349.5 / 41.8 ps
+``clk_sm`` insertion, SS              447.0 ps               416.9 ps
+Port registers from their mean, SS  13.9 ps                11.4 ps
+Idle power, share of full load      2.05%                  2.30%
+IR drop, worst rail                 1.59%                  1.45%
+Scan chains, flops                  24, 11,739             20, 9,650
+Self-test run                       20,496 cycles          20,496 cycles
+=================================== ====================== ======================
+
 The 1.0 sources are kept as they were released, so that ``make``
 rebuilds the 1.0 layout bit for bit, and each five-lane change starts
 only from a layout with its release's DEF hash. The 1.1 sources are a
