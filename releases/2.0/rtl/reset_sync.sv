@@ -1,0 +1,23 @@
+// Core reset synchronizer with asynchronous assertion and synchronous release.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst
+);
+
+  logic meta;
+  logic stable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= 1'b1;
+      stable <= 1'b1;
+    end else begin
+      meta <= 1'b0;
+      stable <= meta;
+    end
+  end
+
+  assign rst = stable;
+
+endmodule
