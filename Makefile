@@ -4,31 +4,36 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # BLOCK AND RELEASE
-# kettledrum is the five-lane block and kettledrum4 its four-lane derivative. Release 2.0 of both is
-# built from rtl/, tb/, tests/ and design.json. The released layouts are rebuilt from the frozen 1.0
-# sources in releases/1.0: RELEASE=1.0, 1.1 or 1.2 for kettledrum and RELEASE=1.3 for kettledrum4.
-# Both lines share a design name, so each level has a build folder of its own.
+# kettledrum is the five-lane block and kettledrum4 its four-lane derivative. Release 2.1 of both is
+# built from rtl/, tb/, tests/ and design.json. The released layouts are rebuilt from frozen sources:
+# release 2.0 of both blocks from releases/2.0, and RELEASE=1.0, 1.1 or 1.2 for kettledrum and
+# RELEASE=1.3 for kettledrum4 from releases/1.0. The releases share a design name, so each level has
+# a build folder of its own.
 BLOCK ?= kettledrum
-RELEASE ?= 2.0
-LEVEL_DIRS := kettledrum/2.0:kettledrum kettledrum/1.0:kettledrum_1 kettledrum/1.1:kettledrum_1 \
-    kettledrum/1.2:kettledrum_1 kettledrum4/2.0:kettledrum4 kettledrum4/1.3:kettledrum4_1_3
+RELEASE ?= 2.1
+LEVEL_DIRS := kettledrum/2.1:kettledrum kettledrum/2.0:kettledrum_2_0 kettledrum/1.0:kettledrum_1 \
+    kettledrum/1.1:kettledrum_1 kettledrum/1.2:kettledrum_1 kettledrum4/2.1:kettledrum4 \
+    kettledrum4/2.0:kettledrum4_2_0 kettledrum4/1.3:kettledrum4_1_3
 level_dir = $(patsubst $(1)/$(2):%,build/%,$(filter $(1)/$(2):%,$(LEVEL_DIRS)))
 export BUILD_DIR := $(call level_dir,$(BLOCK),$(RELEASE))
 ifeq ($(BUILD_DIR),)
-$(error BLOCK=kettledrum takes RELEASE 2.0, 1.0, 1.1 or 1.2, and BLOCK=kettledrum4 takes RELEASE 2.0 or 1.3)
+$(error BLOCK=kettledrum takes RELEASE 2.1, 2.0, 1.0, 1.1 or 1.2, and BLOCK=kettledrum4 takes RELEASE 2.1, 2.0 or 1.3)
 endif
 FROZEN_LINE := $(filter 1.%,$(RELEASE))
+# The release whose frozen sources a level reads, empty for the current sources
+FROZEN_RELEASE := $(if $(FROZEN_LINE),1.0,$(filter 2.0,$(RELEASE)))
 
-# FROZEN 1.0 SOURCES
-# Every 1.x level reads releases/1.0, never rtl/ or tb/. The folder is held to its sha256 list on
-# every make run that copies or synthesizes from it, and make stops on a changed, missing or extra
-# file. The stamp is rewritten only when the list changes, so a passing check remakes nothing.
-FROZEN_DIR := releases/1.0
-FROZEN_LIST := releases/1.0.sha256
+# FROZEN SOURCES
+# Every 1.x level reads releases/1.0 and every 2.0 level releases/2.0, never rtl/ or tb/. The folder
+# is held to its sha256 list on every make run that copies or synthesizes from it, and make stops on
+# a changed, missing or extra file. The stamp is rewritten only when the list changes, so a passing
+# check remakes nothing.
+FROZEN_DIR := releases/$(FROZEN_RELEASE)
+FROZEN_LIST := releases/$(FROZEN_RELEASE).sha256
 FROZEN_WORK := $(BUILD_DIR)/frozen
 FROZEN_STAMP := $(FROZEN_WORK)/checked.sha
 FROZEN_DESIGN := $(FROZEN_WORK)/design.json
-FROZEN_REFUSAL := refused: $(FROZEN_DIR) differs from $(FROZEN_LIST), so no 1.x source is copied or synthesized
+FROZEN_REFUSAL := refused: $(FROZEN_DIR) differs from $(FROZEN_LIST), so no $(RELEASE) source is copied or synthesized
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
 $(FROZEN_STAMP): FORCE
@@ -49,13 +54,12 @@ include kettledrum4/config.mk
 endif
 include flow/config.mk
 
-# Release 2.0 places spares with the logic in both blocks, so that its later fixes can be metal-only,
-# and keeps its north and spine pins clear of their region ends and the scan_mode buffer tree from
-# timing repair (flow/setup.tcl, case port trees) with the root muxes' select inverters beside
-# their muxes (flow/clock_trunk.tcl), and sets its trunk pads again on the routed layout
-# (flow/trunk_eco.tcl).
-# The 1.0 flow places none, so that its layout stays as released.
-ifeq ($(RELEASE),2.0)
+# Releases 2.0 and 2.1 place spares with the logic in both blocks, so that their later fixes can be
+# metal-only, and keep their north and spine pins clear of their region ends and the scan_mode buffer
+# tree from timing repair (flow/setup.tcl, case port trees) with the root muxes' select inverters
+# beside their muxes (flow/clock_trunk.tcl), and set their trunk pads again on the routed layout
+# (flow/trunk_eco.tcl). The 1.0 flow places none, so that its layout stays as released.
+ifneq ($(filter 2.0 2.1,$(RELEASE)),)
 export SPARES_AT_PLACE := 1
 export PIN_CLEARANCE := 0.5
 export CASE_PORT_TREES := scan_mode
@@ -63,12 +67,18 @@ export ROOT_SELECT_BESIDE := 1
 export TRUNK_ECO := 1
 endif
 
+# Release 2.1 alone puts its local clock gates at leaf level (flow/local_gates.tcl), so that the 2.0
+# layouts rebuild through the flow as released.
+ifeq ($(RELEASE),2.1)
+export LOCAL_GATES := 1
+endif
+
 # SOURCES
 # The five-lane flow of a 1.x level is the 1.0 flow. The derivative reads its own copy.
 ifeq ($(BLOCK),kettledrum4)
 FLOW_DESIGN := $(DERIVATIVE_DESIGN)
 export RTL_FILES := $(DERIVATIVE_RTL_FILES)
-else ifneq ($(FROZEN_LINE),)
+else ifneq ($(FROZEN_RELEASE),)
 FLOW_DESIGN := $(FROZEN_DESIGN)
 export RTL_FILES := $(addprefix $(FROZEN_DIR)/,$(call design_files,$(FROZEN_DIR)/design.json))
 else
@@ -98,17 +108,17 @@ RELEASE_STAGE := final
 RELEASE_SYNTH := synth
 RELEASE_SOURCES := $(DERIVATIVE_SRC)
 RELEASE_DESIGN := $(DERIVATIVE_DESIGN)
-RELEASE_CONFIG := signoff/$(DESIGN)$(if $(FROZEN_LINE),_1_3).toml
+RELEASE_CONFIG := signoff/$(DESIGN)$(if $(FROZEN_RELEASE),_$(subst .,_,$(RELEASE))).toml
 RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
 RELEASE_SPARES := --spares '$(SPARE_PATTERN)'
 RELEASE_FIRST_READ := 1
 RELEASE_SCAN_HOLD := $(if $(FROZEN_LINE),,--hold)
-else ifeq ($(RELEASE),2.0)
+else ifneq ($(filter 2.0 2.1,$(RELEASE)),)
 RELEASE_STAGE := final
 RELEASE_SYNTH := synth
-RELEASE_SOURCES := .
-RELEASE_DESIGN := design.json
-RELEASE_CONFIG := signoff/$(DESIGN).toml
+RELEASE_SOURCES := $(if $(FROZEN_RELEASE),$(FROZEN_DIR),.)
+RELEASE_DESIGN := $(if $(FROZEN_RELEASE),$(FROZEN_DESIGN),design.json)
+RELEASE_CONFIG := signoff/$(DESIGN)$(if $(FROZEN_RELEASE),_2_0).toml
 RELEASE_CHAINS := $(BUILD_DIR)/scan_stitch/chains.rpt
 RELEASE_SPARES := --spares '$(SPARE_PATTERN)'
 RELEASE_FIRST_READ := 1
@@ -330,34 +340,42 @@ check-bad: place
 	@echo "every check refused its bad input"
 
 # FROZEN SOURCES, BAD COPIES
-# Three copies of releases/1.0 stand in for it, one with a line of the top changed, one with the scan
-# testbench missing and one with a testbench added. On each, the 1.1 source copy, the 1.0 synthesis
-# and the 1.3 source copy must stop with the refusal and leave nothing in their build folder but the
-# check's report. The sub-make goes through a variable, so that make -n only lists these runs.
+# Three copies of each frozen folder stand in for it, one with a line of the top changed, one with the
+# scan testbench missing and one with a testbench added. On each copy of releases/1.0, the 1.1 source
+# copy, the 1.0 synthesis and the 1.3 source copy, and on each copy of releases/2.0, the 2.0 synthesis
+# and the derivative's 2.0 source copy, must stop with the refusal and leave nothing in their build
+# folder but the check's report. The sub-make goes through a variable, so that make -n only lists
+# these runs.
 FROZEN_BAD_DIR := $(BUILD_DIR)/frozen_bad
-FROZEN_BAD_RUNS := eco-src:kettledrum:1.1 synth:kettledrum:1.0 derivative-src:kettledrum4:1.3
+FROZEN_BAD_RUNS_1.0 := eco-src:kettledrum:1.1 synth:kettledrum:1.0 derivative-src:kettledrum4:1.3
+FROZEN_BAD_RUNS_2.0 := synth:kettledrum:2.0 derivative-src:kettledrum4:2.0
 FROZEN_BAD_MAKE = $(MAKE) --no-print-directory
-frozen_refused = for run in $(FROZEN_BAD_RUNS); do \
-    set -- $$(echo $$run | tr : ' '); build=$(FROZEN_BAD_DIR)/$(1)_$$1; log=$$build.log; \
-    status=0; $(FROZEN_BAD_MAKE) $$1 BLOCK=$$2 RELEASE=$$3 FROZEN_DIR=$(FROZEN_BAD_DIR)/$(1) BUILD_DIR=$$build \
+frozen_refused = for run in $(FROZEN_BAD_RUNS_$(1)); do \
+    set -- $$(echo $$run | tr : ' '); copy=$(FROZEN_BAD_DIR)/$(1)/$(2); build=$${copy}_$$1; log=$$build.log; \
+    status=0; $(FROZEN_BAD_MAKE) $$1 BLOCK=$$2 RELEASE=$$3 FROZEN_DIR=$$copy BUILD_DIR=$$build \
         > $$log 2>&1 || status=$$?; \
-    if test $$status -ne 0 && grep -qx 'FAIL $(2)' $$log && grep -q '^refused: $(FROZEN_BAD_DIR)/$(1) differs' $$log \
-        && test "$$(ls $$build)" = frozen; then echo "$(1): $$1 at $$3 refused"; \
-    else echo "not refused: $(1) at $$1 $$3 (exit $$status, log $$log)"; exit 1; fi; \
+    if test $$status -ne 0 && grep -qx 'FAIL $(3)' $$log && grep -q "^refused: $$copy differs" $$log \
+        && test "$$(ls $$build)" = frozen; then echo "$(1) $(2): $$1 at $$3 refused"; \
+    else echo "not refused: $(1) $(2) at $$1 $$3 (exit $$status, log $$log)"; exit 1; fi; \
     done
 
 frozen-bad: scripts/check_frozen.py
 	rm -rf $(FROZEN_BAD_DIR)
-	mkdir -p $(FROZEN_BAD_DIR)
-	for fault in changed missing extra; do cp -r $(FROZEN_DIR) $(FROZEN_BAD_DIR)/$$fault; done
-	sed -i 's/^\(\s*parameter int LANES = \)5,/\16,/' $(FROZEN_BAD_DIR)/changed/rtl/kettledrum.sv
-	! cmp -s $(FROZEN_DIR)/rtl/kettledrum.sv $(FROZEN_BAD_DIR)/changed/rtl/kettledrum.sv
-	rm $(FROZEN_BAD_DIR)/missing/tests/scan/scan_shift_tb.sv
-	cp $(FROZEN_DIR)/tests/reset/reset_x_tb.sv $(FROZEN_BAD_DIR)/extra/tests/reset/reset_x_old_tb.sv
-	$(call frozen_refused,changed,changed rtl/kettledrum.sv)
-	$(call frozen_refused,missing,missing tests/scan/scan_shift_tb.sv)
-	$(call frozen_refused,extra,extra tests/reset/reset_x_old_tb.sv)
-	grep -h '^FAIL\|^refused' $(FROZEN_BAD_DIR)/changed_synth.log
+	for release in 1.0 2.0; do \
+	    mkdir -p $(FROZEN_BAD_DIR)/$$release; \
+	    for fault in changed missing extra; do cp -r releases/$$release $(FROZEN_BAD_DIR)/$$release/$$fault; done; \
+	    sed -i 's/^\(\s*parameter int LANES = \)5,/\16,/' $(FROZEN_BAD_DIR)/$$release/changed/rtl/kettledrum.sv; \
+	    ! cmp -s releases/$$release/rtl/kettledrum.sv $(FROZEN_BAD_DIR)/$$release/changed/rtl/kettledrum.sv; \
+	    rm $(FROZEN_BAD_DIR)/$$release/missing/tests/scan/scan_shift_tb.sv; \
+	    cp releases/$$release/tests/reset/reset_x_tb.sv $(FROZEN_BAD_DIR)/$$release/extra/tests/reset/reset_x_old_tb.sv; \
+	done
+	$(call frozen_refused,1.0,changed,changed rtl/kettledrum.sv)
+	$(call frozen_refused,1.0,missing,missing tests/scan/scan_shift_tb.sv)
+	$(call frozen_refused,1.0,extra,extra tests/reset/reset_x_old_tb.sv)
+	$(call frozen_refused,2.0,changed,changed rtl/kettledrum.sv)
+	$(call frozen_refused,2.0,missing,missing tests/scan/scan_shift_tb.sv)
+	$(call frozen_refused,2.0,extra,extra tests/reset/reset_x_old_tb.sv)
+	grep -h '^FAIL\|^refused' $(FROZEN_BAD_DIR)/1.0/changed_synth.log $(FROZEN_BAD_DIR)/2.0/changed_synth.log
 	@echo "make refused every bad copy of the frozen sources"
 
 # The placed picture carries the five worst setup paths at SS; the routed one is kept small for the README.
@@ -373,8 +391,8 @@ image: place
 	cut -c1-120 $(IMAGE_PATHS)
 
 ROUTED_DEF := $(BUILD_DIR)/final/$(DESIGN).def
-# Release 2.0 pictures carry the release in their names, beside the 1.x ones.
-ROUTED_IMAGE := doc/images/$(if $(FROZEN_LINE),$(if $(DERIVATIVE_SRC),routed_$(DESIGN),routed),routed_$(DESIGN)_2_0).png
+# Release 2.x pictures carry the release in their names, beside the 1.x ones.
+ROUTED_IMAGE := doc/images/$(if $(FROZEN_LINE),$(if $(DERIVATIVE_SRC),routed_$(DESIGN),routed),routed_$(DESIGN)_$(subst .,_,$(RELEASE))).png
 
 image-routed: $(RELEASE_GDS)
 	mkdir -p doc/images $(BUILD_DIR)/image
@@ -422,16 +440,17 @@ flow-gate-bad: $(call LAYOUT_DB,final) scripts/flow_gate.py scripts/flow_gate.tc
 # levels are then signed off one at a time, since one sign-off run needs most of the memory, each
 # by its own configuration, and the project checks of each 2.0 block run beside the later sign-off
 # runs. Every step runs to the end whatever the others give, and the target fails if any failed.
-# Only SIGNOFF PASS counts, because OPEN exits 0 with items still pending. Release 2.0 signs off both
-# 2.0 blocks and the four released 1.x levels; a 1.x RELEASE signs off the last released pair.
-SIGNOFF_LEVELS ?= $(if $(FROZEN_LINE),kettledrum/1.2 kettledrum4/1.3,\
-    kettledrum/2.0 kettledrum4/2.0 kettledrum/1.0 kettledrum/1.1 kettledrum/1.2 kettledrum4/1.3)
+# Only SIGNOFF PASS counts, because OPEN exits 0 with items still pending. Release 2.1 signs off both
+# 2.1 blocks and the six released levels; an older RELEASE signs off the last released pair of its line.
+SIGNOFF_LEVELS ?= $(if $(FROZEN_LINE),kettledrum/1.2 kettledrum4/1.3,$(if $(FROZEN_RELEASE),kettledrum/2.0 kettledrum4/2.0,\
+    kettledrum/2.1 kettledrum4/2.1 kettledrum/2.0 kettledrum4/2.0 kettledrum/1.0 kettledrum/1.1 kettledrum/1.2 \
+    kettledrum4/1.3))
 SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff/$(RELEASE)
 SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
 PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final \
     views-readback mbist-routed
-# A 1.x level's project checks ran at its release; here its layout is held to its released DEF.
-LEVEL_CHECKS := $(if $(FROZEN_LINE),layout-hash,$(PROJECT_CHECKS))
+# A released level's project checks ran at its release; here its layout is held to its released DEF.
+LEVEL_CHECKS := $(if $(FROZEN_RELEASE),layout-hash,$(PROJECT_CHECKS))
 # A release passes SIGNOFF_FLAGS=--release, which also holds the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := build/signoff/$(BLOCK)-$(RELEASE)
@@ -439,7 +458,7 @@ RELEASED_LAYOUTS := releases/layouts.sha256
 
 # Settings that a block or release makes for itself are kept from the other levels' runs, which
 # would otherwise take them from the environment (the 1.0 flow then ran the 2.0 trunk ECO).
-LEVEL_SETTINGS := DESIGN LANES SPARES_AT_PLACE PIN_CLEARANCE CASE_PORT_TREES ROOT_SELECT_BESIDE TRUNK_ECO
+LEVEL_SETTINGS := DESIGN LANES SPARES_AT_PLACE PIN_CLEARANCE CASE_PORT_TREES ROOT_SELECT_BESIDE TRUNK_ECO LOCAL_GATES
 
 signoff:
 	env $(addprefix -u ,$(LEVEL_SETTINGS)) bash scripts/signoff_levels.sh '$(SIGNOFF_FLAGS)' $(SIGNOFF_LEVELS)
@@ -453,7 +472,7 @@ signoff-block:
 	$(MAKE) signoff-status
 
 signoff-build:
-	$(MAKE) final $(RELEASE_GDS) $(if $(FROZEN_LINE),,views)
+	$(MAKE) final $(RELEASE_GDS) $(if $(FROZEN_RELEASE),,views)
 	rm -rf $(SIGNOFF_LOG_DIR)
 	mkdir -p $(SIGNOFF_LOG_DIR)
 
@@ -484,14 +503,14 @@ print-release-def:
 	@echo $(RELEASE_DEF)
 
 # RELEASED LAYOUTS
-# A 1.x layout rebuilt from the frozen sources must hash to its released DEF.
+# A released layout rebuilt from the frozen sources must hash to its released DEF.
 layout-hash: $(RELEASE_DB)
-	test -n "$(FROZEN_LINE)"
+	test -n "$(FROZEN_RELEASE)"
 	grep -F '  $(RELEASE_DEF)' $(RELEASED_LAYOUTS) | sha256sum --check --strict
 
 # A copy of the layout with one space added must fail the hash.
 layout-hash-bad: $(RELEASE_DB)
-	test -n "$(FROZEN_LINE)"
+	test -n "$(FROZEN_RELEASE)"
 	mkdir -p $(CHECKS_DIR)
 	sed '1s/$$/ /' $(RELEASE_DEF) > $(CHECKS_DIR)/changed_layout.def
 	! cmp -s $(RELEASE_DEF) $(CHECKS_DIR)/changed_layout.def

@@ -4,12 +4,12 @@ export LANES := 4
 
 # SOURCES
 # Release 1.3 is the 1.2 sources, the frozen 1.0 files with the patches of eco/, patched once more
-# for the top's name and lane count. Release 2.0 is the current sources, turned into the derivative
-# by a script, because its testbench still changes. The file list is that of the five-lane design
-# file with the top renamed.
+# for the top's name and lane count. Releases 2.0 and 2.1 are the five-lane sources of their release
+# (2.0 frozen in releases/2.0, 2.1 the current ones), turned into the derivative by a script. The
+# file list is that of the five-lane design file with the top renamed.
 DERIVATIVE_SRC := $(BUILD_DIR)/src
 DERIVATIVE_DESIGN := $(DERIVATIVE_SRC)/design.json
-DERIVATIVE_BASE := $(if $(FROZEN_LINE),$(FROZEN_DIR)/design.json,design.json)
+DERIVATIVE_BASE := $(if $(FROZEN_RELEASE),$(FROZEN_DIR)/design.json,design.json)
 DERIVATIVE_RTL_FILES := $(addprefix $(DERIVATIVE_SRC)/,$(patsubst rtl/kettledrum.sv,rtl/$(DESIGN).sv,\
     $(call design_files,$(DERIVATIVE_BASE))))
 

@@ -12,6 +12,12 @@ $(DERIVATIVE_DESIGN): $(FROZEN_STAMP) $(DERIVATIVE_PATCHES) kettledrum4/derivati
 	cd $(FROZEN_DIR) && cp -r --parents $(DERIVATIVE_COPY) $(abspath $(DERIVATIVE_SRC))/
 	for patch in $(DERIVATIVE_PATCHES); do patch -p1 --batch --quiet -d $(DERIVATIVE_SRC) -i $(CURDIR)/$$patch; done
 	python3 scripts/eco_design.py $(DERIVATIVE_SRC)
+else ifneq ($(FROZEN_RELEASE),)
+$(DERIVATIVE_DESIGN): $(FROZEN_STAMP) kettledrum4/derivative.mk scripts/derivative_copy.py scripts/eco_design.py
+	rm -rf $(DERIVATIVE_SRC)
+	python3 scripts/derivative_copy.py --top $(DESIGN) --lanes $(LANES) --source $(FROZEN_DIR) --out $(DERIVATIVE_SRC) \
+	    $(DERIVATIVE_COPY)
+	python3 scripts/eco_design.py $(DERIVATIVE_SRC)
 else
 $(DERIVATIVE_DESIGN): $(shell find $(DERIVATIVE_COPY) -type f) kettledrum4/derivative.mk scripts/derivative_copy.py \
     scripts/eco_design.py

@@ -87,6 +87,28 @@ kettledrum-1.2,setup_slack_ns,0.046593
 kettledrum-1.2,synth_cells,53165
 kettledrum-1.2,timed_endpoints,60201
 kettledrum-1.2,wire_length_um,494655
+kettledrum-2.0,bench_busy_end_ns,10651.5
+kettledrum-2.0,bench_busy_start_ns,9297.71
+kettledrum-2.0,bench_cycles,15839
+kettledrum-2.0,bench_idle_end_ns,11156.2
+kettledrum-2.0,bench_idle_start_ns,10728.5
+kettledrum-2.0,bench_lane_samples_per_cycle,1
+kettledrum-2.0,bench_latency_cycles,62
+kettledrum-2.0,bench_latency_spread_cycles,0
+kettledrum-2.0,bench_rail_lead_cycles,8
+kettledrum-2.0,cell_area_um2,10024.5
+kettledrum-2.0,core_area_um2,38166.4
+kettledrum-2.0,die_area_um2,38998
+kettledrum-2.0,excepted_endpoints,1310
+kettledrum-2.0,exceptions,12
+kettledrum-2.0,hold_slack_ns,0.01203
+kettledrum-2.0,max_delays_ns,2.142
+kettledrum-2.0,period_ns,0.714
+kettledrum-2.0,power_mw,248.356
+kettledrum-2.0,setup_slack_ns,0.02344
+kettledrum-2.0,synth_cells,55795
+kettledrum-2.0,timed_endpoints,62255
+kettledrum-2.0,wire_length_um,638769
 kettledrum4,bench_busy_end_ns,10457.2
 kettledrum4,bench_busy_start_ns,9297.71
 kettledrum4,bench_cycles,15531
@@ -131,3 +153,25 @@ kettledrum4-1.3,setup_slack_ns,0.032189
 kettledrum4-1.3,synth_cells,42174
 kettledrum4-1.3,timed_endpoints,49439
 kettledrum4-1.3,wire_length_um,425815
+kettledrum4-2.0,bench_busy_end_ns,10457.2
+kettledrum4-2.0,bench_busy_start_ns,9297.71
+kettledrum4-2.0,bench_cycles,15531
+kettledrum4-2.0,bench_idle_end_ns,10966.3
+kettledrum4-2.0,bench_idle_start_ns,10538.5
+kettledrum4-2.0,bench_lane_samples_per_cycle,1
+kettledrum4-2.0,bench_latency_cycles,62
+kettledrum4-2.0,bench_latency_spread_cycles,0
+kettledrum4-2.0,bench_rail_lead_cycles,8
+kettledrum4-2.0,cell_area_um2,8110.82
+kettledrum4-2.0,core_area_um2,30379.1
+kettledrum4-2.0,die_area_um2,31121.5
+kettledrum4-2.0,excepted_endpoints,1290
+kettledrum4-2.0,exceptions,12
+kettledrum4-2.0,hold_slack_ns,0.010561
+kettledrum4-2.0,max_delays_ns,2.142
+kettledrum4-2.0,period_ns,0.714
+kettledrum4-2.0,power_mw,198.927
+kettledrum4-2.0,setup_slack_ns,0.022962
+kettledrum4-2.0,synth_cells,44508
+kettledrum4-2.0,timed_endpoints,51121
+kettledrum4-2.0,wire_length_um,519475
