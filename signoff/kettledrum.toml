@@ -11,6 +11,15 @@ synth = "$build/synth/kettledrum.v"
 def = "$build/final/kettledrum.def"
 gds = "$build/final/kettledrum.gds"
 
+# STANDARD-CELL POWER
+# Release 2.1 must draw at most 90% of the 2.0 layout's standard-cell power at full load: the sum of
+# the clock, sequential and combinational groups on the workload at TT. The five-lane 2.0 layout gave
+# 12.197 + 33.247 + 18.790 = 64.233 mW (run power_baseline_2_0).
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 57.81
+
 # MODES
 [[mode]]
 name = "func"

@@ -21,6 +21,15 @@ figure = "die_area_um2"
 min = 30190
 max = 32060
 
+# STANDARD-CELL POWER
+# Release 2.1 must draw at most 90% of the 2.0 layout's standard-cell power at full load: the sum of
+# the clock, sequential and combinational groups on the workload at TT. The four-lane 2.0 layout gave
+# 9.204 + 27.358 + 15.124 = 51.686 mW (run power_baseline_2_0).
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 46.52
+
 # MODES
 [[mode]]
 name = "func"
