@@ -16,26 +16,28 @@ undefined during the first core reset after power-up.
 Every check has a target that runs it on a bad input and passes only if
 the check exits 1 and reports the fault. ``make signoff`` runs every
 check in the table beside the sign-off runs, the layout hash on the 1.x
-levels and the others on the 2.0 blocks. CI runs those marked yes.
+levels and the others on the 2.0 blocks, except the power breakdown,
+which reads a finished sign-off run. CI runs those marked yes.
 
-================== ======================== ======================= ===
-Target             Input                    Bad-input target        CI
-================== ======================== ======================= ===
-``check``          start and placed layout  ``check-bad``           yes
-``scan-shift``     placed or routed netlist ``checks-bad``          yes
-                   and scan description
-``reset-x``        RTL                      ``checks-bad``,         yes
-                                            ``first-read-bad``
-``reset-x-synth``  synthesized netlist      none of its own         no
-``clock-report``   routed layout, SS and FF ``clock-report-bad``    no
-``idle-power``     routed netlist, TT       ``idle-power-bad``      no
-``flow-gate``      routed layout            ``flow-gate-bad``       yes
-``equiv-final``    routed netlist           ``equiv-final-bad``     yes
-``views-readback`` hand-off views and scan  ``views-readback-bad``, no
-                   description              ``scan-readback-bad``
-``mbist-routed``   routed netlist, 2.0      ``mbist-routed-bad``    yes
-``layout-hash``    rebuilt 1.x layout       ``layout-hash-bad``     yes
-================== ======================== ======================= ===
+=================== ======================== ======================= ===
+Target              Input                    Bad-input target        CI
+=================== ======================== ======================= ===
+``check``           start and placed layout  ``check-bad``           yes
+``scan-shift``      placed or routed netlist ``checks-bad``          yes
+                    and scan description
+``reset-x``         RTL                      ``checks-bad``,         yes
+                                             ``first-read-bad``
+``reset-x-synth``   synthesized netlist      none of its own         no
+``clock-report``    routed layout, SS and FF ``clock-report-bad``    no
+``idle-power``      routed netlist, TT       ``idle-power-bad``      no
+``power-breakdown`` sign-off power run       ``power-breakdown-bad`` no
+``flow-gate``       routed layout            ``flow-gate-bad``       yes
+``equiv-final``     routed netlist           ``equiv-final-bad``     yes
+``views-readback``  hand-off views and scan  ``views-readback-bad``, no
+                    description              ``scan-readback-bad``
+``mbist-routed``    routed netlist, 2.0      ``mbist-routed-bad``    yes
+``layout-hash``     rebuilt 1.x layout       ``layout-hash-bad``     yes
+=================== ======================== ======================= ===
 
 The synthesized-netlist reset run uses the bench and script of
 ``reset-x``, whose bad input is run on the RTL.
@@ -678,6 +680,83 @@ What is estimated
   which have a single nominal corner.
 * Leakage depends on the state, which is taken from the duty cycle of
   each net in the window.
+
+Power breakdown
+---------------
+
+``make power-breakdown`` splits the standard-cell power of a sign-off
+run by region, unit and kind of cell, and gives every flop the share of
+workload cycles in which it loads a new value. It builds nothing and
+simulates nothing. It reads what the run left in ``POWER_SIGNOFF``
+(by default the level's whole run, ``build/signoff/<block>-<release>``):
+the power of each instance at TT on the workload's busy window, the pin
+activity that power was computed with, the run's figures and its list
+of clock and sequential cells. The release DEF and the cell and macro
+LEFs give the masters, the pin directions and the connections. The DEF
+must be the one whose sha256 the run's report names. The report and
+three tables (``power_groups.csv``, ``registers.csv`` and the per-flop
+``flops.csv``) go to ``POWER_BREAKDOWN_DIR``, by default
+``$(BUILD_DIR)/power/breakdown``.
+
+Every instance falls in exactly one group of region, unit and kind:
+
+* Flops, macros and the other cells that keep an RTL name take their
+  region and unit from it: the lane units under ``gen_lane[k].u_lane``,
+  the lane's glue (its reset pipeline and the lane-level flops), the
+  control units (``rail_sched``, ``core_ctrl``, ``table_update``,
+  ``mbist_ctrl``, and ``resets`` for the core reset synchronizer and the
+  control reset pipeline) and the bus units (``regfile``, ``ahb_slave``,
+  the ``hclk`` root mux). A name outside this list is unclassified.
+* The clock network is traced from the ``clk_core`` and ``hclk`` ports
+  through the root muxes, buffers, inverters and gates to the register
+  and macro clock pins. Each cell takes the region of the gate above it:
+  a lane, the control gate, ``clk_sm`` behind the divide gate, the
+  ungated branch below ``branch_ungated``, or the bus. Trunk pads take
+  theirs from their names. A buffer that drives a register clock pin is
+  a leaf, one that drives only macro clock pins a macro clock buffer,
+  and the others are the regional tree. The root muxes, the trunk and
+  its branch buffers are the trunk. The ``clk_scan`` buffers up to the
+  root muxes are kept apart, since in ``func`` they carry no clock.
+* Hold buffers are the timing repair's ``hold<N>`` cells.
+* Every other cell made by synthesis or the flow takes the unit that most
+  of its loads have. A cell that drives only ports or gate enables takes
+  the unit of its drivers.
+* Spare cells form a group of their own, and fill and tap cells another.
+
+Sign-off's clock group is exactly the traced clock network, its
+sequential group the flops, the spare flops and the macros (whose power
+it reports as macro power), and its combinational group the rest. The
+script checks that mapping cell by cell.
+
+The load share of a flop is its output's transitions per second over its
+clock's frequency (``POWER_CLOCKS``: 1.4 GHz for ``clk_core``, 350 MHz for
+``clk_sm``, 400 MHz for ``hclk``), with the clock found by the trace. The
+clock-pin power of a flop is the internal energy per clock cycle of flops
+of its cell whose output and data never move, times its own clock rate.
+A local gate is credited with the clock-pin power of its register in the
+cycles in which no bit moves, with the bits taken as independent.
+
+The script exits 1 when an instance is unclassified, when a cell is in
+another sign-off group than its kind gives, or when the groups' sums
+differ from the instance table's or from sign-off's clock, sequential
+and combinational groups by more than 0.0005 mW. It exits 2 on a missing
+input, an unparsed line, a DEF other than the run's or a crash.
+``make power-breakdown-bad`` renames one lane 0 CORDIC flop into an
+unknown unit (``tests/cases/power_unknown_unit.sed``), which must end in
+exit 1, and damages one number (``tests/cases/power_damaged_line.sed``),
+which must end in exit 2. The 2.0 results are in
+``runs/power_baseline_2_0.rst``.
+
+What is estimated
+^^^^^^^^^^^^^^^^^
+
+* The activity has no glitches, as in the idle power check.
+* A flop that loads an unchanged value counts as holding, so a pipeline
+  register at a steady value looks like a gating candidate. Which
+  registers have an enable that a local gate can use is read from the
+  RTL.
+* Top bits that move exactly as often as the top bit are counted as
+  copies of it. That is evidence for a trim, not a proof.
 
 Flow gate
 ---------

@@ -22,3 +22,36 @@ idle-power-bad: $(RELEASE_DESIGN)
 	    cat $(POWER_DIR)/bad/idle_power.txt; \
 	    test $$status -eq 1 && grep -q '^IDLE POWER FAIL' $(POWER_DIR)/bad/idle_power.txt
 	@echo "the idle power check refused the open lane gates"
+
+# POWER BREAKDOWN
+# The breakdown reads a finished sign-off run of the release layout, by default the level's whole run;
+# a run with --only power is enough. clk_sm is a quarter of clk_core.
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)
+POWER_BREAKDOWN_DIR ?= $(POWER_DIR)/breakdown
+POWER_CLOCKS := clk_core=1.4e9 clk_sm=3.5e8 hclk=4e8
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --def $(RELEASE_DEF) \
+    --lef $(SC_LEFS) $(MACRO_LEFS) --clock-hz $(POWER_CLOCKS)
+POWER_BAD_DIR := $(POWER_BREAKDOWN_DIR)/bad
+
+.PHONY: power-breakdown power-breakdown-bad
+
+power-breakdown:
+	mkdir -p $(POWER_BREAKDOWN_DIR)
+	$(POWER_BREAKDOWN) --out $(POWER_BREAKDOWN_DIR)
+
+# One flop renamed into an unknown lane unit must end in exit 1, and one damaged number in exit 2.
+power-breakdown-bad:
+	mkdir -p $(POWER_BAD_DIR)
+	sed -f tests/cases/power_unknown_unit.sed $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_BAD_DIR)/unknown_unit.tsv
+	sed -f tests/cases/power_damaged_line.sed $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_BAD_DIR)/damaged_line.tsv
+	! cmp -s $(POWER_SIGNOFF)/power/instances.tsv $(POWER_BAD_DIR)/unknown_unit.tsv
+	! cmp -s $(POWER_SIGNOFF)/power/instances.tsv $(POWER_BAD_DIR)/damaged_line.tsv
+	status=0; $(POWER_BREAKDOWN) --instances $(POWER_BAD_DIR)/unknown_unit.tsv --out $(POWER_BAD_DIR)/unknown_unit \
+	    > $(POWER_BAD_DIR)/unknown_unit.txt || status=$$?; \
+	    grep '^FAIL\|^POWER BREAKDOWN' $(POWER_BAD_DIR)/unknown_unit.txt; \
+	    test $$status -eq 1 && grep -q '^FAIL .*unknown lane unit u_cordic_spare' $(POWER_BAD_DIR)/unknown_unit.txt
+	status=0; $(POWER_BREAKDOWN) --instances $(POWER_BAD_DIR)/damaged_line.tsv --out $(POWER_BAD_DIR)/damaged_line \
+	    > $(POWER_BAD_DIR)/damaged_line.txt || status=$$?; \
+	    cat $(POWER_BAD_DIR)/damaged_line.txt; \
+	    test $$status -eq 2 && grep -q '^ERROR .*unparsed number' $(POWER_BAD_DIR)/damaged_line.txt
+	@echo "the power breakdown refused the unknown unit and the damaged line"
