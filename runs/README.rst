@@ -164,6 +164,7 @@ Run                       Layout                      Verdict
 `signoff_2_0`_            ``mbist_scan_mode_tree``    FAIL on record, then PASS, 28 checks
 `trunk_eco_2_0`_          ``trunk_eco_2_0``           PASS with ``--record`` for both, 2.0
 `signoff_release_2_0`_    six levels, rebuilt         see the run record
+`power_baseline_2_0`_     both 2.0 layouts            PARTIAL, ``power`` passes for both
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst
@@ -180,3 +181,4 @@ Run                       Layout                      Verdict
 .. _signoff_release_1_3: signoff_release_1_3.rst
 .. _signoff_release_1_3_1: signoff_release_1_3_1.rst
 .. _signoff_release_2_0: signoff_release_2_0.rst
+.. _power_baseline_2_0: power_baseline_2_0.rst
