@@ -2,6 +2,7 @@
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 SIMULATOR := poppy sim
+VERILATE := poppy verilate
 # The layout scripts take the tool's own repair commands from this file.
 export LAYOUT_TOOL_TCL := tools/layout.tcl
 
@@ -116,6 +117,12 @@ equiv-final-bad: $(EQUIV_FINAL_DIR)/reference.v $(EQUIV_FINAL_DIR)/$(DESIGN).v $
 	@echo "the routed netlist check refused its bad input"
 
 .PHONY: equiv-final equiv-final-bad
+
+# CORDIC PROOF PROGRAM
+# The sources $(2), the pair wrapper, both CORDICs and the harness, become one program,
+# $(1)/cordic_proof. The folder also holds the simulator's own files.
+cordic_proof_program = $(VERILATE) --cc --exe --build -j 8 --top-module cordic_pair --Mdir $(1) \
+    -CFLAGS -O2 -CFLAGS -std=c++17 -o cordic_proof $(2)
 
 # RELEASE 1.1 SYNTHESIS
 # The patched RTL goes through the same script and settings as the base, so that unchanged logic
