@@ -12,6 +12,7 @@ module cordic_vec (
 );
 
   localparam int ITERATIONS = 16;
+  localparam int LAST = ITERATIONS - 1;
 
   localparam logic [19:0] ATAN [ITERATIONS] = '{
     20'd131072, 20'd77376, 20'd40884, 20'd20753,
@@ -20,9 +21,17 @@ module cordic_vec (
     20'd41,     20'd20,    20'd10,    20'd5
   };
 
-  logic signed [21:0] x [ITERATIONS+1];
-  logic signed [21:0] y [ITERATIONS+1];
-  logic        [19:0] z [ITERATIONS+1];
+  // STAGE WIDTHS
+  // Stage s holds the result of s iterations. x is never negative, so it is kept without a sign
+  // bit, and y is kept at the signed width of its largest value over all inputs.
+  localparam int X_WIDTH [ITERATIONS] = '{19, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20, 20};
+  localparam int Y_WIDTH [ITERATIONS] = '{20, 19, 19, 18, 17, 17, 16, 15, 14, 13, 12, 11, 10, 9, 8, 7};
+  localparam int PHASE_LOW = 4;    // out_phase bits not stored
+
+  // Stage registers, extended to the full width of the arithmetic
+  logic signed [21:0] x [ITERATIONS];
+  logic signed [21:0] y [ITERATIONS];
+  logic        [19:0] z [ITERATIONS];
   logic  [ITERATIONS:0] valid;
 
   logic signed [21:0] scaled_i;
@@ -32,27 +41,58 @@ module cordic_vec (
   assign scaled_q = {{3{in_q[15]}}, in_q, 3'b000};
 
   // QUADRANT FOLD AND ITERATIONS
-  always_ff @(posedge clk) begin
-    if (in_i[15]) begin
-      x[0] <= -scaled_i;
-      y[0] <= -scaled_q;
-      z[0] <= 20'h80000;
-    end else begin
-      x[0] <= scaled_i;
-      y[0] <= scaled_q;
-      z[0] <= 20'h00000;
+  for (genvar s = 0; s < ITERATIONS; s++) begin : stage
+    localparam int X_BITS = X_WIDTH[s];
+    localparam int Y_BITS = Y_WIDTH[s];
+
+    logic        [X_BITS-1:0] x_bits;
+    logic signed [Y_BITS-1:0] y_bits;
+    logic        [19:0]       z_bits;
+
+    if (s == 0) begin : fold
+      always_ff @(posedge clk) begin
+        if (in_i[15]) begin
+          x_bits <= X_BITS'(-scaled_i);
+          y_bits <= Y_BITS'(-scaled_q);
+          z_bits <= 20'h80000;
+        end else begin
+          x_bits <= X_BITS'(scaled_i);
+          y_bits <= Y_BITS'(scaled_q);
+          z_bits <= 20'h00000;
+        end
+      end
+    end else begin : iteration
+      always_ff @(posedge clk) begin
+        if (y[s-1][21]) begin
+          x_bits <= X_BITS'(x[s-1] - (y[s-1] >>> (s - 1)));
+          y_bits <= Y_BITS'(y[s-1] + (x[s-1] >>> (s - 1)));
+          z_bits <= z[s-1] - ATAN[s-1];
+        end else begin
+          x_bits <= X_BITS'(x[s-1] + (y[s-1] >>> (s - 1)));
+          y_bits <= Y_BITS'(y[s-1] - (x[s-1] >>> (s - 1)));
+          z_bits <= z[s-1] + ATAN[s-1];
+        end
+      end
     end
 
-    for (int i = 0; i < ITERATIONS; i++) begin
-      if (y[i][21]) begin
-        x[i+1] <= x[i] - (y[i] >>> i);
-        y[i+1] <= y[i] + (x[i] >>> i);
-        z[i+1] <= z[i] - ATAN[i];
-      end else begin
-        x[i+1] <= x[i] + (y[i] >>> i);
-        y[i+1] <= y[i] - (x[i] >>> i);
-        z[i+1] <= z[i] + ATAN[i];
-      end
+    assign x[s] = 22'(x_bits);
+    assign y[s] = 22'(y_bits);
+    assign z[s] = z_bits;
+  end
+
+  // LAST ITERATION
+  // Phase bits [3:0] would go only to look-ahead bits [23:20], which the data path never reads
+  // and the self-test compares only in words that it wrote itself, so they are not stored.
+  logic [19:0]           magnitude;
+  logic [19:PHASE_LOW]   phase;
+
+  always_ff @(posedge clk) begin
+    if (y[LAST][21]) begin
+      magnitude <= 20'(x[LAST] - (y[LAST] >>> LAST));
+      phase <= (20 - PHASE_LOW)'((z[LAST] - ATAN[LAST]) >> PHASE_LOW);
+    end else begin
+      magnitude <= 20'(x[LAST] + (y[LAST] >>> LAST));
+      phase <= (20 - PHASE_LOW)'((z[LAST] + ATAN[LAST]) >> PHASE_LOW);
     end
   end
 
@@ -65,8 +105,8 @@ module cordic_vec (
   end
 
   assign out_valid = valid[ITERATIONS];
-  assign out_magnitude = x[ITERATIONS][19:0];
-  assign out_phase = z[ITERATIONS];
+  assign out_magnitude = magnitude;
+  assign out_phase = {phase, PHASE_LOW'(0)};
   assign active = |valid;
 
 endmodule
