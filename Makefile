@@ -248,6 +248,7 @@ include tools/tools.mk
 -include scripts/power.mk
 -include scripts/views.mk
 -include scripts/drc.mk
+-include tests/proof/proof.mk
 
 # TARGETS
 .PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route trunk_eco final check check-bad frozen-bad \

@@ -35,10 +35,19 @@ Target             Input                    Bad-input target        CI
                    description              ``scan-readback-bad``
 ``mbist-routed``   routed netlist, 2.0      ``mbist-routed-bad``    yes
 ``layout-hash``    rebuilt 1.x layout       ``layout-hash-bad``     yes
+``cordic-proof``   CORDIC RTL, all 2^32     ``cordic-proof-bad``    no
+                   inputs
 ================== ======================== ======================= ===
 
 The synthesized-netlist reset run uses the bench and script of
 ``reset-x``, whose bad input is run on the RTL.
+
+The CORDIC proof runs the current ``cordic_vec`` beside the 2.0 one on
+every input and holds each stage register to the range of its 2.0
+values (*Kettledrum specification*, CORDIC register widths). It reads
+the 2.0 module from the frozen 2.0 sources, or from the file that
+``REFERENCE_CORDIC`` names. A run takes about three minutes on eight
+threads, and CI does not run it.
 
 On release 1.2 these bad-input targets were run on the 1.2 layout and
 each refused its bad input: ``checks-bad`` (with the cut of the new chain
