@@ -76,6 +76,93 @@ I and Q (magnitude 76,312 after the CORDIC gain) and a misprogrammed pair
 therefore never wrap to a low point. ``ph_a`` and ``ph_b`` are zero while
 ``ph_valid`` is low.
 
+CORDIC register widths
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 each CORDIC stage register holds only the bits that its
+values need. Release 2.0 kept x and y in 22 bits and z in 20 bits in
+every stage, 1,064 flops a lane after synthesis.
+
+* The fold leaves x non-negative and no iteration lowers it, so x has no
+  sign bit. Its largest value is 2^18 at the fold and 610,500 after the
+  last iteration, below 2^20, so its two top bits were always zero.
+* y falls by about one bit per iteration, from 2^18 at the fold to 42
+  in stage 15. Each stage keeps the signed width of its largest value,
+  and the dropped top bits were copies of its sign.
+* z keeps 20 bits through stage 15, because every low bit carries into
+  the bits above it. The last stage stores phase bits [19:4] only.
+
+============ ======== ======== ============ ===========================
+Stage        x bits   y bits   Largest x    y range
+============ ======== ======== ============ ===========================
+0 (fold)     19       20       262,144      -262,144 to 262,144
+1            20       19       524,288      -262,144 to 262,136
+2            20       19       524,288      -262,144 to 262,132
+3            20       18       589,824      -131,072 to 131,061
+4            20       17       606,208      -63,297 to 63,297
+5            20       17       609,792      -34,919 to 34,919
+6            20       16       610,400      -18,482 to 18,482
+7            20       15       610,407      -9,530 to 9,530
+8            20       14       610,478      -4,765 to 4,765
+9            20       13       610,495      -2,383 to 2,382
+10           20       12       610,498      -1,192 to 1,191
+11           20       11       610,498      -597 to 596
+12           20       10       610,498      -300 to 299
+13           20       9        610,499      -152 to 151
+14           20       8        610,499      -78 to 78
+15           20       7        610,500      -42 to 42
+16           20       none     610,500      not read
+============ ======== ======== ============ ===========================
+
+The last iteration reads only the sign of the stage 15 y, so synthesis
+keeps one of its 7 flops, as it kept 7 of 22 in 2.0. It removed the
+stage 16 y and the top x bits of stages 15 and 16 in 2.0 already, since
+nothing reads them. With 3 x bits at the fold, 2 in each of stages 1 to
+14, 118 y bits and 4 phase bits, a lane has 153 flops fewer:
+
+================================ ========== ==========
+Synthesis, five lanes            2.0        2.1
+================================ ========== ==========
+CORDIC flops per lane            1,064      911
+Registers                        11,761     10,996
+Cells                            55,820     49,125
+Estimated clock margin           6 ps       0 ps
+================================ ========== ==========
+
+The latest path of the 2.1 estimate runs from the stage 4 y sign to the
+stage 5 x, where 2.0's ran from ``hresetn`` to ``hreadyout``. No 2.1
+layout has been timed yet.
+
+``out_phase[3:0]`` is zero at the port of ``cordic_vec``. Those bits went
+only into look-ahead bits [23:20], and the decision-wait registers read
+bits [19:0] and [39:24] of the word. The first decision-wait register
+still takes the whole word for the self-test, whose compare reads only
+words that the same run wrote, because March C- writes every address in
+M0 before its first read and the select keeps the data path from writing
+the macro during the run. The words that the data path writes now hold
+zero in [23:20].
+
+We prove the widths by simulating the RTL on every input. ``make
+cordic-proof`` compiles the 2.0 ``cordic_vec`` (renamed ``cordic_vec_2_0``
+in a copy) beside the current one with a C++ harness, feeds all 2^32
+pairs of ``in_i`` and ``in_q`` one a cycle and compares ``out_valid``,
+``active``, ``out_magnitude`` and ``out_phase[19:4]`` 17 edges after
+capture, with ``out_phase[3:0]`` held at zero. An output depends only on
+its own sample, so equal outputs for every sample mean equal ports in
+every cycle. The harness also records the range of x and y in each 2.0
+stage register and fails on a stage narrower than its range, which
+gives the table above. The proof passed on 2^32 of 2^32 inputs in 156 s
+on eight threads. ``make cordic-proof-bad`` narrows the fold's y to
+19 bits, which wraps only on y = +2^18 (``in_q`` = -32768 with a
+negative ``in_i``), and the proof fails on exactly those 32,768 inputs.
+
+In a self-test run the CORDIC reaches the look-ahead macro only through
+the functional write, which the select blocks, so every fail bit is that
+of 2.0. In scan capture the dropped flops do not exist, and the chains
+can load a stage register with a value that function never gives, so
+the proof says nothing about capture. Scan patterns must be generated
+for the 2.1 netlist, and those of 2.0 do not apply to it.
+
 Rail scheduler and control
 --------------------------
 
