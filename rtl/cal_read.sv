@@ -11,7 +11,9 @@ module cal_read (
   input  logic        tbl_re,
   input  logic  [9:0] tbl_addr,
   input  logic [63:0] tbl_wdata,
+  input  logic        write_gate_enable,      // open for the edge that takes a table write, and in reset
   input  logic        scan_mode,
+  input  logic        scan_en,
   input  logic        test_select,
   input  logic  [3:0] test_enable,
   input  logic        test_write_enable,
@@ -36,6 +38,10 @@ module cal_read (
   logic [BANKS-1:0] bank_enable;
   logic             write_enable;
   logic      [63:0] write_data;
+  logic      [31:0] write_data_low;
+  logic      [31:0] write_data_high;
+  logic             write_low_clk;
+  logic             write_high_clk;
   logic             address_valid;
   logic             address_read;
   logic       [7:0] address_fraction;
@@ -72,10 +78,37 @@ module cal_read (
 
   always_ff @(posedge clk) begin
     address <= next_address;
-    write_data <= tbl_wdata;
     address_fraction <= in_fraction;
     address_theta <= in_theta;
   end
+
+  // WRITE DATA
+  // The word is taken only at the edge that raises write_enable. Self-test writes come through the
+  // test path, so a run leaves these gates shut. Each half word has its own gate, beside the pins
+  // of that half on the four banks.
+  clock_gate u_write_gate_low (
+    .clk         (clk),
+    .enable      (write_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_low_clk)
+  );
+
+  clock_gate u_write_gate_high (
+    .clk         (clk),
+    .enable      (write_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_high_clk)
+  );
+
+  always_ff @(posedge write_low_clk) begin
+    write_data_low <= tbl_wdata[31:0];
+  end
+
+  always_ff @(posedge write_high_clk) begin
+    write_data_high <= tbl_wdata[63:32];
+  end
+
+  assign write_data = {write_data_high, write_data_low};
 
   // BANKS (C+58)
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank

@@ -1,4 +1,4 @@
-// Regional clock gate around the kit's integrated clock gate cell.
+// Regional or local clock gate around the kit's integrated clock gate cell.
 module clock_gate (
   input  logic clk,
   input  logic enable,

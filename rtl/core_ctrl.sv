@@ -13,6 +13,7 @@ module core_ctrl #(
   input  logic [LANES-1:0] lane_reset_active,
   input  logic [LANES-1:0] lane_enable,
   input  logic [LANES-1:0] access_pending,
+  input  logic [LANES-1:0] write_start,        // table write enable at the next edge
   input  logic             table_engaged,
   input  logic             mbist_req,
   input  logic             mbist_run,
@@ -20,6 +21,8 @@ module core_ctrl #(
   output logic             core_reset,
   output logic             ctrl_reset,
   output logic [LANES-1:0] lane_gate_enable,
+  output logic [LANES-1:0] test_gate_enable,   // lane self-test flops
+  output logic [LANES-1:0] write_gate_enable,  // lane table write data
   output logic             ctrl_gate_enable,
   output logic             write_req_sync,
   output logic             read_req_sync,
@@ -38,6 +41,8 @@ module core_ctrl #(
   logic             ctrl_reset_active;
   logic             commit_req_sync;
   logic [LANES-1:0] lane_gate_next;
+  logic [LANES-1:0] test_gate_next;
+  logic [LANES-1:0] write_gate_next;
   logic             ctrl_gate_next;
   logic [1:0]       sm_phase;
   logic             tick;
@@ -94,8 +99,16 @@ module core_ctrl #(
                         | commit_req_sync | write_req_sync | read_req_sync | commit_engaged | table_engaged
                         | mbist_req_sync | mbist_active;
 
+  // The local gates inside a lane take the lane gate's reset terms, so every lane reset still sees
+  // edges. The self-test gates add the run level, and the write-data gates the table write that
+  // reaches the lane at the next edge, so they pass exactly the edge that takes the word.
+  assign test_gate_next = {LANES{core_reset | mbist_run}} | lane_reset_active;
+  assign write_gate_next = {LANES{core_reset}} | lane_reset_active | write_start;
+
   always_ff @(posedge core_clk) begin
     lane_gate_enable <= lane_gate_next;
+    test_gate_enable <= test_gate_next;
+    write_gate_enable <= write_gate_next;
     ctrl_gate_enable <= ctrl_gate_next;
   end
 

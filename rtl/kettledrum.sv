@@ -44,6 +44,8 @@ module kettledrum #(
   logic                   core_reset;
   logic                   ctrl_reset;
   logic [LANES-1:0]       lane_gate_enable;
+  logic [LANES-1:0]       test_gate_enable;
+  logic [LANES-1:0]       write_gate_enable;
   logic                   ctrl_gate_enable;
   logic                   write_req_sync;
   logic                   read_req_sync;
@@ -74,6 +76,7 @@ module kettledrum #(
   logic [9:0]             tbl_addr;
   logic [63:0]            tbl_wdata;
   logic [LANES-1:0]       access_pending;
+  logic [LANES-1:0]       write_start;
   logic                   table_engaged;
   logic                   table_done;
   logic [63:0]            table_read_word;
@@ -158,6 +161,7 @@ module kettledrum #(
     .lane_reset_active (lane_reset_early | lane_reset),
     .lane_enable       (lane_enable),
     .access_pending    (access_pending),
+    .write_start       (write_start),
     .table_engaged     (table_engaged),
     .mbist_req         (mbist_req),
     .mbist_run         (mbist_run),
@@ -165,6 +169,8 @@ module kettledrum #(
     .core_reset        (core_reset),
     .ctrl_reset        (ctrl_reset),
     .lane_gate_enable  (lane_gate_enable),
+    .test_gate_enable  (test_gate_enable),
+    .write_gate_enable (write_gate_enable),
     .ctrl_gate_enable  (ctrl_gate_enable),
     .write_req_sync    (write_req_sync),
     .read_req_sync     (read_req_sync),
@@ -214,6 +220,7 @@ module kettledrum #(
     .lane_addr      (tbl_addr),
     .lane_wdata     (tbl_wdata),
     .access_pending (access_pending),
+    .write_start    (write_start),
     .engaged        (table_engaged),
     .done           (table_done),
     .read_word      (table_read_word)
@@ -247,32 +254,35 @@ module kettledrum #(
     );
 
     lane u_lane (
-      .clk           (lane_clk[l]),
-      .rst           (lane_reset[l]),
-      .take          (take[l]),
-      .bb_i          (bb_i[16*l +: 16]),
-      .bb_q          (bb_q[16*l +: 16]),
-      .bb_valid      (bb_valid[l]),
-      .sm_tick       (sm_tick),
-      .pair          (lane_pair[l]),
-      .recip         (lane_recip[l]),
-      .sat_clear     (sat_clear),
-      .group_max     (group_max[l]),
-      .busy          (lane_busy[l]),
-      .quiet         (lane_quiet[l]),
-      .sat           (lane_sat[l]),
-      .tbl_we        (tbl_we[l]),
-      .tbl_re        (tbl_re[l]),
-      .tbl_addr      (tbl_addr),
-      .tbl_wdata     (tbl_wdata),
-      .tbl_rdata     (tbl_rdata[l]),
-      .tbl_rvalid    (tbl_rvalid[l]),
-      .scan_mode     (scan_mode),
-      .mbist_command (mbist_command),
-      .mbist_fail    (lane_fail[l]),
-      .ph_a          (ph_a[16*l +: 16]),
-      .ph_b          (ph_b[16*l +: 16]),
-      .ph_valid      (ph_valid[l])
+      .clk               (lane_clk[l]),
+      .rst               (lane_reset[l]),
+      .take              (take[l]),
+      .bb_i              (bb_i[16*l +: 16]),
+      .bb_q              (bb_q[16*l +: 16]),
+      .bb_valid          (bb_valid[l]),
+      .sm_tick           (sm_tick),
+      .pair              (lane_pair[l]),
+      .recip             (lane_recip[l]),
+      .sat_clear         (sat_clear),
+      .group_max         (group_max[l]),
+      .busy              (lane_busy[l]),
+      .quiet             (lane_quiet[l]),
+      .sat               (lane_sat[l]),
+      .tbl_we            (tbl_we[l]),
+      .tbl_re            (tbl_re[l]),
+      .tbl_addr          (tbl_addr),
+      .tbl_wdata         (tbl_wdata),
+      .tbl_rdata         (tbl_rdata[l]),
+      .tbl_rvalid        (tbl_rvalid[l]),
+      .scan_mode         (scan_mode),
+      .scan_en           (scan_en),
+      .test_gate_enable  (test_gate_enable[l]),
+      .write_gate_enable (write_gate_enable[l]),
+      .mbist_command     (mbist_command),
+      .mbist_fail        (lane_fail[l]),
+      .ph_a              (ph_a[16*l +: 16]),
+      .ph_b              (ph_b[16*l +: 16]),
+      .ph_valid          (ph_valid[l])
     );
 
     // A calibration macro is clocked through its lane's gate, so its chip enable is never high at a

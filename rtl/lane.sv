@@ -21,6 +21,9 @@ module lane (
   output logic [63:0] tbl_rdata,
   output logic        tbl_rvalid,
   input  logic        scan_mode,
+  input  logic        scan_en,
+  input  logic        test_gate_enable,
+  input  logic        write_gate_enable,
   input  logic [14:0] mbist_command,
   output logic  [4:0] mbist_fail,
   output logic [15:0] ph_a,
@@ -153,7 +156,9 @@ module lane (
     .tbl_re            (tbl_re),
     .tbl_addr          (tbl_addr),
     .tbl_wdata         (tbl_wdata),
+    .write_gate_enable (write_gate_enable),
     .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .test_select       (test_select),
     .test_enable       (test_bank_enable),
     .test_write_enable (test_bank_write_enable),
@@ -198,6 +203,8 @@ module lane (
   // MEMORY SELF-TEST
   mbist_lane u_mbist_lane (
     .clk                    (clk),
+    .scan_en                (scan_en),
+    .gate_enable            (test_gate_enable),
     .command                (mbist_command),
     .test_select            (test_select),
     .bank_enable            (test_bank_enable),

@@ -1,6 +1,8 @@
 // Lane side of the memory self-test, from the command stage to the sticky fail bits.
 module mbist_lane (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        gate_enable,            // run level or reset, registered in the control region
   input  logic [14:0] command,
   output logic        test_select,
   output logic  [3:0] bank_enable,
@@ -20,6 +22,9 @@ module mbist_lane (
   localparam logic [1:0] CLEAR = 2'd1;
   localparam logic [1:0] READ = 2'd2;
   localparam logic [1:0] WRITE = 2'd3;
+
+  logic        address_clk;                   // stage and addresses, 30 flops
+  logic        control_clk;                   // enables, data, compare and fail bits, 29 flops
 
   logic [14:0] stage;
   logic        stage_select;
@@ -42,11 +47,27 @@ module mbist_lane (
   logic        bank_mismatch;
   logic        lookahead_mismatch;
 
+  // LOCAL CLOCK GATES
+  // Outside a run nothing here changes what the macros or the bus see, so the gates pass edges only
+  // with the lane gate's run and reset terms. No register has a reset. The core reset opens the
+  // gates while the controller sends its idle command, which flushes both stages, and every run
+  // clears the fail bits before its first compare.
+  clock_gate u_test_gate_address (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  clock_gate u_test_gate_control (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // COMMAND STAGE
-  // No register here has a reset. The core reset holds the lane gate open while the controller
-  // sends its idle command, which flushes both stages, and every run clears the fail bits before
-  // its first compare.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge address_clk) begin
     stage <= command;
   end
 
@@ -55,17 +76,20 @@ module mbist_lane (
   assign stage_lookahead = (stage_address[9:5] == 5'd0);
 
   // MACRO COMMANDS
+  always_ff @(posedge address_clk) begin
+    bank_address <= stage_address[7:0];
+    bank <= stage_address[9:8];
+    lookahead_address <= stage_address[4:0];
+  end
+
   // Bit j of the background word is g & ((j + a) mod 2), so the word is fixed by its even and odd bits.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     test_select <= stage_select;
     for (int b = 0; b < 4; b++)
       bank_enable[b] <= stage_access & (stage_address[9:8] == 2'(b));
     bank_write_enable <= (stage_operation == WRITE);
-    bank_address <= stage_address[7:0];
-    bank <= stage_address[9:8];
     lookahead_write_enable <= (stage_operation == WRITE) & stage_lookahead;
     lookahead_read_enable <= (stage_operation == READ) & stage_lookahead;
-    lookahead_address <= stage_address[4:0];
     write_even <= (stage_background & stage_address[0]) ^ stage_complement;
     write_odd <= (stage_background & ~stage_address[0]) ^ stage_complement;
   end
@@ -74,7 +98,7 @@ module mbist_lane (
   assign lookahead_write_data = {23{write_odd, write_even}};
 
   // EXPECTED WORD
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     check <= {lookahead_read_enable, bank_enable & {4{~bank_write_enable}}};
     expected_even <= write_even;
     expected_odd <= write_odd;
@@ -87,7 +111,7 @@ module mbist_lane (
   assign bank_mismatch = |(bank_word ^ {32{compare_odd, compare_even}});
   assign lookahead_mismatch = |(lookahead_word ^ {23{compare_odd, compare_even}});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (stage_operation == CLEAR)
       fail <= '0;
     else

@@ -17,6 +17,7 @@ module table_update #(
   output logic [9:0]             lane_addr,
   output logic [63:0]            lane_wdata,
   output logic [LANES-1:0]       access_pending,
+  output logic [LANES-1:0]       write_start,     // lane_we at the next edge
   output logic                   engaged,
   output logic                   done,
   output logic [63:0]            read_word
@@ -31,6 +32,7 @@ module table_update #(
   logic [63:0]      read_selected;
 
   assign access_pending = write_pending | read_pending;
+  assign write_start = {LANES{engaged & ~done}} & write_pending & ~lane_we & lane_quiet;
 
   assign read_arrived = read_issued & (|(lane_rvalid & read_target));
 
@@ -78,7 +80,7 @@ module table_update #(
       end
     end else if (!done) begin
       for (int l = 0; l < LANES; l++) begin
-        lane_we[l] <= write_pending[l] & ~lane_we[l] & lane_quiet[l];
+        lane_we[l] <= write_start[l];
         if (lane_we[l]) begin
           write_pending[l] <= 1'b0;
         end
