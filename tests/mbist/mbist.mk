@@ -66,6 +66,29 @@ mbist-faults-bad: $(MBIST_BAD_PATCH) $(MBIST_RTL)
 	    grep -q '^PASS .* stuck_0_bank ' $(MBIST_BAD_DIR)/result.txt
 	@echo "the fault bench refused the solid-background copy on both bridge cases"
 
+# A copy of rtl/ whose first decision-wait register drops bits [45:40], as a proof on function alone
+# would allow, with the look-ahead compare narrowed to the 40 bits left. The stuck top bit of the
+# look-ahead case must then pass the run unseen.
+MBIST_TRIM_DIR := $(MBIST_DIR)/trimmed
+
+.PHONY: mbist-trim-bad
+
+mbist-trim-bad: $(MBIST_RTL)
+	rm -rf $(MBIST_TRIM_DIR)
+	mkdir -p $(MBIST_TRIM_DIR)
+	cp --parents $(MBIST_RTL) $(MBIST_TRIM_DIR)/
+	sed -i 's/^\(    wait_word <= \)read_word;$$/\1{6'"'"'d0, read_word[39:0]};/' $(MBIST_TRIM_DIR)/rtl/lookahead.sv
+	sed -i 's/^\(  assign lookahead_mismatch = |(lookahead_word\) ^ {23\({compare_odd, compare_even}}\)/\1[39:0] ^ {20\2/' \
+	    $(MBIST_TRIM_DIR)/rtl/mbist_lane.sv
+	test $$(diff rtl/lookahead.sv $(MBIST_TRIM_DIR)/rtl/lookahead.sv | grep -c '^>') -eq 1
+	test $$(diff rtl/mbist_lane.sv $(MBIST_TRIM_DIR)/rtl/mbist_lane.sv | grep -c '^>') -eq 1
+	status=0; $(MBIST_RUN) --lanes 5 --work $(MBIST_TRIM_DIR)/run --only stuck_1_lookahead_top \
+	    --sources $(MBIST_CELLS) tb/kettledrum_ref_pkg.sv $(MBIST_MACROS) $(addprefix $(MBIST_TRIM_DIR)/,$(MBIST_RTL)) \
+	    $(MBIST_BENCH) > $(MBIST_TRIM_DIR)/result.txt || status=$$?; \
+	    cat $(MBIST_TRIM_DIR)/result.txt; test $$status -eq 1; \
+	    grep -q '^FAIL .* stuck_1_lookahead_top .* expected 00080000 read 00000000 done 1 ' $(MBIST_TRIM_DIR)/result.txt
+	@echo "the fault bench refused the copy without look-ahead bits [45:40]"
+
 # ROUTED NETLIST
 # The same bench runs on the netlist that the router's DEF gives, with cell models from the Liberty
 # files as in the scan shift check. The four-lane block takes the bench of the four-lane copy.
@@ -77,8 +100,9 @@ $(MBIST_ROUTED_NETLIST): $(RELEASE_DEF) scripts/scan_shift.tcl
 	PLACED_DEF=$(RELEASE_DEF) NETLIST_OUT=$@ \
 	    openroad -no_splash -exit scripts/scan_shift.tcl > $(@D)/netlist.log
 
-# One clean case and one fault of each macro kind, side by side. The bench reads the result over
-# the bus only, because the flat netlist keeps none of the RTL's hierarchy.
+# One clean case, one fault of each macro kind and a stuck look-ahead bit of [45:40], which only the
+# self-test reaches, side by side. The bench reads the result over the bus only, because the flat
+# netlist keeps none of the RTL's hierarchy.
 MBIST_ROUTED_CASES := tests/mbist/cases_routed.txt
 MBIST_ROUTED_BENCH := $(if $(DERIVATIVE_SRC),$(MBIST_COPY4)/$(MBIST_BENCH),$(MBIST_BENCH))
 MBIST_ROUTED_PACKAGE := $(if $(DERIVATIVE_SRC),$(MBIST_COPY4)/tb/kettledrum_ref_pkg.sv,tb/kettledrum_ref_pkg.sv)
@@ -108,3 +132,33 @@ mbist-routed-bad: $(MBIST_ROUTED_NETLIST) $(if $(DERIVATIVE_SRC),$(MBIST_COPY4)/
 	    cat $(MBIST_ROUTED_BAD_DIR)/result.txt; test $$status -eq 1; \
 	    grep -q '^FAIL .* coupling_lookahead .* expected 00080000 read 00000000 done 1 ' $(MBIST_ROUTED_BAD_DIR)/result.txt
 	@echo "the routed fault bench refused the fault-free look-ahead model"
+
+# FIRST DECISION-WAIT REGISTER
+# The look-ahead compare reads all 46 bits of wait_word, so each lane must keep 46 flops there in
+# the synthesized and in the routed netlist. The script exits 1 on any other count.
+MBIST_WAIT_WORD = python3 scripts/wait_word_flops.py --lanes $(LANES)
+
+.PHONY: wait-word wait-word-routed wait-word-bad
+
+wait-word: $(RELEASE_NETLIST) scripts/wait_word_flops.py
+	mkdir -p $(MBIST_DIR)
+	$(MBIST_WAIT_WORD) --netlist $(RELEASE_NETLIST) | tee $(MBIST_DIR)/wait_word.txt
+
+wait-word-routed: $(MBIST_ROUTED_NETLIST) scripts/wait_word_flops.py
+	$(MBIST_WAIT_WORD) --netlist $(MBIST_ROUTED_NETLIST) | tee $(MBIST_ROUTED_DIR)/wait_word.txt
+
+# A copy of the synthesized netlist in which bit 42 of the last lane's register takes another name
+# must fail on that lane alone.
+MBIST_WAIT_WORD_BAD := $(MBIST_DIR)/wait_word_renamed.v
+MBIST_LAST_LANE = $(shell echo $$(($(LANES) - 1)))
+
+wait-word-bad: $(RELEASE_NETLIST) scripts/wait_word_flops.py
+	mkdir -p $(MBIST_DIR)
+	sed 's/\(gen_lane\[$(MBIST_LAST_LANE)\]\.u_lane\.u_lookahead\.\)wait_word\(\[42\]\)/\1wait_copy\2/' \
+	    $(RELEASE_NETLIST) > $(MBIST_WAIT_WORD_BAD)
+	test $$(diff $(RELEASE_NETLIST) $(MBIST_WAIT_WORD_BAD) | grep -c '^>') -eq 1
+	status=0; $(MBIST_WAIT_WORD) --netlist $(MBIST_WAIT_WORD_BAD) > $(MBIST_DIR)/wait_word_bad.txt || status=$$?; \
+	    cat $(MBIST_DIR)/wait_word_bad.txt; test $$status -eq 1; \
+	    test $$(grep -c '^FAIL lane' $(MBIST_DIR)/wait_word_bad.txt) -eq 1; \
+	    grep -q '^FAIL lane $(MBIST_LAST_LANE): 45 flops in wait_word, missing bits \[42\]$$' $(MBIST_DIR)/wait_word_bad.txt
+	@echo "the flop count refused the netlist with a renamed wait_word flop"
