@@ -243,6 +243,7 @@ include kettledrum4/derivative.mk
 include tools/tools.mk
 -include tb/bench.mk
 -include tests/mbist/mbist.mk
+-include tests/gates/gates.mk
 -include scripts/checks.mk
 -include scripts/clock.mk
 -include scripts/power.mk
