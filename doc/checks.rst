@@ -34,6 +34,8 @@ Target             Input                    Bad-input target        CI
 ``views-readback`` hand-off views and scan  ``views-readback-bad``, no
                    description              ``scan-readback-bad``
 ``mbist-routed``   routed netlist, 2.0      ``mbist-routed-bad``    yes
+``wait-word``      synthesized netlist      ``wait-word-bad``       no
+``gates``          RTL, five and four lanes ``gates-bad``           no
 ``layout-hash``    rebuilt 1.x layout       ``layout-hash-bad``     yes
 ================== ======================== ======================= ===
 
@@ -281,14 +283,16 @@ Memory self-test on the routed netlist
 
 ``make mbist-routed`` runs the self-test fault bench of ``make
 mbist-faults`` on the netlist of the release's routed DEF, with cell
-models written from the Liberty functions as for the scan shift. Three
+models written from the Liberty functions as for the scan shift. Four
 cases run side by side: a clean run, a stuck-at-0 bit in a calibration
-bank (lane 2, bank 2) and a coupling fault in a look-ahead macro (lane
-3). The bench starts the test over the bus and reads ``MBIST_STATUS`` and
+bank (lane 2, bank 2), a coupling fault in a look-ahead macro (lane 3)
+and bit 42 of look-ahead word 9 stuck at 1 (lane 3). The bench starts the test over the bus and reads ``MBIST_STATUS`` and
 ``MBIST_FAIL`` only, so it needs none of the RTL's hierarchy. A case
 passes when done is set and the fail bits equal those of the reference
-model, exactly the faulty macro's bit or none. The twelve fault cases of
-``make mbist-faults`` run on the RTL only.
+model, exactly the faulty macro's bit or none. The other fault cases of
+``make mbist-faults`` run on the RTL only. The table below is that of the
+2.0 layouts. The stuck top bit was added with release 2.1 and passed on
+the routed five-lane 2.0 netlist (fail bits 00080000, 25 s).
 
 ======== ============ ============ ======== ================= ======
 Block    Case         Fail bits    Done     ``clk_core``      Wall
@@ -307,6 +311,84 @@ its seven fault hooks switched off; the look-ahead case then reads no
 fail bit where the reference expects 0x00080000, and the check exits 1
 on both blocks. The cell models carry no delays, so the check covers the
 logic and its connections, not timing.
+
+First decision-wait register
+----------------------------
+
+The data path never sets look-ahead bits [23:20] and [45:40], so only the
+self-test reads them, in ``wait_word``. The stuck top bit of the fault
+bench (lane 3, word 9, bit 42 at 1) is found only while the register and
+the compare keep all 46 bits. ``make mbist-trim-bad`` runs that case on a
+copy of the RTL that drops bits [45:40] from the register and the compare,
+and the run ends with no fail bit, as a trim proved on function alone
+would leave it.
+
+``make wait-word`` counts the flops of ``wait_word`` in every lane of the
+synthesized netlist (``scripts/wait_word_flops.py``), and ``make
+wait-word-routed`` does the same on the routed netlist. A lane passes with
+exactly the bits 0 to 45, one flop each. ``make wait-word-bad`` renames
+the flop of bit 42 of the last lane in a copy of the netlist, and the
+count fails on that lane alone.
+
+============================ ============ ==========================
+Netlist                      Flops        ``wait_word``, each lane
+============================ ============ ==========================
+2.1 RTL, synthesized, five   11,771       46
+2.0 layout, routed, five     11,994       46
+============================ ============ ==========================
+
+Local clock gates
+-----------------
+
+``make gates`` runs ``tests/gates/gates_tb.sv`` at five and four lanes.
+The testbench drives the block at its ports and watches every lane's four
+local gates through their hierarchical names. Each lane clock edge is
+classed by the values just before it, and a gate has passed the edge when
+its output is high just after the lane clock rose.
+
+============= ==========================================================================
+Check         Passes when
+============= ==========================================================================
+run           both self-test gates pass every edge from S+2 to S+20,497 and the stage
+              holds the controller's command from before each edge
+write         both write-data gates pass the edge that raises ``write_enable`` and
+              ``write_data`` then holds the posted word
+reset         every gate passes every edge in the lane's reset pipeline and every edge
+              after the first of a core reset
+flush         just before each release of ``rst_core_n``, every self-test register but
+              the fail bits is zero and ``write_data`` holds the engine's word
+shift         every gate passes every ``clk_scan`` edge while ``scan_en`` is high
+traffic       no gate passes an edge while every lane streams and a table word waits
+fail          the lanes' fail bits do not change from done until the next start
+============= ==========================================================================
+
+The sequence posts a word into quiet lanes, lets every lane stream with a
+second word pending, resets the core under traffic, posts a third word,
+reads it back, runs the self-test with bit 5 of word 10 of lane 3's bank 2
+stuck at 1, resets the core again and ends with 40 shift cycles. The
+self-test fault models stand in for the macros, so the run leaves a fail
+bit to hold. ``make gates-verilator`` runs the same testbench in Verilator.
+
+============ ============== ============ ============ =============
+Lanes        Run edges      Reset edges  Write edges  Traffic edges
+============ ============== ============ ============ =============
+five         102,480        640          15           2,115
+four         81,984         512          12           1,692
+============ ============== ============ ============ =============
+
+``make gates-bad`` runs four copies of the RTL, each of which must end in
+exit 1 with misses of its own kind.
+
+============ =================================================== ==================================
+Copy         Fault                                               Result
+============ =================================================== ==================================
+write_late   the write enable register takes ``lane_we``, so the 27 write misses and a wrong word
+             write-data gates open one cycle late                read back
+test_late    one more register before the self-test gates, so    run misses at S+2 in every lane
+             they open at S+3
+no_reset     the self-test enable without its reset terms        625 reset and 15 flush misses
+no_shift     one write-data gate with its test enable tied low   200 shift misses
+============ =================================================== ==================================
 
 Reset from an unknown state
 ---------------------------

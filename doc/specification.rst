@@ -303,7 +303,8 @@ Clock         Source                                                 Period  Dom
 * There are ``LANES`` + 1 regional gates (``clock_gate``), one per lane
   and one for the control region. A gate is open while its region is
   active, while a write is pending for it and while its region is in
-  reset, so a synchronous reset always sees clock edges.
+  reset, so a synchronous reset always sees clock edges. Each lane has
+  four local gates below its own (Local clock gates, below).
 * The divide by 4 is an ICG after the control gate, enabled one cycle in
   four by a two-bit counter. No flop or mux sits in the ``clk_sm`` path,
   and ``rail_clk`` is high for half a ``clk_core`` period.
@@ -333,6 +334,95 @@ the RTL.
   copies cannot differ.
 
 The modes are ``func`` (the main mode) and ``shift``.
+
+Local clock gates
+-----------------
+
+Release 2.1 stops the clock of the lane registers that hold in almost
+every workload cycle. Each lane has four local gates below its regional
+gate, each a ``clock_gate`` whose cell is ``u_icg`` and which drives one
+group of flops directly, so that the layout can put it in place of one
+leaf buffer. The two enables of a lane, ``test_gate_enable[l]`` and
+``write_gate_enable[l]`` of ``u_core_ctrl``, are registers on ungated
+``clk_core`` beside the regional gate enables, and ``scan_en`` is the
+test enable of every gate. In the workload the gates stop the clock of
+123 flops a lane, 615 at five lanes and 492 at four.
+
+=============================================== ===== ============================== ===============================================
+Gate, in ``gen_lane[l].u_lane``                 Flops Enable                         Registers
+=============================================== ===== ============================== ===============================================
+``u_mbist_lane.u_test_gate_address``            30    ``test_gate_enable[l]``        ``stage``, ``bank_address``, ``bank``,
+                                                                                     ``lookahead_address``
+``u_mbist_lane.u_test_gate_control``            29    ``test_gate_enable[l]``        ``test_select``, ``bank_enable``,
+                                                                                     ``bank_write_enable``, the look-ahead enables,
+                                                                                     the write, expected and compare bits, ``fail``
+``u_cal_read.u_write_gate_low``                 32    ``write_gate_enable[l]``       ``write_data_low``, table word bits [31:0]
+``u_cal_read.u_write_gate_high``                32    ``write_gate_enable[l]``       ``write_data_high``, table word bits [63:32]
+=============================================== ===== ============================== ===============================================
+
+The self-test flops are split into two gates of 30 and 29, since one
+leaf takes about 32 flops. The write data is split by half word because
+every bit goes to all four banks, in both channels, and the ``wd_in``
+pins of a half word lie within 9 um of each other on every bank.
+
+Enables
+~~~~~~~
+
+Both enables repeat the regional gate's reset terms: ``core_reset`` and
+the lane's reset pipeline (``rst_early`` or ``rst_out`` of
+``u_lane_reset``). The self-test enable adds the run level, and the
+write enable adds ``write_start[l]`` of ``table_update``, which is the
+value that ``lane_we[l]`` takes at the next edge.
+
+===================== ============================================= ======================================
+Enable                Set at                                        Edges passed
+===================== ============================================= ======================================
+``test_gate_enable``  S+1, one cycle after the run level rises at S S+2 to S+20,497
+``write_gate_enable`` the control edge T that raises ``lane_we[l]`` T+1 only, where ``write_enable`` rises
+both                  one edge after ``core_reset`` rises           the regional gate's reset edges
+===================== ============================================= ======================================
+
+A run therefore sees exactly the lane edges of 2.0, since a start needs
+every lane idle and no lane gate passes S+1. The command stage takes
+command 1 at S+2 and command 20,496 at S+20,497, so the macro command
+registers end the run with the select off. The fail bits hold from done
+until the next start with their clock stopped. A table write loads
+``write_data`` at T+1 and the macro writes it at T+2. A table read, a
+pending write in a lane that never goes quiet and a self-test run leave
+the write-data gates shut, since self-test writes come through the test
+path.
+
+None of this changes what the ports or the bus see in any cycle. In 2.0
+the self-test registers took only idle commands outside a run and a
+reset, which neither select nor enable a macro, and ``write_data``
+reached a macro only at a table write.
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+None of the gated flops has a reset. In a core reset both gates pass
+every edge that the regional gate passes for the reset, so the controller's
+reset command (all zero) flushes the stage and every self-test register
+except ``fail`` to zero, and ``write_data`` takes the engine's word.
+The fail bits keep their value through a reset as in 2.0.
+
+In shift ``scan_en`` opens every local gate, so the gated flops shift on
+every edge. A lane's scan chains may pass through its local gates, and
+still keep to one region, one clock and one regional gate. In capture
+the gated flops hold unless their enable is high, as the flops behind a
+closed regional gate do.
+
+What is not gated
+~~~~~~~~~~~~~~~~~
+
+No local gate sits in the control region or on the ``clk_sm`` tree,
+because their leaves set the insertion at SS (``clk_core`` 375.3 ps
+against 380 ps, ``clk_sm`` at ``rail_clk`` 447.0 ps against 450 ps). The
+rest of a lane (input capture, CORDIC, look-ahead pointers and wait
+registers, scaling, table address, ``out_word``, interpolation, output)
+loads on every cycle of traffic and stays on the regional gate alone.
+``out_word`` and ``wait_word`` keep their 64 and 46 flops, because the
+self-test compares the macro words there.
 
 Ports
 -----
