@@ -360,6 +360,8 @@ flush         just before each release of ``rst_core_n``, every self-test regist
 shift         every gate passes every ``clk_scan`` edge while ``scan_en`` is high
 traffic       no gate passes an edge while every lane streams and a table word waits
 fail          the lanes' fail bits do not change from done until the next start
+lockstep      every output, ``rail_clk`` and the lanes' fail bits equal those of the
+              2.0 RTL in every cycle, unknown bits included
 ============= ==========================================================================
 
 The sequence posts a word into quiet lanes, lets every lane stream with a
@@ -367,14 +369,16 @@ second word pending, resets the core under traffic, posts a third word,
 reads it back, runs the self-test with bit 5 of word 10 of lane 3's bank 2
 stuck at 1, resets the core again and ends with 40 shift cycles. The
 self-test fault models stand in for the macros, so the run leaves a fail
-bit to hold. ``make gates-verilator`` runs the same testbench in Verilator.
+bit to hold. The 2.0 RTL runs beside the block on the same inputs, taken
+from commit 25287c3 with every module renamed. ``make gates-verilator``
+runs the same testbench in Verilator.
 
-============ ============== ============ ============ =============
-Lanes        Run edges      Reset edges  Write edges  Traffic edges
-============ ============== ============ ============ =============
-five         102,480        640          15           2,115
-four         81,984         512          12           1,692
-============ ============== ============ ============ =============
+============ ============== ============ ============ ============= ==============
+Lanes        Run edges      Reset edges  Write edges  Traffic edges Lockstep points
+============ ============== ============ ============ ============= ==============
+five         102,480        640          15           2,115         49,855
+four         81,984         512          12           1,692         49,855
+============ ============== ============ ============ ============= ==============
 
 ``make gates-bad`` runs four copies of the RTL, each of which must end in
 exit 1 with misses of its own kind.
@@ -382,8 +386,8 @@ exit 1 with misses of its own kind.
 ============ =================================================== ==================================
 Copy         Fault                                               Result
 ============ =================================================== ==================================
-write_late   the write enable register takes ``lane_we``, so the 27 write misses and a wrong word
-             write-data gates open one cycle late                read back
+write_late   the write enable register takes ``lane_we``, so the 27 write misses, a wrong word
+             write-data gates open one cycle late                read back, two lockstep misses
 test_late    one more register before the self-test gates, so    run misses at S+2 in every lane
              they open at S+3
 no_reset     the self-test enable without its reset terms        625 reset and 15 flush misses

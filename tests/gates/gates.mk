@@ -6,27 +6,46 @@ GATES_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 GATES_MODELS := $(wildcard tb/cells/*.sv) tb/kettledrum_ref_pkg.sv tests/mbist/macros/mbist_fault_pkg.sv \
     tests/mbist/macros/fakeram_256x64.sv tests/mbist/macros/fakeregfile_32x46.sv
 GATES_BENCH := tests/gates/gates_tb.sv
-GATES_RUN = python3 tests/gates/run_gates.py --simulator "$(SIMULATOR)"
+
+# RELEASE 2.0 REFERENCE
+# The 2.0 RTL runs beside the block with every module renamed, and its ports must match in every
+# cycle. It is taken from the commit that carries release 2.0, one file per module.
+GATES_REFERENCE_COMMIT := 25287c3
+GATES_REFERENCE_DIR := $(GATES_DIR)/release_2_0
+GATES_REFERENCE_RTL := $(addprefix $(GATES_REFERENCE_DIR)/,$(GATES_RTL))
+GATES_MODULES := $(basename $(notdir $(GATES_RTL)))
+GATES_RENAME := $(foreach m,$(GATES_MODULES),-e 's/^module $(m)\b/module $(m)_2_0/' \
+    -e 's/^\(\s*\)$(m)\(\s\+\(\#\|u_\)\)/\1$(m)_2_0\2/')
+
+$(GATES_REFERENCE_DIR)/copied: tests/gates/gates.mk design.json
+	rm -rf $(GATES_REFERENCE_DIR)
+	mkdir -p $(GATES_REFERENCE_DIR)/rtl
+	for file in $(GATES_RTL); do git show $(GATES_REFERENCE_COMMIT):$$file > $(GATES_REFERENCE_DIR)/$$file; done
+	sed -i $(GATES_RENAME) $(GATES_REFERENCE_RTL)
+	test $$(cat $(GATES_REFERENCE_RTL) | grep -c '^module [a-z0-9_]*_2_0 ') -eq $(words $(GATES_MODULES))
+	touch $@
+
+GATES_RUN = python3 tests/gates/run_gates.py --simulator "$(SIMULATOR)" --reference
 
 .PHONY: gates gates-verilator gates-bad
 
 # Five lanes and four, from the same RTL. The runner exits 1 on a missed check and 2 when the
 # testbench could not run or left a kind of check unrun.
-gates: $(GATES_RTL) $(GATES_MODELS) $(GATES_BENCH) tests/gates/run_gates.py
+gates: $(GATES_RTL) $(GATES_MODELS) $(GATES_BENCH) tests/gates/run_gates.py $(GATES_REFERENCE_DIR)/copied
 	mkdir -p $(GATES_DIR)
 	status5=0; status4=0; \
-	$(GATES_RUN) --lanes 5 --work $(GATES_DIR)/lanes5 --sources $(GATES_MODELS) $(GATES_RTL) $(GATES_BENCH) \
-	    > $(GATES_DIR)/lanes5.txt || status5=$$?; \
-	$(GATES_RUN) --lanes 4 --work $(GATES_DIR)/lanes4 --sources $(GATES_MODELS) $(GATES_RTL) $(GATES_BENCH) \
-	    > $(GATES_DIR)/lanes4.txt || status4=$$?; \
+	$(GATES_RUN) --lanes 5 --work $(GATES_DIR)/lanes5 --sources $(GATES_MODELS) $(GATES_REFERENCE_RTL) $(GATES_RTL) \
+	    $(GATES_BENCH) > $(GATES_DIR)/lanes5.txt || status5=$$?; \
+	$(GATES_RUN) --lanes 4 --work $(GATES_DIR)/lanes4 --sources $(GATES_MODELS) $(GATES_REFERENCE_RTL) $(GATES_RTL) \
+	    $(GATES_BENCH) > $(GATES_DIR)/lanes4.txt || status4=$$?; \
 	cat $(GATES_DIR)/lanes5.txt $(GATES_DIR)/lanes4.txt; \
 	test $$status5 -eq 0 && test $$status4 -eq 0
 
 # The same testbench built by Verilator, as sign-off runs the main testbench.
-gates-verilator: $(GATES_RTL) $(GATES_MODELS) $(GATES_BENCH) tests/gates/run_gates.py
+gates-verilator: $(GATES_RTL) $(GATES_MODELS) $(GATES_BENCH) tests/gates/run_gates.py $(GATES_REFERENCE_DIR)/copied
 	mkdir -p $(GATES_DIR)
-	python3 tests/gates/run_gates.py --verilator --lanes 5 --work $(GATES_DIR)/verilator \
-	    --sources $(GATES_MODELS) $(GATES_RTL) $(GATES_BENCH) | tee $(GATES_DIR)/verilator.txt
+	python3 tests/gates/run_gates.py --verilator --reference --lanes 5 --work $(GATES_DIR)/verilator \
+	    --sources $(GATES_MODELS) $(GATES_REFERENCE_RTL) $(GATES_RTL) $(GATES_BENCH) | tee $(GATES_DIR)/verilator.txt
 
 # BAD INPUTS
 # Copies of rtl/, each with one fault that a check must find:
@@ -45,7 +64,7 @@ gates_bad_edit_no_reset := rtl/core_ctrl.sv:1 \
     -e 's/^\(  assign test_gate_next = \){LANES{core_reset | mbist_run}} | lane_reset_active;$$/\1{LANES{mbist_run}};/'
 gates_bad_edit_no_shift := rtl/cal_read.sv:1 -e '0,/(scan_en),$$/s/(scan_en),$$/(1'"'"'b0),/'
 
-gates-bad: $(GATES_RTL) $(GATES_MODELS) $(GATES_BENCH) tests/gates/run_gates.py tests/gates/gates.mk
+gates-bad: $(GATES_RTL) $(GATES_MODELS) $(GATES_BENCH) tests/gates/run_gates.py $(GATES_REFERENCE_DIR)/copied
 	rm -rf $(GATES_BAD_DIR)
 	mkdir -p $(GATES_BAD_DIR)
 	for entry in $(GATES_BAD_CASES); do \
@@ -61,8 +80,8 @@ gates-bad: $(GATES_RTL) $(GATES_MODELS) $(GATES_BENCH) tests/gates/run_gates.py 
 	    sed -i "$$@" $$copy/$$file; \
 	    changed=$$(diff $$file $$copy/$$file | grep -c '^>' || true); \
 	    test "$$changed" -eq "$$lines" || { echo "$$name: $$changed lines of $$file changed, expected $$lines"; exit 1; }; \
-	    status=0; $(GATES_RUN) --lanes 5 --work $$copy/run --sources $(GATES_MODELS) $(addprefix $$copy/,$(GATES_RTL)) \
-	        $(GATES_BENCH) > $$copy/result.txt || status=$$?; \
+	    status=0; $(GATES_RUN) --lanes 5 --work $$copy/run --sources $(GATES_MODELS) $(GATES_REFERENCE_RTL) \
+	        $(addprefix $$copy/,$(GATES_RTL)) $(GATES_BENCH) > $$copy/result.txt || status=$$?; \
 	    grep -m 3 '^MISS' $$copy/result.txt || true; tail -1 $$copy/result.txt; \
 	    if test $$status -eq 1 && grep -q "^MISS $$kind:" $$copy/result.txt; then echo "$$name: refused"; \
 	    else echo "$$name: not refused (exit $$status)"; exit 1; fi; \

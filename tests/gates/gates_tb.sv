@@ -92,6 +92,76 @@ module gates_tb;
   // The only slave on the bus, so its own ready comes back as hready.
   assign hready = hreadyout;
 
+`ifdef GATES_REFERENCE
+  // RELEASE 2.0 IN LOCKSTEP
+  // The 2.0 RTL, its modules renamed, takes the same inputs. Its ports and fail bits must match in
+  // every cycle, unknown bits included.
+  logic [16*LANES-1:0]    reference_ph_a;
+  logic [16*LANES-1:0]    reference_ph_b;
+  logic [LANES-1:0]       reference_ph_valid;
+  logic [2:0]             reference_rail_code;
+  logic                   reference_rail_clk;
+  logic [31:0]            reference_hrdata;
+  logic                   reference_hreadyout;
+  logic                   reference_hresp;
+  logic [CHAINS-1:0]      reference_scan_out;
+
+  kettledrum_2_0 #(
+    .LANES (LANES)
+  ) reference (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .bb_i       (bb_i),
+    .bb_q       (bb_q),
+    .bb_valid   (bb_valid),
+    .ph_a       (reference_ph_a),
+    .ph_b       (reference_ph_b),
+    .ph_valid   (reference_ph_valid),
+    .rail_code  (reference_rail_code),
+    .rail_clk   (reference_rail_clk),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (3'd2),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hrdata     (reference_hrdata),
+    .hreadyout  (reference_hreadyout),
+    .hresp      (reference_hresp),
+    .clk_scan   (clk_scan),
+    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
+    .scan_in    ('0),
+    .scan_out   (reference_scan_out)
+  );
+
+  always @(negedge clk_core) begin
+    count("lockstep");
+    if ({ph_a, ph_b, ph_valid, rail_code} !== {reference_ph_a, reference_ph_b, reference_ph_valid, reference_rail_code})
+      miss("lockstep", $sformatf("ph_valid %b rail_code %h, release 2.0 %b %h", ph_valid, rail_code,
+                                 reference_ph_valid, reference_rail_code));
+    if (dut.lane_fail !== reference.lane_fail)
+      miss("lockstep", $sformatf("lane fail bits %h, release 2.0 %h", dut.lane_fail, reference.lane_fail));
+  end
+
+  always @(posedge clk_core or posedge clk_scan) begin
+    #(SETTLE);
+    count("lockstep");
+    if (rail_clk !== reference_rail_clk || scan_out !== reference_scan_out)
+      miss("lockstep", $sformatf("rail_clk %b, release 2.0 %b", rail_clk, reference_rail_clk));
+  end
+
+  always @(negedge hclk) begin
+    count("lockstep");
+    if ({hrdata, hreadyout, hresp} !== {reference_hrdata, reference_hreadyout, reference_hresp})
+      miss("lockstep", $sformatf("hrdata %h hreadyout %b hresp %b, release 2.0 %h %b %b", hrdata, hreadyout, hresp,
+                                 reference_hrdata, reference_hreadyout, reference_hresp));
+  end
+`endif
+
   // CLOCKS
   // clk_core stops before scan mode is entered, so the root mux never sees both clocks toggle.
   bit core_running = 1'b1;
@@ -444,7 +514,8 @@ module gates_tb;
   task automatic report();
     int total, missed;
     string kinds [$];
-    kinds = '{"run", "run_length", "write", "reset", "flush", "shift", "traffic", "fail", "result", "readback", "bus"};
+    kinds = '{"run", "run_length", "write", "reset", "flush", "shift", "traffic", "fail", "result", "readback", "bus",
+              "lockstep"};
     total = 0;
     missed = 0;
     foreach (kinds[k]) begin

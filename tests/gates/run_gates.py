@@ -26,9 +26,14 @@ def command_lines(args, file_list, work):
         build = (work / "obj").resolve()
         compile_line = ["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                         "--timescale", "1ns/1ps", "--top-module", args.top, f"-GLANES={args.lanes}",
-                        "--Mdir", str(build), "-f", str(file_list)]
+                        "--Mdir", str(build)] + [f"-D{name}" for name in defines(args)] + ["-f", str(file_list)]
         return [compile_line, [str(build / f"V{args.top}")]]
-    return [shlex.split(args.simulator) + ["-f", str(file_list), "--top", args.top, "-G", f"LANES={args.lanes}"]]
+    return [shlex.split(args.simulator) + [word for name in defines(args) for word in ("-D", name)]
+            + ["-f", str(file_list), "--top", args.top, "-G", f"LANES={args.lanes}"]]
+
+
+def defines(args):
+    return ["GATES_REFERENCE"] if args.reference else []
 
 
 def run(args):
@@ -64,6 +69,8 @@ def main():
     parser.add_argument("--sources", nargs="+", required=True, help="packages, models, RTL and bench in order")
     parser.add_argument("--top", default="gates_tb")
     parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--reference", action="store_true",
+                        help="the sources hold kettledrum_2_0, run in lockstep with the block")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each command")
     args = parser.parse_args()
@@ -87,9 +94,10 @@ def main():
         print(f"BROKEN: no result line for {args.lanes} lanes, simulator exit {status} (log {log})")
         return BROKEN
     checks, misses = int(found[0][1]), int(found[0][2])
-    for name in KINDS:
+    for name in KINDS + ("lockstep",):
         print(f"{name:<11} {figures.get(('checks', name), 0):>9} checks {figures.get(('misses', name), 0):>7} misses")
-    unrun = [name for name in KINDS if figures.get(("checks", name), 0) == 0]
+    kinds = KINDS + (("lockstep",) if args.reference else ())
+    unrun = [name for name in kinds if figures.get(("checks", name), 0) == 0]
     wall = time.time() - started
     if misses:
         print(f"FAIL: {misses} of {checks} checks missed at {args.lanes} lanes, wall {wall:.0f} s")
