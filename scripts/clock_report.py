@@ -21,6 +21,10 @@ LIMITS = {
     "port_register_spread": 25.0,
     "gate_enable_setup_slack": 0.0,
     "gate_enable_hold_slack": 0.0,
+    "local_gate_outside_lane": 5.0,
+    "local_gate_outside_lane_clk_scan": 5.0,
+    "local_gate_enable_setup_slack": 0.0,
+    "local_gate_enable_hold_slack": 0.0,
 }
 
 NAME = r"\S+"
@@ -33,6 +37,8 @@ RECORDS = {
     "trunk": [NAME, r"\d+", NAME, NAME, NUMBER, NUMBER, NUMBER, NUMBER],
     "enable": [NAME, "setup|hold", NUMBER, NAME],
     "port_register": [NAME, NAME, NUMBER, NUMBER, NAME],
+    "local_gate": [NAME, NAME, NAME, NUMBER, NUMBER, NAME],
+    "local_flop": [NAME, NAME],
     "unannotated": [r"\d+"],
     "unannotated_clock": [NAME],
     "end": [],
@@ -135,6 +141,46 @@ def mean(values):
     return sum(values) / len(values)
 
 
+def local_gates(records, sinks, mode, corner):
+    """Each local gate's registers against the other registers of its region and clock. The sinks map
+    a clock pin to its clock, region, kind and late arrival. Returns the report lines, the largest
+    distance outside a region's range and a flag for each gate beyond the limit."""
+    flops = {}
+    for gate, pin in records["local_flop"]:
+        if pin not in sinks:
+            raise CannotRun(f"local gate {gate} drives {pin}, which is no sink")
+        flops.setdefault(gate, []).append(pin)
+    gated = {pin for pins in flops.values() for pin in pins}
+    limit = LIMITS["local_gate_outside_lane"]
+    lines = ["", "LOCAL GATES"]
+    lines.append(f"{'gate':<52} {'region':<7} {'cell':<24} {'clk_ps':>7} {'flops':>5} {'min_ps':>7} "
+                 f"{'mean_ps':>7} {'max_ps':>7} {'others':>6} {'min_ps':>7} {'mean_ps':>7} {'max_ps':>7} "
+                 f"{'out_ps':>6}  fed by")
+    worst = 0.0
+    flags = []
+    for region, name, cell, late, early, feed in records["local_gate"]:
+        if not flops.get(name):
+            raise CannotRun(f"local gate {name} drives no register")
+        clock = sinks[flops[name][0]][0]
+        own = [sinks[pin][3] for pin in flops[name]]
+        others = [arrival for pin, (other_clock, other_region, kind, arrival) in sinks.items()
+                  if other_clock == clock and other_region == region and kind == "register" and pin not in gated]
+        if not others:
+            raise CannotRun(f"no other register of {clock} in {region} beside local gate {name}")
+        outside = max(0.0, min(others) - min(own), max(own) - max(others))
+        worst = max(worst, outside)
+        lines.append(f"{name:<52} {region:<7} {cell:<24} {float(late):>7.1f} {len(own):>5} {min(own):>7.1f} "
+                     f"{mean(own):>7.1f} {max(own):>7.1f} {len(others):>6} {min(others):>7.1f} "
+                     f"{mean(others):>7.1f} {max(others):>7.1f} {outside:>6.1f}  {feed}")
+        if outside > limit:
+            flags.append(f"FAIL local gate {name} in {mode} at {corner.upper()}: its {len(own)} registers reach "
+                         f"{min(own):.1f} to {max(own):.1f} ps, {outside:.1f} ps outside {region}'s "
+                         f"{min(others):.1f} to {max(others):.1f} ps")
+    lines.append(f"Each local gate's registers are set against the other registers of its region on the same "
+                 f"clock. A gate whose registers reach more than {limit:.0f} ps outside that range is flagged.")
+    return lines, worst, flags
+
+
 class Corner:
     def __init__(self, name, records, lanes):
         self.name = name
@@ -146,6 +192,9 @@ class Corner:
         self.measure_trunk(records)
         self.measure_enables(records)
         self.measure_port_registers(records)
+        self.flags = []
+        if records["local_gate"]:
+            self.measure_local_gates(records)
 
     def figure(self, key, value):
         self.figures[f"{key}_{self.name}_ps"] = value
@@ -281,6 +330,27 @@ class Corner:
                           "clock's port registers. Scan inputs are left out because scan_en is low.")
         self.figure("port_register_spread", worst)
 
+    def measure_local_gates(self, records):
+        sinks = {pin: (clock, region, kind, late) for clock, members in self.sinks.items()
+                 for region, pin, kind, late, early in members}
+        lines, worst, self.flags = local_gates(records, sinks, "func", self.name)
+        self.lines += lines
+        slacks = {}
+        for gate, check, slack, startpoint in records["enable"]:
+            slacks.setdefault(gate, {})[check] = float(slack)
+        self.lines.append(f"{'local gate enable':<52} {'setup_ps':>9} {'hold_ps':>9}")
+        worst_setup = []
+        worst_hold = []
+        for region, name, *rest in records["local_gate"]:
+            if set(slacks.get(name, {})) != {"setup", "hold"}:
+                raise CannotRun(f"no setup and hold path to the enable of {name}")
+            worst_setup.append(slacks[name]["setup"])
+            worst_hold.append(slacks[name]["hold"])
+            self.lines.append(f"{name:<52} {slacks[name]['setup']:>9.1f} {slacks[name]['hold']:>9.1f}")
+        self.figure("local_gate_outside_lane", worst)
+        self.figure("local_gate_enable_setup_slack", min(worst_setup))
+        self.figure("local_gate_enable_hold_slack", min(worst_hold))
+
 
 class ShiftCorner:
     def __init__(self, name, records, lanes):
@@ -319,6 +389,14 @@ class ShiftCorner:
         self.figures[f"clock_skew_clk_scan_{name}_ps"] = spread(late)
         self.unannotated = int(records["unannotated"][0][0])
 
+        self.flags = []
+        if records["local_gate"]:
+            pins = {pin: ("clk_scan", region, kind, float(late))
+                    for clock, region, pin, kind, edge, late, early in records["sink"]}
+            lines, worst, self.flags = local_gates(records, pins, "shift", name)
+            self.lines += lines
+            self.figures[f"local_gate_outside_lane_clk_scan_{name}_ps"] = worst
+
 
 def judge(figures):
     failures = []
@@ -336,7 +414,7 @@ def judge(figures):
 
 def write_report(args, corner, shift, digest, seconds):
     figures = {**corner.figures, **shift.figures}
-    failures = judge(figures)
+    failures = judge(figures) + corner.flags + shift.flags
     lines = [f"Clock report at {corner.name.upper()}, modes func and shift",
              f"Layout {args.def_file} (sha256 {digest[:12]})",
              f"Patch {args.patch}" if args.patch else "No patch",

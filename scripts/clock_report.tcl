@@ -127,7 +127,43 @@ foreach line [lrange [split $unannotated_text \n] 1 end] {
     }
 }
 
-# The shift mode is measured for its sinks alone. Gates, trunk, enables and port budgets are those of func.
+# LOCAL GATES
+# Every clock gate without the name of a regional gate is a local gate. Its clock pin, the pin that
+# drives it and the register clock pins below its output, through buffers and inverters, are listed
+# in both modes.
+proc is_regional_gate {name} {
+    return [regexp {^(gen_lane\[[0-9]+\]\.u_lane_gate|u_ctrl_gate|u_sm_gate)\.} $name]
+}
+
+set local_gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set name [get_full_name $gate]
+    if {[is_regional_gate $name]} {
+        continue
+    }
+    lappend local_gates $gate
+    set pin [get_pins $name/CLK]
+    set feed [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    set feed [expr {[llength $feed] == 1 ? [get_full_name $feed] : "none"}]
+    puts $data "local_gate [region $name clk_core] $name [get_property $gate ref_name] [arrivals $pin] $feed"
+    set nets [get_nets -quiet -of_objects [get_pins $name/GCLK]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set cell_name [get_full_name $cell]
+            if {[dict exists $register_pins $cell_name] && [lindex [dict get $register_pins $cell_name] 1] eq [get_full_name $load]} {
+                puts $data "local_flop $name [get_full_name $load]"
+            } elseif {[regexp {^(BUF|HB|CKBUF|INV)} [get_property $cell ref_name]]} {
+                lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+}
+
+# The shift mode is measured for its sinks and local gates alone. Regional gates, trunk, enables and
+# port budgets are those of func.
 if {$mode eq "shift"} {
     puts $data end
     close $data
@@ -160,7 +196,10 @@ proc gate_class {name} {
     return other
 }
 
-set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set gates [lmap gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    if {![is_regional_gate [get_full_name $gate]]} continue
+    set gate
+}]
 foreach gate $gates {
     set name [get_full_name $gate]
     set pin [get_pins $name/CLK]
@@ -223,7 +262,7 @@ foreach gate $gates {
 }
 
 # GATE ENABLES
-foreach gate $gates {
+foreach gate [concat $gates $local_gates] {
     set name [get_full_name $gate]
     foreach check {max min} {
         set paths [find_timing_paths -to [get_pins $name/ENA] -path_delay $check]
