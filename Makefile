@@ -429,7 +429,7 @@ SIGNOFF_LEVELS ?= $(if $(FROZEN_LINE),kettledrum/1.2 kettledrum4/1.3,\
 SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff/$(RELEASE)
 SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
 PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final \
-    views-readback mbist-routed
+    views-readback mbist-routed $(if $(LOCAL_GATES),local-gates)
 # A 1.x level's project checks ran at its release; here its layout is held to its released DEF.
 LEVEL_CHECKS := $(if $(FROZEN_LINE),layout-hash,$(PROJECT_CHECKS))
 # A release passes SIGNOFF_FLAGS=--release, which also holds the figures to runs/signoff.csv.

@@ -21,3 +21,30 @@ clock-report-bad:
 	    test $$status -eq 1 && grep -q '^FAIL gate_arrival_spread_ss_ps' $(CLOCK_DIR)/bad/clock_report.txt \
 	    && grep -q '^FAIL clock_skew_clk_scan_ss_ps' $(CLOCK_DIR)/bad/clock_report.txt
 	@echo "the clock report refused the slow lane gate"
+
+# LOCAL GATES
+# Every local clock gate must hang on a net above the leaves of its own lane's tree and drive register
+# clock pins only. A layout built with LOCAL_GATES must hold at least one.
+LOCAL_GATE_DIR := $(CLOCK_DIR)/local_gates
+LOCAL_GATE_CHECK = python3 scripts/local_gates.py --tech-lef $(TECH_LEF) --lef $(SC_LEFS) $(MACRO_LEFS) \
+    --lib $(LIB_FILES) --lanes $(LANES) $(if $(LOCAL_GATES),--require-gates)
+LOCAL_GATE_BAD_DEF := $(LOCAL_GATE_DIR)/bad/on_branch.def
+
+.PHONY: local-gates local-gates-bad
+
+local-gates:
+	mkdir -p $(LOCAL_GATE_DIR)
+	$(LOCAL_GATE_CHECK) --def $(CLOCK_DEF) --work $(LOCAL_GATE_DIR) | tee $(LOCAL_GATE_DIR)/local_gates.txt
+
+# The bad layout is a copy with the first local gate moved onto the branch net of its lane gate, and
+# passes only when the check exits 1 on that gate.
+local-gates-bad:
+	mkdir -p $(LOCAL_GATE_DIR)/bad
+	BAD_TECH_LEF=$(TECH_LEF) BAD_LEFS="$(SC_LEFS) $(MACRO_LEFS)" BAD_IN_DEF=$(CLOCK_DEF) BAD_OUT_DEF=$(LOCAL_GATE_BAD_DEF) \
+	    openroad -no_splash -exit tests/cases/local_gate_on_branch.tcl > $(LOCAL_GATE_DIR)/bad/copy.log
+	grep 'moved onto' $(LOCAL_GATE_DIR)/bad/copy.log
+	status=0; $(LOCAL_GATE_CHECK) --def $(LOCAL_GATE_BAD_DEF) --work $(LOCAL_GATE_DIR)/bad \
+	    > $(LOCAL_GATE_DIR)/bad/local_gates.txt || status=$$?; \
+	    cat $(LOCAL_GATE_DIR)/bad/local_gates.txt; \
+	    test $$status -eq 1 && grep -q '^FAIL .* hangs on the trunk or branch net' $(LOCAL_GATE_DIR)/bad/local_gates.txt
+	@echo "the local gate check refused the gate on a branch net"

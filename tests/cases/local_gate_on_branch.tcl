@@ -1,0 +1,33 @@
+# The first local gate moved onto the branch net of its own lane gate
+read_lef $::env(BAD_TECH_LEF)
+foreach lef $::env(BAD_LEFS) {
+    read_lef $lef
+}
+read_def $::env(BAD_IN_DEF)
+set block [ord::get_db_block]
+
+set local {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match ICG* [[$inst getMaster] getName]]
+            && ![regexp {^(gen_lane\[[0-9]+\]\.u_lane_gate|u_ctrl_gate|u_sm_gate)\.} $name]} {
+        lappend local [list $name $inst]
+    }
+}
+if {[llength $local] == 0} {
+    error "the layout has no local gate"
+}
+lassign [lindex [lsort -index 0 $local] 0] name gate
+if {![regexp {^gen_lane\[([0-9]+)\]\.} $name -> lane]} {
+    error "$name is in no lane"
+}
+set lane_gate [$block findInst "gen_lane\\\[$lane\\\].u_lane_gate.u_icg"]
+if {$lane_gate eq "NULL"} {
+    error "no gate of lane $lane"
+}
+set branch [[$lane_gate findITerm CLK] getNet]
+set clock [$gate findITerm CLK]
+$clock disconnect
+$clock connect $branch
+puts "$name moved onto [$branch getName]"
+write_def $::env(BAD_OUT_DEF)
