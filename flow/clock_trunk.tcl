@@ -331,9 +331,10 @@ foreach net $trunk_nets {
 detailed_placement
 
 # REGIONAL TREES
+# A local gate is off its clock net until the tree stands (LOCAL_GATES), and its flops get no tree.
 set tree_nets [list [$ungated_net getName] [$bus_root getName]]
 foreach inst [$block getInsts] {
-    if {[is_gate $inst]} {
+    if {[is_gate $inst] && [[$inst findITerm CLK] getNet] ne "NULL"} {
         lappend tree_nets [[output_net $inst] getName]
     }
 }

@@ -95,6 +95,12 @@ export TRUNK_PAD_DELAY = 15
 export TRUNK_ECO_SKEW = 45
 export TRUNK_ECO_PORT_SPREAD = 18
 export TRUNK_ECO_ROUNDS = 2
+# Local clock gates of the lanes hang at leaf level when LOCAL_GATES is set (release 2.1), each on a
+# net above the leaves within LOCAL_GATE_REACH um of the nearest such net and as the cell of this
+# list that brings its flops nearest the lane's mean arrival.
+export LOCAL_GATES ?=
+export LOCAL_GATE_CELLS = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+export LOCAL_GATE_REACH = 30
 
 # ROUTING
 export CLOCK_MIN_ROUTING_LAYER = M4

@@ -88,6 +88,19 @@ proc leaf_nets {root} {
     return $leaves
 }
 
+# LOCAL GATES
+# Left to the tree builder, a lane's local gate hangs on a leaf like a flop, with a tree of its own
+# below it, and on the 2.1 netlist its flops came up to 147 ps after the lane's latest at SS. With
+# LOCAL_GATES each local gate is taken off its clock net here, so the builder sees neither the gate
+# nor its flops, and once the tree stands it hangs on a net above the lane's leaf buffers near its
+# flops, as one more leaf driver there, sized so that its flops arrive with the lane's other leaves
+# (flow/local_gates.tcl).
+set local_gates_on [expr {[info exists ::env(LOCAL_GATES)] && [env_list LOCAL_GATES] ne ""}]
+if {$local_gates_on} {
+    source [file dirname [info script]]/local_gates.tcl
+    take_off_local_gates
+}
+
 # TREE
 # The scripted trunk is an option: it places the clk_core trunk and builds only the regional trees.
 if {$::env(CLOCK_TRUNK)} {
@@ -161,6 +174,12 @@ dict for {key iterms} $macro_roots {
     incr index
 }
 global_connect
+
+# The local gates hang after the macros, since a gate on a net above the leaves would make that net
+# look like a leaf to the macros' search.
+if {$local_gates_on} {
+    hang_local_gates $build_dir/cts/local_gates.rpt
+}
 
 # FORWARDED CLOCK
 # In shift, rail_clk is timed as a plain output from the mean register arrival, and the tree brings it

@@ -54,6 +54,11 @@ proc is_gate {inst} {
     return [string match ICG* [[$inst getMaster] getName]]
 }
 
+# Local gates (LOCAL_GATES) stand in for leaf buffers inside the lanes' trees.
+proc is_local_gate {inst} {
+    return [expr {[odb::dbBoolProperty_find $inst local_gate] ne "NULL"}]
+}
+
 proc is_pad {inst} {
     return [string match pad_* [$inst getName]]
 }
@@ -62,8 +67,8 @@ proc pin_of {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# Register and macro clock pins below a net, through buffers and inverters. A clock gate ends the
-# search, so the control region leaves out the registers of clk_sm.
+# Register and macro clock pins below a net, through buffers, inverters and local gates. A regional
+# gate ends the search, so the control region leaves out the registers of clk_sm.
 proc sinks_below {net} {
     set sinks {}
     set queue [list $net]
@@ -76,10 +81,10 @@ proc sinks_below {net} {
             }
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            if {[is_gate $inst]} {
+            if {[is_gate $inst] && ![is_local_gate $inst]} {
                 continue
             }
-            if {[regexp {^(BUF|HB|CKBUF|INV)} [$master getName]]} {
+            if {[regexp {^(BUF|HB|CKBUF|INV|ICG)} [$master getName]]} {
                 lappend queue [output_net $inst]
             } elseif {[$master isSequential] || [$master isBlock]} {
                 lappend sinks $iterm
@@ -97,7 +102,7 @@ proc sinks_below {net} {
 set gate_of [dict create]
 set divider ""
 foreach inst [$block getInsts] {
-    if {![is_gate $inst]} {
+    if {![is_gate $inst] || [is_local_gate $inst]} {
         continue
     }
     set clock_driver [[driver_of [[$inst findITerm CLK] getNet]] getInst]
