@@ -13,7 +13,8 @@ proc output_iterm {net} {
 }
 
 # Follows a clock or enable pin back through buffers and inverters. Returns the first clock gate on the way
-# (or none) and the cell or port at which the clock enters the block.
+# (or none) and the cell or port at which the clock enters the block. A local gate behind a lane gate
+# stays inside the lane's group, so a lane gate further back takes its place.
 proc clock_source {iterm} {
     set gate none
     set net [$iterm getNet]
@@ -36,7 +37,7 @@ proc clock_source {iterm} {
                 }
             }
         } elseif {[string match ICG* $master]} {
-            if {$gate eq "none"} {
+            if {$gate eq "none" || [regexp $::env(LANE_NAME_PATTERN) [plain_name $inst]]} {
                 set gate [plain_name $inst]
             }
             set net [[$inst findITerm CLK] getNet]
