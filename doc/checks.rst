@@ -28,6 +28,7 @@ Target             Input                    Bad-input target        CI
                                             ``first-read-bad``
 ``reset-x-synth``  synthesized netlist      none of its own         no
 ``clock-report``   routed layout, SS and FF ``clock-report-bad``    no
+``local-gates``    routed layout, 2.1       ``local-gates-bad``     no
 ``idle-power``     routed netlist, TT       ``idle-power-bad``      no
 ``flow-gate``      routed layout            ``flow-gate-bad``       yes
 ``equiv-final``    routed netlist           ``equiv-final-bad``     yes
@@ -462,20 +463,25 @@ Every figure uses the late rise arrival with the 5% derate, and its key
 carries the corner and unit (``clock_skew_clk_core_ff_ps``). The limits
 are the targets of *Kettledrum specification*, Targets.
 
-============================ ======================================================== ======
-Figure                       Measured over                                            Limit
-============================ ======================================================== ======
-``clock_insertion_clk_core`` latest ``clk_core`` register or macro clock pin          380 ps
-``clock_insertion_clk_sm``   latest ``clk_sm`` clock pin and the ``rail_clk`` port    450 ps
-``clock_insertion_hclk``     latest ``hclk`` clock pin                                none
-``clock_insertion_clk_scan`` latest ``clk_scan`` clock pin in ``shift``                none
-``clock_skew_<clock>``       latest less earliest sink of the clock                   60 ps
-``gate_arrival_spread``      clock pins of the five lane gates and the control gate   25 ps
-``gate_enable_setup_slack``  worst setup path into the enable of every clock gate     0 ps
-``gate_enable_hold_slack``   worst hold path into the enable of every clock gate      0 ps
-``port_register_spread``     largest distance of a port register from the mean of     25 ps
-                             its own clock's port registers
-============================ ======================================================== ======
+================================= ======================================================== ======
+Figure                            Measured over                                            Limit
+================================= ======================================================== ======
+``clock_insertion_clk_core``      latest ``clk_core`` register or macro clock pin          380 ps
+``clock_insertion_clk_sm``        latest ``clk_sm`` clock pin and the ``rail_clk`` port    450 ps
+``clock_insertion_hclk``          latest ``hclk`` clock pin                                none
+``clock_insertion_clk_scan``      latest ``clk_scan`` clock pin in ``shift``                none
+``clock_skew_<clock>``            latest less earliest sink of the clock                   60 ps
+``gate_arrival_spread``           clock pins of the five lane gates and the control gate   25 ps
+``gate_enable_setup_slack``       worst setup path into the enable of every regional gate  0 ps
+``gate_enable_hold_slack``        worst hold path into the enable of every regional gate   0 ps
+``port_register_spread``          largest distance of a port register from the mean of     25 ps
+                                  its own clock's port registers
+``local_gate_outside_lane``       largest distance by which the registers of a local gate  5 ps
+                                  lie outside the range of their lane's other registers
+                                  (``local_gate_outside_lane_clk_scan`` in ``shift``)
+``local_gate_enable_setup_slack`` worst setup path into the enable of every local gate     0 ps
+``local_gate_enable_hold_slack``  worst hold path into the enable of every local gate      0 ps
+================================= ======================================================== ======
 
 The gates are found as ``ICG*`` cells, and the report must find exactly
 one per lane, the control gate and the divide gate ``u_sm_gate``. The
@@ -483,6 +489,16 @@ divide gate is clocked through the control gate, so it is reported but
 left out of the spread. For each gate the report also traces the clock
 back to the ``clk_core`` pin and lists every cell on the way with its
 location and arrival.
+
+Every other ``ICG*`` cell is a local gate (release 2.1). For each one the
+report lists, in both modes, its clock arrival, the pin that drives it
+and the earliest, mean and latest arrival of the registers below it,
+against the other registers of its lane, and it flags a gate whose
+registers reach more than 5 ps outside that range. A lane's own range
+already holds its skew, so within the bound a local gate adds almost
+nothing to the lane's skew or insertion, and 5 ps leaves room for the
+wire of a gate whose flops are a little spread. The local-gate figures
+appear only on a layout that has local gates.
 
 In ``shift`` every register and macro runs on ``clk_scan``, and the
 report gives its insertion and skew over all sinks and per region (each
@@ -587,6 +603,39 @@ Open points
   measured.
 * The macros have typical views only, so their clock pin loads and
   arrivals are estimates.
+
+Local gates
+-----------
+
+``make local-gates`` checks where every local clock gate of the routed
+layout hangs. It reads the final DEF, or the one named by ``CLOCK_DEF``,
+in OpenROAD and follows the clock nets from the clock ports. The
+regional gates are found by their instance names (``u_lane_gate`` of
+each lane, ``u_ctrl_gate`` and ``u_sm_gate``), and every other ``ICG*``
+cell is a local gate. A local gate fails when
+
+* its name places it in no lane,
+* its output drives anything but register clock pins, or nothing,
+* its clock net is a trunk or branch net, the output of its lane gate or
+  of a trunk pad, a net of another lane, of the control region or of
+  ``clk_sm``, another clock net outside the gated regions, or no clock
+  net at all,
+* its clock net in its own lane drives registers itself, or lies above a
+  buffer that is no leaf buffer.
+
+A local gate passes only on a net above the leaf buffers of its own lane.
+Built with ``LOCAL_GATES``, a layout without any local gate fails too.
+The check lists every local gate with its flops, the farthest flop from
+it and its clock net, and exits 2 when a file is missing, the OpenROAD
+run fails or its data is cut short, or a regional gate is missing.
+
+``make local-gates-bad`` writes a copy of the layout in which
+``tests/cases/local_gate_on_branch.tcl`` has moved the first local gate
+onto the branch net of its lane gate, and passes only if the check exits
+1 on that gate. On the layout of run ``local_gates_2_1`` the check
+passed all 20 local gates in 15 s, and on the bad copy it found
+``gen_lane[0].u_lane.u_cal_read.u_write_gate_high.u_icg`` on
+``branch_0_out`` and exited 1.
 
 Idle power
 ----------

@@ -498,6 +498,23 @@ ICG's enable setup. The gate's hold check is against the edge about
 165 ps before launch, so hold has a large margin. No register hangs on a
 trunk or branch net.
 
+Local gates
+~~~~~~~~~~~
+
+From release 2.1 each lane has local gates (``clock_gate``) behind its
+lane gate. A local gate stands at leaf level: it hangs on a net above
+the lane's leaf buffers, as one more leaf driver, and its flops hang on
+its output alone. They are one gate delay below that net where the
+lane's other registers are one leaf buffer below it, so the gate adds no
+level. With ``LOCAL_GATES`` set, the clock tree stage takes every local
+gate off its clock net before the tree builder runs and hangs it
+afterwards at the centroid of its flops, on the net above the leaves and
+as the ``ICG`` cell that bring its flops nearest the mean arrival of the
+lane's other registers (``flow/local_gates.tcl``). No local gate stands
+in the control region or on the ``clk_sm`` tree. The trunk ECO counts a
+local gate's flops with its lane, and the scan chains of a lane pass
+through its local gates.
+
 Timing budgets
 --------------
 

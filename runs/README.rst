@@ -39,6 +39,7 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `mbist_scan_mode_tree`_    4       routed, GDS         +39.8       0.0        +12.1  13       0     19,951
 `trunk_eco_2_0`_           5       trunk ECO, GDS      +24.0       0.0        +12.1  1        0     24,814
 `trunk_eco_2_0`_           4       trunk ECO, GDS      +29.2       0.0        +10.7  0        0     19,951
+`local_gates_2_1`_         5       trunk ECO, GDS      +32.5       0.0        +10.4  0        0     24,605
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -142,6 +143,7 @@ it.
 .. _mbist4_first_route: mbist4_first_route.rst
 .. _mbist_scan_mode_tree: mbist_scan_mode_tree.rst
 .. _trunk_eco_2_0: trunk_eco_2_0.rst
+.. _local_gates_2_1: local_gates_2_1.rst
 
 Sign-off runs
 -------------
