@@ -320,8 +320,9 @@ class Netlist:
     def master(self, inst):
         return self.components[inst]["master"]
 
-    def source(self, inst, pin):
-        """First clock gate and the root behind a pin, through buffers and inverters."""
+    def source(self, inst, pin, lane_gate=None):
+        """First clock gate and the root behind a pin, through buffers and inverters. A gate whose name
+        matches lane_gate further back takes the place of the first, so a local gate stays in its lane."""
         gate = "none"
         net = self.pin_nets.get((inst, pin))
         for _ in range(200):
@@ -334,7 +335,8 @@ class Netlist:
             if PASS_THROUGH.match(master):
                 net = self.pin_nets.get((driver, "A"))
             elif master.startswith("ICG"):
-                gate = driver if gate == "none" else gate
+                if gate == "none" or (lane_gate and lane_gate.search(driver)):
+                    gate = driver
                 net = self.pin_nets.get((driver, "CLK"))
             else:
                 return gate, driver
@@ -388,6 +390,7 @@ def read_spare_list(path):
 def check_chains(report, layout, macros, settings, lanes, spares, spare_list=None):
     free, used = read_spare_list(spare_list) if spare_list else (set(), {})
     netlist = Netlist(layout, macros)
+    lane_gate = re.compile(settings["LANE_NAME_PATTERN"].replace("\\\\", "\\"))
     ports = sorted((int(name[8:-1]) for name in layout["pins"] if re.match(r"^scan_in\[[0-9]+\]$", name)))
     wanted = CHAINS_PER_LANE * lanes + 4
     report.check(len(ports) == wanted, f"{len(ports)} scan chains (target {wanted} = 4*LANES+4)")
@@ -416,7 +419,7 @@ def check_chains(report, layout, macros, settings, lanes, spares, spare_list=Non
         stitched.update(flops)
         lengths.append(len(flops))
         # A used spare belongs to the region of the register whose function it took.
-        kinds = {(region_of(used.get(flop, flop), settings),) + netlist.source(flop, "CLK") for flop in flops}
+        kinds = {(region_of(used.get(flop, flop), settings),) + netlist.source(flop, "CLK", lane_gate) for flop in flops}
         if len(kinds) != 1:
             crossing.append(f"chain {index} spans {len(kinds)} region, gate and clock sets: "
                             + "; ".join(" ".join(kind) for kind in sorted(kinds)[:3]))
