@@ -267,10 +267,14 @@ foreach chain $chains {
                 lappend chain_domains $domain
             }
         }
+        # A local gate stays inside its lane's chains, so the lane gate behind it is named.
         lassign [trace_back [$flop findITerm CLK]] kind driver
         set gate none
-        if {$kind eq "cell" && [string match ICG* [[$driver getMaster] getName]]} {
-            set gate [checked [plain_name $driver]]
+        while {$kind eq "cell" && [string match ICG* [[$driver getMaster] getName]]} {
+            if {$gate eq "none" || [regexp $::env(LANE_NAME_PATTERN) [plain_name $driver]]} {
+                set gate [checked [plain_name $driver]]
+            }
+            lassign [trace_back [$driver findITerm CLK]] kind driver
         }
         if {$gate ni $gates} {
             lappend gates $gate

@@ -192,20 +192,25 @@ class Netlist:
             net = self.cells[name][1].get("QN", "")
             previous = name
 
-    def gate(self, name):
-        """The first clock gate met on the way back from a flop's clock pin through link cells, or none."""
+    def gate(self, name, lane_gate=None):
+        """The first clock gate met on the way back from a flop's clock pin through link cells, or none. A
+        gate whose name matches lane_gate further back takes its place, so a local gate stays in its lane."""
+        gate = "none"
         net = self.cells[name][1].get("CLK", "")
         for _ in range(1000):
             driver = self.drivers.get(net)
             if not driver:
-                return "none"
+                return gate
             master, pins = self.cells[driver[0]]
             if CLOCK_GATE.match(master):
-                return driver[0]
-            if not LINK_CELL.match(master):
-                return "none"
-            net = pins.get("A", "")
-        return "none"
+                if gate == "none" or (lane_gate and lane_gate.search(driver[0])):
+                    gate = driver[0]
+                net = pins.get("CLK", "")
+            elif LINK_CELL.match(master):
+                net = pins.get("A", "")
+            else:
+                return gate
+        return gate
 
     def clock_tied(self, name):
         """A clock pin left open, on a constant, or behind link cells on a tie cell or on nothing."""
@@ -258,7 +263,7 @@ def compare_chain(index, chain, netlist):
     difference = first_difference(chain["elements"], traced)
     if difference:
         return difference, traced, flops
-    gates = sorted({netlist.gate(flop) for flop in flops})
+    gates = sorted({netlist.gate(flop, netlist.lane_gate) for flop in flops})
     if gates != [chain["gate"]]:
         return f"gate {chain['gate']}, netlist {', '.join(gates)}", traced, flops
     return None, traced, flops
@@ -284,6 +289,7 @@ def compare_sets(kind, described, found):
 def check(args):
     description = read_description(args.scan)
     netlist = Netlist(args.netlist)
+    netlist.lane_gate = re.compile(args.lane_pattern) if args.lane_pattern else None
     faults = 0
 
     # HEADER
@@ -367,6 +373,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="hand-off netlist")
     parser.add_argument("--def", dest="def_file", help="layout whose name and sha256 the description must give")
     parser.add_argument("--spares", help="name pattern of spare cells")
+    parser.add_argument("--lane-pattern", help="instance name pattern of a lane, whose gate stands for its local gates")
     args = parser.parse_args()
     try:
         status = check(args)

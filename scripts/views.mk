@@ -127,7 +127,7 @@ VIEWS_READBACK = python3 scripts/views_readback.py --design $(DESIGN) --tech-lef
 # The scan description is traced again in the hand-off netlist. It exits 1 on a chain, an outside
 # entry or a macro that differs, and 2 on an unparsed line, a wrong count or a missing file.
 SCAN_READBACK = python3 scripts/scan_readback.py --netlist $(VIEWS_DIR)/$(DESIGN).v --def $(RELEASE_DEF) \
-    --spares '$(SPARE_PATTERN)'
+    --spares '$(SPARE_PATTERN)' --lane-pattern '$(LANE_NAME_PATTERN)'
 
 views-readback: scripts/views_readback.py scripts/views_readback.tcl scripts/scan_readback.py $(SCAN_DESCRIPTION)
 	mkdir -p $(READBACK_DIR)
