@@ -76,6 +76,14 @@ The ``clk_sm`` insertion fails with and without the local gates. On this
 placement the tree builder gives ``clk_sm`` two levels more towards the
 ``rail_clk`` port than on the 2.0 layout, and its latest registers, which
 the report counts in the ``clk_core`` insertion too, arrive at 381 to
-387 ps. That is left for the 2.1 tree work. The sign-off run, the scan
-shift through the chains, the hand-off views and the four-lane
-derivative were not run.
+387 ps. That is left for the 2.1 tree work.
+
+The chains of a lane pass through its local gates: the stitch, the
+floorplan check, the scan description and its read-back name the lane
+gate for a flop behind a local gate. On this layout ``make check``,
+``make views-readback`` and ``make scan-shift`` pass (24 chains, all
+11,749 flops loaded and unloaded, 5,280 macro words held), and the flow
+gate finds no unconstrained endpoint, no constraint warning and no
+negative slack, so the constraints need no change for the local gates.
+The sign-off run, the equivalence checks, the idle power and the
+four-lane derivative were not run.
