@@ -135,7 +135,8 @@ Pins            ``bb_*`` on the west and ``ph_*`` on the east edge inside their 
                 5 um of the southwest corner and ``rst_core_n`` and ``clk_scan`` within 20 um,
                 every pin on M7 or below
 Chains          4 x ``LANES`` + 4 chains, each traced from ``scan_in`` to ``scan_out`` with one
-                region, clock and gate, and every scan flop in a chain
+                region, clock and gate, and every scan flop in a chain (a flop behind a local
+                gate counts under its lane gate)
 =============== ==============================================================================
 
 The macro script makes the same column test before it places a macro.
