@@ -183,9 +183,11 @@ scan_stitch_VARS := LANE_NAME_PATTERN BUS_REGION_PATTERN SCAN_CHAINS_PER_LANE
 place_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl flow/spares.tcl $(SDC_FILE)
 place_VARS := LAYOUT_DONT_USE CASE_PORT_TREES SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN SPARES_AT_PLACE SPARE_SHARE SPARE_TIE_CELL \
     SPARE_CLUSTER_SIZE SPINE_WIDTH
-cts_INPUTS := flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/clock_trunk.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+cts_INPUTS := flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/clock_trunk.tcl flow/local_gates.tcl flow/clock_report.tcl \
+    $(SDC_FILE) $(SHIFT_SDC_FILE)
 cts_VARS := LAYOUT_DONT_USE CASE_PORT_TREES ROOT_SELECT_BESIDE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN HOLD_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS \
-    CTS_MAX_SKEW CLOCK_WIRE_LAYER CLOCK_TRUNK TRUNK_BUFFER TRUNK_STEP TRUNK_PAD_BUFFER TRUNK_PAD_DELAY LANE_NAME_PATTERN
+    CTS_MAX_SKEW CLOCK_WIRE_LAYER CLOCK_TRUNK TRUNK_BUFFER TRUNK_STEP TRUNK_PAD_BUFFER TRUNK_PAD_DELAY LANE_NAME_PATTERN \
+    LOCAL_GATES LOCAL_GATE_CELLS LOCAL_GATE_REACH
 route_INPUTS := flow/setup.tcl flow/scenes.tcl flow/route.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 route_VARS := LAYOUT_DONT_USE CASE_PORT_TREES SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     CLOCK_MIN_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_TIME_LIMIT FILL_CELLS
@@ -450,7 +452,7 @@ SIGNOFF_LEVELS ?= $(if $(FROZEN_LINE),kettledrum/1.2 kettledrum4/1.3,$(if $(FROZ
 SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff/$(RELEASE)
 SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
 PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final \
-    views-readback mbist-routed
+    views-readback mbist-routed $(if $(LOCAL_GATES),local-gates)
 # A released level's project checks ran at its release; here its layout is held to its released DEF.
 LEVEL_CHECKS := $(if $(FROZEN_RELEASE),layout-hash,$(PROJECT_CHECKS))
 # A release passes SIGNOFF_FLAGS=--release, which also holds the figures to runs/signoff.csv.
