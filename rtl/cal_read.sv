@@ -12,6 +12,7 @@ module cal_read (
   input  logic  [9:0] tbl_addr,
   input  logic [63:0] tbl_wdata,
   input  logic        write_gate_enable,      // open for the edge that takes a table write, and in reset
+  input  logic        read_gate_enable,       // open for the edge that takes a table read, and in reset
   input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        test_select,
@@ -22,6 +23,7 @@ module cal_read (
   input  logic [63:0] test_write_data,
   output logic [63:0] tbl_rdata,
   output logic        tbl_rvalid,
+  output logic        read_start,             // read_table at the next edge
   output logic        out_valid,
   output logic [63:0] out_word,
   output logic  [7:0] out_fraction,
@@ -54,6 +56,10 @@ module cal_read (
   logic             read_table;
   logic       [7:0] read_fraction;
   logic      [15:0] read_theta;
+  logic      [31:0] read_data_low;
+  logic      [31:0] read_data_high;
+  logic             read_low_clk;
+  logic             read_high_clk;
 
   // TABLE ADDRESS REGISTER (C+57)
   // A table access takes the address register. The control side issues one
@@ -141,6 +147,7 @@ module cal_read (
   // read_bank follows the bank that the macros were given, which in a self-test run is the
   // test bank, so the bank mux also serves the compare.
   assign selected_bank = test_select ? test_bank : address[9:8];
+  assign read_start = address_read;
 
   always_ff @(posedge clk) begin
     read_bank <= selected_bank;
@@ -167,10 +174,33 @@ module cal_read (
     out_theta <= read_theta;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_table)
-      tbl_rdata <= bank_word[read_bank];
+  // TABLE READ DATA
+  // The gates pass the edge where read_table is high, which takes the word as in 2.0. They also pass
+  // every reset edge and load a word there that nothing reads, since the engine takes tbl_rdata only
+  // while tbl_rvalid is high. Each half word has its own gate, about one leaf of flops.
+  clock_gate u_read_gate_low (
+    .clk         (clk),
+    .enable      (read_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_low_clk)
+  );
+
+  clock_gate u_read_gate_high (
+    .clk         (clk),
+    .enable      (read_gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_high_clk)
+  );
+
+  always_ff @(posedge read_low_clk) begin
+    read_data_low <= bank_word[read_bank][31:0];
   end
+
+  always_ff @(posedge read_high_clk) begin
+    read_data_high <= bank_word[read_bank][63:32];
+  end
+
+  assign tbl_rdata = {read_data_high, read_data_low};
 
   assign active = address_valid | read_valid | out_valid;
 

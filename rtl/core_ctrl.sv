@@ -14,6 +14,7 @@ module core_ctrl #(
   input  logic [LANES-1:0] lane_enable,
   input  logic [LANES-1:0] access_pending,
   input  logic [LANES-1:0] write_start,        // table write enable at the next edge
+  input  logic [LANES-1:0] read_start,         // lane read_table at the next lane edge
   input  logic             table_engaged,
   input  logic             mbist_req,
   input  logic             mbist_run,
@@ -23,6 +24,7 @@ module core_ctrl #(
   output logic [LANES-1:0] lane_gate_enable,
   output logic [LANES-1:0] test_gate_enable,   // lane self-test flops
   output logic [LANES-1:0] write_gate_enable,  // lane table write data
+  output logic [LANES-1:0] read_gate_enable,   // lane table read data
   output logic             ctrl_gate_enable,
   output logic             write_req_sync,
   output logic             read_req_sync,
@@ -43,6 +45,7 @@ module core_ctrl #(
   logic [LANES-1:0] lane_gate_next;
   logic [LANES-1:0] test_gate_next;
   logic [LANES-1:0] write_gate_next;
+  logic [LANES-1:0] read_gate_next;
   logic             ctrl_gate_next;
   logic [1:0]       sm_phase;
   logic             tick;
@@ -101,14 +104,18 @@ module core_ctrl #(
 
   // The local gates inside a lane take the lane gate's reset terms, so every lane reset still sees
   // edges. The self-test gates add the run level, and the write-data gates the table write that
-  // reaches the lane at the next edge, so they pass exactly the edge that takes the word.
+  // reaches the lane at the next edge, so they pass exactly the edge that takes the word. The
+  // read-data gates add the lane's own read request register, one edge ahead of read_table, which
+  // the lane gate passes because a read keeps access_pending high.
   assign test_gate_next = {LANES{core_reset | mbist_run}} | lane_reset_active;
   assign write_gate_next = {LANES{core_reset}} | lane_reset_active | write_start;
+  assign read_gate_next = {LANES{core_reset}} | lane_reset_active | read_start;
 
   always_ff @(posedge core_clk) begin
     lane_gate_enable <= lane_gate_next;
     test_gate_enable <= test_gate_next;
     write_gate_enable <= write_gate_next;
+    read_gate_enable <= read_gate_next;
     ctrl_gate_enable <= ctrl_gate_next;
   end
 

@@ -46,6 +46,7 @@ module kettledrum #(
   logic [LANES-1:0]       lane_gate_enable;
   logic [LANES-1:0]       test_gate_enable;
   logic [LANES-1:0]       write_gate_enable;
+  logic [LANES-1:0]       read_gate_enable;
   logic                   ctrl_gate_enable;
   logic                   write_req_sync;
   logic                   read_req_sync;
@@ -91,6 +92,7 @@ module kettledrum #(
   logic [LANES-1:0]       lane_sat;
   logic [LANES-1:0][63:0] tbl_rdata;
   logic [LANES-1:0]       tbl_rvalid;
+  logic [LANES-1:0]       tbl_read_start;
 
   // BUS
   logic                   access_write;
@@ -162,6 +164,7 @@ module kettledrum #(
     .lane_enable       (lane_enable),
     .access_pending    (access_pending),
     .write_start       (write_start),
+    .read_start        (tbl_read_start),
     .table_engaged     (table_engaged),
     .mbist_req         (mbist_req),
     .mbist_run         (mbist_run),
@@ -171,6 +174,7 @@ module kettledrum #(
     .lane_gate_enable  (lane_gate_enable),
     .test_gate_enable  (test_gate_enable),
     .write_gate_enable (write_gate_enable),
+    .read_gate_enable  (read_gate_enable),
     .ctrl_gate_enable  (ctrl_gate_enable),
     .write_req_sync    (write_req_sync),
     .read_req_sync     (read_req_sync),
@@ -274,10 +278,12 @@ module kettledrum #(
       .tbl_wdata         (tbl_wdata),
       .tbl_rdata         (tbl_rdata[l]),
       .tbl_rvalid        (tbl_rvalid[l]),
+      .tbl_read_start    (tbl_read_start[l]),
       .scan_mode         (scan_mode),
       .scan_en           (scan_en),
       .test_gate_enable  (test_gate_enable[l]),
       .write_gate_enable (write_gate_enable[l]),
+      .read_gate_enable  (read_gate_enable[l]),
       .mbist_command     (mbist_command),
       .mbist_fail        (lane_fail[l]),
       .ph_a              (ph_a[16*l +: 16]),
