@@ -382,9 +382,10 @@ second word pending, resets the core under traffic, posts a third word,
 reads it back, runs the self-test with bit 5 of word 10 of lane 3's bank 2
 stuck at 1, resets the core again and ends with 40 shift cycles. The
 self-test fault models stand in for the macros, so the run leaves a fail
-bit to hold. The 2.0 RTL runs beside the block on the same inputs, taken
-from commit 25287c3 with every module renamed. ``make gates-verilator``
-runs the same testbench in Verilator.
+bit to hold. The 2.0 RTL runs beside the block on the same inputs. It is
+copied from the frozen 2.0 sources once they match their sha256 list, with
+every module renamed, so the check needs no history and runs on a clean
+clone. ``make gates-verilator`` runs the same testbench in Verilator.
 
 ============ ============== ============ ============ ============= ==============
 Lanes        Run edges      Reset edges  Write edges  Traffic edges Lockstep points

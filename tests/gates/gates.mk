@@ -9,18 +9,22 @@ GATES_BENCH := tests/gates/gates_tb.sv
 
 # RELEASE 2.0 REFERENCE
 # The 2.0 RTL runs beside the block with every module renamed, and its ports must match in every
-# cycle. It is taken from the commit that carries release 2.0, one file per module.
-GATES_REFERENCE_COMMIT := 25287c3
+# cycle. It is copied from the frozen 2.0 sources, one file per module, once they match their list.
+GATES_REFERENCE_SOURCE := releases/2.0
+GATES_REFERENCE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GATES_REFERENCE_SOURCE)/design.json"))["files"]))')
 GATES_REFERENCE_DIR := $(GATES_DIR)/release_2_0
-GATES_REFERENCE_RTL := $(addprefix $(GATES_REFERENCE_DIR)/,$(GATES_RTL))
-GATES_MODULES := $(basename $(notdir $(GATES_RTL)))
+GATES_REFERENCE_RTL := $(addprefix $(GATES_REFERENCE_DIR)/,$(GATES_REFERENCE_FILES))
+GATES_MODULES := $(basename $(notdir $(GATES_REFERENCE_FILES)))
 GATES_RENAME := $(foreach m,$(GATES_MODULES),-e 's/^module $(m)\b/module $(m)_2_0/' \
     -e 's/^\(\s*\)$(m)\(\s\+\(\#\|u_\)\)/\1$(m)_2_0\2/')
 
-$(GATES_REFERENCE_DIR)/copied: tests/gates/gates.mk design.json
+$(GATES_REFERENCE_DIR)/copied: $(addprefix $(GATES_REFERENCE_SOURCE)/,$(GATES_REFERENCE_FILES)) \
+    $(GATES_REFERENCE_SOURCE).sha256 scripts/check_frozen.py tests/gates/gates.mk
 	rm -rf $(GATES_REFERENCE_DIR)
-	mkdir -p $(GATES_REFERENCE_DIR)/rtl
-	for file in $(GATES_RTL); do git show $(GATES_REFERENCE_COMMIT):$$file > $(GATES_REFERENCE_DIR)/$$file; done
+	mkdir -p $(GATES_REFERENCE_DIR)
+	python3 scripts/check_frozen.py --root $(GATES_REFERENCE_SOURCE) --list $(GATES_REFERENCE_SOURCE).sha256 \
+	    > $(GATES_REFERENCE_DIR)/frozen.txt || { cat $(GATES_REFERENCE_DIR)/frozen.txt; exit 1; }
+	cd $(GATES_REFERENCE_SOURCE) && cp --parents $(GATES_REFERENCE_FILES) $(abspath $(GATES_REFERENCE_DIR))/
 	sed -i $(GATES_RENAME) $(GATES_REFERENCE_RTL)
 	test $$(cat $(GATES_REFERENCE_RTL) | grep -c '^module [a-z0-9_]*_2_0 ') -eq $(words $(GATES_MODULES))
 	touch $@
