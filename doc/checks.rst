@@ -354,7 +354,7 @@ Local clock gates
 -----------------
 
 ``make gates`` runs ``tests/gates/gates_tb.sv`` at five and four lanes.
-The testbench drives the block at its ports and watches every lane's four
+The testbench drives the block at its ports and watches every lane's six
 local gates through their hierarchical names. Each lane clock edge is
 classed by the values just before it, and a gate has passed the edge when
 its output is high just after the lane clock rose.
@@ -366,10 +366,14 @@ run           both self-test gates pass every edge from S+2 to S+20,497 and the 
               holds the controller's command from before each edge
 write         both write-data gates pass the edge that raises ``write_enable`` and
               ``write_data`` then holds the posted word
+read          both read-data gates pass the edge at which ``read_table`` is high, and
+              ``tbl_rdata`` then equals ``out_word``, which takes the same word at
+              that edge. Outside a reset and shift both gates are shut at the edge before
 reset         every gate passes every edge in the lane's reset pipeline and every edge
               after the first of a core reset
 flush         just before each release of ``rst_core_n``, every self-test register but
-              the fail bits is zero and ``write_data`` holds the engine's word
+              the fail bits is zero, ``write_data`` holds the engine's word and
+              ``tbl_rdata`` equals ``out_word``
 shift         every gate passes every ``clk_scan`` edge while ``scan_en`` is high
 traffic       no gate passes an edge while every lane streams and a table word waits
 fail          the lanes' fail bits do not change from done until the next start
@@ -379,7 +383,7 @@ lockstep      every output, ``rail_clk`` and the lanes' fail bits equal those of
 
 The sequence posts a word into quiet lanes, lets every lane stream with a
 second word pending, resets the core under traffic, posts a third word,
-reads it back, runs the self-test with bit 5 of word 10 of lane 3's bank 2
+reads it back from every lane, runs the self-test with bit 5 of word 10 of lane 3's bank 2
 stuck at 1, resets the core again and ends with 40 shift cycles. The
 self-test fault models stand in for the macros, so the run leaves a fail
 bit to hold. The 2.0 RTL runs beside the block on the same inputs. It is
@@ -387,26 +391,34 @@ copied from the frozen 2.0 sources once they match their sha256 list, with
 every module renamed, so the check needs no history and runs on a clean
 clone. ``make gates-verilator`` runs the same testbench in Verilator.
 
-============ ============== ============ ============ ============= ==============
-Lanes        Run edges      Reset edges  Write edges  Traffic edges Lockstep points
-============ ============== ============ ============ ============= ==============
-five         102,480        640          15           2,115         49,855
-four         81,984         512          12           1,692         49,855
-============ ============== ============ ============ ============= ==============
+============ ============== ============ ============ =========== ============= ==============
+Lanes        Run edges      Reset edges  Write edges  Read edges  Traffic edges Lockstep points
+============ ============== ============ ============ =========== ============= ==============
+five         102,480        640          15           5           2,115         50,239
+four         81,984         512          12           4           1,692         50,143
+============ ============== ============ ============ =========== ============= ==============
 
-``make gates-bad`` runs four copies of the RTL, each of which must end in
-exit 1 with misses of its own kind.
+Each run takes about 2 s in the simulator and 25 s in Verilator at five
+lanes. ``make gates-bad`` runs six copies of the RTL, each of which must
+end in exit 1 with misses of its own kind.
 
-============ =================================================== ==================================
-Copy         Fault                                               Result
-============ =================================================== ==================================
-write_late   the write enable register takes ``lane_we``, so the 27 write misses, a wrong word
-             write-data gates open one cycle late                read back, two lockstep misses
-test_late    one more register before the self-test gates, so    run misses at S+2 in every lane
-             they open at S+3
-no_reset     the self-test enable without its reset terms        625 reset and 15 flush misses
-no_shift     one write-data gate with its test enable tied low   200 shift misses
-============ =================================================== ==================================
+============= =================================================== ===================================
+Copy          Fault                                               Result
+============= =================================================== ===================================
+write_late    the write enable register takes ``lane_we``, so the 25 write misses, wrong words read
+              write-data gates open one cycle late                back in every lane, 14 lockstep
+                                                                  misses
+read_late     the read enable register takes ``read_table``, so   10 read misses, unknown words read
+              the read-data gates open one cycle late             back in every lane, 14 lockstep
+                                                                  misses
+test_late     one more register before the self-test gates, so    5 run misses at S+2, 10 reset and
+              they open at S+3                                    1 lockstep miss
+no_reset      the self-test enable without its reset terms        625 reset and 15 flush misses
+read_no_reset the read enable without its reset terms             625 reset misses, 5 flush misses
+                                                                  after the run, where ``tbl_rdata``
+                                                                  still holds the word read back
+no_shift      one write-data gate with its test enable tied low   200 shift misses
+============= =================================================== ===================================
 
 Reset from an unknown state
 ---------------------------

@@ -53,19 +53,24 @@ gates-verilator: $(GATES_RTL) $(GATES_MODELS) $(GATES_BENCH) tests/gates/run_gat
 
 # BAD INPUTS
 # Copies of rtl/, each with one fault that a check must find:
-#   write_late   the write-data gates take lane_we itself, so they open one cycle after the word's edge
-#   test_late    the self-test gate enables pass through one more register, so they open at S+3
-#   no_reset     the self-test gates lose their reset terms, so a reset between runs never flushes them
-#   no_shift     one write-data gate has its test enable tied low
+#   write_late     the write-data gates take lane_we itself, so they open one cycle after the word's edge
+#   read_late      the read-data gates take read_table itself, so they open one cycle after the word's edge
+#   test_late      the self-test gate enables pass through one more register, so they open at S+3
+#   no_reset       the self-test gates lose their reset terms, so a reset between runs never flushes them
+#   read_no_reset  the read-data gates lose their reset terms, so a reset leaves the last word read
+#   no_shift       one write-data gate has its test enable tied low
 # Each copy must end in exit 1 with misses of its own kind, and each edit must change the file.
 GATES_BAD_DIR := $(GATES_DIR)/bad
-GATES_BAD_CASES := write_late:write test_late:run no_reset:flush no_shift:shift
+GATES_BAD_CASES := write_late:write read_late:read test_late:run no_reset:flush read_no_reset:flush no_shift:shift
 gates_bad_edit_write_late := rtl/kettledrum.sv:1 -e 's/^\(    \.write_start       \)(write_start),$$/\1(tbl_we),/'
+gates_bad_edit_read_late := rtl/cal_read.sv:1 -e 's/^\(  assign read_start = \)address_read;$$/\1read_table;/'
 gates_bad_edit_test_late := rtl/core_ctrl.sv:3 \
     -e 's/^\(  logic \[LANES-1:0\] \)test_gate_next;$$/&\n\1test_gate_late;/' \
     -e 's/^\(    \)test_gate_enable <= test_gate_next;$$/\1test_gate_late <= test_gate_next;\n\1test_gate_enable <= test_gate_late;/'
 gates_bad_edit_no_reset := rtl/core_ctrl.sv:1 \
     -e 's/^\(  assign test_gate_next = \){LANES{core_reset | mbist_run}} | lane_reset_active;$$/\1{LANES{mbist_run}};/'
+gates_bad_edit_read_no_reset := rtl/core_ctrl.sv:1 \
+    -e 's/^\(  assign read_gate_next = \){LANES{core_reset}} | lane_reset_active | read_start;$$/\1read_start;/'
 gates_bad_edit_no_shift := rtl/cal_read.sv:1 -e '0,/(scan_en),$$/s/(scan_en),$$/(1'"'"'b0),/'
 
 gates-bad: $(GATES_RTL) $(GATES_MODELS) $(GATES_BENCH) tests/gates/run_gates.py $(GATES_REFERENCE_DIR)/copied
@@ -76,8 +81,10 @@ gates-bad: $(GATES_RTL) $(GATES_MODELS) $(GATES_BENCH) tests/gates/run_gates.py 
 	    mkdir -p $$copy; cp --parents $(GATES_RTL) $$copy/; \
 	    case $$name in \
 	        write_late) set -- $(gates_bad_edit_write_late) ;; \
+	        read_late) set -- $(gates_bad_edit_read_late) ;; \
 	        test_late) set -- $(gates_bad_edit_test_late) ;; \
 	        no_reset) set -- $(gates_bad_edit_no_reset) ;; \
+	        read_no_reset) set -- $(gates_bad_edit_read_no_reset) ;; \
 	        no_shift) set -- $(gates_bad_edit_no_shift) ;; \
 	    esac; \
 	    file=$${1%:*}; lines=$${1#*:}; shift; \

@@ -1,4 +1,4 @@
-// Local clock gates of the lanes: the edges they pass in a run, on a table write, in reset and in scan shift.
+// Local clock gates of the lanes: the edges they pass in a run, on a table write or read, in reset and in scan shift.
 `timescale 1ns/1ps
 module gates_tb;
   import kettledrum_ref_pkg::*;
@@ -25,11 +25,13 @@ module gates_tb;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
 
   // GATE INDEX
-  localparam int GATES = 4;
+  localparam int GATES = 6;
   localparam int TEST_ADDRESS = 0;
   localparam int TEST_CONTROL = 1;
   localparam int WRITE_LOW = 2;
   localparam int WRITE_HIGH = 3;
+  localparam int READ_LOW = 4;
+  localparam int READ_HIGH = 5;
 
   logic                   clk_core = 1'b0;
   logic                   hclk = 1'b0;
@@ -200,6 +202,7 @@ module gates_tb;
   bit fail_watch = 1'b0;
   logic [63:0] posted = '0;             // last word posted to every lane
   int lane_writes [LANES];
+  int lane_reads [LANES];
 
   event flush_point;
   event report_point;
@@ -230,7 +233,9 @@ module gates_tb;
   // is high just after the lane clock rose.
   for (genvar l = 0; l < LANES; l++) begin : gen_watch
     wire lane_clk = dut.lane_clk[l];
-    wire [GATES-1:0] gated = {dut.gen_lane[l].u_lane.u_cal_read.write_high_clk,
+    wire [GATES-1:0] gated = {dut.gen_lane[l].u_lane.u_cal_read.read_high_clk,
+                              dut.gen_lane[l].u_lane.u_cal_read.read_low_clk,
+                              dut.gen_lane[l].u_lane.u_cal_read.write_high_clk,
                               dut.gen_lane[l].u_lane.u_cal_read.write_low_clk,
                               dut.gen_lane[l].u_lane.u_mbist_lane.control_clk,
                               dut.gen_lane[l].u_lane.u_mbist_lane.address_clk};
@@ -252,28 +257,33 @@ module gates_tb;
                               dut.gen_lane[l].u_lane.u_mbist_lane.compare_even,
                               dut.gen_lane[l].u_lane.u_mbist_lane.compare_odd};
     wire [63:0] write_data = dut.gen_lane[l].u_lane.u_cal_read.write_data;
-    int passed [GATES] = '{0, 0, 0, 0};
+    wire [63:0] read_data = dut.gen_lane[l].u_lane.u_cal_read.tbl_rdata;
+    wire [63:0] out_word = dut.gen_lane[l].u_lane.u_cal_read.out_word;
+    int passed [GATES] = '{0, 0, 0, 0, 0, 0};
     int lane_edges = 0;
 
     // Flush check, just before rst_core_n rises. Every self-test register but the fail bits holds
-    // the controller's reset command, and the write data the engine's word, whatever they held
-    // before the reset.
+    // the controller's reset command, the write data the engine's word and the read data the word
+    // that out_word took at the same edge, whatever they held before the reset.
     always @(flush_point) begin
       count("flush");
       if (test_state !== '0)
         miss("flush", $sformatf("%s: lane %0d self-test registers %h, not flushed", flush_when, l, test_state));
       if (write_data !== dut.tbl_wdata)
         miss("flush", $sformatf("%s: lane %0d write data %h, engine word %h", flush_when, l, write_data, dut.tbl_wdata));
+      if (read_data !== out_word)
+        miss("flush", $sformatf("%s: lane %0d read data %h, out_word %h", flush_when, l, read_data, out_word));
     end
 
     always @(report_point) begin
-      $display("lane %0d: %0d lane clock edges, gate edges %0d %0d %0d %0d, %0d table writes", l, lane_edges,
-               passed[TEST_ADDRESS], passed[TEST_CONTROL], passed[WRITE_LOW], passed[WRITE_HIGH], lane_writes[l]);
+      $display("lane %0d: %0d lane clock edges, gate edges %0d %0d %0d %0d %0d %0d, %0d table writes, %0d reads", l,
+               lane_edges, passed[TEST_ADDRESS], passed[TEST_CONTROL], passed[WRITE_LOW], passed[WRITE_HIGH],
+               passed[READ_LOW], passed[READ_HIGH], lane_writes[l], lane_reads[l]);
     end
 
     always @(posedge lane_clk) begin
       longint number;
-      bit region_reset, core_reset_held, shift, write_edge, run_edge;
+      bit region_reset, core_reset_held, shift, write_edge, read_edge, read_ahead, run_edge;
       logic [14:0] command;
       logic [63:0] word;
       logic [GATES-1:0] through;
@@ -283,6 +293,8 @@ module gates_tb;
       core_reset_held = dut.core_reset & core_reset_before;
       shift = scan_en;
       write_edge = dut.tbl_we[l];
+      read_edge = dut.gen_lane[l].u_lane.u_cal_read.read_table;
+      read_ahead = dut.gen_lane[l].u_lane.u_cal_read.read_start;
       run_edge = in_run(number);
       command = dut.mbist_command;
       word = dut.tbl_wdata;
@@ -323,8 +335,24 @@ module gates_tb;
                                   dut.gen_lane[l].u_lane.u_cal_read.write_data, posted));
       end
 
+      // Table read: the edge where read_table is high takes the word that out_word takes, and the
+      // read-data gates stay shut at the edge before it.
+      if (read_edge) begin
+        count("read");
+        lane_reads[l]++;
+        if (through[READ_HIGH:READ_LOW] != '1)
+          miss("read", $sformatf("lane %0d read-data gates %b shut at the read edge", l, through[5:4]));
+        if (read_data !== out_word)
+          miss("read", $sformatf("lane %0d read data %h at the read edge, out_word %h", l, read_data, out_word));
+      end
+      if (read_ahead && !region_reset && !core_reset_held && !shift) begin
+        count("read");
+        if (through[READ_HIGH:READ_LOW] != '0)
+          miss("read", $sformatf("lane %0d read-data gates %b open one edge ahead of the read", l, through[5:4]));
+      end
+
       // Steady traffic: no gate has anything to take.
-      if (traffic && !region_reset && !core_reset_held && !shift && !write_edge && !run_edge) begin
+      if (traffic && !region_reset && !core_reset_held && !shift && !write_edge && !read_edge && !run_edge) begin
         count("traffic");
         if (through != '0) miss("traffic", $sformatf("lane %0d gates %b open in steady traffic", l, through));
       end
@@ -470,15 +498,19 @@ module gates_tb;
     bb_valid = '0;
     wait_for(ADDR_STATUS, 32'h2, 32'h0, "pending write after the reset");
 
-    // A new word into quiet lanes, read back from the last lane.
+    // A new word into quiet lanes, read back from every lane.
     post_word(10'h3A6, 64'h5A5A_0F0F_C3C3_9669);
     wait_for(ADDR_STATUS, 32'h2, 32'h0, "table write into quiet lanes");
-    write_reg(ADDR_TBL_ADDR, 32'((LANES - 1) << 16) | 32'h3A6);
-    read_reg(ADDR_TBL_RDATA_LO, value);
-    count("readback");
-    if (value !== posted[31:0]) miss("readback", $sformatf("table word low half %h, posted %h", value, posted[31:0]));
-    read_reg(ADDR_TBL_RDATA_HI, value);
-    if (value !== posted[63:32]) miss("readback", $sformatf("table word high half %h, posted %h", value, posted[63:32]));
+    for (int l = LANES - 1; l >= 0; l--) begin
+      write_reg(ADDR_TBL_ADDR, 32'(l << 16) | 32'h3A6);
+      read_reg(ADDR_TBL_RDATA_LO, value);
+      count("readback");
+      if (value !== posted[31:0])
+        miss("readback", $sformatf("lane %0d table word low half %h, posted %h", l, value, posted[31:0]));
+      read_reg(ADDR_TBL_RDATA_HI, value);
+      if (value !== posted[63:32])
+        miss("readback", $sformatf("lane %0d table word high half %h, posted %h", l, value, posted[63:32]));
+    end
 
     // A self-test run with one stuck bit, then a core reset while the fail bits hold.
     write_reg(ADDR_MBIST_CTRL, 32'h1);
@@ -514,8 +546,8 @@ module gates_tb;
   task automatic report();
     int total, missed;
     string kinds [$];
-    kinds = '{"run", "run_length", "write", "reset", "flush", "shift", "traffic", "fail", "result", "readback", "bus",
-              "lockstep"};
+    kinds = '{"run", "run_length", "write", "read", "reset", "flush", "shift", "traffic", "fail", "result", "readback",
+              "bus", "lockstep"};
     total = 0;
     missed = 0;
     foreach (kinds[k]) begin

@@ -13,7 +13,7 @@ PASS, MISS, BROKEN = 0, 1, 2
 RESULT = re.compile(r"^RESULT lanes (\d+) checks (\d+) misses (\d+)$", re.M)
 FIGURE = re.compile(r"^FIGURE gates_(checks|misses)_(\w+) (\d+)$", re.M)
 # Each kind of check must have run at least once, or the sequence did not reach it.
-KINDS = ("run", "run_length", "write", "reset", "flush", "shift", "traffic", "fail", "result", "readback")
+KINDS = ("run", "run_length", "write", "read", "reset", "flush", "shift", "traffic", "fail", "result", "readback")
 
 
 class RunError(Exception):
