@@ -391,7 +391,7 @@ Clock         Source                                                 Period  Dom
   and one for the control region. A gate is open while its region is
   active, while a write is pending for it and while its region is in
   reset, so a synchronous reset always sees clock edges. Each lane has
-  four local gates below its own (Local clock gates, below).
+  six local gates below its own (Local clock gates, below).
 * The divide by 4 is an ICG after the control gate, enabled one cycle in
   four by a two-bit counter. No flop or mux sits in the ``clk_sm`` path,
   and ``rail_clk`` is high for half a ``clk_core`` period.
@@ -426,14 +426,15 @@ Local clock gates
 -----------------
 
 Release 2.1 stops the clock of the lane registers that hold in almost
-every workload cycle. Each lane has four local gates below its regional
+every workload cycle. Each lane has six local gates below its regional
 gate, each a ``clock_gate`` whose cell is ``u_icg`` and which drives one
 group of flops directly, so that the layout can put it in place of one
-leaf buffer. The two enables of a lane, ``test_gate_enable[l]`` and
-``write_gate_enable[l]`` of ``u_core_ctrl``, are registers on ungated
-``clk_core`` beside the regional gate enables, and ``scan_en`` is the
-test enable of every gate. In the workload the gates stop the clock of
-123 flops a lane, 615 at five lanes and 492 at four.
+leaf buffer. The three enables of a lane, ``test_gate_enable[l]``,
+``write_gate_enable[l]`` and ``read_gate_enable[l]`` of ``u_core_ctrl``,
+are registers on ungated ``clk_core`` beside the regional gate enables,
+and ``scan_en`` is the test enable of every gate. In the workload the
+gates stop the clock of 187 flops a lane, 935 at five lanes and 748 at
+four.
 
 =============================================== ===== ============================== ===============================================
 Gate, in ``gen_lane[l].u_lane``                 Flops Enable                         Registers
@@ -445,28 +446,35 @@ Gate, in ``gen_lane[l].u_lane``                 Flops Enable                    
                                                                                      the write, expected and compare bits, ``fail``
 ``u_cal_read.u_write_gate_low``                 32    ``write_gate_enable[l]``       ``write_data_low``, table word bits [31:0]
 ``u_cal_read.u_write_gate_high``                32    ``write_gate_enable[l]``       ``write_data_high``, table word bits [63:32]
+``u_cal_read.u_read_gate_low``                  32    ``read_gate_enable[l]``        ``read_data_low``, ``tbl_rdata`` bits [31:0]
+``u_cal_read.u_read_gate_high``                 32    ``read_gate_enable[l]``        ``read_data_high``, ``tbl_rdata`` bits [63:32]
 =============================================== ===== ============================== ===============================================
 
 The self-test flops are split into two gates of 30 and 29, since one
 leaf takes about 32 flops. The write data is split by half word because
 every bit goes to all four banks, in both channels, and the ``wd_in``
-pins of a half word lie within 9 um of each other on every bank.
+pins of a half word lie within 9 um of each other on every bank. The
+read data is split by half word too, which keeps each gate to one leaf.
 
 Enables
 ~~~~~~~
 
-Both enables repeat the regional gate's reset terms: ``core_reset`` and
-the lane's reset pipeline (``rst_early`` or ``rst_out`` of
-``u_lane_reset``). The self-test enable adds the run level, and the
-write enable adds ``write_start[l]`` of ``table_update``, which is the
-value that ``lane_we[l]`` takes at the next edge.
+All three enables repeat the regional gate's reset terms: ``core_reset``
+and the lane's reset pipeline (``rst_early`` or ``rst_out`` of
+``u_lane_reset``). The self-test enable adds the run level. The write
+enable adds ``write_start[l]`` of ``table_update``, which is the value
+that ``lane_we[l]`` takes at the next edge. The read enable adds the
+lane's ``tbl_read_start``, which is ``address_read`` of ``cal_read``, the
+value that ``read_table`` takes at the next lane edge.
 
 ===================== ============================================= ======================================
 Enable                Set at                                        Edges passed
 ===================== ============================================= ======================================
 ``test_gate_enable``  S+1, one cycle after the run level rises at S S+2 to S+20,497
 ``write_gate_enable`` the control edge T that raises ``lane_we[l]`` T+1 only, where ``write_enable`` rises
-both                  one edge after ``core_reset`` rises           the regional gate's reset edges
+``read_gate_enable``  A+1, the edge that raises ``read_table``      A+2 only, where ``read_table`` is high
+                      (A takes ``lane_re[l]`` into the lane)
+all three             one edge after ``core_reset`` rises           the regional gate's reset edges
 ===================== ============================================= ======================================
 
 A run therefore sees exactly the lane edges of 2.0, since a start needs
@@ -477,21 +485,29 @@ until the next start with their clock stopped. A table write loads
 ``write_data`` at T+1 and the macro writes it at T+2. A table read, a
 pending write in a lane that never goes quiet and a self-test run leave
 the write-data gates shut, since self-test writes come through the test
-path.
+path. A table read addresses the macro at A, which reads at A+1, and
+``tbl_rdata`` takes the word at A+2. The engine takes it at A+3, the one
+cycle in which ``tbl_rvalid`` is high. The lane gate passes all of these
+edges, because the read keeps ``access_pending[l]`` high until A+3.
+Table writes and self-test runs leave the read-data gates shut.
 
 None of this changes what the ports or the bus see in any cycle. In 2.0
 the self-test registers took only idle commands outside a run and a
-reset, which neither select nor enable a macro, and ``write_data``
-reached a macro only at a table write.
+reset, which neither select nor enable a macro, ``write_data`` reached a
+macro only at a table write, and the engine read ``tbl_rdata`` only
+while ``tbl_rvalid`` was high, right after the edge that loaded it.
 
 Resets and scan
 ~~~~~~~~~~~~~~~
 
-None of the gated flops has a reset. In a core reset both gates pass
-every edge that the regional gate passes for the reset, so the controller's
-reset command (all zero) flushes the stage and every self-test register
-except ``fail`` to zero, and ``write_data`` takes the engine's word.
-The fail bits keep their value through a reset as in 2.0.
+None of the gated flops has a reset. In a core reset every local gate
+passes every edge that the regional gate passes for the reset, so the
+controller's reset command (all zero) flushes the stage and every
+self-test register except ``fail`` to zero, ``write_data`` takes the
+engine's word and ``tbl_rdata`` the word that ``out_word`` takes. In 2.0
+``tbl_rdata`` kept its word through a reset, which no read can see,
+since every read loads it anew. The fail bits keep their value through a
+reset as in 2.0.
 
 In shift ``scan_en`` opens every local gate, so the gated flops shift on
 every edge. A lane's scan chains may pass through its local gates, and
