@@ -251,7 +251,11 @@ $(FINAL_GDS): $(call LAYOUT_DB,final) flow/stream_gds.py
 include eco/eco.mk
 include kettledrum4/derivative.mk
 include tools/tools.mk
+ifeq ($(BLOCK),kettledrum4)
+include kettledrum4/bench.mk
+else
 -include tb/bench.mk
+endif
 -include tests/mbist/mbist.mk
 -include tests/gates/gates.mk
 -include scripts/checks.mk
