@@ -49,11 +49,13 @@ The synthesized-netlist reset run uses the bench and script of
 ``reset-x``, whose bad input is run on the RTL.
 
 The CORDIC proof runs the current ``cordic_vec`` beside the 2.0 one on
-every input and holds each stage register to the range of its 2.0
-values (*Kettledrum specification*, CORDIC register widths). It reads
-the 2.0 module from the frozen 2.0 sources, or from the file that
-``REFERENCE_CORDIC`` names. A run takes about three minutes on eight
-threads, and CI does not run it.
+every input, compares the outputs and every stage register with 2.0's,
+holds each stage to the range of its 2.0 values and its unchanging bits
+to the constants that the RTL wires (*Kettledrum specification*, CORDIC
+register widths). It reads the 2.0 module from the frozen 2.0 sources,
+or from the file that ``REFERENCE_CORDIC`` names. A run takes about
+4.5 minutes on eight threads, ``cordic-proof-bad`` three such runs, and
+CI runs neither.
 
 On release 1.2 these bad-input targets were run on the 1.2 layout and
 each refused its bad input: ``checks-bad`` (with the cut of the new chain

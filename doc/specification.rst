@@ -118,18 +118,50 @@ The last iteration reads only the sign of the stage 15 y, so synthesis
 keeps one of its 7 flops, as it kept 7 of 22 in 2.0. It removed the
 stage 16 y and the top x bits of stages 15 and 16 in 2.0 already, since
 nothing reads them. With 3 x bits at the fold, 2 in each of stages 1 to
-14, 118 y bits and 4 phase bits, a lane has 153 flops fewer:
+14, 118 y bits and 4 phase bits, the widths save 153 flops a lane.
 
-================================ ========== ==========
-Synthesis, five lanes            2.0        2.1
-================================ ========== ==========
-CORDIC flops per lane            1,064      911
-Registers                        11,761     10,996
-Cells                            55,820     49,125
-Estimated clock margin           6 ps       0 ps
-================================ ========== ==========
+Within the kept widths some bits have the same value for every input.
+Synthesis keeps such a register like any other, because the flow keeps
+registers by rule, so ``cordic_vec`` wires these bits as constants from
+three tables (``XY_ZERO_BITS``, ``Z_FIXED_BITS`` and ``Z_FIXED_VALUE``)
+and stores only the rest.
 
-The latest path of the 2.1 estimate runs from the stage 4 y sign to the
+* The fold scales I and Q by 8, so bits [2:0] of x and y are zero at the
+  fold and in stage 1, and bits [1:0] in stage 2. From stage 3 on a
+  shifted term reaches bit 0.
+* z is 0 or 2^19 at the fold, and each iteration adds or subtracts an
+  angle. An angle and its negative agree up to the angle's lowest set
+  bit, so z is fixed up to the lowest set bit of the angles taken so far.
+  From stage 4 on that is bit 0 alone, the parity of the odd angles.
+
+============ ============ ============ =======================================
+Stage        x, y zero    z fixed      z value of the fixed bits
+============ ============ ============ =======================================
+0 (fold)     [2:0]        [18:0]       0
+1            [2:0]        [17:0]       0x20000
+2            [1:0]        [6:0]        0x40
+3            none         [2:0]        0x4
+4 to 15      none         [0]          1 in stages 4, 6, 11, 13, 14 and 15
+============ ============ ============ =======================================
+
+That saves 75 more flops a lane, 8 of x, 8 of y and 59 of z. No other
+stored bit keeps one value over all inputs, as the proof below shows.
+The 2.1 column below is the RTL with the widths, the constants and the
+six local gates of each lane with their 15 enable flops (Local clock
+gates, below).
+
+================================ ========== ============ ==========
+Synthesis, five lanes            2.0        widths only  2.1
+================================ ========== ============ ==========
+CORDIC flops per lane            1,064      911          836
+Registers                        11,761     10,996       10,636
+Cells                            55,820     49,125       47,584
+Clock gates                      7          7            37
+Estimated clock margin           6 ps       0 ps         5 ps
+================================ ========== ============ ==========
+
+The latest path of the 2.1 estimate runs from a stage 12 y bit to the
+stage 13 z, and that of the widths alone from the stage 4 y sign to the
 stage 5 x, where 2.0's ran from ``hresetn`` to ``hreadyout``. No 2.1
 layout has been timed yet.
 
@@ -142,25 +174,46 @@ M0 before its first read and the select keeps the data path from writing
 the macro during the run. The words that the data path writes now hold
 zero in [23:20].
 
-We prove the widths by simulating the RTL on every input. ``make
-cordic-proof`` compiles the 2.0 ``cordic_vec`` (renamed ``cordic_vec_2_0``
-in a copy) beside the current one with a C++ harness, feeds all 2^32
-pairs of ``in_i`` and ``in_q`` one a cycle and compares ``out_valid``,
-``active``, ``out_magnitude`` and ``out_phase[19:4]`` 17 edges after
-capture, with ``out_phase[3:0]`` held at zero. An output depends only on
-its own sample, so equal outputs for every sample mean equal ports in
-every cycle. The harness also records the range of x and y in each 2.0
-stage register and fails on a stage narrower than its range, which
-gives the table above. The proof passed on 2^32 of 2^32 inputs in 156 s
-on eight threads. ``make cordic-proof-bad`` narrows the fold's y to
-19 bits, which wraps only on y = +2^18 (``in_q`` = -32768 with a
-negative ``in_i``), and the proof fails on exactly those 32,768 inputs.
+We prove the widths and the constants by simulating the RTL on every
+input. ``make cordic-proof`` compiles the 2.0 ``cordic_vec`` (renamed
+``cordic_vec_2_0`` in a copy) beside the current one with a C++ harness
+and feeds all 2^32 pairs of ``in_i`` and ``in_q`` one a cycle. It
+compares ``out_valid``, ``active``, ``out_magnitude`` and
+``out_phase[19:4]`` 17 edges after capture, with ``out_phase[3:0]`` held
+at zero, and at every edge each current stage register, read at full
+width with its constant bits in place, against the 2.0 register of the
+same stage. An output depends only on its own sample, so equal outputs
+for every sample mean equal ports in every cycle. The harness also
+records the range of x and y and the bits that never change in each 2.0
+stage register. It fails on a stage narrower than its range and on a
+stage whose unchanging bits within the kept width are not exactly the
+wired ones with their values, so a constant left in a flop fails as well
+as a wrong one. This gives both tables above. The proof passed on 2^32
+of 2^32 inputs with no output or stage mismatch in 272 s on eight
+threads.
+
+``make cordic-proof-bad`` runs three copies of ``cordic_vec``, each of
+which must fail the proof:
+
+============ ================================================= ==========================================
+Copy         Fault                                             Result
+============ ================================================= ==========================================
+narrow       the fold's y in 19 bits, which wraps only on      32,768 inputs mismatch at the outputs and
+             y = +2^18 (``in_q`` = -32768, negative ``in_i``)  in all 16 stages, stage 0 too narrow
+constant     stage 4's z bit 0 wired as 0 instead of 1         535,967,278 inputs mismatch at the outputs,
+                                                               every input in stages 4 to 15, stage 4's
+                                                               wired value differs from the one found
+stored       x and y bit 2 stored at the fold                  no mismatch, but stage 0 keeps bits [2:0]
+                                                               fixed against [1:0] wired
+============ ================================================= ==========================================
+
+Each run takes about 4.5 minutes on eight threads.
 
 In a self-test run the CORDIC reaches the look-ahead macro only through
 the functional write, which the select blocks, so every fail bit is that
-of 2.0. In scan capture the dropped flops do not exist, and the chains
-can load a stage register with a value that function never gives, so
-the proof says nothing about capture. Scan patterns must be generated
+of 2.0. In scan capture the dropped and constant flops do not exist,
+and the chains can load a stage register with a value that function
+never gives, so the proof says nothing about capture. Scan patterns must be generated
 for the 2.1 netlist, and those of 2.0 do not apply to it.
 
 Rail scheduler and control

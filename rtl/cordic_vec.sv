@@ -28,6 +28,20 @@ module cordic_vec (
   localparam int Y_WIDTH [ITERATIONS] = '{20, 19, 19, 18, 17, 17, 16, 15, 14, 13, 12, 11, 10, 9, 8, 7};
   localparam int PHASE_LOW = 4;    // out_phase bits not stored
 
+  // CONSTANT BITS
+  // Bits that are the same for every input are wired as constants instead of stored. The fold
+  // scales the inputs by 8, so x and y keep zero low bits until stage 3, where a shifted term
+  // first reaches bit 0. z starts at 0 or 2^19, and an angle and its negative agree up to the
+  // angle's lowest set bit, so z is fixed up to the lowest set bit of the angles so far.
+  localparam int XY_ZERO_BITS [ITERATIONS] = '{3, 3, 2, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+  localparam int Z_FIXED_BITS [ITERATIONS] = '{19, 18, 7, 3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+  localparam logic [18:0] Z_FIXED_VALUE [ITERATIONS] = '{
+    19'h00000, 19'h20000, 19'h00040, 19'h00004,
+    19'h00001, 19'h00000, 19'h00001, 19'h00000,
+    19'h00000, 19'h00000, 19'h00000, 19'h00001,
+    19'h00000, 19'h00001, 19'h00001, 19'h00001
+  };
+
   // Stage registers, extended to the full width of the arithmetic
   logic signed [21:0] x [ITERATIONS];
   logic signed [21:0] y [ITERATIONS];
@@ -44,40 +58,35 @@ module cordic_vec (
   for (genvar s = 0; s < ITERATIONS; s++) begin : stage
     localparam int X_BITS = X_WIDTH[s];
     localparam int Y_BITS = Y_WIDTH[s];
+    localparam int ZERO_BITS = XY_ZERO_BITS[s];
+    localparam int FIXED_BITS = Z_FIXED_BITS[s];
 
-    logic        [X_BITS-1:0] x_bits;
-    logic signed [Y_BITS-1:0] y_bits;
-    logic        [19:0]       z_bits;
+    logic signed [21:0]               x_next;
+    logic signed [21:0]               y_next;
+    logic        [19:0]               z_next;
+    logic        [X_BITS-1:ZERO_BITS] x_bits;
+    logic signed [Y_BITS-1:ZERO_BITS] y_bits;
+    logic        [19:FIXED_BITS]      z_bits;
 
     if (s == 0) begin : fold
-      always_ff @(posedge clk) begin
-        if (in_i[15]) begin
-          x_bits <= X_BITS'(-scaled_i);
-          y_bits <= Y_BITS'(-scaled_q);
-          z_bits <= 20'h80000;
-        end else begin
-          x_bits <= X_BITS'(scaled_i);
-          y_bits <= Y_BITS'(scaled_q);
-          z_bits <= 20'h00000;
-        end
-      end
+      assign x_next = in_i[15] ? -scaled_i : scaled_i;
+      assign y_next = in_i[15] ? -scaled_q : scaled_q;
+      assign z_next = in_i[15] ? 20'h80000 : 20'h00000;
     end else begin : iteration
-      always_ff @(posedge clk) begin
-        if (y[s-1][21]) begin
-          x_bits <= X_BITS'(x[s-1] - (y[s-1] >>> (s - 1)));
-          y_bits <= Y_BITS'(y[s-1] + (x[s-1] >>> (s - 1)));
-          z_bits <= z[s-1] - ATAN[s-1];
-        end else begin
-          x_bits <= X_BITS'(x[s-1] + (y[s-1] >>> (s - 1)));
-          y_bits <= Y_BITS'(y[s-1] - (x[s-1] >>> (s - 1)));
-          z_bits <= z[s-1] + ATAN[s-1];
-        end
-      end
+      assign x_next = y[s-1][21] ? x[s-1] - (y[s-1] >>> (s - 1)) : x[s-1] + (y[s-1] >>> (s - 1));
+      assign y_next = y[s-1][21] ? y[s-1] + (x[s-1] >>> (s - 1)) : y[s-1] - (x[s-1] >>> (s - 1));
+      assign z_next = y[s-1][21] ? z[s-1] - ATAN[s-1] : z[s-1] + ATAN[s-1];
     end
 
-    assign x[s] = 22'(x_bits);
-    assign y[s] = 22'(y_bits);
-    assign z[s] = z_bits;
+    always_ff @(posedge clk) begin
+      x_bits <= x_next[X_BITS-1:ZERO_BITS];
+      y_bits <= y_next[Y_BITS-1:ZERO_BITS];
+      z_bits <= z_next[19:FIXED_BITS];
+    end
+
+    assign x[s] = 22'(x_bits) << ZERO_BITS;
+    assign y[s] = 22'(y_bits) <<< ZERO_BITS;
+    assign z[s] = {z_bits, Z_FIXED_VALUE[s][FIXED_BITS-1:0]};
   end
 
   // LAST ITERATION

@@ -1,4 +1,4 @@
-// Release 2.0 CORDIC beside the current one, with the 2.0 stage registers brought out.
+// Release 2.0 CORDIC beside the current one, with the stage registers of both brought out.
 module cordic_pair (
   input  logic               clk,
   input  logic               rst,
@@ -15,7 +15,11 @@ module cordic_pair (
   output logic               trimmed_active,
   output logic        [16:0] reference_stages,      // valid bit of each 2.0 stage
   output logic signed [21:0] reference_x [17],
-  output logic signed [21:0] reference_y [17]
+  output logic signed [21:0] reference_y [17],
+  output logic        [19:0] reference_z [17],
+  output logic signed [21:0] trimmed_x [16],
+  output logic signed [21:0] trimmed_y [16],
+  output logic        [19:0] trimmed_z [16]
 );
 
   cordic_vec_2_0 u_reference (
@@ -42,12 +46,20 @@ module cordic_pair (
     .active        (trimmed_active)
   );
 
-  // 2.0 STAGE REGISTERS
+  // STAGE REGISTERS
+  // The current stages are read at full width, with their constant bits in place.
   assign reference_stages = u_reference.valid;
 
   for (genvar s = 0; s < 17; s++) begin : probe
     assign reference_x[s] = u_reference.x[s];
     assign reference_y[s] = u_reference.y[s];
+    assign reference_z[s] = u_reference.z[s];
+  end
+
+  for (genvar s = 0; s < 16; s++) begin : probe_trimmed
+    assign trimmed_x[s] = u_trimmed.x[s];
+    assign trimmed_y[s] = u_trimmed.y[s];
+    assign trimmed_z[s] = u_trimmed.z[s];
   end
 
 endmodule
