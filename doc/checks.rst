@@ -348,7 +348,7 @@ count fails on that lane alone.
 ============================ ============ ==========================
 Netlist                      Flops        ``wait_word``, each lane
 ============================ ============ ==========================
-2.1 RTL, synthesized, five   11,771       46
+2.1 RTL, synthesized, five   10,636       46
 2.0 layout, routed, five     11,994       46
 ============================ ============ ==========================
 
