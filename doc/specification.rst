@@ -118,18 +118,50 @@ The last iteration reads only the sign of the stage 15 y, so synthesis
 keeps one of its 7 flops, as it kept 7 of 22 in 2.0. It removed the
 stage 16 y and the top x bits of stages 15 and 16 in 2.0 already, since
 nothing reads them. With 3 x bits at the fold, 2 in each of stages 1 to
-14, 118 y bits and 4 phase bits, a lane has 153 flops fewer:
+14, 118 y bits and 4 phase bits, the widths save 153 flops a lane.
 
-================================ ========== ==========
-Synthesis, five lanes            2.0        2.1
-================================ ========== ==========
-CORDIC flops per lane            1,064      911
-Registers                        11,761     10,996
-Cells                            55,820     49,125
-Estimated clock margin           6 ps       0 ps
-================================ ========== ==========
+Within the kept widths some bits have the same value for every input.
+Synthesis keeps such a register like any other, because the flow keeps
+registers by rule, so ``cordic_vec`` wires these bits as constants from
+three tables (``XY_ZERO_BITS``, ``Z_FIXED_BITS`` and ``Z_FIXED_VALUE``)
+and stores only the rest.
 
-The latest path of the 2.1 estimate runs from the stage 4 y sign to the
+* The fold scales I and Q by 8, so bits [2:0] of x and y are zero at the
+  fold and in stage 1, and bits [1:0] in stage 2. From stage 3 on a
+  shifted term reaches bit 0.
+* z is 0 or 2^19 at the fold, and each iteration adds or subtracts an
+  angle. An angle and its negative agree up to the angle's lowest set
+  bit, so z is fixed up to the lowest set bit of the angles taken so far.
+  From stage 4 on that is bit 0 alone, the parity of the odd angles.
+
+============ ============ ============ =======================================
+Stage        x, y zero    z fixed      z value of the fixed bits
+============ ============ ============ =======================================
+0 (fold)     [2:0]        [18:0]       0
+1            [2:0]        [17:0]       0x20000
+2            [1:0]        [6:0]        0x40
+3            none         [2:0]        0x4
+4 to 15      none         [0]          1 in stages 4, 6, 11, 13, 14 and 15
+============ ============ ============ =======================================
+
+That saves 75 more flops a lane, 8 of x, 8 of y and 59 of z. No other
+stored bit keeps one value over all inputs, as the proof below shows.
+The 2.1 column below is the RTL with the widths, the constants and the
+six local gates of each lane with their 15 enable flops (Local clock
+gates, below).
+
+================================ ========== ============ ==========
+Synthesis, five lanes            2.0        widths only  2.1
+================================ ========== ============ ==========
+CORDIC flops per lane            1,064      911          836
+Registers                        11,761     10,996       10,636
+Cells                            55,820     49,125       47,584
+Clock gates                      7          7            37
+Estimated clock margin           6 ps       0 ps         5 ps
+================================ ========== ============ ==========
+
+The latest path of the 2.1 estimate runs from a stage 12 y bit to the
+stage 13 z, and that of the widths alone from the stage 4 y sign to the
 stage 5 x, where 2.0's ran from ``hresetn`` to ``hreadyout``. No 2.1
 layout has been timed yet.
 
@@ -142,25 +174,46 @@ M0 before its first read and the select keeps the data path from writing
 the macro during the run. The words that the data path writes now hold
 zero in [23:20].
 
-We prove the widths by simulating the RTL on every input. ``make
-cordic-proof`` compiles the 2.0 ``cordic_vec`` (renamed ``cordic_vec_2_0``
-in a copy) beside the current one with a C++ harness, feeds all 2^32
-pairs of ``in_i`` and ``in_q`` one a cycle and compares ``out_valid``,
-``active``, ``out_magnitude`` and ``out_phase[19:4]`` 17 edges after
-capture, with ``out_phase[3:0]`` held at zero. An output depends only on
-its own sample, so equal outputs for every sample mean equal ports in
-every cycle. The harness also records the range of x and y in each 2.0
-stage register and fails on a stage narrower than its range, which
-gives the table above. The proof passed on 2^32 of 2^32 inputs in 156 s
-on eight threads. ``make cordic-proof-bad`` narrows the fold's y to
-19 bits, which wraps only on y = +2^18 (``in_q`` = -32768 with a
-negative ``in_i``), and the proof fails on exactly those 32,768 inputs.
+We prove the widths and the constants by simulating the RTL on every
+input. ``make cordic-proof`` compiles the 2.0 ``cordic_vec`` (renamed
+``cordic_vec_2_0`` in a copy) beside the current one with a C++ harness
+and feeds all 2^32 pairs of ``in_i`` and ``in_q`` one a cycle. It
+compares ``out_valid``, ``active``, ``out_magnitude`` and
+``out_phase[19:4]`` 17 edges after capture, with ``out_phase[3:0]`` held
+at zero, and at every edge each current stage register, read at full
+width with its constant bits in place, against the 2.0 register of the
+same stage. An output depends only on its own sample, so equal outputs
+for every sample mean equal ports in every cycle. The harness also
+records the range of x and y and the bits that never change in each 2.0
+stage register. It fails on a stage narrower than its range and on a
+stage whose unchanging bits within the kept width are not exactly the
+wired ones with their values, so a constant left in a flop fails as well
+as a wrong one. This gives both tables above. The proof passed on 2^32
+of 2^32 inputs with no output or stage mismatch in 272 s on eight
+threads.
+
+``make cordic-proof-bad`` runs three copies of ``cordic_vec``, each of
+which must fail the proof:
+
+============ ================================================= ==========================================
+Copy         Fault                                             Result
+============ ================================================= ==========================================
+narrow       the fold's y in 19 bits, which wraps only on      32,768 inputs mismatch at the outputs and
+             y = +2^18 (``in_q`` = -32768, negative ``in_i``)  in all 16 stages, stage 0 too narrow
+constant     stage 4's z bit 0 wired as 0 instead of 1         535,967,278 inputs mismatch at the outputs,
+                                                               every input in stages 4 to 15, stage 4's
+                                                               wired value differs from the one found
+stored       x and y bit 2 stored at the fold                  no mismatch, but stage 0 keeps bits [2:0]
+                                                               fixed against [1:0] wired
+============ ================================================= ==========================================
+
+Each run takes about 4.5 minutes on eight threads.
 
 In a self-test run the CORDIC reaches the look-ahead macro only through
 the functional write, which the select blocks, so every fail bit is that
-of 2.0. In scan capture the dropped flops do not exist, and the chains
-can load a stage register with a value that function never gives, so
-the proof says nothing about capture. Scan patterns must be generated
+of 2.0. In scan capture the dropped and constant flops do not exist,
+and the chains can load a stage register with a value that function
+never gives, so the proof says nothing about capture. Scan patterns must be generated
 for the 2.1 netlist, and those of 2.0 do not apply to it.
 
 Rail scheduler and control
@@ -391,7 +444,7 @@ Clock         Source                                                 Period  Dom
   and one for the control region. A gate is open while its region is
   active, while a write is pending for it and while its region is in
   reset, so a synchronous reset always sees clock edges. Each lane has
-  four local gates below its own (Local clock gates, below).
+  six local gates below its own (Local clock gates, below).
 * The divide by 4 is an ICG after the control gate, enabled one cycle in
   four by a two-bit counter. No flop or mux sits in the ``clk_sm`` path,
   and ``rail_clk`` is high for half a ``clk_core`` period.
@@ -426,14 +479,15 @@ Local clock gates
 -----------------
 
 Release 2.1 stops the clock of the lane registers that hold in almost
-every workload cycle. Each lane has four local gates below its regional
+every workload cycle. Each lane has six local gates below its regional
 gate, each a ``clock_gate`` whose cell is ``u_icg`` and which drives one
 group of flops directly, so that the layout can put it in place of one
-leaf buffer. The two enables of a lane, ``test_gate_enable[l]`` and
-``write_gate_enable[l]`` of ``u_core_ctrl``, are registers on ungated
-``clk_core`` beside the regional gate enables, and ``scan_en`` is the
-test enable of every gate. In the workload the gates stop the clock of
-123 flops a lane, 615 at five lanes and 492 at four.
+leaf buffer. The three enables of a lane, ``test_gate_enable[l]``,
+``write_gate_enable[l]`` and ``read_gate_enable[l]`` of ``u_core_ctrl``,
+are registers on ungated ``clk_core`` beside the regional gate enables,
+and ``scan_en`` is the test enable of every gate. In the workload the
+gates stop the clock of 187 flops a lane, 935 at five lanes and 748 at
+four.
 
 =============================================== ===== ============================== ===============================================
 Gate, in ``gen_lane[l].u_lane``                 Flops Enable                         Registers
@@ -445,28 +499,35 @@ Gate, in ``gen_lane[l].u_lane``                 Flops Enable                    
                                                                                      the write, expected and compare bits, ``fail``
 ``u_cal_read.u_write_gate_low``                 32    ``write_gate_enable[l]``       ``write_data_low``, table word bits [31:0]
 ``u_cal_read.u_write_gate_high``                32    ``write_gate_enable[l]``       ``write_data_high``, table word bits [63:32]
+``u_cal_read.u_read_gate_low``                  32    ``read_gate_enable[l]``        ``read_data_low``, ``tbl_rdata`` bits [31:0]
+``u_cal_read.u_read_gate_high``                 32    ``read_gate_enable[l]``        ``read_data_high``, ``tbl_rdata`` bits [63:32]
 =============================================== ===== ============================== ===============================================
 
 The self-test flops are split into two gates of 30 and 29, since one
 leaf takes about 32 flops. The write data is split by half word because
 every bit goes to all four banks, in both channels, and the ``wd_in``
-pins of a half word lie within 9 um of each other on every bank.
+pins of a half word lie within 9 um of each other on every bank. The
+read data is split by half word too, which keeps each gate to one leaf.
 
 Enables
 ~~~~~~~
 
-Both enables repeat the regional gate's reset terms: ``core_reset`` and
-the lane's reset pipeline (``rst_early`` or ``rst_out`` of
-``u_lane_reset``). The self-test enable adds the run level, and the
-write enable adds ``write_start[l]`` of ``table_update``, which is the
-value that ``lane_we[l]`` takes at the next edge.
+All three enables repeat the regional gate's reset terms: ``core_reset``
+and the lane's reset pipeline (``rst_early`` or ``rst_out`` of
+``u_lane_reset``). The self-test enable adds the run level. The write
+enable adds ``write_start[l]`` of ``table_update``, which is the value
+that ``lane_we[l]`` takes at the next edge. The read enable adds the
+lane's ``tbl_read_start``, which is ``address_read`` of ``cal_read``, the
+value that ``read_table`` takes at the next lane edge.
 
 ===================== ============================================= ======================================
 Enable                Set at                                        Edges passed
 ===================== ============================================= ======================================
 ``test_gate_enable``  S+1, one cycle after the run level rises at S S+2 to S+20,497
 ``write_gate_enable`` the control edge T that raises ``lane_we[l]`` T+1 only, where ``write_enable`` rises
-both                  one edge after ``core_reset`` rises           the regional gate's reset edges
+``read_gate_enable``  A+1, the edge that raises ``read_table``      A+2 only, where ``read_table`` is high
+                      (A takes ``lane_re[l]`` into the lane)
+all three             one edge after ``core_reset`` rises           the regional gate's reset edges
 ===================== ============================================= ======================================
 
 A run therefore sees exactly the lane edges of 2.0, since a start needs
@@ -477,21 +538,29 @@ until the next start with their clock stopped. A table write loads
 ``write_data`` at T+1 and the macro writes it at T+2. A table read, a
 pending write in a lane that never goes quiet and a self-test run leave
 the write-data gates shut, since self-test writes come through the test
-path.
+path. A table read addresses the macro at A, which reads at A+1, and
+``tbl_rdata`` takes the word at A+2. The engine takes it at A+3, the one
+cycle in which ``tbl_rvalid`` is high. The lane gate passes all of these
+edges, because the read keeps ``access_pending[l]`` high until A+3.
+Table writes and self-test runs leave the read-data gates shut.
 
 None of this changes what the ports or the bus see in any cycle. In 2.0
 the self-test registers took only idle commands outside a run and a
-reset, which neither select nor enable a macro, and ``write_data``
-reached a macro only at a table write.
+reset, which neither select nor enable a macro, ``write_data`` reached a
+macro only at a table write, and the engine read ``tbl_rdata`` only
+while ``tbl_rvalid`` was high, right after the edge that loaded it.
 
 Resets and scan
 ~~~~~~~~~~~~~~~
 
-None of the gated flops has a reset. In a core reset both gates pass
-every edge that the regional gate passes for the reset, so the controller's
-reset command (all zero) flushes the stage and every self-test register
-except ``fail`` to zero, and ``write_data`` takes the engine's word.
-The fail bits keep their value through a reset as in 2.0.
+None of the gated flops has a reset. In a core reset every local gate
+passes every edge that the regional gate passes for the reset, so the
+controller's reset command (all zero) flushes the stage and every
+self-test register except ``fail`` to zero, ``write_data`` takes the
+engine's word and ``tbl_rdata`` the word that ``out_word`` takes. In 2.0
+``tbl_rdata`` kept its word through a reset, which no read can see,
+since every read loads it anew. The fail bits keep their value through a
+reset as in 2.0.
 
 In shift ``scan_en`` opens every local gate, so the gated flops shift on
 every edge. A lane's scan chains may pass through its local gates, and
