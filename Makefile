@@ -68,9 +68,14 @@ export TRUNK_ECO := 1
 endif
 
 # Release 2.1 alone puts its local clock gates at leaf level (flow/local_gates.tcl), so that the 2.0
-# layouts rebuild through the flow as released.
+# layouts rebuild through the flow as released. Its five-lane netlist is small enough that the
+# outline rule's nearest row step gives a die of 36,697 um2, under the specification's floor of
+# 36,800 um2, so the floorplan takes the next step up there (starting utilization 0.615).
 ifeq ($(RELEASE),2.1)
 export LOCAL_GATES := 1
+ifeq ($(BLOCK),kettledrum)
+export DIE_AREA_MIN := 36800
+endif
 endif
 
 # SOURCES
@@ -171,7 +176,7 @@ synth_VARS := DONT_USE_CELLS
 floorplan_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(SDC_FILE)
 floorplan_VARS := CORE_UTILIZATION CORE_ASPECT DIE_MARGIN PLACE_SITE MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL MACRO_HALO LANE_NAME_PATTERN CAL_MACRO LOOKAHEAD_MACRO \
-    CAL_CHANNEL CAL_EAST_SHARE LOOKAHEAD_X_SHARE SPINE_WIDTH SCAN_FLOP_PATTERN PIN_CLEARANCE
+    CAL_CHANNEL CAL_EAST_SHARE LOOKAHEAD_X_SHARE SPINE_WIDTH SCAN_FLOP_PATTERN PIN_CLEARANCE DIE_AREA_MIN
 pdn_INPUTS := flow/setup.tcl flow/pdn.tcl $(SDC_FILE)
 pdn_VARS := TAPCELL TAP_DISTANCE STRAP_PITCH RAIL_STRAP_PITCH TOP_STRAP_WIDTH TOP_STRAP_PITCH LOOKAHEAD_M6_PITCH MACRO_HALO CAL_MACRO LOOKAHEAD_MACRO
 scan_swap_INPUTS := flow/setup.tcl flow/scan_swap.tcl $(SDC_FILE)
@@ -466,7 +471,8 @@ RELEASED_LAYOUTS := releases/layouts.sha256
 
 # Settings that a block or release makes for itself are kept from the other levels' runs, which
 # would otherwise take them from the environment (the 1.0 flow then ran the 2.0 trunk ECO).
-LEVEL_SETTINGS := DESIGN LANES SPARES_AT_PLACE PIN_CLEARANCE CASE_PORT_TREES ROOT_SELECT_BESIDE TRUNK_ECO LOCAL_GATES
+LEVEL_SETTINGS := DESIGN LANES SPARES_AT_PLACE PIN_CLEARANCE CASE_PORT_TREES ROOT_SELECT_BESIDE TRUNK_ECO LOCAL_GATES \
+    DIE_AREA_MIN
 
 signoff:
 	env $(addprefix -u ,$(LEVEL_SETTINGS)) bash scripts/signoff_levels.sh '$(SIGNOFF_FLAGS)' $(SIGNOFF_LEVELS)

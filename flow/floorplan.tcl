@@ -45,6 +45,16 @@ set core_height [expr {round(sqrt($target_area * $aspect) / $height_step) * $hei
 set core_width [expr {round($core_height / $aspect / $site_width) * $site_width}]
 set margin_x [expr {ceil($::env(DIE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(DIE_MARGIN) / $row_height) * $row_height}]
+
+# DIE FLOOR
+# Where the nearest step leaves the die under DIE_AREA_MIN, the next step up is taken, which moves
+# the starting utilization by less than the rule's rounding.
+if {[info exists ::env(DIE_AREA_MIN)] && $::env(DIE_AREA_MIN) ne ""} {
+    while {($core_width + 2 * $margin_x) * ($core_height + 2 * $margin_y) < $::env(DIE_AREA_MIN)} {
+        set core_height [expr {$core_height + $height_step}]
+        set core_width [expr {round($core_height / $aspect / $site_width) * $site_width}]
+    }
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 

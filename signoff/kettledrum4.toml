@@ -3,7 +3,7 @@ name = "kettledrum4"
 design = "$build/src/design.json"
 patience = 3
 
-# Release 2.0 of the four-lane derivative, laid out from the 2.0 sources at LANES = 4. A layout built
+# Release 2.1 of the four-lane derivative, laid out from the 2.1 sources at LANES = 4. A layout built
 # in another folder is judged with -D build=FOLDER.
 [vars]
 build = "build/kettledrum4"
@@ -14,12 +14,12 @@ def = "$build/final/kettledrum4.def"
 gds = "$build/final/kettledrum4.gds"
 
 # OUTLINE
-# 62% starting utilization at 1.3 high by 1 wide on the 2.0 scan netlist gives a die of 31,122 um2
-# (154.926 x 200.880 um), and the goal allows 3% either way.
+# 62% starting utilization at 1.3 high by 1 wide on the 2.1 scan netlist gives a die of 29,794 um2
+# (151.578 x 196.560 um), and the goal allows 3% either way.
 [[goal]]
 figure = "die_area_um2"
-min = 30190
-max = 32060
+min = 28900
+max = 30688
 
 # STANDARD-CELL POWER
 # Release 2.1 must draw at most 90% of the 2.0 layout's standard-cell power at full load: the sum of
