@@ -812,14 +812,22 @@ def write_report(lines, args, figures, rows, groups, by_group, signoff_groups, f
     body = []
     for name, select in (("lane self-test flops", lambda flop: flop["unit"] == "mbist_lane"),
                          ("self-test controller", lambda flop: flop["unit"] == "mbist_ctrl"),
-                         ("calibration write data", lambda flop: flop["register"].endswith("u_cal_read.write_data")),
-                         ("table read data", lambda flop: flop["register"].endswith("u_cal_read.tbl_rdata")),
-                         ("CORDIC x, y, z", lambda flop: re.search(r"u_cordic_vec\.[xyz]\[", flop["register"]))):
+                         ("calibration write data",
+                          lambda flop: re.search(r"u_cal_read\.write_data(_low|_high)?$", flop["register"])),
+                         ("table read data",
+                          lambda flop: re.search(r"u_cal_read\.(tbl_rdata|read_data_low|read_data_high)$",
+                                                 flop["register"])),
+                         ("CORDIC x, y, z",
+                          lambda flop: re.search(r"u_cordic_vec\.([xyz]\[|stage\[\d+\]\.[xyz]_bits)",
+                                                 flop["register"]))):
         clusters = defaultdict(list)
         for flop in flops:
             if select(flop):
                 clusters[flop["gate"]].append(flop)
         entries = [cluster_of(members) for members in clusters.values()]
+        if not entries:
+            body.append([name, 0, 0, "--", "--", "--", "--", "--"])
+            continue
         body.append([name, len(entries), sum(entry["flops"] for entry in entries),
                      f"{mean(share for entry in entries for share in entry['shares']):.3f}",
                      f"{max(entry['any_share'] for entry in entries):.3f}",
