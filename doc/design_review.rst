@@ -62,6 +62,19 @@ bits, about 2,150 and 1,800 cells, a five-lane die of about 38,700 um2
 compare path (400 to 550 ps of 693), idle power, the gate enables, chains
 within their regions and the scan hold at the macro pins.
 
+Rows 42 to 46 come from a read of the plan of release 2.1, the power
+recovery, against the requirements and the whole plan, which worked cases
+through it for about ten minutes. Each was fixed in the plan before the
+RTL was changed. The same read recomputed and found sound the CORDIC trim
+arithmetic (``x`` never negative after the fold, ``x[21:20]`` zero at full
+scale, about 120 ``y`` bits and 32 ``x`` bits a lane), the local gate
+enable setup (about 500 ps by estimate) and hold, gates held open during
+reset, the die (about 38,300 um2 by estimate, within 36,800 to 39,400
+um2, about 11 um of column slack) and the idle share (about 2.3%). On the
+10% power target the named RTL changes give about 5 of the 6.4 mW needed
+at five lanes, and the rest must come from hold fixing, leaf sizing and
+the power ECO. The read could not show that this falls short.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 38 8 32 18
@@ -514,3 +527,72 @@ within their regions and the scan hold at the macro pins.
      - Bench run ``test=mbist`` (every fail bit clear on fault-free
        models at both lane counts), and the fault runs, in which each
        look-ahead fault sets only its macro's bit.
+   * - 42
+     - A local gate in place of a trunk pad: a lane's pad feeds its
+       regional gate, so a gate there stops all of the lane's 2,030 clock
+       pins, the CORDIC too, whenever the self-test flops hold. Removing
+       the pad instead moves the lane 29 to 44 ps earlier, which takes the
+       gate spread from 10.1 ps to 29 ps or more and the skew to 70 to 85
+       ps. A gate added as an extra level puts its flops 32 to 64 ps after
+       a lane leaf, past 380 ps behind any leaf later than 348 ps.
+     - critical
+     - Every trunk pad stays. A local gate sits only at leaf level, with
+       its flops alone under it, in place of a leaf buffer of about the
+       same delay, so no level is added.
+     - ``make local-gates`` on the routed 2.1 layouts and
+       ``make local-gates-bad``, which moves a gate onto its lane gate's
+       branch net, and the clock report's list of each local gate with
+       its flops' arrivals against the lane's other registers (runs
+       ``local_gates_2_1``, ``clock_closure_2_1``).
+   * - 43
+     - Leaf sizing bounded by skew and slew alone: one step down of a
+       control-region leaf buffer at 16 fF adds 6 to 12 ps at SS, which
+       takes ``clk_core`` insertion from 375.3 ps to 381 to 387 ps, and the
+       same step on the ``clk_sm`` leaf of the rail code flops takes 447.0
+       ps past 450 ps, with skew still under 60 ps.
+     - major
+     - Each leaf change is bounded by that leaf's own insertion headroom
+       as well, so the control region, the ``clk_sm`` tree and the latest
+       lane leaves are never sized.
+     - The clock report per region on each 2.1 layout. No leaf sizing
+       is in the 2.1 flow yet, so no leaf has been sized.
+   * - 44
+     - Trimmed guard bits take look-ahead bits out of the self-test: the
+       data path never sets look-ahead bits [23:20] and [45:40], so a
+       function-only proof drops them from the first decision-wait
+       register, where the self-test compares the look-ahead word. Bit 42
+       stuck at 1 at address 9 of lane 3's macro then passes a 2.1 run
+       that 2.0 fails, and the locked testbench, which has no faulty
+       macro, passes both.
+     - major
+     - Every trim proof must hold in function, in a self-test run and in
+       scan capture, and the compare registers (``out_word`` and the first
+       decision-wait register) keep their full 64 and 46 bits.
+     - ``make cordic-proof`` (2.1 against the 2.0 CORDIC on all 2^32
+       inputs, outputs and every stage register) and its bad copies, the
+       fault bench case with look-ahead bit 42 stuck at 1 at address 9 of
+       lane 3 (``make mbist-faults``, ``make mbist-routed``), and ``make
+       wait-word-routed``, which counts 46 flops in each lane's first
+       decision-wait register.
+   * - 45
+     - Chains may not cross a gate: four chains per lane are fixed by the
+       ports, and a lane with two write-data gates and two self-test gates
+       would need five.
+     - minor
+     - A chain may pass through a local gate inside its region, because
+       ``scan_en`` opens the gate in shift. Chains still keep to one
+       region, one clock and one regional gate.
+     - ``make check`` (one region, clock and regional gate a chain) and
+       ``make scan-shift`` on both 2.1 layouts.
+   * - 46
+     - The 2.0 rebuild would go through the 2.1 flow: hold fixing, leaf
+       sizing, local gates and the power ECO change shared flow steps, so
+       the frozen 2.0 sources would give other buffers and DEFs without
+       the released hashes b54c56145a8f and 296c1003e599.
+     - minor
+     - Every 2.1 flow change is switched on by the 2.1 levels' own
+       settings, as the derivative's spares were. The 2.0 sources are
+       frozen in ``releases/2.0`` with a sha256 list.
+     - ``make layout-hash RELEASE=2.0`` for both blocks, in CI after each
+       flow change and in the release run, and ``make frozen-bad``, which
+       refuses a 2.0 build with one frozen file altered.

@@ -475,6 +475,40 @@ the RTL.
 
 The modes are ``func`` (the main mode) and ``shift``.
 
+Power at full load
+------------------
+
+Release 2.1 lowers the standard-cell power of both blocks and leaves
+every cycle at the ports as in 2.0. The figure is the sum of sign-off's
+clock, sequential and combinational groups on ``test=workload`` at TT,
+and each block's configuration bounds it at 90% of its 2.0 layout's sum
+(64.233 mW at five lanes and 51.686 mW at four, run
+``power_baseline_2_0``). About three quarters of the block's power is in
+the macros, which already do one bank read and one look-ahead write and
+read per lane and sample, so the standard cells are the lever, and among
+them the flops: a holding scan flop's clock pin draws 1.22 fJ a cycle,
+1.7 uW at 1.40 GHz.
+
+Two RTL changes do the work. The CORDIC keeps only the register bits that
+its values need and wires the bits that never change (CORDIC register
+widths), which removes 228 flops a lane and narrows the adders. Six
+local clock gates a lane stop the clock of the self-test flops outside a
+run and of the table write and read data outside a table access (Local
+clock gates). On the first 2.1 layouts the sum fell by 15.1% at five
+lanes and 16.0% at four (run ``first_layouts_2_1``).
+
+The following are not changed:
+
+* Macro activity. Each sample needs its bank read and its look-ahead
+  write and read, and the macros are enabled only then.
+* Multi-bit flops. The kit's multi-bit flops have no scan version, and
+  every flop is in a chain.
+* Threshold voltage. Leakage is 3.4 mW of the 64.2 mW at TT, and the
+  SLVT share is bounded at 32% of the cells.
+* Clock frequency and supply voltage, which the requirements fix.
+* The control region and the ``clk_sm`` tree, which get no local gate
+  (What is not gated).
+
 Local clock gates
 -----------------
 
