@@ -61,13 +61,17 @@ targets table and under Releases.
 Frozen release sources
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The released layouts are rebuilt from ``releases/1.0``, which holds the
-1.0 RTL, testbench, reset and scan benches, macro models and design file
-exactly as released, with their sha256 list in ``releases/1.0.sha256``.
-Release 2.0 is written in ``rtl/``, ``tb/``, ``tests/`` and
-``design.json``, and no 1.x level reads those. A fix to a released level
-goes into a patch of its own (``eco/``, ``kettledrum4/1.3/``) and makes a
-new level.
+The released layouts are rebuilt from frozen sources. ``releases/1.0``
+holds the 1.0 RTL, testbench, reset and scan benches, macro models and
+design file exactly as released, and ``releases/2.0`` the same for
+release 2.0, each with its sha256 list beside it
+(``releases/1.0.sha256``, ``releases/2.0.sha256``). The current release,
+2.1, is written in ``rtl/``, ``tb/``, ``tests/`` and ``design.json``,
+and no released level reads those. Every 2.1 flow change is switched on
+by the 2.1 settings alone, so the 2.0 layouts rebuild with their released
+hashes (``make layout-hash RELEASE=2.0``, and ``BLOCK=kettledrum4``). A
+fix to a released level goes into a patch of its own (``eco/``,
+``kettledrum4/1.3/``) and makes a new level.
 
 =========== ============= ========================= ========================================== ================================
 Block       ``RELEASE``   Build folder              Sources                                    Sign-off configuration
@@ -947,6 +951,10 @@ Release Block           Change
                         with its read-back and the load check of the scan shift (Scan test)
 2.0     both            memory self-test, macros held in scan mode, the 1.1 flag in the
                         RTL; both blocks laid out anew, trunk pads set on the routed layout
+2.1     both            in work, not released: power recovery (CORDIC registers trimmed,
+                        local clock gates in the lanes), the same ports, registers and
+                        cycle behaviour as 2.0 (*Kettledrum specification*, Power at full
+                        load; run ``first_layouts_2_1``)
 ======= =============== ================================================================
 
 ======= ======= ==================================================================================
