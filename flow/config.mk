@@ -80,6 +80,8 @@ export PLACE_SEED = 1
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_MAX_SKEW = 40
+# Delay buffer ahead of the rail_clk port (flow/cts.tcl)
+export RAIL_CLK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CLOCK_WIRE_LAYER = M5
 export HOLD_MARGIN = 10
 # The clk_core trunk is placed by script and the tree builder makes only the regional trees.
@@ -95,12 +97,15 @@ export TRUNK_PAD_DELAY = 15
 export TRUNK_ECO_SKEW = 45
 export TRUNK_ECO_PORT_SPREAD = 18
 export TRUNK_ECO_ROUNDS = 2
-# Local clock gates of the lanes hang at leaf level when LOCAL_GATES is set (release 2.1), each on a
-# net above the leaves within LOCAL_GATE_REACH um of the nearest such net and as the cell of this
-# list that brings its flops nearest the lane's mean arrival.
+# Local clock gates of the lanes hang in their lane's tree when LOCAL_GATES is set (release 2.1), each
+# on a net up to LOCAL_GATE_LEVELS buffers above a leaf and within LOCAL_GATE_REACH um of the nearest
+# such net, as a cell of LOCAL_GATE_CELLS and with the net's driver kept or swapped for a cell of
+# LOCAL_GATE_FEED_CELLS, whichever keeps its flops and its lane's other sinks closest together.
 export LOCAL_GATES ?=
 export LOCAL_GATE_CELLS = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
 export LOCAL_GATE_REACH = 30
+export LOCAL_GATE_LEVELS = 2
+export LOCAL_GATE_FEED_CELLS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
 # ROUTING
 export CLOCK_MIN_ROUTING_LAYER = M4

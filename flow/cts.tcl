@@ -185,7 +185,7 @@ if {$local_gates_on} {
 # In shift, rail_clk is timed as a plain output from the mean register arrival, and the tree brings it
 # to the port a few ps before that. One buffer ahead of the port delays it, which the repairs cannot do.
 set rail_net [[$block findBTerm rail_clk] getNet]
-insert_buffer -net [$rail_net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name rail_clk_delay \
+insert_buffer -net [$rail_net getName] -buffer_cell $::env(RAIL_CLK_DELAY_CELL) -buffer_name rail_clk_delay \
     -net_name rail_clk_delayed
 
 # TIMING WITH THE TREE

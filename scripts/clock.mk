@@ -23,12 +23,14 @@ clock-report-bad:
 	@echo "the clock report refused the slow lane gate"
 
 # LOCAL GATES
-# Every local clock gate must hang on a net above the leaves of its own lane's tree and drive register
-# clock pins only. A layout built with LOCAL_GATES must hold at least one.
+# Every local clock gate must hang on a net of its own lane's tree, at most LOCAL_GATE_LEVELS buffers
+# above a leaf, and drive register clock pins only. A layout built with LOCAL_GATES must hold at
+# least one.
 LOCAL_GATE_DIR := $(CLOCK_DIR)/local_gates
 LOCAL_GATE_CHECK = python3 scripts/local_gates.py --tech-lef $(TECH_LEF) --lef $(SC_LEFS) $(MACRO_LEFS) \
-    --lib $(LIB_FILES) --lanes $(LANES) $(if $(LOCAL_GATES),--require-gates)
+    --lib $(LIB_FILES) --lanes $(LANES) --levels $(LOCAL_GATE_LEVELS) $(if $(LOCAL_GATES),--require-gates)
 LOCAL_GATE_BAD_DEF := $(LOCAL_GATE_DIR)/bad/on_branch.def
+LOCAL_GATE_HIGH_DEF := $(LOCAL_GATE_DIR)/bad/too_high.def
 
 .PHONY: local-gates local-gates-bad
 
@@ -36,8 +38,8 @@ local-gates:
 	mkdir -p $(LOCAL_GATE_DIR)
 	$(LOCAL_GATE_CHECK) --def $(CLOCK_DEF) --work $(LOCAL_GATE_DIR) | tee $(LOCAL_GATE_DIR)/local_gates.txt
 
-# The bad layout is a copy with the first local gate moved onto the branch net of its lane gate, and
-# passes only when the check exits 1 on that gate.
+# Two bad layouts, copies with the first local gate moved onto the branch net of its lane gate and
+# onto the output of its lane tree's first buffer, pass only when the check exits 1 on that gate.
 local-gates-bad:
 	mkdir -p $(LOCAL_GATE_DIR)/bad
 	BAD_TECH_LEF=$(TECH_LEF) BAD_LEFS="$(SC_LEFS) $(MACRO_LEFS)" BAD_IN_DEF=$(CLOCK_DEF) BAD_OUT_DEF=$(LOCAL_GATE_BAD_DEF) \
@@ -47,4 +49,11 @@ local-gates-bad:
 	    > $(LOCAL_GATE_DIR)/bad/local_gates.txt || status=$$?; \
 	    cat $(LOCAL_GATE_DIR)/bad/local_gates.txt; \
 	    test $$status -eq 1 && grep -q '^FAIL .* hangs on the trunk or branch net' $(LOCAL_GATE_DIR)/bad/local_gates.txt
-	@echo "the local gate check refused the gate on a branch net"
+	BAD_TECH_LEF=$(TECH_LEF) BAD_LEFS="$(SC_LEFS) $(MACRO_LEFS)" BAD_IN_DEF=$(CLOCK_DEF) BAD_OUT_DEF=$(LOCAL_GATE_HIGH_DEF) \
+	    openroad -no_splash -exit tests/cases/local_gate_too_high.tcl > $(LOCAL_GATE_DIR)/bad/copy_high.log
+	grep 'moved onto' $(LOCAL_GATE_DIR)/bad/copy_high.log
+	status=0; $(LOCAL_GATE_CHECK) --def $(LOCAL_GATE_HIGH_DEF) --work $(LOCAL_GATE_DIR)/bad_high \
+	    > $(LOCAL_GATE_DIR)/bad/local_gates_high.txt || status=$$?; \
+	    cat $(LOCAL_GATE_DIR)/bad/local_gates_high.txt; \
+	    test $$status -eq 1 && grep -q '^FAIL .* buffers above the nearest leaf, more than' $(LOCAL_GATE_DIR)/bad/local_gates_high.txt
+	@echo "the local gate check refused the gate on a branch net and the gate too far above the leaves"

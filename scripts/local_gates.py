@@ -32,6 +32,7 @@ def parse_arguments():
     parser.add_argument("--lef", required=True, nargs="+", type=Path)
     parser.add_argument("--lib", required=True, nargs="+", type=Path, help="Liberty files")
     parser.add_argument("--lanes", required=True, type=int)
+    parser.add_argument("--levels", type=int, default=1, help="buffers above a leaf that a local gate may hang")
     parser.add_argument("--require-gates", action="store_true", help="a layout without local gates fails")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
@@ -87,7 +88,8 @@ def read_records(path):
 
 
 class ClockNetwork:
-    def __init__(self, records, lanes):
+    def __init__(self, records, lanes, levels):
+        self.levels = levels
         self.driver = {}
         self.loads = {}
         self.output = {}
@@ -148,9 +150,15 @@ class ClockNetwork:
             if kind in ("buffer", "cell"):
                 pending += self.inputs.get(inst, [])
 
-    def leaf_buffers(self, net):
-        return [inst for kind, inst, master, pin in self.loads[net]
-                if kind == "buffer" and any(load[0] == "register" for load in self.loads.get(self.output.get(inst), []))]
+    def depth(self, net, seen=()):
+        """Buffer levels from a net down to its nearest register or macro, None where it reaches none."""
+        loads = self.loads.get(net, [])
+        if any(kind in ("register", "macro") for kind, inst, master, pin in loads):
+            return 0
+        below = [self.depth(self.output[inst], seen + (net,)) for kind, inst, master, pin in loads
+                 if kind == "buffer" and inst in self.output and self.output[inst] not in seen]
+        below = [depth for depth in below if depth is not None]
+        return min(below) + 1 if below else None
 
     def faults(self, name):
         cell, clock, output, x, y, reach = self.gates[name]
@@ -181,14 +189,15 @@ class ClockNetwork:
                 found.append(f"hangs on {clock}, the output of a trunk pad")
             else:
                 kinds = {kind for kind, inst, master, pin in self.loads[clock]}
-                deeper = [inst for kind, inst, master, pin in self.loads[clock] if kind == "buffer"
-                          and any(load[0] in ("buffer", "gate") for load in self.loads.get(self.output.get(inst), []))]
+                depth = self.depth(clock)
                 if "register" in kinds:
                     found.append(f"hangs on the leaf net {clock}, beside registers")
-                elif deeper:
-                    found.append(f"hangs on {clock}, above {deeper[0]}, which is no leaf buffer")
-                elif not self.leaf_buffers(clock):
-                    found.append(f"hangs on {clock}, which feeds no leaf buffer")
+                elif "macro" in kinds:
+                    found.append(f"hangs on the macro clock net {clock}")
+                elif depth is None:
+                    found.append(f"hangs on {clock}, which reaches no leaf")
+                elif depth > self.levels:
+                    found.append(f"hangs on {clock}, {depth} buffers above the nearest leaf, more than {self.levels}")
         elif clock in self.loads:
             kind, inst, master = self.driver[clock]
             where = f"behind the gate {inst}" if kind == "gate" else "outside the gated regions"
@@ -207,7 +216,7 @@ def main():
         args.def_file = args.def_file.resolve()
         args.work.mkdir(parents=True, exist_ok=True)
         args.work = args.work.resolve()
-        network = ClockNetwork(read_records(run_session(args)), args.lanes)
+        network = ClockNetwork(read_records(run_session(args)), args.lanes, args.levels)
     except CannotRun as problem:
         print(f"local gate check cannot run: {problem}")
         print("LOCAL GATES ERROR")
