@@ -40,6 +40,10 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `trunk_eco_2_0`_           5       trunk ECO, GDS      +24.0       0.0        +12.1  1        0     24,814
 `trunk_eco_2_0`_           4       trunk ECO, GDS      +29.2       0.0        +10.7  0        0     19,951
 `local_gates_2_1`_         5       trunk ECO, GDS      +32.5       0.0        +10.4  0        0     24,605
+`first_layouts_2_1`_       5       trunk ECO, GDS      +16.3       0.0        +12.9  --       0     --
+`first_layouts_2_1`_       4       trunk ECO, GDS      +36.0       0.0        +12.0  14       0     19,021
+`clock_closure_2_1`_       5       trunk ECO, GDS      +32.1       0.0        +10.1  49       0     23,495
+`clock_closure_2_1`_       4       trunk ECO, GDS      +28.3       0.0        +13.0  7        0     19,022
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -144,6 +148,8 @@ it.
 .. _mbist_scan_mode_tree: mbist_scan_mode_tree.rst
 .. _trunk_eco_2_0: trunk_eco_2_0.rst
 .. _local_gates_2_1: local_gates_2_1.rst
+.. _first_layouts_2_1: first_layouts_2_1.rst
+.. _clock_closure_2_1: clock_closure_2_1.rst
 
 Sign-off runs
 -------------
