@@ -1086,6 +1086,27 @@ Estimates and limits, and the open points of scan test under Scan test.
 The other open items of both blocks follow by class, with the figures
 and runs behind them.
 
+Weaknesses of release 2.1, which is in work:
+
+* Flops that a local gate drives directly see up to 83.7 ps (five lanes)
+  and 99.0 ps (four lanes) of clock slew at TT, against the 60 ps limit,
+  at the far end of the gate's net, so sign-off fails its clock check
+  there on 119 and 145 pins (run ``clock_closure_2_1``,
+  ``signoff/pending``).
+* The gated flops lie up to 13.9 ps outside the arrival range of their
+  lane's other registers, against the clock report's own 5 ps bound,
+  though every clock target of the specification passes.
+* One mutant of the self-test's look-ahead read enable
+  (``(stage_operation == READ) & stage_lookahead`` stuck at 0) survives
+  the sign-off runs of both blocks. With the read enable stuck, no
+  look-ahead word is compared, so a fault-free run still ends with every
+  fail bit clear, and the locked testbench has no faulty macro. The testbench is
+  locked for 2.1, so no bench case can be added.
+* In capture, a flop behind a local gate loads only where its gate's
+  enable is high, which pattern generation must model.
+* Hold fixing with fewer cells, leaf sizing and a power ECO are not in the
+  2.1 flow. The hold buffers rose from 3,419 to 4,008 at five lanes.
+
 Weaknesses of both blocks:
 
 * The timing models leave out the exceptions with ``-through`` or
