@@ -782,18 +782,23 @@ Local gates
 ~~~~~~~~~~~
 
 From release 2.1 each lane has local gates (``clock_gate``) behind its
-lane gate. A local gate stands at leaf level: it hangs on a net above
-the lane's leaf buffers, as one more leaf driver, and its flops hang on
-its output alone. They are one gate delay below that net where the
-lane's other registers are one leaf buffer below it, so the gate adds no
-level. With ``LOCAL_GATES`` set, the clock tree stage takes every local
-gate off its clock net before the tree builder runs and hangs it
-afterwards at the centroid of its flops, on the net above the leaves and
-as the ``ICG`` cell that bring its flops nearest the mean arrival of the
-lane's other registers (``flow/local_gates.tcl``). No local gate stands
-in the control region or on the ``clk_sm`` tree. The trunk ECO counts a
-local gate's flops with its lane, and the scan chains of a lane pass
-through its local gates.
+lane gate. A local gate is the last clock cell before its flops, which
+hang on its output alone, so it adds no level to the lane's tree. With
+``LOCAL_GATES`` set, the clock tree stage takes every local gate off its
+clock net before the tree builder runs and hangs it afterwards at the
+centroid of its flops (``flow/local_gates.tcl``). It tries every net of
+the lane's tree up to two buffers above a leaf within 30 um of the
+nearest such net, each ``ICG`` cell of the list, and for each net its
+driver as built or swapped for a stronger buffer, and keeps the choice
+that brings the gate's flops and the lane's other sinks closest together.
+The gate cell is slower than the lane's BUFx12f leaf buffers, so a gate
+on a net directly above the leaves put its flops up to 30 ps after the
+rest of the lane (run ``clock_closure_2_1``). No local gate stands in the
+control region or on the ``clk_sm`` tree. The trunk ECO counts a local
+gate's flops with its lane, and the scan chains of a lane pass through
+its local gates. A gate drives its flops without a leaf buffer, so the
+flops farthest from it see up to 84 ps of clock slew at TT on the
+five-lane layout, over the 60 ps limit, which is still open.
 
 Timing budgets
 --------------
