@@ -536,9 +536,12 @@ the power ECO. The read could not show that this falls short.
        ps. A gate added as an extra level puts its flops 32 to 64 ps after
        a lane leaf, past 380 ps behind any leaf later than 348 ps.
      - critical
-     - Every trunk pad stays. A local gate sits only at leaf level, with
-       its flops alone under it, in place of a leaf buffer of about the
-       same delay, so no level is added.
+     - Every trunk pad stays. A local gate is the last clock cell before
+       its flops, with its flops alone under it, and takes the place of a
+       leaf driver inside its own lane's tree, so no level is added.
+       Because the gate cell is slower than the BUFx12f leaves, it may
+       hang up to two buffers above a leaf, never on a trunk, branch or
+       gate net.
      - ``make local-gates`` on the routed 2.1 layouts and
        ``make local-gates-bad``, which moves a gate onto its lane gate's
        branch net, and the clock report's list of each local gate with
