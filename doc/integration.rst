@@ -1105,7 +1105,10 @@ Weaknesses of release 2.1, which is in work:
 * In capture, a flop behind a local gate loads only where its gate's
   enable is high, which pattern generation must model.
 * Hold fixing with fewer cells, leaf sizing and a power ECO are not in the
-  2.1 flow. The hold buffers rose from 3,419 to 4,008 at five lanes.
+  2.1 flow. The hold buffers are 2,650 at five lanes (2.0: 3,419) and
+  3,233 at four (2.0: 2,823).
+* The five-lane hold slack at sign-off is +8.0 ps, exactly the 2.1
+  floor.
 
 Weaknesses of both blocks:
 

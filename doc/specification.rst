@@ -494,8 +494,8 @@ its values need and wires the bits that never change (CORDIC register
 widths), which removes 228 flops a lane and narrows the adders. Six
 local clock gates a lane stop the clock of the self-test flops outside a
 run and of the table write and read data outside a table access (Local
-clock gates). On the first 2.1 layouts the sum fell by 15.1% at five
-lanes and 16.0% at four (run ``first_layouts_2_1``).
+clock gates). On the routed 2.1 layouts the sum fell by 13.6% at five
+lanes and 15.7% at four (run ``clock_closure_2_1``).
 
 The following are not changed:
 

@@ -173,6 +173,7 @@ Run                       Layout                      Verdict
 `trunk_eco_2_0`_          ``trunk_eco_2_0``           PASS with ``--record`` for both, 2.0
 `signoff_release_2_0`_    six levels, rebuilt         see the run record
 `power_baseline_2_0`_     both 2.0 layouts            PARTIAL, ``power`` passes for both
+`clock_closure_2_1`_      both 2.1 layouts            FAIL on clocks (slew), 27 checks pass
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst

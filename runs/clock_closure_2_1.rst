@@ -58,3 +58,45 @@ The flow's own timing on the extracted routes gives setup +32.1 ps and
 hold +10.1 ps at five lanes and +28.3 and +13.0 ps at four, with no
 router violation. Global routing of the five-lane layout left 49 tracks
 of overflow, which detailed routing cleared.
+
+Sign-off of the closed layouts
+------------------------------
+
+Each block then had a whole sign-off run with ``--record`` (``signoff run
+signoff/kettledrum.toml --record``, then the same for ``kettledrum4``).
+Both give SIGNOFF FAIL on the ``clocks`` check alone, whose clock slew
+limit of 60 ps at TT is missed at the flops that local gates drive
+directly::
+
+    FAIL  clocks       14 of 16 items passed, 798 s
+            fail slew/func/TT: 83.654 ps (at most 60), gen_lane[2].u_lane.u_cal_read.write_data_low[22]$_DFF_P_/CLK; 119 of 10636 pins over
+    SIGNOFF FAIL kettledrum (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The four-lane run reads 99.029 ps at 145 of 8,770 pins. Every other check
+passes, the power goal among them:
+
+=============================== ================== ==================
+Sign-off figure                 ``kettledrum``     ``kettledrum4``
+=============================== ================== ==================
+Setup at SS (floor +14 ps)      +30.4 ps           +30.1 ps
+Hold (floor +8 ps)              +8.0 ps            +12.6 ps
+Clock group                     9.993 mW           7.938 mW
+Sequential group                28.005 mW          22.597 mW
+Combinational group             17.471 mW          13.055 mW
+Standard cells                  55.469 mW          43.590 mW
+Goal, 90% of 2.0                57.810 mW          46.517 mW
+Against 2.0                     -13.6%             -15.7%
+Static IR drop                  1.57%              1.40%
+Die                             37,149 um2         29,794 um2
+Mutants caught                  28 of 30           29 of 30
+=============================== ================== ==================
+
+The five-lane hold slack sits exactly on the 2.1 floor of +8 ps. The
+breakdown of the same runs (``make power-breakdown``) gives 2,650 hold
+buffers for 0.660 mW at five lanes (2.0: 3,419 for 0.877 mW) and 3,233
+for 0.601 mW at four (2.0: 2,823 for 0.603 mW), a CORDIC of 4.638 and
+4.576 mW a lane, and 0.065 and 0.053 mW in the local gate cells. The
+five-lane sum lies 0.96 mW above that of the first layout, mostly in
+the logic (16.798 against 15.615 mW), on a die 1.2% larger. The mutants
+that survive are the self-test's look-ahead read enable stuck at 0 (both
+blocks) and, at five lanes, the old ``cal_interp`` one.
