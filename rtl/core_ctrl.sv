@@ -143,8 +143,10 @@ module core_ctrl #(
 
   // The self-test hold acts after the tick register, because the control gate can close on a high
   // tick and would then pass a clk_sm edge at the first control edge after the start. A core reset
-  // lifts it at once, so rail_clk runs through the reset while the bus side still holds the request.
-  assign sm_hold = (mbist_req_sync | mbist_active) & ~core_reset;
+  // lifts it, so rail_clk runs through the reset while the bus side still holds the request. The
+  // reset comes from the first stage of the region's reset pipeline, because core_reset is set
+  // asynchronously and would change the gate enable between edges.
+  assign sm_hold = (mbist_req_sync | mbist_active) & ~ctrl_reset_early;
   assign sm_tick = tick & ~sm_hold;
 
   // LANE TAKE

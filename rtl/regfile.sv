@@ -257,9 +257,10 @@ module regfile #(
 
   // A core reset alone does not withdraw a posted table write, and the
   // engine writes every lane again after the release. hresetn withdraws the
-  // request on its eighth cycle, by which time a running core has taken the
-  // word and completes it. A write that both resets meet is therefore
-  // dropped, which also keeps the undefined power-up request from the core.
+  // request at B9 only where the core cannot finish it: the core is in reset,
+  // or it has not engaged the write. A running core that has engaged the
+  // write keeps the request, so a later core reset still finds it. A write
+  // that both resets meet is dropped, and so is the undefined power-up request.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       bus_reset_age <= '0;
@@ -273,7 +274,7 @@ module regfile #(
   always_ff @(posedge clk) begin
     if (write_enable && is_wdata_hi) begin
       write_req <= 1'b1;
-    end else if (!rst_n && bus_reset_settled) begin
+    end else if (!rst_n && bus_reset_settled && (core_reset_sync || !table_engaged_sync)) begin
       write_req <= 1'b0;
     end else if (table_done_sync) begin
       write_req <= 1'b0;
