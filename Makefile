@@ -73,9 +73,11 @@ endif
 # 3 ps of its limit while the shift hold at that port kept 43 ps at FF. Its five-lane netlist is small
 # enough that the outline rule's nearest row step gives a die of 36,697 um2, under the
 # specification's floor of 36,800 um2, so the floorplan takes the next step up there (starting
-# utilization 0.615).
+# utilization 0.615). Its scan chains run band by band (SCAN_ORDER), where the released levels keep
+# their order by x.
 ifeq ($(RELEASE),2.1)
 export LOCAL_GATES := 1
+export SCAN_ORDER := serpentine
 export RAIL_CLK_DELAY_CELL := BUFx2_ASAP7_75t_SL
 ifeq ($(BLOCK),kettledrum)
 export DIE_AREA_MIN := 36800
@@ -188,7 +190,7 @@ scan_swap_VARS := SCAN_FLOP_PATTERN SCAN_EXCLUDE
 global_place_INPUTS := flow/setup.tcl flow/global_place.tcl flow/report.tcl $(SDC_FILE)
 global_place_VARS := LAYOUT_DONT_USE PLACE_DENSITY PLACE_SEED SPINE_UNITS SPINE_WIDTH
 scan_stitch_INPUTS := flow/setup.tcl flow/scan_stitch.tcl $(SDC_FILE)
-scan_stitch_VARS := LANE_NAME_PATTERN BUS_REGION_PATTERN SCAN_CHAINS_PER_LANE
+scan_stitch_VARS := LANE_NAME_PATTERN BUS_REGION_PATTERN SCAN_CHAINS_PER_LANE SCAN_BAND SCAN_ORDER
 place_INPUTS := flow/setup.tcl flow/place.tcl flow/report.tcl flow/spares.tcl $(SDC_FILE)
 place_VARS := LAYOUT_DONT_USE CASE_PORT_TREES SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN SPARES_AT_PLACE SPARE_SHARE SPARE_TIE_CELL \
     SPARE_CLUSTER_SIZE SPINE_WIDTH
@@ -277,7 +279,7 @@ endif
 -include tests/proof/proof.mk
 
 # TARGETS
-.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route trunk_eco final check check-bad frozen-bad \
+.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route trunk_eco final check check-bad scan-order-bad frozen-bad \
     image image-routed clean FORCE
 synth: $(NETLIST)
 $(STAGES): %: $(BUILD_DIR)/%/$(DESIGN).odb
@@ -301,6 +303,20 @@ check: place $(RELEASE_DB)
 	python3 scripts/check_floorplan.py --lanes $(LANES) --config flow/config.mk --def $(RELEASE_DEF) \
 	    --start-def $(BUILD_DIR)/scan_swap/$(DESIGN).def --chains $(RELEASE_CHAINS) $(RELEASE_SPARES) \
 	    --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) | tee $(CHECK_DIR)/floorplan_release.txt
+	python3 scripts/scan_order.py --def $(BUILD_DIR)/scan_stitch/$(DESIGN).def --band $(SCAN_BAND) \
+	    --order $(if $(filter serpentine,$(SCAN_ORDER)),serpentine,none) > $(CHECK_DIR)/scan_order.txt \
+	    || { cat $(CHECK_DIR)/scan_order.txt; exit 1; }
+	tail -5 $(CHECK_DIR)/scan_order.txt
+
+# The chain order check must refuse ten flops in the order that signed x alone gives, and pass them
+# in serpentine order.
+scan-order-bad: scripts/scan_order.py tests/cases/scan_order_x.tsv tests/cases/scan_order_serpentine.tsv
+	@mkdir -p $(CHECK_DIR)
+	status=0; python3 scripts/scan_order.py --points tests/cases/scan_order_x.tsv --band 2 \
+	    > $(CHECK_DIR)/scan_order_x.txt || status=$$?; cat $(CHECK_DIR)/scan_order_x.txt; \
+	    test $$status -eq 1 && grep -q '^scan_order: FAIL 1 of 1' $(CHECK_DIR)/scan_order_x.txt
+	python3 scripts/scan_order.py --points tests/cases/scan_order_serpentine.tsv --band 2 | tail -1
+	@echo "the chain order check refused the order by x"
 
 # Each check must refuse a bad input: these runs pass only if every check fails on its case. The
 # short core comes from a utilization at which the core is lower than a column of LANES macros.
@@ -476,7 +492,7 @@ RELEASED_LAYOUTS := releases/layouts.sha256
 # Settings that a block or release makes for itself are kept from the other levels' runs, which
 # would otherwise take them from the environment (the 1.0 flow then ran the 2.0 trunk ECO).
 LEVEL_SETTINGS := DESIGN LANES SPARES_AT_PLACE PIN_CLEARANCE CASE_PORT_TREES ROOT_SELECT_BESIDE TRUNK_ECO LOCAL_GATES \
-    DIE_AREA_MIN RAIL_CLK_DELAY_CELL
+    DIE_AREA_MIN RAIL_CLK_DELAY_CELL SCAN_ORDER
 
 signoff:
 	env $(addprefix -u ,$(LEVEL_SETTINGS)) bash scripts/signoff_levels.sh '$(SIGNOFF_FLAGS)' $(SIGNOFF_LEVELS)

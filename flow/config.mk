@@ -64,6 +64,9 @@ export LOOKAHEAD_M6_PITCH = 2.7
 # SCAN
 export SCAN_FLOP_PATTERN = DFFHQNx*
 export SCAN_CHAINS_PER_LANE = 4
+# Each chain runs through bands of this height in um, eight rows of cells.
+export SCAN_BAND = 2.16
+export SCAN_ORDER ?= x
 export SCAN_ENABLE_MAX_FANOUT = 64
 # Setup slack kept in hand at placement for the clock tree and routing, in ps.
 export SETUP_MARGIN = 20

@@ -107,7 +107,9 @@ if {$planned != $chain_count} {
 }
 
 # ORDER
-# Serpentine through bands of a few rows, so each link is short.
+# Serpentine through bands of a few rows, so each link is short: band by band from the south, east in
+# even bands and west in odd ones. The released levels keep their own order, by signed x with the band
+# breaking ties only, so that they rebuild with their hashes.
 proc serpentine {insts band} {
     set keyed {}
     foreach inst $insts {
@@ -115,7 +117,12 @@ proc serpentine {insts band} {
         set row [expr {int([um $y] / $band)}]
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
-    return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]] {lindex $item 2}]
+    if {$::env(SCAN_ORDER) eq "serpentine"} {
+        set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    } else {
+        set ordered [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]]
+    }
+    return [lmap item $ordered {lindex $item 2}]
 }
 
 proc by_x {insts} {
@@ -130,7 +137,7 @@ foreach entry $plan {
     set size [expr {int(ceil(double([llength $flops]) / $share))}]
     for {set part 0} {$part < $share} {incr part} {
         set slice [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-        lappend chains [list $key [serpentine $slice 2.16]]
+        lappend chains [list $key [serpentine $slice $::env(SCAN_BAND)]]
     }
 }
 
