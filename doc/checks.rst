@@ -544,9 +544,9 @@ Before commit ``e24d0f5`` the netlist run left the control clock and
 ``rail_clk`` unknown to the end. The bus-side table write request had no
 power-up value and was held through ``hresetn`` while the core was in
 reset, so the engine's ``engaged`` flag turned X after the release. The
-request is now withdrawn at the ninth ``hclk`` edge of ``hresetn``
-whatever the state of the core (*Kettledrum interface*, Resets, Both
-resets), and the netlist run settles like the RTL run.
+request is now withdrawn at the ninth ``hclk`` edge of ``hresetn`` while
+the core is in reset (*Kettledrum interface*, Resets, Both resets), and
+the netlist run settles like the RTL run.
 
 Open points
 ^^^^^^^^^^^

@@ -818,8 +818,9 @@ lane's copy at once, and a read fetches one lane's copy:
   and then reads ``STATUS`` until table_busy clears.
 
 We estimate from the RTL that ``TBL_RDATA_LO`` waits about six cycles
-for the crossings into ``clk_core`` and back, and that table_busy clears
-about six cycles after the post. A word then takes about 14 ``hclk``
+for the crossings into ``clk_core`` and back, and table_busy clears within
+the bound of *Kettledrum interface*, Table access. A word then takes
+about 14 ``hclk``
 cycles to write or to read with a master that leaves an idle cycle after
 each transfer. A test that writes a pattern to all 1024 addresses, reads
 back every lane's copy and repeats this with the inverted pattern makes

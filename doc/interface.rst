@@ -140,9 +140,12 @@ Groups and the rail scheduler
 ``clk_sm`` is ``clk_core`` divided by 4. A ``clk_sm`` rising edge
 coincides with every fourth ``clk_core`` rising edge, and ``rail_clk`` is
 high for half a ``clk_core`` period after each of them (a duty cycle of
-12.5%). While every lane is idle and no commit or table access is
-pending, the control clock gate closes, so ``rail_clk`` stops low and
-``rail_code`` holds its value.
+12.5%). ``clk_sm`` runs while any lane is enabled or not drained, or a
+commit or table access is pending, except during a self-test run (see
+Memory self-test). Once every lane is idle and nothing is pending, the
+control clock gate closes within 2 ``clk_core`` cycles, counted from the
+cycle in which every lane is idle and nothing is pending, so ``rail_clk``
+stops low and ``rail_code`` holds its value.
 
 A group is the four samples of a lane whose write edges lie in one
 ``clk_sm`` period: written at W, W+1, W+2 and W+3, where W is a ``clk_sm``
@@ -188,7 +191,9 @@ scheduler registered with its pair p:
   f is s[7:0].
 
 So software sets R[p] = floor(2^31 / (T[p] + 1)), and a magnitude equal
-to the threshold lands on point 127.
+to the threshold lands on point 127. The rule fits 18 bits for T[p] of
+8,192 or more. For a lower threshold software writes R[p] = 2^18 - 1, and
+that pair's samples then reach only the lower points.
 
 The table address is {p, point} (10 bits). Each lane has its own copy of
 the table, 1024 words of 64 bits in four ``fakeram_256x64`` macros: p[2:1]
@@ -277,6 +282,11 @@ Bits    Field          Meaning
 [16+l]  idle[l]        lane l is disabled and drained
 ======= ============== ===========================================================
 
+sat[l] and idle[l] reach ``STATUS`` through two-flop synchronizers on
+``hclk``, so a transfer taken at the second ``hclk`` edge after the change
+(edge C+56 of a saturating sample, the edge after the last ``ph_valid``
+cycle of a lane that becomes idle) or later sees it.
+
 Reset values of the active set: every lane disabled, T[p] =
 (p+1)*2^17 - 1, R[p] = 2^31 / (T[p]+1), that is 16384 / (p+1) rounded
 down, H = 2048, current pair 7.
@@ -307,16 +317,19 @@ An ERROR takes two cycles, with ``hreadyout`` low and ``hresp`` high in
 the first, as AHB-Lite requires. Every other transfer ends with OKAY and
 no wait state, except a table read, which holds ``hreadyout`` low until
 the word arrives. ``hreadyout`` is never low for more than 12 consecutive
-``hclk`` cycles. A table read that meets a core reset ends with ERROR.
+``hclk`` cycles. A table read ends with ERROR if the bus side sees
+core_reset set before its word arrives.
 
 Commit
 ~~~~~~
 
 A write of ``COMMIT`` with bit 0 or bit 1 set is posted: it ends with
-OKAY, sets commit_busy, and the core applies it at a ``clk_sm`` edge a few
-cycles later. Bit 0 copies the whole shadow set into the active set at
-that edge, so a threshold never runs with the reciprocal of another
-setting. Bit 1 clears every lane's saturation flag. commit_busy clears
+OKAY, sets commit_busy, and the core applies it at a ``clk_sm`` edge E
+before commit_busy clears. Bit 0 copies the whole shadow set into the
+active set at E, so a threshold never runs with the reciprocal of another
+setting. Bit 1 clears every lane's saturation flag. Bit 1 clears the flags
+at edge E+1, and a sample that saturates at E+1 or later (its edge C+56)
+sets its flag again. commit_busy clears
 once the core has acknowledged, within 12 ``hclk`` cycles with a running
 ``clk_core``. A write of ``COMMIT`` with neither bit set is not posted. It
 gets ERROR under the same conditions as any other write of ``COMMIT``
@@ -329,10 +342,14 @@ Table access
 A write of ``TBL_WDATA_HI`` posts the 64-bit word {``TBL_WDATA_HI``,
 ``TBL_WDATA_LO``} to address ``TBL_ADDR[9:0]`` of every lane's copy and
 sets table_busy. The core writes each lane's copy in a transmit-off slot
-of that lane, a cycle in which no valid sample is in the lane at or ahead
-of its table address register. The lanes are written in any order, and a
-pending write keeps a lane's clock gate open. table_busy clears once every
-copy holds the word. Under continuous traffic on a lane the write stays
+of that lane, a cycle in which no valid sample is in any register from
+the capture register up to and including the table address register. The
+lanes are written in any order, and a pending write keeps a lane's clock
+gate open. table_busy clears once every copy holds the word. With every
+lane idle, table_busy clears within 11 ``hclk`` cycles of the post: a
+read of ``STATUS`` whose address phase is taken at the eleventh ``hclk``
+edge after the post's data phase ends, or later, sees it clear. Under
+continuous traffic on a lane the write stays
 pending and table_busy stays set, while every other transfer still
 completes.
 
@@ -474,7 +491,9 @@ During a run
 * ``rail_code`` holds and ``rail_clk`` stays low: the ``clk_sm`` gate
   passes no edge from the cycle in which the synchronized start reaches
   the core until the core has seen the request withdrawn after done. A
-  core reset ends this hold at once (see Resets).
+  core reset ends this hold at the first or second ``clk_core`` edge
+  after ``rst_core_n`` falls, the edge at which the control region's
+  reset pipeline takes the reset (see Resets).
 * Every commit, table write, table read and new start ends with ERROR.
   Shadow registers, ``TBL_ADDR`` and ``TBL_WDATA_LO`` can be written, and
   a later commit applies the shadow set as usual.
@@ -508,6 +527,9 @@ until the lanes take samples again:
   saturation flag clears;
 * every clock gate is open.
 
+Before the eighth edge each output either goes on as in operation or
+already shows these values.
+
 After power-up the ``clk_sm`` divider starts at an undefined phase, so
 during the first core reset ``rail_clk`` runs with an undefined phase, and
 a simulation from an unknown state shows it unknown until the release,
@@ -515,9 +537,10 @@ which aligns the divider. Every later reset keeps the phase defined.
 
 The table copies are macros and keep their contents. A commit in flight
 is withdrawn. A table write in flight stays pending on the bus side and is
-applied to every lane after the release, unless ``hresetn`` meets it too. The bus side sees core_reset
-within 4 ``hclk`` cycles of assertion, and accesses that need the core
-end with ERROR while it is set. The first commit after the release applies at
+applied to every lane after the release, unless ``hresetn`` is asserted
+while ``rst_core_n`` is. A transfer whose address phase is taken at the
+fourth ``hclk`` edge after the assertion, or later, sees core_reset set,
+and accesses that need the core end with ERROR while it is set. The first commit after the release applies at
 the first ``clk_sm`` edge that the request reaches.
 
 A self-test run stops. The bus side clears busy, done and every fail bit
@@ -596,8 +619,12 @@ writes ``TBL_ADDR`` again after ``hresetn`` before it reads a table word
 (see Table access). A commit or table write answered with OKAY before
 ``hresetn`` was asserted is completed by a running core, and commit_busy
 and table_busy after the release show whether it is still under way. A
-table read under way is abandoned. At B9 the bus side withdraws a pending
-table write request.
+table read under way is abandoned. From B9 until the release the bus
+side withdraws a pending table write request in each cycle in which it
+sees core_reset set or the write not yet taken by the core. A running
+core takes a write within a few ``clk_core`` cycles of the post, so it
+keeps its request through ``hresetn`` and completes it, also over a later
+core reset.
 
 A self-test run goes on through ``hresetn`` alone, and its handshake
 completes after the release. So in the first cycle after ``hresetn`` ends
@@ -615,7 +642,10 @@ Both resets
 
 Power-up asserts both resets, and the bus side's table write request is
 undefined until edge B9 of ``hresetn``. So a table write that both resets
-meet is dropped unless the core has already finished it:
+meet while both are asserted is dropped unless the core has already
+finished it. Where ``rst_core_n`` falls so late in ``hresetn`` that the
+bus side sees core_reset set only after the release, the write stays
+pending as under ``rst_core_n`` alone:
 
 * each lane's copy holds either the old or the new word, and the copies
   can differ when a core reset stops the engine between lanes;

@@ -259,8 +259,8 @@ already taken leave normally.
 
 The table-update engine (``table_update``) writes a posted 64-bit word
 into each lane's copy, in a transmit-off slot of that lane. A slot is
-a cycle in which no valid sample is in the lane at or ahead of its table
-address register. Under continuous traffic the word simply stays pending,
+a cycle in which no valid sample is in any register from the capture
+register up to and including the table address register. Under continuous traffic the word simply stays pending,
 and no bus transfer waits on the lanes. A table read names one lane and
 needs that lane idle.
 
@@ -441,9 +441,11 @@ Clock         Source                                                 Period  Dom
 ============= ====================================================== ======= ===================================
 
 * There are ``LANES`` + 1 regional gates (``clock_gate``), one per lane
-  and one for the control region. A gate is open while its region is
-  active, while a write is pending for it and while its region is in
-  reset, so a synchronous reset always sees clock edges. Each lane has
+  and one for the control region. A lane gate is open while its lane is
+  enabled or not drained, and the control gate while any lane is enabled
+  or not drained, or a commit, table access or self-test is pending. A
+  gate is also open while a write is pending for its region and while its
+  region is in reset, so a synchronous reset always sees clock edges. Each lane has
   six local gates below its own (Local clock gates, below).
 * The divide by 4 is an ICG after the control gate, enabled one cycle in
   four by a two-bit counter. No flop or mux sits in the ``clk_sm`` path,
