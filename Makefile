@@ -74,10 +74,12 @@ endif
 # enough that the outline rule's nearest row step gives a die of 36,697 um2, under the
 # specification's floor of 36,800 um2, so the floorplan takes the next step up there (starting
 # utilization 0.615). Its scan chains run band by band (SCAN_ORDER), where the released levels keep
-# their order by x.
+# their order by x, and its macro clock buffers take the feed whose driver lies nearest
+# (MACRO_FEED), because the nearest leaf's feed can reach a macro from across the lane.
 ifeq ($(RELEASE),2.1)
 export LOCAL_GATES := 1
 export SCAN_ORDER := serpentine
+export MACRO_FEED := driver
 export RAIL_CLK_DELAY_CELL := BUFx2_ASAP7_75t_SL
 ifeq ($(BLOCK),kettledrum)
 export DIE_AREA_MIN := 36800
@@ -198,7 +200,7 @@ cts_INPUTS := flow/setup.tcl flow/scenes.tcl flow/cts.tcl flow/clock_trunk.tcl f
     $(SDC_FILE) $(SHIFT_SDC_FILE)
 cts_VARS := LAYOUT_DONT_USE CASE_PORT_TREES ROOT_SELECT_BESIDE SCAN_ENABLE_MAX_FANOUT SETUP_MARGIN HOLD_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS \
     CTS_MAX_SKEW CLOCK_WIRE_LAYER RAIL_CLK_DELAY_CELL CLOCK_TRUNK TRUNK_BUFFER TRUNK_STEP TRUNK_PAD_BUFFER TRUNK_PAD_DELAY LANE_NAME_PATTERN \
-    LOCAL_GATES LOCAL_GATE_CELLS LOCAL_GATE_REACH LOCAL_GATE_LEVELS LOCAL_GATE_FEED_CELLS
+    LOCAL_GATES LOCAL_GATE_CELLS LOCAL_GATE_REACH LOCAL_GATE_LEVELS LOCAL_GATE_FEED_CELLS MACRO_FEED
 route_INPUTS := flow/setup.tcl flow/scenes.tcl flow/route.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 route_VARS := LAYOUT_DONT_USE CASE_PORT_TREES SETUP_MARGIN HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     CLOCK_MIN_ROUTING_LAYER ROUTING_ADJUSTMENT ROUTE_TIME_LIMIT FILL_CELLS
@@ -492,7 +494,7 @@ RELEASED_LAYOUTS := releases/layouts.sha256
 # Settings that a block or release makes for itself are kept from the other levels' runs, which
 # would otherwise take them from the environment (the 1.0 flow then ran the 2.0 trunk ECO).
 LEVEL_SETTINGS := DESIGN LANES SPARES_AT_PLACE PIN_CLEARANCE CASE_PORT_TREES ROOT_SELECT_BESIDE TRUNK_ECO LOCAL_GATES \
-    DIE_AREA_MIN RAIL_CLK_DELAY_CELL SCAN_ORDER
+    DIE_AREA_MIN RAIL_CLK_DELAY_CELL SCAN_ORDER MACRO_FEED
 
 signoff:
 	env $(addprefix -u ,$(LEVEL_SETTINGS)) bash scripts/signoff_levels.sh '$(SIGNOFF_FLAGS)' $(SIGNOFF_LEVELS)

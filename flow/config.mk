@@ -86,6 +86,9 @@ export CTS_MAX_SKEW = 40
 # Delay buffer ahead of the rail_clk port (flow/cts.tcl)
 export RAIL_CLK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CLOCK_WIRE_LAYER = M5
+# Each macro clock buffer hangs on the net above a leaf, chosen by the distance from that leaf
+# (leaf) or from the net's own driver (driver).
+export MACRO_FEED ?= leaf
 export HOLD_MARGIN = 10
 # The clk_core trunk is placed by script and the tree builder makes only the regional trees.
 # CLOCK_TRUNK = 0 gives the tree builder's whole tree instead.

@@ -120,6 +120,63 @@ foreach entry $macro_clocks {
     dict lappend macro_roots [list [$iterm getInst] $root_name] $iterm
 }
 set macro_buffer [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+
+# Leaf buffers that may feed a macro, each with its distance to the macro's clock pin. With
+# MACRO_FEED = driver the distance is taken from the driver of the net above the leaf, since that
+# net can span the lane and its far end then arrives tens of ps late; the released levels measure
+# from the leaf itself.
+proc feed_candidates {root x y} {
+    set candidates {}
+    foreach net [leaf_nets $root] {
+        set driver [driver_of $net]
+        if {$driver == "NULL" || ![is_buffer [$driver getInst]]} {
+            continue
+        }
+        set probe [$driver getInst]
+        if {$::env(MACRO_FEED) eq "driver"} {
+            set above [driver_of [[$probe findITerm A] getNet]]
+            if {$above == "NULL"} {
+                continue
+            }
+            set probe [$above getInst]
+        }
+        lassign [$probe getLocation] probe_x probe_y
+        lappend candidates [list [expr {abs($probe_x - $x) + abs($probe_y - $y)}] [$driver getInst]]
+    }
+    return $candidates
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# With MACRO_FEED = driver the feeds are dealt out over all macros at once, the shortest pair
+# first, so that an early macro cannot take the feed that a later one lies next to.
+set dealt [dict create]
+if {$::env(MACRO_FEED) eq "driver"} {
+    set pairs {}
+    dict for {key iterms} $macro_roots {
+        set root [$block findNet [lindex $key 1]]
+        if {$root == "NULL"} {
+            error "clock net [lindex $key 1] is gone after the tree"
+        }
+        foreach candidate [feed_candidates $root {*}[pin_center [lindex $iterms 0]]] {
+            lappend pairs [list [lindex $candidate 0] $key [lindex $candidate 1]]
+        }
+    }
+    set dealt_nets {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance key leaf
+        set feed [[[$leaf findITerm A] getNet] getName]
+        if {[dict exists $dealt $key] || $feed in $dealt_nets} {
+            continue
+        }
+        dict set dealt $key $leaf
+        lappend dealt_nets $feed
+    }
+}
+
 set fed_nets {}
 set index 0
 dict for {key iterms} $macro_roots {
@@ -128,24 +185,18 @@ dict for {key iterms} $macro_roots {
     if {$root == "NULL"} {
         error "clock net $root_name is gone after the tree"
     }
-    set box [[lindex $iterms 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set candidates {}
-    foreach net [leaf_nets $root] {
-        set driver [driver_of $net]
-        if {$driver == "NULL" || ![is_buffer [$driver getInst]]} {
-            continue
-        }
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-        lappend candidates [list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] [$driver getInst]]
-    }
+    lassign [pin_center [lindex $iterms 0]] x y
+    set candidates [feed_candidates $root $x $y]
     set nearest NULL
-    foreach candidate [lsort -integer -index 0 $candidates] {
-        set feed [[[lindex $candidate 1] findITerm A] getNet]
-        if {[$feed getName] ni $fed_nets} {
-            set nearest [lindex $candidate 1]
-            break
+    if {[dict exists $dealt $key]} {
+        set nearest [dict get $dealt $key]
+    } elseif {$::env(MACRO_FEED) ne "driver"} {
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            set feed [[[lindex $candidate 1] findITerm A] getNet]
+            if {[$feed getName] ni $fed_nets} {
+                set nearest [lindex $candidate 1]
+                break
+            }
         }
     }
     # A lane tree with fewer nets above its leaves than the lane has macros feeds the rest from the
