@@ -269,6 +269,7 @@ else
 endif
 -include tests/mbist/mbist.mk
 -include tests/gates/gates.mk
+-include tests/table/table.mk
 -include scripts/checks.mk
 -include scripts/clock.mk
 -include scripts/power.mk
