@@ -270,6 +270,7 @@ endif
 -include tests/mbist/mbist.mk
 -include tests/gates/gates.mk
 -include tests/table/table.mk
+-include tests/gate_enables/gate_enables.mk
 -include scripts/checks.mk
 -include scripts/clock.mk
 -include scripts/power.mk
