@@ -19,32 +19,37 @@ check in the table beside the sign-off runs, the layout hash on the 1.x
 levels and the others on the 2.0 blocks, except the power breakdown,
 which reads a finished sign-off run. CI runs those marked yes.
 
-=================== ======================== ======================= ===
-Target              Input                    Bad-input target        CI
-=================== ======================== ======================= ===
-``check``           start and placed layout  ``check-bad``           yes
-``scan-shift``      placed or routed netlist ``checks-bad``          yes
-                    and scan description
-``reset-x``         RTL                      ``checks-bad``,         yes
-                                             ``first-read-bad``
-``reset-x-synth``   synthesized netlist      none of its own         no
-``clock-report``    routed layout, SS and FF ``clock-report-bad``    no
-``local-gates``     routed layout, 2.1       ``local-gates-bad``     yes
-``idle-power``      routed netlist, TT       ``idle-power-bad``      no
-``power-breakdown`` sign-off power run       ``power-breakdown-bad`` no
-``flow-gate``       routed layout            ``flow-gate-bad``       yes
-``equiv-final``     routed netlist           ``equiv-final-bad``     yes
-``views-readback``  hand-off views and scan  ``views-readback-bad``, no
-                    description              ``scan-readback-bad``
-``mbist-routed``    routed netlist, 2.x      ``mbist-routed-bad``    yes
-``wait-word``       synthesized or routed    ``wait-word-bad``       yes
-                    netlist
-``gates``           RTL, five and four lanes ``gates-bad``           yes
-``layout-hash``     rebuilt 2.0 or 1.x       ``layout-hash-bad``     yes
-                    layout
-``cordic-proof``    CORDIC RTL, all 2^32     ``cordic-proof-bad``    yes
-                    inputs
-=================== ======================== ======================= ===
+========================= ======================== =========================== ===
+Target                    Input                    Bad-input target            CI
+========================= ======================== =========================== ===
+``check``                 start and placed layout  ``check-bad``               yes
+``scan-shift``            placed or routed netlist ``checks-bad``              yes
+                          and scan description
+``reset-x``               RTL                      ``checks-bad``,             yes
+                                                   ``first-read-bad``
+``reset-x-synth``         synthesized netlist      none of its own             no
+``clock-report``          routed layout, SS and FF ``clock-report-bad``        no
+``local-gates``           routed layout, 2.1       ``local-gates-bad``         yes
+``idle-power``            routed netlist, TT       ``idle-power-bad``          no
+``power-breakdown``       sign-off power run       ``power-breakdown-bad``     no
+``flow-gate``             routed layout            ``flow-gate-bad``           yes
+``equiv-final``           routed netlist           ``equiv-final-bad``         yes
+``views-readback``        hand-off views and scan  ``views-readback-bad``,     no
+                          description              ``scan-readback-bad``
+``mbist-routed``          routed netlist, 2.x      ``mbist-routed-bad``        yes
+``wait-word``             synthesized or routed    ``wait-word-bad``           yes
+                          netlist
+``gates``                 RTL, five and four lanes ``gates-bad``               yes
+``table-resets``          RTL, five, four and two  ``table-resets-bad``        yes
+                          lanes
+``gate-enables``          RTL, five and four lanes ``gate-enables-bad``        yes
+``gate-enable-sources``   synthesized or routed    ``gate-enable-sources-bad`` yes
+                          netlist
+``layout-hash``           rebuilt 2.0 or 1.x       ``layout-hash-bad``         yes
+                          layout
+``cordic-proof``          CORDIC RTL, all 2^32     ``cordic-proof-bad``        yes
+                          inputs
+========================= ======================== =========================== ===
 
 The synthesized-netlist reset run uses the bench and script of
 ``reset-x``, whose bad input is run on the RTL.
@@ -423,6 +428,200 @@ read_no_reset the read enable without its reset terms             625 reset miss
                                                                   still holds the word read back
 no_shift      one write-data gate with its test enable tied low   200 shift misses
 ============= =================================================== ===================================
+
+Table writes over resets
+------------------------
+
+``make table-resets`` runs ``tests/table/table_resets_tb.sv`` at five,
+four and two lanes. The testbench drives the block at its ports and also
+reads the test word of every lane's copy through the macro model. One
+lane, ``LANES/2``, is enabled and streams a sample in every cycle, each
+at table address 0x16E (pair 2, point 110) under the reset thresholds,
+so that lane never has a transmit-off slot. Every case starts from both
+resets and loads an old word at 0x16E and known words at its two
+neighbours. Then a new word is posted to 0x16E. It reaches every lane
+but the streaming one, and table_busy stays set.
+
+==================== ================================================== ================================================
+Case                 Resets after the post                              Passes when
+==================== ================================================== ================================================
+hresetn, then        ``hresetn`` for 16 ``hclk`` cycles about 100       ``STATUS`` shows table_busy after ``hresetn``.
+``rst_core_n``       ``clk_core`` cycles after the post, and            After the core release every ``STATUS`` read
+                     ``rst_core_n`` for 40 ``clk_core`` cycles about    that shows table_busy clear finds every copy
+                     300 cycles later                                   holding the new word, every lane reads it back,
+                                                                        and the streaming lane's branch phases use it
+both resets          ``rst_core_n`` asserted, ``hresetn`` for 16        table_busy clears within 40 ``hclk`` cycles of
+                     cycles once ``STATUS`` shows core_reset, and       the later release and stays clear, no lane
+                     ``rst_core_n`` released 8 ``hclk`` cycles after    takes a table write after that, and every copy
+                     ``hresetn``                                        reads the old or the new word
+``hresetn`` alone    the word posted into idle lanes and ``hresetn``    every lane reads the new word back
+                     asserted at the next ``hclk`` edge
+==================== ================================================== ================================================
+
+For the branch phases the streaming lane is enabled again after the
+read-back and takes 160 samples at random phases. Each phase pair it
+delivers is compared with the reference model's CORDIC, scaling and
+interpolation of the sample it took, with the pair that ``rail_code``
+showed 8 cycles before and the word its copy must hold. The run exits 2
+when it never reaches its case: a copy that misses the loaded word, a
+post that is not pending as described, a core in reset after
+``hresetn`` alone, or fewer than 80 phase pairs at 0x16E.
+
+On the current RTL every lane count passes. table_busy reads set in the
+first three ``STATUS`` reads after the core release and clear from the
+fourth, with every copy holding the new word. With both resets it clears
+2.9 ``hclk`` cycles after the later release, the streaming lane keeps the
+old word and the others hold the new one.
+
+===== ====== ================================== =========================================
+Lanes Checks Register file of the current RTL   Register file of commit 37f473f
+===== ====== ================================== =========================================
+five  1,172  0 misses                           162 misses: 2 busy, 1 readback, 159 phases
+four  1,118  0 misses                           162 misses: 2 busy, 1 readback, 159 phases
+two   1,010  0 misses                           162 misses: 2 busy, 1 readback, 159 phases
+===== ====== ================================== =========================================
+
+``make table-resets-bad`` applies
+``tests/cases/table_bus_then_core_reset.patch`` to a copy of the RTL,
+which restores the register file of before the repair. There the request
+is withdrawn at B9 of ``hresetn`` although the core has engaged the
+write, so the core reset clears the engine's only record of it.
+table_busy reads clear from the first read after the release while the
+streaming lane holds the old word, which it returns in the read-back and
+uses in every phase pair. The target passes only when the run exits 1
+with busy, readback and phases misses at every lane count and no miss
+in the two other cases. Either target takes about 3 s, of which the
+three simulations take 1 s.
+
+Clock gate enables
+------------------
+
+``make gate-enables`` runs ``tests/gate_enables/gate_enables_tb.sv`` at
+five and four lanes. A watch is bound to every ``clock_gate`` instance,
+so the list of gates comes from the elaborated design. The run exits 2
+unless that list holds exactly the 7*LANES+2 gates by name
+(``u_ctrl_gate``, ``u_sm_gate``, the lane gates and each lane's six
+local gates).
+
+A change of a gate's enable passes when it falls in the time step of a
+rising edge of the gate's clock input. A change in the time step of a
+rising edge of the ungated core clock also passes while the gate's clock
+input is low. This happens where a lane gate or the control gate is shut
+and the gate below it takes its enable from a register on the ungated
+clock: the self-test gates at the start of a run, the write-data gates at
+a write into an idle lane and ``u_sm_gate`` when a run starts with the
+control gate shut on a high tick. The clock input stays low for that
+whole cycle, and the enable has the timing of one that changes at the
+gate's own edge. Every other change is a miss. The watch waits 1 ps
+before it judges, so an edge and a change in one time step count in
+either order.
+
+The sequence streams every lane with a table write pending, asserts
+``hresetn`` and then ``rst_core_n`` at arbitrary times, and reads the
+word back from every lane. Then 64 self-test runs are started, and each
+is stopped by ``rst_core_n`` at one of 16 offsets within the ``clk_core``
+period, each at least 10 ps from a clock edge and released at another
+offset. Each run goes one ``clk_core`` cycle further than the one before,
+so every offset meets every phase of the ``clk_sm`` divider. Every other
+run also takes an ``hresetn`` of 16 to 20 ``hclk`` cycles at an arbitrary
+offset before its core reset. A whole self-test run ends the sequence.
+The run also exits 2 when a gate's enable never changed, when no core
+reset fell in a run or in a cycle with a high tick, when no ``hresetn``
+was applied or when a bus transfer was refused.
+
+===== ===== ============== ============ ===================== ======= ======================
+Lanes Gates Enable changes Clock held   ``rst_core_n`` (in a  hresetn Misses, core_ctrl of
+                                        run, high tick)               commit 37f473f
+===== ===== ============== ============ ===================== ======= ======================
+five  37    6,725          671          65 (64, 10)           33      10, all ``u_sm_gate``
+four  30    5,775          536          65 (64, 12)           33      12, all ``u_sm_gate``
+===== ===== ============== ============ ===================== ======= ======================
+
+On the current RTL no change is missed. ``make gate-enables-bad``
+applies ``tests/cases/sm_hold_core_reset.patch`` to a copy of the RTL,
+which restores the self-test hold of before the repair, lifted by
+``core_reset`` itself. Each core reset that falls in a cycle with a high
+tick then raises the enable of ``u_sm_gate`` at the reset time itself,
+between 22 and 602 ps after the last ``clk_core`` edge in the misses
+listed. The target passes only when the run exits 1 at both lane counts
+with misses on ``u_sm_gate`` alone. Either target takes about 3 s.
+
+Clock gate enable sources
+-------------------------
+
+``make gate-enable-sources`` reads a gate-level netlist with the Liberty
+files of ``LIB_FILES`` (``scripts/gate_enable_sources.py``). For every
+clock gate cell it follows the functional enable (ENA) back through
+combinational cells to its startpoints. A startpoint passes when it is a
+constant, or the output of a flop whose asynchronous set and reset are
+tied inactive or absent and whose clock pin traces to the same clock
+ports, with the same polarity, as the gate's clock pin. Clocks are
+traced back through buffers, inverters, clock gates and the root muxes to
+``clk_core``, ``hclk`` and ``clk_scan``. Every gate of the block and every
+flop that feeds an enable shows ``clk_core`` and ``clk_scan``, since the
+scan clock reaches the same root mux. A port, a latch, a macro output, an
+unresolved net, a flop with a live set or reset and a flop on another
+clock are misses. The test enable (SE) is listed apart, because the scan
+protocol drives it from ``scan_en``.
+
+The query exits 2 when a file is missing, a netlist line cannot be
+parsed, a cell is in no Liberty file, no clock gate is found or their
+number differs from 7*LANES+2. It reads the synthesized netlist by
+default, the netlist written from the release DEF with
+``GATE_SOURCES_STAGE=routed`` (the one that ``make equiv-final`` writes)
+and any other that ``GATE_SOURCES_NETLIST`` names. The routed netlists
+below were written by ``scripts/final_netlist.tcl``, those of commit
+37f473f from the 2.1 layouts ``f810def8df53`` and ``d2c1ea51f3fa`` and
+those of commit 32a2fc9 from layouts ``755fdff5e604`` and
+``412879f85147``.
+
+================================ ============ ===== =========== ======================= =====
+Netlist                          sha256       Gates Startpoints Result                  Wall
+================================ ============ ===== =========== ======================= =====
+five lanes, 37f473f, synthesized f4b9a3acdcfe 37    41          exit 1 on ``u_sm_gate`` 11 s
+four lanes, 37f473f, synthesized ed4daac409d3 30    34          exit 1 on ``u_sm_gate`` 9 s
+five lanes, 37f473f, routed      12235f4fa926 37    41          exit 1 on ``u_sm_gate`` 11 s
+four lanes, 37f473f, routed      d0126561fe50 30    34          exit 1 on ``u_sm_gate`` 11 s
+five lanes, 32a2fc9, synthesized bfd7550ec7ba 37    41          exit 0                  10 s
+four lanes, 32a2fc9, synthesized 908861da7a93 30    34          exit 0                  7 s
+five lanes, 32a2fc9, routed      cec045743281 37    41          exit 0                  13 s
+four lanes, 32a2fc9, routed      0287f4a57f89 30    34          exit 0                  10 s
+================================ ============ ===== =========== ======================= =====
+
+On the netlists of commit 37f473f the enable of ``u_sm_gate`` reaches
+``u_core_ctrl.u_reset_sync.stable``, whose SETN pin is ``rst_core_n``.
+On those of commit 32a2fc9 the same place is taken by
+``u_core_ctrl.u_ctrl_reset.first``, a flop on the control clock, and
+the other four startpoints (``tick``, the self-test request synchronizer,
+``running`` and ``done``) are unchanged. Every other gate has one
+startpoint, its enable register.
+
+``make gate-enable-sources-bad`` applies
+``tests/cases/gate_enable_sm_hold.sed`` to a copy of the synthesized
+netlist. It turns ``u_core_ctrl.u_ctrl_reset.first`` into an inverter of
+its D input, which is ``core_reset``, so the ``sm_hold`` logic takes the
+reset synchronizer's output again. The target passes only when exactly
+that instance changed and the query exits 1 with one miss, on
+``u_sm_gate``, naming the synchronizer's flop. It did on both current
+synthesized netlists in 9 s. The script matches the synthesized
+netlist's layout of lines, so the target is meant for that netlist.
+
+Open points
+^^^^^^^^^^^
+
+* Both testbenches run zero-delay RTL. They see when an enable changes,
+  not the gate's setup and hold in the layout, which the clock report
+  times.
+* The simulation accepts an enable change at a core clock edge while the
+  gate's own clock is held low. An asynchronous change that fell exactly
+  on such an edge would pass too. The reset offsets keep 10 ps from every
+  edge, and the netlist query refuses the path whatever the timing.
+* Scan shift is not run, so the test enable of the gates is seen only in
+  the query, which lists it.
+* The query follows structure, not function. A startpoint on the right
+  clock passes whatever logic joins it to the enable.
+* The table testbench checks the branch phases of the streaming lane
+  only, at the test word and its two neighbours.
 
 Reset from an unknown state
 ---------------------------
