@@ -15,14 +15,16 @@ undefined during the first core reset after power-up.
 
 Every check has a target that runs it on a bad input and passes only if
 the check exits 1 and reports the fault. ``make signoff`` runs every
-check in the table beside the sign-off runs, the layout hash on the 1.x
-levels and the others on the 2.0 blocks, except the power breakdown,
-which reads a finished sign-off run. CI runs those marked yes.
+check in the table beside the sign-off runs, the layout hash on the
+released levels and the others on the 2.1 blocks, except the power
+breakdown, which reads a finished sign-off run, and the synthesized
+netlist's wait-word count. CI runs those marked yes.
 
 ========================= ======================== =========================== ===
 Target                    Input                    Bad-input target            CI
 ========================= ======================== =========================== ===
-``check``                 start and placed layout  ``check-bad``               yes
+``check``                 start and placed layout  ``check-bad``,              yes
+                                                   ``scan-order-bad``
 ``scan-shift``            placed or routed netlist ``checks-bad``              yes
                           and scan description
 ``reset-x``               RTL                      ``checks-bad``,             yes
@@ -224,6 +226,21 @@ short core                              the floorplan run with ``CORE_UTILIZATIO
 
 The SLVT share check in the same target still refuses
 ``tests/cases/slvt_heavy.v`` (share 0.75 against 0.32).
+
+On the 2.1 levels ``make check`` also follows every chain through the
+stitched layout (``scripts/scan_order.py``) and holds it to the stitch's
+order: band by band from the south, east in even bands and west in odd
+ones, in bands of ``SCAN_BAND`` (2.16 um). A chain fails when a link goes
+back to an earlier band or turns within a band. The script also counts
+the links that change band and sums the Manhattan length of the links.
+On the layouts of run ``repairs_2_1`` every chain passes, with 702 of
+10,590 links changing band at five lanes and 596 of 8,730 at four. ``make
+scan-order-bad`` gives it ten flops in the order that sorting by signed x
+alone gives (``tests/cases/scan_order_x.tsv``), which fails at the first
+link with exit 1, and the same flops in serpentine order, which pass.
+The script follows a chain from each flop's QN net straight to the next
+scan input, so it reads the stitched layout only, before port and hold
+buffers join the links.
 
 Open points
 ^^^^^^^^^^^
