@@ -44,6 +44,10 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `first_layouts_2_1`_       4       trunk ECO, GDS      +36.0       0.0        +12.0  14       0     19,021
 `clock_closure_2_1`_       5       trunk ECO, GDS      +32.1       0.0        +10.1  49       0     23,495
 `clock_closure_2_1`_       4       trunk ECO, GDS      +28.3       0.0        +13.0  7        0     19,022
+`repairs_2_1`_             5       trunk ECO, GDS      +35.7       0.0        +11.9  --       --    --
+`repairs_2_1`_             4       trunk ECO, GDS      +28.5       0.0        +4.2   --       --    --
+`repairs_2_1`_             5       trunk ECO, GDS      +26.8       0.0        +12.3  30       0     23,440
+`repairs_2_1`_             4       trunk ECO, GDS      +44.9       0.0        +0.6   1        0     18,952
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -71,6 +75,16 @@ The next two are the layouts after the ``scan_mode`` tree fix, which the
 first whole sign-off runs of release 2.0 judged. The last two are the
 released 2.0 layouts, with the trunk pads set again on the routed layout;
 their overflow is that of the stage's incremental global route.
+
+The release 2.1 rows are the first layouts, the layouts after the clock
+closure, and the layouts with the table-write, gate-enable and scan-order
+repairs: first the whole flow with the repairs, whose five-lane clock
+report failed the ``clk_core`` insertion, and then both blocks from the
+clock tree stage with the macro feed fix, the 2.1 layouts of record. Their
+slacks are the flow's own figures. Of the first pair only the timing and
+clock reports were kept. The four-lane hold of +0.6 ps is the
+``rail_clk`` port in shift at FF in the flow's report, and sign-off reads
++8.5 ps as the worst hold of that layout.
 
 The five-lane rows start from the column-band floorplan. The first route
 has the trunk as it was at four lanes, whose padding the shift mode set
@@ -150,6 +164,7 @@ it.
 .. _local_gates_2_1: local_gates_2_1.rst
 .. _first_layouts_2_1: first_layouts_2_1.rst
 .. _clock_closure_2_1: clock_closure_2_1.rst
+.. _repairs_2_1: repairs_2_1.rst
 
 Sign-off runs
 -------------
@@ -174,6 +189,7 @@ Run                       Layout                      Verdict
 `signoff_release_2_0`_    six levels, rebuilt         see the run record
 `power_baseline_2_0`_     both 2.0 layouts            PARTIAL, ``power`` passes for both
 `clock_closure_2_1`_      both 2.1 layouts            FAIL on clocks (slew), 27 checks pass
+`repairs_2_1`_            both 2.1 layouts, repaired  OPEN on clocks (slew, listed), 27 pass
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst

@@ -8,20 +8,20 @@ kettledrum,bench_lane_samples_per_cycle,1
 kettledrum,bench_latency_cycles,62
 kettledrum,bench_latency_spread_cycles,0
 kettledrum,bench_rail_lead_cycles,8
-kettledrum,cell_area_um2,8711.26
+kettledrum,cell_area_um2,8655.59
 kettledrum,core_area_um2,36337.4
 kettledrum,die_area_um2,37149
 kettledrum,excepted_endpoints,1310
 kettledrum,exceptions,12
-kettledrum,hold_slack_ns,0.007994
+kettledrum,hold_slack_ns,0.011893
 kettledrum,max_delays_ns,2.142
 kettledrum,period_ns,0.714
-kettledrum,power_mw,239.487
-kettledrum,setup_slack_ns,0.030413
-kettledrum,standard_cell_power_mw,55.4691
-kettledrum,synth_cells,47559
+kettledrum,power_mw,235.189
+kettledrum,setup_slack_ns,0.025911
+kettledrum,standard_cell_power_mw,51.2446
+kettledrum,synth_cells,47592
 kettledrum,timed_endpoints,57000
-kettledrum,wire_length_um,570870
+kettledrum,wire_length_um,421874
 kettledrum-1.0,bench_busy_end_ns,10651.5
 kettledrum-1.0,bench_busy_start_ns,9297.71
 kettledrum-1.0,bench_cycles,15839
@@ -119,20 +119,20 @@ kettledrum4,bench_lane_samples_per_cycle,1
 kettledrum4,bench_latency_cycles,62
 kettledrum4,bench_latency_spread_cycles,0
 kettledrum4,bench_rail_lead_cycles,8
-kettledrum4,cell_area_um2,7185.58
+kettledrum4,cell_area_um2,7115.1
 kettledrum4,core_area_um2,29067.9
 kettledrum4,die_area_um2,29794.2
 kettledrum4,excepted_endpoints,1290
 kettledrum4,exceptions,12
-kettledrum4,hold_slack_ns,0.012611
+kettledrum4,hold_slack_ns,0.008508
 kettledrum4,max_delays_ns,2.142
 kettledrum4,period_ns,0.714
-kettledrum4,power_mw,190.989
-kettledrum4,setup_slack_ns,0.030098
-kettledrum4,standard_cell_power_mw,43.5896
-kettledrum4,synth_cells,39236
+kettledrum4,power_mw,189.127
+kettledrum4,setup_slack_ns,0.050539
+kettledrum4,standard_cell_power_mw,41.7444
+kettledrum4,synth_cells,39440
 kettledrum4,timed_endpoints,46917
-kettledrum4,wire_length_um,452372
+kettledrum4,wire_length_um,343871
 kettledrum4-1.3,bench_busy_end_ns,10457.2
 kettledrum4-1.3,bench_busy_start_ns,9297.71
 kettledrum4-1.3,bench_cycles,15531
