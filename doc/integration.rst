@@ -953,9 +953,12 @@ Release Block           Change
 2.0     both            memory self-test, macros held in scan mode, the 1.1 flag in the
                         RTL; both blocks laid out anew, trunk pads set on the routed layout
 2.1     both            in work, not released: power recovery (CORDIC registers trimmed,
-                        local clock gates in the lanes), the same ports, registers and
-                        cycle behaviour as 2.0 (*Kettledrum specification*, Power at full
-                        load; run ``first_layouts_2_1``)
+                        local clock gates in the lanes, chains band by band), the same
+                        ports and registers as 2.0 and its cycle behaviour but for two
+                        repairs: a table write posted before ``hresetn`` is completed over
+                        a later core reset, and a core reset ends the self-test hold of
+                        ``clk_sm`` at a clock edge (*Kettledrum specification*, Power at
+                        full load; *Kettledrum interface*, Resets; run ``repairs_2_1``)
 ======= =============== ================================================================
 
 ======= ======= ==================================================================================
@@ -1089,14 +1092,14 @@ and runs behind them.
 
 Weaknesses of release 2.1, which is in work:
 
-* Flops that a local gate drives directly see up to 83.7 ps (five lanes)
-  and 99.0 ps (four lanes) of clock slew at TT, against the 60 ps limit,
+* Flops that a local gate drives directly see up to 75.4 ps (five lanes)
+  and 75.6 ps (four lanes) of clock slew at TT, against the 60 ps limit,
   at the far end of the gate's net, so sign-off fails its clock check
-  there on 119 and 145 pins (run ``clock_closure_2_1``,
-  ``signoff/pending``).
-* The gated flops lie up to 13.9 ps outside the arrival range of their
-  lane's other registers, against the clock report's own 5 ps bound,
-  though every clock target of the specification passes.
+  there on 57 and 38 pins (run ``repairs_2_1``, ``signoff/pending``).
+* The gated flops lie up to 17.4 ps (five lanes) and 7.0 ps (four lanes)
+  outside the arrival range of their lane's other registers, against the
+  clock report's own 5 ps bound, though every clock target of the
+  specification passes.
 * One mutant of the self-test's look-ahead read enable
   (``(stage_operation == READ) & stage_lookahead`` stuck at 0) survives
   the sign-off runs of both blocks. With the read enable stuck, no
@@ -1106,10 +1109,20 @@ Weaknesses of release 2.1, which is in work:
 * In capture, a flop behind a local gate loads only where its gate's
   enable is high, which pattern generation must model.
 * Hold fixing with fewer cells, leaf sizing and a power ECO are not in the
-  2.1 flow. The hold buffers are 2,650 at five lanes (2.0: 3,419) and
-  3,233 at four (2.0: 2,823).
-* The five-lane hold slack at sign-off is +8.0 ps, exactly the 2.1
+  2.1 flow. The hold buffers are 3,584 at five lanes (2.0: 3,419) and
+  1,980 at four (2.0: 2,823). The short scan links of the band-by-band
+  chains need hold buffers of their own in shift.
+* The four-lane hold slack at sign-off is +8.5 ps, 0.5 ps above the 2.1
   floor.
+* Every clock gate enable, the ``clk_sm`` gate's included, takes the
+  asynchronously asserted core reset through one register. A reset
+  asserted close to a ``clk_core`` edge can leave that register
+  unresolved for a short time, which no simulation or timing check
+  models.
+* The repaired table write and gate enable are covered by directed
+  testbenches and a netlist query outside the locked bench (*Kettledrum
+  project checks*, Table writes over resets and Clock gate enables), not
+  by the sign-off bench, which cannot take a new case in 2.1.
 
 Weaknesses of both blocks:
 

@@ -496,8 +496,10 @@ its values need and wires the bits that never change (CORDIC register
 widths), which removes 228 flops a lane and narrows the adders. Six
 local clock gates a lane stop the clock of the self-test flops outside a
 run and of the table write and read data outside a table access (Local
-clock gates). On the routed 2.1 layouts the sum fell by 13.6% at five
-lanes and 15.7% at four (run ``clock_closure_2_1``).
+clock gates). The scan chains, which run band by band through each
+region, keep the wire on the flops' outputs short. On the 2.1 layouts of
+record the sum is 20.2% under 2.0 at five lanes and 19.2% at four (run
+``repairs_2_1``).
 
 The following are not changed:
 
