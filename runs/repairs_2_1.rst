@@ -63,8 +63,8 @@ The test enable of every gate is the ``scan_en`` port.
 
 The locked testbench passes unchanged on the repaired RTL, 17 of 17 runs
 at five and at four lanes, and so does the local gate testbench in
-lockstep with the 2.0 RTL (``make gates``). The repairs change outcomes
-only in cases that neither testbench drives.
+lockstep with the 2.0 RTL (``make gates``). Both pass, so neither drives
+a case in which the repairs change an outcome that it checks.
 
 First layout with the repairs
 -----------------------------
@@ -85,7 +85,7 @@ Each macro buffer hangs on the net above the leaf buffer nearest its
 macro. Here that net is driven from x = 9 um and reaches the buffer at
 x = 134 um 65 ps after its driver's input, while the feed whose driver
 stands at x = 134 um had gone to bank 1 at x = 85 um. The layouts of
-before had the same rule and were within 4 ps of the limit there too. The
+before, built by the same rule, reached 376.1 ps. The
 2.1 levels now take the feed whose driver lies nearest and deal the feeds
 out over all macros at once, shortest pair first (``MACRO_FEED``). The
 released levels keep the old rule.
@@ -160,8 +160,10 @@ Mutants caught                          28 of 30          28 of 30  29 of 30    
 ======================================= ================= ========= ================= =========
 
 The sum of the three groups is 20.2% and 19.2% under the 2.0 baselines
-(64.233 and 51.686 mW, run ``power_baseline_2_0``). Most of the saving is
-in the sequential group, whose flop outputs now drive short scan links.
+(64.233 and 51.686 mW, run ``power_baseline_2_0``). Against the 2.1
+layouts of before, most of the change is in the sequential group (3.1 of
+4.2 mW at five lanes), which holds the flops' output pins, and so the
+load of the shorter scan links.
 The four-lane hold slack is +8.5 ps, 0.5 ps above the 2.1 floor of +8 ps.
 The survivors are those of before: the self-test's look-ahead read
 enable stuck at 0 in both blocks and one ``cal_interp`` sum bit at five
@@ -172,8 +174,9 @@ the chain order), ``scan-shift`` (10,614 and 8,750 flops loaded and read,
 5,280 and 4,224 macro words unchanged), ``local-gates``,
 ``wait-word-routed``, ``mbist-routed`` (4 of 4 cases each),
 ``reset-x-synth``, ``flow-gate``, ``equiv-final``, the routed gate enable
-query, and ``idle-power`` (2.70% at five lanes). The clock report fails
-on the local gate bound alone, as before.
+query, ``idle-power`` (2.70% at five lanes, 2.98% at four), ``views`` and
+``views-readback``. The clock report fails on the local gate bound alone,
+as before.
 
 The new layouts are whole flows, so no ECO script or metal patch of the
 layouts of before is left to keep.
