@@ -643,9 +643,7 @@ Both resets
 Power-up asserts both resets, and the bus side's table write request is
 undefined until edge B9 of ``hresetn``. So a table write that both resets
 meet while both are asserted is dropped unless the core has already
-finished it. Where ``rst_core_n`` falls so late in ``hresetn`` that the
-bus side sees core_reset set only after the release, the write stays
-pending as under ``rst_core_n`` alone:
+finished it:
 
 * each lane's copy holds either the old or the new word, and the copies
   can differ when a core reset stops the engine between lanes;
@@ -657,7 +655,10 @@ pending as under ``rst_core_n`` alone:
   both releases, from any state before them.
 
 Software rewrites the tables after such a reset, as after power-up. Every
-other outcome is that of each reset alone.
+other outcome is that of each reset alone. Where ``rst_core_n`` falls so
+late in ``hresetn`` that the bus side sees core_reset set only after the
+release, the write stays pending and is applied to every lane after the
+core's release, as under ``rst_core_n`` alone.
 
 Scan
 ----
