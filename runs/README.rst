@@ -190,6 +190,7 @@ Run                       Layout                      Verdict
 `power_baseline_2_0`_     both 2.0 layouts            PARTIAL, ``power`` passes for both
 `clock_closure_2_1`_      both 2.1 layouts            FAIL on clocks (slew), 27 checks pass
 `repairs_2_1`_            both 2.1 layouts, repaired  OPEN on clocks (slew, listed), 27 pass
+`repairs_2_1`_            six released levels, CI     PASS on every level
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst

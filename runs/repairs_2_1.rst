@@ -180,3 +180,28 @@ as before.
 
 The new layouts are whole flows, so no ECO script or metal patch of the
 layouts of before is left to keep.
+
+Released levels
+---------------
+
+The six released levels were signed off again on the layouts that CI
+rebuilt on a clean clone of 0f8e244 with the changed flow scripts, each
+DEF equal to its released hash (``make signoff-run BLOCK=... RELEASE=...``
+in that clone, one level at a time):
+
+=================== ============================================================
+Level               Verdict
+=================== ============================================================
+``kettledrum-2.0``  SIGNOFF PASS, 28 checks pass
+``kettledrum4-2.0`` SIGNOFF PASS, 28 checks pass
+``kettledrum-1.0``  SIGNOFF PASS, 28 checks pass
+``kettledrum-1.1``  SIGNOFF PASS, 29 checks pass
+``kettledrum-1.2``  SIGNOFF PASS, 29 checks pass
+``kettledrum4-1.3`` SIGNOFF PASS, 28 checks pass
+=================== ============================================================
+
+The first runs of ``kettledrum-1.1`` and ``kettledrum-1.2`` ended with
+ERROR on ``drc`` and ``lvs``, because CI builds those levels' DEFs and
+not their GDS. With the GDS streamed from the same databases (no layout
+stage ran again), both passed. The project checks of the released levels
+were not run again, beyond the DEF hashes in CI.
