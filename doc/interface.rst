@@ -284,8 +284,8 @@ Bits    Field          Meaning
 
 sat[l] and idle[l] reach ``STATUS`` through two-flop synchronizers on
 ``hclk``, so a transfer taken at the second ``hclk`` edge after the change
-(edge C+56 of a saturating sample, the edge after the last ``ph_valid``
-cycle of a lane that becomes idle) or later sees it.
+(edge C+56 of a saturating sample, edge C+64 of the last sample of a
+lane that becomes idle) or later sees it.
 
 Reset values of the active set: every lane disabled, T[p] =
 (p+1)*2^17 - 1, R[p] = 2^31 / (T[p]+1), that is 16384 / (p+1) rounded
