@@ -83,6 +83,7 @@ export MACRO_FEED := driver
 export RAIL_CLK_DELAY_CELL := BUFx2_ASAP7_75t_SL
 ifeq ($(BLOCK),kettledrum)
 export DIE_AREA_MIN := 36800
+export LOCAL_GATE_ECO := 1
 endif
 endif
 
@@ -107,9 +108,10 @@ SCRATCH_SDC := build/flow/scratch.sdc
 export SDC_FILE := $(if $(wildcard constraints/func.sdc),constraints/func.sdc,$(SCRATCH_SDC))
 export SHIFT_SDC_FILE := constraints/shift.sdc
 
-STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route $(if $(TRUNK_ECO),trunk_eco) final
-# The final stage starts from the trunk ECO where there is one.
-export FINAL_START := $(if $(TRUNK_ECO),trunk_eco,route)
+STAGES := floorplan pdn scan_swap global_place scan_stitch place cts route $(if $(TRUNK_ECO),trunk_eco) \
+    $(if $(LOCAL_GATE_ECO),local_gate_eco) final
+# The final stage starts from the last ECO stage there is.
+export FINAL_START := $(if $(LOCAL_GATE_ECO),local_gate_eco,$(if $(TRUNK_ECO),trunk_eco,route))
 LAYOUT_DB = $(BUILD_DIR)/$(1)/$(DESIGN).odb
 
 # RELEASE LAYOUT
@@ -207,6 +209,11 @@ route_VARS := LAYOUT_DONT_USE CASE_PORT_TREES SETUP_MARGIN HOLD_MARGIN CLOCK_WIR
 trunk_eco_INPUTS := flow/setup.tcl flow/scenes.tcl flow/trunk_eco.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 trunk_eco_VARS := LAYOUT_DONT_USE HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_TIME_LIMIT FILL_CELLS \
     LANE_NAME_PATTERN TRUNK_PAD_BUFFER TRUNK_PAD_DELAY TRUNK_ECO_SKEW TRUNK_ECO_PORT_SPREAD TRUNK_ECO_ROUNDS
+local_gate_eco_INPUTS := flow/setup.tcl flow/scenes.tcl flow/local_gate_eco.tcl flow/local_gates.tcl flow/clock_report.tcl \
+    $(SDC_FILE) $(SHIFT_SDC_FILE)
+local_gate_eco_VARS := LAYOUT_DONT_USE HOLD_MARGIN CLOCK_WIRE_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_ROUTING_LAYER \
+    ROUTE_TIME_LIMIT FILL_CELLS LANE_NAME_PATTERN LOCAL_GATE_CELLS LOCAL_GATE_REACH LOCAL_GATE_LEVELS LOCAL_GATE_FEED_CELLS \
+    LOCAL_GATE_ECO_BOUND LOCAL_GATE_ECO_ROUNDS
 final_INPUTS := flow/setup.tcl flow/scenes.tcl flow/final.tcl flow/clock_report.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 final_VARS := FINAL_START
 
@@ -226,6 +233,7 @@ $(BUILD_DIR)/place/inputs.sha: $(BUILD_DIR)/scan_stitch/inputs.sha
 $(BUILD_DIR)/cts/inputs.sha: $(BUILD_DIR)/place/inputs.sha
 $(BUILD_DIR)/route/inputs.sha: $(BUILD_DIR)/cts/inputs.sha
 $(BUILD_DIR)/trunk_eco/inputs.sha: $(BUILD_DIR)/route/inputs.sha
+$(BUILD_DIR)/local_gate_eco/inputs.sha: $(BUILD_DIR)/trunk_eco/inputs.sha
 $(BUILD_DIR)/final/inputs.sha: $(BUILD_DIR)/$(FINAL_START)/inputs.sha
 
 $(call LAYOUT_DB,floorplan): | $(NETLIST)
@@ -237,6 +245,7 @@ $(call LAYOUT_DB,place): | $(call LAYOUT_DB,scan_stitch)
 $(call LAYOUT_DB,cts): | $(call LAYOUT_DB,place)
 $(call LAYOUT_DB,route): | $(call LAYOUT_DB,cts)
 $(call LAYOUT_DB,trunk_eco): | $(call LAYOUT_DB,route)
+$(call LAYOUT_DB,local_gate_eco): | $(call LAYOUT_DB,trunk_eco)
 $(call LAYOUT_DB,final): | $(call LAYOUT_DB,$(FINAL_START))
 
 $(SCRATCH_SDC):
@@ -283,7 +292,7 @@ endif
 -include tests/proof/proof.mk
 
 # TARGETS
-.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route trunk_eco final check check-bad scan-order-bad frozen-bad \
+.PHONY: equiv synth floorplan pdn scan_swap global_place scan_stitch place cts route trunk_eco local_gate_eco final check check-bad scan-order-bad frozen-bad \
     image image-routed clean FORCE
 synth: $(NETLIST)
 $(STAGES): %: $(BUILD_DIR)/%/$(DESIGN).odb
@@ -497,7 +506,7 @@ RELEASED_LAYOUTS := releases/layouts.sha256
 # Settings that a block or release makes for itself are kept from the other levels' runs, which
 # would otherwise take them from the environment (the 1.0 flow then ran the 2.0 trunk ECO).
 LEVEL_SETTINGS := DESIGN LANES SPARES_AT_PLACE PIN_CLEARANCE CASE_PORT_TREES ROOT_SELECT_BESIDE TRUNK_ECO LOCAL_GATES \
-    DIE_AREA_MIN RAIL_CLK_DELAY_CELL SCAN_ORDER MACRO_FEED
+    DIE_AREA_MIN RAIL_CLK_DELAY_CELL SCAN_ORDER MACRO_FEED LOCAL_GATE_ECO
 
 signoff:
 	env $(addprefix -u ,$(LEVEL_SETTINGS)) bash scripts/signoff_levels.sh '$(SIGNOFF_FLAGS)' $(SIGNOFF_LEVELS)

@@ -112,6 +112,12 @@ export LOCAL_GATE_CELLS = ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7
 export LOCAL_GATE_REACH = 30
 export LOCAL_GATE_LEVELS = 2
 export LOCAL_GATE_FEED_CELLS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# With LOCAL_GATE_ECO the gates that lie more than LOCAL_GATE_ECO_BOUND ps outside their lane's range
+# on the extracted routes are hung again on the routed layout (flow/local_gate_eco.tcl), in up to
+# LOCAL_GATE_ECO_ROUNDS rounds. The bound keeps 1 ps from the clock report's 5 ps.
+export LOCAL_GATE_ECO ?=
+export LOCAL_GATE_ECO_BOUND = 4
+export LOCAL_GATE_ECO_ROUNDS = 2
 
 # ROUTING
 export CLOCK_MIN_ROUTING_LAYER = M4
