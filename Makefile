@@ -75,7 +75,9 @@ endif
 # specification's floor of 36,800 um2, so the floorplan takes the next step up there (starting
 # utilization 0.615). Its scan chains run band by band (SCAN_ORDER), where the released levels keep
 # their order by x, and its macro clock buffers take the feed whose driver lies nearest
-# (MACRO_FEED), because the nearest leaf's feed can reach a macro from across the lane.
+# (MACRO_FEED), because the nearest leaf's feed can reach a macro from across the lane. The
+# five-lane block also hangs its local gates again from extracted arrivals (LOCAL_GATE_ECO),
+# because its self-test gates spread their flops so far that the placement estimates misjudge them.
 ifeq ($(RELEASE),2.1)
 export LOCAL_GATES := 1
 export SCAN_ORDER := serpentine
