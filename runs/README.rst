@@ -48,6 +48,7 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `repairs_2_1`_             4       trunk ECO, GDS      +28.5       0.0        +4.2   --       --    --
 `repairs_2_1`_             5       trunk ECO, GDS      +26.8       0.0        +12.3  30       0     23,440
 `repairs_2_1`_             4       trunk ECO, GDS      +44.9       0.0        +0.6   1        0     18,952
+`local_gate_eco_2_1`_      5       local gate ECO, GDS +26.9       0.0        +12.3  30       0     23,458
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -165,6 +166,7 @@ it.
 .. _first_layouts_2_1: first_layouts_2_1.rst
 .. _clock_closure_2_1: clock_closure_2_1.rst
 .. _repairs_2_1: repairs_2_1.rst
+.. _local_gate_eco_2_1: local_gate_eco_2_1.rst
 
 Sign-off runs
 -------------
@@ -191,6 +193,7 @@ Run                       Layout                      Verdict
 `clock_closure_2_1`_      both 2.1 layouts            FAIL on clocks (slew), 27 checks pass
 `repairs_2_1`_            both 2.1 layouts, repaired  OPEN on clocks (slew, listed), 27 pass
 `repairs_2_1`_            six released levels, CI     PASS on every level
+`local_gate_eco_2_1`_     five-lane 2.1 layout, ECO   OPEN on clocks (slew, listed), 27 pass
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst

@@ -8,7 +8,7 @@ kettledrum,bench_lane_samples_per_cycle,1
 kettledrum,bench_latency_cycles,62
 kettledrum,bench_latency_spread_cycles,0
 kettledrum,bench_rail_lead_cycles,8
-kettledrum,cell_area_um2,8655.59
+kettledrum,cell_area_um2,8673.53
 kettledrum,core_area_um2,36337.4
 kettledrum,die_area_um2,37149
 kettledrum,excepted_endpoints,1310
@@ -16,12 +16,12 @@ kettledrum,exceptions,12
 kettledrum,hold_slack_ns,0.011893
 kettledrum,max_delays_ns,2.142
 kettledrum,period_ns,0.714
-kettledrum,power_mw,235.189
-kettledrum,setup_slack_ns,0.025911
-kettledrum,standard_cell_power_mw,51.2446
+kettledrum,power_mw,235.256
+kettledrum,setup_slack_ns,0.025791
+kettledrum,standard_cell_power_mw,51.3117
 kettledrum,synth_cells,47592
 kettledrum,timed_endpoints,57000
-kettledrum,wire_length_um,421874
+kettledrum,wire_length_um,422293
 kettledrum-1.0,bench_busy_end_ns,10651.5
 kettledrum-1.0,bench_busy_start_ns,9297.71
 kettledrum-1.0,bench_cycles,15839
