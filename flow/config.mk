@@ -117,7 +117,12 @@ export LOCAL_GATE_FEED_CELLS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_
 # LOCAL_GATE_ECO_ROUNDS rounds. The bound keeps 1 ps from the clock report's 5 ps.
 export LOCAL_GATE_ECO ?=
 export LOCAL_GATE_ECO_BOUND = 4
-export LOCAL_GATE_ECO_ROUNDS = 2
+export LOCAL_GATE_ECO_ROUNDS = 4
+export LOCAL_GATE_ECO_ATTEMPTS = 6
+
+# Sign-off's clock slew limit at TT on ASAP7, in ps, which the local gate ECO may not exceed where it
+# was met and may not raise where it was not.
+export CLOCK_SLEW_LIMIT = 60
 
 # ROUTING
 export CLOCK_MIN_ROUTING_LAYER = M4

@@ -9,14 +9,59 @@ source [file dirname [info script]]/clock_report.tcl
 # their lane's range again, with the choices of the clock tree stage (flow/local_gates.tcl). Each
 # choice is judged by the extracted figure plus the change that the placement estimate gives for
 # it, and only the nets of the changed cells are rerouted.
+set flow_dir [file dirname [info script]]
+set dir $build_dir/local_gate_eco
+file mkdir $dir
+
+# ATTEMPTS
+# Routing a net again does not give back its old wires, so a round whose routes raise the clock slew
+# cannot be set back. Each attempt runs in a session of its own from the trunk ECO's database, with
+# the choices that earlier attempts refused barred, and the first attempt that refuses none saves the
+# stage.
+if {![info exists ::env(LOCAL_GATE_ECO_ATTEMPT)]} {
+    file delete $dir/refused.txt $dir/start.slew.tsv {*}[glob -nocomplain $dir/attempt_*.log]
+    for {set attempt 1} {$attempt <= $::env(LOCAL_GATE_ECO_ATTEMPTS)} {incr attempt} {
+        file delete $dir/attempt.status
+        if {[catch {exec env LOCAL_GATE_ECO_ATTEMPT=$attempt [info nameofexecutable] -threads $::env(THREADS) \
+            -no_splash -exit -log $dir/attempt_$attempt.log [info script] >& /dev/null} message]} {
+            error "attempt $attempt failed, see $dir/attempt_$attempt.log: $message"
+        }
+        set handle [open $dir/attempt.status]
+        set status [string trim [read $handle]]
+        close $handle
+        puts "attempt $attempt: $status"
+        if {$status eq "saved"} {
+            exit
+        } elseif {$status ne "refused"} {
+            error "attempt $attempt ended with status '$status'"
+        }
+    }
+    error "each of the $::env(LOCAL_GATE_ECO_ATTEMPTS) attempts refused a choice"
+}
+
+proc attempt_status {status} {
+    set handle [open $::dir/attempt.status w]
+    puts $handle $status
+    close $handle
+}
+
+# Choices refused by earlier attempts, a gate and its net and cell or its net's driver cell a line.
+set banned [dict create]
+if {[file exists $dir/refused.txt]} {
+    set handle [open $dir/refused.txt]
+    foreach line [split [string trim [read $handle]] \n] {
+        lassign [split $line \t] name choice
+        dict lappend banned $name $choice
+    }
+    close $handle
+}
+
 set ::clock_tree_built 1
 load_scenes trunk_eco
 set_dont_use [env_list LAYOUT_DONT_USE]
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set block [ord::get_db_block]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set dir $build_dir/local_gate_eco
-file mkdir $dir
 set bound $::env(LOCAL_GATE_ECO_BOUND)
 set rounds $::env(LOCAL_GATE_ECO_ROUNDS)
 
@@ -318,13 +363,198 @@ proc gate_line {name figures} {
     return [format "%-58s %8.1f %8.1f %8.1f %8.1f" $label $late_low $late_high $early_low $early_high]
 }
 
+# CLOCK SLEW AT TT
+# Sign-off measures the clock slew at TT on an extraction that the layout tool's does not match, so
+# each routed round is measured in OpenROAD (flow/clock_slew.tcl) and compared with the layout that
+# the stage started from (flow/clock_slew.py). A gate whose new hanging raises the worst slew at its
+# registers above the higher of its old worst and the limit, or puts more of them over the limit,
+# ends the attempt, and that choice is barred in the next one.
+proc measure_slew {tag} {
+    set def $::dir/$tag.def
+    set tsv $::dir/$tag.slew.tsv
+    file delete $tsv
+    write_def $def
+    set log $::dir/$tag.slew.log
+    if {[catch {exec env SLEW_DEF=$def SLEW_TSV=$tsv openroad -no_splash -threads $::env(THREADS) -exit \
+        $::flow_dir/clock_slew.tcl >& $log} message]} {
+        error "the clock slew session of $tag failed: $message"
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    if {[regexp -line {^(\[ERROR.*|Error.*)$} $text -> line] || ![file exists $tsv]} {
+        error "the clock slew session of $tag failed, see $log"
+    }
+    return $tsv
+}
+
+proc compare_slew {before after} {
+    # The comparison exits 1 on a refusal, which is its verdict and no failure of the session.
+    if {[catch {exec python3 $::flow_dir/clock_slew.py --before $before --after $after \
+        --limit $::env(CLOCK_SLEW_LIMIT) 2>@1} output options]} {
+        lassign [dict get $options -errorcode] kind process code
+        if {$kind ne "CHILDSTATUS" || $code != 1} {
+            error "the clock slew comparison failed: $output"
+        }
+        set output [regsub {\nchild process exited abnormally$} $output {}]
+    }
+    puts $::report ""
+    puts $::report $output
+    set verdict [lindex [split [string trim $output] \n] end]
+    if {$verdict ni {PASS FAIL}} {
+        error "the clock slew comparison gave no verdict: $output"
+    }
+    set refused {}
+    foreach line [split $output \n] {
+        if {[regexp {^REFUSED (\S+)$} $line -> name]} {
+            lappend refused $name
+        }
+    }
+    return [list $verdict $refused]
+}
+
+# Whether a cell that was swapped in place still fits its row there, clear of every other cell and
+# blockage, with fill taken out.
+proc stands_free {inst} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+    set in_row 0
+    foreach row [$block getRows] {
+        set area [$row getBBox]
+        if {[$area yMin] == $bottom && [$area xMin] <= $left && [$area xMax] >= $right} {
+            set in_row 1
+            break
+        }
+    }
+    if {!$in_row} {
+        return 0
+    }
+    foreach other [$block getInsts] {
+        set area [$other getBBox]
+        if {$other ne $inst && [$area xMin] < $right && [$area xMax] > $left && [$area yMin] < $top && [$area yMax] > $bottom} {
+            return 0
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMin] < $right && [$area xMax] > $left && [$area yMin] < $top && [$area yMax] > $bottom} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Bars the present choice of each refused gate, its net and cell where they changed and else its
+# net's driver cell, and ends the attempt.
+proc refuse {names} {
+    set handle [open $::dir/refused.txt a]
+    foreach name $names {
+        set hang [current_choice $name hang]
+        if {$hang ne [dict get $::start_hang $name]} {
+            puts $handle [join [list $name $hang] \t]
+        } else {
+            puts $handle [join [list $name [current_choice $name driver]] \t]
+        }
+    }
+    close $handle
+    attempt_status refused
+    exit
+}
+
+# Applies the given hangings and cells and routes the nets of the changed cells again, with the nets
+# that the gates leave. Fill must be out. A changed cell that still fits where it stands stays there,
+# because the legalizer moved a resized gate 3.6 um from a place that was free and so lengthened its
+# output net. Only the others are legalized, with every other cell locked.
+proc route_changes {tag gate_edits buffer_edits} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    set touched [dict create]
+    set changed [dict create]
+    dict for {name choice} $gate_edits {
+        dict set touched [[[[$block findInst $name] findITerm CLK] getNet] getName] 1
+        eco_choice $name hang $choice
+        dict set changed $name 1
+        puts $::report [format "%s: %s on %s as %s" $tag [plain_name [$block findInst $name]] {*}$choice]
+    }
+    dict for {name cell} $buffer_edits {
+        set inst [$block findInst $name]
+        puts $::report [format "%s: %s from %s to %s" $tag [plain_name $inst] [[$inst getMaster] getName] $cell]
+        swap_cell $inst $cell
+        dict set changed $name 1
+    }
+    set to_place [dict create]
+    dict for {name flag} $changed {
+        set inst [$block findInst $name]
+        if {![stands_free $inst]} {
+            dict set to_place $name 1
+            puts $::report "$tag: [plain_name $inst] does not fit where it stands"
+        }
+    }
+    if {[dict size $to_place]} {
+        set start_status [dict create]
+        foreach inst [$block getInsts] {
+            dict set start_status [$inst getName] [$inst getPlacementStatus]
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $to_place [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[dict exists $start_status [$inst getName]]} {
+                $inst setPlacementStatus [dict get $start_status [$inst getName]]
+            }
+        }
+    }
+    check_placement -verbose
+    global_connect
+
+    dict for {name flag} $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    dict for {name flag} $touched {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set file_tag [string map {" " _} [string tolower $tag]]
+    global_route -end_incremental -congestion_report_file $::dir/congestion_$file_tag.rpt
+    detailed_route -output_drc $::dir/drc_$file_tag.rpt -droute_end_iter 64 -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+
 # ROUNDS
 set report [open $dir/local_gate_eco.rpt w]
 puts $report "Local gates against their lanes on extracted routes: rise arrivals in ps, late for SS and early for FF."
 puts $report [format "Gates more than %.1f ps outside their lane's range are hung again." $bound]
+dict for {name choices} $banned {
+    foreach choice $choices {
+        puts $report "Refused in an earlier attempt: [string map {\\ {}} $name] $choice"
+    }
+}
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set changed_rounds 0
+set start_hang [dict create]
+foreach entry $::local_gates {
+    set name [lindex $entry 0]
+    dict set start_hang $name [current_choice $name hang]
+}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[is_buffer $inst]} {
+        dict set start_cells [$inst getName] [[$inst getMaster] getName]
+    }
+}
+set start_slew $dir/start.slew.tsv
+if {![file exists $start_slew]} {
+    set start_slew [measure_slew start]
+}
 set ::extracted [measure_extracted]
 set ::start_ports [port_spread]
 puts $report [format "%d clk_core port registers, spread %.1f ps late and %.1f ps early, which no round may widen." \
@@ -385,8 +615,11 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
                 set name [lindex $names $slot]
                 if {$name ne {}} {
                     set present [current_choice $name $kind]
-                    dict set options $name [concat [list $present] [lsearch -all -inline -not -exact \
-                        [choices $name $kind $nets] $present]]
+                    set others [lmap value [lsearch -all -inline -not -exact [choices $name $kind $nets] $present] {
+                        if {[dict exists $banned $name] && $value in [dict get $banned $name]} continue
+                        set value
+                    }]
+                    dict set options $name [concat [list $present] $others]
                 }
             }
             set count [tcl::mathfunc::max {*}[lmap {name values} $options {llength $values}]]
@@ -420,8 +653,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 
     # EDITS
     # The chosen state is noted and the gates and buffers are set back, so that the incremental global
-    # route sees exactly the edits. Fill is taken out and every other cell locked, so that only the
-    # changed cells move.
+    # route sees exactly the edits. Fill is taken out before the first.
     set chosen_gates [dict create]
     dict for {name choice} $original {
         set now [current_choice $name hang]
@@ -445,53 +677,18 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     if {$changed_rounds == 0} {
         remove_fillers
     }
-    global_route -start_incremental
     puts $report ""
-    set touched [dict create]
-    dict for {name choice} $chosen_gates {
-        dict set touched [lindex [dict get $original $name] 0] 1
-        eco_choice $name hang $choice
-        puts $report [format "ROUND %d: %s on %s as %s" $round [plain_name [$block findInst $name]] {*}$choice]
-    }
-    dict for {name cell} $chosen_buffers {
-        set inst [$block findInst $name]
-        puts $report [format "ROUND %d: %s from %s to %s" $round [plain_name $inst] [[$inst getMaster] getName] $cell]
-        swap_cell $inst $cell
-    }
-    set changed_cells [dict merge $chosen_gates $chosen_buffers]
-    set start_status [dict create]
-    foreach inst [$block getInsts] {
-        dict set start_status [$inst getName] [$inst getPlacementStatus]
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_cells [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_status [$inst getName]]} {
-            $inst setPlacementStatus [dict get $start_status [$inst getName]]
-        }
-    }
-    check_placement -verbose
-    global_connect
+    route_changes "ROUND $round" $chosen_gates $chosen_buffers
 
-    # Every net of a changed cell is routed again, and so is the net that a gate left.
-    dict for {name flag} $changed_cells {
-        foreach iterm [[$block findInst $name] getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-                dict set touched [[$iterm getNet] getName] 1
-            }
-        }
+    # A gate whose registers the round left with a higher clock slew ends the attempt, and its new
+    # net and cell, or its net's new driver cell, are barred in the next.
+    lassign [compare_slew $start_slew [measure_slew round_$round]] verdict refused
+    if {[llength $refused]} {
+        close $report
+        refuse $refused
+    } elseif {$verdict ne "PASS"} {
+        error "round $round raised the clock slew at a gate that it did not move, see $dir/local_gate_eco.rpt"
     }
-    dict for {name flag} $touched {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    global_route -end_incremental -congestion_report_file $dir/congestion_$round.rpt
-    detailed_route -output_drc $dir/drc_$round.rpt -droute_end_iter 64 -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
     incr changed_rounds
     set ::extracted [measure_extracted]
 }
@@ -499,9 +696,20 @@ close $report
 report_slack local_gate_eco/hung
 
 # REPAIR ON EXTRACTED WIRES
+# The repair's legalizer moved a gate that stood where it fitted by 1.5 um, and its output net was
+# routed again with 9 ps more slew, so the local gates are locked through the repair.
 if {$changed_rounds > 0} {
+    set gate_status [dict create]
+    foreach entry $::local_gates {
+        set inst [$block findInst [lindex $entry 0]]
+        dict set gate_status [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
     repair_on_routes -setup_margin 0 -hold_margin $::env(HOLD_MARGIN) -extract_args [list -for_timing -ext_model_file $rules] \
         -route_args [list -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
+    dict for {name status} $gate_status {
+        [$block findInst $name] setPlacementStatus $status
+    }
     filler_placement [env_list FILL_CELLS]
     global_connect
     extract_parasitics -for_timing -ext_model_file $rules
@@ -509,6 +717,18 @@ if {$changed_rounds > 0} {
 }
 report_slack local_gate_eco/repaired
 report_clock_tree local_gate_eco/repaired
+
+# The repaired layout is held to the same rule, and to the worst slew and the count over the limit
+# of the layout that the stage started from. A gate that the repair leaves refused ends the attempt
+# as a round does.
+set report [open $dir/clock_slew.rpt w]
+lassign [compare_slew $start_slew [measure_slew repaired]] verdict refused
+close $report
+if {[llength $refused]} {
+    refuse $refused
+} elseif {$verdict ne "PASS"} {
+    error "the stage raised the clock slew at TT at a gate that it did not move, see $dir/clock_slew.rpt"
+}
 
 # CHECKS
 proc count_violations {file} {
@@ -533,3 +753,4 @@ puts $summary "wiring_faults $wiring_faults"
 close $summary
 
 save_stage local_gate_eco
+attempt_status saved
