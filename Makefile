@@ -497,7 +497,7 @@ SIGNOFF_LOG_DIR := $(BUILD_DIR)/signoff/$(RELEASE)
 SIGNOFF_STATUS := $(SIGNOFF_LOG_DIR)/status.txt
 PROJECT_CHECKS := check scan-shift reset-x reset-x-synth flow-gate clock-report idle-power equiv equiv-final \
     views-readback mbist-routed $(if $(LOCAL_GATES),local-gates gates cordic-proof wait-word-routed table-resets \
-    gate-enables gate-enable-sources)
+    gate-enables gate-enable-sources) $(if $(LOCAL_GATE_ECO),local-gate-slew local-gate-slew-bad)
 # A released level's project checks ran at its release; here its layout is held to its released DEF.
 LEVEL_CHECKS := $(if $(FROZEN_RELEASE),layout-hash,$(PROJECT_CHECKS))
 # A release passes SIGNOFF_FLAGS=--release, which also holds the figures to runs/signoff.csv.

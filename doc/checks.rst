@@ -32,6 +32,8 @@ Target                    Input                    Bad-input target            C
 ``reset-x-synth``         synthesized netlist      none of its own             no
 ``clock-report``          routed layout, SS and FF ``clock-report-bad``        no
 ``local-gates``           routed layout, 2.1       ``local-gates-bad``         yes
+``local-gate-slew``       routed layout before and ``local-gate-slew-bad``     yes
+                          after the local gate ECO
 ``idle-power``            routed netlist, TT       ``idle-power-bad``          no
 ``power-breakdown``       sign-off power run       ``power-breakdown-bad``     no
 ``flow-gate``             routed layout            ``flow-gate-bad``           yes
@@ -967,6 +969,40 @@ onto the branch net of its lane gate, and passes only if the check exits
 passed all 20 local gates in 15 s, and on the bad copy it found
 ``gen_lane[0].u_lane.u_cal_read.u_write_gate_high.u_icg`` on
 ``branch_0_out`` and exited 1.
+
+Clock slew under the local gate ECO
+-----------------------------------
+
+``make local-gate-slew`` holds the five-lane local gate ECO to the
+clock slew at TT. It measures the layout that the ECO starts from (the
+trunk ECO's DEF) and the released layout, or the one named by
+``CLOCK_DEF``, with ``flow/clock_slew.tcl``, one OpenROAD session each,
+and compares them with ``flow/clock_slew.py``, which the ECO stage runs
+after every routed round too. The session extracts the routes with the
+kit's via resistances and reads the typical libraries, as sign-off's
+clock check does. The layout tool's own extraction read one such flop
+4.5 ps lower than sign-off (run ``local_gate_slew_2_1``).
+
+A gate counts as moved when its cell, its clock net or the cell that
+drives that net changed. The check fails when
+
+* a moved gate's worst flop ends above the higher of its old worst and
+  the 60 ps limit,
+* a moved gate has more flops over the limit than before,
+* the worst clock slew of the block or its count of pins over the limit
+  rises.
+
+It exits 2 when a session fails, a slew file has a line it cannot read,
+or the two layouts do not have the same register clock pins. Spare flops
+take no clock and are left out, as sign-off leaves them out.
+
+``make local-gate-slew-bad`` compares the same two layouts in reverse,
+so that the released layout stands for the one before an ECO, and
+passes only if the comparison exits 1 and refuses a gate. On the layout
+of run ``local_gate_slew_2_1`` the check passed (75.355 ps at 57
+pins before, 70.806 ps at 38 pins after), the reversed pair was refused
+on three gates, and the layout of run ``local_gate_eco_2_1`` failed on
+lane 1's address gate (75.355 to 76.266 ps).
 
 Idle power
 ----------

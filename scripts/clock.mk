@@ -57,3 +57,37 @@ local-gates-bad:
 	    cat $(LOCAL_GATE_DIR)/bad/local_gates_high.txt; \
 	    test $$status -eq 1 && grep -q '^FAIL .* buffers above the nearest leaf, more than' $(LOCAL_GATE_DIR)/bad/local_gates_high.txt
 	@echo "the local gate check refused the gate on a branch net and the gate too far above the leaves"
+
+# CLOCK SLEW UNDER THE LOCAL GATE ECO
+# The layout that the local gate ECO starts from and the released layout are measured at TT as in the
+# ECO stage (flow/clock_slew.tcl), one session each, and held to its rule (flow/clock_slew.py): no
+# gate that the ECO hung again may raise the worst slew at its registers above the higher of its old
+# worst and the limit, or put more of them over the limit, and the worst slew and the count of pins
+# over the limit may not rise.
+LOCAL_GATE_SLEW_DIR := $(CLOCK_DIR)/local_gate_slew
+LOCAL_GATE_SLEW_BEFORE ?= $(BUILD_DIR)/trunk_eco/$(DESIGN).def
+LOCAL_GATE_SLEW_AFTER ?= $(CLOCK_DEF)
+slew_session = SLEW_DEF=$(1) SLEW_TSV=$(LOCAL_GATE_SLEW_DIR)/$(2)/slew.tsv \
+    openroad -no_splash -threads 4 -exit flow/clock_slew.tcl > $(LOCAL_GATE_SLEW_DIR)/$(2)/slew.log 2>&1
+slew_compare = python3 flow/clock_slew.py --before $(LOCAL_GATE_SLEW_DIR)/$(1)/slew.tsv \
+    --after $(LOCAL_GATE_SLEW_DIR)/$(2)/slew.tsv --limit $(CLOCK_SLEW_LIMIT)
+
+.PHONY: local-gate-slew local-gate-slew-bad
+
+local-gate-slew:
+	mkdir -p $(LOCAL_GATE_SLEW_DIR)/before $(LOCAL_GATE_SLEW_DIR)/after
+	rm -f $(LOCAL_GATE_SLEW_DIR)/*/slew.tsv
+	status=0; { $(call slew_session,$(LOCAL_GATE_SLEW_BEFORE),before); } & before=$$!; \
+	    $(call slew_session,$(LOCAL_GATE_SLEW_AFTER),after) || status=1; wait $$before || status=1; \
+	    if [ $$status -ne 0 ]; then tail -n 3 $(LOCAL_GATE_SLEW_DIR)/*/slew.log; exit 2; fi
+	$(call slew_compare,before,after) | tee $(LOCAL_GATE_SLEW_DIR)/local_gate_slew.txt
+
+# The layout from before the ECO, taken as the result of an ECO on the released layout, passes only
+# when the comparison exits 1 and refuses a gate.
+local-gate-slew-bad:
+	test -f $(LOCAL_GATE_SLEW_DIR)/before/slew.tsv && test -f $(LOCAL_GATE_SLEW_DIR)/after/slew.tsv \
+	    || { echo "no clock slew files in $(LOCAL_GATE_SLEW_DIR): run make local-gate-slew first"; exit 1; }
+	status=0; $(call slew_compare,after,before) > $(LOCAL_GATE_SLEW_DIR)/reversed.txt || status=$$?; \
+	    cat $(LOCAL_GATE_SLEW_DIR)/reversed.txt; \
+	    test $$status -eq 1 && grep -q '^REFUSED ' $(LOCAL_GATE_SLEW_DIR)/reversed.txt
+	@echo "the clock slew comparison refused the layouts taken in reverse"
