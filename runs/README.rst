@@ -49,6 +49,7 @@ Run                        LANES   Stage reached       WNS (ps)    TNS (ps)   Ho
 `repairs_2_1`_             5       trunk ECO, GDS      +26.8       0.0        +12.3  30       0     23,440
 `repairs_2_1`_             4       trunk ECO, GDS      +44.9       0.0        +0.6   1        0     18,952
 `local_gate_eco_2_1`_      5       local gate ECO, GDS +26.9       0.0        +12.3  30       0     23,458
+`local_gate_slew_2_1`_     5       local gate ECO, GDS +26.9       0.0        +12.3  30       0     23,457
 ========================== ======= =================== =========== ========== ====== ======== ===== ========
 
 The clean build row is its variant with a 20 ps setup margin. WNS and TNS
@@ -167,6 +168,7 @@ it.
 .. _clock_closure_2_1: clock_closure_2_1.rst
 .. _repairs_2_1: repairs_2_1.rst
 .. _local_gate_eco_2_1: local_gate_eco_2_1.rst
+.. _local_gate_slew_2_1: local_gate_slew_2_1.rst
 
 Sign-off runs
 -------------
@@ -194,6 +196,7 @@ Run                       Layout                      Verdict
 `repairs_2_1`_            both 2.1 layouts, repaired  OPEN on clocks (slew, listed), 27 pass
 `repairs_2_1`_            six released levels, CI     PASS on every level
 `local_gate_eco_2_1`_     five-lane 2.1 layout, ECO   OPEN on clocks (slew, listed), 27 pass
+`local_gate_slew_2_1`_    five-lane 2.1 layout, ECO   OPEN on clocks (slew, listed), 27 pass
 ========================= =========================== ======================================
 
 .. _signoff_first: signoff_first.rst

@@ -8,7 +8,7 @@ kettledrum,bench_lane_samples_per_cycle,1
 kettledrum,bench_latency_cycles,62
 kettledrum,bench_latency_spread_cycles,0
 kettledrum,bench_rail_lead_cycles,8
-kettledrum,cell_area_um2,8673.53
+kettledrum,cell_area_um2,8673.04
 kettledrum,core_area_um2,36337.4
 kettledrum,die_area_um2,37149
 kettledrum,excepted_endpoints,1310
@@ -17,11 +17,11 @@ kettledrum,hold_slack_ns,0.011893
 kettledrum,max_delays_ns,2.142
 kettledrum,period_ns,0.714
 kettledrum,power_mw,235.256
-kettledrum,setup_slack_ns,0.025791
-kettledrum,standard_cell_power_mw,51.3117
+kettledrum,setup_slack_ns,0.024515
+kettledrum,standard_cell_power_mw,51.3115
 kettledrum,synth_cells,47592
 kettledrum,timed_endpoints,57000
-kettledrum,wire_length_um,422293
+kettledrum,wire_length_um,422283
 kettledrum-1.0,bench_busy_end_ns,10651.5
 kettledrum-1.0,bench_busy_start_ns,9297.71
 kettledrum-1.0,bench_cycles,15839
