@@ -958,9 +958,10 @@ Release Block           Change
                         repairs: a table write posted before ``hresetn`` is completed over
                         a later core reset, and a core reset ends the self-test hold of
                         ``clk_sm`` at a clock edge; the five-lane local gates are hung
-                        again on the routed layout (*Kettledrum specification*, Power at
-                        full load; *Kettledrum interface*, Resets; runs ``repairs_2_1``
-                        and ``local_gate_eco_2_1``)
+                        again on the routed layout, held to the clock slew at TT
+                        (*Kettledrum specification*, Power at full load; *Kettledrum
+                        interface*, Resets; runs ``repairs_2_1``, ``local_gate_eco_2_1``
+                        and ``local_gate_slew_2_1``)
 ======= =============== ================================================================
 
 ======= ======= ==================================================================================
@@ -1094,23 +1095,19 @@ and runs behind them.
 
 Weaknesses of release 2.1, which is in work:
 
-* Flops that a local gate drives directly see up to 76.3 ps (five lanes)
+* Flops that a local gate drives directly see up to 70.8 ps (five lanes)
   and 75.6 ps (four lanes) of clock slew at TT, against the 60 ps limit,
   at the far end of the gate's net, so sign-off fails its clock check
-  there on 43 and 38 pins (runs ``local_gate_eco_2_1`` and
+  there on 38 pins of each block (runs ``local_gate_slew_2_1`` and
   ``repairs_2_1``, ``signoff/pending``).
-* The gated flops lie up to 7.2 ps (five lanes) and 7.0 ps (four lanes)
+* The gated flops lie up to 6.2 ps (five lanes) and 7.0 ps (four lanes)
   outside the arrival range of their lane's other registers, against the
   clock report's own 5 ps bound, though every clock target of the
-  specification passes. Lane 1's address gate spreads its own flops over
-  more than the range of the rest of its lane, so no choice of net and
-  cell meets the bound there.
-* The local gate ECO of the five-lane block judges its choices on the
-  layout tool's arrivals. With four scenes loaded, its FF arrivals run
-  about 10 ps later than the clock report's, so the ECO did not see the
-  FF port-register spread grow from 12.6 to 13.8 ps, or the worst clock
-  slew at TT grow by 0.9 ps on a rerouted gate net (run
-  ``local_gate_eco_2_1``).
+  specification passes.
+* The local gate ECO of the five-lane block judges arrivals on the
+  layout tool's extraction, whose FF arrivals run about 10 ps later than
+  the clock report's, so it can misjudge the FF port-register spread
+  (run ``local_gate_eco_2_1``).
 * One mutant of the self-test's look-ahead read enable
   (``(stage_operation == READ) & stage_lookahead`` stuck at 0) survives
   the sign-off runs of both blocks. With the read enable stuck, no
@@ -1120,7 +1117,7 @@ Weaknesses of release 2.1, which is in work:
 * In capture, a flop behind a local gate loads only where its gate's
   enable is high, which pattern generation must model.
 * Hold fixing with fewer cells, leaf sizing and a power ECO are not in the
-  2.1 flow. The hold buffers are 3,806 at five lanes (2.0: 3,419) and
+  2.1 flow. The hold buffers are 3,801 at five lanes (2.0: 3,419) and
   1,980 at four (2.0: 2,823). The short scan links of the band-by-band
   chains need hold buffers of their own in shift.
 * The four-lane hold slack at sign-off is +8.5 ps, 0.5 ps above the 2.1

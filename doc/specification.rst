@@ -499,7 +499,7 @@ run and of the table write and read data outside a table access (Local
 clock gates). The scan chains, which run band by band through each
 region, keep the wire on the flops' outputs short. On the 2.1 layouts of
 record the sum is 20.1% under 2.0 at five lanes and 19.2% at four (runs
-``local_gate_eco_2_1`` and ``repairs_2_1``).
+``local_gate_slew_2_1`` and ``repairs_2_1``).
 
 The following are not changed:
 
@@ -800,15 +800,18 @@ The estimates put a gate whose flops spread over 40 um or more up to
 five-lane block a stage after routing (``flow/local_gate_eco.tcl``)
 measures every gate on the extracted routes and hangs each gate that
 lies more than 4 ps outside its lane's range again, on the same choices
-(run ``local_gate_eco_2_1``). The gate cell is slower than the lane's BUFx12f leaf buffers, so a gate
+(run ``local_gate_eco_2_1``). A resized gate that fits where it stands
+stays there, and no choice may raise the worst clock slew at TT at its
+gate's flops above the higher of the old figure and the 60 ps limit, as
+sign-off measures it (run ``local_gate_slew_2_1``). The gate cell is slower than the lane's BUFx12f leaf buffers, so a gate
 on a net directly above the leaves put its flops up to 30 ps after the
 rest of the lane (run ``clock_closure_2_1``). No local gate stands in the
 control region or on the ``clk_sm`` tree. The trunk ECO counts a local
 gate's flops with its lane, and the scan chains of a lane pass through
 its local gates. A gate drives its flops without a leaf buffer, so the
-flops farthest from it see up to 76.3 ps of clock slew at TT on the
+flops farthest from it see up to 70.8 ps of clock slew at TT on the
 five-lane layout, over the 60 ps limit, which is still open (run
-``local_gate_eco_2_1``).
+``local_gate_slew_2_1``).
 
 Timing budgets
 --------------
