@@ -58,8 +58,8 @@ def main():
         return 2
 
     # A gate counts as moved when its cell, its clock net or the cell that drives that net changed.
-    # Its worst register may not end above the higher of its old worst and the limit, and no more of
-    # its registers may be over the limit than before.
+    # Its worst register may not end above its old worst, and no more of its registers may be over
+    # the limit than before.
     failed = False
     old_gates = gates_of(before, args.limit)
     new_gates = gates_of(after, args.limit)
@@ -73,7 +73,7 @@ def main():
         old_worst, old_over, old_hanging = old_gates[gate]
         if hanging == old_hanging:
             continue
-        refused = worst > max(old_worst, args.limit) or over > old_over
+        refused = worst > old_worst or over > old_over
         failed |= refused
         verdict = "REFUSED" if refused else "kept"
         print(f"{gate:62} {old_worst:8.3f} {old_over:5d} {worst:8.3f} {over:5d}  {verdict}")
@@ -91,7 +91,7 @@ def main():
     print(f"FIGURE clock_slew_after_ps {new_worst:.3f}")
     print(f"FIGURE clock_slew_pins_over_before {old_over}")
     print(f"FIGURE clock_slew_pins_over_after {new_over}")
-    if new_worst > max(old_worst, args.limit) or new_over > old_over:
+    if new_worst > old_worst or new_over > old_over:
         print("FAIL the worst clock slew or the count of pins over the limit rose")
         failed = True
     print("FAIL" if failed else "PASS")

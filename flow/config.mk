@@ -120,8 +120,7 @@ export LOCAL_GATE_ECO_BOUND = 4
 export LOCAL_GATE_ECO_ROUNDS = 4
 export LOCAL_GATE_ECO_ATTEMPTS = 6
 
-# Sign-off's clock slew limit at TT on ASAP7, in ps, which the local gate ECO may not exceed where it
-# was met and may not raise where it was not.
+# Sign-off's clock slew limit at TT on ASAP7, in ps. The local gate ECO may not add a clock pin over it.
 export CLOCK_SLEW_LIMIT = 60
 
 # ROUTING

@@ -367,8 +367,8 @@ proc gate_line {name figures} {
 # Sign-off measures the clock slew at TT on an extraction that the layout tool's does not match, so
 # each routed round is measured in OpenROAD (flow/clock_slew.tcl) and compared with the layout that
 # the stage started from (flow/clock_slew.py). A gate whose new hanging raises the worst slew at its
-# registers above the higher of its old worst and the limit, or puts more of them over the limit,
-# ends the attempt, and that choice is barred in the next one.
+# registers, or puts more of them over the limit, ends the attempt, and that choice is barred in the
+# next one.
 proc measure_slew {tag} {
     set def $::dir/$tag.def
     set tsv $::dir/$tag.slew.tsv
@@ -400,6 +400,7 @@ proc compare_slew {before after} {
     }
     puts $::report ""
     puts $::report $output
+    puts $output
     set verdict [lindex [split [string trim $output] \n] end]
     if {$verdict ni {PASS FAIL}} {
         error "the clock slew comparison gave no verdict: $output"
@@ -471,6 +472,11 @@ proc route_changes {tag gate_edits buffer_edits} {
     global_route -start_incremental
     set touched [dict create]
     set changed [dict create]
+    set before [dict create]
+    foreach name [concat [dict keys $gate_edits] [dict keys $buffer_edits]] {
+        set inst [$block findInst $name]
+        dict set before $name [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
     dict for {name choice} $gate_edits {
         dict set touched [[[[$block findInst $name] findITerm CLK] getNet] getName] 1
         eco_choice $name hang $choice
@@ -509,8 +515,15 @@ proc route_changes {tag gate_edits buffer_edits} {
     check_placement -verbose
     global_connect
 
+    # A gate that kept its cell and its place keeps the wires of its output, and only its old and
+    # new clock nets are routed again. Every net of any other changed cell is routed again.
     dict for {name flag} $changed {
-        foreach iterm [[$block findInst $name] getITerms] {
+        set inst [$block findInst $name]
+        if {[dict exists $gate_edits $name] && [list [$inst getLocation] [[$inst getMaster] getName]] eq [dict get $before $name]} {
+            dict set touched [[[$inst findITerm CLK] getNet] getName] 1
+            continue
+        }
+        foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
                 dict set touched [[$iterm getNet] getName] 1
             }
