@@ -986,9 +986,8 @@ clock check does. The layout tool's own extraction read one such flop
 A gate counts as moved when its cell, its clock net or the cell that
 drives that net changed. The check fails when
 
-* a moved gate's worst flop ends above the higher of its old worst and
-  the 60 ps limit,
-* a moved gate has more flops over the limit than before,
+* a moved gate's worst flop slew rises,
+* a moved gate has more flops over the 60 ps limit than before,
 * the worst clock slew of the block or its count of pins over the limit
   rises.
 
@@ -1001,8 +1000,8 @@ so that the released layout stands for the one before an ECO, and
 passes only if the comparison exits 1 and refuses a gate. On the layout
 of run ``local_gate_slew_2_1`` the check passed (75.355 ps at 57
 pins before, 70.806 ps at 38 pins after), the reversed pair was refused
-on three gates, and the layout of run ``local_gate_eco_2_1`` failed on
-lane 1's address gate (75.355 to 76.266 ps).
+on all five moved gates, and the layout of run ``local_gate_eco_2_1``
+failed on lane 1's address gate (75.355 to 76.266 ps).
 
 Idle power
 ----------

@@ -61,9 +61,8 @@ local-gates-bad:
 # CLOCK SLEW UNDER THE LOCAL GATE ECO
 # The layout that the local gate ECO starts from and the released layout are measured at TT as in the
 # ECO stage (flow/clock_slew.tcl), one session each, and held to its rule (flow/clock_slew.py): no
-# gate that the ECO hung again may raise the worst slew at its registers above the higher of its old
-# worst and the limit, or put more of them over the limit, and the worst slew and the count of pins
-# over the limit may not rise.
+# gate that the ECO hung again may raise the worst slew at its registers or put more of them over
+# the limit, and the worst slew and the count of pins over the limit may not rise.
 LOCAL_GATE_SLEW_DIR := $(CLOCK_DIR)/local_gate_slew
 LOCAL_GATE_SLEW_BEFORE ?= $(BUILD_DIR)/trunk_eco/$(DESIGN).def
 LOCAL_GATE_SLEW_AFTER ?= $(CLOCK_DEF)
