@@ -802,8 +802,7 @@ measures every gate on the extracted routes and hangs each gate that
 lies more than 4 ps outside its lane's range again, on the same choices
 (run ``local_gate_eco_2_1``). A resized gate that fits where it stands
 stays there, and no choice may raise the worst clock slew at TT at its
-gate's flops above the higher of the old figure and the 60 ps limit, as
-sign-off measures it (run ``local_gate_slew_2_1``). The gate cell is slower than the lane's BUFx12f leaf buffers, so a gate
+gate's flops, as sign-off measures it (run ``local_gate_slew_2_1``). The gate cell is slower than the lane's BUFx12f leaf buffers, so a gate
 on a net directly above the leaves put its flops up to 30 ps after the
 rest of the lane (run ``clock_closure_2_1``). No local gate stands in the
 control region or on the ``clk_sm`` tree. The trunk ECO counts a local

@@ -17,7 +17,7 @@ kettledrum,hold_slack_ns,0.011893
 kettledrum,max_delays_ns,2.142
 kettledrum,period_ns,0.714
 kettledrum,power_mw,235.256
-kettledrum,setup_slack_ns,0.024515
+kettledrum,setup_slack_ns,0.025647
 kettledrum,standard_cell_power_mw,51.3115
 kettledrum,synth_cells,47592
 kettledrum,timed_endpoints,57000
