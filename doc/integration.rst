@@ -1108,6 +1108,11 @@ Weaknesses of release 2.1, which is in work:
   layout tool's extraction, whose FF arrivals run about 10 ps later than
   the clock report's, so it can misjudge the FF port-register spread
   (run ``local_gate_eco_2_1``).
+* The local gate ECO holds the clock slew at TT at the flops of the
+  gates that it moves, and the block's worst pin and count over the limit.
+  The flops of a gate that it does not move can see their slew change
+  with the new routes of nearby nets (0.06 ps was seen), and no check
+  bounds that below the block's worst (run ``local_gate_slew_2_1``).
 * One mutant of the self-test's look-ahead read enable
   (``(stage_operation == READ) & stage_lookahead`` stuck at 0) survives
   the sign-off runs of both blocks. With the read enable stuck, no
