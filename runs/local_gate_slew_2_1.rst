@@ -110,7 +110,8 @@ it on the same net as ICGx8DC, and the other four gates as before. Lane
 3's control gate did not fit where it stood and was legalized, and round
 2 found no better choice. The repair added 217 hold buffers and resized
 31 cells. The stage took 9 minutes for both attempts and gave DEF sha256
-``66e88907ef9a`` with no router violation, on two runs. Its comparison
+``66e88907ef9a`` with no router violation, on two runs here and in CI
+from a clean clone. Its comparison
 after the repair::
 
   gen_lane\[0\].u_lane.u_mbist_lane.u_test_gate_address.u_icg      48.080     0   45.365     0  kept
